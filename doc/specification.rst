@@ -1,0 +1,299 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Deflate scanner design specification
+.. ----------------------------------------------------------------------------
+
+=====================================
+Deflate Scanner Design Specification
+=====================================
+
+1 Design
+========
+
+The Deflate scanner decompresses chunks of Deflate streams in eight lanes at
+once and runs a compiled pattern DFA over the decompressed bytes. It is built
+on ASAP7 as two levels. The lane partition ``scanner_lane`` is hardened once
+and placed eight times. The top ``deflate_scanner`` holds the eight lanes, the
+fabric interface and the logic that joins the lanes.
+
+The core clock runs at 850 MHz and the fabric clock at 1.0 GHz. Each lane
+scans 2 bytes per core cycle, so eight lanes give 16 bytes per cycle
+(13.6 GB/s) on chunks that do not copy from another chunk.
+
+A chunk is up to 8,192 bytes of output that starts at a token boundary found
+by the host's index. A lane does not know the DFA state or the 32 KB window at
+its chunk's start. It therefore scans from every start state and queues the
+copies that depend on bytes before the chunk. The top composes the state maps
+in chunk order, fills queued copies from the lanes' window banks and has the
+lane rescan from the first filled byte.
+
+The ports, packet formats, result record and ordering rules are given in the
+Deflate Scanner Interface Specification. This document gives the structure,
+the sizes and margins, clocks, resets, floorplan and power.
+
+1.1 Size
+--------
+
+The planned size is 26,000 placed instances per lane and 17,000 at the top,
+225,000 in all, with 72 SRAM macros. The parameter ``DFA_STATES`` (12 to 16)
+sets the number of start-state tracks in each lane. It is set once, from the
+first synthesis, to bring the lane nearest its planned size (section 9).
+
+2 Operation
+===========
+
+2.1 Data Flow
+-------------
+
+Beats enter the fabric-side stream FIFO and cross to the core clock. The
+packet decoder reads the header of each packet, checks the dealing rules and
+forwards payload beats to lane seq mod 8 on one shared feed bus. Pattern beats
+go to every lane.
+
+In a lane the beats fill a 16-entry feed buffer. The bit aligner presents a
+64-bit look-ahead at any bit position. The header parser reads the block
+header, and the table builder fills the first-level decode tables in SRAM.
+The token decoder emits literals and copies. The match copier assembles the
+output into 64-bit words and writes them into the lane's window bank. The DFA
+engine reads the bank two bytes a cycle and advances one track per start
+state. At the chunk's end the records of all tracks move into the chunk
+summary, where they wait for the stitcher.
+
+The stitcher takes the chunks in order. For chunk n it picks the end state of
+chunk n-1 as the start state (0 at a file start), asks the lane for that
+track's record, and writes the result record.
+
+2.2 Cross-Chunk Copies
+----------------------
+
+A copy whose source lies before the chunk cannot be resolved by its lane. The
+copier writes zeros in its place and queues it (destination, length,
+distance). A local copy whose source overlaps a queued range is queued as
+well. The DFA stops at the first unresolved byte.
+
+The reconcile scheduler keeps a final frontier F, such that every chunk up to
+F has final bytes. A chunk is final when it is decoded and its queue is
+empty. The scheduler works each lane's queue head once the source bytes that
+it needs are final: in a chunk up to F, or earlier in its own chunk and below
+the lane's written-word pointer. Where the distance is less than the length
+only the first (distance) source bytes are needed, and the fill path repeats
+them with that period. Each source word is read from the lane that holds it
+through the window crossbar and written through the destination lane's fill
+port. When the head's last fill is written, the lane removes the entry. When
+the queue is empty and the chunk is decoded, the chunk is final, and the DFA
+resumes from the first filled byte (the rescan).
+
+2.3 Window Bank Reuse
+---------------------
+
+The window bank of a lane holds one chunk of 8,192 bytes. Rows of chunk n
+take chunk n+8 once chunk n is final, each of chunks n+1 to n+5 is final,
+belongs to a later file, or does not reach chunk n, and the DFA of chunk n has
+passed the row. The scheduler sends ``chunk_release`` when the first three
+conditions hold, and the lane checks the DFA position. Because chunk n must be
+final, its own queued copies always find their local sources intact.
+
+3 Lane
+======
+
+The lane units are listed below in data-flow order.
+
+.. table:: Lane units
+
+   ==================  ==================================================================  =========================
+   Unit                Function                                                            Memory
+   ==================  ==================================================================  =========================
+   ``feed_buffer``     Lane input FIFO of 16 beats (two segments)                          Flip-flops
+   ``bit_aligner``     64-bit look-ahead at any bit offset, up to 48 bits a cycle          Flip-flops
+   ``header_parser``   Stored, fixed and dynamic block headers, code-length decode         Code-length store 320x4
+   ``table_builder``   Canonical code limits, first-level entries two a cycle              lit/len 2 x 256x32,
+                                                                                           distance 1 x 64x28
+   ``token_decoder``   One entry a cycle, codes longer than 9 bits by canonical compare    Reads the tables above
+   ``match_copier``    Whole 64-bit words into the window bank, 8 bytes a cycle            Window 4 x 256x64
+   ``backref_queue``   64 entries of destination, length and distance                     Flip-flops
+   ``dfa_engine``      ``DFA_STATES`` tracks, two chained byte steps a cycle               Transition 2 x 256x64
+   ``chunk_summary``   End state and record of every track, held for the stitcher          Flip-flops
+   ==================  ==================================================================  =========================
+
+3.1 Decode Loop
+---------------
+
+The Huffman loop closes through the lit/len SRAM in one cycle. The loop is
+the SRAM's clock-to-output, the entry decode, the position add, the barrel
+shift and the address setup. A first-level entry holds either one literal, two
+literals where both codes fit the 9-bit index, a length or a distance base
+with its extra-bit count, or a pointer to the canonical compare for codes
+longer than 9 bits, which costs one extra cycle.
+
+3.2 DFA Loop
+------------
+
+Each transition SRAM row holds the next state of every start state for one
+byte value, 16 states of 4 bits. The rows for the next byte pair are read one
+cycle ahead from the byte values, so the SRAM is not in the loop. The loop is
+a track register, a 16-to-1 select of 4 bits from the registered row of byte
+0, a second select from the row of byte 1, and back. When byte 1 lies past the
+chunk's end, its row register takes the identity row and its accept is
+masked. At a chunk boundary the tracks take their start states in the same
+cycle as the last byte pair, so an 8,192-byte chunk costs exactly 4,096 DFA
+cycles.
+
+3.3 Window Bank
+---------------
+
+The window bank has four single-port SRAMs, word w in SRAM w mod 4 at row
+w / 4. Each SRAM serves one user a cycle in the fixed priority order remote
+read, fill, DFA read, copier read, copier write. The remote read comes first
+so that the crossbar latency stays fixed. The DFA keeps a two-word prefetch,
+so it does not wait on the lower priorities. The SRAM has no byte mask, so
+fills are read-modify-write and the copier writes whole words. The copier
+writes out its part-built word before it stalls, and the lane reports its
+written-word pointer, so a fill never lands in a word that the copier will
+write again.
+
+4 Top
+=====
+
+The top units are listed below.
+
+.. table:: Top units
+
+   =======================  ================================================================
+   Unit                     Function
+   =======================  ================================================================
+   ``stream_fifo``          Asynchronous FIFO fabric to core, 128 bits, 16 entries
+   ``packet_decoder``       Header parsing, dealing rules, feed bus, pattern hold
+   ``window_crossbar``      One read port per lane to any window bank, 9-cycle latency
+   ``reconcile_scheduler``  Final frontier, fills, bank row release
+   ``state_stitcher``       Start state per chunk in chunk order, result records
+   ``result_fifo``          Asynchronous FIFO core to fabric, 64 bits, 16 entries
+   ``reset_control``        Reset synchronizers of both domains, lane reset copy
+   =======================  ================================================================
+
+The crossbar path is register stages only: scheduler issue, spine stage, lane
+input, SRAM, lane output, spine stage, crossbar select, spine stage,
+destination, 9 cycles in all. No stage spans more than one lane width plus the
+spine. Two reads of one bank in a cycle are arbitrated at the spine, and the
+loser issues again in the next cycle. This is the only contention on the path.
+
+5 Clocks, Resets and Modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below.
+
+.. table:: Clocks
+
+   ==============  ===============  =============  ==============  ==========================
+   Clock           Port             Period func    Period shift    Setup / hold uncertainty
+   ==============  ===============  =============  ==============  ==========================
+   ``core_clk``    ``core_clk``     1,176 ps       10 ns           35 / 8 ps
+   ``fabric_clk``  ``fabric_clk``   1,000 ps       10 ns           30 / 8 ps
+   ==============  ===============  =============  ==============  ==========================
+
+The two clocks are asynchronous. They meet only in the two FIFOs and the reset
+control, through three-stage synchronizers, and every path between them is
+bounded by a maximum delay of one period of the faster clock.
+
+5.2 Long-Life Timing
+--------------------
+
+Timing is signed off at SS (0.63 V, 100 C) and FF, power and IR drop at SS.
+The long-life setup applies late derates of 1.124 on data cells, 1.092 on
+clock cells and 1.05 on nets, and 0.95 early. These are the 5% on-chip
+variation with aging on top (7% on data cells and 4% on clock cells). The
+SRAMs have only a typical view and get 1.177 late and 0.90 early. Transition
+limits are 150 ps on data nets and 70 ps on clock nets at every corner.
+
+5.3 Modes
+---------
+
+The mode ``func`` has ``scan_en`` and ``test_mode`` at 0, and ``shift`` has
+both at 1. Scan is full scan with SDFH flip-flops, chains inside one clock
+domain and at most 2,500 flip-flops a chain.
+
+5.4 Resets
+----------
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous active-low inputs. Each
+is synchronized in its own domain by three flip-flops and carried into the
+other domain through that domain's synchronizer, so either reset alone resets
+the whole scanner. Every flip-flop has a synchronous reset, because the ASAP7
+scan flip-flops have no asynchronous reset. Every clock gate is forced on
+while its domain is in reset, so gated flip-flops see the reset. The lanes get
+a registered copy of the core reset.
+
+5.5 Clock Gating
+----------------
+
+Clock gates (ICGx1 with its test enable on ``test_mode``) sit near each root:
+one per lane unit group next to the lane's clock pin, and one per top unit.
+With a pattern loaded and no stream, only the roots, the FIFO write sides and
+the wake logic are clocked.
+
+6 Floorplan
+===========
+
+6.1 Lane
+--------
+
+The lane is a square of 134 um. The SRAM area is 5,003 um2 (six 256x64 of
+702 um2, two 256x32 of 351 um2 and one 64x28 of 88 um2). With about 4,300 um2
+of standard cells at 52% utilization the core is 17,900 um2, a side of
+134 um. The SRAM perimeter sets the same size, because each 256x64 and
+256x32 has all its pins on one 42 um edge. Three 256x64 stand along the west
+edge and three along the east edge, pins facing inward, 126 um of macro
+height in 134 um. The lower two of each side form the window bank, nearest
+the south pins, which the crossbar and the copier both use. The upper one of
+each side holds a transition table copy, with the DFA tracks between them. The
+two 256x32 stand on the north edge with their pin edges facing a shared
+channel, beside the 64x28 and above the token decoder. The feed buffer and the
+port registers are at the south edge.
+
+The lane routes on M1 to M6, with power straps on M5 and M6 and power pins on
+M6. Its signal pins are on M5 along the south edge, and its ``core_clk`` pin
+is on M6, so the top's clock trunk reaches it from M7.
+
+6.2 Top
+-------
+
+The top is a 2:1 rectangle of 644 um by 322 um. Lanes stand in two rows of
+four, the north row in R0 and the south row in MX, so that every lane's pins
+face the spine. They are flush with the north and south die edges. The
+height is two lanes and the spine, 2 x 134 + 54 = 322 um. The width is twice
+that, 644 um, which holds four lanes, three 12 um channels, a 12 um channel at
+the east edge and a west interface column of 644 - 4 x 134 - 4 x 12 = 60 um.
+
+Every east-west wire of the top runs in the spine, because M7 is vertical and
+the lanes block M1 to M6. A lane has about 290 signals at its spine edge
+(bank read 75, fill 86, queue head 45, chunk status 31, summary 51, feed
+control 5), so the four lanes of one half and the shared 128-bit feed bus
+bring about 1,300 wires to the spine's centre. The 54 um spine holds about
+1,125 tracks on M4 and 840 on M6, 1,960 in all, so the centre is about two
+thirds full.
+
+The west column holds the fabric pins, both FIFOs and the packet decoder. The
+crossbar, scheduler and stitcher sit at the spine's centre. The top routes
+signals on M1 to M7, and M8 and M9 carry only the power mesh.
+
+7 Power
+=======
+
+The core clock trunk (root, gates and upper buffer levels) is routed on M5
+and M6 in lanes and on M6 and M7 at the top. The top's tree runs from the
+spine's centre to every lane's clock pin and the spine's flip-flops, and is
+balanced with the lanes' own insertion delay to a core skew of 100 ps across
+the hierarchy.
+
+The static IR drop budget of 2% per rail is shared as 0.5% in a lane and
+1.5% at the top, since the drops add. SRAM power for the drop analysis is
+1.2 mW per 256x64, 0.8 mW per 256x32 and 0.4 mW per 64x28. The mesh on M8 and
+M9 is fed from bump sources on a 40 um pitch per rail.
+
+The idle standard-cell power, with a pattern loaded and no stream, must be at
+most 15% of the sustained workload's. The clock gates sit near the roots for
+this reason.
+
+SLVT cells are at most 32% of all cells. Synthesis maps to LVT and RVT, and
+timing repair adds SLVT.

@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# deflate_scanner.toml  Sign-off configuration of the scanner top
+# ----------------------------------------------------------------------------
+include  = "signoff/deflate_scanner.limits.toml"
+design   = "designs/deflate_scanner.json"
+patience = 4
+
+[files]
+synth = "build/deflate_scanner/1_synth.v"
+odb   = "build/deflate_scanner/6_final.odb"
+gds   = "build/deflate_scanner/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/deflate_scanner.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/deflate_scanner.sdc"]
+vars = { MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Hardened lane and memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "scanner_lane"
+lef  = "build/scanner_lane/views/scanner_lane.lef"
+gds  = "build/scanner_lane/6_final.gds"
+lib  = { slow = "build/scanner_lane/views/scanner_lane_SS.lib", typical = "build/scanner_lane/views/scanner_lane_TT.lib", fast = "build/scanner_lane/views/scanner_lane_FF.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each synchronized in its own domain and carried into the other"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "top scan chains are stitched after placement; functional mode holds the test inputs low"

@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# scanner_lane.toml  Sign-off configuration of the lane partition
+# ----------------------------------------------------------------------------
+include = "signoff/scanner_lane.limits.toml"
+design  = "designs/scanner_lane.json"
+
+[files]
+synth = "build/scanner_lane/1_synth.v"
+odb   = "build/scanner_lane/6_final.odb"
+gds   = "build/scanner_lane/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/scanner_lane.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/scanner_lane.sdc"]
+vars = { MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; functional mode holds the test inputs low"
