@@ -148,11 +148,52 @@ are discarded and an order-error record for its seq is written to the result
 stream at once, ahead of records still due in chunk order. No other state
 changes. The host must then send that chunk again in a legal position. A
 pattern packet that breaks rule 4, and a header of an unknown type, are
-discarded in the same way, with the header's seq in the record.
+discarded in the same way, with the header's seq in the record. After a
+refused descriptor, segments of that seq are dropped without another record
+until one with the last flag, or until that seq's descriptor is accepted. A
+segment of a seq that is neither in flight nor being dropped gives a record
+and starts dropping that seq. A refused descriptor gives one record however
+many rules it breaks. After every accepted pattern, including the first after
+reset, descriptors are refused until one with ``file_start`` is accepted.
 
 The decoder holds a legal pattern packet until every earlier chunk has its
 result record, then loads it into every lane. Chunks that follow it wait
 behind it in the stream.
+
+3.6 Decoding Rules
+------------------
+
+The rules below settle the cases that the Deflate format leaves to the
+decoder. They are those of zlib's inflate where it has one.
+
+* HLIT above 286 or HDIST above 30 is a bad header, so the largest legal
+  carried header is 2,286 bits in 18 beats.
+* A bad header is also an over-subscribed code, an incomplete code-length
+  code, an incomplete literal/length or distance code other than a single code
+  of length 1, no code for symbol 256, a repeat code 16 with no previous
+  length, and repeats that run past HLIT + HDIST.
+* An all-zero distance code is accepted, and any distance symbol then gives
+  ``bad_code``. Literal/length symbols 286 and 287 and distance symbols 30 and
+  31 give ``bad_code``.
+* A carried header that ends before ``hdr_bits`` is accepted, and its
+  remaining header beats are skipped. Reading past ``hdr_bits`` gives
+  ``bad_header``, which takes precedence over bits running out.
+* ``stored_remain`` is used only when the carried header has BTYPE 00. A
+  carried stored header with ``stored_remain`` 0 means that the next block
+  header starts at ``first_bit``. A stored block met inside the data aligns to
+  a byte boundary counted from bit 0 of the first data beat.
+* A block with BFINAL set that ends before ``out_len`` bytes gives
+  ``bad_code``.
+* A token that runs past ``out_len`` is cut without an error.
+* A copy's reach is the number of chunks back that hold its first source
+  byte, counted with the ``out_len`` of the earlier chunks of its file.
+  ``index_error`` is set when the reach exceeds ``back_reach``, or the source
+  lies before the file's first chunk or before the first chunk after reset.
+  Every byte of such a copy reads as zero. Copies decoded before a
+  ``bad_code`` or ``bad_header`` still count, so ``index_error`` can come
+  with either.
+* The bytes of a chunk that ended in an error are undefined, and so is the
+  record of a later chunk that copies from them.
 
 4 Result Record
 ===============
@@ -185,7 +226,14 @@ is in the accepting set.
 
 A chunk with any error flag set reports its end state equal to its start
 state and zero in the three match fields, so the next chunk starts in the same
-state.
+state. An order-error record holds only seq and ``order_error``, and every
+other field is 0. The start state after reset is 0 when the first chunk has
+no ``file_start``. ``no_pattern`` is set when no pattern was accepted before
+the chunk's descriptor, and the chunk's decode flags are reported with it.
+
+The state count in the pattern does not change the scan. Every track runs on
+the table as sent, so a pattern should send unused states to state 0 and leave
+them out of the accepting set.
 
 5 Resets
 ========

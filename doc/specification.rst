@@ -297,3 +297,55 @@ this reason.
 
 SLVT cells are at most 32% of all cells. Synthesis maps to LVT and RVT, and
 timing repair adds SLVT.
+
+8 Throughput
+============
+
+8.1 Rate Condition
+------------------
+
+The DFA scans 2 bytes a cycle, 4,096 cycles for an 8,192-byte chunk. A lane
+keeps up with its DFA while its decoder, including the table build of each
+dynamic block, delivers the chunk's bytes within those cycles. The decoder
+takes one first-level entry a cycle: one literal, two literals whose codes
+together fit the 9-bit index, a length or a distance. A code longer than the
+index costs one more cycle. The content must therefore give at least about
+2 bytes a decode cycle, with the build time on top.
+
+8.2 Decode Rate by Content
+--------------------------
+
+The rates below are counted by the reference model (``scanner_model.py
+rates``) on the generated cases under the rule of section 8.1, with distance
+codes longer than the 6-bit distance index counted as long. They exclude the
+table build. Stored bytes count at two a cycle.
+
+.. table:: Decode rate by content
+
+   ==================  ======  =========  ================  ===============  ===================
+   Content             Chunks  Bytes      Bytes per cycle   Worst chunk      Chunks over 4,096
+   ==================  ======  =========  ================  ===============  ===================
+   Workload records    32      262,144    3.97              3.77             0
+   English text        10      80,686     3.02              2.22             0
+   Literal-heavy text  10      81,843     1.02              1.01             10
+   No flush points     12      98,004     5.33              3.68             0
+   ==================  ======  =========  ================  ===============  ===================
+
+Literal-heavy text (base64) has literal codes of 6 to 7 bits, so no two fit
+the index together and every literal costs a cycle. Such content is
+decode-bound at about 1 byte a cycle per lane, 8 bytes a cycle for the
+scanner. The single first-level table in the SRAM set leaves no room for a
+wider index.
+
+8.3 Cross-Chunk Copies
+----------------------
+
+A chunk with a nonzero ``back_reach`` is sent whole after every earlier
+chunk, which keeps the shared feed bus free of deadlock. While it is being
+sent only its own lane receives beats, so a stream of such chunks runs near
+one lane's decode rate. Files without flush points need 36 to 1,018 queue
+entries per chunk against a queue of 64, so they also stall on a full queue
+until the scheduler fills entries. The rate of such a stream is measured by
+the system bench's ``no_flush`` run. Returning segment credits to the host,
+so that a chunk with back-references need not be sent whole, would lift this
+limit and is not implemented.

@@ -1,0 +1,1209 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_vectors.py  Test vectors for the scanner benches
+# ----------------------------------------------------------------------------
+
+import argparse
+import base64
+import collections
+import dataclasses
+import heapq
+import os
+import random
+import sys
+import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from host_index import (ChunkItem, Packet, chunk_beats, deal, descriptor_packet, flatten,
+                        header_beat, index_file, pattern_packet, segment_packets, split_file)
+from scanner_model import (BEAT_BITS, CODE_LENGTH_ORDER, DIST_BASE, DIST_EXTRA,
+                           FIXED_DIST_LENGTHS, FIXED_LITLEN_LENGTHS, LENGTH_BASE, LENGTH_EXTRA,
+                           STATE_COUNT, BitReader, Pattern, ScannerModel,
+                           beats_to_bytes, bytes_to_beats, decode_chunk, field, fixed_codes,
+                           lane_summary, reverse_bits, HistoryChunk)
+
+CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+# ----------------------------------------------------------------------------
+# Text sources
+# ----------------------------------------------------------------------------
+
+WORDS = """
+the of and to in is was for on that with as by at from it his her they this which
+be are were had have not but or an one all their there been has when who will more
+no if out so said what up its about into than them can only other new some could time
+these two may then do first any my now such like our over man me even most made after
+also did many before must through back years where much your way well down should because
+each just those people how too little state good very make world still own see men work
+long get here between both life being under never day same another know while last might
+us great old year off come since against go came right used take three river stone water
+harbor bridge market village garden window morning evening winter summer valley forest
+mountain island station letter paper number engine signal circuit voltage current memory
+channel buffer register counter clock reset lane chunk window table symbol pattern record
+quiet bright narrow heavy early late simple careful steady common modern ancient northern
+walked carried opened closed followed turned watched measured counted wrote read found
+held kept brought left sent built moved placed reached passed crossed filled lifted
+""".split()
+
+HOSTS  = ["web01", "web02", "web07", "db03", "cache11", "queue04", "edge09", "auth02"]
+PATHS  = ["/api/v1/items", "/api/v1/users", "/api/v2/orders", "/static/app.js",
+          "/health", "/api/v1/search", "/login", "/api/v2/cart"]
+VERBS  = ["GET", "GET", "GET", "POST", "PUT", "DELETE"]
+LEVELS = ["INFO"] * 12 + ["DEBUG"] * 4 + ["WARN"] * 2 + ["ERROR"]
+
+
+def english_text(rng, size):
+    parts  = []
+    length = 0
+    while length < size:
+        words = [rng.choice(WORDS) for _ in range(rng.randint(5, 17))]
+        words[0] = words[0].capitalize()
+        if rng.random() < 0.3:
+            words[rng.randint(1, len(words) - 1)] += ","
+        sentence = " ".join(words) + rng.choice([".", ".", ".", "?", "!"])
+        sentence += "\n" if rng.random() < 0.15 else " "
+        parts.append(sentence)
+        length += len(sentence)
+    return "".join(parts).encode()[:size]
+
+
+def log_records(rng, size, start=0):
+    lines  = []
+    length = 0
+    number = start
+    while length < size:
+        number += 1
+        host   = rng.choice(HOSTS)
+        status = rng.choice([200] * 20 + [201, 204, 301, 404, 500])
+        if rng.random() < 0.5:
+            level = rng.choice(LEVELS)
+            note  = " note=upstream timeout" if level == "ERROR" and rng.random() < 0.5 else ""
+            line  = (f"t={number * 7 + rng.randint(0, 6):010d}.{rng.randint(0, 999):03d} node={host} "
+                     f"level={level} op={rng.choice(VERBS)} path={rng.choice(PATHS)}/{rng.randint(1, 9999)} "
+                     f"status={status} ms={rng.randint(1, 400)}{note}\n")
+        else:
+            line = (f"{number},{host},{rng.choice(VERBS)},{rng.choice(PATHS)},{status},"
+                    f"{rng.randint(64, 65535)},{rng.randint(1, 900)}\n")
+        lines.append(line)
+        length += len(line)
+    return "".join(lines).encode()[:size]
+
+
+def base64_text(rng, size):
+    raw  = bytes(rng.getrandbits(8) for _ in range(size))
+    text = base64.b64encode(raw)
+    return b"\n".join(text[index:index + 76] for index in range(0, len(text), 76))[:size]
+
+
+# ----------------------------------------------------------------------------
+# Literal-string DFA
+# ----------------------------------------------------------------------------
+
+def compile_literals(strings):
+    # Aho-Corasick automaton made total over all 256 byte values.
+    children  = [{}]
+    accepting = [False]
+    for text in strings:
+        state = 0
+        for value in text.encode():
+            if value not in children[state]:
+                children.append({})
+                accepting.append(False)
+                children[state][value] = len(children) - 1
+            state = children[state][value]
+        accepting[state] = True
+    count = len(children)
+    if count > STATE_COUNT:
+        raise ValueError(f"{strings} needs {count} states")
+
+    failure = [0] * count
+    order   = collections.deque(children[0].values())
+    while order:
+        state = order.popleft()
+        for value, child in children[state].items():
+            fallback = failure[state]
+            while fallback and value not in children[fallback]:
+                fallback = failure[fallback]
+            failure[child] = children[fallback].get(value, 0) if state else 0
+            accepting[child] = accepting[child] or accepting[failure[child]]
+            order.append(child)
+
+    rows = [[0] * STATE_COUNT for _ in range(256)]
+    for state in range(count):
+        for value in range(256):
+            probe = state
+            while probe and value not in children[probe]:
+                probe = failure[probe]
+            rows[value][state] = children[probe].get(value, 0)
+    mask = sum(1 << state for state in range(count) if accepting[state])
+    return Pattern(count, mask, rows)
+
+
+# ----------------------------------------------------------------------------
+# Deflate writer
+# ----------------------------------------------------------------------------
+
+class BitWriter:
+    def __init__(self):
+        self.output      = bytearray()
+        self.accumulator = 0
+        self.count       = 0
+
+    def write(self, value, width):
+        self.accumulator |= value << self.count
+        self.count       += width
+        while self.count >= 8:
+            self.output.append(self.accumulator & 0xFF)
+            self.accumulator >>= 8
+            self.count       -= 8
+
+    def write_code(self, code, length):
+        self.write(reverse_bits(code, length), length)
+
+    def align(self):
+        if self.count:
+            self.write(0, 8 - self.count)
+
+    @property
+    def position(self):
+        return 8 * len(self.output) + self.count
+
+    def finish(self):
+        self.align()
+        return bytes(self.output)
+
+
+def canonical_codes(lengths):
+    counts = [0] * 16
+    for length in lengths:
+        if length:
+            counts[length] += 1
+    next_code = [0] * 16
+    code = 0
+    for length in range(1, 16):
+        code = (code + counts[length - 1]) << 1
+        next_code[length] = code
+    codes = [0] * len(lengths)
+    for symbol, length in enumerate(lengths):
+        if length:
+            codes[symbol] = next_code[length]
+            next_code[length] += 1
+    return codes
+
+
+def huffman_lengths(frequencies, limit):
+    frequencies = list(frequencies)
+    used = [symbol for symbol, value in enumerate(frequencies) if value]
+    if len(used) == 0:
+        return [0] * len(frequencies)
+    if len(used) == 1:
+        lengths = [0] * len(frequencies)
+        lengths[used[0]] = 1
+        return lengths
+    while True:
+        heap = [(frequencies[symbol], symbol, [symbol]) for symbol in used]
+        heapq.heapify(heap)
+        depth = [0] * len(frequencies)
+        serial = len(frequencies)
+        while len(heap) > 1:
+            weight_a, _, group_a = heapq.heappop(heap)
+            weight_b, _, group_b = heapq.heappop(heap)
+            for symbol in group_a + group_b:
+                depth[symbol] += 1
+            heapq.heappush(heap, (weight_a + weight_b, serial, group_a + group_b))
+            serial += 1
+        if max(depth) <= limit:
+            return depth
+        frequencies = [(value + 1) // 2 if value else 0 for value in frequencies]
+
+
+def length_symbol(length):
+    for index in range(len(LENGTH_BASE) - 1, -1, -1):
+        if length >= LENGTH_BASE[index]:
+            if index == 27 and length == 258:
+                continue
+            return 257 + index, LENGTH_EXTRA[index], length - LENGTH_BASE[index]
+    raise ValueError(length)
+
+
+def distance_symbol(distance):
+    for index in range(len(DIST_BASE) - 1, -1, -1):
+        if distance >= DIST_BASE[index]:
+            return index, DIST_EXTRA[index], distance - DIST_BASE[index]
+    raise ValueError(distance)
+
+
+def encode_code_lengths(lengths, repeats=True):
+    items = []
+    index = 0
+    while index < len(lengths):
+        value = lengths[index]
+        run   = 1
+        while index + run < len(lengths) and lengths[index + run] == value:
+            run += 1
+        if not repeats:
+            items.append((value, 0, 0))
+            index += 1
+            continue
+        if value == 0 and run >= 11:
+            take = min(run, 138)
+            items.append((18, 7, take - 11))
+        elif value == 0 and run >= 3:
+            take = run
+            items.append((17, 3, take - 3))
+        elif value != 0 and run >= 4:
+            items.append((value, 0, 0))
+            take = min(run - 1, 6) + 1
+            items.append((16, 2, take - 1 - 3))
+        else:
+            take = 1
+            items.append((value, 0, 0))
+        index += take
+    return items
+
+
+def write_tokens(writer, tokens, litlen_lengths, distance_lengths):
+    litlen_codes   = canonical_codes(litlen_lengths)
+    distance_codes = canonical_codes(distance_lengths)
+    for token in tokens:
+        if isinstance(token, int):
+            writer.write_code(litlen_codes[token], litlen_lengths[token])
+            continue
+        length, distance = token
+        symbol, extra, value = length_symbol(length)
+        writer.write_code(litlen_codes[symbol], litlen_lengths[symbol])
+        writer.write(value, extra)
+        symbol, extra, value = distance_symbol(distance)
+        writer.write_code(distance_codes[symbol], distance_lengths[symbol])
+        writer.write(value, extra)
+    writer.write_code(litlen_codes[256], litlen_lengths[256])
+
+
+def write_fixed_block(writer, tokens, final):
+    writer.write(int(final), 1)
+    writer.write(1, 2)
+    write_tokens(writer, tokens, FIXED_LITLEN_LENGTHS, FIXED_DIST_LENGTHS)
+
+
+def write_stored_block(writer, data, final):
+    writer.write(int(final), 1)
+    writer.write(0, 2)
+    writer.align()
+    writer.write(len(data), 16)
+    writer.write(len(data) ^ 0xFFFF, 16)
+    for value in data:
+        writer.write(value, 8)
+
+
+def token_frequencies(tokens):
+    litlen   = [0] * 286
+    distance = [0] * 30
+    litlen[256] = 1
+    for token in tokens:
+        if isinstance(token, int):
+            litlen[token] += 1
+        else:
+            litlen[length_symbol(token[0])[0]] += 1
+            distance[distance_symbol(token[1])[0]] += 1
+    if not any(distance):
+        distance[0] = 1
+    return litlen, distance
+
+
+def write_dynamic_block(writer, tokens, final, litlen_lengths=None, distance_lengths=None,
+                        code_lengths=None, repeats=True):
+    if litlen_lengths is None:
+        litlen_frequencies, distance_frequencies = token_frequencies(tokens)
+        litlen_lengths   = huffman_lengths(litlen_frequencies, 15)
+        distance_lengths = huffman_lengths(distance_frequencies, 15)
+        while len(litlen_lengths) > 257 and litlen_lengths[-1] == 0:
+            litlen_lengths = litlen_lengths[:-1]
+        while len(distance_lengths) > 1 and distance_lengths[-1] == 0:
+            distance_lengths = distance_lengths[:-1]
+
+    items = encode_code_lengths(list(litlen_lengths) + list(distance_lengths), repeats)
+    if code_lengths is None:
+        frequencies = [0] * 19
+        for symbol, _, _ in items:
+            frequencies[symbol] += 1
+        code_lengths = huffman_lengths(frequencies, 7)
+    code_count = 19
+    while code_count > 4 and code_lengths[CODE_LENGTH_ORDER[code_count - 1]] == 0:
+        code_count -= 1
+    codes = canonical_codes(code_lengths)
+
+    writer.write(int(final), 1)
+    writer.write(2, 2)
+    writer.write(len(litlen_lengths) - 257, 5)
+    writer.write(len(distance_lengths) - 1, 5)
+    writer.write(code_count - 4, 4)
+    for index in range(code_count):
+        writer.write(code_lengths[CODE_LENGTH_ORDER[index]], 3)
+    for symbol, extra, value in items:
+        writer.write_code(codes[symbol], code_lengths[symbol])
+        writer.write(value, extra)
+    write_tokens(writer, tokens, litlen_lengths, distance_lengths)
+
+
+def zlib_raw(data, level=9, strategy=zlib.Z_DEFAULT_STRATEGY, flush_every=None, flush_at=()):
+    compressor = zlib.compressobj(level, zlib.DEFLATED, -15, 9, strategy)
+    points     = sorted(set(flush_at) | set(range(flush_every, len(data), flush_every) if flush_every else []))
+    output     = bytearray()
+    position   = 0
+    for point in points:
+        output += compressor.compress(data[position:point])
+        output += compressor.flush(zlib.Z_FULL_FLUSH)
+        position = point
+    output += compressor.compress(data[position:])
+    output += compressor.flush(zlib.Z_FINISH)
+    return bytes(output)
+
+
+def file_tokens(compressed):
+    index  = index_file(compressed)
+    tokens = []
+    for token in index.tokens:
+        if token.distance:
+            tokens.append((token.length, token.distance))
+        else:
+            tokens.append(index.output[token.out])
+    return tokens, index.output
+
+
+def split_tokens(tokens, sizes):
+    # Splits a token list into runs of about the given output sizes.
+    groups  = []
+    current = []
+    produced = 0
+    for token in tokens:
+        current.append(token)
+        produced += 1 if isinstance(token, int) else token[0]
+        if len(groups) < len(sizes) and produced >= sizes[len(groups)]:
+            groups.append(current)
+            current  = []
+            produced = 0
+    if current:
+        groups.append(current)
+    return groups
+
+
+# ----------------------------------------------------------------------------
+# Case assembly
+# ----------------------------------------------------------------------------
+
+@dataclasses.dataclass
+class SourceFile:
+    raw:        bytes
+    compressed: bytes
+    index:      object
+    chunks:     list
+    items:      list
+
+
+@dataclasses.dataclass
+class Case:
+    name:         str
+    packets:      list = dataclasses.field(default_factory=list)
+    files:        list = dataclasses.field(default_factory=list)
+    order_errors: list = dataclasses.field(default_factory=list)
+    kind:         str = "top"
+    lane_chunks:  list = dataclasses.field(default_factory=list)
+    lane_pattern: object = None
+    legal:        list = None
+
+    @property
+    def beats(self):
+        return flatten(self.packets)
+
+
+class StreamBuilder:
+    def __init__(self, seq=0):
+        self.seq   = seq
+        self.items = []
+        self.files = []
+
+    def pattern(self, pattern):
+        self.items.append(pattern_packet(pattern.pack()))
+
+    def idle(self):
+        self.items.append(Packet("idle", 0, [header_beat(0, 0)]))
+
+    def add_file(self, compressed, raw=None, starts=None, sizes=None, count=None, file_start=True):
+        index  = index_file(compressed)
+        if raw is not None:
+            assert index.output == raw
+        chunks = split_file(index, starts, file_start)
+        if count is not None:
+            chunks = chunks[:count]
+        items = []
+        for chunk in chunks:
+            item = ChunkItem(self.seq, chunk.descriptor(self.seq), chunk_beats(index, chunk), sizes)
+            self.seq = (self.seq + 1) & 0xFFFF
+            items.append(item)
+            self.items.append(item)
+        source = SourceFile(index.output, compressed, index, chunks, items)
+        self.files.append(source)
+        return source
+
+    def packets(self):
+        return deal(self.items)
+
+
+def bit_position(chunk, item, file_bit):
+    # Position in the chunk's beat list of a bit of the compressed file.
+    return BEAT_BITS * item.descriptor.header_beats + file_bit - BEAT_BITS * (chunk.start_bit // BEAT_BITS)
+
+
+def overwrite_bits(beats, position, value, width):
+    data = bytearray(beats_to_bytes(beats))
+    for offset in range(width):
+        bit  = position + offset
+        mask = 1 << (bit & 7)
+        if (value >> offset) & 1:
+            data[bit >> 3] |= mask
+        else:
+            data[bit >> 3] &= ~mask & 0xFF
+    beats[:] = bytes_to_beats(bytes(data))
+
+
+def flip_bit(beats, position):
+    beats[position // BEAT_BITS] ^= 1 << (position % BEAT_BITS)
+
+
+def build_case(name, builder):
+    return Case(name, builder.packets(), builder.files)
+
+
+def block_kind(index, chunk):
+    return next(block.kind for block in index.blocks if block.start_bit == chunk.block_bit)
+
+
+# ----------------------------------------------------------------------------
+# Top-level cases
+# ----------------------------------------------------------------------------
+
+def case_workload():
+    rng  = random.Random(1)
+    raw  = log_records(rng, 32 * 8192)
+    builder = StreamBuilder(0)
+    builder.pattern(compile_literals(["ERROR", ",500,"]))
+    builder.add_file(zlib_raw(raw, flush_every=8192), raw)
+    return build_case("workload", builder)
+
+
+def case_english():
+    rng = random.Random(2)
+    raw = english_text(rng, 10 * 8192 - 1234)
+    builder = StreamBuilder(0)
+    builder.pattern(compile_literals(["the ", "river"]))
+    builder.add_file(zlib_raw(raw), raw)
+    return build_case("english", builder)
+
+
+def case_literal_heavy():
+    rng = random.Random(3)
+    raw = base64_text(rng, 10 * 8192 - 77)
+    builder = StreamBuilder(0)
+    builder.pattern(compile_literals(["+/", "QQ"]))
+    builder.add_file(zlib_raw(raw), raw)
+    return build_case("literal_heavy", builder)
+
+
+def case_no_flush():
+    rng = random.Random(4)
+    raw = log_records(rng, 12 * 8192 - 300)
+    builder = StreamBuilder(0)
+    builder.pattern(compile_literals(["timeout", ",500,"]))
+    builder.add_file(zlib_raw(raw), raw)
+    return build_case("no_flush", builder)
+
+
+def stored_file():
+    rng    = random.Random(5)
+    raw    = log_records(rng, 40000)
+    tokens, output = file_tokens(zlib_raw(raw))
+    assert output == raw
+    writer = BitWriter()
+    # fixed 5000, stored 12000 (crosses the first chunk end), stored 9000
+    # (holds all of the second chunk's start), dynamic rest, stored tail
+    groups = split_tokens(tokens, [5000, 12000, 9000, 9000])
+    position = 0
+    for number, group in enumerate(groups):
+        produced = sum(1 if isinstance(token, int) else token[0] for token in group)
+        piece    = raw[position:position + produced]
+        final    = number == len(groups) - 1
+        if number == 0:
+            write_fixed_block(writer, group, final)
+        elif number in (1, 2):
+            write_stored_block(writer, piece, False)
+            if number == 2:
+                write_stored_block(writer, b"", False)
+        elif number == 3:
+            write_dynamic_block(writer, group, final)
+        else:
+            write_stored_block(writer, piece, final)
+        position += produced
+    compressed = writer.finish()
+    assert zlib.decompress(compressed, -15) == raw
+    return raw, compressed
+
+
+def case_stored():
+    raw, compressed = stored_file()
+    builder = StreamBuilder(0)
+    builder.pattern(compile_literals(["ERROR"]))
+    builder.add_file(compressed, raw)
+    return build_case("stored", builder)
+
+
+def case_fixed():
+    rng = random.Random(6)
+    raw = log_records(rng, 8 * 8192 - 999)
+    builder = StreamBuilder(0)
+    builder.pattern(compile_literals(["ERROR", "timeout"]))
+    builder.add_file(zlib_raw(raw, strategy=zlib.Z_FIXED), raw)
+    return build_case("fixed", builder)
+
+
+def max_header_file(rng, size):
+    # Every literal/length and distance symbol has a code, and each code length
+    # is sent alone with a 7-bit code: 3 + 14 + 19 * 3 + 316 * 7 = 2286 bits.
+    raw = english_text(rng, size)
+    tokens, output = file_tokens(zlib_raw(raw))
+    assert output == raw
+    litlen_lengths   = [8] * 226 + [9] * 60
+    distance_lengths = [4] * 2 + [5] * 28
+    code_lengths     = [0] * 19
+    for symbol, length in ((0, 1), (1, 2), (2, 3), (3, 4), (15, 5), (4, 7), (5, 7), (8, 7), (9, 7)):
+        code_lengths[symbol] = length
+    writer = BitWriter()
+    groups = split_tokens(tokens, [size // 2])
+    for number, group in enumerate(groups):
+        write_dynamic_block(writer, group, number == len(groups) - 1, litlen_lengths, distance_lengths,
+                            code_lengths, repeats=False)
+    compressed = writer.finish()
+    assert zlib.decompress(compressed, -15) == raw
+    return raw, compressed
+
+
+def case_max_header():
+    rng = random.Random(7)
+    raw, compressed = max_header_file(rng, 5 * 8192 - 100)
+    builder = StreamBuilder(0)
+    builder.pattern(compile_literals(["the ", "harbor"]))
+    builder.add_file(compressed, raw)
+    return build_case("max_header", builder)
+
+
+def file_ending_in_carried_header(builder, raw, minimum=300):
+    # A chunk that ends in an error is the last of its file, so no later chunk copies from it.
+    compressed = zlib_raw(raw)
+    chunks = split_file(index_file(compressed))
+    number = next(number for number, chunk in enumerate(chunks) if chunk.hdr_bits > minimum)
+    return builder.add_file(compressed, raw, count=number + 1).items[-1]
+
+
+def case_bad_header_len():
+    rng = random.Random(8)
+    builder = StreamBuilder(0)
+    builder.pattern(compile_literals(["ERROR", "the "]))
+
+    # carried header cut to fewer beats
+    target = file_ending_in_carried_header(builder, english_text(rng, 4 * 8192))
+    header_beats = target.descriptor.header_beats
+    target.descriptor.hdr_bits = 128 * (header_beats - 2) + 40
+    target.beats = target.beats[:header_beats - 1] + target.beats[header_beats:]
+    assert target.descriptor.header_beats == header_beats - 1
+
+    # carried header one bit longer than stated
+    target = file_ending_in_carried_header(builder, log_records(rng, 4 * 8192))
+    target.descriptor.hdr_bits -= 1
+
+    raw = english_text(rng, 3 * 8192)
+    builder.add_file(zlib_raw(raw), raw)
+    return build_case("bad_header_len", builder)
+
+
+def odd_file(rng, count):
+    # Full flushes at odd output positions, each flushed piece ending in the
+    # pattern, so a chunk ends with a match on its last byte.
+    pieces = []
+    lengths = []
+    for number in range(count):
+        length = rng.randrange(7169, 8192, 2)
+        body   = log_records(rng, length - 4, start=number * 1000)
+        pieces.append(body + b"END;")
+        lengths.append(length)
+    raw = b"".join(pieces)
+    flush_at = []
+    position = 0
+    for length in lengths[:-1]:
+        position += length
+        flush_at.append(position)
+    return raw, zlib_raw(raw, flush_at=flush_at), lengths
+
+
+def random_sizes(seed):
+    rng = random.Random(seed)
+    return lambda number: rng.randint(1, 8)
+
+
+def case_odd_length():
+    rng = random.Random(9)
+    raw, compressed, lengths = odd_file(rng, 10)
+    builder = StreamBuilder(0)
+    builder.pattern(compile_literals(["END;", "ERROR"]))
+    source = builder.add_file(compressed, raw, sizes=random_sizes(90))
+    assert [chunk.out_len for chunk in source.chunks] == lengths
+    return build_case("odd_length", builder)
+
+
+def case_multi_file():
+    rng = random.Random(10)
+    builder = StreamBuilder(4090)
+    builder.pattern(compile_literals(["river", "stone"]))
+    raw = english_text(rng, 3 * 8192 - 2000)
+    builder.add_file(zlib_raw(raw), raw)
+    builder.idle()
+    builder.pattern(compile_literals(["ERROR", ",500,"]))
+    raw = log_records(rng, 4 * 8192 + 100)
+    builder.add_file(zlib_raw(raw), raw)
+    raw = log_records(rng, 3 * 8192, start=500)
+    builder.add_file(zlib_raw(raw, flush_every=8192), raw)
+    raw = base64_text(rng, 2 * 8192 - 5)
+    builder.add_file(zlib_raw(raw), raw)
+    return build_case("multi_file", builder)
+
+
+def fixed_distance_position(index, token):
+    # Bit position of the distance code of a copy token in a fixed block.
+    litlen, _ = fixed_codes()
+    reader = BitReader(index.data, len(index.data) * 8, token.bit)
+    symbol, _ = litlen.decode(reader)
+    reader.bits(LENGTH_EXTRA[symbol - 257])
+    return reader.position
+
+
+def case_errors():
+    rng = random.Random(11)
+    builder = StreamBuilder(200)
+
+    # no pattern yet
+    raw = log_records(rng, 2 * 8192, start=100)
+    builder.add_file(zlib_raw(raw, flush_every=8192), raw)
+    builder.pattern(compile_literals(["ERROR"]))
+
+    # bad codes in fixed blocks: literal/length 286, distance 30
+    raw = log_records(rng, 4 * 8192, start=200)
+    source = builder.add_file(zlib_raw(raw, strategy=zlib.Z_FIXED, flush_every=8192), raw)
+    chunk, item = source.chunks[1], source.items[1]
+    token = next(token for token in source.index.tokens if token.out >= chunk.out_start + 3000)
+    overwrite_bits(item.beats, bit_position(chunk, item, token.bit), reverse_bits(0b11000110, 8), 8)
+    chunk, item = source.chunks[2], source.items[2]
+    token = next(token for token in source.index.tokens
+                 if token.out >= chunk.out_start + 5000 and token.distance)
+    position = fixed_distance_position(source.index, token)
+    overwrite_bits(item.beats, bit_position(chunk, item, position), reverse_bits(0b11110, 5), 5)
+
+    # bad headers: block type 3, over-subscribed code-length code, stored NLEN
+    raw = log_records(rng, 3 * 8192, start=300)
+    source = builder.add_file(zlib_raw(raw, flush_every=8192), raw)
+    chunk, item = source.chunks[0], source.items[0]
+    overwrite_bits(item.beats, item.descriptor.first_bit + 1, 0b11, 2)
+    chunk, item = source.chunks[1], source.items[1]
+    assert item.descriptor.hdr_bits == 0 and block_kind(source.index, chunk) == 2
+    overwrite_bits(item.beats, item.descriptor.first_bit + 17, 0b001001001, 9)
+    raw = log_records(rng, 8192 + 3000, start=350)
+    writer = BitWriter()
+    write_stored_block(writer, raw[:8192], False)
+    write_fixed_block(writer, list(raw[8192:]), True)
+    source = builder.add_file(writer.finish(), raw)
+    flip_bit(source.items[0].beats, 24)
+
+    # index errors: reach understated, and a copy before the file start
+    raw = english_text(rng, 4 * 8192)
+    source = builder.add_file(zlib_raw(raw), raw, count=3)
+    assert source.items[2].descriptor.back_reach >= 2
+    source.items[2].descriptor.back_reach -= 1
+    raw = english_text(rng, 3 * 8192)
+    index  = index_file(zlib_raw(raw))
+    chunks = split_file(index)
+    middle = chunks[1]
+    middle.file_start = True
+    middle.back_reach = 0
+    item = ChunkItem(builder.seq, middle.descriptor(builder.seq), chunk_beats(index, middle))
+    builder.seq += 1
+    builder.items.append(item)
+    builder.files.append(SourceFile(raw, index.data, index, [middle], [item]))
+
+    # truncated last chunk
+    raw = log_records(rng, 2 * 8192 - 3000, start=400)
+    source = builder.add_file(zlib_raw(raw), raw)
+    item = source.items[-1]
+    item.beats = item.beats[:len(item.beats) - 3]
+    return build_case("errors", builder)
+
+
+class DecoderState:
+    # Dealing state seen by the packet decoder, for placing broken packets.
+    def __init__(self):
+        self.expected  = None
+        self.in_flight = set()
+        self.exclusive = None
+
+    def step(self, packet):
+        if packet.kind == "descriptor":
+            self.expected = (packet.seq + 1) & 0xFFFF
+            self.in_flight.add(packet.seq)
+            if field(packet.beats[1], 57, 3):
+                self.exclusive = packet.seq
+        elif packet.kind == "segment" and packet.last:
+            self.in_flight.discard(packet.seq)
+            if self.exclusive == packet.seq:
+                self.exclusive = None
+
+
+def whole_chunk(item, descriptor=None):
+    descriptor = descriptor or item.descriptor
+    return [descriptor_packet(item.seq, descriptor)] + segment_packets(item.seq, item.beats, item.sizes)
+
+
+def find_place(packets, predicate):
+    state = DecoderState()
+    for position, packet in enumerate(packets):
+        if predicate(state, packet):
+            return position
+        state.step(packet)
+    raise ValueError("no place for the broken packets")
+
+
+def case_order():
+    rng = random.Random(12)
+    builder = StreamBuilder(100)
+    first_pattern = compile_literals(["ERROR"])
+    builder.pattern(first_pattern)
+    raw = log_records(rng, 12 * 8192, start=600)
+    file_a = builder.add_file(zlib_raw(raw, flush_every=8192), raw)
+    raw = english_text(rng, 6 * 8192 - 100)
+    file_b = builder.add_file(zlib_raw(raw), raw)
+    builder.pattern(compile_literals(["timeout"]))
+    raw = log_records(rng, 3 * 8192 - 10, start=700)
+    file_c = builder.add_file(zlib_raw(raw, flush_every=8192), raw)
+    legal   = builder.packets()
+    items   = {item.seq: item for source in (file_a, file_b, file_c) for item in source.items}
+    assert [len(file_a.items), len(file_b.items), len(file_c.items)] == [12, 6, 3]
+    inserts = []
+
+    def before_descriptor(seq):
+        return lambda state, packet: packet.kind == "descriptor" and packet.seq == seq
+
+    def insert(packets, predicate):
+        inserts.append((find_place(legal, predicate), packets))
+
+    # rule 1: a descriptor out of sequence, a segment before its descriptor
+    insert(whole_chunk(items[103]), before_descriptor(102))
+    stray = segment_packets(105, items[105].beats)[0]
+    assert not stray.last
+    insert([stray], before_descriptor(105))
+
+    # rule 2: a ninth chunk in flight
+    insert(whole_chunk(items[109]), lambda state, packet: state.expected == 109 and 101 in state.in_flight)
+
+    # rule 3: a reaching chunk before its predecessors end, a chunk inside a reaching chunk
+    reaching = [seq for seq in range(112, 118) if items[seq].descriptor.back_reach > 0]
+    early, held = reaching[0], reaching[1]
+    insert(whole_chunk(items[early]), lambda state, packet: state.expected == early and state.in_flight)
+    insert(whole_chunk(items[held + 1]),
+           lambda state, packet: state.exclusive == held and packet.kind == "segment")
+
+    # rule 4: a pattern with chunks in flight, a chunk after a pattern without file_start
+    insert([pattern_packet(first_pattern.pack())], lambda state, packet: len(state.in_flight) >= 4)
+    lost_start = dataclasses.replace(items[118].descriptor, file_start=False)
+    insert(whole_chunk(items[118], lost_start), before_descriptor(118))
+
+    # unknown packet type, idle beat with a beat count
+    insert([Packet("unknown", 0x777, [header_beat(9, 0, seq=0x777)])], before_descriptor(107))
+    insert([Packet("idle", 0, [header_beat(0, 3)])], before_descriptor(104))
+
+    packets = list(legal)
+    for position, insertion in sorted(inserts, key=lambda entry: entry[0], reverse=True):
+        packets[position:position] = insertion
+
+    case = Case("order", packets, builder.files, legal=legal)
+    case.order_errors = sorted([103, 105, 109, early, held + 1, 0, 118, 0x777])
+    return case
+
+
+def joined_block_file(raw, piece=8192):
+    # Pieces compressed on their own and sent in one dynamic block, so a chunk
+    # starts inside the block without reaching an earlier chunk.
+    tokens = []
+    for start in range(0, len(raw), piece):
+        part, output = file_tokens(zlib_raw(raw[start:start + piece]))
+        assert output == raw[start:start + piece]
+        tokens += part
+    writer = BitWriter()
+    write_dynamic_block(writer, tokens, True)
+    compressed = writer.finish()
+    assert zlib.decompress(compressed, -15) == raw
+    return compressed
+
+
+def runs_tokens(rng, size):
+    # Text with copies from 9,000 to 20,000 bytes back, each followed at once
+    # by runs of distance 1, 5 and 8 whose sources overlap the far copy.
+    tokens  = []
+    output  = bytearray()
+
+    def emit(token):
+        tokens.append(token)
+        if isinstance(token, int):
+            output.append(token)
+        else:
+            for _ in range(token[0]):
+                output.append(output[-token[1]])
+
+    text = english_text(rng, size)
+    for value in text[:20000]:
+        emit(value)
+    while len(output) < size:
+        for value in text[len(output) % 40000:len(output) % 40000 + rng.randint(200, 900)]:
+            emit(value)
+        emit((rng.randint(12, 40), rng.randint(9000, 20000)))
+        emit((rng.randint(3, 258), 1))
+        emit((rng.randint(10, 60), 5))
+        emit((rng.randint(8, 80), 8))
+    # a run of one byte longer than two chunks, for count saturation
+    for _ in range(17000):
+        emit(ord("z"))
+    for _ in range(20):
+        emit((258, 1))
+    for value in b" end of runs\n":
+        emit(value)
+    return tokens, bytes(output)
+
+
+def runs_file(seed, size):
+    rng = random.Random(seed)
+    tokens, raw = runs_tokens(rng, size)
+    writer = BitWriter()
+    groups = split_tokens(tokens, [12000, 12000, 12000, 12000, 12000])
+    for number, group in enumerate(groups):
+        write_dynamic_block(writer, group, number == len(groups) - 1)
+    compressed = writer.finish()
+    assert zlib.decompress(compressed, -15) == raw
+    return raw, compressed
+
+
+def case_backref_runs():
+    raw, compressed = runs_file(13, 7 * 8192)
+    builder = StreamBuilder(0)
+    builder.pattern(compile_literals(["zzz", "ee", "  "]))
+    builder.add_file(compressed, raw)
+    return build_case("backref_runs", builder)
+
+
+# ----------------------------------------------------------------------------
+# Lane-level cases
+# ----------------------------------------------------------------------------
+
+@dataclasses.dataclass
+class LaneChunk:
+    descriptor: object
+    beats:      list
+    history:    list
+    expected:   bytes
+
+
+def lane_chunks(compressed, numbers, history=False, change=None):
+    index  = index_file(compressed)
+    chunks = split_file(index)
+    picked = []
+    for number in numbers:
+        chunk = chunks[number]
+        earlier = []
+        if history:
+            earlier = [HistoryChunk(index.output[other.out_start:other.out_start + other.out_len], True)
+                       for other in chunks[:number]]
+        lane = LaneChunk(chunk.descriptor(), chunk_beats(index, chunk), earlier,
+                         index.output[chunk.out_start:chunk.out_start + chunk.out_len])
+        if change:
+            change(lane, index, chunk)
+        picked.append(lane)
+    return picked
+
+
+def lane_case(name, pattern, chunks):
+    case = Case(name, kind="lane")
+    case.lane_pattern = pattern
+    for number, chunk in enumerate(chunks):
+        chunk.descriptor.seq = 8 * number
+    case.lane_chunks = chunks
+    return case
+
+
+def case_lane_basic():
+    rng = random.Random(20)
+    chunks = []
+    raw = log_records(rng, 3 * 8192)
+    chunks += lane_chunks(zlib_raw(raw, flush_every=8192), [0, 1])
+    raw = base64_text(rng, 3 * 8192)
+    picked = lane_chunks(joined_block_file(raw), [1])
+    assert picked[0].descriptor.back_reach == 0 and picked[0].descriptor.hdr_bits > 3
+    chunks += picked
+    raw = log_records(rng, 2 * 8192 - 1000)
+    chunks += lane_chunks(zlib_raw(raw, strategy=zlib.Z_FIXED, flush_every=8192), [0, 1])
+
+    # the first bytes finish a match only from some start states
+    raw = b"ROR,500," + log_records(rng, 5000)
+    chunks += lane_chunks(zlib_raw(raw), [0])
+    return lane_case("lane_basic", compile_literals(["ERROR", ",500,"]), chunks)
+
+
+def case_lane_local_overlap():
+    raw, compressed = runs_file(21, 4 * 8192)
+    chunks = lane_chunks(compressed, [2, 3], history=True)
+    rng = random.Random(21)
+    raw = log_records(rng, 3 * 8192)
+    chunks += lane_chunks(zlib_raw(raw), [2], history=True)
+    assert all(chunk.descriptor.back_reach > 0 for chunk in chunks)
+    return lane_case("lane_local_overlap", compile_literals(["zzz", "ERROR"]), chunks)
+
+
+def case_lane_odd():
+    rng = random.Random(22)
+    raw, compressed, lengths = odd_file(rng, 4)
+    chunks = lane_chunks(compressed, [0, 1, 2, 3])
+    assert [chunk.descriptor.out_len for chunk in chunks] == lengths
+    return lane_case("lane_odd", compile_literals(["END;"]), chunks)
+
+
+def case_lane_errors():
+    rng = random.Random(23)
+    raw = log_records(rng, 4 * 8192)
+    compressed = zlib_raw(raw, strategy=zlib.Z_FIXED, flush_every=8192)
+    index  = index_file(compressed)
+    chunks = []
+
+    def bad_symbol(lane, index, chunk):
+        token = next(token for token in index.tokens if token.out >= chunk.out_start + 2000)
+        position = lane_bit(lane, chunk, token.bit)
+        overwrite_bits(lane.beats, position, reverse_bits(0b11000111, 8), 8)
+    chunks += lane_chunks(compressed, [0], change=bad_symbol)
+
+    def block_type(lane, index, chunk):
+        overwrite_bits(lane.beats, lane.descriptor.first_bit + 1, 0b11, 2)
+    chunks += lane_chunks(compressed, [1], change=block_type)
+
+    raw = english_text(rng, 3 * 8192)
+    compressed = zlib_raw(raw)
+
+    def short_header(lane, index, chunk):
+        lane.descriptor.hdr_bits  -= 7
+        lane.descriptor.back_reach = 0
+    picked = lane_chunks(compressed, [1], change=short_header)
+    assert picked[0].descriptor.hdr_bits > 300
+    chunks += picked
+
+    def over_subscribed(lane, index, chunk):
+        assert block_kind(index, chunk) == 2
+        start = 0 if lane.descriptor.hdr_bits else lane.descriptor.first_bit
+        overwrite_bits(lane.beats, start + 17, 0b001001001, 9)
+        lane.descriptor.back_reach = 0
+    chunks += lane_chunks(compressed, [2], change=over_subscribed)
+
+    def reach_zero(lane, index, chunk):
+        assert lane.descriptor.back_reach > 0
+        lane.descriptor.back_reach = 0
+    chunks += lane_chunks(compressed, [1], change=reach_zero)
+
+    def truncate(lane, index, chunk):
+        lane.beats = lane.beats[:-2]
+    chunks += lane_chunks(zlib_raw(raw[:6000]), [0], change=truncate)
+
+    raw = log_records(rng, 8192)
+    chunks += lane_chunks(zlib_raw(raw), [0])
+    return lane_case("lane_errors", compile_literals(["ERROR", "river"]), chunks)
+
+
+def lane_bit(lane, chunk, file_bit):
+    return BEAT_BITS * lane.descriptor.header_beats + file_bit - BEAT_BITS * (chunk.start_bit // BEAT_BITS)
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+TOP_CASES = [case_workload, case_english, case_literal_heavy, case_no_flush, case_stored, case_fixed,
+             case_max_header, case_bad_header_len, case_odd_length, case_multi_file, case_errors,
+             case_order, case_backref_runs]
+LANE_CASES = [case_lane_basic, case_lane_local_overlap, case_lane_odd, case_lane_errors]
+
+
+@dataclasses.dataclass
+class TopVectors:
+    stream:  list
+    records: list
+    bytes:   int
+
+
+def top_vectors(case):
+    beats   = case.beats
+    model   = ScannerModel()
+    records = model.run(beats)
+    total   = sum(result.descriptor.out_len for result in model.results)
+    return TopVectors(beats, records, total)
+
+
+@dataclasses.dataclass
+class LaneVectors:
+    feed:      list
+    summaries: list
+    words:     list
+
+
+def lane_vectors(case):
+    feed = []
+    pattern_beats = case.lane_pattern.pack()
+    for number, beat in enumerate(pattern_beats):
+        feed.append((2 | (int(number == len(pattern_beats) - 1) << 2), beat))
+    summaries = []
+    words     = []
+    for chunk in case.lane_chunks:
+        feed.append((0, chunk.descriptor.pack(with_seq=True)))
+        for number, beat in enumerate(chunk.beats):
+            feed.append((1 | (int(number == len(chunk.beats) - 1) << 2), beat))
+        decode = decode_chunk(chunk.descriptor, chunk.beats, chunk.history)
+        summaries.extend(lane_summary(decode, case.lane_pattern))
+        padded = decode.data + bytes(8192 - len(decode.data))
+        words.extend(int.from_bytes(padded[offset:offset + 8], "little") for offset in range(0, 8192, 8))
+    return LaneVectors(feed, summaries, words)
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def write_case(case, directory):
+    if case.kind == "lane":
+        vectors = lane_vectors(case)
+        write_lines(os.path.join(directory, f"{case.name}.lane.hex"),
+                    [f"{flags:x}{beat:032x}" for flags, beat in vectors.feed])
+        write_lines(os.path.join(directory, f"{case.name}.lane_summary.hex"),
+                    [f"{word:012x}" for word in vectors.summaries])
+        write_lines(os.path.join(directory, f"{case.name}.lane_bytes.hex"),
+                    [f"{word:016x}" for word in vectors.words])
+        write_lines(os.path.join(directory, f"{case.name}.lane_sizes.hex"),
+                    [f"{len(vectors.feed):x}", f"{len(case.lane_chunks):x}"])
+        total = sum(chunk.descriptor.out_len for chunk in case.lane_chunks)
+        return case.name, len(vectors.feed), len(case.lane_chunks), total
+
+    vectors = top_vectors(case)
+    write_lines(os.path.join(directory, f"{case.name}.stream.hex"), [f"{beat:032x}" for beat in vectors.stream])
+    write_lines(os.path.join(directory, f"{case.name}.results.hex"), [f"{word:016x}" for word in vectors.records])
+    write_lines(os.path.join(directory, f"{case.name}.info"),
+                [f"beats {len(vectors.stream)} records {len(vectors.records)} bytes {vectors.bytes}"])
+    write_lines(os.path.join(directory, f"{case.name}.sizes.hex"),
+                [f"{len(vectors.stream):x}", f"{len(vectors.records):x}", f"{vectors.bytes:x}"])
+    return case.name, len(vectors.stream), len(vectors.records), vectors.bytes
+
+
+CONTENTS = {
+    "workload":           "log and CSV records, full flush every 8,192 bytes, self-contained chunks",
+    "english":            "English-like text, dynamic blocks, no flush",
+    "literal_heavy":      "base64 text, few copies, literal codes too long to pair",
+    "no_flush":           "log and CSV records without flush, chunks sent whole",
+    "stored":             "stored blocks, a chunk inside one, a block across chunks",
+    "fixed":              "fixed-Huffman blocks",
+    "max_header":         "dynamic headers of 2,286 bits carried in 18 beats",
+    "bad_header_len":     "carried headers longer than hdr_bits",
+    "odd_length":         "odd chunk lengths, match on each last byte, segments of 1 to 8 beats",
+    "multi_file":         "four files, pattern reload, seq from 4,090 across the 12-bit wrap",
+    "errors":             "no pattern, bad codes, bad headers, index errors, truncated chunk",
+    "order":              "each dealing rule broken once, then the chunk sent again",
+    "backref_runs":       "runs of distance 1, 5 and 8 behind far copies, count saturation",
+    "lane_basic":         "flushed, carried-header and fixed chunks, matches that depend on the start state",
+    "lane_local_overlap": "far copies and local copies that read them (back_reach above 0)",
+    "lane_odd":           "odd chunk lengths with a match on the last byte",
+    "lane_errors":        "bad codes, bad headers, index error, truncated chunk, then a good chunk",
+}
+
+
+def write_readme(directory, rows):
+    top  = [row for row in rows if not row[0].startswith("lane_")]
+    lane = [row for row in rows if row[0].startswith("lane_")]
+    lines = [
+        "Test vectors",
+        "============",
+        "",
+        "The files in this folder are generated by ``model/gen_vectors.py`` from data that the",
+        "generator makes itself with fixed random seeds, compressed by zlib or by the generator's",
+        "own Deflate writer. They must not be edited by hand. To rebuild them, run the generator",
+        "from the repository root::",
+        "",
+        "    python3 model/gen_vectors.py",
+        "",
+        "The tests in ``model/test_model.py`` fail when these files differ from the generator's",
+        "output. The file formats are those of the Interface specification, section 7.",
+        "",
+        "1. Top-level cases",
+        "------------------",
+        "",
+        "Each case has a stream file, a results file, an info line and a sizes file. Bytes is the",
+        "sum of out_len over the chunks that get an in-order record. The cases are listed below.",
+        "",
+    ]
+    lines += rst_table(["Case", "Beats", "Records", "Bytes", "Content"],
+                       [[name, str(beats), str(records), str(total), CONTENTS[name]]
+                        for name, beats, records, total in top])
+    lines += [
+        "",
+        "2. Lane-level cases",
+        "-------------------",
+        "",
+        "Each case has a feed file, a summary file (16 start states a chunk), a bytes file",
+        "(1,024 words a chunk) and a sizes file. The cases are listed below.",
+        "",
+    ]
+    lines += rst_table(["Case", "Beats", "Chunks", "Bytes", "Content"],
+                       [[name, str(beats), str(chunks), str(total), CONTENTS[name]]
+                        for name, beats, chunks, total in lane])
+    write_lines(os.path.join(directory, "README.rst"), lines)
+
+
+def rst_table(header, rows):
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    rule   = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
+
+
+def main_directory(directory, names=()):
+    os.makedirs(directory, exist_ok=True)
+    rows = []
+    for builder in TOP_CASES + LANE_CASES:
+        name = builder.__name__[len("case_"):]
+        if names and name not in names:
+            continue
+        rows.append(write_case(builder(), directory))
+    if not names:
+        write_readme(directory, rows)
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the scanner test vectors")
+    parser.add_argument("--directory", default=CASE_DIRECTORY)
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+    for name, beats, count, total in main_directory(arguments.directory, arguments.cases):
+        print(f"{name:<20} beats {beats:6d} records or chunks {count:3d} bytes {total:7d}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

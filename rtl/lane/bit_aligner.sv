@@ -1,0 +1,96 @@
+// ----------------------------------------------------------------------------
+// bit_aligner.sv  64-bit look-ahead over the chunk's segment beats
+// ----------------------------------------------------------------------------
+module bit_aligner (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         chunk_clear,
+  input  logic         chunk_open,
+  input  logic         flush,
+  output logic         flush_done,
+
+  input  logic         head_valid,
+  input  logic [1:0]   head_kind,
+  input  logic         head_last,
+  input  logic [127:0] head_data,
+  output logic         head_pop,
+
+  input  logic [5:0]   consume,
+  input  logic         seek,
+  input  logic [19:0]  seek_position,
+
+  output logic [63:0]  look,
+  output logic         enough,
+  output logic         ended,
+  output logic [8:0]   available,
+  output logic [19:0]  position
+);
+
+  // --------------------------------------------------------------------------
+  // Two-beat ring
+  // --------------------------------------------------------------------------
+  // Bits [read_position, write_position) are valid. A seek may move the read
+  // position past the loaded beats, so fill is signed and beats that end
+  // before the read position are loaded and passed over.
+
+  logic [127:0]       slot_low;
+  logic [127:0]       slot_high;
+  logic [19:0]        read_position;
+  logic [19:0]        write_position;
+  logic signed [20:0] fill;
+  logic               last_loaded;
+
+  logic               load;
+  logic               discard;
+  logic [19:0]        write_next;
+  logic [255:0]       ring;
+  logic [319:0]       extended;
+
+  assign load       = chunk_open && !last_loaded && head_valid && (head_kind == 2'd1) && (fill <= 21'sd128);
+  assign discard    = flush && !last_loaded && head_valid && (head_kind == 2'd1);
+  assign head_pop   = load || discard;
+  assign write_next = write_position + (load ? 20'd128 : 20'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || chunk_clear) begin
+      read_position  <= '0;
+      write_position <= '0;
+      fill           <= '0;
+      last_loaded    <= 1'b0;
+    end else begin
+      if (load) begin
+        if (write_position[7]) begin
+          slot_high <= head_data;
+        end else begin
+          slot_low  <= head_data;
+        end
+      end
+      if (head_pop) begin
+        last_loaded <= head_last;
+      end
+      write_position <= write_next;
+      if (seek) begin
+        read_position <= seek_position;
+        fill          <= $signed({1'b0, write_next}) - $signed({1'b0, seek_position});
+      end else begin
+        read_position <= read_position + {14'b0, consume};
+        fill          <= fill + (load ? 21'sd128 : 21'sd0) - $signed({15'b0, consume});
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Look-ahead
+  // --------------------------------------------------------------------------
+
+  assign ring      = {slot_high, slot_low};
+  assign extended  = {ring[63:0], ring};
+  assign look      = 64'(extended >> read_position[7:0]);
+  assign ended     = last_loaded;
+  assign enough    = last_loaded || (fill >= 21'sd64);
+  assign available = (fill < 21'sd0) ? 9'd0 : ((fill > 21'sd511) ? 9'd511 : fill[8:0]);
+  assign position  = read_position;
+  assign flush_done = last_loaded;
+
+endmodule

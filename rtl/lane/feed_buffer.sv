@@ -1,0 +1,108 @@
+// ----------------------------------------------------------------------------
+// feed_buffer.sv  Lane input FIFO of 16 beats with credit return
+// ----------------------------------------------------------------------------
+module feed_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         feed_valid,
+  input  logic [1:0]   feed_kind,
+  input  logic         feed_last,
+  input  logic [127:0] feed_data,
+  output logic         feed_credit,
+
+  output logic         head_valid,
+  output logic [1:0]   head_kind,
+  output logic         head_last,
+  output logic [127:0] head_data,
+  input  logic         head_pop,
+
+  output logic         pat_valid,
+  input  logic         pat_ready,
+  output logic         pat_first,
+  output logic         pat_last,
+  output logic [127:0] pat_data
+);
+
+  localparam logic [1:0] KIND_PATTERN = 2'd2;
+  localparam logic [1:0] KIND_UNUSED  = 2'd3;
+
+  // --------------------------------------------------------------------------
+  // Port registers
+  // --------------------------------------------------------------------------
+
+  logic         input_valid;
+  logic [1:0]   input_kind;
+  logic         input_last;
+  logic [127:0] input_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= feed_valid;
+    end
+    input_kind <= feed_kind;
+    input_last <= feed_last;
+    input_data <= feed_data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Beat storage
+  // --------------------------------------------------------------------------
+  // The sender holds at most 16 credits, so the FIFO never overflows.
+
+  logic [15:0][1:0]   entry_kind;
+  logic [15:0]        entry_last;
+  logic [15:0][127:0] entry_data;
+  logic [3:0]         write_pointer;
+  logic [3:0]         read_pointer;
+  logic [4:0]         count;
+  logic               occupied;
+  logic               drop;
+  logic               pattern_pop;
+  logic               pop;
+
+  assign occupied    = (count != 5'd0);
+  assign head_kind   = entry_kind[read_pointer];
+  assign head_last   = entry_last[read_pointer];
+  assign head_data   = entry_data[read_pointer];
+  assign head_valid  = occupied && (head_kind != KIND_PATTERN) && (head_kind != KIND_UNUSED);
+  assign drop        = occupied && (head_kind == KIND_UNUSED);
+  assign pat_valid   = occupied && (head_kind == KIND_PATTERN);
+  assign pat_last    = head_last;
+  assign pat_data    = head_data;
+  assign pattern_pop = pat_valid && pat_ready;
+  assign pop         = (head_valid && head_pop) || pattern_pop || drop;
+
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      entry_kind[write_pointer] <= input_kind;
+      entry_last[write_pointer] <= input_last;
+      entry_data[write_pointer] <= input_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+      feed_credit   <= 1'b0;
+      pat_first     <= 1'b1;
+    end else begin
+      if (input_valid) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      count       <= count + {4'b0, input_valid} - {4'b0, pop};
+      feed_credit <= pop;
+      if (pattern_pop) begin
+        pat_first <= pat_last;
+      end
+    end
+  end
+
+endmodule

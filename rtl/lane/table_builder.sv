@@ -1,0 +1,563 @@
+// ----------------------------------------------------------------------------
+// table_builder.sv  Canonical code limits and first-level decode tables
+// ----------------------------------------------------------------------------
+module table_builder (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             build_start,
+  input  logic             build_fixed,
+  output logic             build_done,
+  output logic             build_error,
+  output logic             fixed_loaded,
+
+  input  logic [3:0]       store_length,
+  output logic             store_shift,
+  input  logic [15:1][8:0] literal_count,
+  input  logic [15:1][5:0] distance_count,
+
+  input  logic             read_enable,
+  input  logic [7:0]       read_index,
+  output logic [27:0]      literal_entry_low,
+  output logic [27:0]      literal_entry_high,
+  output logic [27:0]      distance_entry,
+
+  input  logic [14:0]      long_bits,
+  input  logic             long_distance,
+  output logic [27:0]      long_entry
+);
+
+  // --------------------------------------------------------------------------
+  // Entry format
+  // --------------------------------------------------------------------------
+  // [4:0] bits taken (code and extra bits), [8:5] extra bit count or, for two
+  // literals, the first code length, [11:9] kind, [27:12] value.
+
+  localparam logic [2:0] KIND_LITERAL  = 3'd0;
+  localparam logic [2:0] KIND_PAIR     = 3'd1;
+  localparam logic [2:0] KIND_LENGTH   = 3'd2;
+  localparam logic [2:0] KIND_DISTANCE = 3'd3;
+  localparam logic [2:0] KIND_END      = 3'd4;
+  localparam logic [2:0] KIND_LONG     = 3'd5;
+  localparam logic [2:0] KIND_INVALID  = 3'd6;
+
+  localparam logic [2:0] STATE_IDLE   = 3'd0;
+  localparam logic [2:0] STATE_LIMITS = 3'd1;
+  localparam logic [2:0] STATE_SORT   = 3'd2;
+  localparam logic [2:0] STATE_FILL   = 3'd3;
+  localparam logic [2:0] STATE_DRAIN  = 3'd4;
+
+  // --------------------------------------------------------------------------
+  // Symbol tables
+  // --------------------------------------------------------------------------
+
+  // highest index first
+  localparam logic [28:0][8:0] LENGTH_BASE = {9'd258, 9'd227, 9'd195, 9'd163, 9'd131, 9'd115,  9'd99,  9'd83,  9'd67,  9'd59,
+                                               9'd51,  9'd43,  9'd35,  9'd31,  9'd27,  9'd23,  9'd19,  9'd17,  9'd15,  9'd13,
+                                               9'd11,  9'd10,   9'd9,   9'd8,   9'd7,   9'd6,   9'd5,   9'd4,   9'd3};
+  localparam logic [28:0][2:0] LENGTH_EXTRA = {3'd0, 3'd5, 3'd5, 3'd5, 3'd5, 3'd4, 3'd4, 3'd4, 3'd4, 3'd3, 3'd3, 3'd3, 3'd3, 3'd2, 3'd2,
+                                               3'd2, 3'd2, 3'd1, 3'd1, 3'd1, 3'd1, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0};
+  localparam logic [29:0][14:0] DISTANCE_BASE = {15'd24577, 15'd16385, 15'd12289,  15'd8193,  15'd6145,  15'd4097,  15'd3073,  15'd2049,
+                                                  15'd1537,  15'd1025,   15'd769,   15'd513,   15'd385,   15'd257,   15'd193,   15'd129,
+                                                    15'd97,    15'd65,    15'd49,    15'd33,    15'd25,    15'd17,    15'd13,     15'd9,
+                                                     15'd7,     15'd5,     15'd4,     15'd3,     15'd2,     15'd1};
+  localparam logic [29:0][3:0] DISTANCE_EXTRA = {4'd13, 4'd13, 4'd12, 4'd12, 4'd11, 4'd11, 4'd10, 4'd10,  4'd9,  4'd9,  4'd8,  4'd8,  4'd7,  4'd7,  4'd6,
+                                                  4'd6,  4'd5,  4'd5,  4'd4,  4'd4,  4'd3,  4'd3,  4'd2,  4'd2,  4'd1,  4'd1,  4'd0,  4'd0,  4'd0,  4'd0};
+
+  // --------------------------------------------------------------------------
+  // Entry construction
+  // --------------------------------------------------------------------------
+
+  function automatic logic [27:0] literal_length_entry(input logic [3:0] code_length,
+                                                       input logic [8:0] symbol,
+                                                       input logic       not_found);
+    logic [27:0] entry;
+    logic [4:0]  length_index;
+    entry        = '0;
+    length_index = 5'(symbol - 9'd257);
+    if (code_length == 4'd0) begin
+      entry[11:9]  = not_found ? KIND_INVALID : KIND_LONG;
+    end else if (symbol < 9'd256) begin
+      entry[4:0]   = {1'b0, code_length};
+      entry[11:9]  = KIND_LITERAL;
+      entry[19:12] = symbol[7:0];
+    end else if (symbol == 9'd256) begin
+      entry[4:0]   = {1'b0, code_length};
+      entry[11:9]  = KIND_END;
+    end else if (symbol <= 9'd285) begin
+      entry[4:0]   = {1'b0, code_length} + {2'b00, LENGTH_EXTRA[length_index]};
+      entry[8:5]   = {1'b0, LENGTH_EXTRA[length_index]};
+      entry[11:9]  = KIND_LENGTH;
+      entry[20:12] = LENGTH_BASE[length_index];
+    end else begin
+      entry[11:9]  = KIND_INVALID;
+    end
+    return entry;
+  endfunction
+
+  function automatic logic [27:0] pair_entry(input logic [3:0] first_length,
+                                             input logic [7:0] first_symbol,
+                                             input logic [3:0] second_length,
+                                             input logic [7:0] second_symbol);
+    logic [27:0] entry;
+    entry        = '0;
+    entry[4:0]   = {1'b0, first_length} + {1'b0, second_length};
+    entry[8:5]   = first_length;
+    entry[11:9]  = KIND_PAIR;
+    entry[19:12] = first_symbol;
+    entry[27:20] = second_symbol;
+    return entry;
+  endfunction
+
+  function automatic logic [27:0] distance_table_entry(input logic [3:0] code_length,
+                                                       input logic [4:0] symbol,
+                                                       input logic       not_found);
+    logic [27:0] entry;
+    entry = '0;
+    if (code_length == 4'd0) begin
+      entry[11:9]  = not_found ? KIND_INVALID : KIND_LONG;
+    end else if (symbol >= 5'd30) begin
+      entry[11:9]  = KIND_INVALID;
+    end else begin
+      entry[4:0]   = {1'b0, code_length} + {1'b0, DISTANCE_EXTRA[symbol]};
+      entry[8:5]   = DISTANCE_EXTRA[symbol];
+      entry[11:9]  = KIND_DISTANCE;
+      entry[26:12] = DISTANCE_BASE[symbol];
+    end
+    return entry;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Canonical decode helpers
+  // --------------------------------------------------------------------------
+
+  // Smallest length whose limit, left-justified to 9 bits, lies above the code.
+  // Limits are non-decreasing in the justified form for any valid code.
+  function automatic logic [3:0] short_length(input logic [8:0]        code,
+                                              input logic [15:1][15:0] limit,
+                                              input int                longest);
+    logic [3:0] length;
+    length = 4'd0;
+    for (int bits = 9; bits >= 1; bits--) begin
+      if (bits <= longest) begin
+        if ({1'b0, code} < (limit[bits][9:0] << (9 - bits))) begin
+          length = 4'(bits);
+        end
+      end
+    end
+    return length;
+  endfunction
+
+  function automatic logic [3:0] full_length(input logic [14:0]       code,
+                                             input logic [15:1][15:0] limit);
+    logic [3:0] length;
+    length = 4'd0;
+    for (int bits = 15; bits >= 1; bits--) begin
+      if ({1'b0, code} < (limit[bits] << (15 - bits))) begin
+        length = 4'(bits);
+      end
+    end
+    return length;
+  endfunction
+
+  function automatic logic [8:0] literal_rank(input logic [8:0]       code,
+                                              input logic [3:0]       length,
+                                              input logic [15:1][8:0] offset);
+    logic [8:0] rank;
+    rank = '0;
+    for (int bits = 1; bits <= 9; bits++) begin
+      if (length == 4'(bits)) begin
+        rank = offset[bits] + (code >> (9 - bits));
+      end
+    end
+    return rank;
+  endfunction
+
+  function automatic logic [4:0] distance_rank(input logic [8:0]       code,
+                                               input logic [3:0]       length,
+                                               input logic [15:1][4:0] offset);
+    logic [4:0] rank;
+    rank = '0;
+    for (int bits = 1; bits <= 6; bits++) begin
+      if (length == 4'(bits)) begin
+        rank = offset[bits] + 5'(code >> (9 - bits));
+      end
+    end
+    return rank;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Control
+  // --------------------------------------------------------------------------
+
+  logic [2:0]  state;
+  logic        build_busy;
+  logic [8:0]  counter;
+  logic        error_seen;
+  logic        fixed_build;
+
+  logic [16:0] literal_code;
+  logic [8:0]  literal_base;
+  logic [16:0] distance_code;
+  logic [5:0]  distance_base;
+
+  logic [15:1][15:0] literal_limit;
+  logic [15:1][8:0]  literal_offset;
+  logic [15:1][8:0]  literal_next;
+  logic [15:1][15:0] distance_limit;
+  logic [15:1][4:0]  distance_offset;
+  logic [15:1][5:0]  distance_next;
+
+  logic [287:0][8:0] literal_list;
+  logic [31:0][4:0]  distance_list;
+
+  logic [16:0] literal_sum;
+  logic [16:0] distance_sum;
+  logic        literal_one_length;
+  logic        distance_one_length;
+  logic        distance_empty;
+  logic        limit_error;
+
+  always_comb begin
+    literal_sum         = literal_code + 17'(literal_count[counter[3:0]]);
+    distance_sum        = distance_code + 17'(distance_count[counter[3:0]]);
+    literal_one_length  = 1'b1;
+    distance_one_length = 1'b1;
+    distance_empty      = (distance_count[1] == 6'd0);
+    for (int bits = 2; bits <= 15; bits++) begin
+      if (literal_count[bits] != 9'd0) begin
+        literal_one_length = 1'b0;
+      end
+      if (distance_count[bits] != 6'd0) begin
+        distance_one_length = 1'b0;
+        distance_empty      = 1'b0;
+      end
+    end
+
+    // Incomplete codes are accepted only for a single code of length 1
+    limit_error = 1'b0;
+    if (literal_sum > (17'd1 << counter[3:0])) begin
+      limit_error = 1'b1;
+    end
+    if (distance_sum > (17'd1 << counter[3:0])) begin
+      limit_error = 1'b1;
+    end
+    if (counter[3:0] == 4'd15) begin
+      if (literal_sum != 17'h08000 && !literal_one_length) begin
+        limit_error = 1'b1;
+      end
+      if (distance_sum != 17'h08000 && !distance_one_length && !distance_empty) begin
+        limit_error = 1'b1;
+      end
+    end
+  end
+
+  assign build_busy  = (state != STATE_IDLE);
+  assign store_shift = (state == STATE_SORT);
+
+  // --------------------------------------------------------------------------
+  // Fill pipeline, lit/len two entries a cycle, distance one
+  // --------------------------------------------------------------------------
+
+  logic        issue;
+  logic [8:0]  even_code;
+  logic [8:0]  odd_code;
+  logic [8:0]  distance_fill_code;
+
+  logic        a_valid;
+  logic [7:0]  a_count;
+  logic [3:0]  a_first_length;
+  logic [3:0]  a_odd_length;
+  logic [8:0]  a_first_rank;
+  logic [8:0]  a_odd_rank;
+  logic [8:0]  a_second_code;
+  logic [8:0]  a_odd_second_code;
+  logic        a_distance_valid;
+  logic [3:0]  a_distance_length;
+  logic [4:0]  a_distance_rank;
+
+  logic        b_valid;
+  logic [7:0]  b_count;
+  logic [3:0]  b_first_length;
+  logic [3:0]  b_odd_length;
+  logic [8:0]  b_first_symbol;
+  logic [8:0]  b_odd_rank;
+  logic [3:0]  b_second_length;
+  logic [3:0]  b_odd_second_length;
+  logic [8:0]  b_second_rank;
+  logic [8:0]  b_odd_second_rank;
+  logic        b_distance_valid;
+  logic [27:0] b_distance_entry;
+
+  logic        write_valid;
+  logic [7:0]  write_address;
+  logic [27:0] write_low;
+  logic [27:0] write_high;
+  logic        distance_write_valid;
+  logic [5:0]  distance_write_address;
+  logic [27:0] distance_write_entry;
+
+  logic [3:0]  long_length;
+  logic [8:0]  long_rank;
+  logic        long_is_distance;
+
+  logic [8:0]  port_a_index;
+  logic [8:0]  port_a_symbol;
+  logic [8:0]  port_b_symbol;
+  logic [8:0]  port_c_symbol;
+  logic        shared_first;
+
+  logic [3:0]  second_length;
+  logic [3:0]  odd_second_length;
+  logic [27:0] even_entry;
+  logic [27:0] odd_entry;
+  logic [3:0]  odd_first_length;
+  logic [8:0]  odd_first_symbol;
+
+  assign issue              = (state == STATE_FILL);
+  assign even_code          = {counter[7:0], 1'b0};
+  assign odd_code           = {counter[7:0], 1'b1};
+  assign distance_fill_code = {counter[5:0], 3'b000};
+
+  // list ports
+  assign port_a_index  = build_busy ? a_first_rank : long_rank;
+  assign port_a_symbol = literal_list[port_a_index];
+  assign shared_first  = (b_first_length != 4'd0) && (b_first_length <= 4'd8);
+  assign port_b_symbol = literal_list[shared_first ? b_second_rank : b_odd_rank];
+  assign port_c_symbol = literal_list[b_odd_second_rank];
+
+  // stage C entries
+  always_comb begin
+    odd_first_length = shared_first ? b_first_length : b_odd_length;
+    odd_first_symbol = shared_first ? b_first_symbol : port_b_symbol;
+    even_entry       = literal_length_entry(b_first_length, b_first_symbol, 1'b0);
+    odd_entry        = literal_length_entry(odd_first_length, odd_first_symbol, 1'b0);
+    if (shared_first && b_first_symbol < 9'd256) begin
+      if (b_second_length != 4'd0 && {1'b0, b_first_length} + {1'b0, b_second_length} <= 5'd9 && port_b_symbol < 9'd256) begin
+        even_entry = pair_entry(b_first_length, b_first_symbol[7:0], b_second_length, port_b_symbol[7:0]);
+      end
+      if (b_odd_second_length != 4'd0 && {1'b0, b_first_length} + {1'b0, b_odd_second_length} <= 5'd9 && port_c_symbol < 9'd256) begin
+        odd_entry  = pair_entry(b_first_length, b_first_symbol[7:0], b_odd_second_length, port_c_symbol[7:0]);
+      end
+    end
+  end
+
+  assign second_length     = short_length(a_second_code, literal_limit, 9);
+  assign odd_second_length = short_length(a_odd_second_code, literal_limit, 9);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid              <= 1'b0;
+      a_distance_valid     <= 1'b0;
+      b_valid              <= 1'b0;
+      b_distance_valid     <= 1'b0;
+      write_valid          <= 1'b0;
+      distance_write_valid <= 1'b0;
+    end else begin
+      // stage A, lengths and ranks of the first codes
+      a_valid           <= issue;
+      a_count           <= counter[7:0];
+      a_first_length    <= short_length(even_code, literal_limit, 9);
+      a_odd_length      <= short_length(odd_code, literal_limit, 9);
+      a_first_rank      <= literal_rank(even_code, short_length(even_code, literal_limit, 9), literal_offset);
+      a_odd_rank        <= literal_rank(odd_code, short_length(odd_code, literal_limit, 9), literal_offset);
+      a_second_code     <= even_code << short_length(even_code, literal_limit, 9);
+      a_odd_second_code <= odd_code << short_length(even_code, literal_limit, 9);
+      a_distance_valid  <= issue && (counter < 9'd64);
+      a_distance_length <= short_length(distance_fill_code, distance_limit, 6);
+      a_distance_rank   <= distance_rank(distance_fill_code, short_length(distance_fill_code, distance_limit, 6), distance_offset);
+
+      // stage B, first symbols and second codes
+      b_valid             <= a_valid;
+      b_count             <= a_count;
+      b_first_length      <= a_first_length;
+      b_odd_length        <= a_odd_length;
+      b_first_symbol      <= port_a_symbol;
+      b_odd_rank          <= a_odd_rank;
+      b_second_length     <= second_length;
+      b_odd_second_length <= odd_second_length;
+      b_second_rank       <= literal_rank(a_second_code, second_length, literal_offset);
+      b_odd_second_rank   <= literal_rank(a_odd_second_code, odd_second_length, literal_offset);
+      b_distance_valid    <= a_distance_valid;
+      b_distance_entry    <= distance_table_entry(a_distance_length, distance_list[a_distance_rank], 1'b0);
+
+      // stage C, table writes at the bit-reversed index
+      write_valid            <= b_valid;
+      write_address          <= {<<{b_count}};
+      write_low              <= even_entry;
+      write_high             <= odd_entry;
+      distance_write_valid   <= b_distance_valid;
+      distance_write_address <= {<<{b_count[5:0]}};
+      distance_write_entry   <= b_distance_entry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Long codes, canonical compare then list read one cycle later
+  // --------------------------------------------------------------------------
+
+  logic [14:0] long_code;
+  logic [3:0]  long_length_next;
+
+  always_comb begin
+    long_code        = {<<{long_bits}};
+    long_length_next = long_distance ? full_length(long_code, distance_limit) : full_length(long_code, literal_limit);
+  end
+
+  always_ff @(posedge clk) begin
+    long_length      <= long_length_next;
+    long_is_distance <= long_distance;
+    long_rank        <= '0;
+    for (int bits = 1; bits <= 15; bits++) begin
+      if (long_length_next == 4'(bits)) begin
+        if (long_distance) begin
+          long_rank <= {4'b0, distance_offset[bits] + 5'(long_code >> (15 - bits))};
+        end else begin
+          long_rank <= literal_offset[bits] + 9'(long_code >> (15 - bits));
+        end
+      end
+    end
+  end
+
+  assign long_entry = long_is_distance ? distance_table_entry(long_length, distance_list[long_rank[4:0]], 1'b1)
+                                       : literal_length_entry(long_length, port_a_symbol, 1'b1);
+
+  // --------------------------------------------------------------------------
+  // Build sequence
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= STATE_IDLE;
+      counter      <= '0;
+      error_seen   <= 1'b0;
+      fixed_build  <= 1'b0;
+      fixed_loaded <= 1'b0;
+      build_done   <= 1'b0;
+      build_error  <= 1'b0;
+    end else begin
+      build_done  <= 1'b0;
+      build_error <= 1'b0;
+      case (state)
+        STATE_IDLE: begin
+          if (build_start) begin
+            state         <= STATE_LIMITS;
+            counter       <= 9'd1;
+            error_seen    <= 1'b0;
+            fixed_build   <= build_fixed;
+            fixed_loaded  <= 1'b0;
+            literal_code  <= '0;
+            literal_base  <= '0;
+            distance_code <= '0;
+            distance_base <= '0;
+          end
+        end
+
+        // first code, limit and list offset of each length
+        STATE_LIMITS: begin
+          literal_limit[counter[3:0]]   <= literal_sum[15:0];
+          literal_offset[counter[3:0]]  <= literal_base - literal_code[8:0];
+          literal_next[counter[3:0]]    <= literal_base;
+          distance_limit[counter[3:0]]  <= distance_sum[15:0];
+          distance_offset[counter[3:0]] <= distance_base[4:0] - distance_code[4:0];
+          distance_next[counter[3:0]]   <= distance_base;
+          literal_code                  <= literal_sum << 1;
+          distance_code                 <= distance_sum << 1;
+          literal_base                  <= literal_base + literal_count[counter[3:0]];
+          distance_base                 <= distance_base + distance_count[counter[3:0]];
+          if (limit_error || error_seen) begin
+            error_seen <= 1'b1;
+          end
+          counter <= counter + 9'd1;
+          if (counter[3:0] == 4'd15) begin
+            counter <= '0;
+            if (limit_error || error_seen) begin
+              state       <= STATE_IDLE;
+              build_done  <= 1'b1;
+              build_error <= 1'b1;
+            end else begin
+              state <= STATE_SORT;
+            end
+          end
+        end
+
+        // counting sort of the code-length store into symbol lists
+        STATE_SORT: begin
+          if (store_length != 4'd0) begin
+            if (counter < 9'd288) begin
+              literal_list[literal_next[store_length]] <= counter;
+              literal_next[store_length]               <= literal_next[store_length] + 9'd1;
+            end else begin
+              distance_list[distance_next[store_length][4:0]] <= 5'(counter - 9'd288);
+              distance_next[store_length]                     <= distance_next[store_length] + 6'd1;
+            end
+          end
+          counter <= counter + 9'd1;
+          if (counter == 9'd319) begin
+            counter <= '0;
+            state   <= STATE_FILL;
+          end
+        end
+
+        STATE_FILL: begin
+          counter <= counter + 9'd1;
+          if (counter == 9'd255) begin
+            counter <= '0;
+            state   <= STATE_DRAIN;
+          end
+        end
+
+        STATE_DRAIN: begin
+          counter <= counter + 9'd1;
+          if (counter == 9'd3) begin
+            state        <= STATE_IDLE;
+            build_done   <= 1'b1;
+            fixed_loaded <= fixed_build;
+          end
+        end
+
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Table memories
+  // --------------------------------------------------------------------------
+
+  logic [31:0] literal_low_read;
+  logic [31:0] literal_high_read;
+
+  sram_256x32 literal_low_table (
+    .clk   (clk),
+    .ce    (write_valid | read_enable),
+    .we    (write_valid),
+    .addr  (write_valid ? write_address : read_index),
+    .wdata ({4'b0000, write_low}),
+    .rdata (literal_low_read)
+  );
+
+  sram_256x32 literal_high_table (
+    .clk   (clk),
+    .ce    (write_valid | read_enable),
+    .we    (write_valid),
+    .addr  (write_valid ? write_address : read_index),
+    .wdata ({4'b0000, write_high}),
+    .rdata (literal_high_read)
+  );
+
+  sram_64x28 distance_table (
+    .clk   (clk),
+    .ce    (distance_write_valid | read_enable),
+    .we    (distance_write_valid),
+    .addr  (distance_write_valid ? distance_write_address : read_index[5:0]),
+    .wdata (distance_write_entry),
+    .rdata (distance_entry)
+  );
+
+  assign literal_entry_low  = literal_low_read[27:0];
+  assign literal_entry_high = literal_high_read[27:0];
+
+endmodule
