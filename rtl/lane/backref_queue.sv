@@ -27,109 +27,133 @@ module backref_queue (
   output logic [15:0] refq_distance
 );
 
-  localparam int DEPTH = 64;
+  // Entries enter at stage 0 and move one stage a cycle towards the head
+  // stage while any stage ahead of them is free, so the queue needs no
+  // head multiplexer. An entry reaches an empty queue's head after DEPTH
+  // cycles.
+  localparam int DEPTH  = 64;
+  localparam int GROUPS = DEPTH / 8;
 
-  logic [12:0] entry_dest     [DEPTH];
-  logic [13:0] entry_end      [DEPTH];
-  logic [15:0] entry_distance [DEPTH];
-  logic [DEPTH-1:0] entry_valid;
-  logic [5:0]  head;
-  logic [5:0]  tail;
+  // Stages below the head keep the distance modulo 32768 (0 stands for 32768)
+  logic [12:0] stage_dest     [DEPTH-1];
+  logic [8:0]  stage_length   [DEPTH-1];
+  logic [14:0] stage_distance [DEPTH-1];
+  logic [DEPTH-1:0] stage_valid;
+
   logic [6:0]  count;
   logic        pop_ok;
+  logic [8:0]  push_length;
+  logic [12:0] bound_dest;
+  logic [13:0] newest_end;
 
-  // A push is held one cycle before it reaches the storage, which keeps the
-  // wide entry enables off the copier's stage-advance path
-  logic        pending_valid;
-  logic [12:0] pending_dest;
-  logic [13:0] pending_end;
-  logic [15:0] pending_distance;
-
-  assign full   = (count == 7'd64);
-  assign empty  = (count == 7'd0);
-  assign pop_ok = pop && entry_valid[head];
+  assign pop_ok      = pop && stage_valid[DEPTH-1];
+  assign push_length = push_end[8:0] - push_dest[8:0];
+  assign full        = count[6];
+  assign empty       = (count == 7'd0);
 
   // ==========================================================================
-  // Storage
+  // Free stage ahead
+  // ==========================================================================
+  logic [DEPTH-1:0]  stage_free;
+  logic [DEPTH-1:0]  free_in_group;
+  logic [GROUPS-1:0] group_free;
+  logic [GROUPS-1:0] group_free_ahead;
+  logic [DEPTH-1:0]  advance;
+
+  assign stage_free = ~stage_valid;
+
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_free[group] = |stage_free[8*group +: 8];
+      for (int index = 0; index < 8; index++) begin
+        free_in_group[8*group + index] = |(stage_free[8*group +: 8] >> index);
+      end
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      group_free_ahead[group] = |(group_free >> (group + 1));
+    end
+  end
+
+  // A pop frees the head stage in the same cycle
+  always_comb begin
+    for (int stage = 0; stage < DEPTH; stage++) begin
+      advance[stage] = free_in_group[stage] || group_free_ahead[stage / 8] || pop_ok;
+    end
+  end
+
+  // ==========================================================================
+  // Stages
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head          <= 6'd0;
-      tail          <= 6'd0;
-      count         <= 7'd0;
-      entry_valid   <= '0;
-      pending_valid <= 1'b0;
+      stage_valid <= '0;
+      count       <= 7'd0;
+      refq_tag    <= 6'd0;
     end else begin
-      pending_valid <= push;
-      if (pending_valid) begin
-        tail              <= tail + 6'd1;
-        entry_valid[tail] <= 1'b1;
+      if (advance[0]) begin
+        stage_valid[0] <= push;
+      end
+      for (int stage = 1; stage < DEPTH; stage++) begin
+        if (advance[stage]) begin
+          stage_valid[stage] <= stage_valid[stage-1];
+        end
       end
       if (pop_ok) begin
-        head              <= head + 6'd1;
-        entry_valid[head] <= 1'b0;
+        refq_tag <= refq_tag + 6'd1;
       end
       count <= count + {6'd0, push} - {6'd0, pop_ok};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      pending_dest     <= push_dest;
-      pending_end      <= push_end;
-      pending_distance <= push_distance;
+    if (advance[0]) begin
+      stage_dest[0]     <= push_dest;
+      stage_length[0]   <= push_length;
+      stage_distance[0] <= push_distance[14:0];
     end
-    if (pending_valid) begin
-      entry_dest[tail]     <= pending_dest;
-      entry_end[tail]      <= pending_end;
-      entry_distance[tail] <= pending_distance;
-    end
-  end
-
-  // ==========================================================================
-  // Source overlap with any queued destination range
-  // ==========================================================================
-  logic [DEPTH-1:0] overlap;
-  logic             pending_overlap;
-
-  always_comb begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      overlap[slot] = entry_valid[slot] &&
-                      ({1'b0, entry_dest[slot]} < check_end) &&
-                      (entry_end[slot] > {1'b0, check_start});
-    end
-  end
-
-  assign pending_overlap = pending_valid &&
-                           ({1'b0, pending_dest} < check_end) &&
-                           (pending_end > {1'b0, check_start});
-  assign check_overlap   = pending_overlap || (|overlap);
-
-  // ==========================================================================
-  // Head entry
-  // ==========================================================================
-  assign head_valid = entry_valid[head];
-  assign head_dest  = entry_dest[head];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      refq_valid    <= 1'b0;
-      refq_tag      <= 6'd0;
-      refq_dest     <= 13'd0;
-      refq_length   <= 9'd0;
-      refq_distance <= 16'd0;
-    end else begin
-      refq_valid    <= head_valid;
-      refq_tag      <= head;
-      refq_dest     <= 13'd0;
-      refq_length   <= 9'd0;
-      refq_distance <= 16'd0;
-      if (head_valid) begin
-        refq_dest     <= entry_dest[head];
-        refq_length   <= 9'(entry_end[head] - {1'b0, entry_dest[head]});
-        refq_distance <= entry_distance[head];
+    for (int stage = 1; stage < DEPTH-1; stage++) begin
+      if (advance[stage]) begin
+        stage_dest[stage]     <= stage_dest[stage-1];
+        stage_length[stage]   <= stage_length[stage-1];
+        stage_distance[stage] <= stage_distance[stage-1];
       end
     end
+    if (advance[DEPTH-1]) begin
+      refq_dest     <= stage_dest[DEPTH-2];
+      refq_length   <= stage_length[DEPTH-2];
+      refq_distance <= {stage_distance[DEPTH-2] == 15'd0, stage_distance[DEPTH-2]};
+    end
   end
+
+  assign refq_valid = stage_valid[DEPTH-1];
+
+  // ==========================================================================
+  // First queued destination
+  // ==========================================================================
+  // While the oldest entry is still on its way to the head, the destination
+  // of the last popped entry bounds it from below
+  always_ff @(posedge clk) begin
+    if (push && (empty || ((count == 7'd1) && pop_ok))) begin
+      bound_dest <= push_dest;
+    end else if (pop_ok) begin
+      bound_dest <= refq_dest;
+    end
+    if (push) begin
+      newest_end <= push_end;
+    end
+  end
+
+  assign head_valid = !empty;
+  assign head_dest  = refq_valid ? refq_dest : bound_dest;
+
+  // ==========================================================================
+  // Source overlap
+  // ==========================================================================
+  // Queued ranges are disjoint and in destination order, so the span from
+  // the first queued destination to the newest end covers them all. A copy
+  // whose source only meets a gap in the span is queued as well.
+  assign check_overlap = !empty &&
+                         ({1'b0, check_start} < newest_end) &&
+                         (check_end > {1'b0, head_dest});
 
 endmodule

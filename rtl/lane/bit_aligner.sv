@@ -45,7 +45,6 @@ module bit_aligner (
   logic               discard;
   logic [19:0]        write_next;
   logic [255:0]       ring;
-  logic [319:0]       extended;
 
   assign load       = chunk_open && !last_loaded && head_valid && (head_kind == 2'd1) && (fill <= 21'sd128);
   assign discard    = flush && !last_loaded && head_valid && (head_kind == 2'd1);
@@ -84,9 +83,27 @@ module bit_aligner (
   // Look-ahead
   // --------------------------------------------------------------------------
 
-  assign ring      = {slot_high, slot_low};
-  assign extended  = {ring[63:0], ring};
-  assign look      = 64'(extended >> read_position[7:0]);
+  // rotate from the widest step down, keeping only the bits still needed
+  logic [190:0] step_128;
+  logic [126:0] step_64;
+  logic [94:0]  step_32;
+  logic [78:0]  step_16;
+  logic [70:0]  step_8;
+  logic [66:0]  step_4;
+  logic [64:0]  step_2;
+
+  always_comb begin
+    ring     = {slot_high, slot_low};
+    step_128 = read_position[7] ? {ring[62:0], ring[255:128]} : ring[190:0];
+    step_64  = read_position[6] ? step_128[190:64] : step_128[126:0];
+    step_32  = read_position[5] ? step_64[126:32]  : step_64[94:0];
+    step_16  = read_position[4] ? step_32[94:16]   : step_32[78:0];
+    step_8   = read_position[3] ? step_16[78:8]    : step_16[70:0];
+    step_4   = read_position[2] ? step_8[70:4]     : step_8[66:0];
+    step_2   = read_position[1] ? step_4[66:2]     : step_4[64:0];
+    look     = read_position[0] ? step_2[64:1]     : step_2[63:0];
+  end
+
   assign ended     = last_loaded;
   assign enough    = last_loaded || (fill >= 21'sd64);
   assign available = (fill < 21'sd0) ? 9'd0 : ((fill > 21'sd511) ? 9'd511 : fill[8:0]);

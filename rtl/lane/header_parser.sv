@@ -323,11 +323,12 @@ module header_parser (
         if (!padding) begin
           previous_length <= emit_value;
         end
-        if (emit_value != 4'd0) begin
-          if (store_index < 9'd288) begin
-            literal_count[emit_value] <= literal_count[emit_value] + 9'd1;
-          end else begin
-            distance_count[emit_value] <= distance_count[emit_value] + 6'd1;
+        for (int length = 1; length <= 15; length++) begin
+          if (emit_value == 4'(length) && store_index < 9'd288) begin
+            literal_count[length] <= literal_count[length] + 9'd1;
+          end
+          if (emit_value == 4'(length) && store_index >= 9'd288) begin
+            distance_count[length] <= distance_count[length] + 6'd1;
           end
         end
         if (store_index == 9'd256 && emit_value == 4'd0) begin

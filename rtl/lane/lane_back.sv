@@ -138,24 +138,26 @@ module lane_back (
   assign decode_done_scan = decode_scanned || (scan_done && !scan_held);
 
   always_ff @(posedge clk) begin
+    if (start) begin
+      decode_len <= desc_len;
+      held_len   <= decode_scan_len;
+      held_error <= decode_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       decode_active    <= 1'b0;
       decode_seq       <= 16'd0;
-      decode_len       <= 14'd0;
       decode_scanned   <= 1'b0;
       fill_index_error <= 1'b0;
       scan_held        <= 1'b0;
-      held_len         <= 14'd0;
-      held_error       <= 3'd0;
     end else if (start) begin
       decode_active    <= 1'b1;
       decode_seq       <= desc_seq;
-      decode_len       <= desc_len;
       decode_scanned   <= 1'b0;
       fill_index_error <= 1'b0;
       scan_held        <= decode_active && !decode_done_scan;
-      held_len         <= decode_scan_len;
-      held_error       <= decode_error;
     end else begin
       if (fill_done_error) begin
         fill_index_error <= 1'b1;

@@ -92,12 +92,12 @@ module match_copier (
   logic        token_accept;
   logic        token_keep;
 
-  logic [1:0]  fifo_kind     [2];
-  logic [15:0] fifo_lit      [2];
-  logic [8:0]  fifo_bytes    [2];
-  logic [15:0] fifo_distance [2];
-  logic [1:0]  fifo_error    [2];
-  logic [13:0] fifo_pos      [2];
+  // Literals and the copy distance share one field
+  logic [1:0]  fifo_kind    [2];
+  logic [15:0] fifo_payload [2];
+  logic [8:0]  fifo_bytes   [2];
+  logic [1:0]  fifo_error   [2];
+  logic [13:0] fifo_pos     [2];
   logic        fifo_head;
   logic        fifo_tail;
   logic [1:0]  fifo_count;
@@ -159,12 +159,11 @@ module match_copier (
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo_kind[fifo_tail]     <= (token_take == 9'd1) && (tok_kind == KIND_PAIR) ? KIND_LITERAL : tok_kind;
-      fifo_lit[fifo_tail]      <= tok_lit;
-      fifo_bytes[fifo_tail]    <= token_take;
-      fifo_distance[fifo_tail] <= tok_distance;
-      fifo_error[fifo_tail]    <= tok_error;
-      fifo_pos[fifo_tail]      <= accept_pos;
+      fifo_kind[fifo_tail]    <= (token_take == 9'd1) && (tok_kind == KIND_PAIR) ? KIND_LITERAL : tok_kind;
+      fifo_payload[fifo_tail] <= (tok_kind == KIND_COPY) ? tok_distance : tok_lit;
+      fifo_bytes[fifo_tail]   <= token_take;
+      fifo_error[fifo_tail]   <= tok_error;
+      fifo_pos[fifo_tail]     <= accept_pos;
     end
   end
 
@@ -173,9 +172,8 @@ module match_copier (
   // ==========================================================================
   logic        class_valid;
   logic [1:0]  class_kind;
-  logic [15:0] class_lit;
+  logic [15:0] class_payload;
   logic [8:0]  class_bytes;
-  logic [15:0] class_distance;
   logic [1:0]  class_error;
   logic [13:0] class_pos;
   logic [13:0] class_end;
@@ -197,7 +195,7 @@ module match_copier (
 
   assign head_kind     = fifo_kind[fifo_head];
   assign head_bytes    = fifo_bytes[fifo_head];
-  assign head_distance = fifo_distance[fifo_head];
+  assign head_distance = fifo_payload[fifo_head];
   assign head_pos      = fifo_pos[fifo_head];
 
   // Reach before the chunk: pos stays below 8192 for any token with bytes
@@ -221,9 +219,8 @@ module match_copier (
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
       class_kind     <= head_kind;
-      class_lit      <= fifo_lit[fifo_head];
+      class_payload  <= fifo_payload[fifo_head];
       class_bytes    <= head_bytes;
-      class_distance <= head_distance;
       class_error    <= fifo_error[fifo_head];
       class_pos      <= head_pos;
       class_end      <= head_pos + {5'd0, head_bytes};
@@ -245,7 +242,7 @@ module match_copier (
   assign queue_push     = class_advance && class_queued;
   assign queue_dest     = class_pos[12:0];
   assign queue_end      = class_end;
-  assign queue_distance = class_distance;
+  assign queue_distance = class_payload;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -302,8 +299,8 @@ module match_copier (
   logic [BUFFER_DEPTH-1:0] low_hit;
   logic        high_buffered;
   logic        low_buffered;
-  logic [63:0] high_forward;
-  logic [63:0] low_forward;
+  logic [1:0]  high_slot;
+  logic [1:0]  low_slot;
 
   logic        compose_valid;
   logic        compose_push;
@@ -329,22 +326,17 @@ module match_copier (
   assign need_low   = copy_fetch && issue_first && (issue_shift > issue_offset);
 
   always_comb begin
-    high_forward = 64'd0;
-    low_forward  = 64'd0;
     for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
       high_hit[entry] = buffer_valid[entry] && (buffer_word[entry] == issue_high);
       low_hit[entry]  = buffer_valid[entry] && (buffer_word[entry] == issue_low);
-      if (high_hit[entry]) begin
-        high_forward = high_forward | buffer_data[entry];
-      end
-      if (low_hit[entry]) begin
-        low_forward = low_forward | buffer_data[entry];
-      end
     end
   end
 
+  // Buffered words are distinct, so at most one entry hits
   assign high_buffered = |high_hit;
   assign low_buffered  = |low_hit;
+  assign high_slot     = {high_hit[3] || high_hit[2], high_hit[3] || high_hit[1]};
+  assign low_slot      = {low_hit[3] || low_hit[2], low_hit[3] || low_hit[1]};
 
   // Reads wait for buffer space, so they never starve the copier's own write
   assign space_ok       = (buffer_count < (compose_valid && compose_push ? 3'd3 : 3'd4));
@@ -384,17 +376,17 @@ module match_copier (
   always_ff @(posedge clk) begin
     if (issue_free) begin
       issue_kind      <= class_kind;
-      issue_lit       <= class_lit;
+      issue_lit       <= class_payload;
       issue_word      <= class_pos[12:3];
       issue_offset    <= class_pos[2:0];
       issue_remain    <= class_bytes;
       issue_first     <= 1'b1;
       issue_zero      <= class_queued || class_bad;
-      issue_small     <= (class_distance[15:3] == 13'd0);
-      issue_shift     <= class_distance[2:0];
-      issue_high      <= class_pos[12:3] - class_distance[12:3];
-      issue_low       <= class_pos[12:3] + ~class_distance[12:3];
-      issue_high_last <= (class_distance[12:3] == 10'd1);
+      issue_small     <= (class_payload[15:3] == 13'd0);
+      issue_shift     <= class_payload[2:0];
+      issue_high      <= class_pos[12:3] - class_payload[12:3];
+      issue_low       <= class_pos[12:3] + ~class_payload[12:3];
+      issue_high_last <= (class_payload[12:3] == 10'd1);
       issue_error     <= class_error;
     end else if (step_fire) begin
       issue_word      <= issue_word + 10'd1;
@@ -419,8 +411,8 @@ module match_copier (
   logic [3:0]  compose_select [8];
   logic [1:0]  compose_high_from;
   logic [1:0]  compose_low_from;
-  logic [63:0] compose_high_buffer;
-  logic [63:0] compose_low_buffer;
+  logic [1:0]  compose_high_slot;
+  logic [1:0]  compose_low_slot;
   logic [1:0]  compose_error;
 
   logic [63:0] part;
@@ -452,8 +444,8 @@ module match_copier (
       compose_select      <= pattern_select;
       compose_push        <= step_push;
       compose_error       <= issue_error;
-      compose_high_buffer <= high_forward;
-      compose_low_buffer  <= low_forward;
+      compose_high_slot   <= high_slot;
+      compose_low_slot    <= low_slot;
       if (issue_high_last) begin
         compose_high_from <= FROM_HELD;
       end else if (high_buffered) begin
@@ -484,15 +476,17 @@ module match_copier (
   logic [3:0]   merge_end;
   logic [63:0]  merged;
 
+  // A buffered source word keeps its entry until compose. A step fires only
+  // while an entry is free, so the push in the same cycle takes another one.
   always_comb begin
     case (compose_high_from)
       FROM_BANK:   high_word = copy_data_high;
-      FROM_BUFFER: high_word = compose_high_buffer;
+      FROM_BUFFER: high_word = buffer_data[compose_high_slot];
       default:     high_word = last;
     endcase
     case (compose_low_from)
       FROM_BANK:   low_word = copy_data_low;
-      FROM_BUFFER: low_word = compose_low_buffer;
+      FROM_BUFFER: low_word = buffer_data[compose_low_slot];
       default:     low_word = held;
     endcase
   end

@@ -45,7 +45,6 @@ module table_builder (
   localparam logic [2:0] STATE_LIMITS = 3'd1;
   localparam logic [2:0] STATE_SORT   = 3'd2;
   localparam logic [2:0] STATE_FILL   = 3'd3;
-  localparam logic [2:0] STATE_DRAIN  = 3'd4;
 
   // --------------------------------------------------------------------------
   // Symbol tables
@@ -163,27 +162,27 @@ module table_builder (
   function automatic logic [8:0] literal_rank(input logic [8:0]       code,
                                               input logic [3:0]       length,
                                               input logic [15:1][8:0] offset);
-    logic [8:0] rank;
-    rank = '0;
+    logic [8:0] base;
+    base = '0;
     for (int bits = 1; bits <= 9; bits++) begin
       if (length == 4'(bits)) begin
-        rank = offset[bits] + (code >> (9 - bits));
+        base = offset[bits];
       end
     end
-    return rank;
+    return base + (code >> (4'd9 - length));
   endfunction
 
   function automatic logic [4:0] distance_rank(input logic [8:0]       code,
                                                input logic [3:0]       length,
                                                input logic [15:1][4:0] offset);
-    logic [4:0] rank;
-    rank = '0;
+    logic [4:0] base;
+    base = '0;
     for (int bits = 1; bits <= 6; bits++) begin
       if (length == 4'(bits)) begin
-        rank = offset[bits] + 5'(code >> (9 - bits));
+        base = offset[bits];
       end
     end
-    return rank;
+    return base + 5'(code >> (4'd9 - length));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -208,7 +207,8 @@ module table_builder (
   logic [15:1][4:0]  distance_offset;
   logic [15:1][5:0]  distance_next;
 
-  logic [287:0][8:0] literal_list;
+  logic [287:0][7:0] literal_list;
+  logic [15:1][8:0]  literal_high_rank;
   logic [31:0][4:0]  distance_list;
 
   logic [16:0] literal_sum;
@@ -256,175 +256,364 @@ module table_builder (
   assign store_shift = (state == STATE_SORT);
 
   // --------------------------------------------------------------------------
-  // Fill pipeline, lit/len two entries a cycle, distance one
+  // Lit/len fill, one index pair per step
   // --------------------------------------------------------------------------
+  // Step p writes the entries of the 9-bit codes {p, 0} and {p, 1} at the
+  // bit-reversed address of p, the even code in the low table. The symbols
+  // come from one list read port, one read a cycle, so a step takes as many
+  // cycles as it has symbols not already held from an earlier read.
 
-  logic        issue;
+  logic        fill_issue;
+  logic [8:0]  fill_index;
+  logic        advance;
+
   logic [8:0]  even_code;
-  logic [8:0]  odd_code;
-  logic [8:0]  distance_fill_code;
+  logic [3:0]  even_length;
 
   logic        a_valid;
-  logic [7:0]  a_count;
+  logic [7:0]  a_index;
   logic [3:0]  a_first_length;
-  logic [3:0]  a_odd_length;
   logic [8:0]  a_first_rank;
-  logic [8:0]  a_odd_rank;
+  logic        a_odd_nine;
   logic [8:0]  a_second_code;
-  logic [8:0]  a_odd_second_code;
-  logic        a_distance_valid;
-  logic [3:0]  a_distance_length;
-  logic [4:0]  a_distance_rank;
+
+  logic [3:0]  room;
+  logic [3:0]  second_length;
+  logic [8:0]  odd_second_code;
+  logic [9:0]  room_limit;
+  logic        even_pairable;
+  logic        odd_pairable;
+  logic        odd_second_next;
 
   logic        b_valid;
-  logic [7:0]  b_count;
+  logic [7:0]  b_index;
   logic [3:0]  b_first_length;
-  logic [3:0]  b_odd_length;
-  logic [8:0]  b_first_symbol;
-  logic [8:0]  b_odd_rank;
+  logic [8:0]  b_first_rank;
+  logic        b_odd_nine;
+  logic        b_pair_even;
+  logic        b_pair_odd;
+  logic        b_odd_second_next;
   logic [3:0]  b_second_length;
-  logic [3:0]  b_odd_second_length;
   logic [8:0]  b_second_rank;
-  logic [8:0]  b_odd_second_rank;
-  logic        b_distance_valid;
-  logic [27:0] b_distance_entry;
+
+  logic        c_valid;
+  logic [7:0]  c_index;
+  logic [3:0]  c_first_length;
+  logic [8:0]  c_first_rank;
+  logic        c_odd_nine;
+  logic        c_pair_even;
+  logic        c_pair_odd;
+  logic        c_odd_second_next;
+  logic [3:0]  c_second_length;
+  logic [8:0]  c_second_rank;
+
+  logic        d_valid;
+  logic [7:0]  d_index;
+  logic [3:0]  d_first_length;
+  logic        d_odd_nine;
+  logic        d_pair_even;
+  logic        d_pair_odd;
+  logic        d_odd_second_next;
+  logic [3:0]  d_second_length;
+
+  // held symbols, each tagged with its list rank
+  logic [8:0]  first_symbol;
+  logic [8:0]  first_tag;
+  logic        first_known;
+  logic [8:0]  odd_symbol;
+  logic [8:0]  odd_tag;
+  logic        odd_known;
+  logic [8:0]  second_symbol;
+  logic [8:0]  second_tag;
+  logic        second_known;
+  logic [8:0]  odd_second_symbol;
+  logic [8:0]  odd_second_tag;
+  logic        odd_second_known;
 
   logic        write_valid;
   logic [7:0]  write_address;
   logic [27:0] write_low;
   logic [27:0] write_high;
-  logic        distance_write_valid;
-  logic [5:0]  distance_write_address;
-  logic [27:0] distance_write_entry;
 
-  logic [3:0]  long_length;
-  logic [8:0]  long_rank;
-  logic        long_is_distance;
+  // stage A, first code of the pair
+  assign even_code   = {fill_index[7:0], 1'b0};
+  assign even_length = short_length(even_code, literal_limit, 9);
 
-  logic [8:0]  port_a_index;
-  logic [8:0]  port_a_symbol;
-  logic [8:0]  port_b_symbol;
-  logic [8:0]  port_c_symbol;
-  logic        shared_first;
+  // stage B, second codes
+  always_comb begin
+    room            = 4'd9 - a_first_length;
+    second_length   = short_length(a_second_code, literal_limit, 9);
+    odd_second_code = a_second_code | (9'd1 << a_first_length);
+    room_limit      = '0;
+    for (int bits = 1; bits <= 8; bits++) begin
+      if (room == 4'(bits)) begin
+        room_limit = literal_limit[bits][9:0] << (9 - bits);
+      end
+    end
+    even_pairable   = (a_first_length != 4'd0) && (a_first_length <= 4'd8)
+                   && (second_length != 4'd0) && (second_length <= room);
+    odd_second_next = (second_length == room);
+    odd_pairable    = even_pairable && (!odd_second_next || ({1'b0, odd_second_code} < room_limit));
+  end
 
-  logic [3:0]  second_length;
-  logic [3:0]  odd_second_length;
+  // stage C, symbol reads
+  logic        first_hit;
+  logic        odd_hit;
+  logic        second_hit;
+  logic        odd_second_hit;
+  logic        first_literal;
+  logic        want_first;
+  logic        want_odd;
+  logic        want_second;
+  logic        want_odd_second;
+  logic [2:0]  want_count;
+  logic [8:0]  read_rank;
+  logic [8:0]  list_symbol;
+  logic [3:0]  read_length;
+  logic [4:0]  distance_symbol;
+
+  always_comb begin
+    first_hit       = first_known && (first_tag == c_first_rank);
+    odd_hit         = odd_known && (odd_tag == c_first_rank + 9'd1);
+    second_hit      = second_known && (second_tag == c_second_rank);
+    odd_second_hit  = odd_second_known && (odd_second_tag == c_second_rank + 9'd1);
+    want_first      = c_valid && (c_first_length != 4'd0) && !first_hit;
+    first_literal   = want_first || !first_symbol[8];
+    want_odd        = c_valid && c_odd_nine && !odd_hit;
+    want_second     = c_valid && c_pair_even && first_literal && !second_hit;
+    want_odd_second = c_valid && c_pair_odd && c_odd_second_next && first_literal && !odd_second_hit;
+    want_count      = 3'(want_first) + 3'(want_odd) + 3'(want_second) + 3'(want_odd_second);
+    if (want_first) begin
+      read_rank   = c_first_rank;
+      read_length = c_first_length;
+    end else if (want_odd) begin
+      read_rank   = c_first_rank + 9'd1;
+      read_length = 4'd9;
+    end else if (want_second) begin
+      read_rank   = c_second_rank;
+      read_length = c_second_length;
+    end else begin
+      read_rank   = c_second_rank + 9'd1;
+      read_length = c_second_length;
+    end
+  end
+
+  assign advance = (want_count <= 3'd1);
+
+  // stage D, entries
+  logic [8:0]  odd_first_symbol;
+  logic [3:0]  odd_first_length;
+  logic [8:0]  odd_second_symbol_used;
   logic [27:0] even_entry;
   logic [27:0] odd_entry;
-  logic [3:0]  odd_first_length;
-  logic [8:0]  odd_first_symbol;
 
-  assign issue              = (state == STATE_FILL);
-  assign even_code          = {counter[7:0], 1'b0};
-  assign odd_code           = {counter[7:0], 1'b1};
-  assign distance_fill_code = {counter[5:0], 3'b000};
-
-  // list ports
-  assign port_a_index  = build_busy ? a_first_rank : long_rank;
-  assign port_a_symbol = literal_list[port_a_index];
-  assign shared_first  = (b_first_length != 4'd0) && (b_first_length <= 4'd8);
-  assign port_b_symbol = literal_list[shared_first ? b_second_rank : b_odd_rank];
-  assign port_c_symbol = literal_list[b_odd_second_rank];
-
-  // stage C entries
   always_comb begin
-    odd_first_length = shared_first ? b_first_length : b_odd_length;
-    odd_first_symbol = shared_first ? b_first_symbol : port_b_symbol;
-    even_entry       = literal_length_entry(b_first_length, b_first_symbol, 1'b0);
-    odd_entry        = literal_length_entry(odd_first_length, odd_first_symbol, 1'b0);
-    if (shared_first && b_first_symbol < 9'd256) begin
-      if (b_second_length != 4'd0 && {1'b0, b_first_length} + {1'b0, b_second_length} <= 5'd9 && port_b_symbol < 9'd256) begin
-        even_entry = pair_entry(b_first_length, b_first_symbol[7:0], b_second_length, port_b_symbol[7:0]);
+    odd_first_symbol       = d_odd_nine ? odd_symbol : first_symbol;
+    if (d_odd_nine || (d_first_length != 4'd9)) begin
+      odd_first_length = d_first_length;
+    end else begin
+      odd_first_length = 4'd0;
+    end
+    odd_second_symbol_used = d_odd_second_next ? odd_second_symbol : second_symbol;
+    even_entry = literal_length_entry(d_first_length, first_symbol, 1'b0);
+    odd_entry  = literal_length_entry(odd_first_length, odd_first_symbol, 1'b0);
+    if (!first_symbol[8]) begin
+      if (d_pair_even && !second_symbol[8]) begin
+        even_entry = pair_entry(d_first_length, first_symbol[7:0], d_second_length, second_symbol[7:0]);
       end
-      if (b_odd_second_length != 4'd0 && {1'b0, b_first_length} + {1'b0, b_odd_second_length} <= 5'd9 && port_c_symbol < 9'd256) begin
-        odd_entry  = pair_entry(b_first_length, b_first_symbol[7:0], b_odd_second_length, port_c_symbol[7:0]);
+      if (d_pair_odd && !odd_second_symbol_used[8]) begin
+        odd_entry  = pair_entry(d_first_length, first_symbol[7:0], d_second_length, odd_second_symbol_used[7:0]);
       end
     end
   end
 
-  assign second_length     = short_length(a_second_code, literal_limit, 9);
-  assign odd_second_length = short_length(a_odd_second_code, literal_limit, 9);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid     <= 1'b0;
+      b_valid     <= 1'b0;
+      c_valid     <= 1'b0;
+      d_valid     <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      if (advance) begin
+        a_valid <= fill_issue;
+        b_valid <= a_valid;
+        c_valid <= b_valid;
+      end
+      d_valid     <= c_valid && advance;
+      write_valid <= d_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      a_index        <= fill_index[7:0];
+      a_first_length <= even_length;
+      a_first_rank   <= literal_rank(even_code, even_length, literal_offset);
+      a_odd_nine     <= (even_length == 4'd9) && ({1'b0, even_code} + 10'd1 < literal_limit[9][9:0]);
+      a_second_code  <= even_code << even_length;
+
+      b_index           <= a_index;
+      b_first_length    <= a_first_length;
+      b_first_rank      <= a_first_rank;
+      b_odd_nine        <= a_odd_nine;
+      b_pair_even       <= even_pairable;
+      b_pair_odd        <= odd_pairable;
+      b_odd_second_next <= odd_second_next;
+      b_second_length   <= second_length;
+      b_second_rank     <= literal_rank(a_second_code, second_length, literal_offset);
+
+      c_index           <= b_index;
+      c_first_length    <= b_first_length;
+      c_first_rank      <= b_first_rank;
+      c_odd_nine        <= b_odd_nine;
+      c_pair_even       <= b_pair_even;
+      c_pair_odd        <= b_pair_odd;
+      c_odd_second_next <= b_odd_second_next;
+      c_second_length   <= b_second_length;
+      c_second_rank     <= b_second_rank;
+    end
+
+    d_index           <= c_index;
+    d_first_length    <= c_first_length;
+    d_odd_nine        <= c_odd_nine;
+    d_pair_even       <= c_pair_even;
+    d_pair_odd        <= c_pair_odd;
+    d_odd_second_next <= c_odd_second_next;
+    d_second_length   <= c_second_length;
+
+    write_address <= {<<{d_index}};
+    write_low     <= even_entry;
+    write_high    <= odd_entry;
+  end
+
+  // symbol reads
+  always_ff @(posedge clk) begin
+    if (state != STATE_FILL) begin
+      first_known      <= 1'b0;
+      odd_known        <= 1'b0;
+      second_known     <= 1'b0;
+      odd_second_known <= 1'b0;
+    end else if (want_first) begin
+      first_symbol <= list_symbol;
+      first_tag    <= read_rank;
+      first_known  <= 1'b1;
+    end else if (want_odd) begin
+      odd_symbol <= list_symbol;
+      odd_tag    <= read_rank;
+      odd_known  <= 1'b1;
+    end else if (want_second) begin
+      second_symbol <= list_symbol;
+      second_tag    <= read_rank;
+      second_known  <= 1'b1;
+    end else if (want_odd_second) begin
+      odd_second_symbol <= list_symbol;
+      odd_second_tag    <= read_rank;
+      odd_second_known  <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Distance fill, one entry a cycle
+  // --------------------------------------------------------------------------
+
+  logic [6:0]  distance_index;
+  logic [8:0]  distance_fill_code;
+  logic [3:0]  distance_fill_length;
+
+  logic        a_distance_valid;
+  logic [5:0]  a_distance_index;
+  logic [3:0]  a_distance_length;
+  logic [4:0]  a_distance_rank;
+
+  logic        distance_write_valid;
+  logic [5:0]  distance_write_address;
+  logic [27:0] distance_write_entry;
+
+  assign distance_fill_code   = {distance_index[5:0], 3'b000};
+  assign distance_fill_length = short_length(distance_fill_code, distance_limit, 6);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_valid              <= 1'b0;
       a_distance_valid     <= 1'b0;
-      b_valid              <= 1'b0;
-      b_distance_valid     <= 1'b0;
-      write_valid          <= 1'b0;
       distance_write_valid <= 1'b0;
     end else begin
-      // stage A, lengths and ranks of the first codes
-      a_valid           <= issue;
-      a_count           <= counter[7:0];
-      a_first_length    <= short_length(even_code, literal_limit, 9);
-      a_odd_length      <= short_length(odd_code, literal_limit, 9);
-      a_first_rank      <= literal_rank(even_code, short_length(even_code, literal_limit, 9), literal_offset);
-      a_odd_rank        <= literal_rank(odd_code, short_length(odd_code, literal_limit, 9), literal_offset);
-      a_second_code     <= even_code << short_length(even_code, literal_limit, 9);
-      a_odd_second_code <= odd_code << short_length(even_code, literal_limit, 9);
-      a_distance_valid  <= issue && (counter < 9'd64);
-      a_distance_length <= short_length(distance_fill_code, distance_limit, 6);
-      a_distance_rank   <= distance_rank(distance_fill_code, short_length(distance_fill_code, distance_limit, 6), distance_offset);
-
-      // stage B, first symbols and second codes
-      b_valid             <= a_valid;
-      b_count             <= a_count;
-      b_first_length      <= a_first_length;
-      b_odd_length        <= a_odd_length;
-      b_first_symbol      <= port_a_symbol;
-      b_odd_rank          <= a_odd_rank;
-      b_second_length     <= second_length;
-      b_odd_second_length <= odd_second_length;
-      b_second_rank       <= literal_rank(a_second_code, second_length, literal_offset);
-      b_odd_second_rank   <= literal_rank(a_odd_second_code, odd_second_length, literal_offset);
-      b_distance_valid    <= a_distance_valid;
-      b_distance_entry    <= distance_table_entry(a_distance_length, distance_list[a_distance_rank], 1'b0);
-
-      // stage C, table writes at the bit-reversed index
-      write_valid            <= b_valid;
-      write_address          <= {<<{b_count}};
-      write_low              <= even_entry;
-      write_high             <= odd_entry;
-      distance_write_valid   <= b_distance_valid;
-      distance_write_address <= {<<{b_count[5:0]}};
-      distance_write_entry   <= b_distance_entry;
+      a_distance_valid     <= (state == STATE_FILL) && !distance_index[6];
+      distance_write_valid <= a_distance_valid;
     end
+    a_distance_index       <= distance_index[5:0];
+    a_distance_length      <= distance_fill_length;
+    a_distance_rank        <= distance_rank(distance_fill_code, distance_fill_length, distance_offset);
+    distance_write_address <= {<<{a_distance_index}};
+    distance_write_entry   <= distance_table_entry(a_distance_length, distance_symbol, 1'b0);
   end
 
   // --------------------------------------------------------------------------
   // Long codes, canonical compare then list read one cycle later
   // --------------------------------------------------------------------------
 
-  logic [14:0] long_code;
-  logic [3:0]  long_length_next;
+  logic [14:0]       long_code;
+  logic [15:1][15:0] long_limit;
+  logic [3:0]        long_length_next;
+  logic [8:0]        long_base;
+  logic [3:0]        long_length;
+  logic [8:0]        long_rank;
+  logic              long_is_distance;
 
   always_comb begin
-    long_code        = {<<{long_bits}};
-    long_length_next = long_distance ? full_length(long_code, distance_limit) : full_length(long_code, literal_limit);
-  end
-
-  always_ff @(posedge clk) begin
-    long_length      <= long_length_next;
-    long_is_distance <= long_distance;
-    long_rank        <= '0;
+    long_code = {<<{long_bits}};
+    long_base = '0;
+    for (int bits = 1; bits <= 15; bits++) begin
+      long_limit[bits] = long_distance ? distance_limit[bits] : literal_limit[bits];
+    end
+    long_length_next = full_length(long_code, long_limit);
     for (int bits = 1; bits <= 15; bits++) begin
       if (long_length_next == 4'(bits)) begin
-        if (long_distance) begin
-          long_rank <= {4'b0, distance_offset[bits] + 5'(long_code >> (15 - bits))};
-        end else begin
-          long_rank <= literal_offset[bits] + 9'(long_code >> (15 - bits));
-        end
+        long_base = long_distance ? {4'b0, distance_offset[bits]} : literal_offset[bits];
       end
     end
   end
 
-  assign long_entry = long_is_distance ? distance_table_entry(long_length, distance_list[long_rank[4:0]], 1'b1)
-                                       : literal_length_entry(long_length, port_a_symbol, 1'b1);
+  // a distance rank wraps at 32, so only its low five bits are used
+  always_ff @(posedge clk) begin
+    long_length      <= long_length_next;
+    long_is_distance <= long_distance;
+    long_rank        <= long_base + 9'(long_code >> (4'd15 - long_length_next));
+  end
+
+  // one list read port, shared by the fill and the long codes
+  // The list keeps eight bits. Symbols 256 and up sort last among their
+  // length, so bit 8 follows from the rank where they start.
+  logic [8:0] list_rank;
+  logic [3:0] list_length;
+  logic [8:0] high_rank;
+
+  always_comb begin
+    list_rank   = build_busy ? read_rank : long_rank;
+    list_length = build_busy ? read_length : long_length;
+    high_rank   = '1;
+    for (int bits = 1; bits <= 15; bits++) begin
+      if (list_length == 4'(bits)) begin
+        high_rank = literal_high_rank[bits];
+      end
+    end
+    list_symbol = {(list_rank >= high_rank), literal_list[list_rank]};
+  end
+
+  assign distance_symbol = distance_list[build_busy ? a_distance_rank : long_rank[4:0]];
+
+  assign long_entry = long_is_distance ? distance_table_entry(long_length, distance_symbol, 1'b1)
+                                       : literal_length_entry(long_length, list_symbol, 1'b1);
 
   // --------------------------------------------------------------------------
   // Build sequence
   // --------------------------------------------------------------------------
+
+  logic fill_drained;
+
+  assign fill_issue   = (state == STATE_FILL) && !fill_index[8];
+  assign fill_drained = fill_index[8] && !a_valid && !b_valid && !c_valid && !d_valid && !write_valid
+                     && distance_index[6] && !a_distance_valid && !distance_write_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -455,10 +644,14 @@ module table_builder (
 
         // first code, limit and list offset of each length
         STATE_LIMITS: begin
-          literal_limit[counter[3:0]]   <= literal_sum[15:0];
+          for (int bits = 1; bits <= 15; bits++) begin
+            if (counter[3:0] == 4'(bits)) begin
+              literal_limit[bits]  <= literal_sum[15:0] & 16'((17'd1 << (bits + 1)) - 17'd1);
+              distance_limit[bits] <= distance_sum[15:0] & 16'((17'd1 << (bits + 1)) - 17'd1);
+            end
+          end
           literal_offset[counter[3:0]]  <= literal_base - literal_code[8:0];
           literal_next[counter[3:0]]    <= literal_base;
-          distance_limit[counter[3:0]]  <= distance_sum[15:0];
           distance_offset[counter[3:0]] <= distance_base[4:0] - distance_code[4:0];
           distance_next[counter[3:0]]   <= distance_base;
           literal_code                  <= literal_sum << 1;
@@ -485,12 +678,15 @@ module table_builder (
         STATE_SORT: begin
           if (store_length != 4'd0) begin
             if (counter < 9'd288) begin
-              literal_list[literal_next[store_length]] <= counter;
+              literal_list[literal_next[store_length]] <= counter[7:0];
               literal_next[store_length]               <= literal_next[store_length] + 9'd1;
             end else begin
               distance_list[distance_next[store_length][4:0]] <= 5'(counter - 9'd288);
               distance_next[store_length]                     <= distance_next[store_length] + 6'd1;
             end
+          end
+          if (counter == 9'd256) begin
+            literal_high_rank <= literal_next;
           end
           counter <= counter + 9'd1;
           if (counter == 9'd319) begin
@@ -500,16 +696,7 @@ module table_builder (
         end
 
         STATE_FILL: begin
-          counter <= counter + 9'd1;
-          if (counter == 9'd255) begin
-            counter <= '0;
-            state   <= STATE_DRAIN;
-          end
-        end
-
-        STATE_DRAIN: begin
-          counter <= counter + 9'd1;
-          if (counter == 9'd3) begin
+          if (fill_drained) begin
             state        <= STATE_IDLE;
             build_done   <= 1'b1;
             fixed_loaded <= fixed_build;
@@ -520,6 +707,20 @@ module table_builder (
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state != STATE_FILL) begin
+      fill_index     <= '0;
+      distance_index <= '0;
+    end else begin
+      if (advance && !fill_index[8]) begin
+        fill_index <= fill_index + 9'd1;
+      end
+      if (!distance_index[6]) begin
+        distance_index <= distance_index + 7'd1;
+      end
     end
   end
 
