@@ -17,6 +17,11 @@ module dfa_engine #(
   input  logic [13:0]                scan_limit,
   input  logic                       scan_final,
   input  logic [2:0]                 scan_error,
+  input  logic                       scan_next_avail,
+  input  logic [13:0]                scan_next_len,
+  input  logic [13:0]                scan_next_limit,
+  input  logic                       scan_next_final,
+  input  logic [2:0]                 scan_next_error,
   output logic                       scan_done,
   output logic [10:0]                dfa_word,
 
@@ -80,59 +85,105 @@ module dfa_engine #(
   // ==========================================================================
   // Scan chunk status
   // ==========================================================================
+  logic         handover;
   logic         avail_q;
   logic         final_q;
   logic         length_odd;
+  logic [2:0]   error_q;
   logic [12:0]  pair_count;
   logic [12:0]  pair_last;
   logic [10:0]  word_limit;
+  logic         next_avail_q;
+  logic [10:0]  next_word_limit;
   logic [13:0]  limit_rounded;
   logic [13:0]  pair_rounded;
+  logic [13:0]  pair_before;
+  logic [13:0]  next_limit_rounded;
+  logic [13:0]  next_pair_rounded;
+  logic [13:0]  next_pair_before;
 
   // Before the chunk is final only whole written words are read
-  assign limit_rounded = scan_final ? scan_limit + 14'd7 : scan_limit;
-  assign pair_rounded  = scan_len + 14'd1;
+  assign limit_rounded      = scan_final ? scan_limit + 14'd7 : scan_limit;
+  assign pair_rounded       = scan_len + 14'd1;
+  assign pair_before        = scan_len - 14'd1;
+  assign next_limit_rounded = scan_next_final ? scan_next_limit + 14'd7 : scan_next_limit;
+  assign next_pair_rounded  = scan_next_len + 14'd1;
+  assign next_pair_before   = scan_next_len - 14'd1;
 
-  // Pair count and last pair index, so the issue test needs no adder
+  // The back end moves the next chunk into the scan position one edge after
+  // scan_done, so in the cycle of the last pair and the scan_done cycle the
+  // next chunk's status is the one that follows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      avail_q    <= 1'b0;
-      final_q    <= 1'b0;
-      length_odd <= 1'b0;
-      pair_count <= 13'd0;
-      pair_last  <= 13'd0;
-      word_limit <= 11'd0;
+      avail_q         <= 1'b0;
+      final_q         <= 1'b0;
+      length_odd      <= 1'b0;
+      error_q         <= 3'd0;
+      pair_count      <= 13'd0;
+      pair_last       <= 13'd0;
+      word_limit      <= 11'd0;
+      next_avail_q    <= 1'b0;
+      next_word_limit <= 11'd0;
     end else begin
-      avail_q    <= scan_avail;
-      final_q    <= scan_final;
-      length_odd <= scan_len[0];
-      pair_count <= pair_rounded[13:1];
-      pair_last  <= pair_rounded[13:1] - 13'd1;
-      word_limit <= limit_rounded[13:3];
+      if (handover) begin
+        avail_q    <= scan_next_avail;
+        final_q    <= scan_next_final;
+        length_odd <= scan_next_len[0];
+        error_q    <= scan_next_error;
+        pair_count <= next_pair_rounded[13:1];
+        pair_last  <= next_pair_before[13:1];
+        word_limit <= next_limit_rounded[13:3];
+      end else begin
+        avail_q    <= scan_avail;
+        final_q    <= scan_final;
+        length_odd <= scan_len[0];
+        error_q    <= scan_error;
+        pair_count <= pair_rounded[13:1];
+        pair_last  <= pair_before[13:1];
+        word_limit <= limit_rounded[13:3];
+      end
+      next_avail_q    <= scan_next_avail && !handover;
+      next_word_limit <= next_limit_rounded[13:3];
     end
   end
 
   // ==========================================================================
   // Word prefetch
   // ==========================================================================
-  logic         closing;
   logic         issue;
   logic         read_issue;
   logic         pop;
+  logic         finish;
   logic         flush;
+  logic         read_ahead;
+  logic         read_switch;
   logic         read_accept;
   logic         grant_delay;
   logic         data_arrive;
   logic [10:0]  read_word;
+  logic [10:0]  read_limit;
   logic [1:0]   words_held;
   logic [1:0]   buffer_count;
   logic [1:0]   push_slot;
   logic [63:0]  word_buffer [3];
 
-  assign dfa_read    = avail_q && !closing && (words_held != 2'd3) && (read_word < word_limit);
+  // Once every word of a final chunk is requested, reads go on with the
+  // next chunk's first words behind it in the buffer
+  assign read_switch = avail_q && final_q && !read_ahead && next_avail_q && (read_word == word_limit);
+  assign read_limit  = read_ahead ? next_word_limit : word_limit;
+
+  assign dfa_read    = avail_q && (words_held != 2'd3) && (read_word < read_limit);
   assign dfa_addr    = read_word[9:0];
-  assign dfa_word    = read_word;
+  assign dfa_word    = (read_ahead || scan_done) ? 11'd1024 : read_word;
   assign read_accept = dfa_read && dfa_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || finish) begin
+      read_ahead <= 1'b0;
+    end else if (read_switch) begin
+      read_ahead <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -154,10 +205,8 @@ module dfa_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || scan_done) begin
+    if (!rst_n || flush || read_switch) begin
       read_word <= 11'd0;
-    end else if (flush) begin
-      read_word <= 11'd1024;
     end else if (read_accept) begin
       read_word <= read_word + 11'd1;
     end
@@ -201,7 +250,8 @@ module dfa_engine #(
   logic         second_out;
   logic         pair_ready;
   logic [15:0]  pair_bytes;
-  logic         done_delay;
+  logic         record_pending;
+  logic [2:0]   done_error;
 
   // A final chunk with no byte left still takes one cycle that carries only
   // the restart and the records (zero length, error, or late final)
@@ -209,32 +259,38 @@ module dfa_engine #(
   assign last_pair  = at_end || (final_q && (position[13:1] == pair_last));
   assign second_out = at_end || (last_pair && length_odd);
   assign pair_ready = at_end || (buffer_count != 2'd0);
-  assign issue      = avail_q && !closing && pair_ready && !(last_pair && summary_full);
+  assign issue      = avail_q && pair_ready && !(last_pair && (summary_full || record_pending));
   assign read_issue = issue && !at_end;
-  assign pop        = read_issue && (position[2:1] == 2'd3);
-  assign flush      = issue && last_pair;
+  assign pop        = read_issue && ((position[2:1] == 2'd3) || last_pair);
+  assign finish     = issue && last_pair;
   assign pair_bytes = word_buffer[0][16*position[2:1] +: 16];
+  assign handover   = finish || scan_done;
+
+  // Without read-ahead the buffer holds only words of the finished chunk,
+  // some of them unused when an error ends it
+  assign flush      = finish && !read_ahead;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || scan_done) begin
+    if (!rst_n || finish) begin
       position <= 14'd0;
-    end else if (read_issue && !last_pair) begin
+    end else if (read_issue) begin
       position <= position + 14'd2;
     end
   end
 
-  // The scan chunk changes at the scan_done edge and its registered status
-  // one edge later, so issue waits for both
+  // One chunk's records at a time between the last pair and the summary
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      closing    <= 1'b0;
-      done_delay <= 1'b0;
+      record_pending <= 1'b0;
+      done_error     <= 3'd0;
+      scan_done      <= 1'b0;
     end else begin
-      done_delay <= scan_done;
-      if (flush) begin
-        closing <= 1'b1;
-      end else if (done_delay) begin
-        closing <= 1'b0;
+      scan_done <= finish;
+      if (finish) begin
+        record_pending <= 1'b1;
+        done_error     <= error_q;
+      end else if (record_load) begin
+        record_pending <= 1'b0;
       end
     end
   end
@@ -359,7 +415,7 @@ module dfa_engine #(
 
   assign end_load     = step_valid && step_last;
   assign record_load  = count_valid && count_last;
-  assign record_error = scan_error;
+  assign record_error = done_error;
 
   for (genvar track = 0; track < DFA_STATES; track++) begin : tracks
     logic [3:0]   state;
@@ -436,18 +492,10 @@ module dfa_engine #(
     assign record_last[13*track +: 13]  = last_next;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      scan_done <= 1'b0;
-    end else begin
-      scan_done <= record_load;
-    end
-  end
-
   // ==========================================================================
   // Clock gate request
   // ==========================================================================
-  assign dfa_busy = avail_q || closing || odd_pending || grant_delay || data_arrive ||
-                    read_valid || step_valid || count_valid || scan_done || done_delay;
+  assign dfa_busy = avail_q || odd_pending || grant_delay || data_arrive ||
+                    read_valid || step_valid || count_valid || scan_done;
 
 endmodule

@@ -50,6 +50,11 @@ module lane_back (
   output logic [13:0] scan_limit,
   output logic        scan_final,
   output logic [2:0]  scan_error,
+  output logic        scan_next_avail,
+  output logic [13:0] scan_next_len,
+  output logic [13:0] scan_next_limit,
+  output logic        scan_next_final,
+  output logic [2:0]  scan_next_error,
   input  logic        scan_done,
   input  logic [10:0] dfa_word,
 
@@ -116,6 +121,7 @@ module lane_back (
   logic [13:0] decode_scan_len;
   logic [13:0] decode_limit;
   logic [13:0] decode_limit_next;
+  logic [13:0] decode_scan_limit;
 
   // A finished but unscanned chunk stays here while the next one decodes
   logic        scan_held;
@@ -231,20 +237,20 @@ module lane_back (
     end
   end
 
+  assign decode_scan_limit = decode_final ? decode_scan_len : decode_limit;
+
   assign scan_avail = scan_held || (decode_active && !decode_scanned);
   assign scan_final = scan_held || decode_final;
   assign scan_len   = scan_held ? held_len : decode_scan_len;
+  assign scan_limit = scan_held ? held_len : decode_scan_limit;
   assign scan_error = scan_held ? held_error : decode_error;
 
-  always_comb begin
-    if (scan_held) begin
-      scan_limit = held_len;
-    end else if (decode_final) begin
-      scan_limit = decode_scan_len;
-    end else begin
-      scan_limit = decode_limit;
-    end
-  end
+  // Decode chunk behind a held scan chunk, so the DFA can start it at once
+  assign scan_next_avail = scan_held;
+  assign scan_next_len   = decode_scan_len;
+  assign scan_next_limit = decode_scan_limit;
+  assign scan_next_final = decode_final;
+  assign scan_next_error = decode_error;
 
   // ==========================================================================
   // Chunk status port registers

@@ -94,6 +94,11 @@ module scanner_lane #(
   logic [13:0]               scan_limit;
   logic                      scan_final;
   logic [2:0]                scan_error;
+  logic                      scan_next_avail;
+  logic [13:0]               scan_next_len;
+  logic [13:0]               scan_next_limit;
+  logic                      scan_next_final;
+  logic [2:0]                scan_next_error;
   logic                      scan_done;
   logic [10:0]               dfa_word;
 
@@ -234,6 +239,11 @@ module scanner_lane #(
     .scan_limit      (scan_limit),
     .scan_final      (scan_final),
     .scan_error      (scan_error),
+    .scan_next_avail (scan_next_avail),
+    .scan_next_len   (scan_next_len),
+    .scan_next_limit (scan_next_limit),
+    .scan_next_final (scan_next_final),
+    .scan_next_error (scan_next_error),
     .scan_done       (scan_done),
     .dfa_word        (dfa_word),
     .dfa_read        (dfa_read),
@@ -245,32 +255,37 @@ module scanner_lane #(
   dfa_engine #(
     .DFA_STATES (DFA_STATES)
   ) dfa (
-    .clk          (dfa_clk),
-    .rst_n        (rst_n),
-    .pat_valid    (pat_valid),
-    .pat_ready    (pat_ready),
-    .pat_first    (pat_first),
-    .pat_data     (pat_data),
-    .scan_avail   (scan_avail),
-    .scan_len     (scan_len),
-    .scan_limit   (scan_limit),
-    .scan_final   (scan_final),
-    .scan_error   (scan_error),
-    .scan_done    (scan_done),
-    .dfa_word     (dfa_word),
-    .dfa_read     (dfa_read),
-    .dfa_addr     (dfa_addr),
-    .dfa_grant    (dfa_grant),
-    .dfa_data     (dfa_data),
-    .summary_full (summary_full),
-    .end_load     (end_load),
-    .end_state    (end_state),
-    .record_load  (record_load),
-    .record_count (record_count),
-    .record_first (record_first),
-    .record_last  (record_last),
-    .record_error (record_error),
-    .dfa_busy     (dfa_busy)
+    .clk             (dfa_clk),
+    .rst_n           (rst_n),
+    .pat_valid       (pat_valid),
+    .pat_ready       (pat_ready),
+    .pat_first       (pat_first),
+    .pat_data        (pat_data),
+    .scan_avail      (scan_avail),
+    .scan_len        (scan_len),
+    .scan_limit      (scan_limit),
+    .scan_final      (scan_final),
+    .scan_error      (scan_error),
+    .scan_next_avail (scan_next_avail),
+    .scan_next_len   (scan_next_len),
+    .scan_next_limit (scan_next_limit),
+    .scan_next_final (scan_next_final),
+    .scan_next_error (scan_next_error),
+    .scan_done       (scan_done),
+    .dfa_word        (dfa_word),
+    .dfa_read        (dfa_read),
+    .dfa_addr        (dfa_addr),
+    .dfa_grant       (dfa_grant),
+    .dfa_data        (dfa_data),
+    .summary_full    (summary_full),
+    .end_load        (end_load),
+    .end_state       (end_state),
+    .record_load     (record_load),
+    .record_count    (record_count),
+    .record_first    (record_first),
+    .record_last     (record_last),
+    .record_error    (record_error),
+    .dfa_busy        (dfa_busy)
   );
 
   chunk_summary #(

@@ -2,7 +2,7 @@
 // packet_decoder.sv  Stream packet parsing, dealing checks, lane feed
 // ----------------------------------------------------------------------------
 module packet_decoder #(
-  parameter int PENDING_LIMIT = 120
+  parameter int PENDING_LIMIT = 56
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -125,8 +125,9 @@ module packet_decoder #(
                           & ((descriptor_back_reach == 3'd0) | (open == '0))
                           & (~need_file_start | descriptor_file_start);
 
-  // The stitcher keeps file_start for 128 chunks, so a legal descriptor waits
-  // while that many results are outstanding.
+  // A legal descriptor waits while 56 results are outstanding. The scheduler's
+  // chunk table of 64 entries must still hold the five chunks behind the
+  // final frontier when the newest chunk is written.
   assign pending_full = results_pending >= 8'(PENDING_LIMIT);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : credit_flags

@@ -19,11 +19,14 @@ module window_crossbar (
   output logic [7:0][63:0] response_data
 );
 
+  // Cycles from the grant to the bank data registered at the spine
+  localparam int RETURN_STAGES = 5;
+
   // --------------------------------------------------------------------------
-  // Arbitration, round robin per bank
+  // Arbitration, rotating priority per bank
   // --------------------------------------------------------------------------
 
-  logic [7:0][2:0] priority_first;
+  logic [2:0]      turn;
   logic [7:0]      bank_taken;
   logic [7:0][2:0] bank_winner;
 
@@ -32,35 +35,32 @@ module window_crossbar (
     bank_taken  = '0;
     bank_winner = '0;
     for (int bank = 0; bank < 8; bank++) begin
-      for (int step = 0; step < 8; step++) begin
+      for (int step = 7; step >= 0; step--) begin
         logic [2:0] requester;
-        requester = priority_first[bank] + 3'(step);
-        if (!bank_taken[bank] && read_valid[requester] && read_bank[requester] == 3'(bank)) begin
-          bank_taken[bank]      = 1'b1;
-          bank_winner[bank]     = requester;
-          read_grant[requester] = 1'b1;
+        requester = turn + 3'(step);
+        if (read_valid[requester] && read_bank[requester] == 3'(bank)) begin
+          bank_taken[bank]  = 1'b1;
+          bank_winner[bank] = requester;
         end
       end
+    end
+    for (int requester = 0; requester < 8; requester++) begin
+      read_grant[requester] = read_valid[requester] &&
+                              bank_winner[read_bank[requester]] == 3'(requester);
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      priority_first <= '0;
+      turn <= '0;
     end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        if (bank_taken[bank]) begin
-          priority_first[bank] <= bank_winner[bank] + 3'd1;
-        end
-      end
+      turn <= turn + 3'd1;
     end
   end
 
   // --------------------------------------------------------------------------
   // Request spine stage
   // --------------------------------------------------------------------------
-
-  logic [7:0][2:0] request_owner;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -72,53 +72,43 @@ module window_crossbar (
 
   always_ff @(posedge core_clk) begin
     for (int bank = 0; bank < 8; bank++) begin
-      bank_addr[bank]     <= read_addr[bank_winner[bank]];
-      request_owner[bank] <= bank_winner[bank];
+      bank_addr[bank] <= read_addr[bank_winner[bank]];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Owner delay matching the lane's three cycles
+  // Source bank of each port, delayed to the returning data
   // --------------------------------------------------------------------------
 
-  logic [2:0][7:0]      owner_valid;
-  logic [2:0][7:0][2:0] owner_delay;
+  logic [RETURN_STAGES-1:0][7:0]      route_valid;
+  logic [RETURN_STAGES-1:0][7:0][2:0] route_bank;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      owner_valid <= '0;
+      route_valid <= '0;
     end else begin
-      owner_valid[0] <= bank_read;
-      owner_valid[1] <= owner_valid[0];
-      owner_valid[2] <= owner_valid[1];
+      route_valid[0] <= read_grant;
+      for (int stage = 1; stage < RETURN_STAGES; stage++) begin
+        route_valid[stage] <= route_valid[stage-1];
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    owner_delay[0] <= request_owner;
-    owner_delay[1] <= owner_delay[0];
-    owner_delay[2] <= owner_delay[1];
+    route_bank[0] <= read_bank;
+    for (int stage = 1; stage < RETURN_STAGES; stage++) begin
+      route_bank[stage] <= route_bank[stage-1];
+    end
   end
 
   // --------------------------------------------------------------------------
-  // Response spine stage
+  // Return spine stage
   // --------------------------------------------------------------------------
 
-  logic [7:0]       bank_return_valid;
-  logic [7:0][2:0]  bank_return_owner;
   logic [7:0][63:0] bank_return_data;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      bank_return_valid <= '0;
-    end else begin
-      bank_return_valid <= owner_valid[2];
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    bank_return_owner <= owner_delay[2];
-    bank_return_data  <= bank_data;
+    bank_return_data <= bank_data;
   end
 
   // --------------------------------------------------------------------------
@@ -127,37 +117,26 @@ module window_crossbar (
 
   logic [7:0]       select_valid;
   logic [7:0][63:0] select_data;
-  logic [7:0]       select_valid_next;
-  logic [7:0][2:0]  select_bank;
-
-  always_comb begin
-    select_valid_next = '0;
-    select_bank       = '0;
-    for (int destination = 0; destination < 8; destination++) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        if (bank_return_valid[bank] && bank_return_owner[bank] == 3'(destination)) begin
-          select_valid_next[destination] = 1'b1;
-          select_bank[destination]       = 3'(bank);
-        end
-      end
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       select_valid   <= '0;
       response_valid <= '0;
     end else begin
-      select_valid   <= select_valid_next;
+      select_valid   <= route_valid[RETURN_STAGES-1];
       response_valid <= select_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    for (int destination = 0; destination < 8; destination++) begin
-      select_data[destination] <= bank_return_data[select_bank[destination]];
+    for (int port = 0; port < 8; port++) begin
+      if (route_valid[RETURN_STAGES-1][port]) begin
+        select_data[port] <= bank_return_data[route_bank[RETURN_STAGES-1][port]];
+      end
+      if (select_valid[port]) begin
+        response_data[port] <= select_data[port];
+      end
     end
-    response_data <= select_data;
   end
 
 endmodule
