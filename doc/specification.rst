@@ -67,14 +67,18 @@ track's record, and writes the result record.
 
 A copy whose source lies before the chunk cannot be resolved by its lane. The
 copier writes zeros in its place and queues it (destination, length,
-distance). A local copy whose source overlaps a queued range is queued as
-well. The DFA stops at the first unresolved byte.
+distance). A local copy whose source overlaps the queued span, from the
+head's destination to the newest entry's end, is queued as well. The check
+against the span rather than each entry queues 7 to 14% more copies on files
+without flush points, and saves the comparators of 64 entries. The DFA stops at the first unresolved byte.
 
 The reconcile scheduler keeps a final frontier F, such that every chunk up to
 F has final bytes. A chunk is final when it is decoded and its queue is
-empty. The scheduler works each lane's queue head once the source bytes that
-it needs are final: in a chunk up to F, or earlier in its own chunk and below
-the lane's written-word pointer. Where the distance is less than the length
+empty. A cross-chunk copy of chunk n is filled once F has reached n-1, and a
+local copy queued behind it once its source is below the lane's written-word
+pointer. Only the lane that holds chunk F+1 can therefore have an entry ready
+to fill, so the scheduler has one fill engine, which works that lane's queue
+head through that lane's crossbar port and fill port. Where the distance is less than the length
 only the first (distance) source bytes are needed, and the fill path repeats
 them with that period. Each source word is read from the lane that holds it
 through the window crossbar and written through the destination lane's fill
@@ -224,6 +228,34 @@ scan flip-flops have no asynchronous reset. Every clock gate is forced on
 while its domain is in reset, so gated flip-flops see the reset. The lanes get
 a registered copy of the core reset.
 
+Each reset input must be held low for at least 3 cycles of its own clock,
+3.53 ns for ``core_rst_n`` and 3.0 ns for ``fabric_rst_n``. Two cycles give
+one clean sample in the first synchronizer stage with its setup and hold, and
+the third covers a metastable first sample. Inside, each domain's reset is
+held for 15 cycles past its synchronizer, so the length that the logic sees
+does not depend on the input pulse. The table below shows what that held
+reset must clear.
+
+.. table:: Reset length budget
+
+   ==========================================  ==================================================
+   Item                                        Cycles needed
+   ==========================================  ==================================================
+   Synchronizer into the other domain          3 of that domain's clock
+   FIFO pointer reset seen across the FIFO     About 5 fabric + 4 core cycles, 9.7 ns, 8.3 core
+   Lane reset pipeline                         2 core cycles (top register, lane pin register)
+   Clock gate release                          0 (enables come from flip-flops, gates forced on)
+   Internal hold                               16 core cycles after a core pulse, at least 13 at
+                                               the lanes
+   ==========================================  ==================================================
+
+The fabric domain leaves reset only after the core domain, so the stream and
+result ports open only when both domains run. ``stream_ready`` and
+``result_valid`` go low within 12 fabric cycles of either reset input
+falling (at most 4 core plus 4 fabric cycles, about 9 fabric cycles), and are
+gated by the fabric reset so that no transfer is taken in the cycle the reset
+arrives.
+
 5.5 Clock Gating
 ----------------
 
@@ -232,24 +264,43 @@ one per lane unit group next to the lane's clock pin, and one per top unit.
 With a pattern loaded and no stream, only the roots, the FIFO write sides and
 the wake logic are clocked.
 
+5.6 Port Budgets
+----------------
+
+The fabric ports are timed against ``fabric_clk`` with 420 ps outside on
+inputs and 450 ps on outputs. Every lane port is registered next to its pin,
+so a path between the top and a lane runs from a register at one level to a
+register at the other. The top takes 70% of the core period (823 ps) for its
+wire across a lane width and the spine, and the lane keeps 30% (353 ps) for
+its pin buffer and the wire to the pin register. In shift mode the lane's
+split is the same, 7.0 ns outside of 10 ns. The tester gives the scan ports
+40% of the period outside in both modes (470 ps and 4.0 ns).
+
 6 Floorplan
 ===========
 
 6.1 Lane
 --------
 
-The lane is a square of 134 um. The SRAM area is 5,003 um2 (six 256x64 of
-702 um2, two 256x32 of 351 um2 and one 64x28 of 88 um2). With about 4,300 um2
-of standard cells at 52% utilization the core is 17,900 um2, a side of
-134 um. The SRAM perimeter sets the same size, because each 256x64 and
-256x32 has all its pins on one 42 um edge. Three 256x64 stand along the west
-edge and three along the east edge, pins facing inward, 126 um of macro
-height in 134 um. The lower two of each side form the window bank, nearest
-the south pins, which the crossbar and the copier both use. The upper one of
-each side holds a transition table copy, with the DFA tracks between them. The
-two 256x32 stand on the north edge with their pin edges facing a shared
-channel, beside the 64x28 and above the token decoder. The feed buffer and the
-port registers are at the south edge.
+The lane is a square whose side follows from its cell area at 52%
+utilization. The plan assumed about 4,300 um2 of standard cells, which with
+5,003 um2 of SRAM (six 256x64 of 702 um2, two 256x32 of 351 um2 and one
+64x28 of 88 um2) gives a core of 17,900 um2 and a side of 134 um. The first
+synthesis gave 13,513 um2 of standard cells and 15,376 flip-flops, and the
+scan flip-flops add 0.073 um2 each, so the lane needs
+
+  side = sqrt((13,513 + 1,121 + 5,003) / 0.52) = 194.3 um,
+
+which is set to 194.496 um on the 0.192 um placement grid (section 9 gives
+the reduction work). The SRAM perimeter needs only 133 um, because each
+256x64 and 256x32 has all its pins on one 42 um edge and three of them stand
+along each of the west and east edges, pins facing inward. The lower two of
+each side form the window bank, nearest the south pins, which the crossbar
+and the copier both use. The upper one of each side holds a transition table
+copy, with the DFA tracks between them. The two 256x32 stand on the north
+edge with their pin edges facing a shared channel, beside the 64x28 and above
+the token decoder. The feed buffer and the port registers are at the south
+edge.
 
 The lane routes on M1 to M6, with power straps on M5 and M6 and power pins on
 M6. Its signal pins are on M5 along the south edge, and its ``core_clk`` pin
@@ -258,24 +309,41 @@ is on M6, so the top's clock trunk reaches it from M7.
 6.2 Top
 -------
 
-The top is a 2:1 rectangle of 644 um by 322 um. Lanes stand in two rows of
-four, the north row in R0 and the south row in MX, so that every lane's pins
-face the spine. They are flush with the north and south die edges. The
-height is two lanes and the spine, 2 x 134 + 54 = 322 um. The width is twice
-that, 644 um, which holds four lanes, three 12 um channels, a 12 um channel at
-the east edge and a west interface column of 644 - 4 x 134 - 4 x 12 = 60 um.
+The top is a 2:1 rectangle. Lanes stand in two rows of four, the north row in
+R0 and the south row in MX, so that every lane's pins face the spine. They
+are flush with the north and south die edges, so the height is two lanes and
+the spine. The width is twice the height and holds four lanes, three
+channels, a channel at the east edge and the west interface column, whose
+width is therefore twice the spine less four channels. The table below gives
+the sizes with the lane of section 6.1.
+
+.. table:: Top sizes
+
+   =====================  ==========  =============================================
+   Item                   Size        Derivation
+   =====================  ==========  =============================================
+   Lane                   194.496 um  Section 6.1
+   Spine                  54.144 um   Cut count at the spine's centre, below
+   Channel                11.904 um   Wiring, buffers and power only
+   Height                 443.136 um  2 x lane + spine
+   Width                  886.272 um  2 x height
+   West column            60.672 um   2 x spine - 4 x channel
+   =====================  ==========  =============================================
 
 Every east-west wire of the top runs in the spine, because M7 is vertical and
-the lanes block M1 to M6. A lane has about 290 signals at its spine edge
-(bank read 75, fill 86, queue head 45, chunk status 31, summary 51, feed
-control 5), so the four lanes of one half and the shared 128-bit feed bus
-bring about 1,300 wires to the spine's centre. The 54 um spine holds about
-1,125 tracks on M4 and 840 on M6, 1,960 in all, so the centre is about two
-thirds full.
+the lanes block M1 to M6. A lane has 434 signal pins, of which about 290 go
+to the spine's centre (bank read 75, fill 86, queue head 45, chunk status 31,
+summary 51, feed control 5). The four lanes of one half and the shared 128-bit
+feed bus bring about 1,340 wires to the centre. M4 and M6 give 36.5 tracks
+per um together, so at 70% use the cut needs 52.6 um, and the spine is
+54.144 um on the placement grid.
 
 The west column holds the fabric pins, both FIFOs and the packet decoder. The
-crossbar, scheduler and stitcher sit at the spine's centre. The top routes
-signals on M1 to M7, and M8 and M9 carry only the power mesh.
+crossbar, scheduler and stitcher sit at the spine's centre. The lanes are
+placed in chunk order around the spine, the north row from west to east and
+the south row from east to west, so that neighbouring chunks sit in
+neighbouring lanes. The top routes signals on M1 to M7, and M8 and M9 carry
+only the power mesh.
 
 7 Power
 =======
@@ -349,3 +417,37 @@ until the scheduler fills entries. The rate of such a stream is measured by
 the system bench's ``no_flush`` run. Returning segment credits to the host,
 so that a chunk with back-references need not be sent whole, would lift this
 limit and is not implemented.
+
+9 Size
+======
+
+The first synthesis of the lane, at the slow corner with ``DFA_STATES`` = 16,
+gave 111,780 cells and 15,420 flip-flops against the planned 26,000 instances
+and about 5,100 flip-flops. The excess lies in storage that the plan counted
+short and in its read and write multiplexers, because ASAP7 flip-flops have no
+enable. The units that were reduced first, and their generic cell counts
+before and after, are listed below.
+
+.. table:: Lane area reduction
+
+   ======================  ============  ============  ==========================================
+   Unit                    Before        After         Change
+   ======================  ============  ============  ==========================================
+   ``table_builder``       29,016        15,097        One shared read port on the symbol lists
+   ``backref_queue``       16,189        2,897         Entries move toward the head; span check
+   ``match_copier``        8,084         7,346         Buffered words forwarded by slot
+   ``bit_aligner``         2,362         1,518         Rotate keeps only the bits still needed
+   ======================  ============  ============  ==========================================
+
+After these changes the lane synthesizes to 86,317 cells with 14,740
+flip-flops. The main storage is the symbol lists and limits of the table
+builder (3,700 flip-flops), the feed buffer (2,200), the header parser with
+the code-length store (1,900), the back-reference queue (2,500) and the DFA
+tracks with the chunk summary (2,000).
+
+``DFA_STATES`` sets the tracks, about 370 cells each. Setting it to 12 saves
+about 1,500 cells, 2% of the lane, and does not bring the lane near its
+planned size, so it stays at 16 and the full pattern capacity is kept. The
+lane's side follows from its cells at 52% utilization (section 6.1 gives the
+planned figure). With the present cell area it is 194.5 um, and the top's
+outline grows with it.

@@ -6,7 +6,7 @@ design   = "designs/deflate_scanner.json"
 patience = 4
 
 [files]
-synth = "build/deflate_scanner/1_synth.v"
+synth = "build/deflate_scanner/1_2_yosys.v"
 odb   = "build/deflate_scanner/6_final.odb"
 gds   = "build/deflate_scanner/6_final.gds"
 
@@ -22,6 +22,40 @@ vars = { MODE = "func" }
 name = "shift"
 sdc  = ["constraints/deflate_scanner.sdc"]
 vars = { MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+# The fabric ports keep their functional budgets in shift mode, and the scan
+# ports get 40% of the core period in functional mode, as in shift.
+[[timing.port]]
+name      = "stream_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "result_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
 
 # ----------------------------------------------------------------------------
 # Hardened lane and memories

@@ -5,7 +5,7 @@ include = "signoff/scanner_lane.limits.toml"
 design  = "designs/scanner_lane.json"
 
 [files]
-synth = "build/scanner_lane/1_synth.v"
+synth = "build/scanner_lane/1_2_yosys.v"
 odb   = "build/scanner_lane/6_final.odb"
 gds   = "build/scanner_lane/6_final.gds"
 
@@ -21,6 +21,27 @@ vars = { MODE = "func" }
 name = "shift"
 sdc  = ["constraints/scanner_lane.sdc"]
 vars = { MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every lane port is registered next to its pin. The top takes 70% of the
+# period for its wire across a lane and the spine, the lane 30%.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.823]
+output_ns = [0.0, 0.823]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
 
 # ----------------------------------------------------------------------------
 # Memories

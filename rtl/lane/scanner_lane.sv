@@ -119,12 +119,8 @@ module scanner_lane #(
   // ==========================================================================
   // Unit group clocks
   // ==========================================================================
-  logic front_clk;
-  logic back_clk;
   logic dfa_clk;
   logic summary_clk;
-  logic front_enable;
-  logic back_enable;
   logic dfa_enable;
   logic summary_enable;
 
@@ -132,25 +128,10 @@ module scanner_lane #(
   logic summary_busy;
 
   // Every gate is open during reset so that gated flops see it. The front
-  // and back end groups report no idle state, so their gates stay open.
-  assign front_enable   = 1'b1;
-  assign back_enable    = 1'b1;
+  // and back end groups run on the root clock, because neither reports an
+  // idle state yet that covers its pipeline and pin registers.
   assign dfa_enable     = !rst_n || scan_avail || pat_valid || dfa_busy;
   assign summary_enable = !rst_n || summary_take || summary_busy || end_load || record_load;
-
-  clock_gate front_gate (
-    .clk         (core_clk),
-    .enable      (front_enable),
-    .test_enable (test_mode),
-    .gated_clk   (front_clk)
-  );
-
-  clock_gate back_gate (
-    .clk         (core_clk),
-    .enable      (back_enable),
-    .test_enable (test_mode),
-    .gated_clk   (back_clk)
-  );
 
   clock_gate dfa_gate (
     .clk         (core_clk),
@@ -170,7 +151,7 @@ module scanner_lane #(
   // Units
   // ==========================================================================
   lane_front front (
-    .clk             (front_clk),
+    .clk             (core_clk),
     .rst_n           (rst_n),
     .feed_valid      (feed_valid),
     .feed_kind       (feed_kind),
@@ -198,7 +179,7 @@ module scanner_lane #(
   );
 
   lane_back back (
-    .clk             (back_clk),
+    .clk             (core_clk),
     .rst_n           (rst_n),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),

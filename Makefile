@@ -1,0 +1,237 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, flow and check targets of the Deflate scanner
+# ----------------------------------------------------------------------------
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+PROJECT   := $(CURDIR)
+LANE      := scanner_lane
+TOP       := deflate_scanner
+LEVELS    := $(LANE) $(TOP)
+SHELL     := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+.PHONY: all ci-place check-floorplan check-floorplan-bad sizes clean-flow FORCE
+all: $(LANE)-place
+
+# ============================================================================
+# Cell lists
+# ============================================================================
+# The platform file overwrites DONT_USE_CELLS, so it is passed on the command
+# line. DFFHQx4 has no scan twin. Synthesis maps to LVT and RVT only, and
+# timing repair may add SLVT from the floorplan stage on.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+DONT_USE_synth     := $(PLATFORM_DONT_USE) *_ASAP7_75t_SL
+DONT_USE_floorplan := $(PLATFORM_DONT_USE)
+DONT_USE_place     := $(PLATFORM_DONT_USE)
+
+# ============================================================================
+# Stages
+# ============================================================================
+# Each stage runs its ORFS steps into build/LEVEL/ and leaves a database.
+# A stage is redone when the hash of its inputs changes (flow/stamp.sh).
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
+    FLOW_HOME=$(FLOW_HOME) \
+    WORK_HOME=$(PROJECT)/build/$(1) \
+    RESULTS_DIR=$(PROJECT)/build/$(1) \
+    LOG_DIR=$(PROJECT)/build/$(1)/logs \
+    REPORTS_DIR=$(PROJECT)/build/$(1)/reports \
+    OBJECTS_DIR=$(PROJECT)/build/$(1)/objects \
+    NUM_CORES=$(THREADS) \
+    DONT_USE_CELLS="$(DONT_USE_$(2))" \
+    $(ORFS_ARGS)
+
+SOURCES_$(LANE) = $(or $(LANE_SOURCES),$(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv)))
+SOURCES_$(TOP)  = $(or $(TOP_SOURCES),$(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
+ABSTRACT_$(LANE) =
+ABSTRACT_$(TOP)  = build/$(LANE)/views/$(LANE).lef build/$(LANE)/views/$(LANE)_SS.lib
+
+SETTINGS = flow/common.mk flow/$(1)/config.mk
+CONSTRAINTS = constraints/$(1).sdc constraints/long_life.tcl
+
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place
+$(1)-synth:        build/$(1)/1_synth.odb
+$(1)-floorplan:    build/$(1)/2_floorplan.odb
+$(1)-global-place: build/$(1)/3_3_place_gp.odb
+$(1)-place:        build/$(1)/3_place.odb
+
+build/$(1)/inputs/synth: FORCE
+	flow/stamp.sh $$@ "$$(DONT_USE_synth) $$(LANE_SOURCES) $$(TOP_SOURCES) $$(ORFS_ARGS)" \
+	    $$(SOURCES_$(1)) $$(ABSTRACT_$(1)) $$(call SETTINGS,$(1)) $$(call CONSTRAINTS,$(1))
+
+build/$(1)/1_synth.odb: build/$(1)/inputs/synth
+	$$(call orfs,$(1),synth) $$(if $$(LANE_SOURCES),LANE_SOURCES="$$(abspath $$(LANE_SOURCES))") do-yosys-canonicalize do-yosys do-1_synth
+
+build/$(1)/inputs/floorplan: build/$(1)/1_synth.odb FORCE
+	flow/stamp.sh $$@ "$$(DONT_USE_floorplan) $$(ORFS_ARGS)" build/$(1)/1_2_yosys.v build/$(1)/1_synth.sdc \
+	    $$(call SETTINGS,$(1)) $$(wildcard flow/$(1)/*.tcl)
+
+build/$(1)/2_floorplan.odb: build/$(1)/inputs/floorplan
+	$$(call orfs,$(1),floorplan) do-floorplan
+
+build/$(1)/inputs/global-place: build/$(1)/2_floorplan.odb FORCE
+	flow/stamp.sh $$@ "$$(DONT_USE_place) $$(ORFS_ARGS)" build/$(1)/2_floorplan.odb build/$(1)/2_floorplan.sdc \
+	    $$(call SETTINGS,$(1))
+
+build/$(1)/3_3_place_gp.odb: build/$(1)/inputs/global-place
+	$$(call orfs,$(1),place) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+build/$(1)/inputs/place: build/$(1)/3_3_place_gp.odb FORCE
+	flow/stamp.sh $$@ "$$(DONT_USE_place) $$(ORFS_ARGS)" build/$(1)/3_3_place_gp.odb \
+	    $$(call SETTINGS,$(1)) flow/place_connect.tcl
+
+build/$(1)/3_place.odb: build/$(1)/inputs/place
+	$$(call orfs,$(1),place) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+FORCE:
+
+# ============================================================================
+# Checks
+# ============================================================================
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+CHECK_STAGE ?= 3_place
+
+# Checks read the database as it stands and never rebuild it
+check-floorplan-%:
+	CHECK_LEVEL=$* CHECK_ODB=build/$*/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/$*/reports/check_floorplan.txt
+	@tail -1 build/$*/reports/check_floorplan.txt | grep -q "FLOORPLAN PASS"
+
+check-floorplan: check-floorplan-$(LANE)
+
+# The bad case must fail, and on the items it breaks
+check-floorplan-bad:
+	mkdir -p build/flow/bad
+	cp build/$(LANE)/3_place.odb build/flow/bad/3_place.odb
+	BAD_ODB=build/flow/bad/3_place.odb $(OPENROAD) tests/cases/floorplan_bad.tcl > build/flow/bad/edit.log 2>&1
+	-CHECK_LEVEL=$(LANE) CHECK_ODB=build/flow/bad/3_place.odb CHECK_SETTINGS=tests/cases/floorplan_bad.mk \
+	    $(OPENROAD) scripts/check_floorplan.tcl > build/flow/bad/check.txt 2>&1
+	@grep "^FAIL" build/flow/bad/check.txt
+	@grep -q "FLOORPLAN FAIL" build/flow/bad/check.txt
+	@grep -q "^FAIL  macro/pins_inward/" build/flow/bad/check.txt
+	@grep -q "^FAIL  pins/south_edge .*feed_valid" build/flow/bad/check.txt
+	@grep -q "^FAIL  layers/max_routing" build/flow/bad/check.txt
+	@echo "check-floorplan-bad: the bad floorplan fails as expected"
+
+# Constraint, macro and supply gates, one session per mode. A name in the
+# SDC that matches nothing shows as an STA 'not found' warning in the log.
+PLACE_CHECK_STAGE ?= 3_place
+PLACE_CHECK_MODES ?= func shift flow
+place-checks-%:
+	for mode in $(PLACE_CHECK_MODES); do \
+	    $(call orfs,$*,place) run RUN_SCRIPT=$(PROJECT)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_checks_$$mode \
+	        NUM_CORES=4 SDC_MODE=$$mode CHECK_ODB=$(PROJECT)/build/$*/$(PLACE_CHECK_STAGE).odb > /dev/null 2>&1 & \
+	done; \
+	wait; \
+	status=0; \
+	for mode in $(PLACE_CHECK_MODES); do \
+	    log=build/$*/logs/3_checks_$$mode.log; \
+	    grep -E "^(pass|FAIL|note|timing)" $$log; \
+	    grep -q "CHECKS PASS" $$log || status=1; \
+	    if grep -E "\[WARNING STA-[0-9]+\].*(not found|matches nothing)" $$log; then \
+	        echo "FAIL  $$mode/sdc_names: a constraint matches nothing"; status=1; fi; \
+	done; \
+	exit $$status
+
+# CI: the lane from RTL through global placement, with its gates in the
+# two sign-off modes. CI places without the timing-driven passes, which
+# take half of the run; the flow's own targets keep them.
+CI_ORFS_ARGS ?= GPL_TIMING_DRIVEN=0
+ci-place:
+	$(MAKE) --no-print-directory $(LANE)-global-place ORFS_ARGS="$(CI_ORFS_ARGS)"
+	status=0; \
+	$(MAKE) --no-print-directory place-checks-$(LANE) PLACE_CHECK_STAGE=3_3_place_gp PLACE_CHECK_MODES="func shift" || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-$(LANE) CHECK_STAGE=3_3_place_gp || status=1; \
+	exit $$status
+
+sizes: build/$(LANE)/1_synth.odb
+	python3 flow/sizes.py build/$(LANE)/reports/synth_stat.txt build/flow/sizes.txt
+
+clean-flow:
+	rm -rf build/$(LANE) build/$(TOP)
+
+# ============================================================================
+# Lane abstract
+# ============================================================================
+# LEF and Liberty of the lane for the top, from the lane's latest database
+ABSTRACT_STAGE ?= 3_place
+ABSTRACT_CORNERS := SS:WC TT:TC FF:BC
+.PHONY: $(LANE)-abstract
+$(LANE)-abstract: build/$(LANE)/views/$(LANE).lef
+
+build/$(LANE)/inputs/abstract: FORCE
+	flow/stamp.sh $@ "$(ABSTRACT_STAGE)" build/$(LANE)/$(ABSTRACT_STAGE).odb flow/abstract.tcl \
+	    $(call CONSTRAINTS,$(LANE))
+
+build/$(LANE)/views/$(LANE).lef build/$(LANE)/views/$(LANE)_SS.lib: build/$(LANE)/inputs/abstract
+	for pair in $(ABSTRACT_CORNERS); do \
+	    $(call orfs,$(LANE),place) run CORNER=$${pair#*:} RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl \
+	        RUN_LOG_NAME_STEM=abstract_$${pair%:*} SDC_MODE=func SDC_VIEW=abstract \
+	        ABSTRACT_ODB=$(PROJECT)/build/$(LANE)/$(ABSTRACT_STAGE).odb ABSTRACT_DIR=$(PROJECT)/build/$(LANE)/views ABSTRACT_CORNER=$${pair%:*} || exit 1; \
+	done
+
+# ============================================================================
+# Models, project checks and sign-off
+# ============================================================================
+include model/model.mk
+include scripts/checks.mk
+
+SIGNOFF_JOBS ?= 4
+
+.PHONY: test-model signoff-function-% signoff-early-lane signoff-early-top ci ci-flow
+test-model:
+	python3 -m pytest -q model/test_model.py
+
+# Lock, design rules, bench and mutants at one level, in its own folder
+signoff-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function-$*
+
+# Constraints and taps before routing: the lane on its placed database, the
+# top on its synthesized netlist
+EARLY_LANE_ODB ?= build/$(LANE)/3_3_place_gp.odb
+signoff-early-lane:
+	signoff run signoff/$(LANE).toml --early $(EARLY_LANE_ODB) -j $(SIGNOFF_JOBS) --out build/signoff-early-$(LANE)
+
+signoff-early-top:
+	signoff run signoff/$(TOP).toml --early build/$(TOP)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff-early-$(TOP)
+
+# The lane through global placement and its gates, then its abstract, the
+# top's synthesis and the early sign-off of both levels
+ci-flow:
+	$(MAKE) --no-print-directory ci-place
+	$(MAKE) --no-print-directory signoff-early-lane
+	$(MAKE) --no-print-directory $(LANE)-abstract ABSTRACT_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory $(TOP)-synth
+	$(MAKE) --no-print-directory signoff-early-top
+
+ci:
+	$(MAKE) --no-print-directory test-model
+	$(MAKE) --no-print-directory checks-selftest
+	$(MAKE) --no-print-directory check-settings
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow signoff-function-$(LANE) signoff-function-$(TOP)
+
+# Long-life derates and transition limits in the committed constraints; the
+# bad case, with an eased data derate, must fail
+.PHONY: check-settings
+check-settings:
+	mkdir -p build
+	python3 scripts/check_settings.py
+	@if python3 scripts/check_settings.py --derates tests/cases/checks/settings_bad/long_life.tcl > build/check_settings_bad.log 2>&1; then \
+	    cat build/check_settings_bad.log; echo "check-settings: the bad derates passed"; exit 1; fi
+	@grep -q "^FAIL .*derate 1.07 is easier" build/check_settings_bad.log
+	@echo "check-settings: the bad derates fail as expected"
+
+# Placement pictures for runs/images, from each level's placed database
+MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_256x32.lef fakeram7_64x28.lef) \
+             build/$(LANE)/views/$(LANE).lef
+PICTURE_STAGE ?= 3_place
+.PHONY: pictures
+pictures:
+	mkdir -p runs/images
+	for level in $(LEVELS); do \
+	    ODB=build/$$level/$(PICTURE_STAGE).odb DEF=build/$$level/$(PICTURE_STAGE).def $(OPENROAD) flow/write_def.tcl > /dev/null || exit 1; \
+	    $${PYTHON_EXE:-python3} flow/render.py build/$$level/$(PICTURE_STAGE).def runs/images/$$( [ $$level = $(LANE) ] && echo lane || echo top )_place.png $(MACRO_LEFS) || exit 1; \
+	done

@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# deflate_scanner.sdc  Scanner top constraints by clock, mode and interface
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+
+# Mode: func, shift, or flow (func timing with the test inputs left free, so
+# that implementation also repairs the scan shift paths)
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SDC_MODE)]} {
+    set sdc_mode $::env(SDC_MODE)
+} elseif {![info exists sdc_mode]} {
+    set sdc_mode func
+}
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "constraints"}]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+set core_period   [dict get {func 1176 flow 1176 shift 10000} $sdc_mode]
+set fabric_period [dict get {func 1000 flow 1000 shift 10000} $sdc_mode]
+
+create_clock -name core_clk   -period $core_period   [get_ports core_clk]
+create_clock -name fabric_clk -period $fabric_period [get_ports fabric_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -setup 30 [get_clocks fabric_clk]
+set_clock_uncertainty -hold  8  [get_clocks {core_clk fabric_clk}]
+set_clock_transition 40 [get_clocks {core_clk fabric_clk}]
+
+# ============================================================================
+# Test mode
+# ============================================================================
+# Functional mode holds both test inputs low, shift mode holds both high
+if {$sdc_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# ============================================================================
+# Design rules, drivers and loads
+# ============================================================================
+set_max_transition 150 [current_design]
+set_max_transition 70  -clock_path [get_clocks {core_clk fabric_clk}]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ============================================================================
+# Long-life derates
+# ============================================================================
+source [file join $constraints_dir long_life.tcl]
+
+# ============================================================================
+# Fabric clock: stream in, results out
+# ============================================================================
+set fabric_outside [at_mean_arrival fabric_clk]
+set fabric_inputs  [get_ports {stream_valid stream_data* result_ready}]
+set fabric_outputs [get_ports {stream_ready result_valid result_data*}]
+
+set_input_delay  {*}$fabric_outside -max 420 $fabric_inputs
+set_input_delay  {*}$fabric_outside -min 0   $fabric_inputs
+set_output_delay {*}$fabric_outside -max 450 $fabric_outputs
+set_output_delay {*}$fabric_outside -min 0   $fabric_outputs
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+# Chains 0 to 35 shift on the core clock (lanes and top core), 36 to 39 on
+# the fabric clock. The tester gives 40% of the period outside in every mode.
+set core_outside  [at_mean_arrival core_clk]
+set scan_share    0.40
+set core_scan     [expr {round($scan_share * $core_period)}]
+set fabric_scan   [expr {round($scan_share * $fabric_period)}]
+
+set core_chains {}
+for {set chain 0} {$chain < 36} {incr chain} {
+    lappend core_chains $chain
+}
+set fabric_chains {36 37 38 39}
+
+set core_scan_in    [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
+set core_scan_out   [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
+set fabric_scan_in  [get_ports [lmap chain $fabric_chains {string cat "scan_in\[" $chain "\]"}]]
+set fabric_scan_out [get_ports [lmap chain $fabric_chains {string cat "scan_out\[" $chain "\]"}]]
+
+set_input_delay  {*}$core_outside   -max $core_scan   $core_scan_in
+set_input_delay  {*}$core_outside   -min 0            $core_scan_in
+set_output_delay {*}$core_outside   -max $core_scan   $core_scan_out
+set_output_delay {*}$core_outside   -min 0            $core_scan_out
+set_input_delay  {*}$fabric_outside -max $fabric_scan $fabric_scan_in
+set_input_delay  {*}$fabric_outside -min 0            $fabric_scan_in
+set_output_delay {*}$fabric_outside -max $fabric_scan $fabric_scan_out
+set_output_delay {*}$fabric_outside -min 0            $fabric_scan_out
+
+# scan_en and test_mode reach both domains. They are static in each mode,
+# so they get the core scan budget on the core clock.
+set_input_delay  {*}$core_outside -max $core_scan [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core_outside -min 0          [get_ports {scan_en test_mode}]
+
+# ============================================================================
+# Resets
+# ============================================================================
+# core_rst_n and fabric_rst_n are asynchronous. Each enters a three-stage
+# synchronizer in its own domain, and under test_mode it bypasses them to
+# every reset register. The bound of one fabric period keeps the bypass
+# within a cycle of either clock. No hold check applies to an asynchronous
+# input.
+set reset_ports [get_ports {core_rst_n fabric_rst_n}]
+set_max_delay $fabric_period -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# ============================================================================
+# Fabric and core crossings
+# ============================================================================
+# Stream and result FIFOs cross by Gray pointers on three-stage
+# synchronizers, and their data registers are read only after the pointer
+# has crossed. Each crossing is bounded by the shorter period, so the bits of
+# one pointer arrive within a cycle of the receiving clock. No hold check
+# applies between asynchronous clocks.
+set crossing_bound [expr {min($core_period, $fabric_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk]   -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk]   -to [get_clocks fabric_clk]

@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# cell_models.py  ASAP7 cell models for netlist simulation in Icarus
+# ----------------------------------------------------------------------------
+import glob
+import os
+import re
+import subprocess
+import sys
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+KIT_MODELS = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell")
+CELL_NAME = re.compile(r"\b([A-Za-z0-9]+)_ASAP7_75t_(SL|L|R)\b")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
+CLOCK_TO_OUTPUT_PS = 10
+
+
+def fail(message):
+    print(f"FAIL  {message}")
+    sys.exit(1)
+
+
+def kit_files():
+    files = sorted(glob.glob(os.path.join(KIT_MODELS, "asap7sc7p5t_*_RVT_TT_*.v")))
+    files.append(os.path.join(KIT_MODELS, "empty.v"))
+    if len(files) < 6 or not all(os.path.isfile(name) for name in files):
+        fail(f"ASAP7 cell models not found in {KIT_MODELS}")
+    return files
+
+
+def kit_modules(files):
+    modules = {}
+    for name in files:
+        text = open(name).read()
+        for match in re.finditer(r"^module\s+(\w+)\s*(?:\(([^)]*)\))?\s*;(.*?)^endmodule", text, re.M | re.S):
+            ports = [port.strip() for port in (match.group(2) or "").split(",") if port.strip()]
+            outputs = re.findall(r"^\s*output\s+(\w+)\s*;", match.group(3), re.M)
+            modules[match.group(1)] = (ports, outputs)
+    return modules
+
+
+# ============================================================================
+# Netlist copy
+# ============================================================================
+# Every Vt flavour maps to the kit's RVT model (same function). Flip-flops
+# and latches get a 10 ps clock-to-output delay through a wrapper, because a
+# zero-delay clock tree in Icarus otherwise lets a flop behind more buffers
+# sample its neighbour's new value.
+def prepare(netlists, build):
+    files = kit_files()
+    modules = kit_modules(files)
+    used = set()
+
+    def rename(match):
+        base = match.group(1)
+        if SEQUENTIAL.match(base):
+            used.add(base)
+            return f"{base}_held"
+        return f"{base}_ASAP7_75t_R"
+
+    copies = []
+    for index, netlist in enumerate(netlists):
+        if not os.path.isfile(netlist):
+            fail(f"netlist {netlist} not found")
+        copy = os.path.join(build, f"netlist_{index}.v")
+        with open(netlist) as source, open(copy, "w") as target:
+            for line in source:
+                target.write(CELL_NAME.sub(rename, line))
+        copies.append(copy)
+
+    wrappers = os.path.join(build, "held_cells.v")
+    with open(wrappers, "w") as out:
+        out.write("`timescale 1ps/1ps\n")
+        for base in sorted(used):
+            cell = f"{base}_ASAP7_75t_R"
+            if cell not in modules or len(modules[cell][1]) != 1:
+                fail(f"no single-output kit model for {cell}")
+            ports, (output,) = modules[cell]
+            inputs = [port for port in ports if port != output]
+            connections = ", ".join([f".{output}(inner)"] + [f".{port}({port})" for port in inputs])
+            out.write(f"module {base}_held ({', '.join(ports)});\n"
+                      f"  output {output};\n  input {', '.join(inputs)};\n  wire inner;\n"
+                      f"  {cell} model ({connections});\n"
+                      f"  assign #{CLOCK_TO_OUTPUT_PS} {output} = inner;\nendmodule\n")
+    return files + [wrappers] + copies
+
+
+# ============================================================================
+# Icarus
+# ============================================================================
+# The kit's models use specify forms that Icarus declines with "sorry";
+# those lines are expected and only the ones from other files count.
+def compile_and_run(sources, top, build, timeout, log_name):
+    binary = os.path.join(build, f"{log_name}.vvp")
+    command = ["iverilog", "-g2012", "-o", binary, "-s", top] + sources
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except FileNotFoundError:
+        fail("iverilog not found")
+    except subprocess.TimeoutExpired:
+        fail(f"iverilog timed out after {timeout} s")
+    messages = [line for line in (result.stdout + result.stderr).splitlines()
+                if line.strip() and not line.startswith(KIT_MODELS)]
+    with open(os.path.join(build, f"{log_name}.compile.log"), "w") as log:
+        log.write(result.stdout + result.stderr)
+    unsupported = [line for line in messages if re.search(r":\s*(sorry|error|syntax error)\b", line, re.I)]
+    if result.returncode != 0 or unsupported:
+        shown = unsupported or messages[-20:]
+        for line in shown[:20]:
+            print(f"  {line}")
+        if len(shown) > 20:
+            print(f"  ... {len(shown) - 20} more in {log_name}.compile.log")
+        fail(f"Icarus could not compile {top} (exit {result.returncode})")
+
+    try:
+        result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"simulation timed out after {timeout} s")
+    with open(os.path.join(build, f"{log_name}.sim.log"), "w") as log:
+        log.write(result.stdout + result.stderr)
+    if result.returncode != 0:
+        print(result.stdout[-2000:] + result.stderr[-2000:])
+        fail(f"simulation ended with exit {result.returncode}")
+    return result.stdout.splitlines()

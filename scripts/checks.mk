@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Project check scripts beside the sign-off command
+# ----------------------------------------------------------------------------
+FLOW_HOME       ?= /opt/orfs/flow
+CHECKS_BUILD    ?= build/checks
+CHECKS_CASES    := tests/cases/checks
+CHECKS_FINAL    ?= 6_final
+FIGURES_STAGE   ?= $(CHECKS_FINAL)
+RESET_CYCLES    ?= 16
+CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: checks-selftest checks-selftest-xprop checks-selftest-slvt checks-selftest-figures \
+        checks-selftest-trunk checks-selftest-power checks-selftest-scan
+
+# ============================================================================
+# Checks by level
+# ============================================================================
+# The checks read the level's databases as they stand and never start the
+# flow. XPROP_NETLIST selects a netlist run in place of the RTL.
+checks-xprop-%:
+	python3 scripts/xprop_sim.py $* $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) \
+	    --reset-cycles $(RESET_CYCLES) --build $(CHECKS_BUILD)/xprop_sim
+
+checks-slvt-%:
+	python3 scripts/slvt_share.py build/$*/$(CHECKS_FINAL).odb --build $(CHECKS_BUILD)/slvt_share/$*
+
+checks-figures-%:
+	mkdir -p $(CHECKS_BUILD)/floorplan_figures
+	FIGURES_ODB=build/$*/$(FIGURES_STAGE).odb FIGURES_REPORT=$(CHECKS_BUILD)/floorplan_figures/$*.txt \
+	    $(CHECKS_OPENROAD) scripts/floorplan_figures.tcl
+
+checks-trunk-%:
+	TRUNK_ODB=build/$*/$(CHECKS_FINAL).odb $(CHECKS_OPENROAD) scripts/clock_trunk_layers.tcl
+
+# Power at SS over every Vt, with the SRAMs' views so that the netlist links
+POWER_LIBERTY ?= $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_*.lib*)) \
+                 $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+checks-power-%:
+	python3 scripts/power_ratio.py run --top $* \
+	    --netlist $(or $(POWER_NETLISTS),build/$*/$(CHECKS_FINAL).v) \
+	    --spef $(or $(POWER_SPEFS),build/$*/$(CHECKS_FINAL).spef) \
+	    --sdc build/$*/$(CHECKS_FINAL).sdc --liberty $(POWER_LIBERTY) \
+	    --scope $(or $(POWER_SCOPE),$(error POWER_SCOPE is not set)) \
+	    --load $(or $(POWER_LOAD),$(error POWER_LOAD is not set)) \
+	    --idle $(or $(POWER_IDLE),$(error POWER_IDLE is not set)) \
+	    --build $(CHECKS_BUILD)/power_ratio/$*
+
+# The top's chains run through the lanes, so its netlist comes with the lane's
+SCAN_NETLISTS_scanner_lane    = build/scanner_lane/$(CHECKS_FINAL).v
+SCAN_NETLISTS_deflate_scanner = build/deflate_scanner/$(CHECKS_FINAL).v build/scanner_lane/$(CHECKS_FINAL).v
+checks-scan-%:
+	python3 scripts/scan_shift_sim.py $* $(or $(SCAN_CHAINS),build/$*/scan_chains.txt) $(SCAN_NETLISTS_$*) \
+	    --build $(CHECKS_BUILD)/scan_shift_sim/$*
+
+# ============================================================================
+# Self-test on bad inputs
+# ============================================================================
+# Each script must fail on its bad input with its own verdict line, so a
+# crash or a missing tool does not count as the expected failure.
+SELFTEST := $(CHECKS_BUILD)/selftest
+define expect_failure
+	@mkdir -p $(SELFTEST)
+	@if $(2) > $(SELFTEST)/$(1).log 2>&1; then cat $(SELFTEST)/$(1).log; echo "selftest $(1): passed a bad input"; exit 1; fi
+	@grep -q "^$(3)" $(SELFTEST)/$(1).log || { cat $(SELFTEST)/$(1).log; echo "selftest $(1): failed without '$(3)'"; exit 1; }
+	@grep "^FAIL" $(SELFTEST)/$(1).log || true
+	@echo "selftest $(1): fails as expected"
+endef
+
+checks-selftest-xprop:
+	$(call expect_failure,xprop,python3 scripts/xprop_sim.py scanner_lane --netlist $(CHECKS_CASES)/xprop_unreset_lane.v --build $(SELFTEST),XPROP FAIL)
+
+checks-selftest-slvt:
+	$(call expect_failure,slvt,python3 scripts/slvt_share.py $(CHECKS_CASES)/slvt_heavy.v,SLVT FAIL)
+
+checks-selftest-figures:
+	@mkdir -p $(SELFTEST)
+	CASE_LEFS=$(CHECKS_CASES)/lane_outline.lef CASE_DEF=$(CHECKS_CASES)/floorplan_wide_top.def CASE_ODB=$(SELFTEST)/wide_top.odb \
+	    $(CHECKS_OPENROAD) $(CHECKS_CASES)/def_to_odb.tcl > $(SELFTEST)/wide_top.log 2>&1
+	$(call expect_failure,figures,env FIGURES_ODB=$(SELFTEST)/wide_top.odb FIGURES_REPORT=$(SELFTEST)/wide_top.txt $(CHECKS_OPENROAD) scripts/floorplan_figures.tcl,FIGURES FAIL)
+
+checks-selftest-trunk:
+	@mkdir -p $(SELFTEST)
+	CASE_LEFS= CASE_DEF=$(CHECKS_CASES)/trunk_low_layer.def CASE_ODB=$(SELFTEST)/trunk_low_layer.odb \
+	    $(CHECKS_OPENROAD) $(CHECKS_CASES)/def_to_odb.tcl > $(SELFTEST)/trunk_low_layer.log 2>&1
+	$(call expect_failure,trunk,env TRUNK_ODB=$(SELFTEST)/trunk_low_layer.odb $(CHECKS_OPENROAD) scripts/clock_trunk_layers.tcl,TRUNK FAIL)
+
+checks-selftest-power:
+	$(call expect_failure,power,python3 scripts/power_ratio.py reports $(CHECKS_CASES)/power_load.rpt $(CHECKS_CASES)/power_idle_high.rpt,POWER FAIL)
+
+checks-selftest-scan:
+	$(call expect_failure,scan,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_gated_off.chains $(CHECKS_CASES)/scan_gated_off.v --build $(SELFTEST)/scan,SCAN FAIL)
+
+checks-selftest: checks-selftest-xprop checks-selftest-slvt checks-selftest-figures \
+                 checks-selftest-trunk checks-selftest-power checks-selftest-scan
+	@echo "checks-selftest: every script fails on its bad input"
