@@ -14,7 +14,8 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=english", "+test=literal_heavy", "+test=no_flush", "+test=errors", "+test=order",
+                 "+test=backref_runs", "+test=stored_fixed", "+test=headers", "+test=odd_multi", "+test=reset_mid", "+test=reset_min"]
   },
   "spec": "doc/specification.rst",
   "model": "model/scanner_model.py",

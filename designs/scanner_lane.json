@@ -10,7 +10,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=basic", "+test=local_overlap", "+test=odd", "+test=errors", "+test=stall", "+test=reset"]
+    "plusargs": ["+test=basic", "+test=local_overlap", "+test=odd", "+test=errors", "+test=stall", "+test=reset",
+                 "+test=states", "+test=headers", "+test=stored", "+test=trickle", "+test=contention",
+                 "+test=carried_stored"]
   },
   "spec": "doc/specification.rst",
   "model": "model/scanner_model.py",

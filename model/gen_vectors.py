@@ -19,7 +19,7 @@ from host_index import (ChunkItem, Packet, chunk_beats, deal, descriptor_packet,
                         header_beat, index_file, pattern_packet, segment_packets, split_file)
 from scanner_model import (BEAT_BITS, CODE_LENGTH_ORDER, DIST_BASE, DIST_EXTRA,
                            FIXED_DIST_LENGTHS, FIXED_LITLEN_LENGTHS, LENGTH_BASE, LENGTH_EXTRA,
-                           STATE_COUNT, BitReader, Pattern, ScannerModel,
+                           STATE_COUNT, BitReader, Descriptor, Pattern, ScannerModel,
                            beats_to_bytes, bytes_to_beats, decode_chunk, field, fixed_codes,
                            lane_summary, reverse_bits, HistoryChunk)
 
@@ -483,6 +483,10 @@ def block_kind(index, chunk):
 # Top-level cases
 # ----------------------------------------------------------------------------
 
+# Cases start at different seqs, so that chunks with far copies use many of the
+# scheduler's table slots (seq mod 64). Cases about decoding use a permutation
+# pattern, whose end state depends on every byte.
+
 def case_workload():
     rng  = random.Random(1)
     raw  = log_records(rng, 32 * 8192)
@@ -494,8 +498,8 @@ def case_workload():
 
 def case_english():
     rng = random.Random(2)
-    raw = english_text(rng, 10 * 8192 - 1234)
-    builder = StreamBuilder(0)
+    raw = english_text(rng, 4 * 8192 + 1500)
+    builder = StreamBuilder(10)
     builder.pattern(compile_literals(["the ", "river"]))
     builder.add_file(zlib_raw(raw), raw)
     return build_case("english", builder)
@@ -503,18 +507,18 @@ def case_english():
 
 def case_literal_heavy():
     rng = random.Random(3)
-    raw = base64_text(rng, 10 * 8192 - 77)
-    builder = StreamBuilder(0)
-    builder.pattern(compile_literals(["+/", "QQ"]))
+    raw = base64_text(rng, 4 * 8192 - 77)
+    builder = StreamBuilder(16)
+    builder.pattern(permutation_pattern(3, 0xFF))
     builder.add_file(zlib_raw(raw), raw)
     return build_case("literal_heavy", builder)
 
 
 def case_no_flush():
     rng = random.Random(4)
-    raw = log_records(rng, 12 * 8192 - 300)
-    builder = StreamBuilder(0)
-    builder.pattern(compile_literals(["timeout", ",500,"]))
+    raw = log_records(rng, 5 * 8192 - 300)
+    builder = StreamBuilder(20)
+    builder.pattern(permutation_pattern(4, 0xFF))
     builder.add_file(zlib_raw(raw), raw)
     return build_case("no_flush", builder)
 
@@ -551,17 +555,17 @@ def stored_file():
 
 def case_stored():
     raw, compressed = stored_file()
-    builder = StreamBuilder(0)
-    builder.pattern(compile_literals(["ERROR"]))
+    builder = StreamBuilder(26)
+    builder.pattern(permutation_pattern(5, 0xFF))
     builder.add_file(compressed, raw)
     return build_case("stored", builder)
 
 
 def case_fixed():
     rng = random.Random(6)
-    raw = log_records(rng, 8 * 8192 - 999)
-    builder = StreamBuilder(0)
-    builder.pattern(compile_literals(["ERROR", "timeout"]))
+    raw = log_records(rng, 4 * 8192 - 999)
+    builder = StreamBuilder(32)
+    builder.pattern(permutation_pattern(6, 0xFF))
     builder.add_file(zlib_raw(raw, strategy=zlib.Z_FIXED), raw)
     return build_case("fixed", builder)
 
@@ -589,9 +593,9 @@ def max_header_file(rng, size):
 
 def case_max_header():
     rng = random.Random(7)
-    raw, compressed = max_header_file(rng, 5 * 8192 - 100)
-    builder = StreamBuilder(0)
-    builder.pattern(compile_literals(["the ", "harbor"]))
+    raw, compressed = max_header_file(rng, 3 * 8192 - 100)
+    builder = StreamBuilder(37)
+    builder.pattern(permutation_pattern(7, 0xFF))
     builder.add_file(compressed, raw)
     return build_case("max_header", builder)
 
@@ -606,7 +610,7 @@ def file_ending_in_carried_header(builder, raw, minimum=300):
 
 def case_bad_header_len():
     rng = random.Random(8)
-    builder = StreamBuilder(0)
+    builder = StreamBuilder(40)
     builder.pattern(compile_literals(["ERROR", "the "]))
 
     # carried header cut to fewer beats
@@ -620,7 +624,7 @@ def case_bad_header_len():
     target = file_ending_in_carried_header(builder, log_records(rng, 4 * 8192))
     target.descriptor.hdr_bits -= 1
 
-    raw = english_text(rng, 3 * 8192)
+    raw = english_text(rng, 2 * 8192)
     builder.add_file(zlib_raw(raw), raw)
     return build_case("bad_header_len", builder)
 
@@ -661,13 +665,13 @@ def case_odd_length():
 
 def case_multi_file():
     rng = random.Random(10)
-    builder = StreamBuilder(4090)
+    builder = StreamBuilder(4092)
     builder.pattern(compile_literals(["river", "stone"]))
-    raw = english_text(rng, 3 * 8192 - 2000)
+    raw = english_text(rng, 2 * 8192 - 2000)
     builder.add_file(zlib_raw(raw), raw)
     builder.idle()
-    builder.pattern(compile_literals(["ERROR", ",500,"]))
-    raw = log_records(rng, 4 * 8192 + 100)
+    builder.pattern(permutation_pattern(10, 0xFF))
+    raw = log_records(rng, 3 * 8192 + 100)
     builder.add_file(zlib_raw(raw), raw)
     raw = log_records(rng, 3 * 8192, start=500)
     builder.add_file(zlib_raw(raw, flush_every=8192), raw)
@@ -785,14 +789,15 @@ def case_order():
     builder.pattern(first_pattern)
     raw = log_records(rng, 12 * 8192, start=600)
     file_a = builder.add_file(zlib_raw(raw, flush_every=8192), raw)
-    raw = english_text(rng, 6 * 8192 - 100)
+    raw = english_text(rng, 4 * 8192 - 100)
     file_b = builder.add_file(zlib_raw(raw), raw)
     builder.pattern(compile_literals(["timeout"]))
     raw = log_records(rng, 3 * 8192 - 10, start=700)
     file_c = builder.add_file(zlib_raw(raw, flush_every=8192), raw)
     legal   = builder.packets()
     items   = {item.seq: item for source in (file_a, file_b, file_c) for item in source.items}
-    assert [len(file_a.items), len(file_b.items), len(file_c.items)] == [12, 6, 3]
+    assert [len(file_a.items), len(file_b.items), len(file_c.items)] == [12, 4, 3]
+    first_c = file_c.items[0].seq
     inserts = []
 
     def before_descriptor(seq):
@@ -811,7 +816,7 @@ def case_order():
     insert(whole_chunk(items[109]), lambda state, packet: state.expected == 109 and 101 in state.in_flight)
 
     # rule 3: a reaching chunk before its predecessors end, a chunk inside a reaching chunk
-    reaching = [seq for seq in range(112, 118) if items[seq].descriptor.back_reach > 0]
+    reaching = [item.seq for item in file_b.items if item.descriptor.back_reach > 0]
     early, held = reaching[0], reaching[1]
     insert(whole_chunk(items[early]), lambda state, packet: state.expected == early and state.in_flight)
     insert(whole_chunk(items[held + 1]),
@@ -819,8 +824,8 @@ def case_order():
 
     # rule 4: a pattern with chunks in flight, a chunk after a pattern without file_start
     insert([pattern_packet(first_pattern.pack())], lambda state, packet: len(state.in_flight) >= 4)
-    lost_start = dataclasses.replace(items[118].descriptor, file_start=False)
-    insert(whole_chunk(items[118], lost_start), before_descriptor(118))
+    lost_start = dataclasses.replace(items[first_c].descriptor, file_start=False)
+    insert(whole_chunk(items[first_c], lost_start), before_descriptor(first_c))
 
     # unknown packet type, idle beat with a beat count
     insert([Packet("unknown", 0x777, [header_beat(9, 0, seq=0x777)])], before_descriptor(107))
@@ -831,7 +836,7 @@ def case_order():
         packets[position:position] = insertion
 
     case = Case("order", packets, builder.files, legal=legal)
-    case.order_errors = sorted([103, 105, 109, early, held + 1, 0, 118, 0x777])
+    case.order_errors = sorted([103, 105, 109, early, held + 1, 0, first_c, 0x777])
     return case
 
 
@@ -852,7 +857,8 @@ def joined_block_file(raw, piece=8192):
 
 def runs_tokens(rng, size):
     # Text with copies from 9,000 to 20,000 bytes back, each followed at once
-    # by runs of distance 1, 5 and 8 whose sources overlap the far copy.
+    # by runs of distance 1 or 2, 5 and 8 whose sources overlap the far copy,
+    # and a copy from 9 to 40 bytes back.
     tokens  = []
     output  = bytearray()
 
@@ -871,9 +877,10 @@ def runs_tokens(rng, size):
         for value in text[len(output) % 40000:len(output) % 40000 + rng.randint(200, 900)]:
             emit(value)
         emit((rng.randint(12, 40), rng.randint(9000, 20000)))
-        emit((rng.randint(3, 258), 1))
+        emit((rng.randint(3, 258), rng.choice([1, 2])))
         emit((rng.randint(10, 60), 5))
         emit((rng.randint(8, 80), 8))
+        emit((rng.randint(10, 60), rng.randint(9, 40)))
     # a run of one byte longer than two chunks, for count saturation
     for _ in range(17000):
         emit(ord("z"))
@@ -898,7 +905,7 @@ def runs_file(seed, size):
 
 def case_backref_runs():
     raw, compressed = runs_file(13, 7 * 8192)
-    builder = StreamBuilder(0)
+    builder = StreamBuilder(52)
     builder.pattern(compile_literals(["zzz", "ee", "  "]))
     builder.add_file(compressed, raw)
     return build_case("backref_runs", builder)
@@ -1022,9 +1029,302 @@ def case_lane_errors():
         lane.beats = lane.beats[:-2]
     chunks += lane_chunks(zlib_raw(raw[:6000]), [0], change=truncate)
 
+    # a reach one short, found only when the scheduler answers the queue with fill_error
+    def reach_short(lane, index, chunk):
+        assert lane.descriptor.back_reach >= 2
+        lane.descriptor.back_reach -= 1
+    chunks += lane_chunks(compressed, [2], history=True, change=reach_short)
+
     raw = log_records(rng, 8192)
     chunks += lane_chunks(zlib_raw(raw), [0])
     return lane_case("lane_errors", compile_literals(["ERROR", "river"]), chunks)
+
+
+def shifted_beats(data, first_bit):
+    # The file's bits moved up to first_bit of the first beat.
+    value = int.from_bytes(data, "little") << first_bit
+    return bytes_to_beats(value.to_bytes(len(data) + 16, "little"))
+
+
+def own_chunk(data, out_len, expected=None, first_bit=0, beats=None, **changes):
+    # A chunk that is a whole file of its own, with back_reach 0.
+    descriptor = Descriptor(out_len, first_bit, 0, 0, True, 0)
+    for key, value in changes.items():
+        setattr(descriptor, key, value)
+    if beats is None:
+        beats = shifted_beats(data, first_bit)
+    return LaneChunk(descriptor, beats, [], expected)
+
+
+def permutation_pattern(seed, merge_value):
+    # Every row but one is a permutation, so the 16 tracks stay apart for the
+    # whole chunk. The row of merge_value sends every state to an accepting one.
+    rng  = random.Random(seed)
+    rows = []
+    for _ in range(256):
+        row = list(range(STATE_COUNT))
+        rng.shuffle(row)
+        rows.append(row)
+    accepting = rng.sample(range(STATE_COUNT), 6)
+    rows[merge_value] = [accepting[0]] * STATE_COUNT
+    return Pattern(STATE_COUNT, sum(1 << state for state in accepting), rows)
+
+
+def quiet_tail(rng, pattern, merge_value, count):
+    # Random bytes that lead every track from the merged state through states that do not accept.
+    state = pattern.rows[merge_value][0]
+    tail  = bytearray()
+    for _ in range(count):
+        value = rng.choice([value for value in b"abcdefghijklmnopqrstuvwxyz"
+                            if not pattern.accepting & (1 << pattern.rows[value][state])])
+        tail.append(value)
+        state = pattern.rows[value][state]
+    return bytes(tail)
+
+
+def case_lane_states():
+    # The bench takes start states in turn, so each track is checked in four chunks.
+    # Every chunk ends in the merge byte and a quiet tail, which puts the last match
+    # of every track at an offset of residue 4, 1, 2 and 7 modulo 8 in turn.
+    rng     = random.Random(24)
+    pattern = permutation_pattern(24, 0xFF)
+    chunks  = []
+    for number in range(63):
+        length = rng.randint(300, 8000) if number % 4 else rng.randint(7000, 8000)
+        if number % 3 == 0:
+            raw = log_records(rng, length, start=100 * number)
+        elif number % 3 == 1:
+            raw = english_text(rng, length)
+        else:
+            raw = bytes(rng.choice(b"abcdefgh01234567") for _ in range(length))
+        residue = [4, 1, 2, 7][(number + number // STATE_COUNT) % 4]
+        raw     = raw[:len(raw) - (len(raw) - residue) % 8] + bytes([0xFF]) + quiet_tail(rng, pattern, 0xFF, 9)
+        chunks.append(own_chunk(zlib_raw(raw), len(raw), raw))
+
+    # every byte accepting from every start state, so the count saturates
+    raw = bytes([0xFF]) * 8192
+    chunks.append(own_chunk(zlib_raw(raw), len(raw), raw))
+    return lane_case("lane_states", pattern, chunks)
+
+
+def write_dynamic_header(writer, final, litlen_count, distance_count, code_lengths, items):
+    # A dynamic block header from explicit code-length symbols.
+    code_count = 19
+    while code_count > 4 and code_lengths[CODE_LENGTH_ORDER[code_count - 1]] == 0:
+        code_count -= 1
+    codes = canonical_codes(code_lengths)
+    writer.write(int(final), 1)
+    writer.write(2, 2)
+    writer.write(litlen_count - 257, 5)
+    writer.write(distance_count - 1, 5)
+    writer.write(code_count - 4, 4)
+    for index in range(code_count):
+        writer.write(code_lengths[CODE_LENGTH_ORDER[index]], 3)
+    for symbol, extra, value in items:
+        writer.write_code(codes[symbol], code_lengths[symbol])
+        writer.write(value, extra)
+
+
+def dynamic_bytes(tokens, final=True, litlen_lengths=None, distance_lengths=None, then=None):
+    writer = BitWriter()
+    write_dynamic_block(writer, tokens, final and then is None, litlen_lengths, distance_lengths)
+    if then is not None:
+        write_fixed_block(writer, list(then), True)
+    return writer.finish()
+
+
+def token_output(tokens):
+    output = bytearray()
+    for token in tokens:
+        if isinstance(token, int):
+            output.append(token)
+        else:
+            for _ in range(token[0]):
+                output.append(output[-token[1]])
+    return bytes(output)
+
+
+def case_lane_headers():
+    rng = random.Random(25)
+    chunks = []
+    text = english_text(rng, 3000)
+
+    # one distance symbol, so a single distance code of length 1
+    tokens = list(text[:40])
+    while len(token_output(tokens)) < 2500:
+        tokens.append((rng.randint(3, 258), 3))
+        tokens += list(text[rng.randrange(2000):][:rng.randint(1, 30)])
+    raw = token_output(tokens)
+    chunks.append(own_chunk(dynamic_bytes(tokens), len(raw), raw))
+
+    # an empty block whose literal/length code is a single length-1 code for 256,
+    # with an empty and with a single length-1 distance code
+    tail = text[:700]
+    chunks.append(own_chunk(dynamic_bytes([], False, [0] * 256 + [1], [0], then=tail), len(tail), tail))
+    chunks.append(own_chunk(dynamic_bytes([], False, [0] * 256 + [1], [1], then=tail), len(tail), tail))
+
+    # a short chunk, whose header is parsed after the last beat is in
+    raw = b"short chunk, short chunk, short"
+    chunks.append(own_chunk(dynamic_bytes(list(raw)), len(raw), raw))
+
+    # a copy with an empty distance code
+    tokens = list(b"abcdefgh") + [(10, 4)] + list(b"tail")
+    lengths = [0] * 286
+    for symbol in list(b"abcdefghijklmt") + [256, 264]:
+        lengths[symbol] = 4
+    chunks.append(own_chunk(dynamic_bytes(tokens, True, lengths, [0] * 4), 100))
+
+    # incomplete literal/length code, incomplete distance code, over-subscribed literal/length code
+    lengths = [0] * 257
+    for symbol, length in ((ord("a"), 2), (ord("b"), 2), (ord("c"), 3), (256, 3)):
+        lengths[symbol] = length
+    chunks.append(own_chunk(dynamic_bytes(list(b"abcabc"), True, lengths, [1]), 100))
+    lengths = [0] * 257
+    for symbol, length in ((ord("a"), 1), (ord("b"), 2), (256, 2)):
+        lengths[symbol] = length
+    chunks.append(own_chunk(dynamic_bytes(list(b"abba"), True, lengths, [2, 2]), 100))
+    lengths[ord("c")] = 2
+    chunks.append(own_chunk(dynamic_bytes(list(b"abba"), True, lengths, [1]), 100))
+
+    # no code for 256
+    lengths = [0] * 258
+    for symbol, length in ((ord("a"), 1), (257, 1)):
+        lengths[symbol] = length
+    writer = BitWriter()
+    items = encode_code_lengths(lengths + [1])
+    write_dynamic_header(writer, True, 258, 1, huffman_lengths([1] * 19, 7), items)
+    chunks.append(own_chunk(writer.finish() + bytes(16), 100))
+
+    # a repeat with no previous length, repeats past HLIT + HDIST
+    code_lengths = huffman_lengths([1] * 19, 7)
+    writer = BitWriter()
+    write_dynamic_header(writer, True, 257, 1, code_lengths, [(16, 2, 1)] + [(8, 0, 0)] * 255)
+    chunks.append(own_chunk(writer.finish() + bytes(16), 100))
+    writer = BitWriter()
+    write_dynamic_header(writer, True, 257, 1, code_lengths, [(18, 7, 127), (18, 7, 127), (8, 0, 0)])
+    chunks.append(own_chunk(writer.finish() + bytes(16), 100))
+
+    # HLIT above 286, HDIST above 30, incomplete code-length code
+    for edits in ([(3, 0b11110, 5)], [(8, 0b11110, 5)], [(17, 0b001000000, 9), (26, 0, 48)]):
+        beats = bytes_to_beats(dynamic_bytes(list(text[:500])))
+        for position, value, width in edits:
+            overwrite_bits(beats, position, value, width)
+        chunks.append(own_chunk(b"", 500, beats=beats))
+
+    # bits that run out in the block type, in HLIT to HCLEN, in the code-length
+    # code and in the code lengths
+    compressed = dynamic_bytes(list(text))
+    for first_bit in (126, 120, 100):
+        chunks.append(own_chunk(compressed, 3000, first_bit=first_bit, beats=shifted_beats(compressed, first_bit)[:1]))
+    chunks.append(own_chunk(compressed, 3000, beats=bytes_to_beats(compressed)[:2]))
+
+    # a single code of each length from 2 to 15, in the literal/length and in the distance code
+    for length in range(2, 16):
+        chunks.append(own_chunk(dynamic_bytes([], True, [0] * 256 + [length], [1]), 100))
+        lengths = [0] * 257
+        lengths[ord("a")] = 1
+        lengths[256] = 1
+        chunks.append(own_chunk(dynamic_bytes(list(b"aaaa"), True, lengths, [0, 0, length]), 100))
+
+    # complete codes with codes of every length up to 14 or 15
+    chunks.append(chain_chunk(rng, list(range(1, 14)) + [14, 14], list(range(1, 15)) + [15, 15]))
+    chunks.append(chain_chunk(rng, list(range(1, 15)) + [15, 15], [1, 2, 3, 4, 5, 5]))
+
+    # a good chunk last
+    raw = text[:2000]
+    chunks.append(own_chunk(zlib_raw(raw), len(raw), raw))
+    return lane_case("lane_headers", compile_literals(["the ", "river", "abc"]), chunks)
+
+
+def chain_chunk(rng, literal_lengths, distance_lengths):
+    # Literals, copies of length 3 (symbol 257) and end of block take the
+    # literal/length code lengths in random order; the distance symbols
+    # 0 to len(distance_lengths) - 1 take the distance code lengths.
+    values  = rng.sample(range(ord("a"), ord("z") + 1), len(literal_lengths) - 2)
+    symbols = values + [256, 257]
+    order   = list(literal_lengths)
+    rng.shuffle(order)
+    litlen_lengths = [0] * 258
+    for symbol, length in zip(symbols, order):
+        litlen_lengths[symbol] = length
+    distances = list(distance_lengths)
+    rng.shuffle(distances)
+
+    tokens = [rng.choice(values) for _ in range(300)]
+    while len(token_output(tokens)) < 4000:
+        if rng.random() < 0.5:
+            tokens.append(rng.choice(values))
+            continue
+        symbol   = rng.randrange(len(distances))
+        distance = DIST_BASE[symbol] + rng.randrange(1 << DIST_EXTRA[symbol])
+        if distance <= len(token_output(tokens)):
+            tokens.append((3, distance))
+    raw = token_output(tokens)
+    return own_chunk(dynamic_bytes(tokens, True, litlen_lengths, distances), len(raw), raw)
+
+
+def stored_pieces(pieces):
+    # Blocks from (kind, bytes) pieces, the last one final.
+    writer = BitWriter()
+    for number, (kind, data) in enumerate(pieces):
+        final = number == len(pieces) - 1
+        if kind == "stored":
+            write_stored_block(writer, data, final)
+        elif kind == "fixed":
+            write_fixed_block(writer, list(data), final)
+        else:
+            write_dynamic_block(writer, list(data), final)
+    compressed = writer.finish()
+    raw = b"".join(data for _, data in pieces)
+    assert zlib.decompress(compressed, -15) == raw
+    return raw, compressed
+
+
+def case_lane_stored():
+    rng = random.Random(26)
+    chunks = []
+
+    # stored blocks met in the data, a chunk starting inside one with a block
+    # header after it, and a last chunk inside a final stored block
+    raw, compressed = stored_pieces([("fixed", log_records(rng, 3001)), ("stored", log_records(rng, 8999)),
+                                     ("stored", b""), ("dynamic", log_records(rng, 2000)),
+                                     ("stored", log_records(rng, 4000))])
+    chunks += lane_chunks(compressed, [0, 1, 2])
+
+    # a chunk inside a stored block longer than itself
+    raw, compressed = stored_pieces([("stored", english_text(rng, 20000)), ("fixed", english_text(rng, 1000))])
+    chunks += lane_chunks(compressed, [1, 2])
+    assert [chunk.descriptor.stored_remain > chunk.descriptor.out_len for chunk in chunks[3:]] == [True, False]
+
+    # a final stored block shorter than out_len, NLEN not LEN's complement,
+    # bits that run out in LEN and in the stored bytes
+    raw, compressed = stored_pieces([("stored", log_records(rng, 300))])
+    chunks.append(own_chunk(compressed, 400))
+    beats = bytes_to_beats(compressed)
+    flip_bit(beats, 30)
+    chunks.append(own_chunk(b"", 300, beats=beats))
+    chunks.append(own_chunk(compressed, 300, first_bit=100, beats=shifted_beats(compressed, 100)[:1]))
+    chunks.append(own_chunk(compressed, 300, beats=bytes_to_beats(compressed)[:5]))
+
+    raw = log_records(rng, 3000)
+    chunks.append(own_chunk(zlib_raw(raw), len(raw), raw))
+    return lane_case("lane_stored", compile_literals(["ERROR", "the "]), chunks)
+
+
+def case_lane_carried_stored():
+    # A carried stored header with nothing left, so a block header starts at first_bit
+    rng = random.Random(27)
+    chunks = []
+    for first_bit in (5, 0, 77):
+        writer = BitWriter()
+        tail = log_records(rng, 900)
+        write_fixed_block(writer, list(tail), True)
+        chunk = own_chunk(writer.finish(), len(tail), tail, first_bit=first_bit, file_start=False, hdr_bits=3)
+        chunk.beats = [0] + chunk.beats
+        chunks.append(chunk)
+    raw = log_records(rng, 3000)
+    chunks.append(own_chunk(zlib_raw(raw), len(raw), raw))
+    return lane_case("lane_carried_stored", compile_literals(["ERROR", "the "]), chunks)
 
 
 def lane_bit(lane, chunk, file_bit):
@@ -1038,7 +1338,8 @@ def lane_bit(lane, chunk, file_bit):
 TOP_CASES = [case_workload, case_english, case_literal_heavy, case_no_flush, case_stored, case_fixed,
              case_max_header, case_bad_header_len, case_odd_length, case_multi_file, case_errors,
              case_order, case_backref_runs]
-LANE_CASES = [case_lane_basic, case_lane_local_overlap, case_lane_odd, case_lane_errors]
+LANE_CASES = [case_lane_basic, case_lane_local_overlap, case_lane_odd, case_lane_errors, case_lane_states,
+              case_lane_headers, case_lane_stored, case_lane_carried_stored]
 
 
 @dataclasses.dataclass
@@ -1113,21 +1414,25 @@ def write_case(case, directory):
 CONTENTS = {
     "workload":           "log and CSV records, full flush every 8,192 bytes, self-contained chunks",
     "english":            "English-like text, dynamic blocks, no flush",
-    "literal_heavy":      "base64 text, few copies, literal codes too long to pair",
-    "no_flush":           "log and CSV records without flush, chunks sent whole",
-    "stored":             "stored blocks, a chunk inside one, a block across chunks",
-    "fixed":              "fixed-Huffman blocks",
-    "max_header":         "dynamic headers of 2,286 bits carried in 18 beats",
+    "literal_heavy":      "base64 text, few copies, literal codes too long to pair, permutation pattern",
+    "no_flush":           "log and CSV records without flush, chunks sent whole, permutation pattern",
+    "stored":             "stored blocks, a chunk inside one, a block across chunks, permutation pattern",
+    "fixed":              "fixed-Huffman blocks, permutation pattern",
+    "max_header":         "dynamic headers of 2,286 bits carried in 18 beats, permutation pattern",
     "bad_header_len":     "carried headers longer than hdr_bits",
     "odd_length":         "odd chunk lengths, match on each last byte, segments of 1 to 8 beats",
-    "multi_file":         "four files, pattern reload, seq from 4,090 across the 12-bit wrap",
+    "multi_file":         "four files, reload to a permutation pattern, seq from 4,092 across the 12-bit wrap",
     "errors":             "no pattern, bad codes, bad headers, index errors, truncated chunk",
     "order":              "each dealing rule broken once, then the chunk sent again",
     "backref_runs":       "runs of distance 1, 5 and 8 behind far copies, count saturation",
     "lane_basic":         "flushed, carried-header and fixed chunks, matches that depend on the start state",
     "lane_local_overlap": "far copies and local copies that read them (back_reach above 0)",
     "lane_odd":           "odd chunk lengths with a match on the last byte",
-    "lane_errors":        "bad codes, bad headers, index error, truncated chunk, then a good chunk",
+    "lane_errors":        "bad codes, bad headers, index errors, truncated chunk, then a good chunk",
+    "lane_states":        "16-state permutation pattern, a chunk a file, last matches at set residues, count saturation",
+    "lane_headers":       "single length-1 codes, dynamic header errors, bits that run out in a header",
+    "lane_stored":        "stored blocks in the data and around chunk starts, stored block errors",
+    "lane_carried_stored": "carried stored headers with nothing left, block headers at first_bit",
 }
 
 

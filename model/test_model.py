@@ -99,15 +99,18 @@ def test_lane_decoder_matches_zlib(cases, name):
         decode = decode_chunk(chunk.descriptor, chunk.beats, chunk.history)
         if name == "lane_errors":
             continue
-        assert not decode.error
-        assert decode.data == chunk.expected
+        if chunk.expected is None:
+            assert decode.error
+        else:
+            assert not decode.error
+            assert decode.data == chunk.expected
 
 
 def test_lane_errors_flags(cases):
     errors = []
     for chunk in cases["lane_errors"].lane_chunks:
         errors.append(decode_chunk(chunk.descriptor, chunk.beats, chunk.history).error_bits)
-    assert errors == [0b010, 0b001, 0b001, 0b001, 0b100, 0b010, 0b000]
+    assert errors == [0b010, 0b001, 0b001, 0b001, 0b100, 0b010, 0b100, 0b000]
 
 
 def test_lane_tracks_differ_by_start_state(cases):
@@ -122,7 +125,7 @@ def test_lane_chunks_reach(cases):
         for chunk in cases[name].lane_chunks:
             if name == "lane_local_overlap":
                 assert chunk.descriptor.back_reach > 0
-            else:
+            elif not chunk.history:
                 assert chunk.descriptor.back_reach == 0
 
 
@@ -430,7 +433,7 @@ def test_host_index_rules(cases, runs, name):
 def test_workload_chunks(cases):
     case = cases["workload"]
     chunks = case.files[0].chunks
-    assert len(chunks) >= 24
+    assert len(chunks) >= 4 * LANES
     assert all(chunk.out_len == 8192 and chunk.back_reach == 0 and chunk.hdr_bits == 0 for chunk in chunks)
 
 
@@ -497,7 +500,9 @@ def test_decode_cycles_rule():
 def test_vector_files_are_current(tmp_path):
     gen_vectors.main_directory(str(tmp_path))
     written = sorted(os.listdir(tmp_path))
-    stored  = sorted(os.listdir(gen_vectors.CASE_DIRECTORY))
+    # The folder also holds input files of other checks, which the generator does not write
+    stored  = sorted(name for name in os.listdir(gen_vectors.CASE_DIRECTORY)
+                     if name.endswith((".hex", ".info")) or name == "README.rst")
     assert written == stored
     match, mismatch, errors = filecmp.cmpfiles(tmp_path, gen_vectors.CASE_DIRECTORY, written, shallow=False)
     assert mismatch == [] and errors == []

@@ -24,6 +24,7 @@ module lane_tb;
   localparam int  FILL_SETTLE     = 8;
   localparam int  SUMMARY_GAP     = 2;
   localparam int  SUMMARY_TIMEOUT = 64;
+  localparam int  STRAY_PERCENT   = 10;
   localparam int  HANG_CYCLES     = 40000;
   localparam int  DRAIN_CYCLES    = 200;
 
@@ -127,18 +128,22 @@ module lane_tb;
   // Run settings and reporting
   // ==========================================================================
 
-  string  test_name     = "basic";
-  string  case_dir      = "tests/cases";
-  string  case_name     = "";
-  int     seed          = 1;
-  int     stall_percent = 0;
-  int     restart_delay = 0;
-  int     max_errors    = 4;
-  int     error_count   = 0;
-  real    core_period   = CORE_PERIOD_NS;
-  real    timeout_us    = 2000.0;
-  bit     setup_done    = 1'b0;
-  longint cycle         = 0;
+  string  test_name      = "basic";
+  string  case_dir       = "tests/cases";
+  string  case_name      = "";
+  int     seed           = 1;
+  int     stall_percent  = 0;
+  int     restart_delay  = 0;
+  int     feed_window    = FEED_CREDITS;
+  int     copy_hold      = 0;
+  int     stray_percent  = STRAY_PERCENT;
+  int     remote_percent = 0;
+  int     max_errors     = 4;
+  int     error_count    = 0;
+  real    core_period    = CORE_PERIOD_NS;
+  real    timeout_us     = 2000.0;
+  bit     setup_done     = 1'b0;
+  longint cycle          = 0;
 
   task automatic finish_run();
     if (error_count == 0) begin
@@ -170,6 +175,7 @@ module lane_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("restart_delay=%d", restart_delay));
+    void'($value$plusargs("stray=%d", stray_percent));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("timeout_us=%f", timeout_us));
     if ($value$plusargs("period_ns=%f", period)) begin
@@ -178,8 +184,22 @@ module lane_tb;
     if (test_name == "stall" && stall_percent == 0) begin
       stall_percent = 30;
     end
+
+    // Remote reads delay the copier's writes, so copies find their sources in its write buffer
+    remote_percent = (test_name == "stall") ? 5 : (test_name == "contention") ? 90 : 0;
+    void'($value$plusargs("remote=%d", remote_percent));
+
+    // The trickle feed keeps one beat in the lane at a time and pauses after each new queue head,
+    // so the decoder stalls right after a cross-chunk copy while the entry is filled
+    if (test_name == "trickle") begin
+      feed_window = 1;
+      copy_hold   = 300;
+    end
+    void'($value$plusargs("feed_window=%d", feed_window));
+    void'($value$plusargs("copy_hold=%d", copy_hold));
     void'($urandom(seed));
-    scan_in = 4'($urandom);
+    scan_in      = 4'($urandom);
+    state_offset = $urandom_range(DFA_STATES - 1);
     $display("TEST %s seed %0d core %0.3f ns stall %0d%%", test_name, seed, core_period, stall_percent);
     setup_done = 1'b1;
   end
@@ -297,17 +317,32 @@ module lane_tb;
   int     feed_credits   = FEED_CREDITS;
   int     descriptors_sent = 0;
   longint last_beat      = 0;
+  int         hold_left  = 0;
+  bit         hold_valid = 1'b0;
+  logic [5:0] hold_tag   = '0;
 
   always @(posedge core_clk) begin
     bit offer;
     if (!running) begin
       feed_valid   <= 1'b0;
       feed_credits  = FEED_CREDITS;
+      hold_left     = 0;
+      hold_valid    = 1'b0;
     end else begin
       if (feed_credit) begin
         feed_credits++;
       end
-      offer = beat_index < beat_count && feed_credits > 0 && !stall_now();
+
+      // Pause after a new queue head
+      if (copy_hold > 0 && refq_valid && !(hold_valid && refq_tag == hold_tag)) begin
+        hold_valid = 1'b1;
+        hold_tag   = refq_tag;
+        hold_left  = $urandom_range(copy_hold);
+      end
+      hold_left = (hold_left > 0) ? hold_left - 1 : 0;
+
+      offer = beat_index < beat_count && feed_credits > 0 && FEED_CREDITS - feed_credits < feed_window &&
+              hold_left == 0 && !stall_now();
       feed_valid <= offer;
       if (offer) begin
         descriptors_sent += int'(lane_beats[beat_index][129:128] == 2'd0);
@@ -469,7 +504,7 @@ module lane_tb;
             back_count++;
             back_wait  = FILL_SETTLE;
             back_phase = (chunk_errors[back_chunk] != 3'b000) ? BACK_RELEASE : BACK_SETTLE;
-          end else if (test_name == "stall" && $urandom_range(99) < 5) begin
+          end else if ($urandom_range(99) < remote_percent) begin
             // Unchecked reads at random addresses contend with the lane's own users
             bank_read <= 1'b1;
             bank_addr <= 10'($urandom);
@@ -550,13 +585,16 @@ module lane_tb;
   // Stitcher: summaries
   // ==========================================================================
 
-  typedef enum int {TAKE_IDLE, TAKE_WAIT} take_phase_t;
+  typedef enum int {TAKE_IDLE, TAKE_SENT, TAKE_CHECK, TAKE_WAIT} take_phase_t;
 
   take_phase_t take_phase    = TAKE_IDLE;
   int          summary_index = 0;
+  int          state_offset  = 0;
   int          take_timer    = 0;
   int          take_gap      = 0;
   int          chosen_state  = 0;
+  bit          take_stray    = 1'b0;
+  bit          take_hold     = 1'b0;
   longint      last_summary  = 0;
 
   always @(posedge core_clk) begin
@@ -567,18 +605,45 @@ module lane_tb;
       take_gap      = 0;
     end else begin
       case (take_phase)
+        // Start states go round in chunk order, so a case of 2 x DFA_STATES chunks checks every track twice.
+        // Stray takes go out while summary_ready is low. A take is served when summary_ready is high in
+        // the cycle after it (the ready rises in the take's cycle), and is otherwise ignored.
         TAKE_IDLE: begin
           take_gap = (take_gap > 0) ? take_gap - 1 : 0;
-          if (summary_ready && take_gap == 0 && !stall_now()) begin
+          if (take_hold) begin
+            take_gap = SUMMARY_GAP;
+          end else if (summary_ready && take_gap == 0 && !stall_now()) begin
             if (summary_index >= chunk_count) begin
               fail($sformatf("summary_ready after all %0d chunks were summarized", chunk_count));
             end else begin
-              chosen_state   = $urandom_range(chunk_states[summary_index] - 1);
+              chosen_state   = (state_offset + summary_index) % chunk_states[summary_index];
               summary_take  <= 1'b1;
               summary_state <= 4'(chosen_state);
-              take_timer     = 0;
-              take_phase     = TAKE_WAIT;
+              take_stray     = 1'b0;
+              take_phase     = TAKE_SENT;
             end
+          end else if (!summary_ready && summary_index < chunk_count && $urandom_range(99) < stray_percent) begin
+            chosen_state   = (state_offset + summary_index) % chunk_states[summary_index];
+            summary_take  <= 1'b1;
+            summary_state <= 4'(chosen_state);
+            take_stray     = 1'b1;
+            take_phase     = TAKE_SENT;
+          end
+        end
+
+        TAKE_SENT: begin
+          take_phase = TAKE_CHECK;
+        end
+
+        TAKE_CHECK: begin
+          take_timer = 0;
+          if (summary_ready) begin
+            take_phase = TAKE_WAIT;
+          end else begin
+            if (!take_stray) begin
+              fail("summary_ready fell without a take");
+            end
+            take_phase = TAKE_IDLE;
           end
         end
 
@@ -618,6 +683,7 @@ module lane_tb;
   int          monitor_feed   = FEED_CREDITS;
   int          monitor_fill   = FILL_CREDITS;
   bit          take_pending   = 1'b0;
+  bit          take_seen      = 1'b0;
   int          reset_low      = 0;
   bit          status_valid   = 1'b0;
   logic [15:0] status_seq     = '0;
@@ -631,6 +697,7 @@ module lane_tb;
       monitor_feed = FEED_CREDITS;
       monitor_fill = FILL_CREDITS;
       take_pending = 1'b0;
+      take_seen    = 1'b0;
     end else begin
 
       // Credits
@@ -651,11 +718,10 @@ module lane_tb;
       if (summary_valid) begin
         take_pending = 1'b0;
       end
-      if (summary_take) begin
-        assert (summary_ready)
-          else fail("bench error: summary_take while summary_ready is low");
+      if (take_seen && summary_ready) begin
         take_pending = 1'b1;
       end
+      take_seen = summary_take;
 
       // Chunk status
       assert (!(chunk_active && descriptors_sent == 0))
@@ -770,12 +836,14 @@ module lane_tb;
     wait (setup_done);
     name = case_name;
     if (name == "") begin
-      name = (test_name == "stall") ? "lane_local_overlap" : (test_name == "reset") ? "lane_basic" : {"lane_", test_name};
+      name = (test_name inside {"stall", "trickle"}) ? "lane_local_overlap" : (test_name == "reset") ? "lane_basic" :
+             (test_name == "contention") ? "lane_states" : {"lane_", test_name};
     end
     load_case(name);
 
     case (test_name)
-      "basic", "local_overlap", "odd", "errors", "stall": begin
+      "basic", "local_overlap", "odd", "errors", "stall", "states", "headers", "stored", "carried_stored", "trickle",
+      "contention": begin
         reset_lane(RESET_CYCLES);
         wait_done(name);
       end
@@ -797,6 +865,16 @@ module lane_tb;
         repeat ($urandom_range(40)) @(posedge core_clk);
         $display("RESET after %0d summaries, at beat %0d", summary_index, beat_index);
         reset_lane(RESET_CYCLES);
+
+        // While a summary is held and not taken
+        take_hold = 1'b1;
+        while (!summary_ready) begin
+          @(posedge core_clk);
+        end
+        repeat ($urandom_range(1, 20)) @(posedge core_clk);
+        $display("RESET with a summary held, at beat %0d", beat_index);
+        reset_lane(RESET_CYCLES);
+        take_hold = 1'b0;
         wait_done(name);
       end
 

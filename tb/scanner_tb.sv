@@ -11,8 +11,8 @@ module scanner_tb;
   // Settings
   // ==========================================================================
 
-  // Reset lengths are counted in cycles of the slower clock (core)
-  localparam int  RESET_MIN_CYCLES   = 8;
+  // Reset lengths in cycles of the reset input's own clock
+  localparam int  RESET_MIN_CYCLES   = 3;
   localparam int  RESET_LONG_CYCLES  = 24;
 
   // Fabric cycles from a reset port falling until both fabric outputs must be low
@@ -26,6 +26,7 @@ module scanner_tb;
   localparam int  LANES              = 8;
   localparam int  HANG_CYCLES        = 40000;
   localparam int  DRAIN_CYCLES       = 300;
+  localparam int  RESULT_HOLD_IDLE   = 2000;
   localparam int  PROBE_BYTES_MAX    = 100;
 
   localparam int  CORE               = 0;
@@ -516,12 +517,22 @@ module scanner_tb;
     end
   endtask
 
+  // A result hold keeps result_ready low until the stream has stopped for RESULT_HOLD_IDLE cycles,
+  // so that records back up through the result FIFO into the stitcher
+  bit result_hold = 1'b0;
+
   always @(posedge fabric_clk) begin
     if (result_valid && result_ready && !checker_hold) begin
       check_record(result_data);
       last_record_cycle = fabric_cycle;
     end
-    if (checker_hold || !stall_active || stall_percent == 0) begin
+    if (result_hold && !checker_hold && (fabric_cycle - last_beat_cycle > RESULT_HOLD_IDLE || beat_index >= beat_count)) begin
+      $display("RESULT HOLD released at beat %0d of %0d, fabric cycle %0d", beat_index, beat_count, fabric_cycle);
+      result_hold = 1'b0;
+    end
+    if (result_hold && !checker_hold) begin
+      result_ready <= 1'b0;
+    end else if (checker_hold || !stall_active || stall_percent == 0) begin
       result_ready <= 1'b1;
     end else begin
       result_ready <= ($urandom_range(99) >= stall_percent);
@@ -546,13 +557,18 @@ module scanner_tb;
 
   int  core_low_cycles   = 0;
   int  fabric_low_cycles = 0;
+  int  core_fall_age     = 0;
+  int  fabric_fall_age   = 0;
   int  since_reset       = 0;
   bit  result_waiting    = 1'b0;
   logic [63:0] result_held = '0;
 
   always @(posedge fabric_clk) begin
     bit in_reset;
-    in_reset = core_low_cycles >= RESET_ENTRY_CYCLES || fabric_low_cycles >= RESET_ENTRY_CYCLES;
+
+    // A reset shorter than the entry time is checked at the entry time alone
+    in_reset = core_low_cycles >= RESET_ENTRY_CYCLES || fabric_low_cycles >= RESET_ENTRY_CYCLES ||
+               core_fall_age == RESET_ENTRY_CYCLES || fabric_fall_age == RESET_ENTRY_CYCLES;
 
     // Outputs low in reset
     assert (!(in_reset && stream_ready))
@@ -568,6 +584,8 @@ module scanner_tb;
     result_waiting = result_valid && !result_ready && !checker_hold;
     result_held    = result_data;
 
+    core_fall_age     = (!core_rst_n && core_low_cycles == 0)     ? 1 : (core_fall_age > 0)   ? core_fall_age + 1   : 0;
+    fabric_fall_age   = (!fabric_rst_n && fabric_low_cycles == 0) ? 1 : (fabric_fall_age > 0) ? fabric_fall_age + 1 : 0;
     core_low_cycles   = core_rst_n   ? 0 : core_low_cycles + 1;
     fabric_low_cycles = fabric_rst_n ? 0 : fabric_low_cycles + 1;
     since_reset       = (core_rst_n && fabric_rst_n) ? since_reset + 1 : 0;
@@ -624,10 +642,13 @@ module scanner_tb;
   endtask
 
   task automatic apply_reset(input int which, input int cycles);
-    real length;
-    real skew;
-    length = real'(cycles) * ((core_period > fabric_period) ? core_period : fabric_period);
-    skew   = random_fraction() * fabric_period;
+    real    core_length;
+    real    fabric_length;
+    real    skew;
+    longint fall_cycle;
+    core_length   = real'(cycles) * core_period;
+    fabric_length = real'(cycles) * fabric_period;
+    skew          = random_fraction() * fabric_period;
 
     driver_hold  = 1'b1;
     checker_hold = 1'b1;
@@ -637,7 +658,8 @@ module scanner_tb;
       begin
         if (which != FABRIC) begin
           core_rst_n = 1'b0;
-          #(length);
+          fall_cycle = fabric_cycle;
+          #(core_length);
           core_rst_n = 1'b1;
         end
       end
@@ -647,13 +669,19 @@ module scanner_tb;
             #(skew);
           end
           fabric_rst_n = 1'b0;
-          #(length);
+          fall_cycle   = fabric_cycle;
+          #(fabric_length);
           fabric_rst_n = 1'b1;
         end
       end
     join
 
-    // The restarted stream is offered in the first cycle after the reset
+    // A reset shorter than the entry time may let transfers through until it takes effect
+    while (fabric_cycle < fall_cycle + RESET_ENTRY_CYCLES) begin
+      @(posedge fabric_clk);
+    end
+
+    // The restarted stream is offered in the first cycle after the reset and its entry time
     restart_cycle = fabric_cycle;
     driver_hold   = 1'b0;
     checker_hold  = 1'b0;
@@ -685,16 +713,20 @@ module scanner_tb;
     wait_done("probe");
   endtask
 
-  // Scan rate over the records that finish while every lane has work
+  // Scan rate over the whole rounds of eight records after the first round, in which every lane is
+  // busy. It takes the bytes of records LANES to the last record of the last whole round over the core
+  // cycles from record LANES-1 to that record. Both ends are record arrivals on the fabric clock, so
+  // the count carries one core cycle of quantization (0.0013 bytes a cycle over three rounds), and the
+  // figure is printed to the 0.01 that this resolves.
   task automatic report_rate(input string label, input bit figure);
     int     first;
     int     last;
     longint bytes;
     longint cycles;
     real    rate;
-    if (ordered_count >= 3 * LANES) begin
+    if (ordered_count >= 2 * LANES) begin
       first = LANES - 1;
-      last  = ordered_count - LANES;
+      last  = (ordered_count / LANES) * LANES - 1;
     end else begin
       first = -1;
       last  = ordered_count - 1;
@@ -708,7 +740,7 @@ module scanner_tb;
     $display("RATE %s: %0d bytes in %0d core cycles (records %0d to %0d), %0.3f bytes per cycle",
              label, bytes, cycles, first + 1, last, rate);
     if (figure) begin
-      $display("FIGURE bytes_per_cycle %0.3f", rate);
+      $display("FIGURE bytes_per_cycle %0.2f", rate);
       $display("FIGURE cycles %0d", cycles);
     end
   endtask
@@ -786,6 +818,7 @@ module scanner_tb;
 
       "errors", "order", "backref_runs": begin
         stall_active = 1'b1;
+        result_hold  = (test_name == "order");
         run_case((case_name != "") ? case_name : test_name, BOTH, RESET_LONG_CYCLES);
       end
 
@@ -828,8 +861,7 @@ module scanner_tb;
         run_probe(1, 2, CORE, RESET_MIN_CYCLES);
         run_probe(1, 2, FABRIC, RESET_MIN_CYCLES);
         run_probe(1, 2, BOTH, RESET_MIN_CYCLES);
-        sweep_transfers();
-      end
+        sweep_transfers();      end
 
       default: begin
         fail($sformatf("unknown test %s", test_name));

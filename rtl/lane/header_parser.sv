@@ -57,6 +57,7 @@ module header_parser (
   localparam logic [3:0] STATE_FIXED      = 4'd11;
   localparam logic [3:0] STATE_BUILD      = 4'd12;
   localparam logic [3:0] STATE_SEEK_DATA  = 4'd13;
+  localparam logic [3:0] STATE_SEEK_NEXT  = 4'd14;
 
   // code-length code order
   localparam logic [18:0][4:0] CL_ORDER = {5'd15, 5'd1,  5'd14, 5'd2,  5'd13, 5'd3,  5'd12, 5'd4,
@@ -288,7 +289,8 @@ module header_parser (
           consume = 6'(cl_need);
         end
       end
-      STATE_SEEK_DATA: begin
+      STATE_SEEK_DATA,
+      STATE_SEEK_NEXT: begin
         if (position <= {8'b0, header_bits}) begin
           seek          = 1'b1;
           seek_position = {8'b0, data_beats[11:7], first_bit};
@@ -379,9 +381,7 @@ module header_parser (
               case (look[2:1])
                 2'b00: begin
                   if (carried) begin
-                    parse_error <= ERROR_HEADER;
-                    parse_done  <= 1'b1;
-                    state       <= STATE_IDLE;
+                    state <= STATE_SEEK_NEXT;
                   end else begin
                     state <= STATE_ALIGN;
                   end
@@ -575,6 +575,19 @@ module header_parser (
           end
           parse_done <= 1'b1;
           state      <= STATE_IDLE;
+        end
+
+        // A carried stored header with nothing left: the data starts with the
+        // next block's header
+        STATE_SEEK_NEXT: begin
+          if (position > {8'b0, header_bits}) begin
+            parse_error <= ERROR_HEADER;
+            parse_done  <= 1'b1;
+            state       <= STATE_IDLE;
+          end else begin
+            carried <= 1'b0;
+            state   <= STATE_BLOCK;
+          end
         end
 
         default: begin
