@@ -43,7 +43,7 @@ The findings are listed in the table below.
    DR-6   high      One symbol a cycle gives base64 text about 8,400 decode      Two-literal entries, entries computed two a cycle. Content   ``top:workload``, ``top:english``,
                     cycles per 8 KB chunk against 4,096 DFA cycles.              whose literal codes do not pair stays decode-bound; the      ``top:literal_heavy``
                                                                                  rates are stated in the design specification.
-   DR-7   high      A fill lands in a word that the copier still holds           The copier writes out its part-built word before it stalls   ``fill_pipeline.m``, ``lane:local_overlap``
+   DR-7   high      A fill lands in a word that the copier still holds           The copier writes out its part-built word before it stalls   ``fill_pipeline.m``, ``lane:trickle``
                     part-built; the copier's later write restores zeros.         and reports a written-word pointer.
    DR-8   high      A chunk starting inside a stored block copies the next       The descriptor carries the remaining stored length.          ``top:stored_fixed``
                     block's bits as data.
@@ -74,3 +74,24 @@ The findings are listed in the table below.
    DR-20  medium    Nothing marks a chunk's last segment, so a truncated chunk   A last-segment flag in the segment header. Bits that run     ``top:errors``
                     hangs without a result.                                      out end the chunk with ``bad_code`` and a record.
    =====  ========  ===========================================================  ===========================================================  ==================================================
+
+3 Changes After the Review
+==========================
+
+The changes below were made after the first synthesis and placement. They
+change the plan's structure or sizes, and they have not yet had a review by
+reviewers outside the work. Each is covered by the runs named.
+
+.. table:: Changes after the review
+
+   =====  ==============================================================  ==============================================================  ==========================================
+   Row    Change                                                          Reason                                                          Covered by
+   =====  ==============================================================  ==============================================================  ==========================================
+   CH-1   Lane of 194.5 um instead of 134 um, top of 886 x 443 um         First synthesis gave 3.3 times the planned cells (run R1)       Floorplan check, runs R3 and R4
+   CH-2   One fill engine in the scheduler instead of one per lane        Only the lane holding chunk F+1 can have an entry to fill       Unit bench of the scheduler,
+                                                                                                                                          ``top:no_flush``, ``top:backref_runs``
+   CH-3   Queue overlap checked against the queued span                   Comparators against 64 entries cost 4,400 cells                 ``lane:local_overlap``, ``top:no_flush``
+   CH-4   Descriptors held at 56 results pending                          The 64-entry chunk table must keep the five chunks behind the   ``top:order`` (results held back)
+                                                                          frontier
+   CH-5   Front and back end groups on the root clock                     Their gates had no idle condition yet                           Run R5
+   =====  ==============================================================  ==============================================================  ==========================================

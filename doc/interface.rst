@@ -2,9 +2,9 @@
 .. interface.rst  Ports, packets, records and ordering rules
 .. ----------------------------------------------------------------------------
 
-======================================
+=======================================
 Deflate Scanner Interface Specification
-======================================
+=======================================
 
 1 Overview
 ==========

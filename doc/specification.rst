@@ -113,7 +113,7 @@ The lane units are listed below in data-flow order.
                                                                                            distance 1 x 64x28
    ``token_decoder``   One entry a cycle, codes longer than 9 bits by canonical compare    Reads the tables above
    ``match_copier``    Whole 64-bit words into the window bank, 8 bytes a cycle            Window 4 x 256x64
-   ``backref_queue``   64 entries of destination, length and distance                     Flip-flops
+   ``backref_queue``   64 entries of destination, length and distance                      Flip-flops
    ``dfa_engine``      ``DFA_STATES`` tracks, two chained byte steps a cycle               Transition 2 x 256x64
    ``chunk_summary``   End state and record of every track, held for the stitcher          Flip-flops
    ==================  ==================================================================  =========================
@@ -394,9 +394,9 @@ table build. Stored bytes count at two a cycle.
    Content             Chunks  Bytes      Bytes per cycle   Worst chunk      Chunks over 4,096
    ==================  ======  =========  ================  ===============  ===================
    Workload records    32      262,144    3.97              3.77             0
-   English text        10      80,686     3.02              2.22             0
-   Literal-heavy text  10      81,843     1.02              1.01             10
-   No flush points     12      98,004     5.33              3.68             0
+   English text        5       34,268     2.82              2.27             0
+   Literal-heavy text  4       32,691     1.01              1.01             4
+   No flush points     5       40,660     4.88              3.71             0
    ==================  ======  =========  ================  ===============  ===================
 
 Literal-heavy text (base64) has literal codes of 6 to 7 bits, so no two fit
@@ -413,8 +413,24 @@ chunk, which keeps the shared feed bus free of deadlock. While it is being
 sent only its own lane receives beats, so a stream of such chunks runs near
 one lane's decode rate. Files without flush points need 36 to 1,018 queue
 entries per chunk against a queue of 64, so they also stall on a full queue
-until the scheduler fills entries. The rate of such a stream is measured by
-the system bench's ``no_flush`` run. Returning segment credits to the host,
+until the scheduler fills entries. The system bench measures the rates below
+over whole cases (``RATE`` lines of its runs, commit 94370d9), from the first
+beat to the last record.
+
+.. table:: Measured scan rate of streams with cross-chunk copies
+
+   ==================  ======  =========  ===============  =================
+   Case                Chunks  Bytes      Core cycles      Bytes per cycle
+   ==================  ======  =========  ===============  =================
+   English text        5       34,268     79,849           0.43
+   Literal-heavy text  4       32,691     35,347           0.93
+   No flush points     5       40,660     67,625           0.60
+   ==================  ======  =========  ===============  =================
+
+Each chunk of these cases reaches back, so it is sent whole and decoded
+alone, and its cross-chunk copies are filled one byte a cycle by the single
+fill engine after the previous chunk is final. These rates are far below the
+16 bytes a cycle of self-contained chunks. Returning segment credits to the host,
 so that a chunk with back-references need not be sent whole, would lift this
 limit and is not implemented.
 
