@@ -29,7 +29,9 @@ DONT_USE_place     := $(PLATFORM_DONT_USE)
 # ============================================================================
 # Each stage runs its ORFS steps into build/LEVEL/ and leaves a database.
 # A stage is redone when the hash of its inputs changes (flow/stamp.sh).
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps within a stage must run in order, so its make runs with
+# one job even when this one runs several.
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
     FLOW_HOME=$(FLOW_HOME) \
     WORK_HOME=$(PROJECT)/build/$(1) \
