@@ -138,15 +138,16 @@ place-checks-%:
 	done; \
 	exit $$status
 
-# CI: the lane from RTL through global placement, with its gates in the
-# two sign-off modes. CI places without the timing-driven passes, which
-# take half of the run; the flow's own targets keep them.
+# CI: the lane from RTL through global and detailed placement, with its
+# gates in the two sign-off modes on the legalized database. CI places
+# without the timing-driven passes, which take half of the run; the flow's
+# own targets keep them.
 CI_ORFS_ARGS ?= GPL_TIMING_DRIVEN=0
 ci-place:
-	$(MAKE) --no-print-directory $(LANE)-global-place ORFS_ARGS="$(CI_ORFS_ARGS)"
+	$(MAKE) --no-print-directory $(LANE)-place ORFS_ARGS="$(CI_ORFS_ARGS)"
 	status=0; \
-	$(MAKE) --no-print-directory place-checks-$(LANE) PLACE_CHECK_STAGE=3_3_place_gp PLACE_CHECK_MODES="func shift" || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-$(LANE) CHECK_STAGE=3_3_place_gp || status=1; \
+	$(MAKE) --no-print-directory place-checks-$(LANE) PLACE_CHECK_STAGE=3_place PLACE_CHECK_MODES="func shift" || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-$(LANE) CHECK_STAGE=3_place || status=1; \
 	exit $$status
 
 sizes: build/$(LANE)/1_synth.odb
@@ -193,19 +194,19 @@ signoff-function-%:
 
 # Constraints and taps before routing: the lane on its placed database, the
 # top on its synthesized netlist
-EARLY_LANE_ODB ?= build/$(LANE)/3_3_place_gp.odb
+EARLY_LANE_ODB ?= build/$(LANE)/3_place.odb
 signoff-early-lane:
 	signoff run signoff/$(LANE).toml --early $(EARLY_LANE_ODB) -j $(SIGNOFF_JOBS) --out build/signoff-early-$(LANE)
 
 signoff-early-top:
 	signoff run signoff/$(TOP).toml --early build/$(TOP)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff-early-$(TOP)
 
-# The lane through global placement and its gates, then its abstract, the
-# top's synthesis and the early sign-off of both levels
+# The lane through placement and its gates, then its abstract, the top's
+# synthesis and the early sign-off of both levels
 ci-flow:
 	$(MAKE) --no-print-directory ci-place
 	$(MAKE) --no-print-directory signoff-early-lane
-	$(MAKE) --no-print-directory $(LANE)-abstract ABSTRACT_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory $(LANE)-abstract
 	$(MAKE) --no-print-directory $(TOP)-synth
 	$(MAKE) --no-print-directory signoff-early-top
 

@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's tests, the project checks' self-tests, the
 settings check, `signoff run --only lock,design,bench,mutants` at both levels,
-the lane flow through global placement with its gates, the lane's abstract,
+the lane flow through global and detailed placement with its gates, the lane's abstract,
 the top's synthesis and `signoff run --early` at both levels.
 
 Other targets:
