@@ -126,7 +126,9 @@ the SRAM's clock-to-output, the entry decode, the position add, the barrel
 shift and the address setup. A first-level entry holds either one literal, two
 literals where both codes fit the 9-bit index, a length or a distance base
 with its extra-bit count, or a pointer to the canonical compare for codes
-longer than 9 bits, which costs one extra cycle.
+longer than the index. Such a code costs two extra cycles, because the compare
+reads a registered copy of the look-ahead and its table entry is registered
+before it joins the loop.
 
 3.2 DFA Loop
 ------------
@@ -377,16 +379,18 @@ keeps up with its DFA while its decoder, including the table build of each
 dynamic block, delivers the chunk's bytes within those cycles. The decoder
 takes one first-level entry a cycle: one literal, two literals whose codes
 together fit the 9-bit index, a length or a distance. A code longer than the
-index costs one more cycle. The content must therefore give at least about
+index costs two more cycles. The content must therefore give at least about
 2 bytes a decode cycle, with the build time on top.
 
 8.2 Decode Rate by Content
 --------------------------
 
 The rates below are counted by the reference model (``scanner_model.py
-rates``) on the generated cases under the rule of section 8.1, with distance
-codes longer than the 6-bit distance index counted as long. They exclude the
-table build. Stored bytes count at two a cycle.
+rates``) on the generated cases with one extra cycle for a long code, the
+cost before the front end was retimed, so they are upper bounds for content
+with many long codes. Distance codes longer than the 6-bit distance index
+count as long. The rates exclude the table build, and stored bytes count at
+two a cycle.
 
 .. table:: Decode rate by content
 

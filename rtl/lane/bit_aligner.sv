@@ -46,6 +46,28 @@ module bit_aligner (
   logic [19:0]        write_next;
   logic [255:0]       ring;
 
+  // carry select after the late consume
+  // The upper parts do not wait for consume, and the carry or borrow of the
+  // low six bits chooses between them.
+  logic [6:0]         position_low;
+  logic [13:0]        position_up;
+  logic [20:0]        fill_base;
+  logic [6:0]         fill_low;
+  logic [14:0]        fill_down;
+  logic [19:0]        position_next;
+  logic signed [20:0] fill_next;
+
+  always_comb begin
+    position_low  = {1'b0, read_position[5:0]} + {1'b0, consume};
+    position_up   = read_position[19:6] + 14'd1;
+    position_next = {position_low[6] ? position_up : read_position[19:6], position_low[5:0]};
+
+    fill_base = fill + (load ? 21'sd128 : 21'sd0);
+    fill_low  = {1'b0, fill_base[5:0]} - {1'b0, consume};
+    fill_down = fill_base[20:6] - 15'd1;
+    fill_next = {fill_low[6] ? fill_down : fill_base[20:6], fill_low[5:0]};
+  end
+
   assign load       = chunk_open && !last_loaded && head_valid && (head_kind == 2'd1) && (fill <= 21'sd128);
   assign discard    = flush && !last_loaded && head_valid && (head_kind == 2'd1);
   assign head_pop   = load || discard;
@@ -73,8 +95,8 @@ module bit_aligner (
         read_position <= seek_position;
         fill          <= $signed({1'b0, write_next}) - $signed({1'b0, seek_position});
       end else begin
-        read_position <= read_position + {14'b0, consume};
-        fill          <= fill + (load ? 21'sd128 : 21'sd0) - $signed({15'b0, consume});
+        read_position <= position_next;
+        fill          <= fill_next;
       end
     end
   end

@@ -57,15 +57,28 @@ module feed_buffer (
   logic [15:0][127:0] entry_data;
   logic [3:0]         write_pointer;
   logic [3:0]         read_pointer;
+  logic [15:0]        head_select;
   logic [4:0]         count;
   logic               occupied;
   logic               drop;
   logic               pattern_pop;
   logic               pop;
 
+  // narrow head fields
+  // A one-hot copy of the read pointer selects the kind and last flags, so the
+  // pop decisions do not wait behind the wide data multiplexer.
+  always_comb begin
+    head_kind = '0;
+    head_last = 1'b0;
+    for (int slot = 0; slot < 16; slot++) begin
+      if (head_select[slot]) begin
+        head_kind = head_kind | entry_kind[slot];
+        head_last = head_last | entry_last[slot];
+      end
+    end
+  end
+
   assign occupied    = (count != 5'd0);
-  assign head_kind   = entry_kind[read_pointer];
-  assign head_last   = entry_last[read_pointer];
   assign head_data   = entry_data[read_pointer];
   assign head_valid  = occupied && (head_kind != KIND_PATTERN) && (head_kind != KIND_UNUSED);
   assign drop        = occupied && (head_kind == KIND_UNUSED);
@@ -87,6 +100,7 @@ module feed_buffer (
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
+      head_select   <= 16'd1;
       count         <= '0;
       feed_credit   <= 1'b0;
       pat_first     <= 1'b1;
@@ -96,6 +110,7 @@ module feed_buffer (
       end
       if (pop) begin
         read_pointer <= read_pointer + 4'd1;
+        head_select  <= {head_select[14:0], head_select[15]};
       end
       count       <= count + {4'b0, input_valid} - {4'b0, pop};
       feed_credit <= pop;

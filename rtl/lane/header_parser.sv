@@ -64,6 +64,9 @@ module header_parser (
                                            5'd11, 5'd5,  5'd10, 5'd6,  5'd9,  5'd7,  5'd8,  5'd0,
                                            5'd18, 5'd17, 5'd16};
 
+  // extra bits of each code-length symbol
+  localparam logic [18:0][2:0] CL_EXTRA = {3'd7, 3'd3, 3'd2, {16{3'd0}}};
+
   function automatic logic [3:0] fixed_length(input logic [8:0] index);
     if (index < 9'd144) begin
       return 4'd8;
@@ -132,48 +135,42 @@ module header_parser (
   // --------------------------------------------------------------------------
   // Code-length symbol match
   // --------------------------------------------------------------------------
+  // The code-length code is complete, so exactly one symbol matches and the
+  // fields of the matching symbol are merged with OR. The repeat count is held
+  // less the entry written with the symbol.
 
   logic [18:0] cl_match;
-  logic [4:0]  cl_symbol;
-  logic [2:0]  cl_symbol_length;
-  logic [2:0]  cl_extra_count;
-  logic [6:0]  cl_extra_bits;
-  logic [7:0]  cl_repeat;
+  logic [7:0]  repeat_short;
+  logic [7:0]  repeat_medium;
+  logic [7:0]  repeat_long;
+  logic [7:0]  cl_repeat_left;
   logic [3:0]  cl_value;
   logic [6:0]  cl_need;
 
   always_comb begin
-    cl_symbol        = '0;
-    cl_symbol_length = '0;
+    cl_need  = '0;
+    cl_value = '0;
     for (int symbol = 0; symbol < 19; symbol++) begin
       cl_match[symbol] = (cl_length[symbol] != 3'd0)
                       && (((look[6:0] ^ cl_code[symbol]) & ((7'd1 << cl_length[symbol]) - 7'd1)) == 7'd0);
       if (cl_match[symbol]) begin
-        cl_symbol        = 5'(symbol);
-        cl_symbol_length = cl_length[symbol];
+        cl_need = cl_need | ({4'b0, cl_length[symbol]} + 7'(CL_EXTRA[symbol]));
+      end
+      if (cl_match[symbol] && symbol < 16) begin
+        cl_value = cl_value | 4'(symbol);
       end
     end
-    case (cl_symbol)
-      5'd16:   cl_extra_count = 3'd2;
-      5'd17:   cl_extra_count = 3'd3;
-      5'd18:   cl_extra_count = 3'd7;
-      default: cl_extra_count = 3'd0;
-    endcase
-    cl_extra_bits = 7'(look >> cl_symbol_length) & ((7'd1 << cl_extra_count) - 7'd1);
-    case (cl_symbol)
-      5'd16:   cl_repeat = 8'd3 + {6'b0, cl_extra_bits[1:0]};
-      5'd17:   cl_repeat = 8'd3 + {5'b0, cl_extra_bits[2:0]};
-      5'd18:   cl_repeat = 8'd11 + {1'b0, cl_extra_bits};
-      default: cl_repeat = 8'd1;
-    endcase
-    if (cl_symbol < 5'd16) begin
-      cl_value = cl_symbol[3:0];
-    end else if (cl_symbol == 5'd16) begin
-      cl_value = previous_length;
-    end else begin
-      cl_value = 4'd0;
+    if (cl_match[16]) begin
+      cl_value = cl_value | previous_length;
     end
-    cl_need = {4'b0, cl_symbol_length} + {4'b0, cl_extra_count};
+
+    // repeat counts
+    repeat_short   = 8'd2  + {6'b0, 2'(look >> cl_length[16])};
+    repeat_medium  = 8'd2  + {5'b0, 3'(look >> cl_length[17])};
+    repeat_long    = 8'd10 + {1'b0, 7'(look >> cl_length[18])};
+    cl_repeat_left = ({8{cl_match[16]}} & repeat_short)
+                   | ({8{cl_match[17]}} & repeat_medium)
+                   | ({8{cl_match[18]}} & repeat_long);
   end
 
   // --------------------------------------------------------------------------
@@ -188,6 +185,8 @@ module header_parser (
   logic        decode_symbol;
   logic        decode_fault;
   logic [1:0]  decode_error;
+  logic        code_fault;
+  logic [1:0]  code_error;
 
   always_comb begin
     if (store_index < 9'd288) begin
@@ -207,39 +206,55 @@ module header_parser (
     if (state == STATE_FIXED) begin
       emit       = 1'b1;
       emit_value = fixed_length(store_index);
-    end else if (state == STATE_CODES && store_index != 9'd320) begin
+    end else if (state == STATE_CODES && store_index != 9'd320 && !code_fault) begin
       if (padding) begin
         emit = 1'b1;
       end else if (repeat_left != 8'd0) begin
         emit       = 1'b1;
         emit_value = repeat_value;
       end else if (enough) begin
+        emit          = 1'b1;
+        emit_value    = cl_value;
+        decode_symbol = 1'b1;
         if (bits_short(cl_need, ended, available) || (bits_short(7'd7, ended, available) && cl_match == 19'd0)) begin
           decode_fault = 1'b1;
           decode_error = short_error;
         end else if (cl_match == 19'd0) begin
           decode_fault = 1'b1;
           decode_error = ERROR_HEADER;
-        end else if (cl_symbol == 5'd16 && logical_index == 10'd0) begin
+        end else if (cl_match[16] && logical_index == 10'd0) begin
           decode_fault = 1'b1;
           decode_error = ERROR_HEADER;
-        end else if ({2'b00, cl_repeat} > codes_left) begin
+        end else if ({2'b00, cl_repeat_left} >= codes_left) begin
           decode_fault = 1'b1;
           decode_error = ERROR_HEADER;
-        end else begin
-          emit          = 1'b1;
-          emit_value    = cl_value;
-          decode_symbol = 1'b1;
         end
       end
     end
   end
 
+  // Writes to the store and the length counts are registered first, which
+  // keeps the wide store enable off the decode path. The counts are read only
+  // after the build starts, and the end-of-block length long before the last
+  // code. A symbol that faults is written too, since the parse then ends.
+  logic       write_emit;
+  logic [3:0] write_value;
+  logic       write_literal;
+  logic       write_end;
+
   assign store_length = store[0];
 
   always_ff @(posedge clk) begin
-    if (emit || store_shift) begin
-      store <= {emit_value, store[319:1]};
+    if (!rst_n) begin
+      write_emit <= 1'b0;
+    end else begin
+      write_emit <= emit;
+    end
+    write_value   <= emit_value;
+    write_literal <= (store_index < 9'd288);
+    write_end     <= (store_index == 9'd256);
+    if (write_emit || store_shift) begin
+      store <= {write_value, store[319:1]};
     end
   end
 
@@ -315,29 +330,36 @@ module header_parser (
       build_fixed <= 1'b0;
       store_index <= '0;
       repeat_left <= '0;
+      code_fault  <= 1'b0;
     end else begin
       parse_done  <= 1'b0;
       build_start <= 1'b0;
+      code_fault  <= decode_fault;
+      code_error  <= decode_error;
 
       // store counts and end-of-block length check
+      // A symbol that faults ends the parse one cycle later, so the index and
+      // repeat registers do not wait for the checks.
+      if (write_emit) begin
+        for (int length = 1; length <= 15; length++) begin
+          if (write_value == 4'(length) && write_literal) begin
+            literal_count[length] <= literal_count[length] + 9'd1;
+          end
+          if (write_value == 4'(length) && !write_literal) begin
+            distance_count[length] <= distance_count[length] + 6'd1;
+          end
+        end
+        if (write_end && write_value == 4'd0) begin
+          missing_end <= 1'b1;
+        end
+      end
       if (emit) begin
         store_index <= store_index + 9'd1;
         if (!padding) begin
           previous_length <= emit_value;
         end
-        for (int length = 1; length <= 15; length++) begin
-          if (emit_value == 4'(length) && store_index < 9'd288) begin
-            literal_count[length] <= literal_count[length] + 9'd1;
-          end
-          if (emit_value == 4'(length) && store_index >= 9'd288) begin
-            distance_count[length] <= distance_count[length] + 6'd1;
-          end
-        end
-        if (store_index == 9'd256 && emit_value == 4'd0) begin
-          missing_end <= 1'b1;
-        end
         if (decode_symbol) begin
-          repeat_left  <= cl_repeat - 8'd1;
+          repeat_left  <= cl_repeat_left;
           repeat_value <= cl_value;
         end else if (!padding && state == STATE_CODES) begin
           repeat_left  <= repeat_left - 8'd1;
@@ -531,7 +553,11 @@ module header_parser (
         end
 
         STATE_CODES: begin
-          if (store_index == 9'd320) begin
+          if (code_fault) begin
+            parse_error <= code_error;
+            parse_done  <= 1'b1;
+            state       <= STATE_IDLE;
+          end else if (store_index == 9'd320) begin
             if (missing_end) begin
               parse_error <= ERROR_HEADER;
               parse_done  <= 1'b1;
@@ -540,10 +566,6 @@ module header_parser (
               build_start <= 1'b1;
               state       <= STATE_BUILD;
             end
-          end else if (decode_fault) begin
-            parse_error <= decode_error;
-            parse_done  <= 1'b1;
-            state       <= STATE_IDLE;
           end
         end
 

@@ -86,6 +86,7 @@ module lane_front (
   logic [27:0]  literal_entry_high;
   logic [27:0]  distance_entry;
   logic         long_distance;
+  logic [14:0]  long_bits;
   logic [27:0]  long_entry;
 
   feed_buffer feed (
@@ -179,7 +180,7 @@ module lane_front (
     .literal_entry_low  (literal_entry_low),
     .literal_entry_high (literal_entry_high),
     .distance_entry     (distance_entry),
-    .long_bits          (look[14:0]),
+    .long_bits          (long_bits),
     .long_distance      (long_distance),
     .long_entry         (long_entry)
   );
@@ -229,6 +230,7 @@ module lane_front (
     .literal_entry_high (literal_entry_high),
     .distance_entry     (distance_entry),
     .long_distance      (long_distance),
+    .long_bits          (long_bits),
     .long_entry         (long_entry)
   );
 

@@ -147,18 +147,6 @@ module table_builder (
     return length;
   endfunction
 
-  function automatic logic [3:0] full_length(input logic [14:0]       code,
-                                             input logic [15:1][15:0] limit);
-    logic [3:0] length;
-    length = 4'd0;
-    for (int bits = 15; bits >= 1; bits--) begin
-      if ({1'b0, code} < (limit[bits] << (15 - bits))) begin
-        length = 4'(bits);
-      end
-    end
-    return length;
-  endfunction
-
   function automatic logic [8:0] literal_rank(input logic [8:0]       code,
                                               input logic [3:0]       length,
                                               input logic [15:1][8:0] offset);
@@ -549,36 +537,77 @@ module table_builder (
   end
 
   // --------------------------------------------------------------------------
-  // Long codes, canonical compare then list read one cycle later
+  // Long codes, canonical compare, list read, then entry a cycle later each
   // --------------------------------------------------------------------------
 
   logic [14:0]       long_code;
-  logic [15:1][15:0] long_limit;
-  logic [3:0]        long_length_next;
-  logic [8:0]        long_base;
+  logic [15:10]      literal_below;
+  logic [15:10]      literal_first;
+  logic [15:7]       distance_below;
+  logic [15:7]       distance_first;
+  logic [3:0]        literal_length_next;
+  logic [8:0]        literal_base_next;
+  logic [8:0]        literal_index_next;
+  logic [3:0]        distance_length_next;
+  logic [4:0]        distance_base_next;
+  logic [4:0]        distance_index_next;
   logic [3:0]        long_length;
   logic [8:0]        long_rank;
   logic              long_is_distance;
 
+  // A long code is longer than the first-level index, 9 bits for lit/len and
+  // 6 for distance, so only the longer lengths are compared. The justified
+  // limits rise with the length for any table built without error, so the
+  // code length is the first length whose limit lies above the code, and the
+  // fields of that length are merged with OR.
   always_comb begin
     long_code = {<<{long_bits}};
-    long_base = '0;
-    for (int bits = 1; bits <= 15; bits++) begin
-      long_limit[bits] = long_distance ? distance_limit[bits] : literal_limit[bits];
+    for (int bits = 10; bits <= 15; bits++) begin
+      literal_below[bits] = ({1'b0, long_code} < (literal_limit[bits] << (15 - bits)));
     end
-    long_length_next = full_length(long_code, long_limit);
-    for (int bits = 1; bits <= 15; bits++) begin
-      if (long_length_next == 4'(bits)) begin
-        long_base = long_distance ? {4'b0, distance_offset[bits]} : literal_offset[bits];
+    for (int bits = 7; bits <= 15; bits++) begin
+      distance_below[bits] = ({1'b0, long_code} < (distance_limit[bits] << (15 - bits)));
+    end
+    literal_first[10] = literal_below[10];
+    for (int bits = 11; bits <= 15; bits++) begin
+      literal_first[bits] = literal_below[bits] && !literal_below[bits - 1];
+    end
+    distance_first[7] = distance_below[7];
+    for (int bits = 8; bits <= 15; bits++) begin
+      distance_first[bits] = distance_below[bits] && !distance_below[bits - 1];
+    end
+
+    // lit/len fields
+    literal_length_next = '0;
+    literal_base_next   = '0;
+    literal_index_next  = '0;
+    for (int bits = 10; bits <= 15; bits++) begin
+      if (literal_first[bits]) begin
+        literal_length_next = literal_length_next | 4'(bits);
+        literal_base_next   = literal_base_next | literal_offset[bits];
+        literal_index_next  = literal_index_next | 9'(long_code >> (15 - bits));
+      end
+    end
+
+    // distance fields
+    distance_length_next = '0;
+    distance_base_next   = '0;
+    distance_index_next  = '0;
+    for (int bits = 7; bits <= 15; bits++) begin
+      if (distance_first[bits]) begin
+        distance_length_next = distance_length_next | 4'(bits);
+        distance_base_next   = distance_base_next | distance_offset[bits];
+        distance_index_next  = distance_index_next | 5'(long_code >> (15 - bits));
       end
     end
   end
 
   // a distance rank wraps at 32, so only its low five bits are used
   always_ff @(posedge clk) begin
-    long_length      <= long_length_next;
+    long_length      <= long_distance ? distance_length_next : literal_length_next;
     long_is_distance <= long_distance;
-    long_rank        <= long_base + 9'(long_code >> (4'd15 - long_length_next));
+    long_rank        <= long_distance ? {4'b0, distance_base_next + distance_index_next}
+                                      : (literal_base_next + literal_index_next);
   end
 
   // one list read port, shared by the fill and the long codes
@@ -602,8 +631,10 @@ module table_builder (
 
   assign distance_symbol = distance_list[build_busy ? a_distance_rank : long_rank[4:0]];
 
-  assign long_entry = long_is_distance ? distance_table_entry(long_length, distance_symbol, 1'b1)
-                                       : literal_length_entry(long_length, list_symbol, 1'b1);
+  always_ff @(posedge clk) begin
+    long_entry <= long_is_distance ? distance_table_entry(long_length, distance_symbol, 1'b1)
+                                   : literal_length_entry(long_length, list_symbol, 1'b1);
+  end
 
   // --------------------------------------------------------------------------
   // Build sequence

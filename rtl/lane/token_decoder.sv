@@ -52,6 +52,7 @@ module token_decoder (
   input  logic [27:0]  literal_entry_high,
   input  logic [27:0]  distance_entry,
   output logic         long_distance,
+  output logic [14:0]  long_bits,
   input  logic [27:0]  long_entry
 );
 
@@ -87,7 +88,10 @@ module token_decoder (
 
   logic [2:0]  state;
   logic        distance_mode;
+  logic        long_wait;
   logic        long_pending;
+  logic        end_held;
+  logic        fault_held;
   logic        fresh;
   logic        index_high;
   logic [13:0] remaining;
@@ -110,11 +114,28 @@ module token_decoder (
   logic [3:0][15:0] queue_distance;
   logic [3:0][1:0]  queue_error;
 
+  // counts less the staged entry's bytes
+  // The staged literal or pair is taken off remaining and stored_left one cycle
+  // late, so the decode loop compares the registers against that pending step.
+  logic [1:0]  stage_bytes;
+  logic [15:0] stage_bytes_one;
   logic        remaining_zero;
   logic        remaining_one;
+  logic        stored_zero;
+  logic        stored_one;
 
-  assign remaining_zero = (remaining == 14'd0);
-  assign remaining_one  = (remaining == 14'd1);
+  always_comb begin
+    stage_bytes = 2'd0;
+    if (stage_valid && (stage_entry[11:9] == KIND_LITERAL || stage_entry[11:9] == KIND_PAIR)) begin
+      stage_bytes = (stage_entry[11:9] == KIND_PAIR && !stage_truncate) ? 2'd2 : 2'd1;
+    end
+    stage_bytes_one = {14'b0, stage_bytes} + 16'd1;
+  end
+
+  assign remaining_zero = (remaining == {12'b0, stage_bytes});
+  assign remaining_one  = (remaining == stage_bytes_one[13:0]);
+  assign stored_zero    = (stored_left == {14'b0, stage_bytes});
+  assign stored_one     = (stored_left == stage_bytes_one);
 
   // --------------------------------------------------------------------------
   // Decode loop
@@ -142,7 +163,7 @@ module token_decoder (
   logic [63:0] shifted_look;
 
   always_comb begin
-    stored_single        = (stored_left == 16'd1) || remaining_one;
+    stored_single        = stored_one || remaining_one;
     stored_entry         = '0;
     stored_entry[4:0]    = stored_single ? 5'd8 : 5'd16;
     stored_entry[8:5]    = 4'd8;
@@ -166,9 +187,9 @@ module token_decoder (
     step_bits   = truncate ? {1'b0, entry_first} : entry_total;
 
     room   = ({1'b0, queue_count} + {3'b000, stage_valid}) <= 4'd3;
-    active = enough && room
+    active = enough && room && !long_wait && !end_held && !fault_held
           && (((state == STATE_HUFFMAN) && (fresh || long_pending) && (!remaining_zero || distance_mode))
-           || ((state == STATE_STORED) && (stored_left != 16'd0) && !remaining_zero));
+           || ((state == STATE_STORED) && !stored_zero && !remaining_zero));
 
     consumable = (entry_kind <= KIND_END);
     short_bits = ended && ({4'b0000, step_bits} > available);
@@ -273,7 +294,10 @@ module token_decoder (
     if (!rst_n) begin
       state          <= STATE_IDLE;
       distance_mode  <= 1'b0;
+      long_wait      <= 1'b0;
       long_pending   <= 1'b0;
+      end_held       <= 1'b0;
+      fault_held     <= 1'b0;
       fresh          <= 1'b0;
       index_high     <= 1'b0;
       remaining      <= '0;
@@ -287,6 +311,7 @@ module token_decoder (
     end else begin
       parse_start <= 1'b0;
       index_high  <= read_index[8];
+      long_bits   <= shifted_look[14:0];
       fresh       <= (state == STATE_HUFFMAN) && enough;
 
       // token stage
@@ -294,26 +319,27 @@ module token_decoder (
       stage_entry    <= entry;
       stage_look     <= look[27:0];
       stage_truncate <= truncate;
+      end_held       <= take && (entry_kind == KIND_END);
+      fault_held     <= fault;
       if (stage_valid && stage_kind == KIND_LENGTH) begin
         copy_length <= stage_length_taken;
         remaining   <= remaining - {5'b0, stage_length_taken};
-      end else if (take && entry_kind == KIND_LITERAL) begin
-        remaining   <= remaining - 14'd1;
-      end else if (take && entry_kind == KIND_PAIR) begin
-        remaining   <= remaining - (truncate ? 14'd1 : 14'd2);
+      end else begin
+        remaining   <= remaining - {12'b0, stage_bytes};
       end
 
       // table selection and long codes
       if (take) begin
         distance_mode <= (entry_kind == KIND_LENGTH);
       end
-      if (long_begin) begin
+      long_wait <= long_begin;
+      if (long_wait) begin
         long_pending <= 1'b1;
       end else if (take || fault) begin
         long_pending <= 1'b0;
       end
-      if (state == STATE_STORED && take) begin
-        stored_left <= stored_left - ((entry_kind == KIND_PAIR && !truncate) ? 16'd2 : 16'd1);
+      if (state == STATE_STORED) begin
+        stored_left <= stored_left - {14'b0, stage_bytes};
       end
 
       case (state)
@@ -344,6 +370,7 @@ module token_decoder (
           if (parse_done) begin
             final_block   <= parse_final;
             distance_mode <= 1'b0;
+            long_wait     <= 1'b0;
             long_pending  <= 1'b0;
             fresh         <= 1'b0;
             stored_left   <= parse_count;
@@ -361,10 +388,10 @@ module token_decoder (
         STATE_HUFFMAN: begin
           if (remaining_zero && !distance_mode) begin
             state <= STATE_FINISH;
-          end else if (fault) begin
+          end else if (fault_held) begin
             error <= ERROR_CODE;
             state <= STATE_FINISH;
-          end else if (take && entry_kind == KIND_END) begin
+          end else if (end_held) begin
             if (final_block) begin
               error <= ERROR_CODE;
               state <= STATE_FINISH;
@@ -379,7 +406,7 @@ module token_decoder (
         STATE_STORED: begin
           if (remaining_zero) begin
             state <= STATE_FINISH;
-          end else if (stored_left == 16'd0) begin
+          end else if (stored_zero) begin
             if (final_block) begin
               error <= ERROR_CODE;
               state <= STATE_FINISH;
@@ -388,7 +415,7 @@ module token_decoder (
               parse_start <= 1'b1;
               parse_mode  <= MODE_INSTREAM;
             end
-          end else if (fault) begin
+          end else if (fault_held) begin
             error <= ERROR_CODE;
             state <= STATE_FINISH;
           end
