@@ -34,6 +34,11 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # The flow's mode leaves scan_en free so that repair sees the shift
+    # paths. test_mode only selects the reset bypass and opens the clock
+    # gates, so timing it as data through the reset tree means nothing.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # ============================================================================

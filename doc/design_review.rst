@@ -87,7 +87,7 @@ reviewers outside the work. Each is covered by the runs named.
    =====  ==============================================================  ==============================================================  ==========================================
    Row    Change                                                          Reason                                                          Covered by
    =====  ==============================================================  ==============================================================  ==========================================
-   CH-1   Lane of 194.5 um instead of 134 um, top of 886 x 443 um         First synthesis gave 3.3 times the planned cells (run R1)       Floorplan check, runs R3 and R4
+   CH-1   Lane of 182.0 um instead of 134 um, top of 836 x 418 um         First synthesis gave 3.3 times the planned cells (run R1)       Floorplan check, runs R3 to R7  
    CH-2   One fill engine in the scheduler instead of one per lane        Only the lane holding chunk F+1 can have an entry to fill       Unit bench of the scheduler,
                                                                                                                                           ``top:no_flush``, ``top:backref_runs``
    CH-3   Queue overlap checked against the queued span                   Comparators against 64 entries cost 4,400 cells                 ``lane:local_overlap``, ``top:no_flush``

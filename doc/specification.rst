@@ -287,14 +287,14 @@ split is the same, 7.0 ns outside of 10 ns. The tester gives the scan ports
 The lane is a square whose side follows from its cell area at 52%
 utilization. The plan assumed about 4,300 um2 of standard cells, which with
 5,003 um2 of SRAM (six 256x64 of 702 um2, two 256x32 of 351 um2 and one
-64x28 of 88 um2) gives a core of 17,900 um2 and a side of 134 um. The first
-synthesis gave 13,513 um2 of standard cells and 15,376 flip-flops, and the
-scan flip-flops add 0.073 um2 each, so the lane needs
+64x28 of 88 um2) gives a core of 17,900 um2 and a side of 134 um. After the
+area pass of section 9 the lane synthesizes to 11,134 um2 of standard cells
+and 14,833 flip-flops, and the scan flip-flops add 0.073 um2 each, so the
+lane needs
 
-  side = sqrt((13,513 + 1,121 + 5,003) / 0.52) = 194.3 um,
+  side = sqrt((11,134 + 1,081 + 5,003) / 0.52) = 182.0 um,
 
-which is set to 194.496 um on the 0.192 um placement grid (section 9 gives
-the reduction work). The SRAM perimeter needs only 133 um, because each
+which is set to 182.016 um on the 0.192 um placement grid. The SRAM perimeter needs only 133 um, because each
 256x64 and 256x32 has all its pins on one 42 um edge and three of them stand
 along each of the west and east edges, pins facing inward. The lower two of
 each side form the window bank, nearest the south pins, which the crossbar
@@ -324,11 +324,11 @@ the sizes with the lane of section 6.1.
    =====================  ==========  =============================================
    Item                   Size        Derivation
    =====================  ==========  =============================================
-   Lane                   194.496 um  Section 6.1
+   Lane                   182.016 um  Section 6.1
    Spine                  54.144 um   Cut count at the spine's centre, below
    Channel                11.904 um   Wiring, buffers and power only
-   Height                 443.136 um  2 x lane + spine
-   Width                  886.272 um  2 x height
+   Height                 418.176 um  2 x lane + spine
+   Width                  836.352 um  2 x height
    West column            60.672 um   2 x spine - 4 x channel
    =====================  ==========  =============================================
 
@@ -459,8 +459,8 @@ before and after, are listed below.
    ``bit_aligner``         2,362         1,518         Rotate keeps only the bits still needed
    ======================  ============  ============  ==========================================
 
-After these changes the lane synthesizes to 86,317 cells with 14,740
-flip-flops. The main storage is the symbol lists and limits of the table
+After these changes and the retiming of the front end the lane synthesizes
+to 86,509 cells with 14,833 flip-flops. The main storage is the symbol lists and limits of the table
 builder (3,700 flip-flops), the feed buffer (2,200), the header parser with
 the code-length store (1,900), the back-reference queue (2,500) and the DFA
 tracks with the chunk summary (2,000).
@@ -468,6 +468,5 @@ tracks with the chunk summary (2,000).
 ``DFA_STATES`` sets the tracks, about 370 cells each. Setting it to 12 saves
 about 1,500 cells, 2% of the lane, and does not bring the lane near its
 planned size, so it stays at 16 and the full pattern capacity is kept. The
-lane's side follows from its cells at 52% utilization (section 6.1 gives the
-planned figure). With the present cell area it is 194.5 um, and the top's
-outline grows with it.
+lane's side follows from its cells at 52% utilization (section 6.1), and the
+top's outline grows with it.

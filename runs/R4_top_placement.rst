@@ -41,3 +41,34 @@ The fix is RTL pipelining: the release check over several cycles (the
 scheduler allows one release every five cycles), the crossbar's valid paths
 cut at its spine stages, and one register stage per lane near the lane. It is
 recorded with the next top placement.
+
+R8 Top Placement After the Release Fix
+======================================
+
+The release check now takes two cycles, with its comparisons and increments
+registered in the first (one release at most every 10 cycles, which the
+frontier and the dispatch end, both moving only forward, allow). The top was
+placed again on that RTL (three runs, the last one counted) and listed per
+register group with the test inputs held low, as in sign-off's func mode:
+
+.. table:: Worst core_clk slack per group, func mode, ps
+
+   ==============================================  ============  ============
+   Group                                           R4            R8
+   ==============================================  ============  ============
+   ``scheduler`` release registers                 -848          +156
+   ``scheduler.chunk_release``                     -557          +509
+   ``crossbar`` route, response and select valid   +256          +216
+   Lane-facing summary and chunk signals           +309 to +327  +350 to +452
+   ``scheduler.frontier_next``                     +152          -295
+   ``scheduler.start_*``                           +110          -268
+   ``scheduler.state``                             +32           -94
+   ``crossbar.select_data``                        met           -47
+   ==============================================  ============  ============
+
+The lane-facing groups that missed in R4 had missed only in the flow's own
+mode, in which ``test_mode`` was left free and the timer took a path from
+that port through the reset bypass and the whole reset tree. The flow's mode
+now holds ``test_mode`` low and leaves only ``scan_en`` free. The fill
+engine's control paths (16- and 17-bit adds and compares built as ripple
+chains) moved between placement runs by up to 450 ps and are the next work.

@@ -22,6 +22,7 @@ stage does not give.
    R4   top    a1178e3  placement         -848 core, fabric met  -343,610    -     -         -    41,641 cells, 79%
    R5   lane   7cf2710  placement         -968                   -1,070,414  -     -         -    86,871 cells, 50.0%
    R6   both   94370d9  signoff function  -                      -           -     -         -    -
+   R7   lane   7f512b8  placement         -272.6                 -17,996     -     -         -    86,509 cells, 50.0%
    ===  =====  =======  ================  =====================  ==========  ====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both

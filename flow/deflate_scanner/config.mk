@@ -32,7 +32,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 860
 # steps) for the cut at its centre, channels 11.904 (62 steps), and the
 # west column set by the 2:1 outline. Lanes are flush with the north and
 # south die edges, so the die is 2 x lane + spine high.
-LANE_SIDE               ?= 194.496
+LANE_SIDE               ?= 182.016
 TOP_SPINE                = 54.144
 TOP_CHANNEL              = 11.904
 TOP_HEIGHT               = $(shell awk 'BEGIN { printf "%.3f", 2 * $(LANE_SIDE) + $(TOP_SPINE) }')

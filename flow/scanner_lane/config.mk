@@ -31,10 +31,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1010
 # ============================================================================
 # Square side on the 0.192 um grid, so that M5, M6 and M7 tracks line up at
 # the top in both the R0 and the MX row. The plan's 134.016 (698 steps)
-# holds 4,300 um2 of cells; the first synthesis gave 13,500 um2 and 15,400
-# flops, and 194.496 (1,013 steps) brings that to 52% with scan
-# (build/flow/sizes.txt, from flow/sizes.py). Rows start 0.54 um inside.
-LANE_SIDE               ?= 194.496
+# holds 4,300 um2 of cells; after the area pass synthesis gives 11,100 um2
+# and 14,800 flops, and 182.016 (948 steps) brings that to 52% with scan
+# (make sizes, from flow/sizes.py). Rows start 0.54 um inside.
+LANE_SIDE               ?= 182.016
 LANE_CORE_TOP            = $(shell awk 'BEGIN { printf "%.3f", $(LANE_SIDE) - 0.528 }')
 export LANE_SIDE
 export DIE_AREA          = 0 0 $(LANE_SIDE) $(LANE_SIDE)

@@ -202,10 +202,22 @@ module reconcile_scheduler #(
   logic [15:0] dispatch_end;
   logic [15:0] zero_seq;
   logic [2:0]  dispatch_reach;
+  logic        zero_moved;
+  logic [15:0] distance_kept;
+  logic [15:0] distance_moved;
   logic [15:0] zero_distance;
   logic [2:0]  reach_limit;
 
-  assign zero_distance = disp_seq_r - zero_seq;
+  // distance of the registered dispatch from the zero seq, taken a cycle
+  // early against both the zero seq and the one this cycle's dispatch sets
+  always_ff @(posedge core_clk) begin
+    zero_moved     <= disp_valid_r && (!started || disp_file_start_r);
+    distance_kept  <= disp_seq - zero_seq;
+    distance_moved <= disp_seq - disp_seq_r;
+  end
+
+  assign zero_distance = zero_moved ? distance_moved : distance_kept;
+
   assign reach_limit   = (disp_back_reach_r > 3'd5) ? 3'd5 : disp_back_reach_r;
 
   always_comb begin
@@ -316,70 +328,70 @@ module reconcile_scheduler #(
   // ==========================================================================
   // Chunk release_seq is released once it is final and each of the five
   // chunks after it is final or dispatched without reaching it. One of the
-  // five is checked a cycle, and a failed check starts again. The table slot
-  // of the checked chunk is registered from the next values, so that it
-  // drives only the table read.
+  // five is checked every two cycles. The comparisons and the increments are
+  // registered in the first cycle, and the step moves in the second. A failed
+  // check starts again. The frontier and the dispatch end only move forward,
+  // so a pass seen one cycle late still holds.
 
-  logic [15:0]          release_seq;
-  logic [2:0]           release_step;
-  logic [SLOT_BITS-1:0] release_slot;
-  logic [15:0]          release_later;
-  logic [2:0]           later_reach;
-  logic                 step_pass;
-  logic [15:0]          release_seq_next;
-  logic [2:0]           release_step_next;
-  logic                 release_now;
+  logic [15:0] release_seq;
+  logic [15:0] release_later;
+  logic [2:0]  release_step;
+  logic        release_judge;
+  logic [2:0]  later_reach;
 
-  assign release_later = release_seq + 16'(release_step);
-  assign later_reach   = reach_at(table_reach, release_slot);
+  logic        seq_final;
+  logic        later_final;
+  logic        later_dispatched;
+  logic        reach_short;
+  logic [15:0] seq_plus_one;
+  logic [15:0] seq_plus_two;
+  logic [15:0] later_plus_one;
+  logic        step_pass;
 
-  always_comb begin
-    step_pass = 1'b0;
-    if (later(frontier_next, release_seq)) begin
-      if (later(frontier_next, release_later)) begin
-        step_pass = 1'b1;
-      end else if (later(dispatch_end, release_later) && later_reach < release_step) begin
-        step_pass = 1'b1;
-      end
-    end
+  assign later_reach = reach_at(table_reach, release_later[SLOT_BITS-1:0]);
+  assign step_pass   = seq_final && (later_final || (later_dispatched && reach_short));
+
+  // comparison stage
+  always_ff @(posedge core_clk) begin
+    seq_final        <= later(frontier_next, release_seq);
+    later_final      <= later(frontier_next, release_later);
+    later_dispatched <= later(dispatch_end, release_later);
+    reach_short      <= later_reach < release_step;
+    seq_plus_one     <= release_seq + 16'd1;
+    seq_plus_two     <= release_seq + 16'd2;
+    later_plus_one   <= release_later + 16'd1;
   end
 
-  always_comb begin
-    release_seq_next  = release_seq;
-    release_step_next = release_step;
-    release_now       = 1'b0;
-    if (disp_valid_r && !started) begin
-      release_seq_next = disp_seq_r;
-    end else if (started) begin
-      if (!step_pass) begin
-        release_step_next = 3'd1;
-      end else if (release_step == 3'd5) begin
-        release_now       = 1'b1;
-        release_seq_next  = release_seq + 16'd1;
-        release_step_next = 3'd1;
-      end else begin
-        release_step_next = release_step + 3'd1;
-      end
-    end
-  end
-
+  // step stage
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       release_seq   <= '0;
+      release_later <= 16'd1;
       release_step  <= 3'd1;
+      release_judge <= 1'b0;
       chunk_release <= '0;
     end else begin
-      release_seq   <= release_seq_next;
-      release_step  <= release_step_next;
+      release_judge <= !release_judge;
       chunk_release <= '0;
-      if (release_now) begin
-        chunk_release[release_seq[2:0]] <= 1'b1;
+      if (disp_valid_r && !started) begin
+        release_seq   <= disp_seq_r;
+        release_later <= disp_seq_r + 16'd1;
+        release_judge <= 1'b0;
+      end else if (started && release_judge) begin
+        if (!step_pass) begin
+          release_later <= seq_plus_one;
+          release_step  <= 3'd1;
+        end else if (release_step == 3'd5) begin
+          chunk_release[release_seq[2:0]] <= 1'b1;
+          release_seq   <= seq_plus_one;
+          release_later <= seq_plus_two;
+          release_step  <= 3'd1;
+        end else begin
+          release_later <= later_plus_one;
+          release_step  <= release_step + 3'd1;
+        end
       end
     end
-  end
-
-  always_ff @(posedge core_clk) begin
-    release_slot <= release_seq_next[SLOT_BITS-1:0] + SLOT_BITS'(release_step_next);
   end
 
   // ==========================================================================
@@ -407,21 +419,30 @@ module reconcile_scheduler #(
   // Source chunk search, one earlier chunk a cycle
   // --------------------------------------------------------------------------
 
+  // search_length is the length of the chunk search_back before the
+  // frontier, selected a cycle ahead. history holds still outside IDLE. The
+  // offset plus the length plus one is written as one subtraction.
+
   logic [16:0] search_offset;
   logic [2:0]  search_back;
   logic [12:0] search_length;
+  logic [12:0] step_length;
   logic [16:0] search_next;
 
   always_comb begin
-    search_length = history[1];
+    step_length = history[1];
     for (int back = 2; back <= 5; back++) begin
-      if (search_back == 3'(back)) begin
-        search_length = history[back];
+      if (state == SEARCH && search_back == 3'(back - 1)) begin
+        step_length = history[back];
       end
     end
   end
 
-  assign search_next = search_offset + 17'(search_length) + 17'd1;
+  always_ff @(posedge core_clk) begin
+    search_length <= step_length;
+  end
+
+  assign search_next = search_offset - {4'b1111, ~search_length};
 
   // --------------------------------------------------------------------------
   // Read sequencer
