@@ -23,6 +23,8 @@ stage does not give.
    R5   lane   7cf2710  placement         -968                   -1,070,414  -     -         -    86,871 cells, 50.0%
    R6   both   94370d9  signoff function  -                      -           -     -         -    -
    R7   lane   7f512b8  placement         -272.6                 -17,996     -     -         -    86,509 cells, 50.0%
+   R8   top    618a421  placement         -295 (func mode)       -           -     -         -    on 886 x 443 um
+   R9   lane   618a421  placement (CI)    -596.8                 -           -     -         -    182 um, 51.1%
    ===  =====  =======  ================  =====================  ==========  ====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -30,6 +32,10 @@ levels: the lane passed every item (98.5% of lines, 97.3% of branches, 29 of
 30 and 19 of 20 mutants), the top passed lock, design, bench and coverage
 (96.2%, 94.7%) and caught 23 of 30 mutants against 26 needed, and 16 of 20
 control mutants. The workload run printed 16.00 bytes a cycle.
+
+R8 is described in the record of R4. R9 used CI's settings (global
+placement without the timing-driven passes) on the resized 182.016 um lane,
+and its floorplan check passed.
 
 Not run yet at any level: scan insertion, clock tree, global and detailed
 routing, GDS, hold at FF, power, IR drop and a whole ``signoff`` run.

@@ -11,26 +11,26 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 `doc/specification.rst`, the ports and packet formats in `doc/interface.rst`
 and the review of the plan in `doc/design_review.rst`.
 
-![Lane after placement: SRAMs in blue, cell density in grey](runs/images/lane_place.png)
+![Lane after placement (run R9): SRAMs in blue, cell density in grey](runs/images/lane_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed on their
 floorplans, and both benches pass under `signoff`. No level has scan chains,
 a clock tree, routing or GDS yet, and placed timing misses the core clock by
-up to 968 ps. The figures below come from the runs listed in `runs/runs.rst`,
-each on the commit named there; the newest figures are from commit 94370d9.
+up to 295 ps. The figures below come from the runs listed in `runs/runs.rst`,
+each on the commit named there; the newest are from commit 618a421.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with long-life derates, lane (placed, ideal clocks) | 1,176 ps, WNS at least -59 ps at placement | WNS -968 ps, TNS -1,070 ns | R5 (7cf2710) |
-| Core clock at SS, top (placed) | as above | WNS -848 ps | R4 (a1178e3) |
+| Core clock at SS with long-life derates, lane (placed, ideal clocks) | 1,176 ps, WNS at least -59 ps at placement | WNS -272.6 ps, TNS -18.0 ns | R7 (7f512b8) |
+| Core clock at SS, top (placed, func mode) | as above | WNS -295 ps | R8 (618a421) |
 | Fabric clock at SS, top (placed) | 1,000 ps | met (minimum period 942 ps) | R4 |
-| Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | R6 (94370d9) |
-| Lane cells after synthesis | about 26,000 planned, 78,000 logic cells at most | 86,871 (14,761 flip-flops) | R5 |
+| Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 (printed to the 0.01 that the port timing resolves) | R6 (94370d9) |
+| Lane cells after synthesis | about 26,000 planned, 78,000 logic cells at most | 86,509 (14,833 flip-flops) | R7 |
 | Top cells after synthesis | about 17,000 planned, 51,000 logic cells at most | 41,641 | R4 |
-| Lane outline and utilization | square, 52% | 194.5 um square, 50.0% | R5 |
-| Top outline and channels | 2:1, channels at most 12 um | 886.3 x 443.1 um, 11.904 um | R4 |
+| Lane outline and utilization | square, 52% | 182.0 um square, 51.1% | R9 (618a421) |
+| Top outline and channels | 2:1, channels at most 12 um | 836.4 x 418.2 um set, 11.904 um channels; placed so far on 886.3 x 443.1 um | R4, R8 |
 | Lane bench (lock, design, bench, mutants) | pass; 26 of 30 and 14 of 20 mutants | pass; 29 of 30, 19 of 20 | R6 |
 | System bench (lock, design, bench, mutants) | as above | bench passes; 23 of 30, 16 of 20 mutants | R6 |
 | Coverage of lines and branches | 90% (from RTL freeze) | lane 98.5% and 97.3%, top 96.2% and 94.7% | R6 |
@@ -47,12 +47,12 @@ the project's own checks with their bad inputs; CI.
 
 Open:
 
-- Placed timing. The lane's decode front end misses by up to 968 ps (bit
-  aligner position, table address and token decoder control after the
-  lit/len SRAM), and the top's release check, crossbar valids and lane-facing
-  wires by up to 848 ps (run records R4 and R5).
+- Placed timing. The lane misses by up to 273 ps in the bit aligner's
+  look-ahead shifter and the table address loop (R7), and the top by up to
+  295 ps in the fill engine's control adds and compares (R8). The top has
+  not been placed on the resized 836 x 418 um outline yet.
 - Size. The lane is 3.3 times its planned instances (design specification,
-  section 9), so its side is 194.5 um, not 134 um, and the top grows with it.
+  section 9), so its side is 182.0 um, not 134 um, and the top grows with it.
   `DFA_STATES` stays 16, because 12 saves only 2% of the lane.
 - The top's mutants: 23 of 30 caught, listed in `tb/pending`.
 - The front and back end groups of the lane run on the root clock (no idle
