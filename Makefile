@@ -4,6 +4,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS   ?= 8
 PROJECT   := $(CURDIR)
+BUILD     ?= build
+export BUILD_PATH := $(abspath $(BUILD))
 LANE      := scanner_lane
 TOP       := deflate_scanner
 LEVELS    := $(LANE) $(TOP)
@@ -27,18 +29,18 @@ DONT_USE_place     := $(PLATFORM_DONT_USE)
 # ============================================================================
 # Stages
 # ============================================================================
-# Each stage runs its ORFS steps into build/LEVEL/ and leaves a database.
+# Each stage runs its ORFS steps into BUILD/LEVEL/ and leaves a database.
 # A stage is redone when the hash of its inputs changes (flow/stamp.sh).
 # The flow's steps within a stage must run in order, so its make runs with
 # one job even when this one runs several.
 orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
     FLOW_HOME=$(FLOW_HOME) \
-    WORK_HOME=$(PROJECT)/build/$(1) \
-    RESULTS_DIR=$(PROJECT)/build/$(1) \
-    LOG_DIR=$(PROJECT)/build/$(1)/logs \
-    REPORTS_DIR=$(PROJECT)/build/$(1)/reports \
-    OBJECTS_DIR=$(PROJECT)/build/$(1)/objects \
+    WORK_HOME=$(BUILD_PATH)/$(1) \
+    RESULTS_DIR=$(BUILD_PATH)/$(1) \
+    LOG_DIR=$(BUILD_PATH)/$(1)/logs \
+    REPORTS_DIR=$(BUILD_PATH)/$(1)/reports \
+    OBJECTS_DIR=$(BUILD_PATH)/$(1)/objects \
     NUM_CORES=$(THREADS) \
     DONT_USE_CELLS="$(DONT_USE_$(2))" \
     $(ORFS_ARGS)
@@ -46,44 +48,44 @@ orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 SOURCES_$(LANE) = $(or $(LANE_SOURCES),$(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv)))
 SOURCES_$(TOP)  = $(or $(TOP_SOURCES),$(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
 ABSTRACT_$(LANE) =
-ABSTRACT_$(TOP)  = build/$(LANE)/views/$(LANE).lef build/$(LANE)/views/$(LANE)_SS.lib
+ABSTRACT_$(TOP)  = $(BUILD)/$(LANE)/views/$(LANE).lef $(BUILD)/$(LANE)/views/$(LANE)_SS.lib
 
 SETTINGS = flow/common.mk flow/$(1)/config.mk
 CONSTRAINTS = constraints/$(1).sdc constraints/long_life.tcl
 
 define level_rules
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place
-$(1)-synth:        build/$(1)/1_synth.odb
-$(1)-floorplan:    build/$(1)/2_floorplan.odb
-$(1)-global-place: build/$(1)/3_3_place_gp.odb
-$(1)-place:        build/$(1)/3_place.odb
+$(1)-synth:        $(BUILD)/$(1)/1_synth.odb
+$(1)-floorplan:    $(BUILD)/$(1)/2_floorplan.odb
+$(1)-global-place: $(BUILD)/$(1)/3_3_place_gp.odb
+$(1)-place:        $(BUILD)/$(1)/3_place.odb
 
-build/$(1)/inputs/synth: FORCE
+$(BUILD)/$(1)/inputs/synth: FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_synth) $$(LANE_SOURCES) $$(TOP_SOURCES) $$(ORFS_ARGS)" \
 	    $$(SOURCES_$(1)) $$(ABSTRACT_$(1)) $$(call SETTINGS,$(1)) $$(call CONSTRAINTS,$(1))
 
-build/$(1)/1_synth.odb: build/$(1)/inputs/synth
+$(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/inputs/synth
 	$$(call orfs,$(1),synth) $$(if $$(LANE_SOURCES),LANE_SOURCES="$$(abspath $$(LANE_SOURCES))") do-yosys-canonicalize do-yosys do-1_synth
 
-build/$(1)/inputs/floorplan: build/$(1)/1_synth.odb FORCE
-	flow/stamp.sh $$@ "$$(DONT_USE_floorplan) $$(ORFS_ARGS)" build/$(1)/1_2_yosys.v build/$(1)/1_synth.sdc \
+$(BUILD)/$(1)/inputs/floorplan: $(BUILD)/$(1)/1_synth.odb FORCE
+	flow/stamp.sh $$@ "$$(DONT_USE_floorplan) $$(ORFS_ARGS)" $(BUILD)/$(1)/1_2_yosys.v $(BUILD)/$(1)/1_synth.sdc \
 	    $$(call SETTINGS,$(1)) $$(wildcard flow/$(1)/*.tcl)
 
-build/$(1)/2_floorplan.odb: build/$(1)/inputs/floorplan
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/inputs/floorplan
 	$$(call orfs,$(1),floorplan) do-floorplan
 
-build/$(1)/inputs/global-place: build/$(1)/2_floorplan.odb FORCE
-	flow/stamp.sh $$@ "$$(DONT_USE_place) $$(ORFS_ARGS)" build/$(1)/2_floorplan.odb build/$(1)/2_floorplan.sdc \
+$(BUILD)/$(1)/inputs/global-place: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	flow/stamp.sh $$@ "$$(DONT_USE_place) $$(ORFS_ARGS)" $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/2_floorplan.sdc \
 	    $$(call SETTINGS,$(1))
 
-build/$(1)/3_3_place_gp.odb: build/$(1)/inputs/global-place
+$(BUILD)/$(1)/3_3_place_gp.odb: $(BUILD)/$(1)/inputs/global-place
 	$$(call orfs,$(1),place) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-build/$(1)/inputs/place: build/$(1)/3_3_place_gp.odb FORCE
-	flow/stamp.sh $$@ "$$(DONT_USE_place) $$(ORFS_ARGS)" build/$(1)/3_3_place_gp.odb \
+$(BUILD)/$(1)/inputs/place: $(BUILD)/$(1)/3_3_place_gp.odb FORCE
+	flow/stamp.sh $$@ "$$(DONT_USE_place) $$(ORFS_ARGS)" $(BUILD)/$(1)/3_3_place_gp.odb \
 	    $$(call SETTINGS,$(1)) flow/place_connect.tcl
 
-build/$(1)/3_place.odb: build/$(1)/inputs/place
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/inputs/place
 	$$(call orfs,$(1),place) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 endef
 
@@ -99,23 +101,23 @@ CHECK_STAGE ?= 3_place
 
 # Checks read the database as it stands and never rebuild it
 check-floorplan-%:
-	CHECK_LEVEL=$* CHECK_ODB=build/$*/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee build/$*/reports/check_floorplan.txt
-	@tail -1 build/$*/reports/check_floorplan.txt | grep -q "FLOORPLAN PASS"
+	CHECK_LEVEL=$* CHECK_ODB=$(BUILD)/$*/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$*/reports/check_floorplan.txt
+	@tail -1 $(BUILD)/$*/reports/check_floorplan.txt | grep -q "FLOORPLAN PASS"
 
 check-floorplan: check-floorplan-$(LANE)
 
 # The bad case must fail, and on the items it breaks
 check-floorplan-bad:
-	mkdir -p build/flow/bad
-	cp build/$(LANE)/3_place.odb build/flow/bad/3_place.odb
-	BAD_ODB=build/flow/bad/3_place.odb $(OPENROAD) tests/cases/floorplan_bad.tcl > build/flow/bad/edit.log 2>&1
-	-CHECK_LEVEL=$(LANE) CHECK_ODB=build/flow/bad/3_place.odb CHECK_SETTINGS=tests/cases/floorplan_bad.mk \
-	    $(OPENROAD) scripts/check_floorplan.tcl > build/flow/bad/check.txt 2>&1
-	@grep "^FAIL" build/flow/bad/check.txt
-	@grep -q "FLOORPLAN FAIL" build/flow/bad/check.txt
-	@grep -q "^FAIL  macro/pins_inward/" build/flow/bad/check.txt
-	@grep -q "^FAIL  pins/south_edge .*feed_valid" build/flow/bad/check.txt
-	@grep -q "^FAIL  layers/max_routing" build/flow/bad/check.txt
+	mkdir -p $(BUILD)/flow/bad
+	cp $(BUILD)/$(LANE)/3_place.odb $(BUILD)/flow/bad/3_place.odb
+	BAD_ODB=$(BUILD)/flow/bad/3_place.odb $(OPENROAD) tests/cases/floorplan_bad.tcl > $(BUILD)/flow/bad/edit.log 2>&1
+	-CHECK_LEVEL=$(LANE) CHECK_ODB=$(BUILD)/flow/bad/3_place.odb CHECK_SETTINGS=tests/cases/floorplan_bad.mk \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/flow/bad/check.txt 2>&1
+	@grep "^FAIL" $(BUILD)/flow/bad/check.txt
+	@grep -q "FLOORPLAN FAIL" $(BUILD)/flow/bad/check.txt
+	@grep -q "^FAIL  macro/pins_inward/" $(BUILD)/flow/bad/check.txt
+	@grep -q "^FAIL  pins/south_edge .*feed_valid" $(BUILD)/flow/bad/check.txt
+	@grep -q "^FAIL  layers/max_routing" $(BUILD)/flow/bad/check.txt
 	@echo "check-floorplan-bad: the bad floorplan fails as expected"
 
 # Constraint, macro and supply gates, one session per mode. A name in the
@@ -125,12 +127,12 @@ PLACE_CHECK_MODES ?= func shift flow
 place-checks-%:
 	for mode in $(PLACE_CHECK_MODES); do \
 	    $(call orfs,$*,place) run RUN_SCRIPT=$(PROJECT)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_checks_$$mode \
-	        NUM_CORES=4 SDC_MODE=$$mode CHECK_ODB=$(PROJECT)/build/$*/$(PLACE_CHECK_STAGE).odb > /dev/null 2>&1 & \
+	        NUM_CORES=4 SDC_MODE=$$mode CHECK_ODB=$(BUILD_PATH)/$*/$(PLACE_CHECK_STAGE).odb > /dev/null 2>&1 & \
 	done; \
 	wait; \
 	status=0; \
 	for mode in $(PLACE_CHECK_MODES); do \
-	    log=build/$*/logs/3_checks_$$mode.log; \
+	    log=$(BUILD)/$*/logs/3_checks_$$mode.log; \
 	    grep -E "^(pass|FAIL|note|timing)" $$log; \
 	    grep -q "CHECKS PASS" $$log || status=1; \
 	    if grep -E "\[WARNING STA-[0-9]+\].*(not found|matches nothing)" $$log; then \
@@ -150,11 +152,11 @@ ci-place:
 	$(MAKE) --no-print-directory check-floorplan-$(LANE) CHECK_STAGE=3_place || status=1; \
 	exit $$status
 
-sizes: build/$(LANE)/1_synth.odb
-	python3 flow/sizes.py build/$(LANE)/reports/synth_stat.txt build/flow/sizes.txt
+sizes: $(BUILD)/$(LANE)/1_synth.odb
+	python3 flow/sizes.py $(BUILD)/$(LANE)/reports/synth_stat.txt $(BUILD)/flow/sizes.txt
 
 clean-flow:
-	rm -rf build/$(LANE) build/$(TOP)
+	rm -rf $(BUILD)/$(LANE) $(BUILD)/$(TOP)
 
 # ============================================================================
 # Lane abstract
@@ -163,17 +165,17 @@ clean-flow:
 ABSTRACT_STAGE ?= 3_place
 ABSTRACT_CORNERS := SS:WC TT:TC FF:BC
 .PHONY: $(LANE)-abstract
-$(LANE)-abstract: build/$(LANE)/views/$(LANE).lef
+$(LANE)-abstract: $(BUILD)/$(LANE)/views/$(LANE).lef
 
-build/$(LANE)/inputs/abstract: FORCE
-	flow/stamp.sh $@ "$(ABSTRACT_STAGE)" build/$(LANE)/$(ABSTRACT_STAGE).odb flow/abstract.tcl \
+$(BUILD)/$(LANE)/inputs/abstract: FORCE
+	flow/stamp.sh $@ "$(ABSTRACT_STAGE)" $(BUILD)/$(LANE)/$(ABSTRACT_STAGE).odb flow/abstract.tcl \
 	    $(call CONSTRAINTS,$(LANE))
 
-build/$(LANE)/views/$(LANE).lef build/$(LANE)/views/$(LANE)_SS.lib: build/$(LANE)/inputs/abstract
+$(BUILD)/$(LANE)/views/$(LANE).lef $(BUILD)/$(LANE)/views/$(LANE)_SS.lib: $(BUILD)/$(LANE)/inputs/abstract
 	for pair in $(ABSTRACT_CORNERS); do \
 	    $(call orfs,$(LANE),place) run CORNER=$${pair#*:} RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl \
 	        RUN_LOG_NAME_STEM=abstract_$${pair%:*} SDC_MODE=func SDC_VIEW=abstract \
-	        ABSTRACT_ODB=$(PROJECT)/build/$(LANE)/$(ABSTRACT_STAGE).odb ABSTRACT_DIR=$(PROJECT)/build/$(LANE)/views ABSTRACT_CORNER=$${pair%:*} || exit 1; \
+	        ABSTRACT_ODB=$(BUILD_PATH)/$(LANE)/$(ABSTRACT_STAGE).odb ABSTRACT_DIR=$(BUILD_PATH)/$(LANE)/views ABSTRACT_CORNER=$${pair%:*} || exit 1; \
 	done
 
 # ============================================================================
@@ -190,16 +192,16 @@ test-model:
 
 # Lock, design rules, bench and mutants at one level, in its own folder
 signoff-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function-$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function-$*
 
 # Constraints and taps before routing: the lane on its placed database, the
 # top on its synthesized netlist
-EARLY_LANE_ODB ?= build/$(LANE)/3_place.odb
+EARLY_LANE_ODB ?= $(BUILD)/$(LANE)/3_place.odb
 signoff-early-lane:
-	signoff run signoff/$(LANE).toml --early $(EARLY_LANE_ODB) -j $(SIGNOFF_JOBS) --out build/signoff-early-$(LANE)
+	signoff run signoff/$(LANE).toml --early $(EARLY_LANE_ODB) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early-$(LANE)
 
 signoff-early-top:
-	signoff run signoff/$(TOP).toml --early build/$(TOP)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff-early-$(TOP)
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early-$(TOP)
 
 # The lane through placement and its gates, then its abstract, the top's
 # synthesis and the early sign-off of both levels
@@ -220,21 +222,21 @@ ci:
 # bad case, with an eased data derate, must fail
 .PHONY: check-settings
 check-settings:
-	mkdir -p build
+	mkdir -p $(BUILD)
 	python3 scripts/check_settings.py
-	@if python3 scripts/check_settings.py --derates tests/cases/checks/settings_bad/long_life.tcl > build/check_settings_bad.log 2>&1; then \
-	    cat build/check_settings_bad.log; echo "check-settings: the bad derates passed"; exit 1; fi
-	@grep -q "^FAIL .*derate 1.07 is easier" build/check_settings_bad.log
+	@if python3 scripts/check_settings.py --derates tests/cases/checks/settings_bad/long_life.tcl > $(BUILD)/check_settings_bad.log 2>&1; then \
+	    cat $(BUILD)/check_settings_bad.log; echo "check-settings: the bad derates passed"; exit 1; fi
+	@grep -q "^FAIL .*derate 1.07 is easier" $(BUILD)/check_settings_bad.log
 	@echo "check-settings: the bad derates fail as expected"
 
 # Placement pictures for runs/images, from each level's placed database
 MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_256x32.lef fakeram7_64x28.lef) \
-             build/$(LANE)/views/$(LANE).lef
+             $(BUILD)/$(LANE)/views/$(LANE).lef
 PICTURE_STAGE ?= 3_place
 .PHONY: pictures
 pictures:
 	mkdir -p runs/images
 	for level in $(LEVELS); do \
-	    ODB=build/$$level/$(PICTURE_STAGE).odb DEF=build/$$level/$(PICTURE_STAGE).def $(OPENROAD) flow/write_def.tcl > /dev/null || exit 1; \
-	    $${PYTHON_EXE:-python3} flow/render.py build/$$level/$(PICTURE_STAGE).def runs/images/$$( [ $$level = $(LANE) ] && echo lane || echo top )_place.png $(MACRO_LEFS) || exit 1; \
+	    ODB=$(BUILD)/$$level/$(PICTURE_STAGE).odb DEF=$(BUILD)/$$level/$(PICTURE_STAGE).def $(OPENROAD) flow/write_def.tcl > /dev/null || exit 1; \
+	    $${PYTHON_EXE:-python3} flow/render.py $(BUILD)/$$level/$(PICTURE_STAGE).def runs/images/$$( [ $$level = $(LANE) ] && echo lane || echo top )_place.png $(MACRO_LEFS) || exit 1; \
 	done

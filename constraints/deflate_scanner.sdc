@@ -73,7 +73,7 @@ set_output_delay {*}$fabric_outside -min 0   $fabric_outputs
 # ============================================================================
 # Scan ports
 # ============================================================================
-# Chains 0 to 35 shift on the core clock (lanes and top core), 36 to 39 on
+# Chains 0 to 67 shift on the core clock (lanes and top core), 68 to 71 on
 # the fabric clock. The tester gives 40% of the period outside in every mode.
 set core_outside  [at_mean_arrival core_clk]
 set scan_share    0.40
@@ -81,10 +81,10 @@ set core_scan     [expr {round($scan_share * $core_period)}]
 set fabric_scan   [expr {round($scan_share * $fabric_period)}]
 
 set core_chains {}
-for {set chain 0} {$chain < 36} {incr chain} {
+for {set chain 0} {$chain < 68} {incr chain} {
     lappend core_chains $chain
 }
-set fabric_chains {36 37 38 39}
+set fabric_chains {68 69 70 71}
 
 set core_scan_in    [get_ports [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]
 set core_scan_out   [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]

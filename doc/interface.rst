@@ -41,13 +41,13 @@ The ports of ``deflate_scanner`` are listed in the table below.
    ``result_data``       out    64     fabric        Result record (section 4)
    ``scan_en``           in     1                    Scan shift enable
    ``test_mode``         in     1                    Test mode: clock gates open, reset bypass
-   ``scan_in``           in     40                   Scan chain inputs
-   ``scan_out``          out    40                   Scan chain outputs
+   ``scan_in``           in     72                   Scan chain inputs
+   ``scan_out``          out    72                   Scan chain outputs
    ====================  =====  =====  ============  ===========================================
 
-The scan chains are assigned as follows. Bits 4L+3 to 4L are the four chains
-of lane L (L = 0 to 7), bits 35 to 32 are the top's core-clock chains and bits
-39 to 36 are the top's fabric-clock chains.
+The scan chains are assigned as follows. Bits 8L+7 to 8L are the eight chains
+of lane L (L = 0 to 7), bits 67 to 64 are the top's core-clock chains and bits
+71 to 68 are the top's fabric-clock chains.
 
 The stream and result interfaces follow the usual valid/ready rule. A beat
 moves in a cycle in which both signals are high. ``stream_valid`` must not
@@ -263,8 +263,8 @@ The lane partition ``scanner_lane`` has the ports below. All are on
    ``core_rst_n``             in     1      Synchronous reset, active low
    ``test_mode``              in     1      Test mode
    ``scan_en``                in     1      Scan shift enable
-   ``scan_in``                in     4      Scan chain inputs
-   ``scan_out``               out    4      Scan chain outputs
+   ``scan_in``                in     8      Scan chain inputs
+   ``scan_out``               out    8      Scan chain outputs
    ``feed_valid``             in     1      Feed beat offered
    ``feed_kind``              in     2      0 descriptor, 1 segment beat, 2 pattern beat
    ``feed_last``              in     1      Last beat of the chunk, or of the pattern

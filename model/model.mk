@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 MODEL_DIR   ?= model
-MODEL_BUILD ?= build/model_check
+MODEL_BUILD ?= $(BUILD)/model_check
 RUMUR       ?= rumur
 MODEL_CC    ?= gcc
 

@@ -2,7 +2,7 @@
 # checks.mk  Project check scripts beside the sign-off command
 # ----------------------------------------------------------------------------
 FLOW_HOME       ?= /opt/orfs/flow
-CHECKS_BUILD    ?= build/checks
+CHECKS_BUILD    ?= $(BUILD)/checks
 CHECKS_CASES    := tests/cases/checks
 CHECKS_FINAL    ?= 6_final
 FIGURES_STAGE   ?= $(CHECKS_FINAL)
@@ -22,34 +22,34 @@ checks-xprop-%:
 	    --reset-cycles $(RESET_CYCLES) --build $(CHECKS_BUILD)/xprop_sim
 
 checks-slvt-%:
-	python3 scripts/slvt_share.py build/$*/$(CHECKS_FINAL).odb --build $(CHECKS_BUILD)/slvt_share/$*
+	python3 scripts/slvt_share.py $(BUILD)/$*/$(CHECKS_FINAL).odb --build $(CHECKS_BUILD)/slvt_share/$*
 
 checks-figures-%:
 	mkdir -p $(CHECKS_BUILD)/floorplan_figures
-	FIGURES_ODB=build/$*/$(FIGURES_STAGE).odb FIGURES_REPORT=$(CHECKS_BUILD)/floorplan_figures/$*.txt \
+	FIGURES_ODB=$(BUILD)/$*/$(FIGURES_STAGE).odb FIGURES_REPORT=$(CHECKS_BUILD)/floorplan_figures/$*.txt \
 	    $(CHECKS_OPENROAD) scripts/floorplan_figures.tcl
 
 checks-trunk-%:
-	TRUNK_ODB=build/$*/$(CHECKS_FINAL).odb $(CHECKS_OPENROAD) scripts/clock_trunk_layers.tcl
+	TRUNK_ODB=$(BUILD)/$*/$(CHECKS_FINAL).odb $(CHECKS_OPENROAD) scripts/clock_trunk_layers.tcl
 
 # Power at SS over every Vt, with the SRAMs' views so that the netlist links
 POWER_LIBERTY ?= $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_*.lib*)) \
                  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 checks-power-%:
 	python3 scripts/power_ratio.py run --top $* \
-	    --netlist $(or $(POWER_NETLISTS),build/$*/$(CHECKS_FINAL).v) \
-	    --spef $(or $(POWER_SPEFS),build/$*/$(CHECKS_FINAL).spef) \
-	    --sdc build/$*/$(CHECKS_FINAL).sdc --liberty $(POWER_LIBERTY) \
+	    --netlist $(or $(POWER_NETLISTS),$(BUILD)/$*/$(CHECKS_FINAL).v) \
+	    --spef $(or $(POWER_SPEFS),$(BUILD)/$*/$(CHECKS_FINAL).spef) \
+	    --sdc $(BUILD)/$*/$(CHECKS_FINAL).sdc --liberty $(POWER_LIBERTY) \
 	    --scope $(or $(POWER_SCOPE),$(error POWER_SCOPE is not set)) \
 	    --load $(or $(POWER_LOAD),$(error POWER_LOAD is not set)) \
 	    --idle $(or $(POWER_IDLE),$(error POWER_IDLE is not set)) \
 	    --build $(CHECKS_BUILD)/power_ratio/$*
 
 # The top's chains run through the lanes, so its netlist comes with the lane's
-SCAN_NETLISTS_scanner_lane    = build/scanner_lane/$(CHECKS_FINAL).v
-SCAN_NETLISTS_deflate_scanner = build/deflate_scanner/$(CHECKS_FINAL).v build/scanner_lane/$(CHECKS_FINAL).v
+SCAN_NETLISTS_scanner_lane    = $(BUILD)/scanner_lane/$(CHECKS_FINAL).v
+SCAN_NETLISTS_deflate_scanner = $(BUILD)/deflate_scanner/$(CHECKS_FINAL).v $(BUILD)/scanner_lane/$(CHECKS_FINAL).v
 checks-scan-%:
-	python3 scripts/scan_shift_sim.py $* $(or $(SCAN_CHAINS),build/$*/scan_chains.txt) $(SCAN_NETLISTS_$*) \
+	python3 scripts/scan_shift_sim.py $* $(or $(SCAN_CHAINS),$(BUILD)/$*/scan_chains.txt) $(SCAN_NETLISTS_$*) \
 	    --build $(CHECKS_BUILD)/scan_shift_sim/$*
 
 # ============================================================================

@@ -49,8 +49,8 @@ module scanner_tb;
   logic         result_ready = 1'b0;
   logic         scan_en      = 1'b0;
   logic         test_mode    = 1'b0;
-  logic [39:0]  scan_in      = '0;
-  logic [39:0]  scan_out;
+  logic [71:0]  scan_in      = '0;
+  logic [71:0]  scan_out;
 
   deflate_scanner dut (
     .core_clk     (core_clk),
@@ -143,7 +143,7 @@ module scanner_tb;
 
     void'($urandom(seed));
     fabric_phase = random_fraction() * core_period;
-    scan_in      = {$urandom, $urandom};
+    scan_in      = {$urandom, $urandom, $urandom};
 
     // reset_min starts from the power-up state with the core reset alone
     if (test_name == "reset_min") begin

@@ -6,7 +6,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export DESIGN_NAME       = deflate_scanner
 export DESIGN_NICKNAME   = deflate_scanner
 LEVEL_DIR                = $(PROJECT)/flow/deflate_scanner
-LANE_VIEWS               = $(PROJECT)/build/scanner_lane/views
+LANE_VIEWS               = $(or $(BUILD_PATH),$(PROJECT)/build)/scanner_lane/views
 
 # ============================================================================
 # Sources

@@ -8,8 +8,8 @@ module scanner_lane #(
   input  logic         core_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out,
 
   input  logic         feed_valid,
   input  logic [1:0]   feed_kind,
@@ -63,7 +63,7 @@ module scanner_lane #(
   end
 
   // Chains are stitched by the flow
-  assign scan_out = 4'd0;
+  assign scan_out = 8'd0;
 
   // ==========================================================================
   // Lane-internal connections

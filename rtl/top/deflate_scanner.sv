@@ -17,8 +17,8 @@ module deflate_scanner (
 
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out
+  input  logic [71:0]  scan_in,
+  output logic [71:0]  scan_out
 );
 
   localparam int LANES = 8;
@@ -412,8 +412,8 @@ module deflate_scanner (
       .core_rst_n        (lane_reset_n),
       .test_mode         (test_mode),
       .scan_en           (scan_en),
-      .scan_in           (scan_in[4*lane+3:4*lane]),
-      .scan_out          (scan_out[4*lane+3:4*lane]),
+      .scan_in           (scan_in[8*lane+7:8*lane]),
+      .scan_out          (scan_out[8*lane+7:8*lane]),
       .feed_valid        (feed_valid[lane]),
       .feed_kind         (feed_kind),
       .feed_last         (feed_last),
@@ -453,6 +453,6 @@ module deflate_scanner (
   end
 
   // top chains are stitched by the flow
-  assign scan_out[39:32] = '0;
+  assign scan_out[71:64] = '0;
 
 endmodule
