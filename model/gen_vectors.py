@@ -911,6 +911,80 @@ def case_backref_runs():
     return build_case("backref_runs", builder)
 
 
+def run_piece(rng, size):
+    # A short random period repeated by copies of 258, decoded far faster than it is scanned
+    period = rng.randint(9, 31)
+    tokens = [rng.randrange(256) for _ in range(period)]
+    produced = period
+    while produced < size:
+        length = min(258, size - produced)
+        tokens.append((length, period))
+        produced += length
+    return tokens
+
+
+def short_copy_piece(rng, size):
+    # Literals from a small alphabet and copies of 3 to 10 bytes from 9 to 23
+    # bytes back, so that most copies read words that are still being written
+    tokens = [rng.choice(b"abcdefgh") for _ in range(24)]
+    produced = 24
+    while produced < size:
+        if rng.random() < 0.4:
+            tokens.append(rng.choice(b"abcdefgh"))
+            produced += 1
+            continue
+        length = min(rng.randint(3, 10), size - produced)
+        if length < 3:
+            tokens.extend(rng.choice(b"abcdefgh") for _ in range(length))
+            produced += length
+            continue
+        tokens.append((length, rng.randint(9, 23)))
+        produced += length
+    return tokens
+
+
+def case_buffered_copies():
+    # Eight chunks that decode fast and scan slowly, then eight of short copies
+    # whose window rows are still being scanned, so the copier holds its words
+    # in its write buffer and takes copy sources from them
+    rng    = random.Random(28)
+    pieces = [run_piece(rng, 8192) for _ in range(8)] + [short_copy_piece(rng, 8192) for _ in range(8)]
+    writer = BitWriter()
+    for number, tokens in enumerate(pieces):
+        write_dynamic_block(writer, tokens, number == len(pieces) - 1)
+    compressed = writer.finish()
+    raw        = zlib.decompress(compressed, -15)
+    builder    = StreamBuilder(61)
+    builder.pattern(permutation_pattern(28, 0xFF))
+    source = builder.add_file(compressed, raw)
+    assert [chunk.back_reach for chunk in source.chunks] == [0] * 16
+    return build_case("buffered_copies", builder)
+
+
+def case_final_block():
+    # A final block that ends before out_len, followed by another block that
+    # would complete the chunk. Eight chunks end in a fixed block and eight in
+    # a stored block, so every lane takes one of each, and every record must
+    # carry bad_code.
+    rng     = random.Random(29)
+    builder = StreamBuilder(90)
+    builder.pattern(permutation_pattern(29, 0xFF))
+    for number in range(16):
+        first  = log_records(rng, rng.randint(100, 400))
+        second = log_records(rng, 400)
+        writer = BitWriter()
+        if number < 8:
+            write_fixed_block(writer, list(first), True)
+        else:
+            write_stored_block(writer, first, True)
+        write_fixed_block(writer, list(second), True)
+        descriptor = Descriptor(len(first) + 300, 0, 0, 0, True, 0, builder.seq)
+        item = ChunkItem(builder.seq, descriptor, bytes_to_beats(writer.finish()))
+        builder.seq += 1
+        builder.items.append(item)
+    return build_case("final_block", builder)
+
+
 # ----------------------------------------------------------------------------
 # Lane-level cases
 # ----------------------------------------------------------------------------
@@ -1337,7 +1411,7 @@ def lane_bit(lane, chunk, file_bit):
 
 TOP_CASES = [case_workload, case_english, case_literal_heavy, case_no_flush, case_stored, case_fixed,
              case_max_header, case_bad_header_len, case_odd_length, case_multi_file, case_errors,
-             case_order, case_backref_runs]
+             case_order, case_backref_runs, case_buffered_copies, case_final_block]
 LANE_CASES = [case_lane_basic, case_lane_local_overlap, case_lane_odd, case_lane_errors, case_lane_states,
               case_lane_headers, case_lane_stored, case_lane_carried_stored]
 
@@ -1425,6 +1499,8 @@ CONTENTS = {
     "errors":             "no pattern, bad codes, bad headers, index errors, truncated chunk",
     "order":              "each dealing rule broken once, then the chunk sent again",
     "backref_runs":       "runs of distance 1, 5 and 8 behind far copies, count saturation",
+    "buffered_copies":    "fast chunks scanned slowly, then short copies from words the copier still holds",
+    "final_block":        "final fixed and stored blocks that end before out_len, another block after them",
     "lane_basic":         "flushed, carried-header and fixed chunks, matches that depend on the start state",
     "lane_local_overlap": "far copies and local copies that read them (back_reach above 0)",
     "lane_odd":           "odd chunk lengths with a match on the last byte",

@@ -25,7 +25,7 @@ TOP_NAMES  = [builder.__name__[len("case_"):] for builder in gen_vectors.TOP_CAS
 LANE_NAMES = [builder.__name__[len("case_"):] for builder in gen_vectors.LANE_CASES]
 
 # chunks that the generator breaks on purpose, by case
-BROKEN = {"bad_header_len": 2, "errors": 8}
+BROKEN = {"bad_header_len": 2, "errors": 8, "final_block": 16}
 
 
 # ----------------------------------------------------------------------------

@@ -29,6 +29,16 @@ module scanner_tb;
   localparam int  RESULT_HOLD_IDLE   = 2000;
   localparam int  PROBE_BYTES_MAX    = 100;
 
+  // Result bursts, hold length in fabric cycles and records taken between holds
+  localparam int  BURST_HOLD_CYCLES  = 400;
+  localparam int  BURST_FIRST        = 3;
+  localparam int  BURST_NEXT         = 5;
+  localparam int  BURST_COUNT        = 6;
+  localparam int  BURST_CHUNKS       = 48;
+
+  // Chunks of a probe under test_mode, one more than the lanes so that every lane takes one
+  localparam int  TEST_MODE_CHUNKS   = 9;
+
   localparam int  CORE               = 0;
   localparam int  FABRIC             = 1;
   localparam int  BOTH               = 2;
@@ -521,10 +531,36 @@ module scanner_tb;
   // so that records back up through the result FIFO into the stitcher
   bit result_hold = 1'b0;
 
+  // Result bursts fill the result FIFO while its read side waits at read pointers 1, 4, 9, 14, 19,
+  // 24 and 29, which covers every residue of four, and take the records of a burst between holds
+  bit burst_mode  = 1'b0;
+  int burst_index = 0;
+  int burst_left  = 0;
+  int burst_wait  = 0;
+
   always @(posedge fabric_clk) begin
+    bit burst_ready;
     if (result_valid && result_ready && !checker_hold) begin
       check_record(result_data);
       last_record_cycle = fabric_cycle;
+      if (burst_left > 0) begin
+        burst_left--;
+      end
+    end
+
+    // Burst step
+    burst_ready = 1'b1;
+    if (burst_mode && !checker_hold && burst_index <= BURST_COUNT && burst_left == 0) begin
+      if (burst_wait < BURST_HOLD_CYCLES) begin
+        burst_wait++;
+        burst_ready = 1'b0;
+      end else if (burst_index < BURST_COUNT) begin
+        burst_left  = (burst_index == 0) ? BURST_FIRST : BURST_NEXT;
+        burst_wait  = 0;
+        burst_index++;
+      end else begin
+        burst_index++;
+      end
     end
     if (result_hold && !checker_hold && (fabric_cycle - last_beat_cycle > RESULT_HOLD_IDLE || beat_index >= beat_count)) begin
       $display("RESULT HOLD released at beat %0d of %0d, fabric cycle %0d", beat_index, beat_count, fabric_cycle);
@@ -532,6 +568,8 @@ module scanner_tb;
     end
     if (result_hold && !checker_hold) begin
       result_ready <= 1'b0;
+    end else if (burst_mode && !checker_hold && burst_index <= BURST_COUNT) begin
+      result_ready <= burst_ready;
     end else if (checker_hold || !stall_active || stall_percent == 0) begin
       result_ready <= 1'b1;
     end else begin
@@ -650,6 +688,12 @@ module scanner_tb;
     fabric_length = real'(cycles) * fabric_period;
     skew          = random_fraction() * fabric_period;
 
+    // Under test_mode each domain follows its own reset port. The fabric reset is held until the core
+    // reset has been released, so the fabric ports stay closed until both domains run.
+    if (test_mode && which == BOTH) begin
+      fabric_length = core_length;
+    end
+
     driver_hold  = 1'b1;
     checker_hold = 1'b1;
     prepare_restart();
@@ -711,6 +755,28 @@ module scanner_tb;
     #(random_fraction() * core_period);
     apply_reset(which, cycles);
     wait_done("probe");
+  endtask
+
+  // Probe with the result port held in bursts, so the result FIFO runs full from several read pointers
+  task automatic run_result_bursts();
+    burst_mode  = 1'b1;
+    burst_index = 0;
+    burst_left  = 0;
+    burst_wait  = 0;
+    run_probe(0, BURST_CHUNKS, BOTH, RESET_LONG_CYCLES);
+    $display("BURSTS %0d holds of %0d fabric cycles done", burst_index, BURST_HOLD_CYCLES);
+    if (burst_index <= BURST_COUNT) begin
+      fail($sformatf("probe ended after %0d of %0d result bursts", burst_index, BURST_COUNT));
+    end
+    burst_mode = 1'b0;
+  endtask
+
+  // Test-mode capture, with scan_en low and test_mode high. The resets then come from the ports
+  // without their synchronizers and every clock gate is open, and every lane takes a chunk.
+  task automatic run_test_mode();
+    test_mode = 1'b1;
+    run_probe(1, TEST_MODE_CHUNKS, BOTH, RESET_LONG_CYCLES);
+    test_mode = 1'b0;
   endtask
 
   // Scan rate over the whole rounds of eight records after the first round, in which every lane is
@@ -814,12 +880,25 @@ module scanner_tb;
       "workload", "english", "literal_heavy", "no_flush": begin
         run_case((case_name != "") ? case_name : test_name, BOTH, RESET_LONG_CYCLES);
         report_rate(test_name, test_name == "workload");
+
+        // Bank contention, copier writes held back by the previous chunk's scan
+        if (test_name == "literal_heavy" && case_name == "") begin
+          run_case("buffered_copies", CORE, RESET_LONG_CYCLES);
+        end
       end
 
       "errors", "order", "backref_runs": begin
         stall_active = 1'b1;
         result_hold  = (test_name == "order");
         run_case((case_name != "") ? case_name : test_name, BOTH, RESET_LONG_CYCLES);
+        if (test_name == "order") begin
+          run_result_bursts();
+        end
+
+        // A final block that ends before out_len must end its chunk
+        if (test_name == "errors" && case_name == "") begin
+          run_case("final_block", CORE, RESET_LONG_CYCLES);
+        end
       end
 
       "stored_fixed": begin
@@ -861,7 +940,9 @@ module scanner_tb;
         run_probe(1, 2, CORE, RESET_MIN_CYCLES);
         run_probe(1, 2, FABRIC, RESET_MIN_CYCLES);
         run_probe(1, 2, BOTH, RESET_MIN_CYCLES);
-        sweep_transfers();      end
+        sweep_transfers();
+        run_test_mode();
+      end
 
       default: begin
         fail($sformatf("unknown test %s", test_name));
