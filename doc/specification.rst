@@ -122,13 +122,17 @@ The lane units are listed below in data-flow order.
 ---------------
 
 The Huffman loop closes through the lit/len SRAM in one cycle. The loop is
-the SRAM's clock-to-output, the entry decode, the position add, the barrel
-shift and the address setup. A first-level entry holds either one literal, two
+the SRAM's clock-to-output, the entry decode, the shift of the registered
+look-ahead by the bits taken and the address setup. The look-ahead register
+is loaded each cycle from the bit ring rotated to the read position, so the
+bits taken meet only the last shift and 6-bit adds on the position and fill. A first-level entry holds either one literal, two
 literals where both codes fit the 9-bit index, a length or a distance base
 with its extra-bit count, or a pointer to the canonical compare for codes
-longer than the index. Such a code costs two extra cycles, because the compare
-reads a registered copy of the look-ahead and its table entry is registered
-before it joins the loop.
+longer than the index. Such a code costs three extra cycles, because the
+compare reads the look-ahead register, the symbol-list read is registered and
+the entry built from it is registered before it joins the loop. The look-ahead
+is not valid in the cycle after a seek, or after a beat load that leaves fewer
+than 64 older bits, and the decoder waits for it.
 
 3.2 DFA Loop
 ------------
@@ -379,7 +383,7 @@ keeps up with its DFA while its decoder, including the table build of each
 dynamic block, delivers the chunk's bytes within those cycles. The decoder
 takes one first-level entry a cycle: one literal, two literals whose codes
 together fit the 9-bit index, a length or a distance. A code longer than the
-index costs two more cycles. The content must therefore give at least about
+index costs three more cycles. The content must therefore give at least about
 2 bytes a decode cycle, with the build time on top.
 
 8.2 Decode Rate by Content
@@ -387,8 +391,8 @@ index costs two more cycles. The content must therefore give at least about
 
 The rates below are counted by the reference model (``scanner_model.py
 rates``) on the generated cases with one extra cycle for a long code, the
-cost before the front end was retimed, so they are upper bounds for content
-with many long codes. Distance codes longer than the 6-bit distance index
+cost before the front end was retimed (it is three now), so they are upper
+bounds for content with many long codes. Distance codes longer than the 6-bit distance index
 count as long. The rates exclude the table build, and stored bytes count at
 two a cycle.
 
@@ -460,7 +464,8 @@ before and after, are listed below.
    ======================  ============  ============  ==========================================
 
 After these changes and the retiming of the front end the lane synthesizes
-to 86,509 cells with 14,833 flip-flops. The main storage is the symbol lists and limits of the table
+to 86,509 cells with 14,833 flip-flops, and the retiming of the
+decode loop for placed timing brought it to 88,266. The main storage is the symbol lists and limits of the table
 builder (3,700 flip-flops), the feed buffer (2,200), the header parser with
 the code-length store (1,900), the back-reference queue (2,500) and the DFA
 tracks with the chunk summary (2,000).

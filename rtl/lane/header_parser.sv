@@ -262,9 +262,15 @@ module header_parser (
   // Header steps
   // --------------------------------------------------------------------------
 
+  // first data beat, held from the descriptor
   logic [11:0] data_beats;
+  logic [4:0]  data_beat;
 
   assign data_beats = header_bits + 12'd127;
+
+  always_ff @(posedge clk) begin
+    data_beat <= data_beats[11:7];
+  end
 
   always_comb begin
     consume       = 6'd0;
@@ -306,10 +312,8 @@ module header_parser (
       end
       STATE_SEEK_DATA,
       STATE_SEEK_NEXT: begin
-        if (position <= {8'b0, header_bits}) begin
-          seek          = 1'b1;
-          seek_position = {8'b0, data_beats[11:7], first_bit};
-        end
+        seek          = (position <= {8'b0, header_bits});
+        seek_position = {8'b0, data_beat, first_bit};
       end
       default: begin
       end

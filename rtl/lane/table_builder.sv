@@ -45,6 +45,7 @@ module table_builder (
   localparam logic [2:0] STATE_LIMITS = 3'd1;
   localparam logic [2:0] STATE_SORT   = 3'd2;
   localparam logic [2:0] STATE_FILL   = 3'd3;
+  localparam logic [2:0] STATE_CHECK  = 3'd4;
 
   // --------------------------------------------------------------------------
   // Symbol tables
@@ -173,6 +174,16 @@ module table_builder (
     return base + 5'(code >> (4'd9 - length));
   endfunction
 
+  // Each sum bit takes the AND of the bits below it. Written as an adder, the
+  // increment would be merged with its carry select into one ripple chain.
+  function automatic logic [15:0] increment(input logic [15:0] value);
+    logic [15:0] result;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      result[bit_index] = value[bit_index] ^ (&(value | ~((16'd1 << bit_index) - 16'd1)));
+    end
+    return result;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
@@ -205,10 +216,23 @@ module table_builder (
   logic        distance_one_length;
   logic        distance_empty;
   logic        limit_error;
+  logic        check_error;
+  logic [9:0]  literal_low;
+  logic [7:0]  literal_code_up;
+  logic [6:0]  distance_low;
+  logic [10:0] distance_code_up;
 
+  // The code of each length is checked a cycle after its sum, from the
+  // registered first code of the next length (twice the sum), which keeps the
+  // compare off the count select and the add. The count is added to the low
+  // bits only, and the carry selects the upper bits.
   always_comb begin
-    literal_sum         = literal_code + 17'(literal_count[counter[3:0]]);
-    distance_sum        = distance_code + 17'(distance_count[counter[3:0]]);
+    literal_low         = {1'b0, literal_code[8:0]} + {1'b0, literal_count[counter[3:0]]};
+    literal_code_up     = 8'(increment({8'b0, literal_code[16:9]}));
+    literal_sum         = {({8{literal_low[9]}} & literal_code_up) | ({8{!literal_low[9]}} & literal_code[16:9]), literal_low[8:0]};
+    distance_low        = {1'b0, distance_code[5:0]} + {1'b0, distance_count[counter[3:0]]};
+    distance_code_up    = 11'(increment({5'b0, distance_code[16:6]}));
+    distance_sum        = {({11{distance_low[6]}} & distance_code_up) | ({11{!distance_low[6]}} & distance_code[16:6]), distance_low[5:0]};
     literal_one_length  = 1'b1;
     distance_one_length = 1'b1;
     distance_empty      = (distance_count[1] == 6'd0);
@@ -222,21 +246,21 @@ module table_builder (
       end
     end
 
-    // Incomplete codes are accepted only for a single code of length 1
     limit_error = 1'b0;
-    if (literal_sum > (17'd1 << counter[3:0])) begin
+    if (literal_code > (17'd1 << counter[4:0])) begin
       limit_error = 1'b1;
     end
-    if (distance_sum > (17'd1 << counter[3:0])) begin
+    if (distance_code > (17'd1 << counter[4:0])) begin
       limit_error = 1'b1;
     end
-    if (counter[3:0] == 4'd15) begin
-      if (literal_sum != 17'h08000 && !literal_one_length) begin
-        limit_error = 1'b1;
-      end
-      if (distance_sum != 17'h08000 && !distance_one_length && !distance_empty) begin
-        limit_error = 1'b1;
-      end
+
+    // Incomplete codes are accepted only for a single code of length 1
+    check_error = limit_error;
+    if (literal_code != 17'h10000 && !literal_one_length) begin
+      check_error = 1'b1;
+    end
+    if (distance_code != 17'h10000 && !distance_one_length && !distance_empty) begin
+      check_error = 1'b1;
     end
   end
 
@@ -258,12 +282,19 @@ module table_builder (
   logic [8:0]  even_code;
   logic [3:0]  even_length;
 
+  logic        length_valid;
+  logic [7:0]  length_index;
+  logic [3:0]  length_first;
+  logic [8:0]  length_code;
+  logic [8:0]  length_second_code;
+
   logic        a_valid;
   logic [7:0]  a_index;
   logic [3:0]  a_first_length;
   logic [8:0]  a_first_rank;
   logic        a_odd_nine;
   logic [8:0]  a_second_code;
+  logic [3:0]  a_second_length;
 
   logic [3:0]  room;
   logic [3:0]  second_length;
@@ -288,12 +319,14 @@ module table_builder (
   logic [7:0]  c_index;
   logic [3:0]  c_first_length;
   logic [8:0]  c_first_rank;
+  logic [8:0]  c_odd_rank;
   logic        c_odd_nine;
   logic        c_pair_even;
   logic        c_pair_odd;
   logic        c_odd_second_next;
   logic [3:0]  c_second_length;
   logic [8:0]  c_second_rank;
+  logic [8:0]  c_odd_second_rank;
 
   logic        d_valid;
   logic [7:0]  d_index;
@@ -323,14 +356,18 @@ module table_builder (
   logic [27:0] write_low;
   logic [27:0] write_high;
 
-  // stage A, first code of the pair
+  // length stage, first code of the pair
   assign even_code   = {fill_index[7:0], 1'b0};
   assign even_length = short_length(even_code, literal_limit, 9);
+
+  // stage A, first rank and second code
+  assign length_code        = {length_index, 1'b0};
+  assign length_second_code = length_code << length_first;
 
   // stage B, second codes
   always_comb begin
     room            = 4'd9 - a_first_length;
-    second_length   = short_length(a_second_code, literal_limit, 9);
+    second_length   = a_second_length;
     odd_second_code = a_second_code | (9'd1 << a_first_length);
     room_limit      = '0;
     for (int bits = 1; bits <= 8; bits++) begin
@@ -362,9 +399,9 @@ module table_builder (
 
   always_comb begin
     first_hit       = first_known && (first_tag == c_first_rank);
-    odd_hit         = odd_known && (odd_tag == c_first_rank + 9'd1);
+    odd_hit         = odd_known && (odd_tag == c_odd_rank);
     second_hit      = second_known && (second_tag == c_second_rank);
-    odd_second_hit  = odd_second_known && (odd_second_tag == c_second_rank + 9'd1);
+    odd_second_hit  = odd_second_known && (odd_second_tag == c_odd_second_rank);
     want_first      = c_valid && (c_first_length != 4'd0) && !first_hit;
     first_literal   = want_first || !first_symbol[8];
     want_odd        = c_valid && c_odd_nine && !odd_hit;
@@ -375,13 +412,13 @@ module table_builder (
       read_rank   = c_first_rank;
       read_length = c_first_length;
     end else if (want_odd) begin
-      read_rank   = c_first_rank + 9'd1;
+      read_rank   = c_odd_rank;
       read_length = 4'd9;
     end else if (want_second) begin
       read_rank   = c_second_rank;
       read_length = c_second_length;
     end else begin
-      read_rank   = c_second_rank + 9'd1;
+      read_rank   = c_odd_second_rank;
       read_length = c_second_length;
     end
   end
@@ -417,16 +454,18 @@ module table_builder (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      a_valid     <= 1'b0;
-      b_valid     <= 1'b0;
-      c_valid     <= 1'b0;
-      d_valid     <= 1'b0;
-      write_valid <= 1'b0;
+      length_valid <= 1'b0;
+      a_valid      <= 1'b0;
+      b_valid      <= 1'b0;
+      c_valid      <= 1'b0;
+      d_valid      <= 1'b0;
+      write_valid  <= 1'b0;
     end else begin
       if (advance) begin
-        a_valid <= fill_issue;
-        b_valid <= a_valid;
-        c_valid <= b_valid;
+        length_valid <= fill_issue;
+        a_valid      <= length_valid;
+        b_valid      <= a_valid;
+        c_valid      <= b_valid;
       end
       d_valid     <= c_valid && advance;
       write_valid <= d_valid;
@@ -435,11 +474,15 @@ module table_builder (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      a_index        <= fill_index[7:0];
-      a_first_length <= even_length;
-      a_first_rank   <= literal_rank(even_code, even_length, literal_offset);
-      a_odd_nine     <= (even_length == 4'd9) && ({1'b0, even_code} + 10'd1 < literal_limit[9][9:0]);
-      a_second_code  <= even_code << even_length;
+      length_index <= fill_index[7:0];
+      length_first <= even_length;
+
+      a_index         <= length_index;
+      a_first_length  <= length_first;
+      a_first_rank    <= literal_rank(length_code, length_first, literal_offset);
+      a_odd_nine      <= (length_first == 4'd9) && ({1'b0, length_code} + 10'd1 < literal_limit[9][9:0]);
+      a_second_code   <= length_second_code;
+      a_second_length <= short_length(length_second_code, literal_limit, 9);
 
       b_index           <= a_index;
       b_first_length    <= a_first_length;
@@ -454,12 +497,14 @@ module table_builder (
       c_index           <= b_index;
       c_first_length    <= b_first_length;
       c_first_rank      <= b_first_rank;
+      c_odd_rank        <= b_first_rank + 9'd1;
       c_odd_nine        <= b_odd_nine;
       c_pair_even       <= b_pair_even;
       c_pair_odd        <= b_pair_odd;
       c_odd_second_next <= b_odd_second_next;
       c_second_length   <= b_second_length;
       c_second_rank     <= b_second_rank;
+      c_odd_second_rank <= b_second_rank + 9'd1;
     end
 
     d_index           <= c_index;
@@ -546,20 +591,23 @@ module table_builder (
   logic [15:7]       distance_below;
   logic [15:7]       distance_first;
   logic [3:0]        literal_length_next;
-  logic [8:0]        literal_base_next;
-  logic [8:0]        literal_index_next;
+  logic [8:0]        literal_rank_next;
   logic [3:0]        distance_length_next;
-  logic [4:0]        distance_base_next;
-  logic [4:0]        distance_index_next;
+  logic [4:0]        distance_rank_next;
   logic [3:0]        long_length;
   logic [8:0]        long_rank;
   logic              long_is_distance;
+  logic [8:0]        long_symbol;
+  logic [4:0]        long_distance_symbol;
+  logic [3:0]        long_symbol_length;
+  logic              long_symbol_is_distance;
 
   // A long code is longer than the first-level index, 9 bits for lit/len and
   // 6 for distance, so only the longer lengths are compared. The justified
   // limits rise with the length for any table built without error, so the
   // code length is the first length whose limit lies above the code, and the
-  // fields of that length are merged with OR.
+  // fields of that length are merged with OR. The rank of every length is
+  // summed beside the compare.
   always_comb begin
     long_code = {<<{long_bits}};
     for (int bits = 10; bits <= 15; bits++) begin
@@ -579,35 +627,29 @@ module table_builder (
 
     // lit/len fields
     literal_length_next = '0;
-    literal_base_next   = '0;
-    literal_index_next  = '0;
+    literal_rank_next   = '0;
     for (int bits = 10; bits <= 15; bits++) begin
       if (literal_first[bits]) begin
         literal_length_next = literal_length_next | 4'(bits);
-        literal_base_next   = literal_base_next | literal_offset[bits];
-        literal_index_next  = literal_index_next | 9'(long_code >> (15 - bits));
+        literal_rank_next   = literal_rank_next | (literal_offset[bits] + 9'(long_code >> (15 - bits)));
       end
     end
 
-    // distance fields
+    // distance fields, the rank wrapping at 32
     distance_length_next = '0;
-    distance_base_next   = '0;
-    distance_index_next  = '0;
+    distance_rank_next   = '0;
     for (int bits = 7; bits <= 15; bits++) begin
       if (distance_first[bits]) begin
         distance_length_next = distance_length_next | 4'(bits);
-        distance_base_next   = distance_base_next | distance_offset[bits];
-        distance_index_next  = distance_index_next | 5'(long_code >> (15 - bits));
+        distance_rank_next   = distance_rank_next | (distance_offset[bits] + 5'(long_code >> (15 - bits)));
       end
     end
   end
 
-  // a distance rank wraps at 32, so only its low five bits are used
   always_ff @(posedge clk) begin
     long_length      <= long_distance ? distance_length_next : literal_length_next;
     long_is_distance <= long_distance;
-    long_rank        <= long_distance ? {4'b0, distance_base_next + distance_index_next}
-                                      : (literal_base_next + literal_index_next);
+    long_rank        <= long_distance ? {4'b0, distance_rank_next} : literal_rank_next;
   end
 
   // one list read port, shared by the fill and the long codes
@@ -632,8 +674,12 @@ module table_builder (
   assign distance_symbol = distance_list[build_busy ? a_distance_rank : long_rank[4:0]];
 
   always_ff @(posedge clk) begin
-    long_entry <= long_is_distance ? distance_table_entry(long_length, distance_symbol, 1'b1)
-                                   : literal_length_entry(long_length, list_symbol, 1'b1);
+    long_symbol             <= list_symbol;
+    long_distance_symbol    <= distance_symbol;
+    long_symbol_length      <= long_length;
+    long_symbol_is_distance <= long_is_distance;
+    long_entry              <= long_symbol_is_distance ? distance_table_entry(long_symbol_length, long_distance_symbol, 1'b1)
+                                                       : literal_length_entry(long_symbol_length, long_symbol, 1'b1);
   end
 
   // --------------------------------------------------------------------------
@@ -643,7 +689,7 @@ module table_builder (
   logic fill_drained;
 
   assign fill_issue   = (state == STATE_FILL) && !fill_index[8];
-  assign fill_drained = fill_index[8] && !a_valid && !b_valid && !c_valid && !d_valid && !write_valid
+  assign fill_drained = fill_index[8] && !length_valid && !a_valid && !b_valid && !c_valid && !d_valid && !write_valid
                      && distance_index[6] && !a_distance_valid && !distance_write_valid;
 
   always_ff @(posedge clk) begin
@@ -689,19 +735,24 @@ module table_builder (
           distance_code                 <= distance_sum << 1;
           literal_base                  <= literal_base + literal_count[counter[3:0]];
           distance_base                 <= distance_base + distance_count[counter[3:0]];
-          if (limit_error || error_seen) begin
+          if (limit_error) begin
             error_seen <= 1'b1;
           end
           counter <= counter + 9'd1;
           if (counter[3:0] == 4'd15) begin
-            counter <= '0;
-            if (limit_error || error_seen) begin
-              state       <= STATE_IDLE;
-              build_done  <= 1'b1;
-              build_error <= 1'b1;
-            end else begin
-              state <= STATE_SORT;
-            end
+            state <= STATE_CHECK;
+          end
+        end
+
+        // last length and completeness
+        STATE_CHECK: begin
+          counter <= '0;
+          if (check_error || error_seen) begin
+            state       <= STATE_IDLE;
+            build_done  <= 1'b1;
+            build_error <= 1'b1;
+          end else begin
+            state <= STATE_SORT;
           end
         end
 

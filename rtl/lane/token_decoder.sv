@@ -82,13 +82,24 @@ module token_decoder (
 
   localparam logic [1:0] ERROR_CODE    = 2'b10;
 
+  // Each difference bit takes the OR of the bits below it. Written as a
+  // subtraction, the decrement would be merged with its carry select into one
+  // ripple chain.
+  function automatic logic [15:0] decrement(input logic [15:0] value);
+    logic [15:0] result;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      result[bit_index] = value[bit_index] ^ ~(|(value & ((16'd1 << bit_index) - 16'd1)));
+    end
+    return result;
+  endfunction
+
   // --------------------------------------------------------------------------
   // State
   // --------------------------------------------------------------------------
 
   logic [2:0]  state;
   logic        distance_mode;
-  logic        long_wait;
+  logic [1:0]  long_wait;
   logic        long_pending;
   logic        end_held;
   logic        fault_held;
@@ -102,12 +113,10 @@ module token_decoder (
 
   logic        stage_valid;
   logic [27:0] stage_entry;
-  logic [27:0] stage_look;
+  logic [12:0] stage_extra_bits;
   logic        stage_truncate;
 
   logic [2:0]  queue_count;
-  logic [1:0]  queue_read;
-  logic [1:0]  queue_write;
   logic [3:0][1:0]  queue_kind;
   logic [3:0][15:0] queue_lit;
   logic [3:0][8:0]  queue_length;
@@ -117,8 +126,11 @@ module token_decoder (
   // counts less the staged entry's bytes
   // The staged literal or pair is taken off remaining and stored_left one cycle
   // late, so the decode loop compares the registers against that pending step.
+  // Each register is compared with every small count, and the staged bytes
+  // select the result.
   logic [1:0]  stage_bytes;
-  logic [15:0] stage_bytes_one;
+  logic [3:0]  remaining_small;
+  logic [3:0]  stored_small;
   logic        remaining_zero;
   logic        remaining_one;
   logic        stored_zero;
@@ -129,13 +141,15 @@ module token_decoder (
     if (stage_valid && (stage_entry[11:9] == KIND_LITERAL || stage_entry[11:9] == KIND_PAIR)) begin
       stage_bytes = (stage_entry[11:9] == KIND_PAIR && !stage_truncate) ? 2'd2 : 2'd1;
     end
-    stage_bytes_one = {14'b0, stage_bytes} + 16'd1;
+    for (int count = 0; count < 4; count++) begin
+      remaining_small[count] = (remaining == 14'(count));
+      stored_small[count]    = (stored_left == 16'(count));
+    end
+    remaining_zero = remaining_small[stage_bytes];
+    remaining_one  = remaining_small[stage_bytes + 2'd1];
+    stored_zero    = stored_small[stage_bytes];
+    stored_one     = stored_small[stage_bytes + 2'd1];
   end
-
-  assign remaining_zero = (remaining == {12'b0, stage_bytes});
-  assign remaining_one  = (remaining == stage_bytes_one[13:0]);
-  assign stored_zero    = (stored_left == {14'b0, stage_bytes});
-  assign stored_one     = (stored_left == stage_bytes_one);
 
   // --------------------------------------------------------------------------
   // Decode loop
@@ -143,7 +157,11 @@ module token_decoder (
   // The table output, the bits taken and the shift of the look-ahead that forms
   // the next table index close in one cycle. Everything else is registered.
 
-  logic [27:0] table_entry;
+  logic        select_stored;
+  logic        select_long;
+  logic        select_distance;
+  logic        select_high;
+  logic        select_low;
   logic [27:0] stored_entry;
   logic [27:0] entry;
   logic [2:0]  entry_kind;
@@ -160,7 +178,6 @@ module token_decoder (
   logic        take;
   logic        fault;
   logic        long_begin;
-  logic [63:0] shifted_look;
 
   always_comb begin
     stored_single        = stored_one || remaining_one;
@@ -170,15 +187,17 @@ module token_decoder (
     stored_entry[11:9]   = stored_single ? KIND_LITERAL : KIND_PAIR;
     stored_entry[27:12]  = look[15:0];
 
-    table_entry = distance_mode ? distance_entry : (index_high ? literal_entry_high : literal_entry_low);
-
-    if (state == STATE_STORED) begin
-      entry = stored_entry;
-    end else if (long_pending) begin
-      entry = long_entry;
-    end else begin
-      entry = table_entry;
-    end
+    // entry sources, selected from registers only
+    select_stored   = (state == STATE_STORED);
+    select_long     = !select_stored && long_pending;
+    select_distance = !select_stored && !long_pending && distance_mode;
+    select_high     = !select_stored && !long_pending && !distance_mode && index_high;
+    select_low      = !select_stored && !long_pending && !distance_mode && !index_high;
+    entry           = ({28{select_stored}}   & stored_entry)
+                    | ({28{select_long}}     & long_entry)
+                    | ({28{select_distance}} & distance_entry)
+                    | ({28{select_high}}     & literal_entry_high)
+                    | ({28{select_low}}      & literal_entry_low);
 
     entry_kind  = entry[11:9];
     entry_total = entry[4:0];
@@ -186,8 +205,8 @@ module token_decoder (
     truncate    = (entry_kind == KIND_PAIR) && remaining_one;
     step_bits   = truncate ? {1'b0, entry_first} : entry_total;
 
-    room   = ({1'b0, queue_count} + {3'b000, stage_valid}) <= 4'd3;
-    active = enough && room && !long_wait && !end_held && !fault_held
+    room   = (queue_count <= 3'd2) || ((queue_count == 3'd3) && !stage_valid);
+    active = enough && room && (long_wait == 2'b00) && !end_held && !fault_held
           && (((state == STATE_HUFFMAN) && (fresh || long_pending) && (!remaining_zero || distance_mode))
            || ((state == STATE_STORED) && !stored_zero && !remaining_zero));
 
@@ -199,34 +218,45 @@ module token_decoder (
     long_begin = active && (entry_kind == KIND_LONG) && !long_pending;
 
     // A read past the last bit ends the chunk, so the loop does not wait for that compare
-    consume      = advance ? {1'b0, step_bits} : 6'd0;
-    shifted_look = look >> consume;
-    read_index   = shifted_look[8:0];
+    consume    = advance ? {1'b0, step_bits} : 6'd0;
+    read_index = 9'(look >> consume);
   end
 
+  // long codes compare the look-ahead register itself
   assign read_enable   = (state == STATE_HUFFMAN);
   assign long_distance = distance_mode;
+  assign long_bits     = look[14:0];
 
   // --------------------------------------------------------------------------
   // Token stage
   // --------------------------------------------------------------------------
 
   logic [2:0]  stage_kind;
-  logic [4:0]  stage_code_length;
   logic [12:0] stage_extra_value;
   logic [8:0]  stage_length_value;
-  logic [8:0]  stage_length_taken;
+  logic [14:0] stage_left_base;
+  logic [9:0]  stage_left_base_down;
+  logic [5:0]  stage_left_low;
+  logic [14:0] stage_left;
+  logic        stage_over;
   logic [15:0] stage_distance_value;
   logic        stage_push;
   logic [1:0]  stage_token_kind;
   logic [15:0] stage_token_lit;
 
+  // bytes left after a length, signed
+  // The base is taken off remaining beside the extra-bit select, and the
+  // extra value of at most five bits chooses between the upper parts.
   always_comb begin
     stage_kind           = stage_entry[11:9];
-    stage_code_length    = stage_entry[4:0] - {1'b0, stage_entry[8:5]};
-    stage_extra_value    = 13'(stage_look >> stage_code_length) & ((13'd1 << stage_entry[8:5]) - 13'd1);
+    stage_extra_value    = stage_extra_bits & ((13'd1 << stage_entry[8:5]) - 13'd1);
     stage_length_value   = stage_entry[20:12] + stage_extra_value[8:0];
-    stage_length_taken   = ({5'b0, stage_length_value} > remaining) ? remaining[8:0] : stage_length_value;
+    stage_left_base      = {1'b0, remaining} - {6'b0, stage_entry[20:12]};
+    stage_left_base_down = 10'(decrement({6'b0, stage_left_base[14:5]}));
+    stage_left_low       = {1'b0, stage_left_base[4:0]} - {1'b0, stage_extra_value[4:0]};
+    stage_left           = {({10{stage_left_low[5]}} & stage_left_base_down) | ({10{!stage_left_low[5]}} & stage_left_base[14:5]),
+                            stage_left_low[4:0]};
+    stage_over           = stage_left[14];
     stage_distance_value = {1'b0, stage_entry[26:12]} + {3'b000, stage_extra_value};
     stage_push           = stage_valid && (stage_kind != KIND_LENGTH);
     stage_token_lit      = stage_entry[27:12];
@@ -244,39 +274,50 @@ module token_decoder (
   // Token queue
   // --------------------------------------------------------------------------
 
-  logic end_push;
-  logic queue_push;
-  logic queue_pop;
+  // The head is entry 0, so the token ports come straight from flip-flops
+  logic       end_push;
+  logic       queue_push;
+  logic       queue_pop;
+  logic [1:0] push_slot;
 
   assign end_push   = (state == STATE_FINISH) && !stage_valid && (queue_count != 3'd4);
   assign queue_push = stage_push || end_push;
   assign queue_pop  = tok_valid && tok_ready;
+  assign push_slot  = queue_count[1:0] - {1'b0, queue_pop};
 
   assign tok_valid    = (queue_count != 3'd0);
-  assign tok_kind     = queue_kind[queue_read];
-  assign tok_lit      = queue_lit[queue_read];
-  assign tok_length   = queue_length[queue_read];
-  assign tok_distance = queue_distance[queue_read];
-  assign tok_error    = queue_error[queue_read];
+  assign tok_kind     = queue_kind[0];
+  assign tok_lit      = queue_lit[0];
+  assign tok_length   = queue_length[0];
+  assign tok_distance = queue_distance[0];
+  assign tok_error    = queue_error[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
-      queue_read  <= '0;
-      queue_write <= '0;
     end else begin
-      if (queue_push) begin
-        queue_kind[queue_write]     <= end_push ? TOKEN_END : stage_token_kind;
-        queue_lit[queue_write]      <= end_push ? 16'd0 : stage_token_lit;
-        queue_length[queue_write]   <= end_push ? 9'd0 : copy_length;
-        queue_distance[queue_write] <= end_push ? 16'd0 : stage_distance_value;
-        queue_error[queue_write]    <= end_push ? error : 2'b00;
-        queue_write                 <= queue_write + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
-      end
       queue_count <= queue_count + {2'b00, queue_push} - {2'b00, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (queue_pop) begin
+        queue_kind[slot]     <= queue_kind[slot + 1];
+        queue_lit[slot]      <= queue_lit[slot + 1];
+        queue_length[slot]   <= queue_length[slot + 1];
+        queue_distance[slot] <= queue_distance[slot + 1];
+        queue_error[slot]    <= queue_error[slot + 1];
+      end
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      if (queue_push && push_slot == 2'(slot)) begin
+        queue_kind[slot]     <= end_push ? TOKEN_END : stage_token_kind;
+        queue_lit[slot]      <= end_push ? 16'd0 : stage_token_lit;
+        queue_length[slot]   <= end_push ? 9'd0 : copy_length;
+        queue_distance[slot] <= end_push ? 16'd0 : stage_distance_value;
+        queue_error[slot]    <= end_push ? error : 2'b00;
+      end
     end
   end
 
@@ -294,7 +335,7 @@ module token_decoder (
     if (!rst_n) begin
       state          <= STATE_IDLE;
       distance_mode  <= 1'b0;
-      long_wait      <= 1'b0;
+      long_wait      <= 2'b00;
       long_pending   <= 1'b0;
       end_held       <= 1'b0;
       fault_held     <= 1'b0;
@@ -311,19 +352,18 @@ module token_decoder (
     end else begin
       parse_start <= 1'b0;
       index_high  <= read_index[8];
-      long_bits   <= shifted_look[14:0];
       fresh       <= (state == STATE_HUFFMAN) && enough;
 
       // token stage
-      stage_valid    <= take && (entry_kind != KIND_END);
-      stage_entry    <= entry;
-      stage_look     <= look[27:0];
-      stage_truncate <= truncate;
-      end_held       <= take && (entry_kind == KIND_END);
-      fault_held     <= fault;
+      stage_valid       <= take && (entry_kind != KIND_END);
+      stage_entry       <= entry;
+      stage_extra_bits  <= 13'(look[27:0] >> (entry[4:0] - {1'b0, entry[8:5]}));
+      stage_truncate    <= truncate;
+      end_held          <= take && (entry_kind == KIND_END);
+      fault_held        <= fault;
       if (stage_valid && stage_kind == KIND_LENGTH) begin
-        copy_length <= stage_length_taken;
-        remaining   <= remaining - {5'b0, stage_length_taken};
+        copy_length <= stage_over ? remaining[8:0] : stage_length_value;
+        remaining   <= stage_over ? 14'd0 : stage_left[13:0];
       end else begin
         remaining   <= remaining - {12'b0, stage_bytes};
       end
@@ -332,8 +372,8 @@ module token_decoder (
       if (take) begin
         distance_mode <= (entry_kind == KIND_LENGTH);
       end
-      long_wait <= long_begin;
-      if (long_wait) begin
+      long_wait <= {long_wait[0], long_begin};
+      if (long_wait[1]) begin
         long_pending <= 1'b1;
       end else if (take || fault) begin
         long_pending <= 1'b0;
@@ -370,7 +410,7 @@ module token_decoder (
           if (parse_done) begin
             final_block   <= parse_final;
             distance_mode <= 1'b0;
-            long_wait     <= 1'b0;
+            long_wait     <= 2'b00;
             long_pending  <= 1'b0;
             fresh         <= 1'b0;
             stored_left   <= parse_count;
