@@ -263,7 +263,7 @@ def encode_code_lengths(lengths, repeats=True):
     return items
 
 
-def write_tokens(writer, tokens, litlen_lengths, distance_lengths):
+def write_tokens(writer, tokens, litlen_lengths, distance_lengths, end=True):
     litlen_codes   = canonical_codes(litlen_lengths)
     distance_codes = canonical_codes(distance_lengths)
     for token in tokens:
@@ -277,7 +277,8 @@ def write_tokens(writer, tokens, litlen_lengths, distance_lengths):
         symbol, extra, value = distance_symbol(distance)
         writer.write_code(distance_codes[symbol], distance_lengths[symbol])
         writer.write(value, extra)
-    writer.write_code(litlen_codes[256], litlen_lengths[256])
+    if end:
+        writer.write_code(litlen_codes[256], litlen_lengths[256])
 
 
 def write_fixed_block(writer, tokens, final):
@@ -312,7 +313,7 @@ def token_frequencies(tokens):
 
 
 def write_dynamic_block(writer, tokens, final, litlen_lengths=None, distance_lengths=None,
-                        code_lengths=None, repeats=True):
+                        code_lengths=None, repeats=True, end=True):
     if litlen_lengths is None:
         litlen_frequencies, distance_frequencies = token_frequencies(tokens)
         litlen_lengths   = huffman_lengths(litlen_frequencies, 15)
@@ -343,7 +344,7 @@ def write_dynamic_block(writer, tokens, final, litlen_lengths=None, distance_len
     for symbol, extra, value in items:
         writer.write_code(codes[symbol], code_lengths[symbol])
         writer.write(value, extra)
-    write_tokens(writer, tokens, litlen_lengths, distance_lengths)
+    write_tokens(writer, tokens, litlen_lengths, distance_lengths, end)
 
 
 def zlib_raw(data, level=9, strategy=zlib.Z_DEFAULT_STRATEGY, flush_every=None, flush_at=()):
@@ -1304,6 +1305,32 @@ def case_lane_headers():
     chunks.append(chain_chunk(rng, list(range(1, 14)) + [14, 14], list(range(1, 15)) + [15, 15]))
     chunks.append(chain_chunk(rng, list(range(1, 15)) + [15, 15], [1, 2, 3, 4, 5, 5]))
 
+    # over-subscribed codes, of length 1 only and with a Kraft sum of 3, which a
+    # completeness check on the low bits of the code space would take for 1
+    lengths = [0] * 257
+    for symbol in b"abc":
+        lengths[symbol] = 1
+    lengths[256] = 1
+    chunks.append(own_chunk(dynamic_bytes(list(b"abc"), True, lengths, [1]), 100))
+    lengths = [0] * 257
+    for symbol, length in zip(list(b"abcdefg") + [256], [1] * 4 + [2] * 4):
+        lengths[symbol] = length
+    chunks.append(own_chunk(dynamic_bytes(list(b"abc"), True, lengths, [1]), 100))
+    lengths = [0] * 258
+    for symbol, length in ((ord("a"), 1), (256, 2), (257, 2)):
+        lengths[symbol] = length
+    chunks.append(own_chunk(dynamic_bytes(list(b"aaa"), True, lengths, [1, 1, 1]), 100))
+    chunks.append(own_chunk(dynamic_bytes(list(b"aaa"), True, lengths, [1] * 4 + [2] * 4), 100))
+
+    # the distance code that a single length-1 code leaves unused, and a distance
+    # with an empty code, each followed by zero bits
+    for distance_lengths, stray_bits in (([1], 1), ([0], 0)):
+        writer = BitWriter()
+        write_dynamic_block(writer, [ord("a")] * 20, True, lengths, distance_lengths, end=False)
+        writer.write_code(canonical_codes(lengths)[257], lengths[257])
+        writer.write(stray_bits, distance_lengths[0])
+        chunks.append(own_chunk(writer.finish(), 100))
+
     # a good chunk last
     raw = text[:2000]
     chunks.append(own_chunk(zlib_raw(raw), len(raw), raw))
@@ -1506,7 +1533,7 @@ CONTENTS = {
     "lane_odd":           "odd chunk lengths with a match on the last byte",
     "lane_errors":        "bad codes, bad headers, index errors, truncated chunk, then a good chunk",
     "lane_states":        "16-state permutation pattern, a chunk a file, last matches at set residues, count saturation",
-    "lane_headers":       "single length-1 codes, dynamic header errors, bits that run out in a header",
+    "lane_headers":       "length-1, over-subscribed and unused codes, header errors, bits that run out in a header",
     "lane_stored":        "stored blocks in the data and around chunk starts, stored block errors",
     "lane_carried_stored": "carried stored headers with nothing left, block headers at first_bit",
 }
