@@ -56,6 +56,19 @@ module packet_decoder #(
     MODE_HOLD
   } mode_t;
 
+  // value + 1 is value ^ step_mask(value). The mask is registered with the
+  // seq, because synthesis makes a 16-bit increment a ripple chain.
+  function automatic logic [15:0] step_mask(input logic [15:0] value);
+    logic [15:0] mask;
+    mask = {value[14:0], 1'b1};
+    for (int step = 1; step < 16; step = 2 * step) begin
+      for (int index = 15; index >= step; index--) begin
+        mask[index] = mask[index] & mask[index-step];
+      end
+    end
+    return mask;
+  endfunction
+
   mode_t       mode;
   logic [7:0]  remaining;
   logic [2:0]  target_lane;
@@ -63,6 +76,7 @@ module packet_decoder #(
   logic [1:0]  target_kind;
   logic        target_last;
   logic [15:0] chunk_seq;
+  logic [15:0] chunk_mask;
 
   logic [LANES-1:0] open;
   logic [12:0]      open_seq    [LANES];
@@ -223,6 +237,7 @@ module packet_decoder #(
       target_kind     <= KIND_SEGMENT;
       target_last     <= 1'b0;
       chunk_seq       <= '0;
+      chunk_mask      <= 16'd1;
       open            <= '0;
       discard         <= '0;
       exclusive       <= 1'b0;
@@ -244,7 +259,8 @@ module packet_decoder #(
                 end
               end
               TYPE_DESCRIPTOR: begin
-                chunk_seq <= header_seq;
+                chunk_seq  <= header_seq;
+                chunk_mask <= step_mask(header_seq);
                 if (header_beats != 8'd0) begin
                   mode <= MODE_DESCRIPTOR;
                 end
@@ -290,7 +306,7 @@ module packet_decoder #(
               open[descriptor_lane]     <= 1'b1;
               open_seq[descriptor_lane] <= chunk_seq[15:3];
               exclusive                 <= descriptor_back_reach != 3'd0;
-              expected_seq              <= chunk_seq + 16'd1;
+              expected_seq              <= chunk_seq ^ chunk_mask;
               seq_known                 <= 1'b1;
               need_file_start           <= 1'b0;
               if (discard_seq[descriptor_lane] == chunk_seq[15:3]) begin

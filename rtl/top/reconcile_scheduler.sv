@@ -47,16 +47,84 @@ module reconcile_scheduler #(
   // Cycles from a granted read to its word in the response register
   localparam int READ_LATENCY = 8;
 
+  // ==========================================================================
+  // Carry trees
+  // ==========================================================================
+  // Synthesis turns every sum into a ripple chain of adder cells, which takes
+  // most of a cycle at 16 bits once placed. Comparisons are therefore written
+  // as carry trees without a sum, and increments keep their carry mask in a
+  // register, so that only the XOR follows it.
+
+  // value + 1 is value ^ step_mask(value)
+  function automatic logic [15:0] step_mask(input logic [15:0] value);
+    logic [15:0] mask;
+    mask = {value[14:0], 1'b1};
+    for (int step = 1; step < 16; step = 2 * step) begin
+      for (int index = 15; index >= step; index--) begin
+        mask[index] = mask[index] & mask[index-step];
+      end
+    end
+    return mask;
+  endfunction
+
+  // unsigned a < b
+  function automatic logic below(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] less;
+    logic [15:0] same;
+    less = ~a & b;
+    same = ~(a ^ b);
+    for (int step = 1; step < 16; step = 2 * step) begin
+      for (int index = 0; index < 16; index += 2 * step) begin
+        less[index] = less[index+step] | (same[index+step] & less[index]);
+        same[index] = same[index+step] & same[index];
+      end
+    end
+    return less[0];
+  endfunction
+
+  // {a - b < 8, (a - b)[2:0]} in modulo 2^16 order, the upper bits of a
+  // compared with those of b and of b + 8
+  function automatic logic [3:0] close_after(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] mask;
+    logic        borrow;
+    logic        close;
+    mask   = step_mask({b[15:3], 3'b111});
+    borrow = a[2:0] < b[2:0];
+    close  = borrow ? (a[15:3] ^ b[15:3]) == mask[15:3] : a[15:3] == b[15:3];
+    return {close, a[2:0] - b[2:0]};
+  endfunction
+
+  // a after b in modulo 2^16 order
   function automatic logic later(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] difference;
-    difference = a - b;
-    return !difference[15] && difference != 16'd0;
+    logic borrow;
+    borrow = below({1'b0, a[14:0]}, {1'b0, b[14:0]});
+    return a != b && (a[15] ^ b[15]) == borrow;
+  endfunction
+
+  // unsigned a + b >= c, the carry out of a + b + ~c + 1 after a carry-save step
+  function automatic logic reaches(input logic [16:0] a, input logic [16:0] b,
+                                   input logic [16:0] c);
+    logic [16:0] total;
+    logic [17:0] carries;
+    logic [31:0] make;
+    logic [31:0] pass;
+    total   = a ^ b ^ ~c;
+    carries = {(a & b) | (a & ~c) | (b & ~c), 1'b1};
+    make    = {15'd0, total & carries[16:0]};
+    pass    = {15'h7fff, total | carries[16:0]};
+    for (int step = 1; step < 32; step = 2 * step) begin
+      for (int index = 0; index < 32; index += 2 * step) begin
+        make[index] = make[index+step] | (pass[index+step] & make[index]);
+        pass[index] = pass[index+step] & pass[index];
+      end
+    end
+    return carries[17] | make[0];
   endfunction
 
   // table reads as binary select trees
-  function automatic logic [12:0] length_at(input logic [CHUNK_DEPTH-1:0][12:0] entries,
+  function automatic logic [13:0] length_at(input logic [CHUNK_DEPTH-1:0][13:0] entries,
                                             input logic [SLOT_BITS-1:0] slot);
-    logic [CHUNK_DEPTH-1:0][12:0] node;
+    logic [CHUNK_DEPTH-1:0][13:0] node;
     node = entries;
     for (int level = 0; level < SLOT_BITS; level++) begin
       for (int index = 0; index < (CHUNK_DEPTH >> (level + 1)); index++) begin
@@ -83,7 +151,7 @@ module reconcile_scheduler #(
   // ==========================================================================
   // Only the lane of the oldest chunk that is not final can be filled, so its
   // signals are selected before the spine register. The select is a delayed
-  // copy of the frontier's lane that drives nothing else, and the two cycles
+  // copy of the frontier's lane that drives nothing else, and the three cycles
   // after a frontier change are skipped.
 
   logic [2:0]  active_lane;
@@ -101,6 +169,7 @@ module reconcile_scheduler #(
 
   logic             disp_valid_r;
   logic [15:0]      disp_seq_r;
+  logic [15:0]      disp_mask;
   logic [13:0]      disp_len_r;
   logic             disp_file_start_r;
   logic [2:0]       disp_back_reach_r;
@@ -175,6 +244,7 @@ module reconcile_scheduler #(
 
   always_ff @(posedge core_clk) begin
     disp_seq_r        <= disp_seq;
+    disp_mask         <= step_mask(disp_seq);
     disp_len_r        <= disp_len;
     disp_file_start_r <= disp_file_start;
     disp_back_reach_r <= disp_back_reach;
@@ -192,10 +262,10 @@ module reconcile_scheduler #(
   // ==========================================================================
   // Chunk table, written in dispatch order
   // ==========================================================================
-  // Lengths are kept as out_len - 1. The reach is cut at the file start, the
-  // first chunk after reset and the last chunk with back_reach 0.
+  // The reach is cut at the file start, the first chunk after reset and the
+  // last chunk with back_reach 0.
 
-  logic [CHUNK_DEPTH-1:0][12:0] table_length;
+  logic [CHUNK_DEPTH-1:0][13:0] table_length;
   logic [CHUNK_DEPTH-1:0][2:0]  table_reach;
 
   logic        started;
@@ -203,17 +273,17 @@ module reconcile_scheduler #(
   logic [15:0] zero_seq;
   logic [2:0]  dispatch_reach;
   logic        zero_moved;
-  logic [15:0] distance_kept;
-  logic [15:0] distance_moved;
-  logic [15:0] zero_distance;
+  logic [3:0]  distance_kept;
+  logic [3:0]  distance_moved;
+  logic [3:0]  zero_distance;
   logic [2:0]  reach_limit;
 
   // distance of the registered dispatch from the zero seq, taken a cycle
   // early against both the zero seq and the one this cycle's dispatch sets
   always_ff @(posedge core_clk) begin
     zero_moved     <= disp_valid_r && (!started || disp_file_start_r);
-    distance_kept  <= disp_seq - zero_seq;
-    distance_moved <= disp_seq - disp_seq_r;
+    distance_kept  <= close_after(disp_seq, zero_seq);
+    distance_moved <= close_after(disp_seq, disp_seq_r);
   end
 
   assign zero_distance = zero_moved ? distance_moved : distance_kept;
@@ -223,7 +293,7 @@ module reconcile_scheduler #(
   always_comb begin
     if (!started || disp_file_start_r || disp_back_reach_r == 3'd0) begin
       dispatch_reach = 3'd0;
-    end else if (zero_distance < 16'(reach_limit)) begin
+    end else if (zero_distance[3] && zero_distance[2:0] < reach_limit) begin
       dispatch_reach = zero_distance[2:0];
     end else begin
       dispatch_reach = reach_limit;
@@ -233,7 +303,7 @@ module reconcile_scheduler #(
   always_ff @(posedge core_clk) begin
     for (int slot = 0; slot < CHUNK_DEPTH; slot++) begin
       if (disp_valid_r && disp_seq_r[SLOT_BITS-1:0] == SLOT_BITS'(slot)) begin
-        table_length[slot] <= disp_len_r[12:0] - 13'd1;
+        table_length[slot] <= disp_len_r;
         table_reach[slot]  <= dispatch_reach;
       end
     end
@@ -242,8 +312,12 @@ module reconcile_scheduler #(
   // ==========================================================================
   // Final frontier
   // ==========================================================================
-  // frontier_next is the oldest chunk that is not final. history holds the
-  // lengths of the five chunks before it, nearest first.
+  // frontier_next is the oldest chunk that is not final, and reach_span[k]
+  // holds the bytes of the k chunks before it. Everything the advance uses is
+  // registered from the frontier, the table or the lane registers, and is
+  // current once the frontier has held for three cycles and the frontier
+  // chunk has been dispatched for three. The next spans are summed over two
+  // cycles, the low byte first.
 
   typedef enum logic [2:0] {
     IDLE,
@@ -256,32 +330,43 @@ module reconcile_scheduler #(
 
   engine_state_t state;
 
-  logic [2:0]       credits_reserved;
-  logic [5:1][12:0] history;
-  logic [2:0]       head_reach;
-  logic             frontier_advance;
+  logic [2:0]           credits_reserved;
+  logic                 frontier_advance;
 
-  // delayed copy of the frontier's slot, current whenever the frontier has
-  // not moved in the last cycle
-  logic [SLOT_BITS-1:0] frontier_slot;
+  logic [15:0]          frontier_mask;
+  logic [2:0]           dispatch_age;
+  logic                 frontier_dispatched;
+  logic [13:0]          frontier_length;
+  logic [2:0]           head_reach;
+  logic                 lane_active;
+  logic                 lane_current;
+  logic                 lane_later;
+  logic                 lane_final;
+  logic [5:1][15:0]     reach_span;
+  logic [5:2][8:0]      span_low;
+  logic [5:2][15:0]     span_next;
 
   always_ff @(posedge core_clk) begin
-    frontier_slot <= frontier_next[SLOT_BITS-1:0];
-  end
-
-  assign head_reach = reach_at(table_reach, frontier_slot);
-
-  always_comb begin
-    frontier_advance = 1'b0;
-    if (started && !settle && frontier_next != dispatch_end && chunk_active_r &&
-        state == IDLE && credits_reserved == 3'd0) begin
-      if (later(chunk_seq_r, frontier_next)) begin
-        frontier_advance = 1'b1;
-      end else if (chunk_seq_r == frontier_next && chunk_final_r) begin
-        frontier_advance = 1'b1;
-      end
+    frontier_mask       <= step_mask(frontier_next);
+    dispatch_age        <= {dispatch_age[1:0], frontier_next != dispatch_end};
+    frontier_length     <= length_at(table_length, frontier_next[SLOT_BITS-1:0]);
+    head_reach          <= reach_at(table_reach, frontier_next[SLOT_BITS-1:0]);
+    lane_active         <= chunk_active_r;
+    lane_current        <= chunk_seq_r == frontier_next;
+    lane_later          <= later(chunk_seq_r, frontier_next);
+    lane_final          <= chunk_final_r;
+    for (int back = 2; back <= 5; back++) begin
+      span_low[back]  <= 9'(reach_span[back-1][7:0]) + 9'(frontier_length[7:0]);
+      span_next[back] <= {reach_span[back-1][15:8] + 8'(frontier_length[13:8]) +
+                          8'(span_low[back][8]), span_low[back][7:0]};
     end
   end
+
+  assign frontier_dispatched = dispatch_age[2];
+
+  assign frontier_advance = started && !settle && frontier_dispatched && lane_active &&
+                            state == IDLE && credits_reserved == 3'd0 &&
+                            (lane_later || (lane_current && lane_final));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -296,29 +381,29 @@ module reconcile_scheduler #(
       end
 
       if (disp_valid_r) begin
-        dispatch_end <= disp_seq_r + 16'd1;
+        dispatch_end <= disp_seq_r ^ disp_mask;
         if (!started || disp_file_start_r) begin
           zero_seq <= disp_seq_r;
         end
         if (!started) begin
           started       <= 1'b1;
           frontier_next <= disp_seq_r;
-          settle_count  <= 2'd2;
+          settle_count  <= 2'd3;
         end
       end
 
       if (frontier_advance) begin
-        frontier_next <= frontier_next + 16'd1;
-        settle_count  <= 2'd2;
+        frontier_next <= frontier_next ^ frontier_mask;
+        settle_count  <= 2'd3;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (frontier_advance) begin
-      history[1] <= length_at(table_length, frontier_slot);
+      reach_span[1] <= 16'(frontier_length);
       for (int back = 2; back <= 5; back++) begin
-        history[back] <= history[back-1];
+        reach_span[back] <= span_next[back];
       end
     end
   end
@@ -328,10 +413,10 @@ module reconcile_scheduler #(
   // ==========================================================================
   // Chunk release_seq is released once it is final and each of the five
   // chunks after it is final or dispatched without reaching it. One of the
-  // five is checked every two cycles. The comparisons and the increments are
-  // registered in the first cycle, and the step moves in the second. A failed
-  // check starts again. The frontier and the dispatch end only move forward,
-  // so a pass seen one cycle late still holds.
+  // five is checked every two cycles. The comparisons and the increment masks
+  // are registered in the first cycle, and the step moves in the second. A
+  // failed check starts again. The frontier and the dispatch end only move
+  // forward, so a pass seen one cycle late still holds.
 
   logic [15:0] release_seq;
   logic [15:0] release_later;
@@ -343,13 +428,19 @@ module reconcile_scheduler #(
   logic        later_final;
   logic        later_dispatched;
   logic        reach_short;
+  logic [15:0] seq_mask;
+  logic [15:0] seq_two_mask;
+  logic [15:0] later_mask;
   logic [15:0] seq_plus_one;
   logic [15:0] seq_plus_two;
   logic [15:0] later_plus_one;
   logic        step_pass;
 
-  assign later_reach = reach_at(table_reach, release_later[SLOT_BITS-1:0]);
-  assign step_pass   = seq_final && (later_final || (later_dispatched && reach_short));
+  assign later_reach    = reach_at(table_reach, release_later[SLOT_BITS-1:0]);
+  assign step_pass      = seq_final && (later_final || (later_dispatched && reach_short));
+  assign seq_plus_one   = release_seq ^ seq_mask;
+  assign seq_plus_two   = release_seq ^ {seq_two_mask[15:1], 1'b0};
+  assign later_plus_one = release_later ^ later_mask;
 
   // comparison stage
   always_ff @(posedge core_clk) begin
@@ -357,9 +448,9 @@ module reconcile_scheduler #(
     later_final      <= later(frontier_next, release_later);
     later_dispatched <= later(dispatch_end, release_later);
     reach_short      <= later_reach < release_step;
-    seq_plus_one     <= release_seq + 16'd1;
-    seq_plus_two     <= release_seq + 16'd2;
-    later_plus_one   <= release_later + 16'd1;
+    seq_mask         <= step_mask(release_seq);
+    seq_two_mask     <= step_mask({release_seq[15:1], 1'b1});
+    later_mask       <= step_mask(release_later);
   end
 
   // step stage
@@ -375,7 +466,7 @@ module reconcile_scheduler #(
       chunk_release <= '0;
       if (disp_valid_r && !started) begin
         release_seq   <= disp_seq_r;
-        release_later <= disp_seq_r + 16'd1;
+        release_later <= disp_seq_r ^ disp_mask;
         release_judge <= 1'b0;
       end else if (started && release_judge) begin
         if (!step_pass) begin
@@ -408,52 +499,79 @@ module reconcile_scheduler #(
   logic        done_valid;
   logic [5:0]  done_tag;
   logic        new_head;
-  logic [12:0] dest_end;
-  logic [8:0]  period;
+  logic [8:0]  copy_period;
 
   assign new_head = refq_valid_r && !(done_valid && refq_tag_r == done_tag);
-  assign dest_end = refq_dest_r + 13'(refq_length_r) - 13'd1;
-  assign period   = (refq_distance_r < 16'(refq_length_r)) ? refq_distance_r[8:0] : refq_length_r;
 
   // --------------------------------------------------------------------------
-  // Source chunk search, one earlier chunk a cycle
+  // Source chunk
   // --------------------------------------------------------------------------
+  // Taken every cycle from the head registers for the chunk k before the
+  // frontier: back_before[k] marks a source before its start, and
+  // back_near[k] one at most 512 bytes before its start. The source lies in
+  // the nearest chunk that it is not before. Its offset there is the low
+  // bits of source_base plus the bytes of the chunks between.
 
-  // search_length is the length of the chunk search_back before the
-  // frontier, selected a cycle ahead. history holds still outside IDLE. The
-  // offset plus the length plus one is written as one subtraction.
+  logic [5:0][15:0] back_span;
+  logic [13:0]      dest_near;
+  logic [5:0]       back_before;
+  logic [4:0]       back_near;
+  logic [12:0]      source_base;
 
-  logic [16:0] search_offset;
-  logic [2:0]  search_back;
-  logic [12:0] search_length;
-  logic [12:0] step_length;
-  logic [16:0] search_next;
+  logic             source_found;
+  logic [2:0]       source_back;
+  logic             source_bounded;
+  logic [12:0]      source_span;
+  logic [8:0]       source_span_before;
 
-  always_comb begin
-    step_length = history[1];
-    for (int back = 2; back <= 5; back++) begin
-      if (state == SEARCH && search_back == 3'(back - 1)) begin
-        step_length = history[back];
-      end
+  assign back_span = {reach_span, 16'd0};
+  assign dest_near = 14'(refq_dest_r) + 14'd512;
+
+  always_ff @(posedge core_clk) begin
+    source_base <= refq_dest_r - refq_distance_r[12:0];
+    for (int back = 0; back <= 5; back++) begin
+      back_before[back] <= !reaches(17'(refq_dest_r), 17'(back_span[back]), 17'(refq_distance_r));
+    end
+    for (int back = 0; back <= 4; back++) begin
+      back_near[back] <= reaches(17'(dest_near), 17'(back_span[back]), 17'(refq_distance_r));
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    search_length <= step_length;
+  always_comb begin
+    source_found       = 1'b0;
+    source_back        = 3'd0;
+    source_bounded     = 1'b0;
+    source_span        = '0;
+    source_span_before = '0;
+    for (int back = 5; back >= 1; back--) begin
+      if (!back_before[back]) begin
+        source_found       = 1'b1;
+        source_back        = 3'(back);
+        source_bounded     = back_near[back-1];
+        source_span        = back_span[back][12:0];
+        source_span_before = back_span[back-1][8:0];
+      end
+    end
+    if (!back_before[0]) begin
+      source_found   = 1'b1;
+      source_back    = 3'd0;
+      source_bounded = 1'b0;
+    end
   end
-
-  assign search_next = search_offset - {4'b1111, ~search_length};
 
   // --------------------------------------------------------------------------
   // Read sequencer
   // --------------------------------------------------------------------------
   // A source range has at most two pieces, the end of one chunk and the start
-  // of the next. piece_open marks a piece that ends within the period.
+  // of the next. piece_bounded marks a piece that ends within the period,
+  // and piece_left counts its bytes less one.
 
   logic [2:0]  start_lane;
   logic [12:0] start_offset;
   logic        start_bounded;
   logic [8:0]  start_piece;
+  logic [12:0] start_span;
+  logic [8:0]  start_span_before;
 
   logic [2:0]  source_lane;
   logic [12:0] source_offset;
@@ -482,7 +600,6 @@ module reconcile_scheduler #(
   logic issue;
   logic slot_free;
   logic granted;
-
   always_comb begin
     raw_hazard = 1'b0;
     for (int slot = 0; slot < 4; slot++) begin
@@ -616,40 +733,39 @@ module reconcile_scheduler #(
     end else begin
       case (state)
         IDLE: begin
-          if (!settle && new_head && chunk_active_r && chunk_seq_r == frontier_next) begin
+          if (!settle && !frontier_advance && new_head && chunk_active_r &&
+              chunk_seq_r == frontier_next) begin
             state <= PREPARE;
           end
         end
 
         PREPARE: begin
-          search_offset <= {4'd0, refq_dest_r} - {1'b0, refq_distance_r};
-          search_back   <= 3'd1;
-          start_lane    <= active_lane;
-          start_offset  <= refq_dest_r - refq_distance_r[12:0];
-          start_bounded <= 1'b0;
-          if (refq_distance_r > 16'(refq_dest_r)) begin
+          start_lane        <= active_lane - source_back;
+          start_offset      <= source_base;
+          start_bounded     <= source_bounded;
+          start_span        <= source_span;
+          start_span_before <= source_span_before;
+          copy_period       <= below(refq_distance_r, 16'(refq_length_r)) ?
+                               refq_distance_r[8:0] : refq_length_r;
+          if (!source_found || source_back > head_reach) begin
+            state <= FAIL;
+          end else if (source_back != 3'd0) begin
             state <= SEARCH;
           end else begin
             state <= WAIT;
           end
         end
 
+        // start_piece is the bytes left in the source chunk, less one
         SEARCH: begin
-          search_offset <= search_next;
-          search_back   <= search_back + 3'd1;
-          if (search_back > head_reach) begin
-            state <= FAIL;
-          end else if (!search_next[16]) begin
-            state         <= WAIT;
-            start_lane    <= active_lane - search_back;
-            start_offset  <= search_next[12:0];
-            start_bounded <= search_offset > -17'd512;
-            start_piece   <= 9'(17'd0 - search_offset);
-          end
+          start_offset <= source_base + start_span;
+          start_piece  <= ~(source_base[8:0] + start_span_before);
+          state        <= WAIT;
         end
 
         WAIT: begin
-          if (chunk_written_r > 11'(dest_end[12:3])) begin
+          if (!reaches(17'(refq_dest_r), 17'(refq_length_r),
+                       17'({chunk_written_r, 3'b001}))) begin
             state <= RUN;
           end
         end
@@ -688,7 +804,7 @@ module reconcile_scheduler #(
       source_offset   <= start_offset;
       piece_bounded   <= start_bounded;
       piece_left      <= start_piece;
-      period_left     <= period;
+      period_left     <= copy_period;
       issue_left      <= refq_length_r;
       issue_byte      <= refq_dest_r[2:0];
       last_read_valid <= 1'b0;
@@ -700,8 +816,8 @@ module reconcile_scheduler #(
         source_offset <= start_offset;
         piece_bounded <= start_bounded;
         piece_left    <= start_piece;
-        period_left   <= period;
-      end else if (piece_bounded && piece_left == 9'd1) begin
+        period_left   <= copy_period;
+      end else if (piece_bounded && piece_left == 9'd0) begin
         source_lane   <= source_lane + 3'd1;
         source_offset <= '0;
         piece_bounded <= 1'b0;
