@@ -19,10 +19,11 @@ all: $(LANE)-place
 # Cell lists
 # ============================================================================
 # The platform file overwrites DONT_USE_CELLS, so it is passed on the command
-# line. DFFHQx4 has no scan twin. Synthesis maps to LVT and RVT only, and
-# timing repair may add SLVT from the floorplan stage on.
-PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-DONT_USE_synth     := $(PLATFORM_DONT_USE) *_ASAP7_75t_SL
+# line. DFFHQx4 has no scan twin. Synthesis maps to LVT and RVT and to plain
+# flip-flops only. The scan swap after the floorplan brings in the SDFH
+# cells, and timing repair may add SLVT from the floorplan stage on.
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+DONT_USE_synth     := $(PLATFORM_DONT_USE) SDF* *_ASAP7_75t_SL
 DONT_USE_floorplan := $(PLATFORM_DONT_USE)
 DONT_USE_place     := $(PLATFORM_DONT_USE)
 
@@ -49,6 +50,8 @@ SOURCES_$(LANE) = $(or $(LANE_SOURCES),$(sort $(wildcard rtl/common/*.sv rtl/lan
 SOURCES_$(TOP)  = $(or $(TOP_SOURCES),$(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
 ABSTRACT_$(LANE) =
 ABSTRACT_$(TOP)  = $(BUILD)/$(LANE)/views/$(LANE).lef $(BUILD)/$(LANE)/views/$(LANE)_SS.lib
+SCAN_CHAINS_$(LANE) =
+SCAN_CHAINS_$(TOP)  = $(BUILD)/$(LANE)/scan_chains.txt
 
 SETTINGS = flow/common.mk flow/$(1)/config.mk
 CONSTRAINTS = constraints/$(1).sdc constraints/long_life.tcl
@@ -69,27 +72,29 @@ $(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/inputs/synth
 
 $(BUILD)/$(1)/inputs/floorplan: $(BUILD)/$(1)/1_synth.odb FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_floorplan) $$(ORFS_ARGS)" $(BUILD)/$(1)/1_2_yosys.v $(BUILD)/$(1)/1_synth.sdc \
-	    $$(call SETTINGS,$(1)) $$(wildcard flow/$(1)/*.tcl)
+	    $$(ABSTRACT_$(1)) $$(call SETTINGS,$(1)) $$(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/inputs/floorplan
 	$$(call orfs,$(1),floorplan) do-floorplan
 
 $(BUILD)/$(1)/inputs/global-place: $(BUILD)/$(1)/2_floorplan.odb FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_place) $$(ORFS_ARGS)" $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/2_floorplan.sdc \
-	    $$(call SETTINGS,$(1))
+	    $$(ABSTRACT_$(1)) $$(SCAN_CHAINS_$(1)) $$(call SETTINGS,$(1)) flow/scan_stitch.tcl flow/place_connect.tcl
 
 $(BUILD)/$(1)/3_3_place_gp.odb: $(BUILD)/$(1)/inputs/global-place
 	$$(call orfs,$(1),place) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(BUILD)/$(1)/inputs/place: $(BUILD)/$(1)/3_3_place_gp.odb FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_place) $$(ORFS_ARGS)" $(BUILD)/$(1)/3_3_place_gp.odb \
-	    $$(call SETTINGS,$(1)) flow/place_connect.tcl
+	    $$(ABSTRACT_$(1)) $$(call SETTINGS,$(1)) flow/place_connect.tcl
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/inputs/place
 	$$(call orfs,$(1),place) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+include flow/backend.mk
 
 FORCE:
 
@@ -118,6 +123,8 @@ check-floorplan-bad:
 	@grep -q "^FAIL  macro/pins_inward/" $(BUILD)/flow/bad/check.txt
 	@grep -q "^FAIL  pins/south_edge .*feed_valid" $(BUILD)/flow/bad/check.txt
 	@grep -q "^FAIL  layers/max_routing" $(BUILD)/flow/bad/check.txt
+	@grep -q "^FAIL  scan/chain_ends" $(BUILD)/flow/bad/check.txt
+	@grep -q "^FAIL  scan/flops_on_chains" $(BUILD)/flow/bad/check.txt
 	@echo "check-floorplan-bad: the bad floorplan fails as expected"
 
 # Constraint, macro and supply gates, one session per mode. A name in the
@@ -150,6 +157,7 @@ ci-place:
 	status=0; \
 	$(MAKE) --no-print-directory place-checks-$(LANE) PLACE_CHECK_STAGE=3_place PLACE_CHECK_MODES="func shift" || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-$(LANE) CHECK_STAGE=3_place || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-bad || status=1; \
 	exit $$status
 
 sizes: $(BUILD)/$(LANE)/1_synth.odb

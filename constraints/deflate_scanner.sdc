@@ -42,6 +42,13 @@ if {$sdc_mode eq "func"} {
     # paths. test_mode only selects the reset bypass and opens the clock
     # gates, so timing it as data through the reset tree means nothing.
     set_case_analysis 0 [get_ports test_mode]
+
+    # scan_en reaches every scan flop through its own buffer tree. The tester
+    # changes it only between shift and capture, on the 10 ns shift clock,
+    # so the flow gives its setup eight core periods and keeps hold at the
+    # same edge. Both sign-off modes hold scan_en constant and drop this.
+    set_multicycle_path -setup 8 -from [get_ports scan_en]
+    set_multicycle_path -hold  7 -from [get_ports scan_en]
 }
 
 # ============================================================================

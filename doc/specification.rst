@@ -223,6 +223,15 @@ The mode ``func`` has ``scan_en`` and ``test_mode`` at 0, and ``shift`` has
 both at 1. Scan is full scan with SDFH flip-flops, chains inside one clock
 domain and at most 2,500 flip-flops a chain.
 
+The flow swaps every flip-flop for its scan twin after the floorplan and
+stitches the chains by location after global placement. The lane has eight
+chains of about 1,855 flip-flops, so a lane stays below the limit with room
+for a third more flip-flops. The top has four chains on ``core_clk`` and four
+on ``fabric_clk``, of about 1,540 and 545 flip-flops. No chain ends on the
+first stage of a synchronizer. The SDFH cells have only an inverted output,
+so a chain inverts once for each flip-flop, and the chain list that the flow
+writes gives the count.
+
 5.4 Resets
 ----------
 

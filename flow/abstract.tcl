@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl  Lane LEF and one-corner Liberty from its database
+# abstract.tcl  Block LEF and one-corner Liberty from its database
 # ----------------------------------------------------------------------------
 # One session per corner: with several corners loaded, every view would get
 # the slow corner's clock-to-output. The SDC is read without drivers
@@ -10,14 +10,47 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ABSTRACT_ODB)
 
-read_sdc $::env(SDC_FILE)
+# Parasitics and clocks
+# From the tree on (stages 4 to 6) the views carry the tree's latency, and a
+# routed database has its SPEF beside it. A placed one gets estimates and an
+# ideal clock.
+set odb  $::env(ABSTRACT_ODB)
+set spef [file rootname $odb].spef
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+set ::clock_tree_built [regexp {^[4-6]_} [file tail $odb]]
+read_sdc $::env(SDC_FILE)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 set views $::env(ABSTRACT_DIR)
 file mkdir $views
 set corner $::env(ABSTRACT_CORNER)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
+set liberty $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $liberty
+
+# Ideal clock before the tree
+# Before the tree the gated branches are single unbuffered nets, and the
+# timing model gives them up to 30 ns of insertion, which the top would take
+# as real. A view of a placed database therefore keeps an ideal clock pin.
+if {!$::clock_tree_built} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\);)}
+    set count [regsub -all $pattern $text {\10.00000\20.00000\3} text]
+    if {$count == 0} {
+        error "no clock tree path arcs found in $liberty"
+    }
+    set file [open $liberty w]
+    puts -nonewline $file $text
+    close $file
+}
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }

@@ -28,6 +28,7 @@ export ABC_AREA              = 0
 # Floorplan
 # ============================================================================
 export TIE_SEPARATION        = 4
+export POST_FLOORPLAN_TCL    = $(PROJECT)/flow/scan_swap.tcl
 export MACRO_ROWS_HALO_X     = 3.0
 export MACRO_ROWS_HALO_Y     = 1.0
 
@@ -40,7 +41,7 @@ export TNS_END_PERCENT       = 100
 export SKIP_LAST_GASP        = 1
 export HOLD_SLACK_MARGIN     = 10
 export SETUP_SLACK_MARGIN    = 0
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/place_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_connect.tcl
 
 # ============================================================================
@@ -49,3 +50,20 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_connect.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Corners from the tree on. The Makefile gives CORNERS to those stages only,
+# since views are written one corner a session. A hardened block's fast
+# view stands beside its slow one.
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(subst _SS.lib,_FF.lib,$(ADDITIONAL_LIBS))
+
+# Hooks. SDC_FILE is gone by the time POST_CTS_TCL runs.
+export PRE_CTS_TCL           = $(LEVEL_DIR)/clock.tcl
+export POST_CTS_TCL          = $(PROJECT)/flow/cts_post.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT)/flow/route_global.tcl
+export PRE_FINAL_REPORT_TCL  = $(PROJECT)/flow/route_final.tcl
+export CLOCK_SDC_FILE        = $(SDC_FILE)
+
+# The lane's layout goes into the top's GDS
+LANE_LAYOUT                  = $(or $(BUILD_PATH),$(PROJECT)/build)/scanner_lane/6_final.gds
+export ADDITIONAL_GDS        = $(if $(filter scanner_lane,$(DESIGN_NAME)),,$(LANE_LAYOUT))

@@ -2,6 +2,7 @@
 # cell_models.py  ASAP7 cell models for netlist simulation in Icarus
 # ----------------------------------------------------------------------------
 import glob
+import gzip
 import os
 import re
 import subprocess
@@ -9,6 +10,8 @@ import sys
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 KIT_MODELS = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell")
+KIT_LIBERTY = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
+LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 CELL_NAME = re.compile(r"\b([A-Za-z0-9]+)_ASAP7_75t_(SL|L|R)\b")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 CLOCK_TO_OUTPUT_PS = 10
@@ -113,6 +116,95 @@ def compile_and_run(sources, top, build, timeout, log_name):
 
     try:
         result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"simulation timed out after {timeout} s")
+    with open(os.path.join(build, f"{log_name}.sim.log"), "w") as log:
+        log.write(result.stdout + result.stderr)
+    if result.returncode != 0:
+        print(result.stdout[-2000:] + result.stderr[-2000:])
+        fail(f"simulation ended with exit {result.returncode}")
+    return result.stdout.splitlines()
+
+
+# ============================================================================
+# Verilator
+# ============================================================================
+# Verilator takes no UDP, so each cell's model is its Liberty function, read
+# by Yosys from the RVT libraries. The clock gate has no function there and
+# comes from its own model beside the SRAM models.
+def liberty_models(build):
+    copies = []
+    for group in LIBERTY_GROUPS:
+        found = sorted(glob.glob(os.path.join(KIT_LIBERTY, f"asap7sc7p5t_{group}_RVT_TT_nldm_*.lib*")))
+        if not found:
+            fail(f"no RVT TT Liberty of the {group} cells in {KIT_LIBERTY}")
+        copy = os.path.join(build, f"liberty_{group}.lib")
+        opener = gzip.open if found[-1].endswith(".gz") else open
+        with opener(found[-1], "rt") as source, open(copy, "w") as target:
+            target.write(source.read())
+        copies.append(copy)
+
+    models = os.path.join(build, "liberty_cells.v")
+    script = f"read_liberty -ignore_miss_func {' '.join(copies)}; write_verilog -noattr {models}"
+    try:
+        result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True, timeout=600)
+    except FileNotFoundError:
+        fail("yosys not found")
+    for copy in copies:
+        os.remove(copy)
+    if result.returncode != 0 or not os.path.isfile(models):
+        print(result.stdout[-2000:] + result.stderr[-2000:])
+        fail("Yosys could not write the cell models from Liberty")
+    return models
+
+
+def prepare_verilator(netlists, build):
+    def rename(match):
+        return f"{match.group(1)}_ASAP7_75t_R"
+
+    copies = []
+    for index, netlist in enumerate(netlists):
+        if not os.path.isfile(netlist):
+            fail(f"netlist {netlist} not found")
+        copy = os.path.join(build, f"netlist_{index}.v")
+        with open(netlist) as source, open(copy, "w") as target:
+            for line in source:
+                target.write(CELL_NAME.sub(rename, line))
+        copies.append(copy)
+    return [liberty_models(build)] + copies
+
+
+# Hardened blocks stay whole modules, so that Verilator builds each once
+# and not once for every instance
+def verilate_and_run(sources, top, build, timeout, log_name, threads, blocks=()):
+    objects = os.path.abspath(os.path.join(build, f"{log_name}_obj"))
+    if blocks:
+        config = os.path.join(build, f"{log_name}_blocks.vlt")
+        with open(config, "w") as out:
+            out.write("`verilator_config\n")
+            out.writelines(f'no_inline -module "{name}"\n' for name in sorted(blocks))
+        sources = [config] + sources
+    command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", top,
+               "-Mdir", objects, "-o", log_name, "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-LATCH", "-Wno-COMBDLY",
+               "-Wno-TIMESCALEMOD"] + sources
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
+    except FileNotFoundError:
+        fail("verilator not found")
+    except subprocess.TimeoutExpired:
+        fail(f"verilator timed out after {timeout} s")
+    with open(os.path.join(build, f"{log_name}.compile.log"), "w") as log:
+        log.write(result.stdout + result.stderr)
+    binary = os.path.join(objects, log_name)
+    if result.returncode != 0 or not os.path.isfile(binary):
+        errors = [line for line in (result.stdout + result.stderr).splitlines() if "%Error" in line]
+        for line in (errors or (result.stdout + result.stderr).splitlines()[-20:])[:20]:
+            print(f"  {line}")
+        fail(f"Verilator could not build {top} (exit {result.returncode})")
+
+    try:
+        result = subprocess.run([binary, "+verilator+quiet"], capture_output=True, text=True, timeout=timeout, cwd=build)
     except subprocess.TimeoutExpired:
         fail(f"simulation timed out after {timeout} s")
     with open(os.path.join(build, f"{log_name}.sim.log"), "w") as log:

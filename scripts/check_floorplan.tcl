@@ -317,47 +317,69 @@ foreach inst $cells {
     }
 }
 if {$scan_flops == 0} {
-    if {[info exists ::env(CHECK_SCAN)] && $::env(CHECK_SCAN)} {
-        item 0 scan/chains "no scan flops"
-    } else {
-        note scan/chains "not stitched yet: $plain_flops plain flops, chain limits not checked"
-    }
+    item 0 scan/chains "no scan flops ($plain_flops plain flops)"
 } else {
-    # Follow each chain from its scan_in port through SI and the flop outputs
+    item [expr {$plain_flops == 0}] scan/all_flops "$plain_flops flip-flops without scan"
+
+    # Follow each chain from its scan_in port through SI, the flop outputs
+    # and any buffers or inverters that repair put on the chain
     set longest 0
     set mixed {}
+    set open_chains {}
+    set chained 0
     foreach bterm [$block getBTerms] {
         if {![string match scan_in* [$bterm getName]]} continue
         set net [$bterm getNet]
         set length 0
         set clocks {}
         set seen {}
+        set reaches_out 0
         while {$net ne "NULL"} {
             set next "NULL"
+            foreach bterm_out [$net getBTerms] {
+                if {[string match scan_out* [$bterm_out getName]]} {
+                    set reaches_out 1
+                }
+            }
             foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] ne "SI" || [dict exists $seen [$inst getName]]} continue
-                dict set seen [$inst getName] 1
-                incr length
-                set clock_net [[$inst findITerm CLK] getNet]
-                if {$clock_net ne "NULL"} {
-                    dict set clocks [$clock_net getName] 1
+                set master [[$inst getMaster] getName]
+                if {[dict exists $seen [$inst getName]]} continue
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    dict set seen [$inst getName] 1
+                    incr length
+                    set clock_net [[$inst findITerm CLK] getNet]
+                    if {$clock_net ne "NULL"} {
+                        dict set clocks [$clock_net getName] 1
+                    }
+                    set output [$inst findITerm QN]
+                    if {$output eq "NULL"} {
+                        set output [$inst findITerm Q]
+                    }
+                    set next [$output getNet]
+                    break
                 }
-                set output [$inst findITerm QN]
-                if {$output eq "NULL"} {
-                    set output [$inst findITerm Q]
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    dict set seen [$inst getName] 1
+                    set next [[$inst findITerm Y] getNet]
+                    break
                 }
-                set next [$output getNet]
-                break
             }
             set net $next
         }
+        incr chained $length
         set longest [expr {max($longest, $length)}]
         if {[dict size $clocks] > 1} {
             lappend mixed [$bterm getName]
         }
+        if {$length > 0 && !$reaches_out} {
+            lappend open_chains [$bterm getName]
+        }
     }
     item [expr {$longest <= [dict get $target chain_max]}] scan/chain_length "longest $longest flops"
+    item [expr {$chained == $scan_flops}] scan/flops_on_chains "$chained of $scan_flops scan flops reached from the scan_in ports"
+    item [expr {[llength $open_chains] == 0}] scan/chain_ends "chains that reach no scan_out port: [llength $open_chains] $open_chains"
     note scan/chain_clocks "chains over more than one clock net (gated branches count apart): $mixed"
 }
 

@@ -89,7 +89,10 @@ checks-selftest-power:
 
 checks-selftest-scan:
 	$(call expect_failure,scan,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_gated_off.chains $(CHECKS_CASES)/scan_gated_off.v --build $(SELFTEST)/scan,SCAN FAIL)
+	$(call expect_failure,scan_broken,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_broken.chains $(CHECKS_CASES)/scan_broken.v --build $(SELFTEST)/scan_broken,SCAN FAIL)
+	$(call expect_failure,scan_unparsed,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_unparsed.chains $(CHECKS_CASES)/scan_broken.v --build $(SELFTEST)/scan_unparsed,SCAN FAIL)
 
 checks-selftest: checks-selftest-xprop checks-selftest-slvt checks-selftest-figures \
                  checks-selftest-trunk checks-selftest-power checks-selftest-scan
 	@echo "checks-selftest: every script fails on its bad input"
+

@@ -13,7 +13,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_models
-from cell_models import fail
+
+SUMMARY = []
 
 SHIFT_PERIOD_PS = 10000
 SCAN_FLOP       = re.compile(r"^SDF")
@@ -22,6 +23,31 @@ BUFFER          = re.compile(r"^(BUF|HB)")
 INVERTER        = re.compile(r"^(INV|CKINV)")
 CELL_BASE       = re.compile(r"^([A-Za-z0-9]+)_ASAP7_75t_\w+$")
 CHAIN_LINE      = re.compile(r"^chain\s+(\S+)\s+(\S+)\s+(\S+)\s+(\d+)(?:\s+inversions\s+(\d+))?$")
+FINISH_LINE     = re.compile(r"(: \$finish called at \d+|^- \S+:\d+: Verilog \$finish)")
+
+
+def report(line):
+    print(line)
+    SUMMARY.append(line)
+
+
+# A crash, a missing file or an unreadable chain ends the run with the same
+# verdict as a chain that shifts wrong
+def fail(message):
+    report(f"FAIL  {message}")
+    report("SCAN FAIL  the shift simulation did not complete")
+    write_summary()
+    sys.exit(1)
+
+
+def write_summary():
+    if SUMMARY_PATH:
+        with open(SUMMARY_PATH, "w") as summary:
+            summary.write("\n".join(SUMMARY) + "\n")
+
+
+cell_models.fail = fail
+SUMMARY_PATH = None
 
 
 # ============================================================================
@@ -96,8 +122,16 @@ def sinks(module):
 # ============================================================================
 # From a scan input, follow buffers, inverters and lockup latches to the next
 # SI pin or output port; each scan flop adds a stage and, through QN, an
-# inversion. A net that reaches two such endpoints is an error.
+# inversion. A net that reaches two such endpoints is an error. A block's
+# chains are traced once for all of its instances.
 def trace(modules, name, start):
+    traced = modules[name].setdefault("traced", {})
+    if start not in traced:
+        traced[start] = trace_uncached(modules, name, start)
+    return traced[start]
+
+
+def trace_uncached(modules, name, start):
     module = modules[name]
     table = sinks(module)
     stages, inversions, net = 0, 0, start
@@ -148,19 +182,39 @@ def trace(modules, name, start):
     fail(f"{name}: chain from {start} does not end")
 
 
+def scan_flop_count(modules, name, counts=None):
+    """Scan flops in a module and every module below it."""
+    counts = {} if counts is None else counts
+    if name not in counts:
+        total = 0
+        for cell, instance, pins in modules[name]["instances"]:
+            base = CELL_BASE.match(cell)
+            if base and SCAN_FLOP.match(base.group(1)):
+                total += 1
+            elif cell in modules:
+                total += scan_flop_count(modules, cell, counts)
+        counts[name] = total
+    return counts[name]
+
+
+def connections(module, instance):
+    if "by_name" not in module:
+        module["by_name"] = {name: pins for cell, name, pins in module["instances"]}
+    return module["by_name"].get(instance, {})
+
+
 def pin_expression(module, instance, pin):
-    for cell, name, pins in module["instances"]:
-        if name == instance and pin in pins:
-            return pins[pin]
+    pins = connections(module, instance)
+    if pin in pins:
+        return pins[pin]
     fail(f"instance {instance} has no connected pin {pin}")
 
 
 def output_net(module, instance, *pins):
-    for cell, name, connections in module["instances"]:
-        if name == instance:
-            for pin in pins:
-                if pin in connections:
-                    return bits(module, connections[pin])[0]
+    connected = connections(module, instance)
+    for pin in pins:
+        if pin in connected:
+            return bits(module, connected[pin])[0]
     fail(f"instance {instance} has no output {'/'.join(pins)}")
 
 
@@ -211,8 +265,13 @@ def main():
     parser.add_argument("--models", nargs="*", default=None, help="SRAM models (default models/fakeram*.sv)")
     parser.add_argument("--build", default="build/checks/scan_shift_sim")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
+    parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
 
+    global SUMMARY_PATH
+    os.makedirs(args.build, exist_ok=True)
+    SUMMARY_PATH = os.path.join(args.build, "scan_shift_sim.txt")
     for path in args.netlists + [args.chains]:
         if not os.path.isfile(path):
             fail(f"{path} not found")
@@ -234,10 +293,20 @@ def main():
                        "inversions": None if inversions is None else int(inversions)})
     if not chains:
         fail(f"no chain in {args.chains}")
+    for key in ("name", "in", "out"):
+        names = [chain[key] for chain in chains]
+        repeated = sorted({name for name in names if names.count(name) > 1})
+        if repeated:
+            fail(f"{args.chains} names {', '.join(repeated[:4])} in more than one chain")
 
     # Prediction from the netlist
     failed = False
-    print(f"scan_shift_sim  {args.top}  {' '.join(args.netlists)}")
+    report(f"scan_shift_sim  {args.top}  {args.chains}  {' '.join(args.netlists)}")
+    flops = scan_flop_count(modules, args.top)
+    listed = sum(chain["length"] for chain in chains)
+    if flops != listed:
+        failed = True
+        report(f"FAIL  {flops} scan flops in the design, {listed} on the listed chains")
     for chain in chains:
         stages, inversions, end = trace(modules, args.top, chain["in"])
         chain["parity"] = inversions % 2 if chain["inversions"] is None else chain["inversions"] % 2
@@ -251,7 +320,7 @@ def main():
         chain["traced"] = f"{stages} flops, {inversions} inversions"
         if problems:
             failed = True
-            print(f"FAIL  {chain['name']:12s} {chain['in']} to {chain['out']}, {chain['length']} flops: {', '.join(problems)}")
+            report(f"FAIL  {chain['name']:12s} {chain['in']} to {chain['out']}, {chain['length']} flops: {', '.join(problems)}")
 
     ports = []
     for name, direction in top["directions"].items():
@@ -262,19 +331,27 @@ def main():
     patterns = ["".join(generator.choice("01") for _ in range(cycles)) for _ in chains]
 
     build = args.build
-    os.makedirs(build, exist_ok=True)
     models = args.models if args.models is not None else sorted(glob.glob("models/fakeram*.sv"))
-    sources = cell_models.prepare(args.netlists, build) + models
     bench = os.path.join(build, "scan_bench.sv")
     write_bench(bench, args.top, ports, chains, patterns)
-    output = cell_models.compile_and_run(sources + [bench], "scan_bench", build, args.timeout, "scan")
+    if args.simulator == "verilator":
+        gate = glob.glob("models/ICGx1_ASAP7_75t_R.sv")
+        if not gate:
+            fail("models/ICGx1_ASAP7_75t_R.sv not found")
+        sources = cell_models.prepare_verilator(args.netlists, build) + models + gate
+        blocks = {cell for cell, instance, pins in top["instances"] if cell in modules}
+        output = cell_models.verilate_and_run(sources + [bench], "scan_bench", build, args.timeout, "scan",
+                                              args.threads, blocks)
+    else:
+        sources = cell_models.prepare(args.netlists, build) + models
+        output = cell_models.compile_and_run(sources + [bench], "scan_bench", build, args.timeout, "scan")
 
     observed = {}
     for line in output:
         fields = line.split()
         if fields[:1] == ["OBSERVED"] and len(fields) == 3:
             observed[int(fields[1])] = fields[2][::-1]
-        elif line.strip() and not re.search(r": \$finish called at \d+", line):
+        elif line.strip() and not FINISH_LINE.search(line):
             fail(f"unparsed simulator line: {line}")
     if len(observed) != len(chains):
         fail("the simulation did not report every chain")
@@ -287,9 +364,12 @@ def main():
         errors = sum(1 for want, have in zip(expected, got) if want != have)
         verdict = "pass" if errors == 0 else "FAIL"
         failed |= errors > 0
-        print(f"{verdict}  {chain['name']:12s} {chain['in']} to {chain['out']}, {length} flops "
-              f"({chain['traced']}): {len(expected) - errors} of {len(expected)} bits out as expected")
-    print(f"SCAN {'FAIL' if failed else 'PASS'}  {len(chains)} chains shifted with scan_en and test_mode at 1")
+        report(f"{verdict}  {chain['name']:12s} {chain['in']} to {chain['out']}, {length} flops "
+               f"({chain['traced']}): {len(expected) - errors} of {len(expected)} bits out as expected")
+    lengths = [chain["length"] for chain in chains]
+    report(f"SCAN {'FAIL' if failed else 'PASS'}  {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, "
+           f"{listed} in all, shifted for {cycles} cycles with scan_en and test_mode at 1 ({args.simulator})")
+    write_summary()
     sys.exit(1 if failed else 0)
 
 

@@ -80,6 +80,12 @@ foreach names $ordered {
     set x [expr {$track_offset + ceil(($x - $track_offset) / $track_pitch) * $track_pitch}]
 }
 
-# Clock pin on M6 at the centre of the south edge, for the top's M7 trunk
-place_pin -pin_name core_clk -layer $clock_layer -location [list $clock_x 0] \
-    -pin_size {0.192 0.064} -force_to_die_boundary
+# Clock pin on M6 at the centre of the south edge, for the top's M7 trunk.
+# M6 runs east-west, so forcing the pin to the die boundary would move it to
+# the corner of the east edge. It is placed by its centre instead, with its
+# lower side on the die edge. The router cannot leave a pin by the M6 track
+# on the die edge (y 0.016, DRT-0255), so the pin is two tracks tall and
+# holds the next one (y 0.080).
+set clock_height 0.128
+place_pin -pin_name core_clk -layer $clock_layer -location [list $clock_x [expr {$clock_height / 2.0}]] \
+    -pin_size [list 0.192 $clock_height]

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # Run with openroad on a copy of the placed lane (BAD_ODB). Expected failures:
 # macro/pins_inward on the first window way, pins/south_edge for feed_valid,
-# layers/max_routing from floorplan_bad.mk.
+# layers/max_routing from floorplan_bad.mk, and scan/chain_ends with
+# scan/flops_on_chains from a chain cut at one scan flop.
 
 read_db $::env(BAD_ODB)
 set block [ord::get_db_block]
@@ -30,5 +31,13 @@ set x [$box xMin]
 set top [$die yMax]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer $x [expr {$top - 240}] [expr {$x + 24}] $top
+
+# One scan flop taken off its chain
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        [$inst findITerm SI] disconnect
+        break
+    }
+}
 
 write_db $::env(BAD_ODB)

@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------------
+# backend.mk  Clock tree, routing, layout and views of each level
+# ----------------------------------------------------------------------------
+# Included by the Makefile after its level rules (orfs, SETTINGS,
+# CONSTRAINTS, PLATFORM_DONT_USE and FORCE come from there).
+
+DONT_USE_cts   = $(PLATFORM_DONT_USE)
+DONT_USE_route = $(PLATFORM_DONT_USE)
+DONT_USE_final = $(PLATFORM_DONT_USE)
+
+# Repair from the tree on sees the slow and the fast corner. The views take
+# one corner a session instead, so CORNERS is given here, not in common.mk.
+# BACKEND_ORFS_ARGS passes further ORFS settings to these stages only.
+BACKEND_CORNERS    = slow fast
+BACKEND_ORFS_ARGS ?=
+BACKEND_ARGS       = CORNERS="$(BACKEND_CORNERS)" $(BACKEND_ORFS_ARGS)
+
+# Views: name, flow corner
+VIEW_CORNERS := SS:WC TT:TC FF:BC
+
+# The top's layout takes in the lane's
+FINAL_LAYOUTS_$(LANE) =
+FINAL_LAYOUTS_$(TOP)  = $(BUILD)/$(LANE)/6_final.gds
+
+# ============================================================================
+# Stages
+# ============================================================================
+# As in the Makefile's level rules: each stage hashes its inputs, then runs
+# its ORFS steps into BUILD/LEVEL/. Global routing is a stage of its own, so
+# that detailed routing starts only on a routing without overflow.
+define backend_rules
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-views
+$(1)-cts:          $(BUILD)/$(1)/4_cts.odb
+$(1)-global-route: $(BUILD)/$(1)/5_1_grt.odb
+$(1)-route:        $(BUILD)/$(1)/5_route.odb
+$(1)-final:        $(BUILD)/$(1)/6_final.gds
+$(1)-views:        $(BUILD)/$(1)/views/$(1).spef
+
+$(BUILD)/$(1)/inputs/cts: $(BUILD)/$(1)/3_place.odb FORCE
+	flow/stamp.sh $$@ "$$(DONT_USE_cts) $$(BACKEND_CORNERS) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.sdc \
+	    $$(call SETTINGS,$(1)) $$(call CONSTRAINTS,$(1)) flow/$(1)/clock.tcl flow/cts_post.tcl
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/inputs/cts
+	$$(call orfs,$(1),cts) $$(BACKEND_ARGS) do-4_1_cts do-4_cts
+
+$(BUILD)/$(1)/inputs/global-route: $(BUILD)/$(1)/4_cts.odb FORCE
+	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/4_cts.sdc \
+	    $$(call SETTINGS,$(1)) flow/route_global.tcl
+
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/inputs/global-route
+	$$(call orfs,$(1),route) $$(BACKEND_ARGS) do-5_1_grt
+
+$(BUILD)/$(1)/inputs/route: $(BUILD)/$(1)/5_1_grt.odb FORCE
+	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.sdc \
+	    $$(call SETTINGS,$(1))
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/inputs/route
+	$$(call orfs,$(1),route) $$(BACKEND_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BUILD)/$(1)/inputs/final: $(BUILD)/$(1)/5_route.odb $(FINAL_LAYOUTS_$(1)) FORCE
+	flow/stamp.sh $$@ "$$(DONT_USE_final) $$(BACKEND_CORNERS) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.sdc \
+	    $$(call SETTINGS,$(1)) flow/route_final.tcl $(FINAL_LAYOUTS_$(1))
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/inputs/final
+	$$(call orfs,$(1),final) $$(BACKEND_ARGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.gds
+
+# One session a corner, from an SDC without drivers (SDC_VIEW=abstract)
+$(BUILD)/$(1)/inputs/views: $(BUILD)/$(1)/6_final.gds FORCE
+	flow/stamp.sh $$@ "$$(VIEW_CORNERS)" $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.v \
+	    flow/abstract.tcl $$(call CONSTRAINTS,$(1))
+
+$(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/inputs/views
+	for pair in $$(VIEW_CORNERS); do \
+	    $$(call orfs,$(1),final) run CORNER=$$$${pair#*:} RUN_SCRIPT=$(PROJECT)/flow/abstract.tcl \
+	        RUN_LOG_NAME_STEM=views_$$$${pair%:*} SDC_MODE=func SDC_VIEW=abstract \
+	        ABSTRACT_ODB=$(BUILD_PATH)/$(1)/6_final.odb ABSTRACT_DIR=$(BUILD_PATH)/$(1)/views ABSTRACT_CORNER=$$$${pair%:*} || exit 1; \
+	done
+	cp $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/views/$(1).v
+	cp $(BUILD)/$(1)/6_final.spef $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))

@@ -1,0 +1,190 @@
+# ----------------------------------------------------------------------------
+# cts_post.tcl  SRAM clock pins, trunk rule and repair after the tree
+# ----------------------------------------------------------------------------
+
+# Cells of a clock tree by master name: buffers keep the net's function,
+# inverters and gates change it
+set ::tree_buffers {^(BUF|HB)}
+set ::tree_cells   {^(BUF|HB|INV|ICG)}
+
+# Nets of the tree below a clock net, through the cells that match
+proc clock_tree_nets {net cells} {
+    set found [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![regexp $cells [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                lappend found {*}[clock_tree_nets [$output getNet] $cells]
+            }
+        }
+    }
+    return $found
+}
+
+# A leaf net clocks at least one register or block
+proc is_clock_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && ![regexp $::tree_cells [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc driver_location {net} {
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+        return [lrange [$driver getAvgXY] 1 2]
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [$box xCenter] [$box yCenter]]
+}
+
+set block [ord::get_db_block]
+set roots {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend roots [$block findNet [get_full_name $source]]
+    }
+}
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+# clock.tcl took them off the tree. Each joins the leaf net, among the
+# buffered copies of its own clock net (never past a gate), whose driver is nearest. Where that
+# is far, the SRAM gets a leaf buffer of its own beside its pin, fed like the
+# nearest leaf buffer, so that it keeps the registers' latency.
+set dbu          [$block getDbUnitsPerMicron]
+set leaf_reach   [expr {20 * $dbu}]
+if {![info exists ::macro_clock_pins]} {
+    set ::macro_clock_pins {}
+}
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] valid x y
+
+    set leaves {}
+    foreach net [clock_tree_nets [$block findNet $net_name] $::tree_buffers] {
+        if {[is_clock_leaf $net]} {
+            lappend leaves $net
+        }
+    }
+    if {![llength $leaves]} {
+        set leaves [list [$block findNet $net_name]]
+    }
+
+    set nearest ""
+    set best 1e30
+    foreach net $leaves {
+        lassign [driver_location $net] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $net
+        }
+    }
+
+    set driver [net_driver $nearest]
+    if {$best <= $leaf_reach || $driver eq ""} {
+        $iterm connect $nearest
+        puts [format "cts_post.tcl: %s/%s on %s, driver %.1f um away" $inst_name $pin_name \
+            [$nearest getName] [expr {$best / double($dbu)}]]
+        continue
+    }
+
+    set leaf_buffer [$driver getInst]
+    set parent ""
+    foreach term [$leaf_buffer getITerms] {
+        if {[$term getIoType] eq "INPUT" && [$term getNet] ne "NULL"} {
+            set parent [$term getNet]
+        }
+    }
+    set buffer_name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $buffer_name]
+    set output [odb::dbNet_create $block "${buffer_name}_out"]
+    $output setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach term [$buffer getITerms] {
+        switch [$term getIoType] {
+            INPUT  { $term connect $parent }
+            OUTPUT { $term connect $output }
+        }
+    }
+    $iterm connect $output
+    puts [format "cts_post.tcl: %s/%s on its own %s from %s, nearest leaf driver %.1f um away" $inst_name $pin_name \
+        [[$leaf_buffer getMaster] getName] [$parent getName] [expr {$best / double($dbu)}]]
+}
+
+# ============================================================================
+# Repair against the built tree
+# ============================================================================
+# The SDC is read again so that the port budgets count from the tree's mean
+# arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+# ============================================================================
+# Trunk rule
+# ============================================================================
+# Nets that clock no register (root, gate inputs, upper buffer levels) take
+# double width and spacing on the two top routing layers, where global
+# routing keeps them (route_global.tcl). A net on a block pin keeps the
+# default rule: the lane's clock pin lies on the die edge, where a wire of
+# double width cannot reach it (DRT-0255).
+set tech       [ord::get_db_tech]
+set top_level  [$block getMaxRoutingLayer]
+set trunk_low  [[$tech findRoutingLayer [expr {$top_level - 1}]] getName]
+set trunk_high [[$tech findRoutingLayer $top_level] getName]
+create_ndr -name clock_trunk \
+    -width   [list $trunk_low *2 $trunk_high *2] \
+    -spacing [list $trunk_low *2 $trunk_high *2]
+
+set trunk  0
+set leaves 0
+set pins   0
+foreach root $roots {
+    foreach net [lsort -unique [clock_tree_nets $root $::tree_cells]] {
+        if {[is_clock_leaf $net]} {
+            incr leaves
+        } elseif {[llength [$net getBTerms]]} {
+            incr pins
+        } else {
+            $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+            incr trunk
+        }
+    }
+}
+puts "cts_post.tcl: clock_trunk rule on $trunk trunk nets, default rule on $pins pin nets and $leaves leaf nets"
+
+# Figures of the tree after repair
+foreach scene [sta::scenes] {
+    report_clock_latency -scenes $scene
+    report_clock_skew -setup -scenes $scene
+    report_clock_skew -hold -scenes $scene
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
