@@ -41,6 +41,8 @@ module backref_queue (
   logic [DEPTH-1:0] stage_valid;
 
   logic [6:0]  count;
+  logic [6:0]  count_up;
+  logic [6:0]  count_down;
   logic        pop_ok;
   logic [8:0]  push_length;
   logic [12:0] bound_dest;
@@ -48,6 +50,8 @@ module backref_queue (
 
   assign pop_ok      = pop && stage_valid[DEPTH-1];
   assign push_length = push_end[8:0] - push_dest[8:0];
+  assign count_up    = count + 7'd1;
+  assign count_down  = count - 7'd1;
   assign full        = count[6];
   assign empty       = (count == 7'd0);
 
@@ -101,7 +105,12 @@ module backref_queue (
       if (pop_ok) begin
         refq_tag <= refq_tag + 6'd1;
       end
-      count <= count + {6'd0, push} - {6'd0, pop_ok};
+      // both neighbours come from the register, and the late push only selects
+      if (push && !pop_ok) begin
+        count <= count_up;
+      end else if (pop_ok && !push) begin
+        count <= count_down;
+      end
     end
   end
 

@@ -41,6 +41,8 @@ module dfa_engine #(
   output logic                       dfa_busy
 );
 
+  import carry_tree::*;
+
   // Row that maps every state to itself
   localparam logic [63:0] IDENTITY_ROW = 64'hFEDC_BA98_7654_3210;
 
@@ -255,7 +257,7 @@ module dfa_engine #(
 
   // A final chunk with no byte left still takes one cycle that carries only
   // the restart and the records (zero length, error, or late final)
-  assign at_end     = final_q && (position[13:1] >= pair_count);
+  assign at_end     = final_q && !below({3'b000, position[13:1]}, {3'b000, pair_count});
   assign last_pair  = at_end || (final_q && (position[13:1] == pair_last));
   assign second_out = at_end || (last_pair && length_odd);
   assign pair_ready = at_end || (buffer_count != 2'd0);

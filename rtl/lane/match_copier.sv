@@ -87,8 +87,12 @@ module match_copier (
   // ==========================================================================
   logic [13:0] accept_pos;
   logic [13:0] accept_room;
+  logic [13:0] accept_end;
   logic [8:0]  token_bytes;
   logic [8:0]  token_take;
+  logic [14:0] room_left;
+  logic [13:0] pos_after;
+  logic        room_short;
   logic        token_accept;
   logic        token_keep;
 
@@ -114,10 +118,16 @@ module match_copier (
   end
 
   // Bytes past the chunk length are dropped, so the window never wraps
-  assign token_take   = (accept_room < {5'd0, token_bytes}) ? accept_room[8:0] : token_bytes;
+  // The position add and the room subtract run side by side, and the
+  // borrow of the subtract selects the clamped result. A clamped token ends
+  // at the chunk's end, because position plus room stays equal to it.
+  assign room_left    = {1'b0, accept_room} - {6'd0, token_bytes};
+  assign room_short   = room_left[14];
+  assign pos_after    = accept_pos + {5'd0, token_bytes};
+  assign token_take   = room_short ? accept_room[8:0] : token_bytes;
   assign tok_ready    = chunk_open && (fifo_count != 2'd2);
   assign token_accept = tok_valid && tok_ready;
-  assign token_keep   = (token_take != 9'd0) || (tok_kind == KIND_END);
+  assign token_keep   = ((accept_room != 14'd0) && (token_bytes != 9'd0)) || (tok_kind == KIND_END);
   assign fifo_push    = token_accept && token_keep;
 
   always_ff @(posedge clk) begin
@@ -127,6 +137,7 @@ module match_copier (
       chunk_reach      <= 3'd0;
       accept_pos       <= 14'd0;
       accept_room      <= 14'd0;
+      accept_end       <= 14'd0;
       fifo_head        <= 1'b0;
       fifo_tail        <= 1'b0;
       fifo_count       <= 2'd0;
@@ -136,13 +147,14 @@ module match_copier (
       chunk_reach      <= start_reach;
       accept_pos       <= 14'd0;
       accept_room      <= start_len;
+      accept_end       <= start_len;
       fifo_head        <= 1'b0;
       fifo_tail        <= 1'b0;
       fifo_count       <= 2'd0;
     end else begin
       if (token_accept) begin
-        accept_pos  <= accept_pos + {5'd0, token_take};
-        accept_room <= accept_room - {5'd0, token_take};
+        accept_pos  <= room_short ? accept_end : pos_after;
+        accept_room <= room_short ? 14'd0 : room_left[13:0];
         if (tok_kind == KIND_END) begin
           chunk_open <= 1'b0;
         end
@@ -159,7 +171,7 @@ module match_copier (
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo_kind[fifo_tail]    <= (token_take == 9'd1) && (tok_kind == KIND_PAIR) ? KIND_LITERAL : tok_kind;
+      fifo_kind[fifo_tail]    <= (accept_room == 14'd1) && (tok_kind == KIND_PAIR) ? KIND_LITERAL : tok_kind;
       fifo_payload[fifo_tail] <= (tok_kind == KIND_COPY) ? tok_distance : tok_lit;
       fifo_bytes[fifo_tail]   <= token_take;
       fifo_error[fifo_tail]   <= tok_error;

@@ -56,18 +56,7 @@ module packet_decoder #(
     MODE_HOLD
   } mode_t;
 
-  // value + 1 is value ^ step_mask(value). The mask is registered with the
-  // seq, because synthesis makes a 16-bit increment a ripple chain.
-  function automatic logic [15:0] step_mask(input logic [15:0] value);
-    logic [15:0] mask;
-    mask = {value[14:0], 1'b1};
-    for (int step = 1; step < 16; step = 2 * step) begin
-      for (int index = 15; index >= step; index--) begin
-        mask[index] = mask[index] & mask[index-step];
-      end
-    end
-    return mask;
-  endfunction
+  import carry_tree::*;
 
   mode_t       mode;
   logic [7:0]  remaining;

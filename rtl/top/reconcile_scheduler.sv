@@ -42,6 +42,8 @@ module reconcile_scheduler #(
   input  logic [7:0][63:0] response_data
 );
 
+  import carry_tree::*;
+
   localparam int SLOT_BITS = $clog2(CHUNK_DEPTH);
 
   // Cycles from a granted read to its word in the response register
@@ -54,33 +56,6 @@ module reconcile_scheduler #(
   // most of a cycle at 16 bits once placed. Comparisons are therefore written
   // as carry trees without a sum, and increments keep their carry mask in a
   // register, so that only the XOR follows it.
-
-  // value + 1 is value ^ step_mask(value)
-  function automatic logic [15:0] step_mask(input logic [15:0] value);
-    logic [15:0] mask;
-    mask = {value[14:0], 1'b1};
-    for (int step = 1; step < 16; step = 2 * step) begin
-      for (int index = 15; index >= step; index--) begin
-        mask[index] = mask[index] & mask[index-step];
-      end
-    end
-    return mask;
-  endfunction
-
-  // unsigned a < b
-  function automatic logic below(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] less;
-    logic [15:0] same;
-    less = ~a & b;
-    same = ~(a ^ b);
-    for (int step = 1; step < 16; step = 2 * step) begin
-      for (int index = 0; index < 16; index += 2 * step) begin
-        less[index] = less[index+step] | (same[index+step] & less[index]);
-        same[index] = same[index+step] & same[index];
-      end
-    end
-    return less[0];
-  endfunction
 
   // {a - b < 8, (a - b)[2:0]} in modulo 2^16 order, the upper bits of a
   // compared with those of b and of b + 8
