@@ -104,13 +104,15 @@ module dfa_engine #(
   logic [13:0]  next_pair_rounded;
   logic [13:0]  next_pair_before;
 
-  // Before the chunk is final only whole written words are read
+  // Before the chunk is final only whole written words are read. The pair
+  // counts follow the scan status through the handover select, so their
+  // increments and decrements are carry trees (x - 1 is x ^ step_mask(~x)).
   assign limit_rounded      = scan_final ? scan_limit + 14'd7 : scan_limit;
-  assign pair_rounded       = scan_len + 14'd1;
-  assign pair_before        = scan_len - 14'd1;
+  assign pair_rounded       = 14'({2'b00, scan_len} ^ step_mask({2'b00, scan_len}));
+  assign pair_before        = 14'({2'b00, scan_len} ^ step_mask({2'b11, ~scan_len}));
   assign next_limit_rounded = scan_next_final ? scan_next_limit + 14'd7 : scan_next_limit;
-  assign next_pair_rounded  = scan_next_len + 14'd1;
-  assign next_pair_before   = scan_next_len - 14'd1;
+  assign next_pair_rounded  = 14'({2'b00, scan_next_len} ^ step_mask({2'b00, scan_next_len}));
+  assign next_pair_before   = 14'({2'b00, scan_next_len} ^ step_mask({2'b11, ~scan_next_len}));
 
   // The back end moves the next chunk into the scan position one edge after
   // scan_done, so in the cycle of the last pair and the scan_done cycle the
