@@ -306,6 +306,45 @@ item [expr {$strap_layers eq [dict get $target supply_layers]}] layers/power_str
 # ============================================================================
 # Scan chains
 # ============================================================================
+# The next flop on a chain: the first scan input reached from a net through
+# buffers and inverters only, searched breadth first, since repair may share
+# a buffer tree between the chain and the functional fanout. Also says
+# whether a scan_out port hangs on that tree.
+proc scan_next_flop {net seen} {
+    set nets [list $net]
+    set visited {}
+    set reaches_out 0
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set following {}
+        foreach current $nets {
+            if {[dict exists $visited [$current getName]]} continue
+            dict set visited [$current getName] 1
+            foreach bterm [$current getBTerms] {
+                if {[string match scan_out* [$bterm getName]]} {
+                    set reaches_out 1
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[dict exists $seen [$inst getName]]} continue
+                set master [[$inst getMaster] getName]
+                if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* $master]} {
+                    return [list $inst $reaches_out]
+                }
+                if {[regexp {^(BUF|INV|HB)} $master]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend following $output
+                    }
+                }
+            }
+        }
+        set nets $following
+    }
+    return [list NULL $reaches_out]
+}
+
 set scan_flops 0
 set plain_flops 0
 foreach inst $cells {
@@ -335,38 +374,27 @@ if {$scan_flops == 0} {
         set seen {}
         set reaches_out 0
         while {$net ne "NULL"} {
-            set next "NULL"
             foreach bterm_out [$net getBTerms] {
                 if {[string match scan_out* [$bterm_out getName]]} {
                     set reaches_out 1
                 }
             }
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[dict exists $seen [$inst getName]]} continue
-                if {[[$iterm getMTerm] getName] eq "SI"} {
-                    dict set seen [$inst getName] 1
-                    incr length
-                    set clock_net [[$inst findITerm CLK] getNet]
-                    if {$clock_net ne "NULL"} {
-                        dict set clocks [$clock_net getName] 1
-                    }
-                    set output [$inst findITerm QN]
-                    if {$output eq "NULL"} {
-                        set output [$inst findITerm Q]
-                    }
-                    set next [$output getNet]
-                    break
-                }
-                if {[regexp {^(BUF|INV|HB)} $master]} {
-                    dict set seen [$inst getName] 1
-                    set next [[$inst findITerm Y] getNet]
-                    break
-                }
+            lassign [scan_next_flop $net $seen] flop reaches
+            if {$reaches} {
+                set reaches_out 1
             }
-            set net $next
+            if {$flop eq "NULL"} break
+            dict set seen [$flop getName] 1
+            incr length
+            set clock_net [[$flop findITerm CLK] getNet]
+            if {$clock_net ne "NULL"} {
+                dict set clocks [$clock_net getName] 1
+            }
+            set output [$flop findITerm QN]
+            if {$output eq "NULL"} {
+                set output [$flop findITerm Q]
+            }
+            set net [$output getNet]
         }
         incr chained $length
         set longest [expr {max($longest, $length)}]

@@ -19,16 +19,25 @@ set track_pitch  0.048
 set pin_pitch    [expr {3 * $track_pitch}]
 set group_gap    1.2
 
+# Each chain's input and output stand together between the data groups,
+# in chain order from west to east, because the flow stitches chain k over
+# the k-th strip of the lane and ends it near the south edge.
 set groups {
-    {scan_in*}
+    {scan_in\[0\] scan_out\[0\]}
     {fill_*}
+    {scan_in\[1\] scan_out\[1\]}
     {bank_*}
+    {scan_in\[2\] scan_out\[2\]}
     {core_rst_n test_mode scan_en}
+    {scan_in\[3\] scan_out\[3\]}
     {feed_*}
+    {scan_in\[4\] scan_out\[4\]}
     {chunk_*}
+    {scan_in\[5\] scan_out\[5\]}
     {refq_*}
+    {scan_in\[6\] scan_out\[6\]}
     {summary_*}
-    {scan_out*}
+    {scan_in\[7\] scan_out\[7\]}
 }
 
 # Ports of each group, in bit order
@@ -39,7 +48,7 @@ foreach group $groups {
     foreach pattern $group {
         foreach bterm [$block getBTerms] {
             set name [$bterm getName]
-            if {[string match $pattern $name] && $name ni $placed} {
+            if {($pattern eq $name || [string match $pattern $name]) && $name ni $placed} {
                 lappend names $name
             }
         }
