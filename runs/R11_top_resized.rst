@@ -1,0 +1,61 @@
+.. ----------------------------------------------------------------------------
+.. R11_top_resized.rst  Top placement on the 836 x 418 um outline
+.. ----------------------------------------------------------------------------
+
+===================================
+R11 and R13 Top on the Resized Lane
+===================================
+
+R11 placed the top of commit d3488b1 on the 836.352 x 418.176 um outline
+that follows from the 182.016 um lane, with the lane's abstract from R10
+(``make deflate_scanner-place THREADS=5``). The first attempt read a lane
+Liberty view that carried 4.8 to 28 ns of clock-tree insertion, because
+``write_timing_model`` counts the unbuffered gated branches of a placed lane
+as clock network::
+
+   timing_type : max_clock_tree_path;  values("28352.67969")
+   -4781.00 -3640.00   macro clock tree delay
+   wns max -4553.48
+
+Views of a placed lane now keep an ideal clock pin (the clock tree path arcs
+are written as zero), and views of a lane with its tree keep the real
+insertion. The top's floorplan and placement stages now also follow the
+content of the lane views, which the first rerun did not, so it kept the old
+placement. The corrected run read::
+
+   detailed place report_wns    wns max -284.65
+   timing func   core_clk   setup WNS -284.6 ps
+   timing func   fabric_clk setup WNS 49.5 ps
+
+The worst core paths were in the reconcile scheduler: the delayed byte
+counts, the source search offset, the chunk start offsets and the frontier
+increment. Synthesis maps every adder and comparator of the top to a ripple
+chain of half and full adders, about 1.0 to 1.3 ns for 16 bits after
+placement, and it flattens a written carry select or prefix tree back into
+that chain. Comparisons written as AND-OR carry functions without a sum
+survive.
+
+The fix (commit e95061a) writes the scheduler's comparisons as carry-tree
+functions (each shown equal to the arithmetic form by a Yosys ``sat`` proof
+while the change was made), keeps the carry mask of every 16-bit increment in
+a register so that only an XOR follows it, registers the frontier's lane
+compare and final flag, replaces the per-chunk history by running byte totals
+summed over two cycles, and looks up a copy's source chunk in one cycle
+instead of one chunk a cycle. The packet decoder's expected sequence number
+and the stitcher's oldest lane (now one-hot) follow the same pattern. The
+crossbar's nine-cycle latency and the release rule are unchanged.
+
+.. table:: Top placement before and after the scheduler changes
+
+   ========================  ==============  ==============
+   Figure                    R11 (d3488b1)   R13 (e95061a)
+   ========================  ==============  ==============
+   WNS core_clk, ps          -284.6          see runs.rst
+   WNS fabric_clk, ps        +49.5           see runs.rst
+   ========================  ==============  ==============
+
+The frontier now advances at most once every four cycles (three before). The
+fill wait compares the written bytes with the copy's end in full width,
+which differs from the old word compare only for a copy past byte 8,191.
+The system bench passed with 16.00 bytes a cycle. Not run: clock tree,
+routing, hold at FF.
