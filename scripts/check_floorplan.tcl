@@ -314,7 +314,7 @@ proc scan_next_flop {net seen} {
     set nets [list $net]
     set visited {}
     set reaches_out 0
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set following {}
         foreach current $nets {
             if {[dict exists $visited [$current getName]]} continue
