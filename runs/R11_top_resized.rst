@@ -2,9 +2,9 @@
 .. R11_top_resized.rst  Top placement on the 836 x 418 um outline
 .. ----------------------------------------------------------------------------
 
-===================================
-R11 and R13 Top on the Resized Lane
-===================================
+========================================
+R11, R13 and R20 Top on the Resized Lane
+========================================
 
 R11 placed the top of commit d3488b1 on the 836.352 x 418.176 um outline
 that follows from the 182.016 um lane, with the lane's abstract from R10
@@ -50,12 +50,31 @@ crossbar's nine-cycle latency and the release rule are unchanged.
    ========================  ==============  ==============
    Figure                    R11 (d3488b1)   R13 (e95061a)
    ========================  ==============  ==============
-   WNS core_clk, ps          -284.6          see runs.rst
-   WNS fabric_clk, ps        +49.5           see runs.rst
+   WNS core_clk, ps          -284.6          +32.6
+   WNS fabric_clk, ps        +49.5           +14.5
    ========================  ==============  ==============
 
 The frontier now advances at most once every four cycles (three before). The
 fill wait compares the written bytes with the copy's end in full width,
 which differs from the old word compare only for a copy past byte 8,191.
-The system bench passed with 16.00 bytes a cycle. Not run: clock tree,
-routing, hold at FF.
+The system bench passed with 16.00 bytes a cycle.
+
+R20 placed the top of c920370 with scan: the lane views and chain list come
+from R19, and the top's own flops form four chains of 1,595 on ``core_clk``
+and four of 543 or 544 on ``fabric_clk``; the floorplan check follows all
+8,554 of them. In func mode the placement checks read::
+
+   timing func   core_clk   setup WNS -433.6 ps
+   timing func   fabric_clk setup WNS -16.9 ps
+
+Every functional register-to-register path of the top is within 17 ps. The
+core misses are the scan ports: 31 ``scan_out`` ports at -433.6 ps and 15 lane
+``scan_in`` pins at -101 ps. The lane chains run from the lanes' pins on the
+spine to the top's scan ports on the north and south die edges, up to 400 um,
+and the project gives the scan ports 40% of the core period outside the top
+in func mode as well as in shift mode (a setting of the top's sign-off
+configuration, not of the specification, which asks 4 ns in shift mode
+only). The fabric miss (-16.9 ps) is ``scan_en`` into the stream FIFO's scan
+enables, under the FIFO crossing's bound. Either the scan ports' functional
+budget or their placement must change. Not run: clock tree, routing, hold at
+FF.

@@ -14,18 +14,29 @@ stage does not give.
 
 .. table:: Runs
 
-   ===  =====  =======  ================  =====================  ==========  ====  ========  ===  ===================
-   Run  Level  Commit   Stage reached     WNS, ps                TNS, ps     Hold  Overflow  DRC  Area
-   ===  =====  =======  ================  =====================  ==========  ====  ========  ===  ===================
-   R1   lane   f358e69  synthesis         -                      -           -     -         -    111,780 cells
-   R3   lane   a1178e3  placement         -10.6 (7,496 untimed)  -11.2       -     -         -    87,048 cells, 50.0%
-   R4   top    a1178e3  placement         -848 core, fabric met  -343,610    -     -         -    41,641 cells, 79%
-   R5   lane   7cf2710  placement         -968                   -1,070,414  -     -         -    86,871 cells, 50.0%
-   R6   both   94370d9  signoff function  -                      -           -     -         -    -
-   R7   lane   7f512b8  placement         -272.6                 -17,996     -     -         -    86,509 cells, 50.0%
-   R8   top    618a421  placement         -295 (func mode)       -           -     -         -    on 886 x 443 um
-   R9   lane   618a421  placement (CI)    -596.8                 -           -     -         -    182 um, 51.1%
-   ===  =====  =======  ================  =====================  ==========  ====  ========  ===  ===================
+   ===  =====  =======  =================  ======================  ==========  ====  ========  ===  ===================
+   Run  Level  Commit   Stage reached      WNS, ps                 TNS, ps     Hold  Overflow  DRC  Area
+   ===  =====  =======  =================  ======================  ==========  ====  ========  ===  ===================
+   R1   lane   f358e69  synthesis          -                       -           -     -         -    111,780 cells
+   R3   lane   a1178e3  placement          -10.6 (7,496 untimed)   -11.2       -     -         -    87,048 cells, 50.0%
+   R4   top    a1178e3  placement          -848 core, fabric met   -343,610    -     -         -    41,641 cells, 79%
+   R5   lane   7cf2710  placement          -968                    -1,070,414  -     -         -    86,871 cells, 50.0%
+   R6   both   94370d9  signoff function   -                       -           -     -         -    -
+   R7   lane   7f512b8  placement          -272.6                  -17,996     -     -         -    86,509 cells, 50.0%
+   R8   top    618a421  placement          -295 (func mode)        -           -     -         -    on 886 x 443 um
+   R9   lane   618a421  placement (CI)     -596.8                  -           -     -         -    182 um, 51.1%
+   R10  lane   d3488b1  placement          -240.3                  -10,895     -     -         -    86,509 cells, 50%
+   R11  top    d3488b1  placement          -284.6 core, +49.5 fab  -3,337      -     -         -    836 x 418 um
+   R12  lane   de134e4  placement          -42.4                   -436        -     -         -    88,266 cells, 50.0%
+   R13  top    e95061a  placement          +32.6 core, +14.5 fab   0           -     -         -    43,157 cells, 78%
+   R14  both   e95061a  signoff function   -                       -           -     -         -    -
+   R15  both   d3488b1  scan, placement    -338.0 (lane)           -           -     -         -    54.4%
+   R16  both   d3488b1  lane global route  -290 (repair off)       -           +10   0         -    566,788 um wire
+   R17  lane   8e148a8  placement, scan    -62.5                   -250        -     -         -    55%
+   R18  lane   5f7c862  placement, scan    -70.9                   -231        -     -         -    54%
+   R19  lane   c920370  placement, scan    +3.0                    0           -     -         -    88,209 cells, 54%
+   R20  top    c920370  placement, scan    -433.6 core, -16.9 fab  -6,679      -     -         -    78%
+   ===  =====  =======  =================  ======================  ==========  ====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
 levels: the lane passed every item (98.5% of lines, 97.3% of branches, 29 of
@@ -35,7 +46,15 @@ control mutants. The workload run printed 16.00 bytes a cycle.
 
 R8 is described in the record of R4. R9 used CI's settings (global
 placement without the timing-driven passes) on the resized 182.016 um lane,
-and its floorplan check passed.
+and its floorplan check passed. R10 and R12 are described in the record of
+R10, R11 and R13 in the record of R11, R17 to R19 in the record of R17,
+and R20 in the record of R11.
 
-Not run yet at any level: scan insertion, clock tree, global and detailed
-routing, GDS, hold at FF, power, IR drop and a whole ``signoff`` run.
+R14 ran ``signoff run --only lock,design,bench,mutants`` at both levels on
+e95061a: both passed, the lane with 30 of 30 mutants and 19 of 20 control
+mutants, the top with 26 of 30 and 18 of 20, and the workload printed 16.00
+bytes a cycle with 35.4 s of RTL simulation for the top's twelve runs.
+
+R16's hold figure is the flow's own after the lane's tree (FF, placement
+parasitics). Not run yet at any level: detailed routing, GDS, hold after
+routing, power, IR drop and a whole ``signoff`` run.

@@ -11,64 +11,87 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 `doc/specification.rst`, the ports and packet formats in `doc/interface.rst`
 and the review of the plan in `doc/design_review.rst`.
 
-![Lane after placement (run R9): SRAMs in blue, cell density in grey](runs/images/lane_place.png)
+![Lane after placement with scan (run R19): SRAMs in blue, cell density in grey](runs/images/lane_place.png)
 
-**Status: not signed off.** Both levels are synthesized and placed on their
-floorplans, and both benches pass under `signoff`. No level has scan chains,
-a clock tree, routing or GDS yet, and placed timing misses the core clock by
-up to 295 ps. The figures below come from the runs listed in `runs/runs.rst`,
-each on the commit named there; the newest are from commit 618a421.
+**Status: not signed off.** Both levels are synthesized, scan-stitched and
+placed on their floorplans, and both benches pass under `signoff`. The lane
+has been taken through its clock tree and global routing once; no level is
+detail-routed and there is no GDS yet. The figures below come from the runs
+in `runs/runs.rst`, each on the commit named there; the newest are from
+commit c920370.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with long-life derates, lane (placed, ideal clocks) | 1,176 ps, WNS at least -59 ps at placement | WNS -272.6 ps, TNS -18.0 ns | R7 (7f512b8) |
-| Core clock at SS, top (placed, func mode) | as above | WNS -295 ps | R8 (618a421) |
-| Fabric clock at SS, top (placed) | 1,000 ps | met (minimum period 942 ps) | R4 |
-| Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 (printed to the 0.01 that the port timing resolves) | R6 (94370d9) |
-| Lane cells after synthesis | about 26,000 planned, 78,000 logic cells at most | 86,509 (14,833 flip-flops) | R7 |
-| Top cells after synthesis | about 17,000 planned, 51,000 logic cells at most | 41,641 | R4 |
-| Lane outline and utilization | square, 52% | 182.0 um square, 51.1% | R9 (618a421) |
-| Top outline and channels | 2:1, channels at most 12 um | 836.4 x 418.2 um set, 11.904 um channels; placed so far on 886.3 x 443.1 um | R4, R8 |
-| Lane bench (lock, design, bench, mutants) | pass; 26 of 30 and 14 of 20 mutants | pass; 29 of 30, 19 of 20 | R6 |
-| System bench (lock, design, bench, mutants) | as above | bench passes; 23 of 30, 16 of 20 mutants | R6 |
-| Coverage of lines and branches | 90% (from RTL freeze) | lane 98.5% and 97.3%, top 96.2% and 94.7% | R6 |
-| Hold at FF, core skew, clock transition, IR drop, SLVT share, idle-to-load power, clock-trunk layers, scan shift | the specification's | not measured yet | |
+| Core clock at SS with long-life derates, lane placed, no scan | 1,176 ps, WNS at least -59 ps at placement | WNS -42.4 ps, TNS -0.44 ns | R12 (de134e4) |
+| Same, lane placed with scan | as above | WNS +3.0 ps, TNS 0 | R19 (c920370) |
+| Core and fabric clock at SS, top placed (func mode), no scan | 1,176 ps and 1,000 ps, WNS at least -59 and -50 ps | core +32.6 ps, fabric +14.5 ps | R13 (e95061a) |
+| Same, top placed with scan | as above | core -433.6 ps on the scan ports (functional paths within 17 ps), fabric -16.9 ps | R20 (c920370) |
+| Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 (printed to the 0.01 that the port timing resolves) | R14 (e95061a), CI on c920370 |
+| Lane cells after synthesis | size check: 1.5 x 52,000 = 78,000 | 88,266 (14,833 flip-flops); over the limit | R12 |
+| Top cells after synthesis | size check: 1.5 x 34,000 = 51,000 | 43,157 | R13 |
+| Lane outline and utilization | square, 52% | 182.0 um square; 54% placed with scan | R19 |
+| Top outline and channels | 2:1, channels at most 12 um | 836.4 x 418.2 um, 11.904 um channels | R13 |
+| Scan chains | one clock domain, at most 2,500 flops | lane 8 x 1,867; top 4 x 1,535 core and 4 x 544 fabric; shift simulation passes (placed netlists) | R15, R19 |
+| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 30 of 30, 19 of 20 (29 of 30 in the draw on c920370) | R14, CI |
+| System bench, mutants | as above | pass; 26 of 30, 18 of 20 | R14 |
+| Coverage of lines and branches | 90% (from RTL freeze) | lane 98.5% and 97.3%, top 96.2% and 94.7% (older commit 94370d9) | R6 |
+| Core skew across the hierarchy | 100 ps | about 476 ps after a first top tree (estimate, placement parasitics) | R16 |
+| Hold at FF, clock transition, IR drop, SLVT share, idle-to-load power, clock-trunk layers | the specification's | not measured yet | |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the Murphi models
 of the reconcile protocol and of the fill pipeline (`make model`); the Python
 reference model and generated vectors; the RTL of every unit at full size with
-`DFA_STATES` = 16; the lane and system benches; constraints for both modes
-with the long-life setup; both levels synthesized, floorplanned and placed;
-the project's own checks with their bad inputs; CI.
+`DFA_STATES` = 16; the lane and system benches with their mutant draws;
+constraints for both modes with the long-life setup; scan insertion and
+stitching by location at both levels; both levels synthesized, floorplanned
+and placed; the project's own checks with their bad inputs; CI.
 
 Open:
 
-- Placed timing. The lane misses by up to 273 ps in the bit aligner's
-  look-ahead shifter and the table address loop (R7), and the top by up to
-  295 ps in the fill engine's control adds and compares (R8). The top has
-  not been placed on the resized 836 x 418 um outline yet.
-- Size. The lane is 3.3 times its planned instances (design specification,
-  section 9), so its side is 182.0 um, not 134 um, and the top grows with it.
-  `DFA_STATES` stays 16, because 12 saves only 2% of the lane.
-- The top's mutants: 23 of 30 caught, listed in `tb/pending`.
-- The front and back end groups of the lane run on the root clock (no idle
-  condition yet), so only the DFA and summary groups are gated in the lane.
-- Test mode in capture (`test_mode` high, `scan_en` low) does not run the
-  stream correctly; only scan shift is intended so far.
+- Placed timing with scan. The lane meets its clock (R19, +3.0 ps), with
+  only 3 ps to spare and the table builder's code limits within 20 ps, so the
+  tree and routing may open them again. The top's functional paths are
+  within 17 ps (R20), but its scan ports miss by up to 434 ps in func mode:
+  the lane chains run up to 400 um from the lanes' pins on the spine to the
+  top's scan ports on the north and south edges, and the top's sign-off
+  configuration gives the scan ports 40% of the core period in func mode as
+  well as in shift mode. Hold at SS with ideal clocks misses by 15.6 ps on
+  lane inputs with a zero minimum delay, to be repaired after the tree.
+- Size. The lane synthesizes to 88,266 cells against the 78,000 of the size
+  check (design specification, section 9), so its side is 182.0 um, not
+  134 um, and the top grows with it. `DFA_STATES` stays 16, because 12 saves
+  only 2% of the lane and the pattern capacity of 16 states is a requirement.
+- Clock tree and routing. The lane routes globally without overflow (R16).
+  Its first detailed routing stopped at the clock pin; with the pin two
+  tracks tall on the south edge the router passed it, but violations on M5
+  ("Rect Only") did not fall after two iterations and the run was stopped.
+  Setup repair after the tree is still turned off in these runs. The top's
+  first tree gave about 476 ps of core skew across the hierarchy, and its
+  global routing stopped in pin access on two lane pins.
+- The lane's front and back end groups run on the root clock (no idle
+  condition yet), so only the DFA and summary groups are gated in the lane,
+  and the idle-to-load power target is at risk.
 - Streams with cross-chunk copies run at 0.43 to 0.93 bytes a cycle
   (design specification, section 8.3), and returning segment credits to the
-  host is not implemented (review row DR-18).
+  host is not implemented (review row DR-18). The rate table of section 8.3
+  was measured before the scheduler's last timing changes.
+- The flow's mode gives `scan_en` eight core periods of setup (a multicycle
+  path); it rests on the test protocol, in which `scan_en` changes only with
+  the 10 ns shift clock, and no simulation of a shift-to-capture change
+  checks it.
+- The system bench's twelve runs take about 35 s of RTL simulation on an
+  idle machine, near the 40 s that the test plan allows, and 50 s under a
+  full load (the CI run on c920370).
 - The four-state simulation runs on synthesized netlists only, because Icarus
-  Verilog cannot parse some SystemVerilog forms of the RTL (packed array
-  parameters, streaming concatenation).
+  Verilog cannot parse some SystemVerilog forms of the RTL.
 - The architecture changes after the review (review rows CH-1 to CH-5) have not
   had an outside review.
-- Not started: scan insertion and stitching, clock trees, routing, GDS,
-  hand-off views, `make signoff` and a whole `signoff` run.
+- Not done: detailed routing, GDS, hand-off views from routed databases,
+  `make signoff`, a whole `signoff` run, coverage in CI and RTL freeze.
 
 ## Tools
 
@@ -85,22 +108,25 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's tests, the project checks' self-tests, the
 settings check, `signoff run --only lock,design,bench,mutants` at both levels,
-the lane flow through global and detailed placement with its gates, the lane's abstract,
-the top's synthesis and `signoff run --early` at both levels.
+the lane flow with scan through global and detailed placement with its gates
+and the floorplan check (and its bad case), the lane's abstract, the top's
+synthesis and `signoff run --early` at both levels.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make scanner_lane-place`, `make deflate_scanner-place` | flow stages (`-synth`, `-floorplan`, `-global-place`, `-place`) into `build/LEVEL/` |
-| `make scanner_lane-abstract` | the lane's LEF and Liberty for the top |
+| `make LEVEL-cts`, `-global-route`, `-route`, `-final`, `-views` | the stages after placement (`flow/backend.mk`); not yet run to the end |
+| `make scanner_lane-abstract` | the lane's LEF and Liberty for the top, from its placed database |
 | `make check-floorplan-LEVEL`, `make check-settings` | floorplan, scan and settings targets |
-| `make checks-selftest` and `make checks-*-LEVEL` | the project's own checks (four-state simulation, SLVT share, floorplan figures, clock-trunk layers, power ratio, scan shift) |
+| `make checks-selftest` and `make checks-*-LEVEL` | the project's own checks (four-state simulation, SLVT share, floorplan figures, clock-trunk layers, power ratio, scan shift, flat timing) |
 | `make model` | the Murphi models (outside CI) |
 | `python3 model/gen_vectors.py` | regenerates `tests/cases/` |
 
-`build/` holds every result and may be a link to a cache folder. A stage is
-redone when the content of its inputs changes.
+`build/` holds every result and may be a link to a cache folder; `BUILD=DIR`
+puts a run elsewhere. A stage is redone when the content of its inputs
+changes.
 
 ## Layout
 
@@ -112,7 +138,7 @@ redone when the content of its inputs changes.
 | `tb/` | lane and system benches |
 | `tests/cases/` | generated vectors and the checks' bad inputs |
 | `constraints/` | SDC by level and mode, long-life setup |
-| `flow/` | flow settings, floorplan, pin, power grid and check scripts per level |
+| `flow/` | flow settings, floorplan, pin, power grid, scan, clock and route scripts per level |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `doc/` | specification, interface, review |
