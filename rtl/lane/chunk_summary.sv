@@ -5,6 +5,7 @@ module chunk_summary #(
   parameter int DFA_STATES = 16
 ) (
   input  logic                       clk,
+  input  logic                       pin_clk,
   input  logic                       rst_n,
 
   input  logic                       end_load,
@@ -55,11 +56,13 @@ module chunk_summary #(
   // ==========================================================================
   // Take port
   // ==========================================================================
+  // The pin registers run on the lane's root clock, so that a take opens the
+  // unit's clock gate from a register and never from the pin itself.
   logic                take_q;
   logic [3:0]          state_q;
   logic                take_hit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     if (!rst_n) begin
       take_q  <= 1'b0;
       state_q <= 4'd0;

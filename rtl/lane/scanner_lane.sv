@@ -131,7 +131,7 @@ module scanner_lane #(
   // and back end groups run on the root clock, because neither reports an
   // idle state yet that covers its pipeline and pin registers.
   assign dfa_enable     = !rst_n || scan_avail || pat_valid || dfa_busy;
-  assign summary_enable = !rst_n || summary_take || summary_busy || end_load || record_load;
+  assign summary_enable = !rst_n || summary_busy || end_load || record_load;
 
   clock_gate dfa_gate (
     .clk         (core_clk),
@@ -273,6 +273,7 @@ module scanner_lane #(
     .DFA_STATES (DFA_STATES)
   ) summary (
     .clk               (summary_clk),
+    .pin_clk           (core_clk),
     .rst_n             (rst_n),
     .end_load          (end_load),
     .end_state         (end_state),

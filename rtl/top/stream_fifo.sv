@@ -25,13 +25,20 @@ module stream_fifo #(
 
   logic [WIDTH-1:0] storage [DEPTH];
 
-  logic       write_open;
-  logic [4:0] write_binary;
-  logic [4:0] write_binary_next;
-  logic [4:0] write_gray;
-  logic [4:0] write_gray_next;
-  logic [4:0] read_gray_synced;
-  logic       full_next;
+  logic             write_open;
+  logic             write_accept;
+  logic [4:0]       write_binary;
+  logic [4:0]       write_binary_plus;
+  logic [4:0]       write_binary_next;
+  logic [4:0]       write_gray;
+  logic [4:0]       read_gray_synced;
+  logic [4:0]       full_target;
+  logic             full_if_hold;
+  logic             full_if_write;
+  logic             full_next;
+  logic             store_valid;
+  logic [3:0]       store_index;
+  logic [WIDTH-1:0] store_data;
 
   logic       read_held;
   logic [4:0] read_binary;
@@ -46,29 +53,54 @@ module stream_fifo #(
   // Write side
   // ==========================================================================
   // The port closes in the cycle that the reset reaches this side, so no
-  // transfer is taken while the pointer is held.
+  // transfer is taken while the pointer is held. Both outcomes of the full
+  // compare are formed from registers, so the port's valid only selects one.
   assign write_ready       = write_open & write_rst_n;
-  assign write_enable      = write_valid & write_ready;
-  assign write_binary_next = write_binary + {4'd0, write_enable};
-  assign write_gray_next   = write_binary_next ^ (write_binary_next >> 1);
-  assign full_next         = write_gray_next == {~read_gray_synced[4:3], read_gray_synced[2:0]};
+  assign write_accept      = write_valid & write_ready;
+  assign write_binary_plus = write_binary + 5'd1;
+  assign write_binary_next = write_accept ? write_binary_plus : write_binary;
+  assign full_target       = {~read_gray_synced[4:3], read_gray_synced[2:0]};
+  assign full_if_hold      = (write_binary ^ (write_binary >> 1)) == full_target;
+  assign full_if_write     = (write_binary_plus ^ (write_binary_plus >> 1)) == full_target;
+  assign full_next         = write_accept ? full_if_write : full_if_hold;
 
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
       write_binary <= '0;
-      write_gray   <= '0;
       write_open   <= 1'b0;
     end else begin
       write_binary <= write_binary_next;
-      write_gray   <= write_gray_next;
       write_open   <= ~full_next;
     end
   end
 
+  // An accepted word is registered and enters the storage in the next
+  // cycle, so the port's valid reaches the accept register and the pointer
+  // only, not the enables of every storage word. The pointer that the read
+  // side sees moves with that storage write, one cycle after the accept.
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n) begin
+      store_valid <= 1'b0;
+      write_gray  <= '0;
+    end else begin
+      store_valid <= write_accept;
+      write_gray  <= write_binary ^ (write_binary >> 1);
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_accept) begin
+      store_index <= write_binary[3:0];
+      store_data  <= write_data;
+    end
+  end
+
+  assign write_enable = store_valid;
+
   // storage, clocked only on writes
   always_ff @(posedge storage_clk) begin
-    if (write_enable) begin
-      storage[write_binary[3:0]] <= write_data;
+    if (store_valid) begin
+      storage[store_index] <= store_data;
     end
   end
 
