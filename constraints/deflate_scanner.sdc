@@ -43,12 +43,13 @@ if {$sdc_mode eq "func"} {
     # gates, so timing it as data through the reset tree means nothing.
     set_case_analysis 0 [get_ports test_mode]
 
-    # scan_en reaches every scan flop through its own buffer tree. The tester
-    # changes it only between shift and capture, on the 10 ns shift clock,
-    # so the flow gives its setup eight core periods and keeps hold at the
-    # same edge. Both sign-off modes hold scan_en constant and drop this.
-    set_multicycle_path -setup 8 -from [get_ports scan_en]
-    set_multicycle_path -hold  7 -from [get_ports scan_en]
+    # scan_en reaches every scan flop of both domains through its own buffer
+    # tree. Its setup exists only in shift mode, where the sign-off run times
+    # it against the 10 ns shift clock; functional mode holds it at 0. The
+    # flow therefore drops its setup, which the 1,176 ps core period and the
+    # crossing bounds below would otherwise hold it to, and keeps its hold
+    # check, so that repair still sees the shift paths' hold.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ============================================================================
@@ -81,7 +82,9 @@ set_output_delay {*}$fabric_outside -min 0   $fabric_outputs
 # Scan ports
 # ============================================================================
 # Chains 0 to 67 shift on the core clock (lanes and top core), 68 to 71 on
-# the fabric clock. The tester gives 40% of the period outside in every mode.
+# the fabric clock. The tester gives 40% of the period outside: 4.0 ns of the
+# 10 ns shift period. Functional mode keeps the same share only to anchor the
+# hold checks (see the end of this section).
 set core_outside  [at_mean_arrival core_clk]
 set scan_share    0.40
 set core_scan     [expr {round($scan_share * $core_period)}]
@@ -111,6 +114,25 @@ set_output_delay {*}$fabric_outside -min 0            $fabric_scan_out
 # so they get the core scan budget on the core clock.
 set_input_delay  {*}$core_outside -max $core_scan [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core_outside -min 0          [get_ports {scan_en test_mode}]
+
+# Outside shift mode the scan data ports carry no setup requirement:
+# - No register of the RTL reads a scan_in bit (bits 0 to 63 go to the
+#   lanes' scan_in pins, which the lane's RTL leaves unread). The stitch
+#   after global placement joins scan_in[k] to the scan input (SI) of chain
+#   k's first flop (chains 64 to 71) or to a lane's scan_in pin, behind
+#   which the lane's own stitch does the same (chains 0 to 63). Repair adds
+#   only buffers on those nets. Functional mode holds scan_en at 0 by case
+#   analysis, and an SDFH flop with SE at 0 loads D, so no value launched at
+#   scan_in enters a register's state.
+# - scan_out[k] is the last flop of chain k, which the interface defines
+#   only in shift mode.
+# - The flow's mode leaves scan_en free, but shifting runs only on the
+#   10 ns shift clock, where the sign-off run's shift mode times these paths.
+# Hold stays checked in every mode.
+if {$sdc_mode ne "shift"} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to   [get_ports scan_out*]
+}
 
 # ============================================================================
 # Resets

@@ -40,12 +40,12 @@ if {$sdc_mode eq "func"} {
     # gates, so timing it as data through the reset tree means nothing.
     set_case_analysis 0 [get_ports test_mode]
 
-    # scan_en reaches every scan flop through its own buffer tree. The tester
-    # changes it only between shift and capture, on the 10 ns shift clock,
-    # so the flow gives its setup eight core periods and keeps hold at the
-    # same edge. Both sign-off modes hold scan_en constant and drop this.
-    set_multicycle_path -setup 8 -from [get_ports scan_en]
-    set_multicycle_path -hold  7 -from [get_ports scan_en]
+    # scan_en reaches every scan flop through its own buffer tree. Its setup
+    # exists only in shift mode, where the sign-off run times it against the
+    # 10 ns shift clock; functional mode holds it at 0. The flow therefore
+    # drops its setup, which the 1,176 ps core period would otherwise hold
+    # it to, and keeps its hold check, so that repair still sees it.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ============================================================================

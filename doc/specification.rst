@@ -288,8 +288,14 @@ so a path between the top and a lane runs from a register at one level to a
 register at the other. The top takes 70% of the core period (823 ps) for its
 wire across a lane width and the spine, and the lane keeps 30% (353 ps) for
 its pin buffer and the wire to the pin register. In shift mode the lane's
-split is the same, 7.0 ns outside of 10 ns. The tester gives the scan ports
-40% of the period outside in both modes (470 ps and 4.0 ns).
+split is the same, 7.0 ns outside of 10 ns. The tester gives the top's scan
+ports 40% of the shift period outside (4.0 ns of 10 ns). In functional mode
+``scan_en`` is 0, no scan flop loads its scan input and ``scan_out`` carries
+no defined value, so the top's scan data ports have no setup requirement
+there; their delays (40% of the core period) stand only for the hold
+checks. The flow's own mode, which leaves ``scan_en`` free so that repair
+sees the shift paths' hold, drops the setup of ``scan_en`` and of the scan
+data ports in the same way, since shifting runs only on the shift clock.
 
 6 Floorplan
 ===========

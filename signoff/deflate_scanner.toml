@@ -26,8 +26,10 @@ vars = { MODE = "shift" }
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
-# The fabric ports keep their functional budgets in shift mode, and the scan
-# ports get 40% of the core period in functional mode, as in shift.
+# The fabric ports keep their functional budgets in shift mode. The scan
+# ports' functional delays (40% of the core period, as in shift) anchor only
+# their hold checks: the SDC drops their setup outside shift mode, with its
+# reason there.
 [[timing.port]]
 name      = "stream_*"
 modes     = ["shift"]
