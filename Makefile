@@ -72,14 +72,15 @@ $(BUILD)/$(1)/1_synth.odb: $(BUILD)/$(1)/inputs/synth
 
 $(BUILD)/$(1)/inputs/floorplan: $(BUILD)/$(1)/1_synth.odb FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_floorplan) $$(ORFS_ARGS)" $(BUILD)/$(1)/1_2_yosys.v $(BUILD)/$(1)/1_synth.sdc \
-	    $$(ABSTRACT_$(1)) $$(call SETTINGS,$(1)) $$(wildcard flow/$(1)/*.tcl) flow/scan_swap.tcl
+	    $$(ABSTRACT_$(1)) $$(call SETTINGS,$(1)) flow/$(1)/floorplan.tcl flow/$(1)/io.tcl flow/$(1)/pdn.tcl flow/scan_swap.tcl
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/inputs/floorplan
 	$$(call orfs,$(1),floorplan) do-floorplan
 
 $(BUILD)/$(1)/inputs/global-place: $(BUILD)/$(1)/2_floorplan.odb FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_place) $$(ORFS_ARGS)" $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/2_floorplan.sdc \
-	    $$(ABSTRACT_$(1)) $$(SCAN_CHAINS_$(1)) $$(call SETTINGS,$(1)) flow/scan_stitch.tcl flow/place_connect.tcl
+	    $$(ABSTRACT_$(1)) $$(SCAN_CHAINS_$(1)) $$(call SETTINGS,$(1)) flow/scan_stitch.tcl flow/port_buffers.tcl \
+	    $$(wildcard flow/$(1)/gates.tcl) flow/place_connect.tcl
 
 $(BUILD)/$(1)/3_3_place_gp.odb: $(BUILD)/$(1)/inputs/global-place
 	$$(call orfs,$(1),place) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -198,9 +199,10 @@ SIGNOFF_JOBS ?= 4
 test-model:
 	python3 -m pytest -q model/test_model.py
 
-# Lock, design rules, bench and mutants at one level, in its own folder
+# Lock, design rules, bench, coverage and mutants at one level, in its own
+# folder
 signoff-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-function-$*
 
 # Constraints and taps before routing: the lane on its placed database, the
 # top on its synthesized netlist

@@ -150,16 +150,18 @@ estimate_parasitics -placement
 # Trunk rule
 # ============================================================================
 # Nets that clock no register (root, gate inputs, upper buffer levels) take
-# double width and spacing on the two top routing layers, where global
-# routing keeps them (route_global.tcl). A net on a block pin keeps the
-# default rule: the lane's clock pin lies on the die edge, where a wire of
-# double width cannot reach it (DRT-0255).
+# double spacing on the two top routing layers, where global routing keeps
+# them (route_global.tcl). Their width stays the default: the kit's width
+# tables on M5 to M7 allow only the default width and steps of 0.096 um or
+# more (0.12 on M5, 0.16 on M6 and M7), and with double width the detailed
+# router left thousands of non-rectangular shapes ("Rect Only") on M5 and
+# M6. A net on a block pin keeps the default rule: the lane's clock pin lies
+# on the die edge, where a wider keep-out cannot reach it (DRT-0255).
 set tech       [ord::get_db_tech]
 set top_level  [$block getMaxRoutingLayer]
 set trunk_low  [[$tech findRoutingLayer [expr {$top_level - 1}]] getName]
 set trunk_high [[$tech findRoutingLayer $top_level] getName]
 create_ndr -name clock_trunk \
-    -width   [list $trunk_low *2 $trunk_high *2] \
     -spacing [list $trunk_low *2 $trunk_high *2]
 
 set trunk  0

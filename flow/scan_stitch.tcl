@@ -461,3 +461,12 @@ utl::info FLW 925 "scan_stitch: [llength $lines] chains written to $chain_file"
 
 # Supply pins of the new buffers
 global_connect
+
+# The level's own cell moves after global placement, if it has any
+set level_moves [file join [file dirname [info script]] $design gates.tcl]
+if {[file exists $level_moves]} {
+    source $level_moves
+}
+
+# Pin buffers on port nets that the stitch or the placer left long
+source [file join [file dirname [info script]] port_buffers.tcl]

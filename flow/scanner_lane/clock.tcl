@@ -31,6 +31,38 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "clock.tcl: [llength $::macro_clock_pins] SRAM clock pins taken off the tree"
 
 # ============================================================================
+# Root buffer at the clock pin
+# ============================================================================
+# The pin's outside driver sees one buffer input next to the pin, so that
+# the port net stays short (the placed lane had 90 um of wire on it and a
+# 170 ps transition against the clock limit of 70). The unit group gates
+# already stand beside it (gates.tcl), and the tree builder balances their
+# branches against the root's.
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set clock_pin  [$block findBTerm core_clk]
+set clock_net  [$clock_pin getNet]
+set pin_box    [$clock_pin getBBox]
+set core_box   [$block getCoreArea]
+set root_x     [$pin_box xCenter]
+set root_y     [expr {max([$pin_box yMax], [$core_box yMin]) + round(1.0 * $dbu)}]
+
+set root_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set root_buffer [odb::dbInst_create $block $root_master clock_root_buffer]
+set root_net    [odb::dbNet_create $block core_clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+    $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $clock_net
+[$root_buffer findITerm Y] connect $root_net
+$root_buffer setLocation [expr {$root_x - [$root_master getWidth] / 2}] $root_y
+$root_buffer setPlacementStatus PLACED
+
+puts [format "clock.tcl: clock_root_buffer at %.2f %.2f um drives %d pins" \
+    [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [expr {[llength [$root_net getITerms]] - 1}]]
+
+# ============================================================================
 # Tree
 # ============================================================================
 # The flow builds the tree from CTS_ARGS after this file. The tree's own
