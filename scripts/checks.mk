@@ -93,6 +93,52 @@ checks-selftest-scan:
 	$(call expect_failure,scan_unparsed,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_unparsed.chains $(CHECKS_CASES)/scan_broken.v --build $(SELFTEST)/scan_unparsed,SCAN FAIL)
 
 checks-selftest: checks-selftest-xprop checks-selftest-slvt checks-selftest-figures \
-                 checks-selftest-trunk checks-selftest-power checks-selftest-scan
+                 checks-selftest-trunk checks-selftest-power checks-selftest-scan checks-selftest-flat
 	@echo "checks-selftest: every script fails on its bad input"
 
+# ============================================================================
+# Flat timing across the hierarchy
+# ============================================================================
+# Every lane copy is timed through the lane's own netlist and parasitics, in
+# one sta session for each corner and mode. The skew limit is the
+# specification's core skew across the hierarchy.
+FLAT_STA                     ?= sta -no_init -no_splash -threads 4 -exit
+FLAT_CORNERS                 ?= SS FF
+FLAT_MODES                   ?= func shift
+FLAT_SKEW_LIMIT_PS           := 100
+FLAT_BLOCK_deflate_scanner   := scanner_lane
+FLAT_COPIES_deflate_scanner  := 8
+FLAT_TOP_NETLIST             ?= $(BUILD)/$*/$(CHECKS_FINAL).v
+FLAT_TOP_SPEF                ?= $(BUILD)/$*/$(CHECKS_FINAL).spef
+FLAT_BLOCK_NETLIST           ?= $(BUILD)/$(FLAT_BLOCK_$*)/$(CHECKS_FINAL).v
+FLAT_BLOCK_SPEF              ?= $(BUILD)/$(FLAT_BLOCK_$*)/$(CHECKS_FINAL).spef
+
+.PHONY: checks-selftest-flat
+
+checks-flat-%:
+	@mkdir -p $(CHECKS_BUILD)/flat_timing/$*
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	    for mode in $(FLAT_MODES); do \
+	        log=$(CHECKS_BUILD)/flat_timing/$*/$$corner-$$mode.log; \
+	        FLOW_HOME=$(FLOW_HOME) FLAT_TOP=$* FLAT_BLOCK=$(FLAT_BLOCK_$*) FLAT_COPIES=$(FLAT_COPIES_$*) \
+	        FLAT_SDC=constraints/$*.sdc FLAT_CLOCK=core_clk FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
+	        FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	        FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
+	        FLAT_CORNER=$$corner FLAT_MODE=$$mode $(FLAT_STA) scripts/flat_timing.tcl > $$log 2>&1; \
+	        grep -E "^(pass|FAIL)  " $$log || echo "FAIL  $$corner/$$mode gave no items, see $$log"; \
+	        tail -n 1 $$log | grep -qx "FLAT PASS" || status=1; \
+	    done; \
+	done; \
+	if [ $$status = 0 ]; then echo "FLAT PASS"; else echo "FLAT FAIL"; exit 1; fi
+
+# Two copies of a small block, one behind six extra clock buffers
+FLAT_CASE := FLOW_HOME=$(FLOW_HOME) FLAT_TOP=flat_top FLAT_BLOCK=flat_block FLAT_COPIES=2 \
+             FLAT_SDC=$(CHECKS_CASES)/flat_skewed.sdc FLAT_CLOCK=core_clk FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
+             FLAT_TOP_NETLIST=$(CHECKS_CASES)/flat_skewed_top.v FLAT_TOP_SPEF=$(CHECKS_CASES)/flat_skewed_top.spef \
+             FLAT_BLOCK_NETLIST=$(CHECKS_CASES)/flat_block.v FLAT_BLOCK_SPEF=$(CHECKS_CASES)/flat_block.spef \
+             FLAT_CORNER=SS FLAT_MODE=func
+
+checks-selftest-flat:
+	$(call expect_failure,flat,env $(FLAT_CASE) $(FLAT_STA) scripts/flat_timing.tcl,FLAT FAIL)
+	@grep -q "^FAIL  SS/func/core_clk_skew " $(SELFTEST)/flat.log || { echo "selftest flat: the skew item did not fail"; exit 1; }
