@@ -36,6 +36,10 @@ stage does not give.
    R18  lane   5f7c862  placement, scan    -70.9                   -231        -     -         -    54%
    R19  lane   c920370  placement, scan    +3.0                    0           -     -         -    88,209 cells, 54%
    R20  top    c920370  placement, scan    -433.6 core, -16.9 fab  -6,679      -     -         -    78%
+   R21  top    cdfd252  placement, scan    -5.1 core, -37.8 fab    -2,195      -     -         -    51,341 cells, 78%
+   R22  lane   660660a  placement, scan    -15.7                   -51         -     -         -    88,322 cells, 54%
+   R23  top    660660a  placement, scan    +27.2 core, +56.0 fab   0           -     -         -    52,111 cells, 78%
+   R24  lane   c920370  detailed route     -66.8 (global route)    -1,300      -     0         4    56%
    ===  =====  =======  =================  ======================  ==========  ====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -49,6 +53,13 @@ placement without the timing-driven passes) on the resized 182.016 um lane,
 and its floorplan check passed. R10 and R12 are described in the record of
 R10, R11 and R13 in the record of R11, R17 to R19 in the record of R17,
 and R20 in the record of R11.
+
+R21 placed the top with the scan port constraints of cdfd252 on the RTL of
+c920370 and the lane views of R19 (record R21). R22 and R23 placed both
+levels on 660660a, the top on the views of R22's placed lane (record R22).
+R24 took the R19 lane through the tree, global and detailed routing with the
+trunk rule of 660660a (record R24); its DRC count is the detailed
+router's after its iterations.
 
 R14 ran ``signoff run --only lock,design,bench,mutants`` at both levels on
 e95061a: both passed, the lane with 30 of 30 mutants and 19 of 20 control

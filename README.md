@@ -14,29 +14,29 @@ and the review of the plan in `doc/design_review.rst`.
 ![Lane after placement with scan (run R19): SRAMs in blue, cell density in grey](runs/images/lane_place.png)
 
 **Status: not signed off.** Both levels are synthesized, scan-stitched and
-placed on their floorplans, and both benches pass under `signoff`. The lane
-has been taken through its clock tree and global routing once; no level is
-detail-routed and there is no GDS yet. The figures below come from the runs
-in `runs/runs.rst`, each on the commit named there; the newest are from
-commit c920370.
+placed on their floorplans within the placement bars, and both benches pass
+under `signoff`. The lane has been taken through its clock tree and global
+routing; no level has a finished detailed route and there is no GDS yet. The
+figures below come from the runs in `runs/runs.rst`, each on the commit
+named there; the newest are from commit 660660a.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS with long-life derates, lane placed, no scan | 1,176 ps, WNS at least -59 ps at placement | WNS -42.4 ps, TNS -0.44 ns | R12 (de134e4) |
-| Same, lane placed with scan | as above | WNS +3.0 ps, TNS 0 | R19 (c920370) |
+| Same, lane placed with scan | as above | WNS -15.7 ps, TNS -51 ps | R22 (660660a) |
 | Core and fabric clock at SS, top placed (func mode), no scan | 1,176 ps and 1,000 ps, WNS at least -59 and -50 ps | core +32.6 ps, fabric +14.5 ps | R13 (e95061a) |
-| Same, top placed with scan | as above | core -433.6 ps on the scan ports (functional paths within 17 ps), fabric -16.9 ps | R20 (c920370) |
+| Same, top placed with scan | as above | core +27.2 ps, fabric +56.0 ps | R23 (660660a) |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 (printed to the 0.01 that the port timing resolves) | R14 (e95061a), CI on c920370 |
 | Lane cells after synthesis | size check: 1.5 x 52,000 = 78,000 | 88,266 (14,833 flip-flops); over the limit | R12 |
 | Top cells after synthesis | size check: 1.5 x 34,000 = 51,000 | 43,157 | R13 |
-| Lane outline and utilization | square, 52% | 182.0 um square; 54% placed with scan | R19 |
+| Lane outline and utilization | square, 52% | 182.0 um square; 54% placed with scan | R22 |
 | Top outline and channels | 2:1, channels at most 12 um | 836.4 x 418.2 um, 11.904 um channels | R13 |
-| Scan chains | one clock domain, at most 2,500 flops | lane 8 x 1,867; top 4 x 1,535 core and 4 x 544 fabric; shift simulation passes (placed netlists) | R15, R19 |
-| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 30 of 30, 19 of 20 (29 of 30 in the draw on c920370) | R14, CI |
-| System bench, mutants | as above | pass; 26 of 30, 18 of 20 | R14 |
-| Coverage of lines and branches | 90% (from RTL freeze) | lane 98.5% and 97.3%, top 96.2% and 94.7% (older commit 94370d9) | R6 |
+| Scan chains | one clock domain, at most 2,500 flops | lane 8 x 1,867; top 4 x 1,595 core and 4 x 577 fabric | R22, R23 |
+| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 29 of 30, 19 of 20 | ffe5446 (function runs before R22) |
+| System bench, mutants | as above | pass; 27 of 30, 18 of 20 | ffe5446 (function runs before R22) |
+| Coverage of lines and branches | 90% | both levels pass `signoff`'s coverage item (in CI from 660660a) | ffe5446 |
 | Core skew across the hierarchy | 100 ps | about 476 ps after a first top tree (estimate, placement parasitics) | R16 |
 | Hold at FF, clock transition, IR drop, SLVT share, idle-to-load power, clock-trunk layers | the specification's | not measured yet | |
 
@@ -52,26 +52,23 @@ and placed; the project's own checks with their bad inputs; CI.
 
 Open:
 
-- Placed timing with scan. The lane meets its clock (R19, +3.0 ps), with
-  only 3 ps to spare and the table builder's code limits within 20 ps, so the
-  tree and routing may open them again. The top's functional paths are
-  within 17 ps (R20), but its scan ports miss by up to 434 ps in func mode:
-  the lane chains run up to 400 um from the lanes' pins on the spine to the
-  top's scan ports on the north and south edges, and the top's sign-off
-  configuration gives the scan ports 40% of the core period in func mode as
-  well as in shift mode. Hold at SS with ideal clocks misses by 15.6 ps on
-  lane inputs with a zero minimum delay, to be repaired after the tree.
+- Placed timing with scan is within the placement bars at both levels (R22
+  lane -15.7 ps, R23 top +27.2 and +56.0 ps). The scan data ports and
+  `scan_en` are timed for setup in shift mode only, with the reason in the
+  constraints (R21). The lane's worst paths after its first tree were within
+  10 ps apart from one clock gate enable, which commit ffe5446 removes; the
+  tree and routing of the R22 lane have not finished yet.
 - Size. The lane synthesizes to 88,266 cells against the 78,000 of the size
   check (design specification, section 9), so its side is 182.0 um, not
   134 um, and the top grows with it. `DFA_STATES` stays 16, because 12 saves
   only 2% of the lane and the pattern capacity of 16 states is a requirement.
-- Clock tree and routing. The lane routes globally without overflow (R16).
-  Its first detailed routing stopped at the clock pin; with the pin two
-  tracks tall on the south edge the router passed it, but violations on M5
-  ("Rect Only") did not fall after two iterations and the run was stopped.
-  Setup repair after the tree is still turned off in these runs. The top's
-  first tree gave about 476 ps of core skew across the hierarchy, and its
-  global routing stopped in pin access on two lane pins.
+- Clock tree and routing. The lane routes globally without overflow (R16,
+  R24). The "Rect Only" violations of the first detailed routes came from
+  the trunk's double width, which the kit's width table does not allow; with
+  double spacing alone they are gone, and a detailed route of the R19 lane
+  is under way (R24). The top's first tree gave about 476 ps of core skew
+  across the hierarchy, and its global routing stopped in pin access on two
+  lane pins; neither has been run again.
 - The lane's front and back end groups run on the root clock (no idle
   condition yet), so only the DFA and summary groups are gated in the lane,
   and the idle-to-load power target is at risk.
@@ -79,19 +76,23 @@ Open:
   (design specification, section 8.3), and returning segment credits to the
   host is not implemented (review row DR-18). The rate table of section 8.3
   was measured before the scheduler's last timing changes.
-- The flow's mode gives `scan_en` eight core periods of setup (a multicycle
-  path); it rests on the test protocol, in which `scan_en` changes only with
-  the 10 ns shift clock, and no simulation of a shift-to-capture change
-  checks it.
-- The system bench's twelve runs take about 35 s of RTL simulation on an
-  idle machine, near the 40 s that the test plan allows, and 50 s under a
-  full load (the CI run on c920370).
+- The system bench's runs take about 35 s of RTL simulation on an idle
+  machine, near the 40 s that the test plan allows, and 52 s under a full
+  load (the function run on ffe5446).
+- Mutant survivors without a better test yet: lane 10 (a carry-tree term of
+  the DFA's pair compare) and 103 (the table builder's `want_second`, which
+  changes only the build's cycle count, for which the specification states
+  no bound); top 12 (a crossbar bank compare bit), 26 (an SRAM address bit in
+  one lane), 27 (the copier's `head_bad` reach term), 92 and 95 (header
+  parser and table builder conditions).
 - The four-state simulation runs on synthesized netlists only, because Icarus
   Verilog cannot parse some SystemVerilog forms of the RTL.
 - The architecture changes after the review (review rows CH-1 to CH-5) have not
   had an outside review.
-- Not done: detailed routing, GDS, hand-off views from routed databases,
-  `make signoff`, a whole `signoff` run, coverage in CI and RTL freeze.
+- Not done: a finished detailed route, GDS, hand-off views from routed
+  databases, `make signoff`, a whole `signoff` run, and RTL freeze. The flat
+  timing check (`make checks-flat-deflate_scanner`) has run only on placed
+  netlists, where its figures mean nothing.
 
 ## Tools
 
@@ -107,7 +108,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the project checks' self-tests, the
-settings check, `signoff run --only lock,design,bench,mutants` at both levels,
+settings check, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the lane flow with scan through global and detailed placement with its gates
 and the floorplan check (and its bad case), the lane's abstract, the top's
 synthesis and `signoff run --early` at both levels.
