@@ -59,6 +59,31 @@ foreach iterm [$clock_net getITerms] {
 $root_buffer setLocation [expr {$root_x - [$root_master getWidth] / 2}] $root_y
 $root_buffer setPlacementStatus PLACED
 
+# Each gate drives one buffer beside it, since the tree builder puts a gated
+# branch's first buffer at the middle of its sinks, 60 to 90 um away, and
+# an ICGx1 on that wire gave 226 and 290 ps of clock transition.
+foreach iterm [$root_net getITerms] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set gated_net  [[$gate findITerm GCLK] getNet]
+    set name       "clock_gate_buffer_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"
+    set buffer     [odb::dbInst_create $block $root_master $name]
+    set buffer_net [odb::dbNet_create $block "${name}_out"]
+    $buffer_net setSigType CLOCK
+    foreach load [$gated_net getITerms] {
+        if {[$load getInst] ne $gate} {
+            $load connect $buffer_net
+        }
+    }
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "clock.tcl: [$gate getName] drives $name"
+}
+
 puts [format "clock.tcl: clock_root_buffer at %.2f %.2f um drives %d pins" \
     [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [expr {[llength [$root_net getITerms]] - 1}]]
 
