@@ -143,6 +143,23 @@ set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 
+# Lane stacks: on each side the window ways stand below the transition
+# table, which the stack gap of the floorplan keeps apart
+set stack_top    [dict create west 0.0 east 0.0]
+set stack_bottom [dict create west 1e9 east 1e9]
+if {$level eq "scanner_lane"} {
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+        lassign [box_of $inst] x0 y0 x1 y1
+        set stack_side [expr {($x0 + $x1) / 2.0 < $die_cx ? "west" : "east"}]
+        if {[string match *bank* [$inst getName]]} {
+            dict set stack_top $stack_side [expr {max([dict get $stack_top $stack_side], $y1)}]
+        } else {
+            dict set stack_bottom $stack_side [expr {min([dict get $stack_bottom $stack_side], $y0)}]
+        }
+    }
+}
+
 foreach inst $macros {
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
@@ -177,10 +194,15 @@ foreach inst $macros {
             set flush [expr {abs($x0 - $core_x0) < 0.05 || abs($x1 - $core_x1) < 0.05}]
             item $flush macro/edge/$name "west or east core edge"
             set window [string match *bank* $name]
+            set stack_side [expr {$cx < $die_cx ? "west" : "east"}]
+            set table_y0 [dict get $stack_bottom $stack_side]
+            set window_y1 [dict get $stack_top $stack_side]
             if {$window} {
-                item [expr {$y1 <= 2 * 42.0 + $core_y0 + 0.1}] macro/window_low/$name [format "top at %.1f um" $y1]
+                item [expr {$y1 <= $table_y0 + 0.001}] macro/window_low/$name \
+                    [format "top at %.1f um, transition table from %.1f um" $y1 $table_y0]
             } else {
-                item [expr {$y0 >= 2 * 42.0 + $core_y0 - 0.1}] macro/table_high/$name [format "bottom at %.1f um" $y0]
+                item [expr {$y0 >= $window_y1 - 0.001}] macro/table_high/$name \
+                    [format "bottom at %.1f um, window ways up to %.1f um" $y0 $window_y1]
             }
         } else {
             item [expr {abs($y1 - $core_y1) < 0.05 + 0.048}] macro/north/$name [format "top at %.3f um" $y1]

@@ -58,6 +58,12 @@ proc put {name x y orient} {
 set wide_width  16.720
 set wide_height 42.000
 
+# Stacked SRAMs stand a gap apart: abutted, the upper one's lowest pin lies
+# 36 nm above the lower one's blockage on M4, and the detailed router left a
+# spacing violation at each of the four joins (run R24)
+set stack_gap   0.960
+set stack_pitch [expr {$wide_height + $stack_gap}]
+
 # ============================================================================
 # West and east columns
 # ============================================================================
@@ -66,12 +72,12 @@ set west_x $core_left
 set east_x [expr {floor(($core_right - $wide_width) / 0.048) * 0.048}]
 
 put [lindex $window_ways 0] $west_x $core_bottom MY
-put [lindex $window_ways 1] $west_x [expr {$core_bottom + $wide_height}] MY
+put [lindex $window_ways 1] $west_x [expr {$core_bottom + $stack_pitch}] MY
 put [lindex $window_ways 2] $east_x $core_bottom R0
-put [lindex $window_ways 3] $east_x [expr {$core_bottom + $wide_height}] R0
+put [lindex $window_ways 3] $east_x [expr {$core_bottom + $stack_pitch}] R0
 
-put [lindex $transition 0] $west_x [expr {$core_bottom + 2 * $wide_height}] MY
-put [lindex $transition 1] $east_x [expr {$core_bottom + 2 * $wide_height}] R0
+put [lindex $transition 0] $west_x [expr {$core_bottom + 2 * $stack_pitch}] MY
+put [lindex $transition 1] $east_x [expr {$core_bottom + 2 * $stack_pitch}] R0
 
 # ============================================================================
 # North edge
