@@ -213,6 +213,34 @@ signoff-early-lane:
 signoff-early-top:
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early-$(TOP)
 
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+# Every level from its sources to GDS, the lane and its views first, then
+# the command on each level (the lane's report under build/signoff, where
+# the top's levels check reads it) and the project's own checks on the final
+# databases. The sign-off configurations name files under build/, so this
+# target serves the default BUILD only. The power ratio needs the activity
+# of a workload and an idle run on the final netlist (POWER_LOAD,
+# POWER_IDLE, POWER_SCOPE), which it does not make itself.
+.PHONY: signoff
+signoff:
+	@[ "$(BUILD)" = build ] || { echo "make signoff: the sign-off configurations read build/, not $(BUILD)"; exit 1; }
+	$(MAKE) --no-print-directory $(LANE)-views
+	$(MAKE) --no-print-directory $(TOP)-final
+	status=0; \
+	signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	for level in $(LEVELS); do \
+	    for check in slvt trunk figures scan; do \
+	        $(MAKE) --no-print-directory checks-$$check-$$level || status=1; \
+	    done; \
+	    $(MAKE) --no-print-directory checks-xprop-$$level XPROP_NETLIST=$(BUILD)/$$level/6_final.v || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks-flat-$(TOP) || status=1; \
+	$(MAKE) --no-print-directory checks-power-$(TOP) || status=1; \
+	exit $$status
+
 # The lane through placement and its gates, then its abstract, the top's
 # synthesis and the early sign-off of both levels
 ci-flow:
