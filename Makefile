@@ -12,6 +12,9 @@ LEVELS    := $(LANE) $(TOP)
 SHELL     := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# A stage whose recipe fails loses its target, so that it runs again
+.DELETE_ON_ERROR:
+
 .PHONY: all ci-place check-floorplan check-floorplan-bad sizes clean-flow FORCE
 all: $(LANE)-place
 
@@ -266,6 +269,13 @@ check-settings:
 	    cat $(BUILD)/check_settings_bad.log; echo "check-settings: the bad derates passed"; exit 1; fi
 	@grep -q "^FAIL .*derate 1.07 is easier" $(BUILD)/check_settings_bad.log
 	@echo "check-settings: the bad derates fail as expected"
+
+# Layout picture of a level's routed GDS for runs/images
+.PHONY: picture-final-%
+picture-final-%:
+	mkdir -p runs/images
+	$${PYTHON_EXE:-python3} flow/render_gds.py $(BUILD)/$*/6_final.gds \
+	    runs/images/$$( [ $* = $(LANE) ] && echo lane || echo top )_final.png
 
 # Placement pictures for runs/images, from each level's placed database
 MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_256x32.lef fakeram7_64x28.lef) \

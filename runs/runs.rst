@@ -40,6 +40,7 @@ stage does not give.
    R22  lane   660660a  placement, scan    -15.7                   -51         -     -         -    88,322 cells, 54%
    R23  top    660660a  placement, scan    +27.2 core, +56.0 fab   0           -     -         -    52,111 cells, 78%
    R24  lane   c920370  detailed route     -66.8 (global route)    -1,300      -     0         4    56%
+   R25  lane   3b3099c  GDS, signoff       -8.0 (signoff, SS)      -29.5       +6.4  0         0    56%, 13,078 um2 cells
    ===  =====  =======  =================  ======================  ==========  ====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -59,7 +60,9 @@ c920370 and the lane views of R19 (record R21). R22 and R23 placed both
 levels on 660660a, the top on the views of R22's placed lane (record R22).
 R24 took the R19 lane through the tree, global and detailed routing with the
 trunk rule of 660660a (record R24); its DRC count is the detailed
-router's after its iterations.
+router's after its iterations. R25 took the lane of 3b3099c from synthesis to
+GDS and views and ran ``signoff`` whole on it (record R25); its timing and
+hold figures are the command's, its DRC count the detailed router's.
 
 R14 ran ``signoff run --only lock,design,bench,mutants`` at both levels on
 e95061a: both passed, the lane with 30 of 30 mutants and 19 of 20 control
