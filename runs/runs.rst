@@ -41,6 +41,7 @@ stage does not give.
    R23  top    660660a  placement, scan    +27.2 core, +56.0 fab   0           -     -         -    52,111 cells, 78%
    R24  lane   c920370  detailed route     -66.8 (global route)    -1,300      -     0         4    56%
    R25  lane   3b3099c  GDS, signoff       -8.0 (signoff, SS)      -29.5       +6.4  0         0    56%, 13,078 um2 cells
+   R26  top    660660a  detailed route     -91.4 (global route)    -1,616      -     0         0    78%
    ===  =====  =======  =================  ======================  ==========  ====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -62,7 +63,9 @@ R24 took the R19 lane through the tree, global and detailed routing with the
 trunk rule of 660660a (record R24); its DRC count is the detailed
 router's after its iterations. R25 took the lane of 3b3099c from synthesis to
 GDS and views and ran ``signoff`` whole on it (record R25); its timing and
-hold figures are the command's, its DRC count the detailed router's.
+hold figures are the command's, its DRC count the detailed router's. R26
+took the top of 660660a, with the clock scripts committed beside its record,
+through the tree, global and detailed routing (record R26).
 
 R14 ran ``signoff run --only lock,design,bench,mutants`` at both levels on
 e95061a: both passed, the lane with 30 of 30 mutants and 19 of 20 control

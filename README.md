@@ -11,14 +11,16 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 `doc/specification.rst`, the ports and packet formats in `doc/interface.rst`
 and the review of the plan in `doc/design_review.rst`.
 
-![Lane after placement with scan (run R19): SRAMs in blue, cell density in grey](runs/images/lane_place.png)
+![Lane routed (run R25): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
 
 **Status: not signed off.** Both levels are synthesized, scan-stitched and
 placed on their floorplans within the placement bars, and both benches pass
-under `signoff`. The lane has been taken through its clock tree and global
-routing; no level has a finished detailed route and there is no GDS yet. The
-figures below come from the runs in `runs/runs.rst`, each on the commit
-named there; the newest are from commit 660660a.
+under `signoff`. The lane is routed to GDS without a routing violation, and
+`signoff` ran whole on it (R25): 22 items pass, and size, rtl, IR drop, slack
+(-8.0 ps) and electrical (35 slew misses) fail, each listed in
+`signoff/pending`. The top has no routed GDS and no whole `signoff` run yet.
+The figures below come from the runs in `runs/runs.rst`, each on the commit
+named there; the newest are from commit 3b3099c.
 
 ## Targets and results
 
@@ -29,7 +31,11 @@ named there; the newest are from commit 660660a.
 | Core and fabric clock at SS, top placed (func mode), no scan | 1,176 ps and 1,000 ps, WNS at least -59 and -50 ps | core +32.6 ps, fabric +14.5 ps | R13 (e95061a) |
 | Same, top placed with scan | as above | core +27.2 ps, fabric +56.0 ps | R23 (660660a) |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 (printed to the 0.01 that the port timing resolves) | R14 (e95061a), CI on c920370 |
-| Lane cells after synthesis | size check: 1.5 x 52,000 = 78,000 | 88,266 (14,833 flip-flops); over the limit | R12 |
+| Lane routed, sign-off timing (SS and FF, func and shift) | setup and hold at least 0 | setup -8.0 ps (4 endpoints, TNS -29.5 ps), hold +6.4 ps | R25 (3b3099c) |
+| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc and lvs (traced) pass | R25 |
+| Lane data transition | 150 ps at every corner | 35 pins over after routing, worst 175.8 ps | R25 |
+| Lane static IR drop, each rail | 0.5% | 1.45% (VDD), 1.43% (VSS), at the 64x28 SRAM | R25 |
+| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,751 (14,936 flip-flops); over the limit | R25 |
 | Top cells after synthesis | size check: 1.5 x 34,000 = 51,000 | 43,157 | R13 |
 | Lane outline and utilization | square, 52% | 182.0 um square; 54% placed with scan | R22 |
 | Top outline and channels | 2:1, channels at most 12 um | 836.4 x 418.2 um, 11.904 um channels | R13 |
@@ -37,8 +43,9 @@ named there; the newest are from commit 660660a.
 | Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 29 of 30, 19 of 20 | ffe5446 (function runs before R22) |
 | System bench, mutants | as above | pass; 27 of 30, 18 of 20 | ffe5446 (function runs before R22) |
 | Coverage of lines and branches | 90% | both levels pass `signoff`'s coverage item (in CI from 660660a) | ffe5446 |
-| Core skew across the hierarchy | 100 ps | about 476 ps after a first top tree (estimate, placement parasitics) | R16 |
-| Hold at FF, clock transition, IR drop, SLVT share, idle-to-load power, clock-trunk layers | the specification's | not measured yet | |
+| Core skew across the hierarchy | 100 ps | about 476 ps after a first top tree (estimate, placement parasitics); see R26 for the second | R16 |
+| Lane power at SS, workload | - | 55.2 mW (`signoff` power, from the lane bench's activity) | R25 |
+| Top timing after routing, top IR drop, SLVT share, idle-to-load power, clock-trunk layers | the specification's | not measured yet | |
 
 ## What is closed and what is open
 
@@ -52,23 +59,21 @@ and placed; the project's own checks with their bad inputs; CI.
 
 Open:
 
-- Placed timing with scan is within the placement bars at both levels (R22
-  lane -15.7 ps, R23 top +27.2 and +56.0 ps). The scan data ports and
-  `scan_en` are timed for setup in shift mode only, with the reason in the
-  constraints (R21). The lane's worst paths after its first tree were within
-  10 ps apart from one clock gate enable, which commit ffe5446 removes; the
-  tree and routing of the R22 lane have not finished yet.
-- Size. The lane synthesizes to 88,266 cells against the 78,000 of the size
-  check (design specification, section 9), so its side is 182.0 um, not
+- Lane sign-off (R25, `signoff/pending`): setup -8.0 ps and 35 slew misses
+  after routing, for which a repair round on the routed database
+  (`flow/eco.tcl`) is drafted but has not yet run through; the static IR drop
+  (1.45%), for which a grid change measured at 0.33% on a trial copy is not
+  yet in the flow; the `rtl` check, where synthesis leaves the backref
+  queue's `stage_distance` array and the copier's `last` word without RTL
+  register names; and the size check.
+- Size. The lane counts 79,751 cells (buffers and ties aside) against the
+  78,000 of the size check, with 14,936 flip-flops against the plan's 5,100
+  of storage (design specification, section 9), so its side is 182.0 um, not
   134 um, and the top grows with it. `DFA_STATES` stays 16, because 12 saves
   only 2% of the lane and the pattern capacity of 16 states is a requirement.
-- Clock tree and routing. The lane routes globally without overflow (R16,
-  R24). The "Rect Only" violations of the first detailed routes came from
-  the trunk's double width, which the kit's width table does not allow; with
-  double spacing alone they are gone, and a detailed route of the R19 lane
-  is under way (R24). The top's first tree gave about 476 ps of core skew
-  across the hierarchy, and its global routing stopped in pin access on two
-  lane pins; neither has been run again.
+- Top clock tree and routing: see R26. The top's tree, global route and
+  detailed route have run once on lane views from the lane's tree, with the
+  core skew across the hierarchy still about twice the limit.
 - The lane's front and back end groups run on the root clock (no idle
   condition yet), so only the DFA and summary groups are gated in the lane,
   and the idle-to-load power target is at risk.
@@ -89,8 +94,9 @@ Open:
   Verilog cannot parse some SystemVerilog forms of the RTL.
 - The architecture changes after the review (review rows CH-1 to CH-5) have not
   had an outside review.
-- Not done: a finished detailed route, GDS, hand-off views from routed
-  databases, `make signoff`, a whole `signoff` run, and RTL freeze. The flat
+- Not done: the top's GDS and its whole `signoff` run, a run of
+  `make signoff` (the target is written), the own checks on final
+  databases, and RTL freeze. The flat
   timing check (`make checks-flat-deflate_scanner`) has run only on placed
   netlists, where its figures mean nothing.
 
