@@ -65,5 +65,15 @@ paths. A trial of these scripts outside the flow, on the R23 placement, had
 estimated 75 ps; the flow's placement repair and the tree stage's own
 repair moved the registers apart again.
 
-Not run: the top's hand-off views, the project's checks on its layout, and
-its whole ``signoff`` run.
+The final steps (fill, final report with one SPEF, GDS merge with the R25
+lane's GDS) then ran; the final report read::
+
+   wns max -58.86
+   tns max -213.96
+   core_clk period_min = 1234.85 fmax = 809.81
+   fabric_clk period_min = 979.42 fmax = 1021.01
+
+``runs/images/top_final.png`` is drawn from that GDS. A whole ``signoff``
+run of the top was started on it at the end of the session; its result is
+not part of this record. Not run: the top's hand-off views and the project's
+checks on its layout.

@@ -41,7 +41,7 @@ stage does not give.
    R23  top    660660a  placement, scan    +27.2 core, +56.0 fab   0           -     -         -    52,111 cells, 78%
    R24  lane   c920370  detailed route     -66.8 (global route)    -1,300      -     0         4    56%
    R25  lane   3b3099c  GDS, signoff       -8.0 (signoff, SS)      -29.5       +6.4  0         0    56%, 13,078 um2 cells
-   R26  top    660660a  detailed route     -91.4 (global route)    -1,616      -     0         0    78%
+   R26  top    660660a  GDS                -58.9 (final report)    -214        -     0         0    78%
    ===  =====  =======  =================  ======================  ==========  ====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both

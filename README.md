@@ -18,7 +18,9 @@ placed on their floorplans within the placement bars, and both benches pass
 under `signoff`. The lane is routed to GDS without a routing violation, and
 `signoff` ran whole on it (R25): 22 items pass, and size, rtl, IR drop, slack
 (-8.0 ps) and electrical (35 slew misses) fail, each listed in
-`signoff/pending`. The top has no routed GDS and no whole `signoff` run yet.
+`signoff/pending`. The top is routed to GDS with the lanes' layout (R26,
+WNS -58.9 ps in the flow's final report, core skew across the hierarchy
+about 193 ps); its whole `signoff` run has not finished.
 The figures below come from the runs in `runs/runs.rst`, each on the commit
 named there; the newest are from commit 3b3099c.
 
@@ -43,7 +45,8 @@ named there; the newest are from commit 3b3099c.
 | Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 29 of 30, 19 of 20 | ffe5446 (function runs before R22) |
 | System bench, mutants | as above | pass; 27 of 30, 18 of 20 | ffe5446 (function runs before R22) |
 | Coverage of lines and branches | 90% | both levels pass `signoff`'s coverage item (in CI from 660660a) | ffe5446 |
-| Core skew across the hierarchy | 100 ps | about 476 ps after a first top tree (estimate, placement parasitics); see R26 for the second | R16 |
+| Core skew across the hierarchy | 100 ps | about 193 ps with the second top tree (estimate; 476 ps with the first, R16) | R26 |
+| Top routed, flow's final report (one SPEF) | setup at least 0 | WNS -58.9 ps, TNS -214 ps; DRC 0 from the detailed router | R26 |
 | Lane power at SS, workload | - | 55.2 mW (`signoff` power, from the lane bench's activity) | R25 |
 | Top timing after routing, top IR drop, SLVT share, idle-to-load power, clock-trunk layers | the specification's | not measured yet | |
 
@@ -73,7 +76,8 @@ Open:
   only 2% of the lane and the pattern capacity of 16 states is a requirement.
 - Top clock tree and routing: see R26. The top's tree, global route and
   detailed route have run once on lane views from the lane's tree, with the
-  core skew across the hierarchy still about twice the limit.
+  core skew across the hierarchy still about twice the limit, and the gate
+  copies' enables are its worst setup paths (-91.4 ps at global route).
 - The lane's front and back end groups run on the root clock (no idle
   condition yet), so only the DFA and summary groups are gated in the lane,
   and the idle-to-load power target is at risk.
@@ -94,7 +98,7 @@ Open:
   Verilog cannot parse some SystemVerilog forms of the RTL.
 - The architecture changes after the review (review rows CH-1 to CH-5) have not
   had an outside review.
-- Not done: the top's GDS and its whole `signoff` run, a run of
+- Not done: the top's whole `signoff` run, a run of
   `make signoff` (the target is written), the own checks on final
   databases, and RTL freeze. The flat
   timing check (`make checks-flat-deflate_scanner`) has run only on placed
