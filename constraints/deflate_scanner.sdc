@@ -38,10 +38,12 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
-    # The flow's mode leaves scan_en free so that repair sees the shift
-    # paths. test_mode only selects the reset bypass and opens the clock
-    # gates, so timing it as data through the reset tree means nothing.
-    set_case_analysis 0 [get_ports test_mode]
+    # The flow's mode leaves both test inputs free, so that repair sees the
+    # shift paths and buffers the test_mode trees to the reset bypass and
+    # the clock gates' SE pins, which case analysis would leave unrepaired.
+    # test_mode is static in each sign-off mode, so the flow does not time
+    # it. The reset ports' bound below still holds the bypass path.
+    set_false_path -from [get_ports test_mode]
 
     # scan_en reaches every scan flop of both domains through its own buffer
     # tree. Its setup exists only in shift mode, where the sign-off run times

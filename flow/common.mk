@@ -40,6 +40,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT       = 100
 export SKIP_LAST_GASP        = 1
 export HOLD_SLACK_MARGIN     = 10
+# Gate cloning copied a top clock gate without its CLK connection, and the
+# copy's registers then had no clock (CTS stage, top)
+export SKIP_GATE_CLONING     = 1
 export SETUP_SLACK_MARGIN    = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_connect.tcl
