@@ -89,6 +89,7 @@ module deflate_scanner (
   logic               scheduler_clk;
   logic               crossbar_clk;
   logic               reconcile_active;
+  logic               refq_waiting;
   logic [LANES-1:0]       read_valid;
   logic [LANES-1:0][2:0]  read_bank;
   logic [LANES-1:0][9:0]  read_addr;
@@ -292,7 +293,19 @@ module deflate_scanner (
   // ==========================================================================
   // Reconcile scheduler and window crossbar
   // ==========================================================================
-  assign reconcile_active = (results_pending != 8'd0) | disp_valid | (lane_refq_valid != '0);
+  // A lane's queue head comes straight from its pin, from up to a lane width
+  // and the spine away, too late for the gates' enables. It wakes the gates
+  // one cycle later through a register, which the head waits out, since it is
+  // shown until removed.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      refq_waiting <= 1'b0;
+    end else begin
+      refq_waiting <= (lane_refq_valid != '0);
+    end
+  end
+
+  assign reconcile_active = (results_pending != 8'd0) | disp_valid | refq_waiting;
 
   reconcile_scheduler scheduler (
     .core_clk        (scheduler_clk),
