@@ -223,26 +223,34 @@ signoff-early-top:
 # the command on each level (the lane's report under build/signoff, where
 # the top's levels check reads it) and the project's own checks on the final
 # databases. The sign-off configurations name files under build/, so this
-# target serves the default BUILD only. The power ratio needs the activity
-# of a workload and an idle run on the final netlist (POWER_LOAD,
-# POWER_IDLE, POWER_SCOPE), which it does not make itself.
-.PHONY: signoff
+# target serves the default BUILD only. The power ratio reads the activity
+# of the workload and idle runs that checks-power-activity simulates on the
+# final netlists.
+.PHONY: signoff signoff-commands signoff-checks
 signoff:
 	@[ "$(BUILD)" = build ] || { echo "make signoff: the sign-off configurations read build/, not $(BUILD)"; exit 1; }
 	$(MAKE) --no-print-directory $(LANE)-views
 	$(MAKE) --no-print-directory $(TOP)-final
+	$(MAKE) --no-print-directory -k signoff-commands signoff-checks
+
+# The command's runs stand in a recipe of their own, without a sub-make, so
+# that make -n only prints them
+signoff-commands:
 	status=0; \
 	signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
-	for level in $(LEVELS); do \
-	    for check in slvt trunk figures scan; do \
-	        $(MAKE) --no-print-directory checks-$$check-$$level || status=1; \
-	    done; \
-	    $(MAKE) --no-print-directory checks-xprop-$$level XPROP_NETLIST=$(BUILD)/$$level/6_final.v || status=1; \
-	done; \
-	$(MAKE) --no-print-directory checks-flat-$(TOP) || status=1; \
-	$(MAKE) --no-print-directory checks-power-$(TOP) || status=1; \
 	exit $$status
+
+XPROP_FINAL = $(addprefix checks-xprop-final-,$(LEVELS))
+signoff-checks: $(foreach check,slvt trunk figures scan,$(addprefix checks-$(check)-,$(LEVELS))) \
+                $(XPROP_FINAL) checks-flat-$(TOP) checks-power-final-$(TOP)
+
+checks-xprop-final-%:
+	$(MAKE) --no-print-directory checks-xprop-$* XPROP_NETLIST=$(BUILD)/$*/6_final.v
+
+checks-power-final-%:
+	$(MAKE) --no-print-directory checks-power-activity
+	$(MAKE) --no-print-directory checks-power-$*
 
 # The lane through placement and its gates, then its abstract, the top's
 # synthesis and the early sign-off of both levels

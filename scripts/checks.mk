@@ -35,14 +35,40 @@ checks-trunk-%:
 # Power at SS over every Vt, with the SRAMs' views so that the netlist links
 POWER_LIBERTY ?= $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_*.lib*)) \
                  $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x28,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# Workload and idle activity of the top's final netlist with the lane's, one
+# SAIF for each over a window of steady state
+POWER_ACTIVITY_BUILD ?= $(CHECKS_BUILD)/power_activity
+POWER_THREADS        ?= 3
+POWER_TOP_NETLIST    ?= $(BUILD)/deflate_scanner/$(CHECKS_FINAL).v
+POWER_TOP_SPEF       ?= $(BUILD)/deflate_scanner/$(CHECKS_FINAL).spef
+POWER_TOP_SDC        ?= $(BUILD)/deflate_scanner/$(CHECKS_FINAL).sdc
+POWER_LANE_NETLIST   ?= $(BUILD)/scanner_lane/$(CHECKS_FINAL).v
+POWER_LANE_SPEF      ?= $(BUILD)/scanner_lane/$(CHECKS_FINAL).spef
+POWER_LANE_COPIES    := 0 1 2 3 4 5 6 7
+
+.PHONY: checks-power-activity
+checks-power-activity:
+	python3 scripts/power_activity.py $(POWER_TOP_NETLIST) $(POWER_LANE_NETLIST) \
+	    --threads $(POWER_THREADS) --build $(POWER_ACTIVITY_BUILD)
+
+# Each lane copy takes the lane's parasitics under its instance path
+POWER_NETLISTS_deflate_scanner = $(POWER_TOP_NETLIST) $(POWER_LANE_NETLIST)
+POWER_SPEFS_deflate_scanner    = $(POWER_TOP_SPEF) \
+                                 $(foreach copy,$(POWER_LANE_COPIES),'$(POWER_LANE_SPEF)@{lanes[$(copy)].scanner}')
+POWER_SDC_deflate_scanner      = $(POWER_TOP_SDC)
+POWER_SCOPE_deflate_scanner    = power_bench/bench/dut
+POWER_LOAD_deflate_scanner     = $(POWER_ACTIVITY_BUILD)/workload.saif
+POWER_IDLE_deflate_scanner     = $(POWER_ACTIVITY_BUILD)/idle.saif
+
 checks-power-%:
 	python3 scripts/power_ratio.py run --top $* \
-	    --netlist $(or $(POWER_NETLISTS),$(BUILD)/$*/$(CHECKS_FINAL).v) \
-	    --spef $(or $(POWER_SPEFS),$(BUILD)/$*/$(CHECKS_FINAL).spef) \
-	    --sdc $(BUILD)/$*/$(CHECKS_FINAL).sdc --liberty $(POWER_LIBERTY) \
-	    --scope $(or $(POWER_SCOPE),$(error POWER_SCOPE is not set)) \
-	    --load $(or $(POWER_LOAD),$(error POWER_LOAD is not set)) \
-	    --idle $(or $(POWER_IDLE),$(error POWER_IDLE is not set)) \
+	    --netlist $(or $(POWER_NETLISTS),$(POWER_NETLISTS_$*),$(BUILD)/$*/$(CHECKS_FINAL).v) \
+	    --spef $(or $(POWER_SPEFS),$(POWER_SPEFS_$*),$(BUILD)/$*/$(CHECKS_FINAL).spef) \
+	    --sdc $(or $(POWER_SDC),$(POWER_SDC_$*),$(BUILD)/$*/$(CHECKS_FINAL).sdc) --liberty $(POWER_LIBERTY) \
+	    --scope $(or $(POWER_SCOPE),$(POWER_SCOPE_$*),$(error POWER_SCOPE is not set)) \
+	    --load $(or $(POWER_LOAD),$(POWER_LOAD_$*),$(error POWER_LOAD is not set)) \
+	    --idle $(or $(POWER_IDLE),$(POWER_IDLE_$*),$(error POWER_IDLE is not set)) \
 	    --build $(CHECKS_BUILD)/power_ratio/$*
 
 # The top's chains run through the lanes, so its netlist comes with the lane's

@@ -868,6 +868,44 @@ module scanner_tb;
     wait_done("probe after sweep");
   endtask
 
+  // Pattern alone, then no stream for a set number of core cycles, the state in which the idle
+  // power is measured
+  localparam int IDLE_CORE_CYCLES = 4000;
+
+  bit idle_window = 1'b0;
+
+  task automatic run_idle(input int cycles);
+    restart_case   = "";
+    restart_bare   = 0;
+    restart_chunks = 0;
+    restart_gate   = 1'b0;
+    #(random_fraction() * core_period);
+    apply_reset(BOTH, RESET_LONG_CYCLES);
+
+    make_pattern();
+    add_pattern();
+    traffic_name = "idle pattern";
+    wait_done(traffic_name);
+
+    idle_window = 1'b1;
+    repeat (cycles) begin
+      @(posedge core_clk);
+    end
+    idle_window = 1'b0;
+    $display("IDLE %0d core cycles without stream, pattern of %0d states loaded, core cycle %0d",
+             cycles, pattern_states, core_cycle);
+  endtask
+
+  always @(posedge fabric_clk) begin
+    if (idle_window) begin
+      if ($isunknown({result_valid, result_data})) begin
+        fail($sformatf("idle: result port unknown (valid %b data %h)", result_valid, result_data));
+      end else if (result_valid) begin
+        fail($sformatf("idle: record %h (%s) without stream", result_data, record_text(result_data)));
+      end
+    end
+  end
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -942,6 +980,10 @@ module scanner_tb;
         run_probe(1, 2, BOTH, RESET_MIN_CYCLES);
         sweep_transfers();
         run_test_mode();
+      end
+
+      "idle": begin
+        run_idle(IDLE_CORE_CYCLES);
       end
 
       default: begin
