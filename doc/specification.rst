@@ -279,6 +279,12 @@ one per lane unit group next to the lane's clock pin, and one per top unit.
 With a pattern loaded and no stream, only the roots, the FIFO write sides and
 the wake logic are clocked.
 
+The scheduler and crossbar gates wake one core cycle after a lane shows a
+queue head, through a flip-flop beside the spine centre. The lanes'
+``refq_valid`` pins lie up to a lane width and the spine away from the gate
+copies, too far for a combinational enable. A head is shown until it is
+removed, so the later wake costs one cycle and loses no entry.
+
 5.6 Port Budgets
 ----------------
 
@@ -296,6 +302,8 @@ there; their delays (40% of the core period) stand only for the hold
 checks. The flow's own mode, which leaves ``scan_en`` free so that repair
 sees the shift paths' hold, drops the setup of ``scan_en`` and of the scan
 data ports in the same way, since shifting runs only on the shift clock.
+That mode also leaves ``test_mode`` free and untimed, so that repair buffers
+its nets to the clock gates and the reset bypass.
 
 6 Floorplan
 ===========
