@@ -246,7 +246,7 @@ signoff-checks: $(foreach check,slvt trunk figures scan,$(addprefix checks-$(che
                 $(XPROP_FINAL) checks-flat-$(TOP) checks-power-final-$(TOP)
 
 checks-xprop-final-%:
-	$(MAKE) --no-print-directory checks-xprop-$* XPROP_NETLIST=$(BUILD)/$*/6_final.v
+	$(MAKE) --no-print-directory checks-xprop-$* XPROP_NETLIST="$(SCAN_NETLISTS_$*)"
 
 checks-power-final-%:
 	$(MAKE) --no-print-directory checks-power-activity

@@ -3,12 +3,13 @@
 # ----------------------------------------------------------------------------
 # Run as: FIGURES_ODB=X.odb FIGURES_REPORT=X.txt openroad -no_init -exit scripts/floorplan_figures.tcl
 
-# Planned figures of the specification, in um and percent
+# Planned figures of the specification (top sizes with the 182.016 um lane),
+# in um and percent
 set utilization_target    52.0
 set utilization_tolerance 6.0
 set channel_max           12.0
-set spine_planned         54.0
-set west_planned          60.0
+set spine_planned         54.144
+set west_planned          60.672
 set plan_tolerance        0.5
 set lanes_planned         8
 

@@ -152,51 +152,9 @@ int main(int argc, char** argv) {
 # ============================================================================
 # Build
 # ============================================================================
-# Verilator declines an instance that has the name of a net in its module,
-# which the flow gives to a clock buffer and the net it drives. The copy
-# renames the net, so that the instance names in the activity file stay
-# those of the netlist.
-def rename_nets(path):
-    text = open(path).read()
-    parts = []
-    last = 0
-    renamed = 0
-    for module in re.finditer(r"\bmodule\s+(\S+?)\s*\(.*?\)\s*;(.*?)\bendmodule\b", text, re.S):
-        body = module.group(2)
-        wires = set(re.findall(r"^\s*wire\s+(?:\[[^\]]*\]\s*)?(\S+)\s*;", body, re.M))
-        ports = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\S+)\s*;", body, re.M))
-        instances = {name for _, name in re.findall(r"^\s*(\S+)\s+(\S+)\s*\(", body, re.M)}
-        if ports & instances:
-            fail(f"{path}: module {module.group(1)} has instances named like ports {sorted(ports & instances)[:4]}")
-        clashes = wires & instances
-        if not clashes:
-            continue
-        names = {name: f"{name}__net" for name in clashes}
-        taken = [name for name in names.values() if name in wires]
-        if taken:
-            fail(f"{path}: module {module.group(1)} already has nets {taken[:4]}")
-        alternatives = "|".join(re.escape(name) for name in sorted(clashes, key=len, reverse=True))
-        body = re.sub(rf"(?<=[\s(,{{])({alternatives})(?=[\s),}};\[])", lambda match: names[match.group(1)], body)
-        reverse = {new: old for old, new in names.items()}
-        alternatives = "|".join(re.escape(name) for name in sorted(reverse, key=len, reverse=True))
-        body = re.sub(rf"^(\s*\S+\s+)({alternatives})(\s*\()", lambda match: match.group(1) + reverse[match.group(2)] + match.group(3),
-                      body, flags=re.M)
-        parts += [text[last:module.start(2)], body]
-        last = module.end(2)
-        renamed += len(clashes)
-    if renamed:
-        with open(path, "w") as out:
-            out.write("".join(parts) + text[last:])
-    return renamed
-
-
 def build(args, modules):
     build_dir = args.build
     netlists = cell_models.prepare_verilator(args.netlists, build_dir)
-    for path in netlists[1:]:
-        renamed = rename_nets(path)
-        if renamed:
-            print(f"activity build  {renamed} nets of {path} renamed from their driver's instance name")
 
     models = sorted(glob.glob(os.path.join(PROJECT, "models", "*.sv")))
     if not any(os.path.basename(model) == "ICGx1_ASAP7_75t_R.sv" for model in models):
