@@ -42,6 +42,8 @@ stage does not give.
    R24  lane   c920370  detailed route     -66.8 (global route)    -1,300      -     0         4    56%
    R25  lane   3b3099c  GDS, signoff       -8.0 (signoff, SS)      -29.5       +6.4  0         0    56%, 13,078 um2 cells
    R26  top    660660a  GDS                -58.9 (final report)    -214        -     0         0    78%
+   R27  lane   5432b42  GDS, signoff       +17.3 (signoff, SS)     0           +5.6  0         0    56%, 13,071 um2 cells
+   R27  top    9308af6  GDS, signoff       +26.7 (final report)    0           -     0         0    78%
    ===  =====  =======  =================  ======================  ==========  ====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -65,7 +67,11 @@ router's after its iterations. R25 took the lane of 3b3099c from synthesis to
 GDS and views and ran ``signoff`` whole on it (record R25); its timing and
 hold figures are the command's, its DRC count the detailed router's. R26
 took the top of 660660a, with the clock scripts committed beside its record,
-through the tree, global and detailed routing (record R26).
+through the tree, global and detailed routing (record R26). R27 built both
+levels from synthesis to GDS in a clean clone and ran ``signoff`` whole on
+each (record R27). The lane's timing figures are the command's, the top's
+are from the flow's final report, and the top's sign-off figures are in
+the record.
 
 R14 ran ``signoff run --only lock,design,bench,mutants`` at both levels on
 e95061a: both passed, the lane with 30 of 30 mutants and 19 of 20 control
@@ -73,5 +79,4 @@ mutants, the top with 26 of 30 and 18 of 20, and the workload printed 16.00
 bytes a cycle with 35.4 s of RTL simulation for the top's twelve runs.
 
 R16's hold figure is the flow's own after the lane's tree (FF, placement
-parasitics). Not run yet at any level: detailed routing, GDS, hold after
-routing, power, IR drop and a whole ``signoff`` run.
+parasitics).

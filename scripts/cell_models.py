@@ -226,9 +226,12 @@ def verilate_and_run(sources, top, build, timeout, log_name, threads, blocks=())
         config = os.path.join(build, f"{log_name}_blocks.vlt")
         with open(config, "w") as out:
             out.write("`verilator_config\n")
-            out.writelines(f'no_inline -module "{name}"\n' for name in sorted(blocks))
+            out.writelines(f'hier_block -module "{name}"\n' for name in sorted(blocks))
         sources = [config] + sources
-    command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", top,
+    # Each block is built once as a hierarchical block, which keeps a top with
+    # eight lane copies within a few GB
+    hierarchy = ["--hierarchical"] if blocks else []
+    command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", top] + hierarchy + [
                "-Mdir", objects, "-o", log_name, "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-LATCH", "-Wno-COMBDLY",
                "-Wno-TIMESCALEMOD"] + sources

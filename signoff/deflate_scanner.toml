@@ -89,6 +89,29 @@ from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own domain and carried into the other"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["resets.core_merged_n", "resets.fabric_stretched_q"]
+reason = "each domain's held reset, carried into the other domain through three stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["stream_buffer.write_gray", "stream_buffer.read_gray", "stream_buffer.read_binary[4]",
+          "result_buffer.write_gray", "result_buffer.read_gray"]
+gated_by = ["resets.core_merged_n", "resets.fabric_merged_n"]
+reason = "FIFO pointers in Gray code, three stages, cleared by the receiving domain's reset; synthesis merges a Gray pointer's top bit with the binary count's"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["stream_buffer.storage", "result_buffer.storage"]
+reason = "FIFO words, read only once the write pointer has crossed into the read domain"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan data into the lanes' chains, which functional mode never loads since scan_en is held at 0"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -11,44 +11,49 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 `doc/specification.rst`, the ports and packet formats in `doc/interface.rst`
 and the review of the plan in `doc/design_review.rst`.
 
-![Lane routed (run R25): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
+![Lane routed (run R27): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
 
-**Status: not signed off.** Both levels are synthesized, scan-stitched and
-placed on their floorplans within the placement bars, and both benches pass
-under `signoff`. The lane is routed to GDS without a routing violation, and
-`signoff` ran whole on it (R25): 22 items pass, and size, rtl, IR drop, slack
-(-8.0 ps) and electrical (35 slew misses) fail, each listed in
-`signoff/pending`. The top is routed to GDS with the lanes' layout (R26,
-WNS -58.9 ps in the flow's final report, core skew across the hierarchy
-about 193 ps); its whole `signoff` run has not finished.
-The figures below come from the runs in `runs/runs.rst`, each on the commit
-named there; the newest are from commit 3b3099c.
+**Status: not signed off.** Both levels are routed to GDS from one build of
+the flow (run R27), and `signoff` has run whole on each. The lane passes 24
+items (setup +17.3 ps, hold +5.6 ps, no slew miss, IR drop 0.36%) and stays
+open on size, rtl and three clock pins over the clock slew limit at TT. The
+top's run is described in `runs/R27_signoff_both.rst` and its failing items
+stand in `signoff/pending`. RTL freeze is declared at commit 9308af6 (see
+below). The figures below come from the runs in `runs/runs.rst`, each on
+the commit named there; the newest are from commits 5432b42 (lane) and
+9308af6 (top), with the final-stage net names of 5ba2169.
 
 ## Targets and results
 
+The table gives each target with the run that measured it.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with long-life derates, lane placed, no scan | 1,176 ps, WNS at least -59 ps at placement | WNS -42.4 ps, TNS -0.44 ns | R12 (de134e4) |
-| Same, lane placed with scan | as above | WNS -15.7 ps, TNS -51 ps | R22 (660660a) |
-| Core and fabric clock at SS, top placed (func mode), no scan | 1,176 ps and 1,000 ps, WNS at least -59 and -50 ps | core +32.6 ps, fabric +14.5 ps | R13 (e95061a) |
-| Same, top placed with scan | as above | core +27.2 ps, fabric +56.0 ps | R23 (660660a) |
-| Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 (printed to the 0.01 that the port timing resolves) | R14 (e95061a), CI on c920370 |
-| Lane routed, sign-off timing (SS and FF, func and shift) | setup and hold at least 0 | setup -8.0 ps (4 endpoints, TNS -29.5 ps), hold +6.4 ps | R25 (3b3099c) |
-| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc and lvs (traced) pass | R25 |
-| Lane data transition | 150 ps at every corner | 35 pins over after routing, worst 175.8 ps | R25 |
-| Lane static IR drop, each rail | 0.5% | 1.45% (VDD), 1.43% (VSS), at the 64x28 SRAM | R25 |
-| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,751 (14,936 flip-flops); over the limit | R25 |
-| Top cells after synthesis | size check: 1.5 x 34,000 = 51,000 | 43,157 | R13 |
-| Lane outline and utilization | square, 52% | 182.0 um square; 54% placed with scan | R22 |
-| Top outline and channels | 2:1, channels at most 12 um | 836.4 x 418.2 um, 11.904 um channels | R13 |
-| Scan chains | one clock domain, at most 2,500 flops | lane 8 x 1,867; top 4 x 1,595 core and 4 x 577 fabric | R22, R23 |
-| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 29 of 30, 19 of 20 | ffe5446 (function runs before R22) |
-| System bench, mutants | as above | pass; 27 of 30, 18 of 20 | ffe5446 (function runs before R22) |
-| Coverage of lines and branches | 90% | both levels pass `signoff`'s coverage item (in CI from 660660a) | ffe5446 |
-| Core skew across the hierarchy | 100 ps | about 193 ps with the second top tree (estimate; 476 ps with the first, R16) | R26 |
-| Top routed, flow's final report (one SPEF) | setup at least 0 | WNS -58.9 ps, TNS -214 ps; DRC 0 from the detailed router | R26 |
-| Lane power at SS, workload | - | 55.2 mW (`signoff` power, from the lane bench's activity) | R25 |
-| Top timing after routing, top IR drop, SLVT share, idle-to-load power, clock-trunk layers | the specification's | not measured yet | |
+| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps, WNS at least -59 ps at placement | WNS -13.9 ps, TNS -36.9 ps | R27 (5432b42) |
+| Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | core WNS -21.1 ps, TNS -48.1 ps | R27 (9308af6) |
+| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +17.3 ps, hold +5.6 ps | R27 |
+| Lane data transition | 150 ps at every corner | 0 pins over, worst 135.4 ps | R27 |
+| Lane clock transition | the command's 60 ps at TT | 3 of 14,936 clock pins at 62.8 ps | R27 |
+| Lane static IR drop, each rail | 0.5% | 0.357% (VDD), 0.329% (VSS) | R27 |
+| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc and lvs (traced) pass | R27 |
+| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,751 (14,936 flip-flops); over the limit | R27 |
+| Lane power at SS, workload | - | 55.2 mW (`signoff` power, lane bench's activity) | R27 |
+| Top routed, flow's final report (one SPEF) | setup at least 0 | WNS +26.7 ps, TNS 0; DRC 0 from the detailed router | R27 |
+| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup passes; hold -6.3 ps at FF on 12 of 19,366 endpoints | R27 |
+| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | 8 data pins over (worst 163.9 ps); one clock pin at 91.1 ps | R27 |
+| Top static IR drop, each rail | 1.5% | 0.32% (VDD), 0.31% (VSS), fed over the 42 M9 pin shapes of each rail (no bump map given to `signoff`) | R27 |
+| Core skew across the hierarchy (flat timing, `checks-flat`) | 100 ps | 108.5 ps at SS (func), 102.8 ps (shift), 63.1 and 55.5 ps at FF; flat hold -13.1 ps at FF (func) | R27 |
+| Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | `signoff` bench, 9308af6 |
+| Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R27 |
+| Lane outline and utilization | square, 52% | 182.016 um square; 55.2% routed (`checks-figures`) | R27 |
+| SLVT share | 32% of cells | lane 0.43%, top 0.38% (`checks-slvt`) | R27 |
+| Scan chains | one clock domain, at most 2,500 flops | 72 chains of 577 to 1,867 flops (lane 8 x 1,867, top 4 x 1,595 core and 4 x 577 fabric), all shifted through the final netlists (`checks-scan`) | R27 |
+| Control outputs after reset, four-state | none unknown | final netlists: lane 9 of 9, top 2 of 2 known (`checks-xprop`) | R27 |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 24 of 116 trunk nets and top 38 of 232 with segments off those layers (`checks-trunk`) | R27 |
+| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 29 of 30, 19 of 20 | R27 |
+| System bench, mutants | as above | pass; 27 of 30, 18 of 20 | 9308af6 (function run) |
+| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R27), top 96.5% and 94.5% (function run on 9308af6); in CI | R27 |
+| Idle-to-load standard-cell power | 15% | not measured (see below) | |
 
 ## What is closed and what is open
 
@@ -57,52 +62,54 @@ of the reconcile protocol and of the fill pipeline (`make model`); the Python
 reference model and generated vectors; the RTL of every unit at full size with
 `DFA_STATES` = 16; the lane and system benches with their mutant draws;
 constraints for both modes with the long-life setup; scan insertion and
-stitching by location at both levels; both levels synthesized, floorplanned
-and placed; the project's own checks with their bad inputs; CI.
+stitching by location at both levels; both levels from synthesis to GDS in
+one build; the whole `signoff` runs of both levels; the project's own checks
+with their bad inputs; CI.
+
+RTL freeze is declared at commit 9308af6. The last RTL change before it
+registered the wake of the top's scheduler and crossbar gates (the tree
+report of R27's first top run, -160.8 ps at the gate copies' enables). A
+later RTL change names its reason.
 
 Open:
 
-- Lane sign-off (R25, `signoff/pending`): setup -8.0 ps and 35 slew misses
-  after routing, for which a repair round on the routed database
-  (`flow/eco.tcl`) is drafted but has not yet run through; the static IR drop
-  (1.45%), for which a grid change measured at 0.33% on a trial copy is not
-  yet in the flow; the `rtl` check, where synthesis leaves the backref
+- Lane (`signoff/pending`): the size check (79,751 cells against 78,000,
+  with 14,936 flip-flops against the plan's 5,100 of storage, design
+  specification, section 9), the `rtl` check (synthesis leaves the backref
   queue's `stage_distance` array and the copier's `last` word without RTL
-  register names; and the size check.
-- Size. The lane counts 79,751 cells (buffers and ties aside) against the
-  78,000 of the size check, with 14,936 flip-flops against the plan's 5,100
-  of storage (design specification, section 9), so its side is 182.0 um, not
-  134 um, and the top grows with it. `DFA_STATES` stays 16, because 12 saves
-  only 2% of the lane and the pattern capacity of 16 states is a requirement.
-- Top clock tree and routing: see R26. The top's tree, global route and
-  detailed route have run once on lane views from the lane's tree, with the
-  core skew across the hierarchy still about twice the limit, and the gate
-  copies' enables are its worst setup paths (-91.4 ps at global route).
+  register names), and three clock pins at 62.8 ps against the command's
+  60 ps at TT.
+- Top: the items in `signoff/pending` from R27.
+- Clock trunk layers: the router leaves short segments of trunk nets below
+  the trunk layers (up to 5 um in the lane), and the top's four lane taps
+  cross the spine on M5 or M3 instead of M7.
+- The idle-to-load power ratio. The system bench has the idle test and
+  `make checks-power-activity` simulates the final netlists, but the
+  gate-level build of the whole top needs about 15 GB, and it did not run
+  beside the sign-off runs in R27. A Verilator build with the lane as a
+  hierarchical block stays small but stops in its SAIF writer (an assertion
+  in `verilated_saif_c.cpp`).
 - The lane's front and back end groups run on the root clock (no idle
-  condition yet), so only the DFA and summary groups are gated in the lane,
-  and the idle-to-load power target is at risk.
+  condition yet), so the idle-to-load target is at risk.
+- A repair round on the routed database: a script was tried once on R25's
+  lane and repaired setup and slew, but it routes every net again (63
+  minutes) and does not touch clock nets, so it is not in the flow.
+- `make signoff` has not run from a clean checkout in one go. R27 ran its
+  parts (the level targets, both `signoff` runs and the checks) one by one
+  in a clean clone.
 - Streams with cross-chunk copies run at 0.43 to 0.93 bytes a cycle
   (design specification, section 8.3), and returning segment credits to the
-  host is not implemented (review row DR-18). The rate table of section 8.3
-  was measured before the scheduler's last timing changes.
-- The system bench's runs take about 35 s of RTL simulation on an idle
-  machine, near the 40 s that the test plan allows, and 52 s under a full
-  load (the function run on ffe5446).
+  host is not implemented (review row DR-18).
+- The system bench's runs take about 47 s under load, over the 40 s that the
+  test plan allows.
 - Mutant survivors without a better test yet: lane 10 (a carry-tree term of
   the DFA's pair compare) and 103 (the table builder's `want_second`, which
   changes only the build's cycle count, for which the specification states
   no bound); top 12 (a crossbar bank compare bit), 26 (an SRAM address bit in
   one lane), 27 (the copier's `head_bad` reach term), 92 and 95 (header
   parser and table builder conditions).
-- The four-state simulation runs on synthesized netlists only, because Icarus
-  Verilog cannot parse some SystemVerilog forms of the RTL.
 - The architecture changes after the review (review rows CH-1 to CH-5) have not
   had an outside review.
-- Not done: the top's whole `signoff` run, a run of
-  `make signoff` (the target is written), the own checks on final
-  databases, and RTL freeze. The flat
-  timing check (`make checks-flat-deflate_scanner`) has run only on placed
-  netlists, where its figures mean nothing.
 
 ## Tools
 
