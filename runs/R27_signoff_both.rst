@@ -124,3 +124,74 @@ and only the final stage ran again (the lane's final stage too, since the
 top's final stage takes in its GDS; its database came out the same, its
 GDS differs in the stream's time stamps). The second whole run is the
 top's record.
+
+.. table:: Top sign-off items that fail (second whole run)
+
+   ===========  ================================================================
+   Item         The command's line
+   ===========  ================================================================
+   slack        hold/func/FF -6.3 ps, ``scheduler.frontier_mask[2]`` to
+                ``scheduler.span_next[26]`` (SI); 12 of 19,366 endpoints
+   electrical   slew at SS: 8 pins over, worst ``place40377/A`` 163.9 ps
+   clocks       slew at TT 91.1 ps (at most 60), ``feed_credit[2]`` CLK; 1 of
+                8,689 pins
+   crossings    3,158 crossings with no [[crossing]] entry
+   ===========  ================================================================
+
+Passed in the same run: lock, size, design, structure, placement, equiv,
+grid, parasitics, corners, coverage, macros, bench, constrained,
+exceptions, sdc, power, gatesim, ir (0.32% and 0.31%, fed over the top's
+M9 pin shapes, since the configuration gives no bump map), routing, rtl,
+lvs (traced) and mutants (27 of 30 and 18 of 20). The outcome of drc and
+levels is given below.
+
+The crossings configuration listed only the reset inputs. The reset-carry
+and FIFO pointer synchronisers, the FIFO words (qualified by the pointers)
+and the scan data inputs (static in functional mode) were then listed in
+``signoff/deflate_scanner.toml``, and a run of that item alone passed::
+
+   PASS  crossings    7 of 7 items passed, 48 s
+
+Project checks on the final databases
+-------------------------------------
+
+The table below gives the project's own checks, run on the final databases
+of this build.
+
+.. table:: Project checks (R27)
+
+   =====================  =======================================================
+   Check                  Result
+   =====================  =======================================================
+   checks-slvt            lane 0.43%, top 0.38% of cells (limit 32%): pass
+   checks-figures         lane 182.016 um square, 55.2%; top 2:1, channels
+                          11.904 um, spine 54.144 um, west column 60.672 um: pass
+   checks-scan            72 chains, 128,177 flops through the top's and the
+                          lane's final netlists: pass
+   checks-xprop           lane 9 of 9, top 2 of 2 control outputs known after
+                          reset (final netlists, Icarus): pass
+   checks-trunk           lane 24 of 116, top 38 of 232 trunk nets with
+                          segments off the trunk layers: fail
+   checks-flat            setup passes (SS +7.9 ps); core skew 108.5 ps (SS,
+                          func) and 102.8 ps (SS, shift) against 100 ps; hold
+                          -13.1 ps at FF, func: fail
+   checks-power           not run (see below): fail
+   =====================  =======================================================
+
+In the flat run the latest core clock arrives at the lanes' literal table
+SRAM clock pins (946.9 ps at SS) and the earliest at a top register
+(``summary_first[45]``, 838.4 ps). The top's lane taps cross the spine on M5 (three)
+and M3 (one) instead of M7, and several top and lane trunk nets have
+segments of 1 to 27 um on lower layers. The idle-to-load power ratio did
+not run. The gate-level build of the whole top took about 15 GB and was
+killed for memory beside the other runs, and a build with the lanes as
+hierarchical blocks, which stays small, stops in Verilator's SAIF writer
+(an assertion in ``verilated_saif_c.cpp``).
+
+Not run
+-------
+
+``make signoff`` as one command. Its parts ran one by one in the clean
+clone: the level targets, both ``signoff`` runs and the project checks.
+The repair round on the routed database (tried once on R25's lane outside
+the flow) is not part of the flow.
