@@ -136,14 +136,26 @@ top's record.
    clocks       slew at TT 91.1 ps (at most 60), ``feed_credit[2]`` CLK; 1 of
                 8,689 pins
    crossings    3,158 crossings with no [[crossing]] entry
+   drc          M4.W.3: 2,718 markers; M6.W.3: 14 markers
+   levels       scanner_lane: no run of its own has judged this GDS
    ===========  ================================================================
 
 Passed in the same run: lock, size, design, structure, placement, equiv,
 grid, parasitics, corners, coverage, macros, bench, constrained,
 exceptions, sdc, power, gatesim, ir (0.32% and 0.31%, fed over the top's
 M9 pin shapes, since the configuration gives no bump map), routing, rtl,
-lvs (traced) and mutants (27 of 30 and 18 of 20). The outcome of drc and
-levels is given below.
+lvs (traced) and mutants (27 of 30 and 18 of 20). The command's last
+line::
+
+   SIGNOFF FAIL deflate_scanner (not signed off): 23 passed; failed: crossings, drc,
+   slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The drc item (79 minutes, 706 of the die's 3,528 windows) found 2,718
+markers of M4.W.3 and 14 of M6.W.3 (a vertical width that is an even
+multiple of the minimum), the first at (136.54, 14.88) um; their cause has
+not been traced. The levels item failed because the top's final stage
+streamed the lane's GDS again after the lane's run (the database is the
+same, the stream's time stamps are not), so no lane run has judged this GDS.
 
 The crossings configuration listed only the reset inputs. The reset-carry
 and FIFO pointer synchronisers, the FIFO words (qualified by the pointers)

@@ -17,8 +17,9 @@ and the review of the plan in `doc/design_review.rst`.
 the flow (run R27), and `signoff` has run whole on each. The lane passes 24
 items (setup +17.3 ps, hold +5.6 ps, no slew miss, IR drop 0.36%) and stays
 open on size, rtl and three clock pins over the clock slew limit at TT. The
-top's run is described in `runs/R27_signoff_both.rst` and its failing items
-stand in `signoff/pending`. RTL freeze is declared at commit 9308af6 (see
+top passes 23 items and fails crossings (since listed), drc (M4.W.3 and
+M6.W.3 width markers), slack (hold -6.3 ps at FF), clocks, electrical (8
+slew misses) and levels, each in `signoff/pending` and the R27 record. RTL freeze is declared at commit 9308af6 (see
 below). The figures below come from the runs in `runs/runs.rst`, each on
 the commit named there; the newest are from commits 5432b42 (lane) and
 9308af6 (top), with the final-stage net names of 5ba2169.
@@ -39,6 +40,7 @@ The table gives each target with the run that measured it.
 | Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,751 (14,936 flip-flops); over the limit | R27 |
 | Lane power at SS, workload | - | 55.2 mW (`signoff` power, lane bench's activity) | R27 |
 | Top routed, flow's final report (one SPEF) | setup at least 0 | WNS +26.7 ps, TNS 0; DRC 0 from the detailed router | R27 |
+| Top layout, `signoff` drc | no violation | M4.W.3 2,718 and M6.W.3 14 markers in 706 of 3,528 windows | R27 |
 | Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup passes; hold -6.3 ps at FF on 12 of 19,366 endpoints | R27 |
 | Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | 8 data pins over (worst 163.9 ps); one clock pin at 91.1 ps | R27 |
 | Top static IR drop, each rail | 1.5% | 0.32% (VDD), 0.31% (VSS), fed over the 42 M9 pin shapes of each rail (no bump map given to `signoff`) | R27 |
@@ -79,7 +81,10 @@ Open:
   queue's `stage_distance` array and the copier's `last` word without RTL
   register names), and three clock pins at 62.8 ps against the command's
   60 ps at TT.
-- Top: the items in `signoff/pending` from R27.
+- Top (`signoff/pending`): hold at FF, 8 data slew misses, one clock pin
+  at 91.1 ps at TT, the drc markers of M4.W.3 and M6.W.3 whose cause is not
+  traced, and the levels item, which needs a lane run on the lane's current
+  GDS.
 - Clock trunk layers: the router leaves short segments of trunk nets below
   the trunk layers (up to 5 um in the lane), and the top's four lane taps
   cross the spine on M5 or M3 instead of M7.
