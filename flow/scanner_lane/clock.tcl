@@ -92,11 +92,13 @@ puts [format "clock.tcl: clock_root_buffer at %.2f %.2f um drives %d pins" \
 # ============================================================================
 # The flow builds the tree from CTS_ARGS after this file. The tree's own
 # non-default rule is left off, since repair after the tree then stops
-# (ODB-0445); cts_post.tcl gives the trunk its rule.
+# (ODB-0445); cts_post.tcl gives the trunk its rule. Leaves hold at most 16
+# registers: a BUFx12 leaf of 21 sinks read
+# 62.8 ps of clock slew at TT after routing (run R27).
 set ::env(CTS_ARGS) [list \
     -sink_clustering_enable \
-    -sink_clustering_size         20 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_size         16 \
+    -sink_clustering_max_diameter 30 \
     -buf_list                     {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
     -root_buf                     BUFx12_ASAP7_75t_L \
     -apply_ndr                    none \
