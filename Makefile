@@ -219,31 +219,62 @@ signoff-early-top:
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Every level from its sources to GDS, the lane and its views first, then
-# the command on each level (the lane's report under build/signoff, where
-# the top's levels check reads it) and the project's own checks on the final
-# databases. The sign-off configurations name files under build/, so this
-# target serves the default BUILD only. The power ratio reads the activity
-# of the workload and idle runs that checks-power-activity simulates on the
-# final netlists.
-.PHONY: signoff signoff-commands signoff-checks
+# Every level from its sources to GDS, then the command on each level and
+# the project's own checks on the final databases. The lane's command and
+# checks run beside the top's flow, and the top's checks beside its command.
+# The lane's report stands under build/signoff, where the top's levels check
+# reads it, so the lane's command runs first. The top's checks run one after
+# another, since the power activity and flat timing each take about 15 GB,
+# and the kernel is told to stop them before the command when memory runs
+# out.
+# Each command and check leaves its exit status under SIGNOFF_STATUS, so
+# that one failure does not stop the others, and the summary fails on any.
+# The sign-off configurations name files under build/, so this target
+# serves the default BUILD only.
+SIGNOFF_STATUS  = $(BUILD)/signoff-status
+SIGNOFF_PARTS  := signoff-command-$(LANE) signoff-command-$(TOP) signoff-checks-$(LANE) signoff-checks-$(TOP)
+CHECKS_$(LANE)  = $(foreach check,slvt trunk figures scan xprop-final,checks-$(check)-$(LANE))
+CHECKS_$(TOP)   = checks-power-final-$(TOP) checks-flat-$(TOP) \
+                  $(foreach check,slvt trunk figures scan xprop-final,checks-$(check)-$(TOP))
+
+.PHONY: signoff signoff-flow-$(LANE) signoff-flow-$(TOP) $(SIGNOFF_PARTS)
 signoff:
 	@[ "$(BUILD)" = build ] || { echo "make signoff: the sign-off configurations read build/, not $(BUILD)"; exit 1; }
-	$(MAKE) --no-print-directory $(LANE)-views
-	$(MAKE) --no-print-directory $(TOP)-final
-	$(MAKE) --no-print-directory -k signoff-commands signoff-checks
-
-# The command's runs stand in a recipe of their own, without a sub-make, so
-# that make -n only prints them
-signoff-commands:
-	status=0; \
-	signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	rm -rf $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -j 4 $(SIGNOFF_PARTS)
+	@status=0; \
+	for file in $(SIGNOFF_STATUS)/*; do \
+	    printf '%-44s %s\n' "$$(basename $$file)" "$$( [ "$$(cat $$file)" = 0 ] && echo pass || echo "FAIL (exit $$(cat $$file))")"; \
+	    [ "$$(cat $$file)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
-XPROP_FINAL = $(addprefix checks-xprop-final-,$(LEVELS))
-signoff-checks: $(foreach check,slvt trunk figures scan,$(addprefix checks-$(check)-,$(LEVELS))) \
-                $(XPROP_FINAL) checks-flat-$(TOP) checks-power-final-$(TOP)
+signoff-flow-$(LANE):
+	$(MAKE) --no-print-directory $(LANE)-views
+
+signoff-flow-$(TOP): signoff-flow-$(LANE)
+	$(MAKE) --no-print-directory $(TOP)-final
+
+# The command's runs stand in recipes without a sub-make, so that make -n
+# only prints them
+signoff-command-$(LANE): signoff-flow-$(LANE)
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/command-$(LANE)
+
+signoff-command-$(TOP): signoff-flow-$(TOP) signoff-command-$(LANE)
+	mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/command-$(TOP)
+
+define signoff_checks
+signoff-checks-$(1): signoff-flow-$(1)
+	mkdir -p $$(SIGNOFF_STATUS)
+	echo 500 > /proc/self/oom_score_adj 2>/dev/null || true; \
+	for check in $$(CHECKS_$(1)); do \
+	    $$(MAKE) --no-print-directory -j 1 $$$$check; echo $$$$? > $$(SIGNOFF_STATUS)/$$$$check; \
+	done
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_checks,$(level))))
 
 checks-xprop-final-%:
 	$(MAKE) --no-print-directory checks-xprop-$* XPROP_NETLIST="$(SCAN_NETLISTS_$*)"

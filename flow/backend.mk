@@ -15,9 +15,12 @@ BACKEND_CORNERS    = slow fast
 BACKEND_ORFS_ARGS ?=
 # Repair after the tree and at global route aims past the limits, since the
 # routed lane read 8 ps less setup slack and 17% more slew than the global
-# route's estimate (run R25).
-BACKEND_MARGINS    = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10
-BACKEND_ARGS       = CORNERS="$(BACKEND_CORNERS)" $(BACKEND_MARGINS) $(BACKEND_ORFS_ARGS)
+# route's estimate (run R25). The routed top still had 8 slew misses up to
+# 163.9 ps and hold misses of 6.3 ps at FF from coupling (run R27), so its
+# margins are wider.
+BACKEND_MARGINS_$(LANE) = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10
+BACKEND_MARGINS_$(TOP)  = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=40 CAP_MARGIN=20 HOLD_SLACK_MARGIN=20
+BACKEND_ARGS            = CORNERS="$(BACKEND_CORNERS)" $(BACKEND_MARGINS_$(1)) $(BACKEND_ORFS_ARGS)
 
 # Views: name, flow corner
 VIEW_CORNERS := SS:WC TT:TC FF:BC
@@ -41,32 +44,32 @@ $(1)-final:        $(BUILD)/$(1)/6_final.gds
 $(1)-views:        $(BUILD)/$(1)/views/$(1).spef
 
 $(BUILD)/$(1)/inputs/cts: $(BUILD)/$(1)/3_place.odb FORCE
-	flow/stamp.sh $$@ "$$(DONT_USE_cts) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.sdc \
+	flow/stamp.sh $$@ "$$(DONT_USE_cts) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.sdc \
 	    $$(call SETTINGS,$(1)) $$(call CONSTRAINTS,$(1)) flow/$(1)/clock.tcl flow/cts_post.tcl
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/inputs/cts
-	$$(call orfs,$(1),cts) $$(BACKEND_ARGS) do-4_1_cts do-4_cts
+	$$(call orfs,$(1),cts) $$(call BACKEND_ARGS,$(1)) do-4_1_cts do-4_cts
 
 $(BUILD)/$(1)/inputs/global-route: $(BUILD)/$(1)/4_cts.odb FORCE
-	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/4_cts.sdc \
+	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/4_cts.sdc \
 	    $$(call SETTINGS,$(1)) flow/route_global.tcl
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/inputs/global-route
-	$$(call orfs,$(1),route) $$(BACKEND_ARGS) do-5_1_grt
+	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) do-5_1_grt
 
 $(BUILD)/$(1)/inputs/route: $(BUILD)/$(1)/5_1_grt.odb FORCE
-	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.sdc \
+	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.sdc \
 	    $$(call SETTINGS,$(1))
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/inputs/route
-	$$(call orfs,$(1),route) $$(BACKEND_ARGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(BUILD)/$(1)/inputs/final: $(BUILD)/$(1)/5_route.odb $(FINAL_LAYOUTS_$(1)) FORCE
-	flow/stamp.sh $$@ "$$(DONT_USE_final) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.sdc \
+	flow/stamp.sh $$@ "$$(DONT_USE_final) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.sdc \
 	    $$(call SETTINGS,$(1)) flow/route_final.tcl $(FINAL_LAYOUTS_$(1))
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/inputs/final
-	$$(call orfs,$(1),final) $$(BACKEND_ARGS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$$(call orfs,$(1),final) $$(call BACKEND_ARGS,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.gds
 

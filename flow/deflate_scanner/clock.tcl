@@ -36,11 +36,12 @@ set tree_args [list \
 # ============================================================================
 # Procedures
 # ============================================================================
-# A placed clock buffer driving a new net of the same name
+# A placed clock buffer driving a new net. The net takes the suffix _net,
+# since a netlist or SPEF reader takes a net named like an instance for it.
 proc ::clock_buffer {master name x y input} {
     set block [ord::get_db_block]
     set inst  [odb::dbInst_create $block $master $name]
-    set net   [odb::dbNet_create $block $name]
+    set net   [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
