@@ -63,12 +63,12 @@ foreach clock [all_clocks] {
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# clock.tcl took them off the tree. Each joins the leaf net, among the
-# buffered copies of its own clock net (never past a gate), whose driver is nearest. Where that
-# is far, the SRAM gets a leaf buffer of its own beside its pin, fed like the
-# nearest leaf buffer, so that it keeps the registers' latency.
+# clock.tcl took them off the tree. Each gets a leaf buffer of its own
+# beside its pin, fed like the nearest leaf buffer among the buffered copies
+# of its own clock net (never past a gate), so that it keeps the registers'
+# latency. Two SRAM pins that joined a leaf of 16 registers were clocked
+# 117 ps after the earliest register (lane tree report, run R28).
 set dbu          [$block getDbUnitsPerMicron]
-set leaf_reach   [expr {20 * $dbu}]
 if {![info exists ::macro_clock_pins]} {
     set ::macro_clock_pins {}
 }
@@ -99,7 +99,7 @@ foreach entry $::macro_clock_pins {
     }
 
     set driver [net_driver $nearest]
-    if {$best <= $leaf_reach || $driver eq ""} {
+    if {$driver eq ""} {
         $iterm connect $nearest
         puts [format "cts_post.tcl: %s/%s on %s, driver %.1f um away" $inst_name $pin_name \
             [$nearest getName] [expr {$best / double($dbu)}]]
