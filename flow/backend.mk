@@ -25,9 +25,14 @@ BACKEND_ARGS            = CORNERS="$(BACKEND_CORNERS)" $(BACKEND_MARGINS_$(1)) $
 # Views: name, flow corner
 VIEW_CORNERS := SS:WC TT:TC FF:BC
 
-# The top's layout takes in the lane's
+# The top's layout takes in the lane's, with the lane's via cells renamed
+# so that the merge cannot join them with the top's (flow/gds_unique.py)
 FINAL_LAYOUTS_$(LANE) =
-FINAL_LAYOUTS_$(TOP)  = $(BUILD)/$(LANE)/6_final.gds
+FINAL_LAYOUTS_$(TOP)  = $(BUILD)/$(TOP)/lane_layout.gds
+
+$(BUILD)/$(TOP)/lane_layout.gds: $(BUILD)/$(LANE)/6_final.gds flow/gds_unique.py
+	mkdir -p $(@D)
+	$${PYTHON_EXE:-python3} flow/gds_unique.py $< $@
 
 # ============================================================================
 # Stages

@@ -19,6 +19,9 @@ export SDC_FILE          = $(PROJECT)/constraints/deflate_scanner.sdc
 export ADDITIONAL_LEFS   = $(LANE_VIEWS)/scanner_lane.lef
 export ADDITIONAL_LIBS   = $(LANE_VIEWS)/scanner_lane_SS.lib
 
+# The lane's layout as the Makefile copies it, with its via cells renamed
+export ADDITIONAL_GDS    = $(or $(BUILD_PATH),$(PROJECT)/build)/deflate_scanner/lane_layout.gds
+
 # ============================================================================
 # Synthesis
 # ============================================================================
