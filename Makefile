@@ -257,14 +257,15 @@ signoff-flow-$(TOP): signoff-flow-$(LANE)
 	$(MAKE) --no-print-directory $(TOP)-final
 
 # The command's runs stand in recipes without a sub-make, so that make -n
-# only prints them
+# only prints them. Each renews its level's rows of runs/signoff.csv, which
+# is committed with the run's record.
 signoff-command-$(LANE): signoff-flow-$(LANE)
 	mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/$(LANE).toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/command-$(LANE)
+	signoff run signoff/$(LANE).toml --record -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/command-$(LANE)
 
 signoff-command-$(TOP): signoff-flow-$(TOP) signoff-command-$(LANE)
 	mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/command-$(TOP)
+	signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/command-$(TOP)
 
 define signoff_checks
 signoff-checks-$(1): signoff-flow-$(1)
