@@ -24,6 +24,8 @@ module lane_tb;
   localparam int  FILL_SETTLE     = 8;
   localparam int  SUMMARY_GAP     = 2;
   localparam int  SUMMARY_TIMEOUT = 64;
+  // Longest hold of a late take, for chunks that the lane cannot finish while the DFA waits on the summary
+  localparam int  LATE_HOLD       = 20000;
   localparam int  STRAY_PERCENT   = 10;
   localparam int  HANG_CYCLES     = 40000;
   localparam int  DRAIN_CYCLES    = 200;
@@ -138,6 +140,7 @@ module lane_tb;
   int     copy_hold      = 0;
   int     stray_percent  = STRAY_PERCENT;
   int     remote_percent = 0;
+  int     late_takes     = 0;
   int     max_errors     = 4;
   int     error_count    = 0;
   real    core_period    = CORE_PERIOD_NS;
@@ -188,6 +191,11 @@ module lane_tb;
     // Remote reads delay the copier's writes, so copies find their sources in its write buffer
     remote_percent = (test_name == "stall") ? 5 : (test_name == "contention") ? 90 : 0;
     void'($value$plusargs("remote=%d", remote_percent));
+
+    // Late takes leave every odd chunk's summary untaken until the chunk two later is final. The DFA
+    // waits at the end of the chunk in between, so the chunk after it is scanned from final bytes.
+    late_takes = int'(test_name inside {"basic", "odd"});
+    void'($value$plusargs("late_takes=%d", late_takes));
 
     // The trickle feed keeps one beat in the lane at a time and pauses after each new queue head,
     // so the decoder stalls right after a cross-chunk copy while the entry is filled
@@ -457,6 +465,7 @@ module lane_tb;
 
   back_phase_t back_phase     = BACK_IDLE;
   int          final_queue [CHUNK_DEPTH];
+  longint      final_seen  [CHUNK_DEPTH];
   int          final_count    = 0;
   int          back_count     = 0;
   bit          have_final     = 1'b0;
@@ -493,6 +502,7 @@ module lane_tb;
           fail($sformatf("chunk seq %0d final, which was never sent", chunk_seq));
         end else begin
           final_queue[final_count] = chunk_of_seq(chunk_seq);
+          final_seen[chunk_of_seq(chunk_seq)] = cycle;
           final_count++;
         end
       end
@@ -596,6 +606,14 @@ module lane_tb;
   bit          take_stray    = 1'b0;
   bit          take_hold     = 1'b0;
   longint      last_summary  = 0;
+  longint      taken_at [CHUNK_DEPTH];
+  longint      late_since    = 0;
+
+  // Late take of an odd chunk
+  function automatic bit take_late();
+    return late_takes != 0 && summary_index % 2 == 1 && summary_index + 2 < chunk_count &&
+           final_count < summary_index + 3 && cycle - late_since < LATE_HOLD;
+  endfunction
 
   always @(posedge core_clk) begin
     summary_take <= 1'b0;
@@ -610,9 +628,12 @@ module lane_tb;
         // the cycle after it (the ready rises in the take's cycle), and is otherwise ignored.
         TAKE_IDLE: begin
           take_gap = (take_gap > 0) ? take_gap - 1 : 0;
+          if (!summary_ready) begin
+            late_since = cycle;
+          end
           if (take_hold) begin
             take_gap = SUMMARY_GAP;
-          end else if (summary_ready && take_gap == 0 && !stall_now()) begin
+          end else if (summary_ready && take_gap == 0 && !take_late() && !stall_now()) begin
             if (summary_index >= chunk_count) begin
               fail($sformatf("summary_ready after all %0d chunks were summarized", chunk_count));
             end else begin
@@ -622,7 +643,8 @@ module lane_tb;
               take_stray     = 1'b0;
               take_phase     = TAKE_SENT;
             end
-          end else if (!summary_ready && summary_index < chunk_count && $urandom_range(99) < stray_percent) begin
+          end else if (!summary_ready && !take_late() && summary_index < chunk_count &&
+                       $urandom_range(99) < stray_percent) begin
             chosen_state   = (state_offset + summary_index) % chunk_states[summary_index];
             summary_take  <= 1'b1;
             summary_state <= 4'(chosen_state);
@@ -651,6 +673,7 @@ module lane_tb;
           take_timer++;
           if (summary_valid) begin
             check_summary();
+            taken_at[summary_index] = cycle;
             summary_index++;
             last_summary = cycle;
             take_gap     = SUMMARY_GAP;
@@ -663,6 +686,53 @@ module lane_tb;
       endcase
     end
   end
+
+  // ==========================================================================
+  // Scan time
+  // ==========================================================================
+
+  // A chunk whose bytes are all final before the DFA reaches it costs exactly one cycle per byte pair,
+  // so its summary_ready rises that many cycles after the one of the chunk ahead. The check needs the
+  // summary ahead taken well before the chunk's last pair.
+  int  ready_rises  = 0;
+  bit  ready_before = 1'b0;
+  int  scan_checks  = 0;
+  longint ready_rise [CHUNK_DEPTH];
+
+  always @(posedge core_clk) begin
+    if (!running) begin
+      ready_rises  = 0;
+      ready_before = 1'b0;
+      scan_checks  = 0;
+      for (int chunk = 0; chunk < CHUNK_DEPTH; chunk++) begin
+        final_seen[chunk] = longint'(1) << 62;
+        taken_at[chunk]   = 0;
+      end
+    end else begin
+      if (summary_ready && !ready_before && ready_rises < CHUNK_DEPTH) begin
+        ready_rise[ready_rises] = cycle;
+        if (late_takes != 0) begin
+          check_scan_time(ready_rises);
+        end
+        ready_rises++;
+      end
+      ready_before = summary_ready;
+    end
+  end
+
+  task automatic check_scan_time(input int chunk);
+    longint pairs;
+    if (chunk < 2 || chunk >= chunk_count || chunk_errors[chunk] != 3'b000) begin
+      return;
+    end
+    pairs = longint'((chunk_lengths[chunk] + 1) / 2);
+    if (final_seen[chunk] < taken_at[chunk - 2] && taken_at[chunk - 1] + SUMMARY_TIMEOUT < ready_rise[chunk - 1] + pairs) begin
+      assert (ready_rise[chunk] - ready_rise[chunk - 1] == pairs)
+        else fail($sformatf("chunk %0d of %0d bytes, final before its scan, took %0d cycles from the summary ahead, not %0d",
+                            chunk, chunk_lengths[chunk], ready_rise[chunk] - ready_rise[chunk - 1], pairs));
+      scan_checks++;
+    end
+  endtask
 
   task automatic check_summary();
     logic [45:0] expected;
@@ -822,8 +892,10 @@ module lane_tb;
     repeat (DRAIN_CYCLES) @(posedge core_clk);
     assert (!summary_ready && !refq_valid && !summary_valid)
       else fail($sformatf("lane not idle after the case: summary_ready %b refq_valid %b", summary_ready, refq_valid));
-    $display("DONE %s: %0d beats, %0d summaries, %0d queue entries filled, %0d bank words checked, cycle %0d",
-             name, beat_count, summary_index, entries_seen, words_checked, cycle);
+    assert (late_takes == 0 || scan_checks > 0)
+      else fail("late takes on, but no chunk was scanned from final bytes");
+    $display("DONE %s: %0d beats, %0d summaries, %0d queue entries filled, %0d bank words checked, %0d scan times checked, cycle %0d",
+             name, beat_count, summary_index, entries_seen, words_checked, scan_checks, cycle);
   endtask
 
   // ==========================================================================
