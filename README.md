@@ -8,8 +8,9 @@ scanned out of order and stitched afterwards. It is built on ASAP7 at 850 MHz
 partition `scanner_lane` (nine SRAMs, hardened once, placed eight times) and
 the top `deflate_scanner` (stream and result FIFOs, packet decoder, window
 crossbar, reconcile scheduler, state stitcher). The specification is in
-`doc/specification.rst`, the ports and packet formats in `doc/interface.rst`
-and the review of the plan in `doc/design_review.rst`.
+`doc/specification.rst`, the ports and packet formats in `doc/interface.rst`,
+the review of the plan in `doc/design_review.rst` and the hand-off views,
+outline, clocks and open items for chip integration in `doc/integration.rst`.
 
 ![Lane routed (run R27): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
 
