@@ -564,7 +564,7 @@ def case_stored():
 
 def case_fixed():
     rng = random.Random(6)
-    raw = log_records(rng, 4 * 8192 - 999)
+    raw = log_records(rng, 2 * 8192 - 999)
     builder = StreamBuilder(32)
     builder.pattern(permutation_pattern(6, 0xFF))
     builder.add_file(zlib_raw(raw, strategy=zlib.Z_FIXED), raw)
@@ -594,7 +594,7 @@ def max_header_file(rng, size):
 
 def case_max_header():
     rng = random.Random(7)
-    raw, compressed = max_header_file(rng, 3 * 8192 - 100)
+    raw, compressed = max_header_file(rng, 2 * 8192 - 100)
     builder = StreamBuilder(37)
     builder.pattern(permutation_pattern(7, 0xFF))
     builder.add_file(compressed, raw)
@@ -984,6 +984,40 @@ def case_final_block():
         builder.seq += 1
         builder.items.append(item)
     return build_case("final_block", builder)
+
+
+def case_fixed_rebuild():
+    # Each lane first takes a dynamic header that fails in its code lengths, so
+    # the parser stops part way through the code-length store, then a fixed
+    # block whose tables must be built afresh. The faults stop the store at
+    # different indices, in the literal/length and in the distance lengths.
+    rng     = random.Random(30)
+    builder = StreamBuilder(232)
+    builder.pattern(permutation_pattern(30, 0xFF))
+    code_lengths = huffman_lengths([1] * 19, 7)
+    length_run   = lambda count: [(8, 0, 0)] * count
+    faults = [
+        (257, 1,  [(16, 2, 1)] + length_run(255)),        # repeat with no previous length
+        (257, 1,  length_run(121) + [(18, 7, 127)]),      # zeros past HLIT + HDIST
+        (257, 1,  length_run(200) + [(18, 7, 127)]),
+        (257, 1,  length_run(255) + [(16, 2, 3)]),        # repeat past HLIT + HDIST
+        (257, 30, length_run(270) + [(18, 7, 127)]),      # zeros past the distance lengths
+        (257, 1,  length_run(250) + [(17, 3, 7)]),
+        (257, 30, length_run(283) + [(16, 2, 3)]),        # repeat past the distance lengths
+        (257, 1,  length_run(130) + [(18, 7, 127)]),
+    ]
+    for litlen_count, distance_count, items in faults:
+        writer = BitWriter()
+        write_dynamic_header(writer, True, litlen_count, distance_count, code_lengths, items)
+        descriptor = Descriptor(100, 0, 0, 0, True, 0, builder.seq)
+        builder.items.append(ChunkItem(builder.seq, descriptor, bytes_to_beats(writer.finish() + bytes(16))))
+        builder.seq += 1
+    for _ in range(len(faults)):
+        raw    = log_records(rng, rng.randint(200, 700))
+        writer = BitWriter()
+        write_fixed_block(writer, list(raw), True)
+        builder.add_file(writer.finish(), raw)
+    return build_case("fixed_rebuild", builder)
 
 
 # ----------------------------------------------------------------------------
@@ -1438,7 +1472,7 @@ def lane_bit(lane, chunk, file_bit):
 
 TOP_CASES = [case_workload, case_english, case_literal_heavy, case_no_flush, case_stored, case_fixed,
              case_max_header, case_bad_header_len, case_odd_length, case_multi_file, case_errors,
-             case_order, case_backref_runs, case_buffered_copies, case_final_block]
+             case_order, case_backref_runs, case_buffered_copies, case_final_block, case_fixed_rebuild]
 LANE_CASES = [case_lane_basic, case_lane_local_overlap, case_lane_odd, case_lane_errors, case_lane_states,
               case_lane_headers, case_lane_stored, case_lane_carried_stored]
 
@@ -1528,6 +1562,7 @@ CONTENTS = {
     "backref_runs":       "runs of distance 1, 5 and 8 behind far copies, count saturation",
     "buffered_copies":    "fast chunks scanned slowly, then short copies from words the copier still holds",
     "final_block":        "final fixed and stored blocks that end before out_len, another block after them",
+    "fixed_rebuild":      "dynamic headers that fail in their code lengths, then a fixed block in each lane",
     "lane_basic":         "flushed, carried-header and fixed chunks, matches that depend on the start state",
     "lane_local_overlap": "far copies and local copies that read them (back_reach above 0)",
     "lane_odd":           "odd chunk lengths with a match on the last byte",

@@ -25,7 +25,7 @@ TOP_NAMES  = [builder.__name__[len("case_"):] for builder in gen_vectors.TOP_CAS
 LANE_NAMES = [builder.__name__[len("case_"):] for builder in gen_vectors.LANE_CASES]
 
 # chunks that the generator breaks on purpose, by case
-BROKEN = {"bad_header_len": 2, "errors": 8, "final_block": 16}
+BROKEN = {"bad_header_len": 2, "errors": 8, "final_block": 16, "fixed_rebuild": 8}
 
 
 # ----------------------------------------------------------------------------
@@ -351,6 +351,14 @@ def test_error_reasons_in_errors_case(runs):
         flags[record.seq] = "".join(letter for letter, flag in zip(
             "PIBH", (record.no_pattern, record.index_error, record.bad_code, record.bad_header)) if flag)
     assert list(flags.values()) == ["P", "P", "", "B", "B", "", "H", "H", "", "H", "", "", "", "I", "I", "", "B"]
+
+
+def test_fixed_rebuild_faults_in_code_lengths(runs):
+    model, _ = runs["fixed_rebuild"]
+    reasons = [result.decode.reason for result in model.results]
+    assert reasons[:8] == ["repeat with no previous length"] + ["code lengths overrun"] * 7
+    assert reasons[8:] == [""] * 8
+    assert [result.descriptor.seq % LANES for result in model.results] == list(range(LANES)) * 2
 
 
 def test_no_pattern_then_loaded():

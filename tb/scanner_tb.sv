@@ -949,6 +949,9 @@ module scanner_tb;
         stall_active = 1'b1;
         run_case("max_header", BOTH, RESET_LONG_CYCLES);
         run_case("bad_header_len", CORE, RESET_LONG_CYCLES);
+
+        // Fixed tables built after a dynamic header that stopped in its code lengths
+        run_case("fixed_rebuild", FABRIC, RESET_LONG_CYCLES);
       end
 
       "odd_multi": begin
