@@ -63,11 +63,13 @@ foreach clock [all_clocks] {
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# clock.tcl took them off the tree. Each gets a leaf buffer of its own
-# beside its pin, fed like the nearest leaf buffer among the buffered copies
-# of its own clock net (never past a gate), so that it keeps the registers'
-# latency. Two SRAM pins that joined a leaf of 16 registers were clocked
-# 117 ps after the earliest register (lane tree report, run R28).
+# clock.tcl took them off the tree. Each gets a leaf buffer of its own, fed
+# like the nearest leaf buffer among the buffered copies of its own clock
+# net (never past a gate), so that it keeps the registers' latency. Two SRAM
+# pins that joined a leaf of 16 registers were clocked 117 ps after the
+# earliest register (lane tree report, run R28). The buffer stands beside
+# that leaf buffer, among the registers, since one placed at the pin of the
+# 64x28 landed in a short row under it and dropped 1.65% on VSS (run R28).
 set dbu          [$block getDbUnitsPerMicron]
 if {![info exists ::macro_clock_pins]} {
     set ::macro_clock_pins {}
@@ -117,7 +119,7 @@ foreach entry $::macro_clock_pins {
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $buffer_name]
     set output [odb::dbNet_create $block "${buffer_name}_out"]
     $output setSigType CLOCK
-    $buffer setLocation $x $y
+    $buffer setLocation {*}[driver_location $nearest]
     $buffer setPlacementStatus PLACED
     foreach term [$buffer getITerms] {
         switch [$term getIoType] {

@@ -96,9 +96,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 # 0.312 um on a 1.35 um pitch, a pair astride its centre, brought that to
 # 2.1 mV on both rails (estimate). The literal tables take the same grid,
 # because the lane's ground strap at their west edge gets no via (PDN-0110).
-# Vias stay at the lane's cut pitch.
+# Vias stay at the lane's cut pitch. At three cuts or more across a strap,
+# pdngen draws the via's M4 pad as the whole 0.312 x 0.096 um crossing, whose
+# height is an even multiple of the M4 width (M4.W.3), so two cuts it is.
 define_pdn_grid -name north -voltage_domains CORE -macro -cells $north_masters \
     -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid north -layer M5 -width 0.312 -spacing 0.072 -pitch 1.350 -offset 0.373
-add_pdn_connect -grid north -layers {M4 M5}
+add_pdn_connect -grid north -layers {M4 M5} -max_columns 2
 add_pdn_connect -grid north -layers {M5 M6}

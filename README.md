@@ -31,15 +31,15 @@ The table gives each target with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps, WNS at least -59 ps at placement | WNS -13.9 ps, TNS -36.9 ps | R27 (5432b42) |
+| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps, WNS at least -59 ps at placement | WNS -13.9 ps, TNS -36.9 ps | R28 (017d6c9) |
 | Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | core WNS -21.1 ps, TNS -48.1 ps | R27 (9308af6) |
-| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +17.3 ps, hold +5.6 ps | R27 |
-| Lane data transition | 150 ps at every corner | 0 pins over, worst 135.4 ps | R27 |
-| Lane clock transition | the command's 60 ps at TT | 3 of 14,936 clock pins at 62.8 ps | R27 |
-| Lane static IR drop, each rail | 0.5% | 0.357% (VDD), 0.329% (VSS) | R27 |
-| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc and lvs (traced) pass | R27 |
-| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,751 (14,936 flip-flops); over the limit | R27 |
-| Lane power at SS, workload | - | 55.2 mW (`signoff` power, lane bench's activity) | R27 |
+| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +16.8 ps, hold +5.3 ps | R28 |
+| Lane data transition | 150 ps at every corner | 0 pins over, worst 145.5 ps | R28 |
+| Lane clock transition | the command's 60 ps at TT | 0 of 14,936 pins over, worst 27.0 ps | R28 |
+| Lane static IR drop, each rail | 0.5% | 0.327% (VDD); 1.65% (VSS) at one SRAM clock buffer placed in a short row, over the limit | R28 |
+| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc (73 of 361 windows) and lvs pass; M4.W.3 in the north SRAM grid's vias, outside the windows drawn (see below) | R28 |
+| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,751 (14,936 flip-flops); over the limit | R28 |
+| Lane power at SS, workload | - | 55.8 mW (`signoff` power, lane bench's activity) | R28 |
 | Top routed, flow's final report (one SPEF) | setup at least 0 | WNS +26.7 ps, TNS 0; DRC 0 from the detailed router | R27 |
 | Top layout, `signoff` drc | no violation | M4.W.3 2,718 and M6.W.3 14 markers in 706 of 3,528 windows | R27 |
 | Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup passes; hold -6.3 ps at FF on 12 of 19,366 endpoints | R27 |
@@ -48,12 +48,12 @@ The table gives each target with the run that measured it.
 | Core skew across the hierarchy (flat timing, `checks-flat`) | 100 ps | 108.5 ps at SS (func), 102.8 ps (shift), 63.1 and 55.5 ps at FF; flat hold -13.1 ps at FF (func) | R27 |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | `signoff` bench, 9308af6 |
 | Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R27 |
-| Lane outline and utilization | square, 52% | 182.016 um square; 55.2% routed (`checks-figures`) | R27 |
+| Lane outline and utilization | square, 52% | 182.016 um square; 55.4% routed (`checks-figures`) | R28 |
 | SLVT share | 32% of cells | lane 0.43%, top 0.38% (`checks-slvt`) | R27 |
 | Scan chains | one clock domain, at most 2,500 flops | 72 chains of 577 to 1,867 flops (lane 8 x 1,867, top 4 x 1,595 core and 4 x 577 fabric), all shifted through the final netlists (`checks-scan`) | R27 |
 | Control outputs after reset, four-state | none unknown | final netlists: lane 9 of 9, top 2 of 2 known (`checks-xprop`) | R27 |
 | Clock trunk layers | M5-M6 lane, M6-M7 top | lane 24 of 116 trunk nets and top 38 of 232 with segments off those layers (`checks-trunk`) | R27 |
-| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 29 of 30, 19 of 20 | R27 |
+| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 30 of 30, 19 of 20 | R28 |
 | System bench, mutants | as above | pass; 27 of 30, 18 of 20 | 9308af6 (function run) |
 | Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R27), top 96.5% and 94.5% (function run on 9308af6); in CI | R27 |
 | Idle-to-load standard-cell power | 15% | not measured (see below) | |
