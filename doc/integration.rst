@@ -237,17 +237,17 @@ clock tree.
 6 Status for Integration
 ========================
 
-The design is not signed off. The figures come from run R27, on commit
-5432b42 for the lane and 9308af6 for the top, and RTL freeze is declared at
-9308af6. The lane's sign-off run ends OPEN with 24 items passed, among them
-setup (+17.3 ps), hold (+5.6 ps), data slew, IR drop, DRC and LVS. The top's
-run ends FAIL with 23 items passed, among them setup at every corner, IR drop
-and LVS. Its crossings item failed in that run and passed alone once the
-crossings were listed. The project's checks of SLVT share, floorplan figures,
-scan shift and reset state pass on the final databases of both levels. The
-table below gives the open items by their names in the sign-off pending list.
+The design is not signed off. The newest build is run R28, in which ``make
+signoff`` built both levels from commit 017d6c9, and RTL freeze is declared
+at 9308af6. The lane's sign-off run fails IR drop on VSS (1.65% at one SRAM
+clock buffer) and is open on size and rtl, with 24 items passed, among them
+setup (+16.8 ps), hold (+5.3 ps), data and clock slew, DRC on the windows
+drawn, and LVS. The top's run had passed slack, electrical, crossings,
+bench and coverage when the run was recorded, and its verdict is not yet
+known. The table below gives the open items by their names in the sign-off
+pending list.
 
-.. table:: Open items (run R27)
+.. table:: Open items (runs R27 and R28)
 
    ==============================  ================================================================
    Item                            State
@@ -255,21 +255,17 @@ table below gives the open items by their names in the sign-off pending list.
    ``scanner_lane:size``           79,751 cells against 78,000, with 14,936 flip-flops
    ``scanner_lane:rtl``            1,008 of 13,923 registers and 296 of 573 SRAM inputs differ
                                    from the RTL
-   ``scanner_lane:clocks``         3 of 14,936 clock pins at 62.8 ps against 60 ps at TT
-   ``deflate_scanner:slack``       Hold -6.3 ps at FF on 12 of 19,366 endpoints
-   ``deflate_scanner:electrical``  8 slew misses at SS, worst 163.9 ps against 150 ps
-   ``deflate_scanner:clocks``      One clock pin at 91.1 ps against 60 ps at TT
-   ``deflate_scanner:drc``         M4.W.3 (2,718) and M6.W.3 (14) markers, cause not traced
-   ``deflate_scanner:levels``      Open while the lane's run is open, and no lane run has judged
-                                   the lane GDS merged into the top
-   ``flat_timing``                 Core skew 108.5 ps (SS, func) and 102.8 ps (SS, shift) against
-                                   100 ps, hold -13.1 ps at FF in func
-   ``clock_trunk_layers``          Trunk segments below the trunk layers, and the four lane taps
-                                   cross the spine on M5 or M3 instead of M7
+   ``scanner_lane:ir``             VSS drop 1.65% against 0.5% at one SRAM clock buffer (R28)
+   ``deflate_scanner:clocks``      One clock pin at 91.1 ps against 60 ps at TT (R27)
+   ``deflate_scanner:drc``         M4.W.3 at the lanes' north SRAM grid vias
+   ``deflate_scanner:levels``      Follows the lane's own run, which fails
+   ``flat_timing``                 Core skew 108.5 ps (SS, func) against 100 ps, hold -13.1 ps at
+                                   FF in func (R27)
+   ``clock_trunk_layers``          Trunk segments below the trunk layers at both levels
    ``power_ratio``                 Idle-to-load power not measured
    ==============================  ================================================================
 
-Run R27 took the top to its final stage only, so the top's LEF, Liberty,
-netlist and SPEF views have not been written in a recorded run. ``make
-signoff`` has not run from a clean checkout in one go, and its parts ran one
-by one.
+Commit 284f537 changes the lane's north SRAM grid vias and the place of its
+SRAM clock buffers for the drc and IR items, and has not been run to GDS.
+The top's hand-off views (``make deflate_scanner-views``) have not been
+written in a recorded run.

@@ -42,3 +42,151 @@ Changes behind the run
 - ``make signoff`` runs the lane's command and checks beside the top's flow
   and the top's checks beside its command, and prints a status line for
   each.
+
+Lane
+----
+
+.. table:: Lane stages (SS, flow mode, the flow's own reports)
+
+   ===========================  ==========================================
+   Stage                        Figures
+   ===========================  ==========================================
+   Placement                    WNS -13.9 ps, TNS -36.9 ps, 54.2%
+   Tree and repair              WNS +15.2 ps, hold +2.8 ps, 2,320 hold
+                                buffers; skew 110.5 ps (SS, with the SRAM
+                                clock pins)
+   Global route                 overflow 0, WNS +12.5 ps, hold +10.0 ps,
+                                180 hold buffers, 55.7%; 16 minutes
+   Detailed route               violations 27,388, 3,278, 2,025, 30, 2, 2,
+                                0; 45 minutes on 8 threads, 15.1 GB
+   Final report (one SPEF)      WNS +16.8 ps, TNS 0, hold +3.5 ps
+   ===========================  ==========================================
+
+The lane's whole run ended::
+
+   SIGNOFF FAIL scanner_lane (not signed off): 24 passed; failed: ir; open: size, rtl;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. table:: Lane sign-off against R27
+
+   ====================  ============================  ================================
+   Item                  R27 (5432b42)                 R28 (017d6c9)
+   ====================  ============================  ================================
+   Setup, worst          +17.3 ps                      +16.8 ps (SS)
+   Hold, worst           +5.6 ps                       +5.3 ps (FF)
+   Data slew misses      0, worst 135.4 ps             0, worst 145.5 ps
+   Clock slew at TT      3 of 14,936 pins at 62.8 ps   0 over, worst 27.0 ps
+   IR drop VDD / VSS     0.357% / 0.329%               0.327% / 1.65%
+   Mutants               29 of 30, 19 of 20            30 of 30, 19 of 20
+   Coverage              98.6%, 96.9%                  98.6%, 96.9%
+   Power, workload       55.2 mW                       55.8 mW
+   size, rtl             open                          open, unchanged
+   ====================  ============================  ================================
+
+The IR item failed on one cell::
+
+   fail drop/VSS: 1.6483 % (at most 0.5), 10.4 mV at clkbuf_macro_front_builder_distance_table_memory (110.808, 174.42)
+
+That is the 64x28 SRAM's own clock buffer, which the tree step placed at the
+SRAM's pin. Legalization put it in the row piece that starts at 109.4 um
+under the SRAM (``ROW_643_3``), 1 um from its west end, where the rails are
+fed from far away. R27's lane had this SRAM on a register leaf, so the
+buffer is new in R28. The buffer now stands beside the leaf buffer that
+feeds it, among the registers (commit 284f537, not yet run whole).
+
+The drc item ran on 73 of the lane's 361 windows. A run of the deck's
+M4.W.3 and M6.W.3 rules alone on the whole lane GDS (KLayout, 33 s) found
+M4.W.3 in one via cell, ``VIA45_1_5_58_58``, which the north SRAM grid puts
+on every crossing of its 0.312 um M5 straps with the SRAMs' M4 rails. pdngen
+draws that via's M4 pad as the whole crossing, 0.312 x 0.096 um, and 0.096
+um is four times the M4 width. The windows drawn missed those vias in this
+run and in R27, and the top's drc found them inside the lanes in R27. A
+trial of pdngen on the floorplan showed that with at most two cuts a
+crossing (``-max_columns 2``) the via's pad is 0.024 um high, as on the
+lane's other straps; three or four cuts still draw the whole crossing. The
+change is in commit 284f537. The lane's and the top's vias of one name were
+compared on the floorplans and are alike, so the renamed via cells of the
+GDS merge are a guard, not the fix.
+
+The lane's checks ran beside the top's flow:
+
+.. table:: Lane checks (R28)
+
+   =================  ====================================================
+   Check              Result
+   =================  ====================================================
+   checks-slvt        0.39% of cells: pass
+   checks-figures     square, 55.4%: pass
+   checks-scan        8 chains of 1,867 flops: pass
+   checks-xprop       9 of 9 control outputs known after reset: pass
+   checks-trunk       29 of 116 trunk nets with segments off M5 and M6,
+                      up to 4.1 um: fail
+   =================  ====================================================
+
+Top
+---
+
+.. table:: Top stages (SS, flow mode, the flow's own reports)
+
+   ===========================  ==========================================
+   Stage                        Figures
+   ===========================  ==========================================
+   Placement                    WNS -31.6 ps, TNS -85.6 ps, 78%
+   Tree and repair              WNS +16.7 ps, hold +19.7 ps, 8,866 hold
+                                buffers; 69 trim buffers, groups at
+                                1,010.8 to 1,045.2 ps against 1,027.5
+   Global route                 overflow 0 after 9 rounds of extra
+                                iterations (41 minutes), WNS +15.1 ps,
+                                hold +20.0 ps; repair of 2,660 slew nets
+                                took 55 minutes; 107 minutes in all
+   Detailed route               violations 14,620, 1,587, 739, 13, 0;
+                                33 minutes on 8 threads, 9.9 GB
+   Final report (one SPEF)      WNS +6.8 ps, TNS 0, hold +8.2 ps, no slew
+                                miss
+   ===========================  ==========================================
+
+The wider hold margin took the tree step's hold buffers from 1,838 (R27)
+to 8,866, and the wider slew margin made the repair at global route the
+longest step of the top's flow. Setup at the final report is 19.9 ps below
+R27's.
+
+A run of the deck's M4.W.3 and M6.W.3 rules alone on the whole top GDS
+(KLayout, 88 s) found M4.W.3 only in the lane's ``VIA45_1_5_58_58``, in
+both lane orientations, and no M6.W.3 marker (R27's drc item had 14).
+
+The top's ``signoff`` run and its checks were still running when this
+record was written, so the top has no verdict in R28 yet. The items that
+had ended by then:
+
+.. table:: Top sign-off items ended (R28)
+
+   ===========  ================================================================
+   Item         Result
+   ===========  ================================================================
+   size         pass (2 of 2)
+   structure    pass; design, equiv, grid, placement, corners, macros pass
+   crossings    pass (7 of 7), with the entries added after R27
+   bench        pass (16 of 16); the runs took 42 s in all
+   coverage     pass
+   parasitics   pass; the 126 clock nets of R27 now carry their own names
+   slack        no miss at any corner or mode; the item fails only on its
+                stale pending row (hold at FF was -6.3 ps in R27)
+   electrical   no miss; fails only on its stale pending row (8 slew misses
+                in R27)
+   ===========  ================================================================
+
+The rows of slack and electrical were removed afterwards. The drc item
+will meet the lane's M4.W.3 vias, and the levels item the lane's failing
+run. The power activity's gate-level build of the whole top (Verilator,
+about 14 GB) was compiling beside the command.
+
+What was not run or not finished
+--------------------------------
+
+- The top's whole ``signoff`` run, its status line and its figures in
+  ``runs/signoff.csv``; the top's checks (power ratio, flat timing, SLVT,
+  trunk, figures, scan, four-state) on R28's databases.
+- Commit 284f537 (the lane's north grid vias and SRAM clock buffers): a
+  lane run from its floorplan confirmed the two-cut vias and placed the
+  SRAM buffers beside their leaf drivers, with a tree skew of 119.3 ps, and
+  was stopped in detailed routing to leave memory to the top's run.

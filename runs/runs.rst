@@ -44,6 +44,8 @@ stage does not give.
    R26  top    660660a  GDS                -58.9 (final report)    -214        -     0         0    78%
    R27  lane   5432b42  GDS, signoff       +17.3 (signoff, SS)     0           +5.6  0         0    56%, 13,071 um2 cells
    R27  top    9308af6  GDS, signoff       +26.7 (final report)    0           -     0         0    78%
+   R28  lane   017d6c9  GDS, signoff       +16.8 (signoff, SS)     0           +5.3  0         0    56%, 13,128 um2 cells
+   R28  top    017d6c9  GDS, signoff (*)   +6.8 (final report)     0           +8.2  0         0    79%
    ===  =====  =======  =================  ======================  ==========  ====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -80,3 +82,8 @@ bytes a cycle with 35.4 s of RTL simulation for the top's twelve runs.
 
 R16's hold figure is the flow's own after the lane's tree (FF, placement
 parasitics).
+
+R28 ran ``make signoff`` in a clean clone of 017d6c9 (record R28). The
+lane's figures are the command's; the top's are from the flow's final
+report, hold over its slow and fast corners. (*) The top's ``signoff`` run and its
+checks had not ended when the record was written.

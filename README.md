@@ -12,18 +12,21 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 the review of the plan in `doc/design_review.rst` and the hand-off views,
 outline, clocks and open items for chip integration in `doc/integration.rst`.
 
-![Lane routed (run R27): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
+![Lane routed (run R28): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
 
-**Status: not signed off.** Both levels are routed to GDS from one build of
-the flow (run R27), and `signoff` has run whole on each. The lane passes 24
-items (setup +17.3 ps, hold +5.6 ps, no slew miss, IR drop 0.36%) and stays
-open on size, rtl and three clock pins over the clock slew limit at TT. The
-top passes 23 items and fails crossings (since listed), drc (M4.W.3 and
-M6.W.3 width markers), slack (hold -6.3 ps at FF), clocks, electrical (8
-slew misses) and levels, each in `signoff/pending` and the R27 record. RTL freeze is declared at commit 9308af6 (see
-below). The figures below come from the runs in `runs/runs.rst`, each on
-the commit named there; the newest are from commits 5432b42 (lane) and
-9308af6 (top), with the final-stage net names of 5ba2169.
+**Status: not signed off.** Run R28 rebuilt both levels to GDS with `make
+signoff` in a clean clone of commit 017d6c9. The lane's whole `signoff` run
+passes 24 items (setup +16.8 ps, hold +5.3 ps, no data or clock slew miss,
+drc on the windows drawn, lvs, mutants 30 of 30) and fails IR drop on VSS
+(1.65% at one SRAM clock buffer placed in a short row), with size and rtl
+open. The top routed clean with setup +6.8 ps and hold +8.2 ps in the
+flow's report, and its `signoff` run had passed slack, electrical,
+crossings, bench and coverage when the record was written; its drc will
+meet M4.W.3 at the lanes' north SRAM grid vias, now traced. Commit 284f537
+changes those vias and the SRAM clock buffers' place, and has not run to
+GDS. Each miss stands in `signoff/pending` and the R28 record. RTL freeze
+is declared at commit 9308af6 (see below). The figures below come from the
+runs in `runs/runs.rst`, each on the commit named there.
 
 ## Targets and results
 
@@ -32,7 +35,7 @@ The table gives each target with the run that measured it.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS with long-life derates, lane placed with scan | 1,176 ps, WNS at least -59 ps at placement | WNS -13.9 ps, TNS -36.9 ps | R28 (017d6c9) |
-| Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | core WNS -21.1 ps, TNS -48.1 ps | R27 (9308af6) |
+| Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | core WNS -31.6 ps, TNS -85.6 ps | R28 (017d6c9) |
 | Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +16.8 ps, hold +5.3 ps | R28 |
 | Lane data transition | 150 ps at every corner | 0 pins over, worst 145.5 ps | R28 |
 | Lane clock transition | the command's 60 ps at TT | 0 of 14,936 pins over, worst 27.0 ps | R28 |
@@ -40,22 +43,22 @@ The table gives each target with the run that measured it.
 | Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc (73 of 361 windows) and lvs pass; M4.W.3 in the north SRAM grid's vias, outside the windows drawn (see below) | R28 |
 | Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,751 (14,936 flip-flops); over the limit | R28 |
 | Lane power at SS, workload | - | 55.8 mW (`signoff` power, lane bench's activity) | R28 |
-| Top routed, flow's final report (one SPEF) | setup at least 0 | WNS +26.7 ps, TNS 0; DRC 0 from the detailed router | R27 |
-| Top layout, `signoff` drc | no violation | M4.W.3 2,718 and M6.W.3 14 markers in 706 of 3,528 windows | R27 |
-| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup passes; hold -6.3 ps at FF on 12 of 19,366 endpoints | R27 |
-| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | 8 data pins over (worst 163.9 ps); one clock pin at 91.1 ps | R27 |
+| Top routed, flow's final report (one SPEF) | setup and hold at least 0 | WNS +6.8 ps, TNS 0, hold +8.2 ps, no slew miss; DRC 0 from the detailed router | R28 |
+| Top layout, `signoff` drc | no violation | R27: M4.W.3 2,718 and M6.W.3 14 markers in 706 of 3,528 windows. R28: the two rules alone on the whole GDS find M4.W.3 only in the lane's north SRAM grid vias, no M6.W.3 | R27, R28 |
+| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R28: no setup or hold miss at any corner or mode (`signoff` slack; R27: hold -6.3 ps at FF) | R28 |
+| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | R28: no data slew or capacitance miss (`signoff` electrical); clock pins at TT not yet judged (R27: one at 91.1 ps) | R28, R27 |
 | Top static IR drop, each rail | 1.5% | 0.32% (VDD), 0.31% (VSS), fed over the 42 M9 pin shapes of each rail (no bump map given to `signoff`) | R27 |
 | Core skew across the hierarchy (flat timing, `checks-flat`) | 100 ps | 108.5 ps at SS (func), 102.8 ps (shift), 63.1 and 55.5 ps at FF; flat hold -13.1 ps at FF (func) | R27 |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | `signoff` bench, 9308af6 |
 | Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R27 |
 | Lane outline and utilization | square, 52% | 182.016 um square; 55.4% routed (`checks-figures`) | R28 |
-| SLVT share | 32% of cells | lane 0.43%, top 0.38% (`checks-slvt`) | R27 |
+| SLVT share | 32% of cells | lane 0.39% (R28), top 0.38% (R27) (`checks-slvt`) | R28, R27 |
 | Scan chains | one clock domain, at most 2,500 flops | 72 chains of 577 to 1,867 flops (lane 8 x 1,867, top 4 x 1,595 core and 4 x 577 fabric), all shifted through the final netlists (`checks-scan`) | R27 |
-| Control outputs after reset, four-state | none unknown | final netlists: lane 9 of 9, top 2 of 2 known (`checks-xprop`) | R27 |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 24 of 116 trunk nets and top 38 of 232 with segments off those layers (`checks-trunk`) | R27 |
+| Control outputs after reset, four-state | none unknown | final netlists: lane 9 of 9 (R28), top 2 of 2 (R27) known (`checks-xprop`) | R28, R27 |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 29 of 116 trunk nets with segments off those layers (R28); top 38 of 232 (R27) (`checks-trunk`) | R28, R27 |
 | Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 30 of 30, 19 of 20 | R28 |
-| System bench, mutants | as above | pass; 27 of 30, 18 of 20 | 9308af6 (function run) |
-| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R27), top 96.5% and 94.5% (function run on 9308af6); in CI | R27 |
+| System bench, mutants | as above | pass; 27 of 30, 19 of 20 | function run with the `fixed_rebuild` case |
+| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R28), top 96.9% and 94.8% (function run with the `fixed_rebuild` case); in CI | R28 |
 | Idle-to-load standard-cell power | 15% | not measured (see below) | |
 
 ## What is closed and what is open
@@ -80,40 +83,56 @@ Open:
   with 14,936 flip-flops against the plan's 5,100 of storage, design
   specification, section 9), the `rtl` check (synthesis leaves the backref
   queue's `stage_distance` array and the copier's `last` word without RTL
-  register names), and three clock pins at 62.8 ps against the command's
-  60 ps at TT.
-- Top (`signoff/pending`): hold at FF, 8 data slew misses, one clock pin
-  at 91.1 ps at TT, the drc markers of M4.W.3 and M6.W.3 whose cause is not
-  traced, and the levels item, which needs a lane run on the lane's current
-  GDS.
+  register names), and the IR drop on VSS (1.65% in R28 at one SRAM clock
+  buffer that the tree step placed in a short row; commit 284f537 moves such
+  buffers beside their leaf driver).
+- Lane layout: the north SRAM grid's M4-M5 vias (`VIA45_1_5_58_58`) break
+  M4.W.3. The lane's drc item draws 73 of its 361 windows and has not met
+  them, but the top's drc found them inside the lanes in R27, and the deck's
+  rule run alone on the whole lane GDS shows them (R28 record). Commit
+  284f537 limits those vias to two cuts, which gives a legal pad.
+- Top (`signoff/pending`): one clock pin at 91.1 ps at TT in R27 (not yet
+  judged in R28), the lanes' M4.W.3 vias in drc, and the levels item, which
+  follows the lane's own run.
 - Clock trunk layers: the router leaves short segments of trunk nets below
-  the trunk layers (up to 5 um in the lane), and the top's four lane taps
-  cross the spine on M5 or M3 instead of M7.
+  the trunk layers (29 of 116 lane trunk nets in R28, up to 4.1 um), and
+  the top's four lane taps crossed the spine on M5 or M3 instead of M7 in
+  R27.
+- Core skew across the hierarchy: 108.5 ps in R27's flat timing against
+  100 ps, latest at the lanes' SRAM clock pins; R28's lane tree still has
+  110 ps between its earliest register and its latest SRAM pin at SS.
 - The idle-to-load power ratio. The system bench has the idle test and
-  `make checks-power-activity` simulates the final netlists, but the
-  gate-level build of the whole top needs about 15 GB, and it did not run
-  beside the sign-off runs in R27. A Verilator build with the lane as a
-  hierarchical block stays small but stops in its SAIF writer (an assertion
-  in `verilated_saif_c.cpp`).
+  `make checks-power-activity` simulates the final netlists. Its gate-level
+  build of the whole top takes about 15 GB; in R28 it ran beside the top's
+  `signoff` run and had not finished when the run was recorded. A
+  Verilator build with the lane as a hierarchical block stays small but
+  stops in its SAIF writer (an assertion in `verilated_saif_c.cpp`).
 - The lane's front and back end groups run on the root clock (no idle
   condition yet), so the idle-to-load target is at risk.
 - A repair round on the routed database: a script was tried once on R25's
   lane and repaired setup and slew, but it routes every net again (63
   minutes) and does not touch clock nets, so it is not in the flow.
-- `make signoff` has not run from a clean checkout in one go. R27 ran its
-  parts (the level targets, both `signoff` runs and the checks) one by one
-  in a clean clone.
+- `make signoff` ran from a clean clone in R28 (lane flow, lane command
+  and checks, top flow), but the session ended before the top's command
+  and checks finished, so it has no recorded end.
+- The top's repair at global route with 40% slew margin took 55 minutes,
+  and its hold margin of 20 ps added 8,866 hold buffers at the tree step.
 - Streams with cross-chunk copies run at 0.43 to 0.93 bytes a cycle
   (design specification, section 8.3), and returning segment credits to the
   host is not implemented (review row DR-18).
-- The system bench's runs take about 47 s under load, over the 40 s that the
+- The system bench's runs take about 43 s under load, over the 40 s that the
   test plan allows.
-- Mutant survivors without a better test yet: lane 10 (a carry-tree term of
-  the DFA's pair compare) and 103 (the table builder's `want_second`, which
+- Mutant survivors: lane 103 (the table builder's `want_second`, which
   changes only the build's cycle count, for which the specification states
-  no bound); top 12 (a crossbar bank compare bit), 26 (an SRAM address bit in
-  one lane), 27 (the copier's `head_bad` reach term), 92 and 95 (header
-  parser and table builder conditions).
+  no bound); top 12 (a crossbar bank compare bit: a lost arbitration
+  cycle, seen only as later records), 26 (an SRAM address bit inverted at
+  every access, which only reorders the rows), 27 (the copier's `head_bad`
+  reach term, which a Yosys proof shows to be covered by the `head_beyond`
+  term) and 95 (a table builder condition whose case never arises, since
+  it needs a first code of exactly 9 bits beside one of at most 8 in one
+  entry). Lane 10 (the DFA's last-pair index) is caught by the lane
+  bench's scan-time check, and top 92 (the header parser's store index)
+  by the `fixed_rebuild` case.
 - The architecture changes after the review (review rows CH-1 to CH-5) have not
   had an outside review.
 
