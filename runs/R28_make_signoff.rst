@@ -175,6 +175,15 @@ had ended by then:
                 in R27)
    ===========  ================================================================
 
+Just before the record was written the top's IR item also ended, and
+failed::
+
+   fail drop/VDD: 2.6449 % (at most 1.5), 16.7 mV at lanes[4].scanner (733.422, 91.479)
+   fail drop/VSS: 2.7176 % (at most 1.5), 17.1 mV at lanes[2].scanner (539.502, 326.313)
+
+R27's top read 0.32% and 0.31% with the same grid; the cause is not yet
+traced. The top's lvs, power, rtl, routing and gatesim items passed.
+
 The rows of slack and electrical were removed afterwards. The drc item
 will meet the lane's M4.W.3 vias, and the levels item the lane's failing
 run. The power activity's gate-level build of the whole top (Verilator,

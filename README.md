@@ -47,7 +47,7 @@ The table gives each target with the run that measured it.
 | Top layout, `signoff` drc | no violation | R27: M4.W.3 2,718 and M6.W.3 14 markers in 706 of 3,528 windows. R28: the two rules alone on the whole GDS find M4.W.3 only in the lane's north SRAM grid vias, no M6.W.3 | R27, R28 |
 | Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R28: no setup or hold miss at any corner or mode (`signoff` slack; R27: hold -6.3 ps at FF) | R28 |
 | Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | R28: no data slew or capacitance miss (`signoff` electrical); clock pins at TT not yet judged (R27: one at 91.1 ps) | R28, R27 |
-| Top static IR drop, each rail | 1.5% | 0.32% (VDD), 0.31% (VSS), fed over the 42 M9 pin shapes of each rail (no bump map given to `signoff`) | R27 |
+| Top static IR drop, each rail | 1.5% | R28: 2.64% (VDD), 2.72% (VSS), over the limit, cause not traced (R27: 0.32%, 0.31%); fed over the 42 M9 pin shapes of each rail (no bump map given to `signoff`) | R28, R27 |
 | Core skew across the hierarchy (flat timing, `checks-flat`) | 100 ps | 108.5 ps at SS (func), 102.8 ps (shift), 63.1 and 55.5 ps at FF; flat hold -13.1 ps at FF (func) | R27 |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | `signoff` bench, 9308af6 |
 | Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R27 |
@@ -94,6 +94,9 @@ Open:
 - Top (`signoff/pending`): one clock pin at 91.1 ps at TT in R27 (not yet
   judged in R28), the lanes' M4.W.3 vias in drc, and the levels item, which
   follows the lane's own run.
+- Top IR drop: R28's run read 2.64% (VDD) and 2.72% (VSS) against 1.5%, at
+  the lanes' supply pins, where R27 read 0.32%; the cause is not traced and
+  it has no pending row yet.
 - Clock trunk layers: the router leaves short segments of trunk nets below
   the trunk layers (29 of 116 lane trunk nets in R28, up to 4.1 um), and
   the top's four lane taps crossed the spine on M5 or M3 instead of M7 in
