@@ -42,6 +42,12 @@ export CORE_AREA         = 0.540 0.540 $(LANE_CORE_TOP) $(LANE_CORE_TOP)
 export FOOTPRINT_TCL     = $(LEVEL_DIR)/io.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PDN_TCL           = $(LEVEL_DIR)/pdn.tcl
+# Rows end 1.2 um from an SRAM above or below them (1.0 in common.mk). The
+# row whose top rail lay 1.068 um under the distance table kept that rail
+# inside the north SRAM grid's 1 um halo, where the lane's M5 straps stop,
+# so the rail had no via over the table's 17 um width and its cells hung on
+# the rail's east end (run R28: VSS drop 1.65%).
+export MACRO_ROWS_HALO_Y = 1.2
 
 # ============================================================================
 # Placement
