@@ -112,6 +112,7 @@ checks-selftest-trunk:
 
 checks-selftest-power:
 	$(call expect_failure,power,python3 scripts/power_ratio.py reports $(CHECKS_CASES)/power_load.rpt $(CHECKS_CASES)/power_idle_high.rpt,POWER FAIL)
+	$(call expect_failure,activity,python3 scripts/power_activity.py --check-saif $(CHECKS_CASES)/activity_late.saif 0 10000,ACTIVITY FAIL)
 
 checks-selftest-scan:
 	$(call expect_failure,scan,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_gated_off.chains $(CHECKS_CASES)/scan_gated_off.v --build $(SELFTEST)/scan,SCAN FAIL)

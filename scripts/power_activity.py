@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 import argparse
 import glob
+import hashlib
 import os
 import re
 import subprocess
@@ -178,12 +179,27 @@ def build(args, modules):
         out.write(f'tracing_off -file "{wrapper}"\n')
 
     objects = os.path.join(build_dir, "power_obj")
+    binary = os.path.abspath(os.path.join(objects, "power_bench"))
     command = ["verilator", "--cc", "--exe", "--build", "-j", str(args.threads), "--timing", "--trace-saif",
                "--timescale", "1ns/1ps", "--top-module", "power_bench", "-Mdir", objects, "-o", "power_bench",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-LATCH",
                "-Wno-COMBDLY", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-Wno-MODDUP",
                config] + netlists + models + [BENCH, wrapper, main]
     log_path = os.path.join(build_dir, "power_bench.compile.log")
+
+    # A bench built from the same command and files is run again as it is,
+    # since the build takes about 35 minutes and 14 GB at the top
+    digest = hashlib.sha256(" ".join(command).encode())
+    for path in [config] + netlists + models + [BENCH, wrapper, main]:
+        with open(path, "rb") as source:
+            digest.update(source.read())
+    stamp = os.path.join(objects, "inputs.sha256")
+    if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read().strip() == digest.hexdigest():
+        print(f"activity build  {binary} is up to date with its inputs ({stamp})", flush=True)
+        return binary
+    if os.path.isfile(stamp):
+        os.remove(stamp)
+
     print(f"activity build  {' '.join(command)}", flush=True)
     try:
         with open(log_path, "w") as log:
@@ -192,12 +208,13 @@ def build(args, modules):
         fail("verilator not found")
     except subprocess.TimeoutExpired:
         fail(f"verilator timed out after {args.timeout} s (see {log_path})")
-    binary = os.path.join(objects, "power_bench")
     if result.returncode != 0 or not os.path.isfile(binary):
         errors = [line.rstrip() for line in open(log_path) if "%Error" in line or "error:" in line]
         for line in errors[:20]:
             print(f"  {line}")
         fail(f"Verilator could not build the gate-level bench (exit {result.returncode}, see {log_path})")
+    with open(stamp, "w") as out:
+        out.write(digest.hexdigest() + "\n")
     return binary
 
 
@@ -275,8 +292,12 @@ def check_saif(saif, window, test):
                 unknown += int(net.group(4)) + int(net.group(5)) + int(net.group(6))
     expected = window["close"][0] - window["open"][0]
     cycles = window["close"][1] - window["open"][1]
-    if duration != expected:
+    # The file can close at the evaluation after the window's mark, which in
+    # the idle run was the next core clock edge (226 ps later)
+    if duration is None or not 0 <= duration - expected <= round(PERIOD_NS * 1000):
         fail(f"{saif}: duration {duration} ps, window {expected} ps")
+    if duration != expected:
+        print(f"note  {test}: the file closes {duration - expected} ps after the window's mark")
     if nets == 0 or toggles == 0:
         fail(f"{saif}: {nets} nets with {toggles} toggles")
     if unknown:
@@ -292,13 +313,23 @@ def check_saif(saif, window, test):
 # ============================================================================
 def main():
     parser = argparse.ArgumentParser(description="SAIF of the workload and idle runs on the final netlists")
-    parser.add_argument("netlists", nargs="+", help="final netlists, the top's first")
+    parser.add_argument("netlists", nargs="*", help="final netlists, the top's first")
     parser.add_argument("--tests", nargs="+", default=list(TESTS), choices=TESTS)
     parser.add_argument("--build", default="build/checks/power_activity")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=14400)
     parser.add_argument("--timeout-us", type=float, default=2000.0)
+    parser.add_argument("--check-saif", nargs=3, metavar=("SAIF", "OPEN_PS", "CLOSE_PS"),
+                        help="only judge a SAIF file against a window")
     args = parser.parse_args()
+
+    if args.check_saif:
+        saif, open_ps, close_ps = args.check_saif
+        check_saif(saif, {"open": (int(open_ps), 0), "close": (int(close_ps), 0)}, "case")
+        print(f"ACTIVITY PASS  {saif}")
+        return
+    if not args.netlists:
+        fail("no netlist given")
 
     os.makedirs(args.build, exist_ok=True)
     modules = []
