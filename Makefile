@@ -310,6 +310,12 @@ check-settings:
 	@grep -q "^FAIL .*derate 1.07 is easier" $(BUILD)/check_settings_bad.log
 	@echo "check-settings: the bad derates fail as expected"
 
+# Bump feed points of the top's sign-off configuration, from the plan's
+# bump pitch and the top's M9 straps
+.PHONY: bumps
+bumps:
+	python3 flow/bumps.py signoff/$(TOP).bumps.toml
+
 # Layout picture of a level's routed GDS for runs/images
 .PHONY: picture-final-%
 picture-final-%:

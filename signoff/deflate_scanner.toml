@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # deflate_scanner.toml  Sign-off configuration of the scanner top
 # ----------------------------------------------------------------------------
-include  = "signoff/deflate_scanner.limits.toml"
+include  = ["signoff/deflate_scanner.limits.toml", "signoff/deflate_scanner.bumps.toml"]
 design   = "designs/deflate_scanner.json"
 patience = 4
 
