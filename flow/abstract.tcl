@@ -51,6 +51,45 @@ if {!$::clock_tree_built} {
     puts -nonewline $file $text
     close $file
 }
+# Supply pins in pieces
+# The top's drop analysis draws a block's current at the middle of each of
+# its pin shapes, so a strap given whole takes a lane's current at one point
+# (run R28: 2.6% at the top). The LEF gives each strap as pieces of one
+# pitch of the top's M7 straps, each centred on a pair, and the current
+# spreads along the strap as it is drawn (estimated on R28's floorplan with
+# the bumps: 0.21% against 1.73%). The lane's own database keeps whole pins.
 if {$corner eq "SS"} {
+    set block     [ord::get_db_block]
+    set dbu       [$block getDbUnitsPerMicron]
+    set top_pitch [expr {round(10.80 * $dbu)}]
+    foreach name {VDD VSS} {
+        set bterm [$block findBTerm $name]
+        foreach bpin [$bterm getBPins] {
+            set pieces {}
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set x_low  [$box xMin]
+                set x_high [$box xMax]
+                set middle [expr {($x_low + $x_high) / 2}]
+                set cut    [expr {$middle - $top_pitch / 2 - $top_pitch * (($middle - $top_pitch / 2 - $x_low) / $top_pitch)}]
+                set start  $x_low
+                while {$cut < $x_high} {
+                    if {$cut > $start} {
+                        lappend pieces [list $layer $start [$box yMin] $cut [$box yMax]]
+                        set start $cut
+                    }
+                    incr cut $top_pitch
+                }
+                lappend pieces [list $layer $start [$box yMin] $x_high [$box yMax]]
+            }
+            odb::dbBPin_destroy $bpin
+            set split_pin [odb::dbBPin_create $bterm]
+            foreach piece $pieces {
+                odb::dbBox_create $split_pin {*}$piece
+            }
+            $split_pin setPlacementStatus FIRM
+        }
+        puts "abstract.tcl: $name pins in [llength [[lindex [$bterm getBPins] 0] getBoxes]] pieces"
+    }
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }

@@ -36,10 +36,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Lane grid
 # ============================================================================
 # The top's M7 straps cross each lane and land on its M6 supply pins. The
-# drop analysis puts a lane's current at the middle of each pin, so one
-# pair stands astride that middle (run R28: 2.6% with the nearest pair
-# 3.6 um away, estimated 2.0% astride it, both with the M8 and M9 pitch of
-# 20 um).
+# lane's LEF gives each supply strap in pieces of this pitch centred on the
+# pairs (abstract.tcl), since the drop analysis draws a block's current at
+# the middle of each pin shape, so the pairs stand astride the strap's
+# middle and every 10.8 um from it.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set lane       [[ord::get_db] findMaster scanner_lane]
