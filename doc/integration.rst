@@ -90,18 +90,28 @@ layer.
    M5      Signals, straps on a 5.4 um pitch           Signals, straps, signal pins on the south edge
    M6      Signals, straps, clock trunk                Signals, straps as supply pins, ``core_clk`` pin
    M7      Signals, clock trunk, straps on 10.8 um     Not used
-   M8      Mesh, 1.6 um straps on 20 um                Not used
+   M8      Mesh, 1.6 um straps on 10 um                Not used
    M9      Mesh, as M8, and the supply pins            Not used
    ======  ==========================================  ===============================================
 
 The supplies are VDD and VSS in one domain. The top's supply pins are the M9
 straps, and the mesh is fed from bumps on a 40 um pitch per rail (Design
-Specification, section 7). The top's M7 straps cross each lane and land on
-its M6 supply pins. The static IR drop budget of 2% per rail is split between
-the levels, since the drops add. The table below gives the split with the
-figures of run R27, in which the top was fed over the 42 M9 pin shapes of each
-rail because no bump map was given. The SRAMs were taken at 1.2 mW per 256x64,
-0.8 mW per 256x32 and 0.4 mW per 64x28.
+Specification, section 7). The sign-off configuration takes the bumps as
+16 um pads, each centred between two M9 straps of its rail, with a feed point
+every 4 um along both straps under the pad (``flow/bumps.py``). The top's M7
+straps cross each lane on a 10.8 um pitch and land on its M6 supply pins.
+
+The lane's LEF gives each M6 supply strap as pieces of 10.8 um, each centred
+on one of the top's M7 pairs. The metal is one strap, and a LEF reader sees
+one pin. The pieces are there for drop analysis at the top, which draws a
+block's current at the middle of each pin shape, so that the lane's current
+enters along its straps as it is drawn. A chip that places the lane must keep
+an M7 pair on the middle of each piece.
+
+The static IR drop budget of 2% per rail is split between the levels, since
+the drops add. The table below gives the split with the figures of run R27,
+in which the top was fed over the 42 M9 pin shapes of each rail. The SRAMs were taken at 1.2 mW per 256x64, 0.8
+mW per 256x32 and 0.4 mW per 64x28.
 
 .. table:: Static IR drop budget per rail
 
