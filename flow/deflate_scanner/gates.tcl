@@ -57,9 +57,14 @@ foreach gate $gates {
     lappend groups $group
 
     # A small group joins its neighbour
+    # A small group joins its neighbour unless the two together would span
+    # more than two group widths: merged small groups of the lanes' credit
+    # registers spanned 148 um under one leaf buffer and read 99.8 ps of
+    # clock slew at TT (run R28).
     set merged {}
     foreach group $groups {
-        if {[llength $merged] && ([llength $group] < $group_least || [llength [lindex $merged end]] < $group_least)} {
+        set small [expr {[llength $merged] && ([llength $group] < $group_least || [llength [lindex $merged end]] < $group_least)}]
+        if {$small && [lindex $group end 0] - [lindex $merged end 0 0] <= 2 * $group_span} {
             lset merged end [concat [lindex $merged end] $group]
         } else {
             lappend merged $group
