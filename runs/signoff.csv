@@ -14,15 +14,15 @@ deflate_scanner,setup_slack_ns,0.036005
 deflate_scanner,synth_cells,43976
 deflate_scanner,timed_endpoints,38892
 deflate_scanner,wire_length_um,799253
-scanner_lane,cell_area_um2,13128.4
+scanner_lane,cell_area_um2,13157.3
 scanner_lane,core_area_um2,32724.8
 scanner_lane,die_area_um2,33129.8
 scanner_lane,excepted_endpoints,0
 scanner_lane,exceptions,4
-scanner_lane,hold_slack_ns,0.005312
+scanner_lane,hold_slack_ns,0.005096
 scanner_lane,period_ns,1.176
-scanner_lane,power_mw,55.8218
-scanner_lane,setup_slack_ns,0.016838
+scanner_lane,power_mw,55.8634
+scanner_lane,setup_slack_ns,0.024142
 scanner_lane,synth_cells,88339
 scanner_lane,timed_endpoints,61252
-scanner_lane,wire_length_um,482485
+scanner_lane,wire_length_um,483522
