@@ -93,8 +93,10 @@ foreach names $ordered {
 # M6 runs east-west, so forcing the pin to the die boundary would move it to
 # the corner of the east edge. It is placed by its centre instead, with its
 # lower side on the die edge. The router cannot leave a pin by the M6 track
-# on the die edge (y 0.016, DRT-0255), so the pin is two tracks tall and
-# holds the next one (y 0.080).
-set clock_height 0.128
+# on the die edge (y 0.016, DRT-0255), so the pin holds the next two (y
+# 0.080 and 0.144). Its height is one of M6's table widths: at 0.128 um, an
+# even multiple of the 0.032 um minimum, the top's drc met M6.W.3 at every
+# lane's pin (run R28).
+set clock_height 0.160
 place_pin -pin_name core_clk -layer $clock_layer -location [list $clock_x [expr {$clock_height / 2.0}]] \
     -pin_size [list 0.192 $clock_height]
