@@ -109,17 +109,19 @@ enters along its straps as it is drawn. A chip that places the lane must keep
 an M7 pair on the middle of each piece.
 
 The static IR drop budget of 2% per rail is split between the levels, since
-the drops add. The table below gives the split with the figures of run R27,
-in which the top was fed over the 42 M9 pin shapes of each rail. The SRAMs were taken at 1.2 mW per 256x64, 0.8
-mW per 256x32 and 0.4 mW per 64x28.
+the drops add. The table below gives the split with the figures of the last
+runs. The SRAMs were taken at 1.2 mW per 256x64, 0.8 mW per 256x32 and 0.4
+mW per 64x28. R28's top was fed over its 42 M9 pin shapes of each rail, with
+whole lane supply straps. The mesh, lane pins and bump feed points above
+came after it and have not yet been judged by a top run.
 
 .. table:: Static IR drop budget per rail
 
    ======  ======  ============  ============
-   Level   Budget  VDD, R27      VSS, R27
+   Level   Budget  VDD           VSS
    ======  ======  ============  ============
-   Lane    0.5%    0.357%        0.329%
-   Top     1.5%    0.32%         0.31%
+   Lane    0.5%    0.413% (R29)  0.415% (R29)
+   Top     1.5%    2.64% (R28)   2.72% (R28)
    ======  ======  ============  ============
 
 3 Clocks, Resets and Modes
@@ -247,35 +249,35 @@ clock tree.
 6 Status for Integration
 ========================
 
-The design is not signed off. The newest build is run R28, in which ``make
-signoff`` built both levels from commit 017d6c9, and RTL freeze is declared
-at 9308af6. The lane's sign-off run fails IR drop on VSS (1.65% at one SRAM
-clock buffer) and is open on size and rtl, with 24 items passed, among them
-setup (+16.8 ps), hold (+5.3 ps), data and clock slew, DRC on the windows
-drawn, and LVS. The top's run had passed slack, electrical, crossings,
-bench and coverage when the run was recorded, and its verdict is not yet
-known. The table below gives the open items by their names in the sign-off
-pending list.
+The design is not signed off, and RTL freeze is declared at 9308af6. The
+lane of run R29 (commit 04c6098) passes 25 items of its sign-off run, among
+them setup (+24.1 ps), hold (+5.1 ps), IR drop (0.41%), data and clock
+slew, DRC on the windows drawn and LVS, and is open on size and rtl. The
+top's run on R28's databases (commit 017d6c9) passes 25 items, fails IR
+drop and is open on drc, clocks and levels. The table below gives the open
+items by their names in the sign-off pending list.
 
-.. table:: Open items (runs R27 and R28)
+.. table:: Open items (runs R28 and R29)
 
    ==============================  ================================================================
    Item                            State
    ==============================  ================================================================
    ``scanner_lane:size``           79,751 cells against 78,000, with 14,936 flip-flops
-   ``scanner_lane:rtl``            1,008 of 13,923 registers and 296 of 573 SRAM inputs differ
+   ``scanner_lane:rtl``            1,006 of 13,923 registers and 296 of 573 SRAM inputs differ
                                    from the RTL
-   ``scanner_lane:ir``             VSS drop 1.65% against 0.5% at one SRAM clock buffer (R28)
-   ``deflate_scanner:clocks``      One clock pin at 91.1 ps against 60 ps at TT (R27)
-   ``deflate_scanner:drc``         M4.W.3 at the lanes' north SRAM grid vias
-   ``deflate_scanner:levels``      Follows the lane's own run, which fails
-   ``flat_timing``                 Core skew 108.5 ps (SS, func) against 100 ps, hold -13.1 ps at
-                                   FF in func (R27)
+   ``deflate_scanner:ir``          2.64% and 2.72% against 1.5%, the lanes' current drawn at the
+                                   middle of each whole supply strap (R28)
+   ``deflate_scanner:clocks``      Two clock pins at 99.8 ps against 60 ps at TT (R28)
+   ``deflate_scanner:drc``         M4.W.3 at the lanes' north SRAM grid vias, M6.W.3 at the
+                                   lanes' clock pins (R28)
+   ``deflate_scanner:levels``      Follows the lane's own run (R28's failed)
+   ``flat_timing``                 Setup -36.9 ps at SS (func), hold -0.8 ps at FF (func); core
+                                   skew 92.1 ps, within 100 ps (R28)
    ``clock_trunk_layers``          Trunk segments below the trunk layers at both levels
-   ``power_ratio``                 Idle-to-load power not measured
+   ``power_ratio``                 Idle standard-cell power 83% of the workload's against 15%
+                                   (R28)
    ==============================  ================================================================
 
-Commit 284f537 changes the lane's north SRAM grid vias and the place of its
-SRAM clock buffers for the drc and IR items, and has not been run to GDS.
-The top's hand-off views (``make deflate_scanner-views``) have not been
-written in a recorded run.
+The lane's clock pin is 0.160 um high from commit 365fcde (0.128 um in the
+R28 and R29 views). The top's hand-off views (``make deflate_scanner-views``)
+have not been written in a recorded run.

@@ -154,48 +154,107 @@ A run of the deck's M4.W.3 and M6.W.3 rules alone on the whole top GDS
 (KLayout, 88 s) found M4.W.3 only in the lane's ``VIA45_1_5_58_58``, in
 both lane orientations, and no M6.W.3 marker (R27's drc item had 14).
 
-The top's ``signoff`` run and its checks were still running when this
-record was written, so the top has no verdict in R28 yet. The items that
-had ended by then:
+The top's ``signoff`` run and its checks had not ended when ``make
+signoff`` was stopped for the session's landing. They were run again in a
+later session, by hand with the recipes' own commands, on the same
+databases in the same clone (``signoff run signoff/deflate_scanner.toml
+--record -j 4``, with the pending list of commit 693fac9, and ``make
+checks-NAME-deflate_scanner`` for each check).
 
-.. table:: Top sign-off items ended (R28)
+Top sign-off
+------------
+
+The top's whole run ended::
+
+   SIGNOFF FAIL deflate_scanner (not signed off): 25 passed; failed: ir; open: drc, clocks, levels;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+.. table:: Top sign-off (R28)
 
    ===========  ================================================================
    Item         Result
    ===========  ================================================================
-   size         pass (2 of 2)
-   structure    pass; design, equiv, grid, placement, corners, macros pass
-   crossings    pass (7 of 7), with the entries added after R27
-   bench        pass (16 of 16); the runs took 42 s in all
-   coverage     pass
-   parasitics   pass; the 126 clock nets of R27 now carry their own names
-   slack        no miss at any corner or mode; the item fails only on its
-                stale pending row (hold at FF was -6.3 ps in R27)
-   electrical   no miss; fails only on its stale pending row (8 slew misses
-                in R27)
+   slack        pass (30 of 30): setup +6.8 ps, hold +7.9 ps
+   electrical   pass, no slew or capacitance miss
+   clocks       open: 99.8 ps of clock slew at TT (at most 60) on 2 of 8,689
+                pins, ``feed_credit[5]`` CLK
+   ir           fail: 2.64% (VDD) and 2.72% (VSS) against 1.5%, at the lanes
+   drc          open: M4.W.3, 2,601 markers, and M6.W.3, 16 markers, in 706 of
+                the die's 3,528 windows (11,804 s)
+   levels       open: the lane's R28 run failed (ir)
+   mutants      pass; bench, coverage, gatesim, lvs, rtl, routing, power,
+                crossings, equiv and the rest pass
    ===========  ================================================================
 
-Just before the record was written the top's IR item also ended, and
-failed::
+The drc item's markers lie in two places::
 
-   fail drop/VDD: 2.6449 % (at most 1.5), 16.7 mV at lanes[4].scanner (733.422, 91.479)
-   fail drop/VSS: 2.7176 % (at most 1.5), 17.1 mV at lanes[2].scanner (539.502, 326.313)
+   M6.W.3 539.436 236.16 539.436 236.288
+   M6.W.3 539.628 236.16 539.628 236.288
 
-R27's top read 0.32% and 0.31% with the same grid; the cause is not yet
-traced. The top's lvs, power, rtl, routing and gatesim items passed.
+M4.W.3 is the lane's north SRAM grid vias, as traced above. M6.W.3 is each
+lane's ``core_clk`` pin, 0.192 x 0.128 um: 0.128 um is four times the M6
+width. The rule run alone on the GDS had not shown it, and why is not
+traced. The pin is now 0.160 um high, a width of M6's table (commit 365fcde).
 
-The rows of slack and electrical were removed afterwards. The drc item
-will meet the lane's M4.W.3 vias, and the levels item the lane's failing
-run. The power activity's gate-level build of the whole top (Verilator,
-about 14 GB) was compiling beside the command.
+The clock slew miss is on a leaf of the decoder gate's third copy, whose
+13 registers span 213 to 361 um of the spine: the gate copy script had
+merged small groups of the lanes' credit registers into their neighbours
+whatever the distance (fixed in commit 4ec56f7). The IR item draws each
+lane's 55.8 mW at the middle of each of its whole M6 supply straps; R27's
+power item had counted no lane power (11.8 mW for the whole top, against
+R28's 458.7 mW). The R29 record gives the estimates and the changes.
+
+Top checks
+----------
+
+.. table:: Top checks (R28)
+
+   =================  ====================================================
+   Check              Result
+   =================  ====================================================
+   checks-power       fail: idle standard-cell power 83.07% of the
+                      workload's (220 mW against 265 mW at SS, limit 15%)
+   checks-flat        fail: setup at SS (func) -36.9 ps, hold at FF (func)
+                      -0.8 ps; core skew 92.1 ps (SS, func), 88.0 ps (SS,
+                      shift), 53.1 and 46.2 ps at FF, all within 100 ps
+   checks-slvt        1.69% of cells: pass
+   checks-figures     2:1, 11.904 um channels, 54.144 um spine: pass
+   checks-scan        72 chains of 577 to 1,867 flops: pass
+   checks-xprop       2 of 2 control outputs known after reset: pass
+   checks-trunk       41 of 228 trunk nets with segments off M6 and M7,
+                      the four lane taps among them (up to 27.6 um on M5
+                      or M3): fail
+   =================  ====================================================
+
+The power ratio's table::
+
+   group              load (W)     idle (W)
+   Sequential       1.2200e-01   1.1300e-01
+   Combinational    6.7700e-02   3.8800e-02
+   Clock            7.5500e-02   6.8500e-02
+   POWER FAIL  idle standard-cell power is 83.07% of the workload's (limit 15%)
+
+With no stream the flip-flops are still clocked: the lane's front and back
+unit groups run on the root clock, since neither has an idle state that
+covers its pipeline and pin registers (the lane's RTL says so at its clock
+gates). Meeting the target needs that idle state and gates for both groups,
+an RTL change after the freeze. The activity runs reused the gate-level
+bench that this run's check had built before the session ended (its input
+stamp written by hand from the same netlists); the runs had never started
+before, since the bench was called by a path relative to another folder
+(fixed in commit ee0338f). The idle file closed 226 ps after its window's
+mark, at the next core clock edge, which the check now allows up to one core
+period.
+
+The flat setup miss runs from the top's ``feed_data`` registers, clocked
+through the decoder gate copies at 1,012 ps, across the spine to a lane's
+``front.feed.input_data`` registers, clocked at 844 ps; the lane's views
+time the same path without a miss. The skew item takes the latencies
+without derates, so it reads that launch register below the latest pin
+(954.0 ps).
 
 What was not run or not finished
 --------------------------------
 
-- The top's whole ``signoff`` run, its status line and its figures in
-  ``runs/signoff.csv``; the top's checks (power ratio, flat timing, SLVT,
-  trunk, figures, scan, four-state) on R28's databases.
-- Commit 284f537 (the lane's north grid vias and SRAM clock buffers): a
-  lane run from its floorplan confirmed the two-cut vias and placed the
-  SRAM buffers beside their leaf drivers, with a tree skew of 119.3 ps, and
-  was stopped in detailed routing to leave memory to the top's run.
+- Commit 284f537 (the lane's north grid vias and SRAM clock buffers) ran
+  whole in R29.

@@ -104,10 +104,10 @@ strap to the nearest M7 via::
    M6,535.9120,302.0130,M6,539.5020,302.0130,2.062e-03
 
 So the drop analysis draws a block's current at the middle of each of its
-pin shapes. R27's top read 0.32% with the same grid; its levels item found
-no lane run that had judged the lane's GDS, and the lanes then probably drew
-no current at the top (R27's drop report is not kept, so this is not
-confirmed). The drop was estimated with the item's method (the
+pin shapes. R27's top read 0.32% with the same grid because its lanes drew
+no current: its power item counted 11.8 mW for the whole top (R28: 458.7
+mW, of which 55.8 mW for each lane from the lane's own run). The drop was
+estimated with the item's method (the
 same layer resistances, the lanes' power alone, pdngen on R28's top
 floorplan) for each change before it went into the flow:
 

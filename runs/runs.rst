@@ -14,39 +14,41 @@ stage does not give.
 
 .. table:: Runs
 
-   ===  =====  =======  =================  ======================  ==========  ====  ========  ===  ===================
-   Run  Level  Commit   Stage reached      WNS, ps                 TNS, ps     Hold  Overflow  DRC  Area
-   ===  =====  =======  =================  ======================  ==========  ====  ========  ===  ===================
-   R1   lane   f358e69  synthesis          -                       -           -     -         -    111,780 cells
-   R3   lane   a1178e3  placement          -10.6 (7,496 untimed)   -11.2       -     -         -    87,048 cells, 50.0%
-   R4   top    a1178e3  placement          -848 core, fabric met   -343,610    -     -         -    41,641 cells, 79%
-   R5   lane   7cf2710  placement          -968                    -1,070,414  -     -         -    86,871 cells, 50.0%
-   R6   both   94370d9  signoff function   -                       -           -     -         -    -
-   R7   lane   7f512b8  placement          -272.6                  -17,996     -     -         -    86,509 cells, 50.0%
-   R8   top    618a421  placement          -295 (func mode)        -           -     -         -    on 886 x 443 um
-   R9   lane   618a421  placement (CI)     -596.8                  -           -     -         -    182 um, 51.1%
-   R10  lane   d3488b1  placement          -240.3                  -10,895     -     -         -    86,509 cells, 50%
-   R11  top    d3488b1  placement          -284.6 core, +49.5 fab  -3,337      -     -         -    836 x 418 um
-   R12  lane   de134e4  placement          -42.4                   -436        -     -         -    88,266 cells, 50.0%
-   R13  top    e95061a  placement          +32.6 core, +14.5 fab   0           -     -         -    43,157 cells, 78%
-   R14  both   e95061a  signoff function   -                       -           -     -         -    -
-   R15  both   d3488b1  scan, placement    -338.0 (lane)           -           -     -         -    54.4%
-   R16  both   d3488b1  lane global route  -290 (repair off)       -           +10   0         -    566,788 um wire
-   R17  lane   8e148a8  placement, scan    -62.5                   -250        -     -         -    55%
-   R18  lane   5f7c862  placement, scan    -70.9                   -231        -     -         -    54%
-   R19  lane   c920370  placement, scan    +3.0                    0           -     -         -    88,209 cells, 54%
-   R20  top    c920370  placement, scan    -433.6 core, -16.9 fab  -6,679      -     -         -    78%
-   R21  top    cdfd252  placement, scan    -5.1 core, -37.8 fab    -2,195      -     -         -    51,341 cells, 78%
-   R22  lane   660660a  placement, scan    -15.7                   -51         -     -         -    88,322 cells, 54%
-   R23  top    660660a  placement, scan    +27.2 core, +56.0 fab   0           -     -         -    52,111 cells, 78%
-   R24  lane   c920370  detailed route     -66.8 (global route)    -1,300      -     0         4    56%
-   R25  lane   3b3099c  GDS, signoff       -8.0 (signoff, SS)      -29.5       +6.4  0         0    56%, 13,078 um2 cells
-   R26  top    660660a  GDS                -58.9 (final report)    -214        -     0         0    78%
-   R27  lane   5432b42  GDS, signoff       +17.3 (signoff, SS)     0           +5.6  0         0    56%, 13,071 um2 cells
-   R27  top    9308af6  GDS, signoff       +26.7 (final report)    0           -     0         0    78%
-   R28  lane   017d6c9  GDS, signoff       +16.8 (signoff, SS)     0           +5.3  0         0    56%, 13,128 um2 cells
-   R28  top    017d6c9  GDS, signoff (*)   +6.8 (final report)     0           +8.2  0         0    79%
-   ===  =====  =======  =================  ======================  ==========  ====  ========  ===  ===================
+   ===  =====  =======  =================  ======================  ==========  =====  ========  ===  ===================
+   Run  Level  Commit   Stage reached      WNS, ps                 TNS, ps     Hold   Overflow  DRC  Area
+   ===  =====  =======  =================  ======================  ==========  =====  ========  ===  ===================
+   R1   lane   f358e69  synthesis          -                       -           -      -         -    111,780 cells
+   R3   lane   a1178e3  placement          -10.6 (7,496 untimed)   -11.2       -      -         -    87,048 cells, 50.0%
+   R4   top    a1178e3  placement          -848 core, fabric met   -343,610    -      -         -    41,641 cells, 79%
+   R5   lane   7cf2710  placement          -968                    -1,070,414  -      -         -    86,871 cells, 50.0%
+   R6   both   94370d9  signoff function   -                       -           -      -         -    -
+   R7   lane   7f512b8  placement          -272.6                  -17,996     -      -         -    86,509 cells, 50.0%
+   R8   top    618a421  placement          -295 (func mode)        -           -      -         -    on 886 x 443 um
+   R9   lane   618a421  placement (CI)     -596.8                  -           -      -         -    182 um, 51.1%
+   R10  lane   d3488b1  placement          -240.3                  -10,895     -      -         -    86,509 cells, 50%
+   R11  top    d3488b1  placement          -284.6 core, +49.5 fab  -3,337      -      -         -    836 x 418 um
+   R12  lane   de134e4  placement          -42.4                   -436        -      -         -    88,266 cells, 50.0%
+   R13  top    e95061a  placement          +32.6 core, +14.5 fab   0           -      -         -    43,157 cells, 78%
+   R14  both   e95061a  signoff function   -                       -           -      -         -    -
+   R15  both   d3488b1  scan, placement    -338.0 (lane)           -           -      -         -    54.4%
+   R16  both   d3488b1  lane global route  -290 (repair off)       -           +10    0         -    566,788 um wire
+   R17  lane   8e148a8  placement, scan    -62.5                   -250        -      -         -    55%
+   R18  lane   5f7c862  placement, scan    -70.9                   -231        -      -         -    54%
+   R19  lane   c920370  placement, scan    +3.0                    0           -      -         -    88,209 cells, 54%
+   R20  top    c920370  placement, scan    -433.6 core, -16.9 fab  -6,679      -      -         -    78%
+   R21  top    cdfd252  placement, scan    -5.1 core, -37.8 fab    -2,195      -      -         -    51,341 cells, 78%
+   R22  lane   660660a  placement, scan    -15.7                   -51         -      -         -    88,322 cells, 54%
+   R23  top    660660a  placement, scan    +27.2 core, +56.0 fab   0           -      -         -    52,111 cells, 78%
+   R24  lane   c920370  detailed route     -66.8 (global route)    -1,300      -      0         4    56%
+   R25  lane   3b3099c  GDS, signoff       -8.0 (signoff, SS)      -29.5       +6.4   0         0    56%, 13,078 um2 cells
+   R26  top    660660a  GDS                -58.9 (final report)    -214        -      0         0    78%
+   R27  lane   5432b42  GDS, signoff       +17.3 (signoff, SS)     0           +5.6   0         0    56%, 13,071 um2 cells
+   R27  top    9308af6  GDS, signoff       +26.7 (final report)    0           -      0         0    78%
+   R28  lane   017d6c9  GDS, signoff       +16.8 (signoff, SS)     0           +5.3   0         0    56%, 13,128 um2 cells
+   R28  top    017d6c9  GDS, signoff       +6.8 (signoff, SS)      0           +7.9   0         0    79%
+   R29  lane   04c6098  GDS, signoff       +24.1 (signoff, SS)     0           +5.1   0         0    56%, 13,157 um2 cells
+   R29  top    4ec56f7  global route       +15.2 (after the tree)  -           +19.8  0         -    -
+   ===  =====  =======  =================  ======================  ==========  =====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
 levels: the lane passed every item (98.5% of lines, 97.3% of branches, 29 of
@@ -85,5 +87,11 @@ parasitics).
 
 R28 ran ``make signoff`` in a clean clone of 017d6c9 (record R28). The
 lane's figures are the command's; the top's are from the flow's final
-report, hold over its slow and fast corners. (*) The top's ``signoff`` run and its
-checks had not ended when the record was written.
+report, hold over its slow and fast corners. The top's ``signoff`` run and
+its checks ended in a later session, on the same databases (record R28);
+the top row's figures are then the command's.
+
+R29 rebuilt the lane with the rows clear of the north SRAM grid's halo and
+ran its ``signoff`` and checks (record R29); the top's flow on that lane
+was started on 4ec56f7, and its row gives the last stage reached when the
+record was written.

@@ -12,21 +12,24 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 the review of the plan in `doc/design_review.rst` and the hand-off views,
 outline, clocks and open items for chip integration in `doc/integration.rst`.
 
-![Lane routed (run R28): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
+![Lane routed (run R29): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
 
-**Status: not signed off.** Run R28 rebuilt both levels to GDS with `make
-signoff` in a clean clone of commit 017d6c9. The lane's whole `signoff` run
-passes 24 items (setup +16.8 ps, hold +5.3 ps, no data or clock slew miss,
-drc on the windows drawn, lvs, mutants 30 of 30) and fails IR drop on VSS
-(1.65% at one SRAM clock buffer placed in a short row), with size and rtl
-open. The top routed clean with setup +6.8 ps and hold +8.2 ps in the
-flow's report, and its `signoff` run had passed slack, electrical,
-crossings, bench and coverage when the record was written; its drc will
-meet M4.W.3 at the lanes' north SRAM grid vias, now traced. Commit 284f537
-changes those vias and the SRAM clock buffers' place, and has not run to
-GDS. Each miss stands in `signoff/pending` and the R28 record. RTL freeze
-is declared at commit 9308af6 (see below). The figures below come from the
-runs in `runs/runs.rst`, each on the commit named there.
+**Status: not signed off.** The lane of run R29 (commit 04c6098) passes 25
+items of its whole `signoff` run with size and rtl open (SIGNOFF OPEN):
+setup +24.1 ps, hold +5.1 ps, IR drop 0.41%, no slew miss, mutants 30 of
+30. The top's whole run on R28's databases (commit 017d6c9, `make signoff`
+in a clean clone) passes 25 items, fails IR drop (2.64% against 1.5%, the
+lanes' current drawn at the middle of each supply strap) and has drc
+(M4.W.3 at the lanes' north SRAM grid vias, M6.W.3 at the lanes' clock
+pins), clock slew at TT (99.8 ps on 2 pins) and levels open. The fixes for
+those four are committed and the lane's part has run (R29); the top's flow
+on the R29 lane had reached global route when this was written. The
+project's own checks fail the idle-to-load power ratio (83% against 15%,
+since the lane's front and back unit groups have no clock gate) and flat
+timing (setup -36.9 ps at SS). Each miss stands in `signoff/pending` and the
+records. RTL freeze is declared at commit 9308af6 (see below). The figures
+below come from the runs in `runs/runs.rst`, each on the commit named
+there.
 
 ## Targets and results
 
@@ -34,32 +37,32 @@ The table gives each target with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps, WNS at least -59 ps at placement | WNS -13.9 ps, TNS -36.9 ps | R28 (017d6c9) |
+| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps, WNS at least -59 ps at placement | WNS -12.0 ps, TNS -58.1 ps | R29 (04c6098) |
 | Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | core WNS -31.6 ps, TNS -85.6 ps | R28 (017d6c9) |
-| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +16.8 ps, hold +5.3 ps | R28 |
-| Lane data transition | 150 ps at every corner | 0 pins over, worst 145.5 ps | R28 |
-| Lane clock transition | the command's 60 ps at TT | 0 of 14,936 pins over, worst 27.0 ps | R28 |
-| Lane static IR drop, each rail | 0.5% | 0.327% (VDD); 1.65% (VSS) at one SRAM clock buffer placed in a short row, over the limit | R28 |
-| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc (73 of 361 windows) and lvs pass; M4.W.3 in the north SRAM grid's vias, outside the windows drawn (see below) | R28 |
-| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,751 (14,936 flip-flops); over the limit | R28 |
-| Lane power at SS, workload | - | 55.8 mW (`signoff` power, lane bench's activity) | R28 |
+| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +24.1 ps, hold +5.1 ps | R29 |
+| Lane data transition | 150 ps at every corner | 0 pins over, worst 142.8 ps | R29 |
+| Lane clock transition | the command's 60 ps at TT | 0 of 14,936 pins over, worst 25.2 ps | R29 |
+| Lane static IR drop, each rail | 0.5% | 0.413% (VDD), 0.415% (VSS), at the distance table SRAM | R29 |
+| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc (73 of 361 windows) and lvs pass; the M4.W.3 and M6.W.3 rules alone on the whole GDS find nothing, but the top's drc found M6.W.3 at the lane's clock pin (R28; pin height changed in 365fcde, not yet run) | R29, R28 |
+| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,751 (14,936 flip-flops); over the limit | R29 |
+| Lane power at SS, workload | - | 55.9 mW (`signoff` power, lane bench's activity) | R29 |
 | Top routed, flow's final report (one SPEF) | setup and hold at least 0 | WNS +6.8 ps, TNS 0, hold +8.2 ps, no slew miss; DRC 0 from the detailed router | R28 |
-| Top layout, `signoff` drc | no violation | R27: M4.W.3 2,718 and M6.W.3 14 markers in 706 of 3,528 windows. R28: the two rules alone on the whole GDS find M4.W.3 only in the lane's north SRAM grid vias, no M6.W.3 | R27, R28 |
-| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R28: no setup or hold miss at any corner or mode (`signoff` slack; R27: hold -6.3 ps at FF) | R28 |
-| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | R28: no data slew or capacitance miss (`signoff` electrical); clock pins at TT not yet judged (R27: one at 91.1 ps) | R28, R27 |
-| Top static IR drop, each rail | 1.5% | R28: 2.64% (VDD), 2.72% (VSS), over the limit, cause not traced (R27: 0.32%, 0.31%); fed over the 42 M9 pin shapes of each rail (no bump map given to `signoff`) | R28, R27 |
-| Core skew across the hierarchy (flat timing, `checks-flat`) | 100 ps | 108.5 ps at SS (func), 102.8 ps (shift), 63.1 and 55.5 ps at FF; flat hold -13.1 ps at FF (func) | R27 |
-| Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | `signoff` bench, 9308af6 |
-| Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R27 |
-| Lane outline and utilization | square, 52% | 182.016 um square; 55.4% routed (`checks-figures`) | R28 |
-| SLVT share | 32% of cells | lane 0.39% (R28), top 0.38% (R27) (`checks-slvt`) | R28, R27 |
-| Scan chains | one clock domain, at most 2,500 flops | 72 chains of 577 to 1,867 flops (lane 8 x 1,867, top 4 x 1,595 core and 4 x 577 fabric), all shifted through the final netlists (`checks-scan`) | R27 |
-| Control outputs after reset, four-state | none unknown | final netlists: lane 9 of 9 (R28), top 2 of 2 (R27) known (`checks-xprop`) | R28, R27 |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 29 of 116 trunk nets with segments off those layers (R28); top 38 of 232 (R27) (`checks-trunk`) | R28, R27 |
-| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 30 of 30, 19 of 20 | R28 |
-| System bench, mutants | as above | pass; 27 of 30, 19 of 20 | function run with the `fixed_rebuild` case |
-| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R28), top 96.9% and 94.8% (function run with the `fixed_rebuild` case); in CI | R28 |
-| Idle-to-load standard-cell power | 15% | not measured (see below) | |
+| Top layout, `signoff` drc | no violation | M4.W.3 2,601 markers (the lanes' north SRAM grid vias, two-cut in R29's lane) and M6.W.3 16 (the lanes' clock pins) in 706 of 3,528 windows | R28 |
+| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +6.8 ps, hold +7.9 ps, no miss (`signoff` slack) | R28 |
+| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | no data slew or capacitance miss, worst 138.3 ps; clock 99.8 ps on 2 of 8,689 pins at TT (a gate copy's leaf across 148 um, fixed in 4ec56f7, not yet run) | R28 |
+| Top static IR drop, each rail | 1.5% | 2.64% (VDD), 2.72% (VSS) at the lanes, fed over the M9 pins; with R29's mesh, lane supply pins in pieces and the plan's bumps, estimated at 0.21% (lanes' power only, not a run) | R28 |
+| Core skew across the hierarchy (flat timing, `checks-flat`) | 100 ps | 92.1 ps at SS (func), 88.0 ps (shift), 53.1 and 46.2 ps at FF; flat setup -36.9 ps at SS (func) and hold -0.8 ps at FF (func) fail | R28 |
+| Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | R28 (`signoff` bench) |
+| Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R28 |
+| Lane outline and utilization | square, 52% | 182.016 um square; 55.5% routed (`checks-figures`) | R29 |
+| SLVT share | 32% of cells | lane 0.48% (R29), top 1.69% (R28) (`checks-slvt`) | R29, R28 |
+| Scan chains | one clock domain, at most 2,500 flops | 72 chains of 577 to 1,867 flops (lane 8 x 1,867, top 4 of 1,595 to 1,596 core and 4 x 577 fabric), all shifted through the final netlists (`checks-scan`) | R28, R29 |
+| Control outputs after reset, four-state | none unknown | final netlists: lane 9 of 9 (R29), top 2 of 2 (R28) known (`checks-xprop`) | R29, R28 |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 25 of 117 trunk nets with segments off those layers (R29); top 41 of 228 (R28) (`checks-trunk`) | R29, R28 |
+| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 30 of 30, 19 of 20 | R29 |
+| System bench, mutants | as above | pass; 27 of 30, 19 of 20 | R28 |
+| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R29), top 96.9% and 94.8% (R28); in CI | R29, R28 |
+| Idle-to-load standard-cell power | 15% | 83.07% (220 mW idle, 265 mW workload, at SS); fails (`checks-power`) | R28 |
 
 ## What is closed and what is open
 
@@ -81,50 +84,43 @@ Open:
 
 - Lane (`signoff/pending`): the size check (79,751 cells against 78,000,
   with 14,936 flip-flops against the plan's 5,100 of storage, design
-  specification, section 9), the `rtl` check (synthesis leaves the backref
-  queue's `stage_distance` array and the copier's `last` word without RTL
-  register names), and the IR drop on VSS (1.65% in R28 at one SRAM clock
-  buffer that the tree step placed in a short row; commit 284f537 moves such
-  buffers beside their leaf driver).
-- Lane layout: the north SRAM grid's M4-M5 vias (`VIA45_1_5_58_58`) break
-  M4.W.3. The lane's drc item draws 73 of its 361 windows and has not met
-  them, but the top's drc found them inside the lanes in R27, and the deck's
-  rule run alone on the whole lane GDS shows them (R28 record). Commit
-  284f537 limits those vias to two cuts, which gives a legal pad.
-- Top (`signoff/pending`): one clock pin at 91.1 ps at TT in R27 (not yet
-  judged in R28), the lanes' M4.W.3 vias in drc, and the levels item, which
-  follows the lane's own run.
-- Top IR drop: R28's run read 2.64% (VDD) and 2.72% (VSS) against 1.5%, at
-  the lanes' supply pins, where R27 read 0.32%; the cause is not traced and
-  it has no pending row yet.
+  specification, section 9) and the `rtl` check (synthesis leaves the
+  backref queue's `stage_distance` array and the copier's `last` word
+  without RTL register names).
+- Top (`signoff/pending`), from R28's whole run: IR drop (2.64% and
+  2.72%), drc (M4.W.3 at the lanes' north SRAM grid vias, M6.W.3 at the
+  lanes' 0.128 um clock pins), clock slew at TT (99.8 ps on 2 pins of a gate
+  copy's leaf spanning 148 um) and levels (R28's lane run failed). Commits
+  87b162a, 4e33af4 and 2ef513c (a 10 um M8 and M9 mesh, the lane's supply
+  pins in pieces, the plan's bumps as feed points), 284f537 (two-cut vias,
+  in R29's lane), 365fcde (a 0.160 um clock pin) and 4ec56f7 (gate copy
+  groups) answer them; the top has not yet run whole with them.
+- Idle-to-load power ratio: 83% against 15% (R28). The lane's front and
+  back unit groups run on the root clock, because neither has an idle state
+  that covers its pipeline and pin registers, so their flip-flops are
+  clocked with no stream. Meeting the target needs that idle state and a
+  gate for each group, an RTL change after the freeze.
+- Flat timing (R28): setup -36.9 ps at SS from the top's `feed_data`
+  registers, clocked through the decoder gate copies, to the lanes' feed
+  input registers, which the lane's views time without a miss, and hold
+  -0.8 ps at FF. The core skew across the hierarchy, 92.1 ps, is within
+  its 100 ps.
 - Clock trunk layers: the router leaves short segments of trunk nets below
-  the trunk layers (29 of 116 lane trunk nets in R28, up to 4.1 um), and
-  the top's four lane taps crossed the spine on M5 or M3 instead of M7 in
-  R27.
-- Core skew across the hierarchy: 108.5 ps in R27's flat timing against
-  100 ps, latest at the lanes' SRAM clock pins; R28's lane tree still has
-  110 ps between its earliest register and its latest SRAM pin at SS.
-- The idle-to-load power ratio. The system bench has the idle test and
-  `make checks-power-activity` simulates the final netlists. Its gate-level
-  build of the whole top takes about 15 GB; in R28 it ran beside the top's
-  `signoff` run and had not finished when the run was recorded. A
-  Verilator build with the lane as a hierarchical block stays small but
-  stops in its SAIF writer (an assertion in `verilated_saif_c.cpp`).
-- The lane's front and back end groups run on the root clock (no idle
-  condition yet), so the idle-to-load target is at risk.
+  the trunk layers (25 of 117 lane trunk nets in R29, up to 8.0 um), and the
+  top's four lane taps cross the spine on M5 or M3 instead of M7 (R28).
 - A repair round on the routed database: a script was tried once on R25's
   lane and repaired setup and slew, but it routes every net again (63
   minutes) and does not touch clock nets, so it is not in the flow.
 - `make signoff` ran from a clean clone in R28 (lane flow, lane command
-  and checks, top flow), but the session ended before the top's command
-  and checks finished, so it has no recorded end.
+  and checks, top flow); the top's command and checks, stopped at that
+  session's end, were run again by hand on the same databases (R28 record).
 - The top's repair at global route with 40% slew margin took 55 minutes,
   and its hold margin of 20 ps added 8,866 hold buffers at the tree step.
 - Streams with cross-chunk copies run at 0.43 to 0.93 bytes a cycle
   (design specification, section 8.3), and returning segment credits to the
   host is not implemented (review row DR-18).
-- The system bench's runs take about 43 s under load, over the 40 s that the
-  test plan allows.
+- The system bench's runs took 56 s in all in R28's top run, over the 40 s
+  that the command advises.
 - Mutant survivors: lane 103 (the table builder's `want_second`, which
   changes only the build's cycle count, for which the specification states
   no bound); top 12 (a crossbar bank compare bit: a lost arbitration
