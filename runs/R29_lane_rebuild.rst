@@ -134,6 +134,11 @@ did not give. ``flow/bumps.py`` now writes them into
 two M9 straps of its rail, with a feed point every 4 um along both
 (commit 2ef513c).
 
+The same estimate on R29's top after the tree (``4_cts.odb``, its real grid
+and the R29 lane's LEF), fed at the committed bump points, reads 0.18% on
+VDD and 0.22% on VSS, with the lanes' 55.9 mW each and the top's own cells
+left out. That is an estimate of the project's, not the ``signoff`` item.
+
 Top gate copies
 ---------------
 

@@ -50,7 +50,7 @@ The table gives each target with the run that measured it.
 | Top layout, `signoff` drc | no violation | M4.W.3 2,601 markers (the lanes' north SRAM grid vias, two-cut in R29's lane) and M6.W.3 16 (the lanes' clock pins) in 706 of 3,528 windows | R28 |
 | Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +6.8 ps, hold +7.9 ps, no miss (`signoff` slack) | R28 |
 | Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | no data slew or capacitance miss, worst 138.3 ps; clock 99.8 ps on 2 of 8,689 pins at TT (a gate copy's leaf across 148 um, fixed in 4ec56f7, not yet run) | R28 |
-| Top static IR drop, each rail | 1.5% | 2.64% (VDD), 2.72% (VSS) at the lanes, fed over the M9 pins; with R29's mesh, lane supply pins in pieces and the plan's bumps, estimated at 0.21% (lanes' power only, not a run) | R28 |
+| Top static IR drop, each rail | 1.5% | 2.64% (VDD), 2.72% (VSS) at the lanes, fed over the M9 pins; with the 10 um mesh, the lane's supply pins in pieces and the plan's bumps, an own estimate on R29's top after the tree reads 0.18% (VDD) and 0.22% (VSS) (lanes' power only, not the `signoff` item) | R28 |
 | Core skew across the hierarchy (flat timing, `checks-flat`) | 100 ps | 92.1 ps at SS (func), 88.0 ps (shift), 53.1 and 46.2 ps at FF; flat setup -36.9 ps at SS (func) and hold -0.8 ps at FF (func) fail | R28 |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | R28 (`signoff` bench) |
 | Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R28 |
