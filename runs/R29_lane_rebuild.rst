@@ -152,5 +152,12 @@ commit 4ec56f7); the top's run gave 43 copies where R28 had 41.
 What was not run or not finished
 --------------------------------
 
-- The top's flow on this lane was still running when this record was
-  written (see the runs table for its last stage).
+- The top's flow on this lane reached GDS: global route without overflow
+  after 1 h 57 min (WNS +15.1 ps), detailed route to 0 violations in 31
+  minutes, final report WNS +13.0 ps, 79% utilization, 8,831 hold buffers
+  at the tree step. A ``signoff --only clocks,ir,slack,electrical`` run on
+  it passed slack (30 of 30) and electrical (13 of 13); its clocks and ir
+  items had not ended when the session had to land, and no whole top run
+  has judged it. Its lane views still have the 0.128 um clock pin.
+- A lane with the 0.160 um clock pin (commit fdfb792) was built to views in
+  a separate build folder and has not been judged.

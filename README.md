@@ -21,9 +21,13 @@ setup +24.1 ps, hold +5.1 ps, IR drop 0.41%, no slew miss, mutants 30 of
 in a clean clone) passes 25 items, fails IR drop (2.64% against 1.5%, the
 lanes' current drawn at the middle of each supply strap) and has drc
 (M4.W.3 at the lanes' north SRAM grid vias, M6.W.3 at the lanes' clock
-pins), clock slew at TT (99.8 ps on 2 pins) and levels open. The fixes for
-those four are committed and the lane's part has run (R29); the top's flow
-on the R29 lane had reached global route when this was written. The
+pins), clock slew at TT (99.8 ps on 2 pins) and levels open. Fixes for
+all four are committed. R29's lane carries the two-cut vias; the top's mesh
+and bump feed points, the lane's supply pins in pieces, the gate copy groups
+and a 0.160 um lane clock pin have not yet been judged by a top run (the
+top's flow on R29's lane reached GDS, with `signoff` slack and electrical
+passing on it in a partial run; its other items were still running when
+this was written). The
 project's own checks fail the idle-to-load power ratio (83% against 15%,
 since the lane's front and back unit groups have no clock gate) and flat
 timing (setup -36.9 ps at SS). Each miss stands in `signoff/pending` and the
