@@ -233,7 +233,7 @@ signoff-early-top:
 # serves the default BUILD only.
 SIGNOFF_STATUS  = $(BUILD)/signoff-status
 SIGNOFF_PARTS  := signoff-command-$(LANE) signoff-command-$(TOP) signoff-checks-$(LANE) signoff-checks-$(TOP)
-CHECKS_$(LANE)  = $(foreach check,slvt trunk figures scan xprop-final,checks-$(check)-$(LANE))
+CHECKS_$(LANE)  = checks-gating $(foreach check,slvt trunk figures scan xprop-final,checks-$(check)-$(LANE))
 CHECKS_$(TOP)   = checks-power-final-$(TOP) checks-flat-$(TOP) \
                   $(foreach check,slvt trunk figures scan xprop-final,checks-$(check)-$(TOP))
 
@@ -296,6 +296,7 @@ ci-flow:
 ci:
 	$(MAKE) --no-print-directory test-model
 	$(MAKE) --no-print-directory checks-selftest
+	$(MAKE) --no-print-directory checks-gating
 	$(MAKE) --no-print-directory check-settings
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow signoff-function-$(LANE) signoff-function-$(TOP)
 

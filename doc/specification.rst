@@ -279,6 +279,38 @@ one per lane unit group next to the lane's clock pin, and one per top unit.
 With a pattern loaded and no stream, only the roots, the FIFO write sides and
 the wake logic are clocked.
 
+The lane has four groups. Its input port registers (feed, fill, remote read,
+row release and take) run on the root clock, so a transfer at a pin opens
+its group's gate from a register one cycle later, in time for the group to
+take it. The table below gives the condition that opens each gate.
+
+.. table:: Lane clock groups
+
+   ========  ==============================================  =====================================================
+   Group     Units                                           Gate open while
+   ========  ==============================================  =====================================================
+   front     feed buffer, bit aligner, header parser,        a beat is in the port register or the buffer, a
+             table builder, token decoder                    credit is returned, or the decoder, parser or builder
+                                                             is not idle; then three more cycles
+   back      match copier, reference queue, window bank,     a descriptor or token is offered, a chunk is open
+             chunk state                                     and not final, a chunk is not yet scanned, a fill,
+                                                             remote read or release is in its port register or
+                                                             pipeline, or the DFA group is busy; then three more
+                                                             cycles
+   dfa       DFA tracks and transition tables                a chunk is to be scanned, a pattern beat is offered,
+                                                             or the DFA pipeline is busy
+   summary   chunk summary                                   a take is in its port register, a record is loaded,
+                                                             or a summary is being returned
+   ========  ==============================================  =====================================================
+
+The three extra cycles let registers that follow other registers every cycle
+(the port status, the look-ahead) settle before the clock stops. Gating is
+invisible at the ports: the lane gives the same outputs on every cycle as
+the same lane with ``test_mode`` high, which forces every gate on. The queue
+entry fields (``refq_tag``, ``refq_dest``, ``refq_length``,
+``refq_distance``) carry no value while ``refq_valid`` is low, and are then
+free to differ.
+
 The scheduler and crossbar gates wake one core cycle after a lane shows a
 queue head, through a flip-flop beside the spine centre. The lanes'
 ``refq_valid`` pins lie up to a lane width and the spine away from the gate

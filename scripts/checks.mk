@@ -10,13 +10,18 @@ RESET_CYCLES    ?= 16
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: checks-selftest checks-selftest-xprop checks-selftest-slvt checks-selftest-figures \
-        checks-selftest-trunk checks-selftest-power checks-selftest-scan
+        checks-selftest-trunk checks-selftest-power checks-selftest-scan checks-selftest-gating checks-gating
 
 # ============================================================================
 # Checks by level
 # ============================================================================
 # The checks read the level's databases as they stand and never start the
 # flow. XPROP_NETLIST selects a netlist run in place of the RTL.
+# The lane's bench with a second lane whose gates are forced on by
+# test_mode, compared at every port on every cycle
+checks-gating:
+	python3 scripts/gating_lockstep.py --build $(CHECKS_BUILD)/gating_lockstep
+
 checks-xprop-%:
 	python3 scripts/xprop_sim.py $* $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) \
 	    --reset-cycles $(RESET_CYCLES) --build $(CHECKS_BUILD)/xprop_sim
@@ -114,13 +119,20 @@ checks-selftest-power:
 	$(call expect_failure,power,python3 scripts/power_ratio.py reports $(CHECKS_CASES)/power_load.rpt $(CHECKS_CASES)/power_idle_high.rpt,POWER FAIL)
 	$(call expect_failure,activity,python3 scripts/power_activity.py --check-saif $(CHECKS_CASES)/activity_late.saif 0 10000,ACTIVITY FAIL)
 
+checks-selftest-gating:
+	@mkdir -p $(SELFTEST)
+	sed 's/ || pat_valid || dfa_busy;/ || pat_valid;/' rtl/lane/scanner_lane.sv > $(SELFTEST)/scanner_lane_awake.sv
+	@! cmp -s rtl/lane/scanner_lane.sv $(SELFTEST)/scanner_lane_awake.sv || { echo "selftest gating: the bad input equals the RTL"; exit 1; }
+	$(call expect_failure,gating,python3 scripts/gating_lockstep.py --build $(SELFTEST)/gating --replace rtl/lane/scanner_lane.sv=$(SELFTEST)/scanner_lane_awake.sv,LOCKSTEP FAIL)
+
 checks-selftest-scan:
 	$(call expect_failure,scan,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_gated_off.chains $(CHECKS_CASES)/scan_gated_off.v --build $(SELFTEST)/scan,SCAN FAIL)
 	$(call expect_failure,scan_broken,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_broken.chains $(CHECKS_CASES)/scan_broken.v --build $(SELFTEST)/scan_broken,SCAN FAIL)
 	$(call expect_failure,scan_unparsed,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_unparsed.chains $(CHECKS_CASES)/scan_broken.v --build $(SELFTEST)/scan_unparsed,SCAN FAIL)
 
 checks-selftest: checks-selftest-xprop checks-selftest-slvt checks-selftest-figures \
-                 checks-selftest-trunk checks-selftest-power checks-selftest-scan checks-selftest-flat
+                 checks-selftest-trunk checks-selftest-power checks-selftest-scan checks-selftest-flat \
+                 checks-selftest-gating
 	@echo "checks-selftest: every script fails on its bad input"
 
 # ============================================================================

@@ -127,6 +127,79 @@ module lane_tb;
   );
 
   // ==========================================================================
+  // Lockstep copy
+  // ==========================================================================
+  // Built only for the gating check, since sign-off's bench holds one design
+`ifdef LOCKSTEP
+
+  logic         lockstep_feed_credit;
+  logic [63:0]  lockstep_bank_data;
+  logic         lockstep_fill_credit;
+  logic         lockstep_refq_valid;
+  logic [5:0]   lockstep_refq_tag;
+  logic [12:0]  lockstep_refq_dest;
+  logic [8:0]   lockstep_refq_length;
+  logic [15:0]  lockstep_refq_distance;
+  logic [15:0]  lockstep_chunk_seq;
+  logic         lockstep_chunk_active;
+  logic         lockstep_chunk_decoded;
+  logic [10:0]  lockstep_chunk_written;
+  logic         lockstep_chunk_final;
+  logic         lockstep_summary_ready;
+  logic         lockstep_summary_valid;
+  logic [3:0]   lockstep_summary_end_state;
+  logic [12:0]  lockstep_summary_count;
+  logic [12:0]  lockstep_summary_first;
+  logic [12:0]  lockstep_summary_last;
+  logic [2:0]   lockstep_summary_error;
+
+  // Same inputs as dut, with every clock gate forced on
+  scanner_lane lockstep (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .test_mode         (1'b1),
+    .scan_en           (1'b0),
+    .scan_in           (scan_in),
+    .scan_out          (),
+    .feed_valid        (feed_valid),
+    .feed_kind         (feed_kind),
+    .feed_last         (feed_last),
+    .feed_data         (feed_data),
+    .feed_credit       (lockstep_feed_credit),
+    .bank_read         (bank_read),
+    .bank_addr         (bank_addr),
+    .bank_data         (lockstep_bank_data),
+    .fill_valid        (fill_valid),
+    .fill_addr         (fill_addr),
+    .fill_data         (fill_data),
+    .fill_mask         (fill_mask),
+    .fill_last         (fill_last),
+    .fill_error        (fill_error),
+    .fill_credit       (lockstep_fill_credit),
+    .refq_valid        (lockstep_refq_valid),
+    .refq_tag          (lockstep_refq_tag),
+    .refq_dest         (lockstep_refq_dest),
+    .refq_length       (lockstep_refq_length),
+    .refq_distance     (lockstep_refq_distance),
+    .chunk_seq         (lockstep_chunk_seq),
+    .chunk_active      (lockstep_chunk_active),
+    .chunk_decoded     (lockstep_chunk_decoded),
+    .chunk_written     (lockstep_chunk_written),
+    .chunk_final       (lockstep_chunk_final),
+    .chunk_release     (chunk_release),
+    .summary_ready     (lockstep_summary_ready),
+    .summary_take      (summary_take),
+    .summary_state     (summary_state),
+    .summary_valid     (lockstep_summary_valid),
+    .summary_end_state (lockstep_summary_end_state),
+    .summary_count     (lockstep_summary_count),
+    .summary_first     (lockstep_summary_first),
+    .summary_last      (lockstep_summary_last),
+    .summary_error     (lockstep_summary_error)
+  );
+`endif
+
+  // ==========================================================================
   // Run settings and reporting
   // ==========================================================================
 
@@ -837,6 +910,59 @@ module lane_tb;
                             feed_credit, fill_credit, refq_valid, chunk_active, summary_ready, summary_valid));
     end
   end
+
+  // ==========================================================================
+  // Lockstep check
+  // ==========================================================================
+`ifdef LOCKSTEP
+
+  // The copies start from unrelated states, so the check begins when the first
+  // reset is released. It then holds through later resets, because every gate
+  // is open in reset.
+  bit    lockstep_armed    = 1'b0;
+  bit    lockstep_diverged = 1'b0;
+  string lockstep_ports    = "";
+
+  task automatic compare_port(input string name, input logic [63:0] functional, input logic [63:0] forced);
+    if (functional !== forced) begin
+      lockstep_ports = {lockstep_ports, $sformatf("; %s dut %0h lockstep %0h", name, functional, forced)};
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (lockstep_armed && !lockstep_diverged) begin
+      lockstep_ports = "";
+      compare_port("feed_credit",       feed_credit,       lockstep_feed_credit);
+      compare_port("bank_data",         bank_data,         lockstep_bank_data);
+      compare_port("fill_credit",       fill_credit,       lockstep_fill_credit);
+      compare_port("refq_valid",        refq_valid,        lockstep_refq_valid);
+      // queue entry fields carry no value without refq_valid
+      if (refq_valid || lockstep_refq_valid) begin
+        compare_port("refq_tag",        refq_tag,          lockstep_refq_tag);
+        compare_port("refq_dest",       refq_dest,         lockstep_refq_dest);
+        compare_port("refq_length",     refq_length,       lockstep_refq_length);
+        compare_port("refq_distance",   refq_distance,     lockstep_refq_distance);
+      end
+      compare_port("chunk_seq",         chunk_seq,         lockstep_chunk_seq);
+      compare_port("chunk_active",      chunk_active,      lockstep_chunk_active);
+      compare_port("chunk_decoded",     chunk_decoded,     lockstep_chunk_decoded);
+      compare_port("chunk_written",     chunk_written,     lockstep_chunk_written);
+      compare_port("chunk_final",       chunk_final,       lockstep_chunk_final);
+      compare_port("summary_ready",     summary_ready,     lockstep_summary_ready);
+      compare_port("summary_valid",     summary_valid,     lockstep_summary_valid);
+      compare_port("summary_end_state", summary_end_state, lockstep_summary_end_state);
+      compare_port("summary_count",     summary_count,     lockstep_summary_count);
+      compare_port("summary_first",     summary_first,     lockstep_summary_first);
+      compare_port("summary_last",      summary_last,      lockstep_summary_last);
+      compare_port("summary_error",     summary_error,     lockstep_summary_error);
+      if (lockstep_ports != "") begin
+        lockstep_diverged = 1'b1;
+        fail({"gated and forced-on lanes differ: ", lockstep_ports.substr(2, lockstep_ports.len() - 1)});
+      end
+    end
+    lockstep_armed = lockstep_armed || core_rst_n;
+  end
+`endif
 
   // ==========================================================================
   // Hang watchdog

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module feed_buffer (
   input  logic         clk,
+  input  logic         pin_clk,
   input  logic         rst_n,
 
   input  logic         feed_valid,
@@ -21,7 +22,9 @@ module feed_buffer (
   input  logic         pat_ready,
   output logic         pat_first,
   output logic         pat_last,
-  output logic [127:0] pat_data
+  output logic [127:0] pat_data,
+
+  output logic         busy
 );
 
   localparam logic [1:0] KIND_PATTERN = 2'd2;
@@ -30,13 +33,14 @@ module feed_buffer (
   // --------------------------------------------------------------------------
   // Port registers
   // --------------------------------------------------------------------------
-
+  // These run on the lane's root clock, so that a beat opens the front end's
+  // clock gate from a register and never from the pin itself.
   logic         input_valid;
   logic [1:0]   input_kind;
   logic         input_last;
   logic [127:0] input_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
     end else begin
@@ -119,5 +123,10 @@ module feed_buffer (
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Clock gate request
+  // --------------------------------------------------------------------------
+  assign busy = input_valid || occupied || feed_credit;
 
 endmodule

@@ -34,7 +34,9 @@ module header_parser (
   output logic [3:0]       store_length,
   input  logic             store_shift,
   output logic [15:1][8:0] literal_count,
-  output logic [15:1][5:0] distance_count
+  output logic [15:1][5:0] distance_count,
+
+  output logic             busy
 );
 
   localparam logic [1:0] MODE_FIRST    = 2'd0;
@@ -630,5 +632,10 @@ module header_parser (
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Clock gate request
+  // --------------------------------------------------------------------------
+  assign busy = (state != STATE_IDLE) || parse_done;
 
 endmodule

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module lane_back (
   input  logic        clk,
+  input  logic        pin_clk,
   input  logic        rst_n,
 
   input  logic        desc_valid,
@@ -61,7 +62,9 @@ module lane_back (
   input  logic        dfa_read,
   input  logic [9:0]  dfa_addr,
   output logic        dfa_grant,
-  output logic [63:0] dfa_data
+  output logic [63:0] dfa_data,
+
+  output logic        busy
 );
 
   // ==========================================================================
@@ -98,6 +101,7 @@ module lane_back (
 
   logic        fill_done;
   logic        fill_done_error;
+  logic        bank_busy;
   logic        fill_write;
   logic [9:0]  fill_write_addr;
   logic [63:0] fill_write_data;
@@ -183,13 +187,19 @@ module lane_back (
   // ==========================================================================
   // Releases arrive once per chunk in chunk order, so a pulse belongs to the
   // chunk before the decode chunk until that one is free
+  always_ff @(posedge pin_clk) begin
+    if (!rst_n) begin
+      release_pulse <= 1'b0;
+    end else begin
+      release_pulse <= chunk_release;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_pulse   <= 1'b0;
       previous_free   <= 1'b1;
       decode_released <= 1'b1;
     end else begin
-      release_pulse <= chunk_release;
       if (start) begin
         previous_free   <= decode_released || (release_pulse && previous_free);
         decode_released <= 1'b0;
@@ -343,6 +353,7 @@ module lane_back (
 
   window_bank bank (
     .clk              (clk),
+    .pin_clk          (pin_clk),
     .rst_n            (rst_n),
     .bank_read        (bank_read),
     .bank_addr        (bank_addr),
@@ -374,7 +385,17 @@ module lane_back (
     .copy_write       (copy_write),
     .copy_write_addr  (copy_write_addr),
     .copy_write_data  (copy_write_data),
-    .copy_write_grant (copy_write_grant)
+    .copy_write_grant (copy_write_grant),
+    .busy             (bank_busy)
   );
+
+  // ==========================================================================
+  // Clock gate request
+  // ==========================================================================
+  // A chunk keeps the back end clocked from its descriptor until it is final
+  // and scanned. Fills, remote reads and releases wake it from their port
+  // registers on the root clock.
+  assign busy = desc_valid || tok_valid || release_pulse || bank_busy || scan_avail ||
+                (decode_active && !decode_final);
 
 endmodule

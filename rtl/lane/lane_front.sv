@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module lane_front (
   input  logic         clk,
+  input  logic         pin_clk,
   input  logic         rst_n,
 
   input  logic         feed_valid,
@@ -30,7 +31,9 @@ module lane_front (
   input  logic         pat_ready,
   output logic         pat_first,
   output logic         pat_last,
-  output logic [127:0] pat_data
+  output logic [127:0] pat_data,
+
+  output logic         busy
 );
 
   // feed head
@@ -89,8 +92,17 @@ module lane_front (
   logic [14:0]  long_bits;
   logic [27:0]  long_entry;
 
+  // clock gate requests
+  logic         feed_busy;
+  logic         parser_busy;
+  logic         builder_busy;
+  logic         decoder_busy;
+
+  assign busy = feed_busy || parser_busy || builder_busy || decoder_busy;
+
   feed_buffer feed (
     .clk         (clk),
+    .pin_clk     (pin_clk),
     .rst_n       (rst_n),
     .feed_valid  (feed_valid),
     .feed_kind   (feed_kind),
@@ -106,7 +118,8 @@ module lane_front (
     .pat_ready   (pat_ready),
     .pat_first   (pat_first),
     .pat_last    (pat_last),
-    .pat_data    (pat_data)
+    .pat_data    (pat_data),
+    .busy        (feed_busy)
   );
 
   bit_aligner aligner (
@@ -160,7 +173,8 @@ module lane_front (
     .store_length   (store_length),
     .store_shift    (store_shift),
     .literal_count  (literal_count),
-    .distance_count (distance_count)
+    .distance_count (distance_count),
+    .busy           (parser_busy)
   );
 
   table_builder builder (
@@ -182,7 +196,8 @@ module lane_front (
     .distance_entry     (distance_entry),
     .long_bits          (long_bits),
     .long_distance      (long_distance),
-    .long_entry         (long_entry)
+    .long_entry         (long_entry),
+    .busy               (builder_busy)
   );
 
   token_decoder decoder (
@@ -231,7 +246,8 @@ module lane_front (
     .distance_entry     (distance_entry),
     .long_distance      (long_distance),
     .long_bits          (long_bits),
-    .long_entry         (long_entry)
+    .long_entry         (long_entry),
+    .busy               (decoder_busy)
   );
 
 endmodule

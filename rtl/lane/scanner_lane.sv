@@ -119,19 +119,62 @@ module scanner_lane #(
   // ==========================================================================
   // Unit group clocks
   // ==========================================================================
-  logic dfa_clk;
-  logic summary_clk;
-  logic dfa_enable;
-  logic summary_enable;
+  logic       front_clk;
+  logic       back_clk;
+  logic       dfa_clk;
+  logic       summary_clk;
+  logic       front_enable;
+  logic       back_enable;
+  logic       dfa_enable;
+  logic       summary_enable;
 
-  logic dfa_busy;
-  logic summary_busy;
+  logic       front_busy;
+  logic       back_busy;
+  logic       dfa_busy;
+  logic       summary_busy;
+  logic [1:0] front_hold;
+  logic [1:0] back_hold;
 
-  // Every gate is open during reset so that gated flops see it. The front
-  // and back end groups run on the root clock, because neither reports an
-  // idle state yet that covers its pipeline and pin registers.
+  // The front and back end gates stay open for three cycles after their
+  // group goes quiet, so that registers which follow other registers every
+  // cycle (port status, look-ahead, carries) settle before the clock stops.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      front_hold <= 2'd3;
+      back_hold  <= 2'd3;
+    end else begin
+      if (front_busy) begin
+        front_hold <= 2'd3;
+      end else if (front_hold != 2'd0) begin
+        front_hold <= front_hold - 2'd1;
+      end
+      if (back_busy) begin
+        back_hold <= 2'd3;
+      end else if (back_hold != 2'd0) begin
+        back_hold <= back_hold - 2'd1;
+      end
+    end
+  end
+
+  // Every gate is open during reset so that gated flops see it
+  assign front_enable   = !rst_n || front_busy || (front_hold != 2'd0);
+  assign back_enable    = !rst_n || back_busy || dfa_busy || (back_hold != 2'd0);
   assign dfa_enable     = !rst_n || scan_avail || pat_valid || dfa_busy;
   assign summary_enable = !rst_n || summary_busy || end_load || record_load;
+
+  clock_gate front_gate (
+    .clk         (core_clk),
+    .enable      (front_enable),
+    .test_enable (test_mode),
+    .gated_clk   (front_clk)
+  );
+
+  clock_gate back_gate (
+    .clk         (core_clk),
+    .enable      (back_enable),
+    .test_enable (test_mode),
+    .gated_clk   (back_clk)
+  );
 
   clock_gate dfa_gate (
     .clk         (core_clk),
@@ -151,7 +194,8 @@ module scanner_lane #(
   // Units
   // ==========================================================================
   lane_front front (
-    .clk             (core_clk),
+    .clk             (front_clk),
+    .pin_clk         (core_clk),
     .rst_n           (rst_n),
     .feed_valid      (feed_valid),
     .feed_kind       (feed_kind),
@@ -175,11 +219,13 @@ module scanner_lane #(
     .pat_ready       (pat_ready),
     .pat_first       (pat_first),
     .pat_last        (pat_last),
-    .pat_data        (pat_data)
+    .pat_data        (pat_data),
+    .busy            (front_busy)
   );
 
   lane_back back (
-    .clk             (core_clk),
+    .clk             (back_clk),
+    .pin_clk         (core_clk),
     .rst_n           (rst_n),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
@@ -230,7 +276,8 @@ module scanner_lane #(
     .dfa_read        (dfa_read),
     .dfa_addr        (dfa_addr),
     .dfa_grant       (dfa_grant),
-    .dfa_data        (dfa_data)
+    .dfa_data        (dfa_data),
+    .busy            (back_busy)
   );
 
   dfa_engine #(

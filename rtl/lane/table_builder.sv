@@ -24,7 +24,9 @@ module table_builder (
 
   input  logic [14:0]      long_bits,
   input  logic             long_distance,
-  output logic [27:0]      long_entry
+  output logic [27:0]      long_entry,
+
+  output logic             busy
 );
 
   // --------------------------------------------------------------------------
@@ -842,5 +844,10 @@ module table_builder (
 
   assign literal_entry_low  = literal_low_read[27:0];
   assign literal_entry_high = literal_high_read[27:0];
+
+  // --------------------------------------------------------------------------
+  // Clock gate request
+  // --------------------------------------------------------------------------
+  assign busy = (state != STATE_IDLE) || build_done;
 
 endmodule

@@ -53,7 +53,9 @@ module token_decoder (
   input  logic [27:0]  distance_entry,
   output logic         long_distance,
   output logic [14:0]  long_bits,
-  input  logic [27:0]  long_entry
+  input  logic [27:0]  long_entry,
+
+  output logic         busy
 );
 
   localparam logic [2:0] KIND_LITERAL  = 3'd0;
@@ -479,5 +481,11 @@ module token_decoder (
       endcase
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Clock gate request
+  // --------------------------------------------------------------------------
+  assign busy = (state != STATE_IDLE) || tok_valid || stage_valid || end_held ||
+                fault_held || parse_start || fresh || (long_wait != 2'b00);
 
 endmodule

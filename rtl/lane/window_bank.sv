@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 module window_bank (
   input  logic        clk,
+  input  logic        pin_clk,
   input  logic        rst_n,
 
   input  logic        bank_read,
@@ -38,7 +39,9 @@ module window_bank (
   input  logic        copy_write,
   input  logic [9:0]  copy_write_addr,
   input  logic [63:0] copy_write_data,
-  output logic        copy_write_grant
+  output logic        copy_write_grant,
+
+  output logic        busy
 );
 
   localparam int FILL_DEPTH = 4;
@@ -52,23 +55,31 @@ module window_bank (
   // ==========================================================================
   // Remote read port
   // ==========================================================================
+  // The read and fill port registers run on the lane's root clock, so that a
+  // request opens the back end's clock gate from a register.
   logic       remote_valid;
   logic [9:0] remote_addr;
   logic       remote_pending;
   logic [1:0] remote_way;
 
+  always_ff @(posedge pin_clk) begin
+    if (!rst_n) begin
+      remote_valid <= 1'b0;
+    end else begin
+      remote_valid <= bank_read;
+    end
+    remote_addr <= bank_addr;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      remote_valid   <= 1'b0;
       remote_pending <= 1'b0;
     end else begin
-      remote_valid   <= bank_read;
       remote_pending <= remote_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    remote_addr <= bank_addr;
     remote_way  <= remote_addr[1:0];
     if (remote_pending) begin
       bank_data <= sram_rdata[remote_way];
@@ -85,7 +96,7 @@ module window_bank (
   logic        fill_in_last;
   logic        fill_in_error;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     if (!rst_n) begin
       fill_in_valid <= 1'b0;
     end else begin
@@ -93,7 +104,7 @@ module window_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     fill_in_addr  <= fill_addr;
     fill_in_data  <= fill_data;
     fill_in_mask  <= fill_mask;
@@ -353,5 +364,12 @@ module window_bank (
       .rdata (sram_rdata[way])
     );
   end
+
+  // ==========================================================================
+  // Clock gate request
+  // ==========================================================================
+  assign busy = remote_valid || remote_pending || fill_in_valid || read_valid ||
+                merge_valid || write_valid || fill_credit || fill_done ||
+                dfa_pending;
 
 endmodule
