@@ -149,15 +149,51 @@ lanes' credit registers into their neighbours whatever the distance. A
 small group now joins its neighbour only within two group widths (80 um,
 commit 4ec56f7); the top's run gave 43 copies where R28 had 41.
 
+Top
+---
+
+The top's flow on this lane ran at commit 4ec56f7: global route without
+overflow after 1 h 57 min (WNS +15.1 ps), detailed route to 0 violations
+in 31 minutes, final report WNS +13.0 ps, 79% utilization, 8,831 hold
+buffers at the tree step. Its lane views still have the 0.128 um clock pin.
+The top's whole ``signoff`` run (``signoff run signoff/deflate_scanner.toml
+--record``, with the lane's R29 report under ``build/signoff``) ended::
+
+   SIGNOFF OPEN deflate_scanner (not signed off): 27 passed; open: drc, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. table:: Top sign-off against R28
+
+   ====================  ==================================  ==================================
+   Item                  R28 (017d6c9)                       R29 (4ec56f7, R29's lane)
+   ====================  ==================================  ==================================
+   Setup, worst          +6.8 ps                             +13.0 ps (SS, func, feed_data[60])
+   Hold, worst           +7.9 ps                             +0.02 ps (FF, scheduler span)
+   Clock slew at TT      99.8 ps on 2 pins: fail             32.7 ps, 0 of 8,689 pins over
+   IR drop VDD / VSS     2.64% / 2.72%: fail                 0.344% / 0.324%: pass
+   drc                   M4.W.3 2,601, M6.W.3 16             M6.W.3 16 (the lanes' clock pins)
+   levels                lane run FAIL                       lane run OPEN
+   Mutants               pass                                pass (2 of 2 items)
+   Power                 458.7 mW                            459.1 mW
+   ====================  ==================================  ==================================
+
+The drop items::
+
+   pass drop/VDD: 0.34381 % (at most 1.5), 2.17 mV at clkbuf_2_0__f_core_clk_top_net (165.294, 207.09)
+   pass drop/VSS: 0.32365 % (at most 1.5), 2.04 mV at clkbuf_3_4__f_stitcher.clk_part5 (386.802, 224.64)
+
+So the 10 um mesh, the lane's supply pins in pieces and the bump feed points
+bring the top's drop from 2.7% to 0.34%, close to the own estimate of 0.22%
+(which left the top's own cells out). The bounded gate copy groups bring the
+worst clock slew at TT from 99.8 ps to 32.7 ps. M4.W.3 is gone with the
+lane's two-cut vias. The 16 M6.W.3 markers stand at the lanes' 0.128 um
+clock pins, which commit 365fcde widens to 0.160 um; that lane has not been
+built into a top. The hold margin at FF is 0.02 ps on one scheduler path, a
+figure that a later rebuild may lose.
+
 What was not run or not finished
 --------------------------------
 
-- The top's flow on this lane reached GDS: global route without overflow
-  after 1 h 57 min (WNS +15.1 ps), detailed route to 0 violations in 31
-  minutes, final report WNS +13.0 ps, 79% utilization, 8,831 hold buffers
-  at the tree step. A ``signoff --only clocks,ir,slack,electrical`` run on
-  it passed slack (30 of 30) and electrical (13 of 13); its clocks and ir
-  items had not ended when the session had to land, and no whole top run
-  has judged it. Its lane views still have the 0.128 um clock pin.
+- The top's checks (flat timing, power ratio, trunk and the rest) were not
+  run on R29's top; R28's stand.
 - A lane with the 0.160 um clock pin (commit fdfb792) was built to views in
   a separate build folder and has not been judged.

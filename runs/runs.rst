@@ -47,7 +47,7 @@ stage does not give.
    R28  lane   017d6c9  GDS, signoff       +16.8 (signoff, SS)     0           +5.3   0         0    56%, 13,128 um2 cells
    R28  top    017d6c9  GDS, signoff       +6.8 (signoff, SS)      0           +7.9   0         0    79%
    R29  lane   04c6098  GDS, signoff       +24.1 (signoff, SS)     0           +5.1   0         0    56%, 13,157 um2 cells
-   R29  top    4ec56f7  GDS                +13.0 (final report)    0           +19.8  0         0    79%
+   R29  top    4ec56f7  GDS, signoff       +13.0 (signoff, SS)     0           +0.02  0         0    79%
    ===  =====  =======  =================  ======================  ==========  =====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -92,6 +92,7 @@ its checks ended in a later session, on the same databases (record R28);
 the top row's figures are then the command's.
 
 R29 rebuilt the lane with the rows clear of the north SRAM grid's halo and
-ran its ``signoff`` and checks (record R29); the top's flow on that lane
-was built on 4ec56f7 to GDS; its hold figure is the tree step's, and a
-partial ``signoff`` run (slack, electrical) passed on it.
+ran its ``signoff`` and checks (record R29). The top's flow on that lane
+was built on 4ec56f7 to GDS, and its whole ``signoff`` run is OPEN with 27
+items passed (drc: M6.W.3 at the lanes' clock pins; levels: the lane run is
+open); its figures are the command's, hold at FF.

@@ -17,23 +17,18 @@ outline, clocks and open items for chip integration in `doc/integration.rst`.
 **Status: not signed off.** The lane of run R29 (commit 04c6098) passes 25
 items of its whole `signoff` run with size and rtl open (SIGNOFF OPEN):
 setup +24.1 ps, hold +5.1 ps, IR drop 0.41%, no slew miss, mutants 30 of
-30. The top's whole run on R28's databases (commit 017d6c9, `make signoff`
-in a clean clone) passes 25 items, fails IR drop (2.64% against 1.5%, the
-lanes' current drawn at the middle of each supply strap) and has drc
-(M4.W.3 at the lanes' north SRAM grid vias, M6.W.3 at the lanes' clock
-pins), clock slew at TT (99.8 ps on 2 pins) and levels open. Fixes for
-all four are committed. R29's lane carries the two-cut vias; the top's mesh
-and bump feed points, the lane's supply pins in pieces, the gate copy groups
-and a 0.160 um lane clock pin have not yet been judged by a top run (the
-top's flow on R29's lane reached GDS, with `signoff` slack and electrical
-passing on it in a partial run; its other items were still running when
-this was written). The
-project's own checks fail the idle-to-load power ratio (83% against 15%,
-since the lane's front and back unit groups have no clock gate) and flat
-timing (setup -36.9 ps at SS). Each miss stands in `signoff/pending` and the
-records. RTL freeze is declared at commit 9308af6 (see below). The figures
-below come from the runs in `runs/runs.rst`, each on the commit named
-there.
+30. The top built on that lane (run R29, commit 4ec56f7) passes 27 items of
+its whole run with drc and levels open (SIGNOFF OPEN): setup +13.0 ps, hold
++0.02 ps, IR drop 0.34%, clock slew 32.7 ps at TT. Its drc shows M6.W.3 at
+the lanes' 0.128 um clock pins, widened to 0.160 um in commit 365fcde but
+not yet built into a top, and levels stays open while the lane's run is
+open. The project's own checks, last run on R28's top, fail the
+idle-to-load power ratio (83% against 15%) and flat timing (setup -36.9 ps
+at SS). Commit 359f143 gates the lane's front and back unit groups for the
+power ratio; no netlist of it has been measured yet. Each miss stands in
+`signoff/pending` and the records. RTL freeze is declared at commit 359f143
+(see below). The figures below come from the runs in `runs/runs.rst`, each
+on the commit named there.
 
 ## Targets and results
 
@@ -47,14 +42,14 @@ The table gives each target with the run that measured it.
 | Lane data transition | 150 ps at every corner | 0 pins over, worst 142.8 ps | R29 |
 | Lane clock transition | the command's 60 ps at TT | 0 of 14,936 pins over, worst 25.2 ps | R29 |
 | Lane static IR drop, each rail | 0.5% | 0.413% (VDD), 0.415% (VSS), at the distance table SRAM | R29 |
-| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc (73 of 361 windows) and lvs pass; the M4.W.3 and M6.W.3 rules alone on the whole GDS find nothing, but the top's drc found M6.W.3 at the lane's clock pin (R28; pin height changed in 365fcde, not yet run) | R29, R28 |
+| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc (73 of 361 windows) and lvs pass; the M4.W.3 and M6.W.3 rules alone on the whole GDS find nothing, but the top's drc found M6.W.3 at the lane's clock pin (R28, R29; pin height changed in 365fcde, not yet run) | R29 |
 | Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,751 (14,936 flip-flops); over the limit | R29 |
 | Lane power at SS, workload | - | 55.9 mW (`signoff` power, lane bench's activity) | R29 |
-| Top routed, flow's final report (one SPEF) | setup and hold at least 0 | WNS +6.8 ps, TNS 0, hold +8.2 ps, no slew miss; DRC 0 from the detailed router | R28 |
-| Top layout, `signoff` drc | no violation | M4.W.3 2,601 markers (the lanes' north SRAM grid vias, two-cut in R29's lane) and M6.W.3 16 (the lanes' clock pins) in 706 of 3,528 windows | R28 |
-| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +6.8 ps, hold +7.9 ps, no miss (`signoff` slack) | R28 |
-| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | no data slew or capacitance miss, worst 138.3 ps; clock 99.8 ps on 2 of 8,689 pins at TT (a gate copy's leaf across 148 um, fixed in 4ec56f7, not yet run) | R28 |
-| Top static IR drop, each rail | 1.5% | 2.64% (VDD), 2.72% (VSS) at the lanes, fed over the M9 pins; with the 10 um mesh, the lane's supply pins in pieces and the plan's bumps, an own estimate on R29's top after the tree reads 0.18% (VDD) and 0.22% (VSS) (lanes' power only, not the `signoff` item) | R28 |
+| Top routed, flow's final report (one SPEF) | setup and hold at least 0 | WNS +13.0 ps, TNS 0; DRC 0 from the detailed router | R29 (4ec56f7) |
+| Top layout, `signoff` drc | no violation | M6.W.3 16 markers at the lanes' clock pins in 706 of 3,528 windows (0.160 um pin of 365fcde not yet in a top) | R29 |
+| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +13.0 ps, hold +0.02 ps, no miss (`signoff` slack) | R29 |
+| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | no data slew or capacitance miss; clock 0 of 8,689 pins over, worst 32.7 ps at TT | R29 |
+| Top static IR drop, each rail | 1.5% | 0.344% (VDD), 0.324% (VSS), fed at the plan's bumps (`signoff` ir) | R29 |
 | Core skew across the hierarchy (flat timing, `checks-flat`) | 100 ps | 92.1 ps at SS (func), 88.0 ps (shift), 53.1 and 46.2 ps at FF; flat setup -36.9 ps at SS (func) and hold -0.8 ps at FF (func) fail | R28 |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | R28 (`signoff` bench) |
 | Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R28 |
@@ -67,6 +62,7 @@ The table gives each target with the run that measured it.
 | System bench, mutants | as above | pass; 27 of 30, 19 of 20 | R28 |
 | Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R29), top 96.9% and 94.8% (R28); in CI | R29, R28 |
 | Idle-to-load standard-cell power | 15% | 83.07% (220 mW idle, 265 mW workload, at SS); fails (`checks-power`) | R28 |
+| Lane clock gating, seen at the ports | same outputs as with every gate forced on | 12 of 12 lane bench runs equal on every cycle (`checks-gating`, RTL) | 359f143 |
 
 ## What is closed and what is open
 
@@ -79,10 +75,12 @@ stitching by location at both levels; both levels from synthesis to GDS in
 one build; the whole `signoff` runs of both levels; the project's own checks
 with their bad inputs; CI.
 
-RTL freeze is declared at commit 9308af6. The last RTL change before it
-registered the wake of the top's scheduler and crossbar gates (the tree
-report of R27's first top run, -160.8 ps at the gate copies' enables). A
-later RTL change names its reason.
+RTL freeze is declared at commit 359f143. The last RTL change before it
+gates the lane's front and back unit groups (reason: R28's idle-to-load
+power ratio of 83%, with 12,800 of the lane's 14,936 flip-flops on the root
+clock); `make checks-gating` compares that lane with its gates forced on.
+The runs R28 and R29 were built from the RTL of commit 9308af6, the freeze
+declared before it. A later RTL change names its reason.
 
 Open:
 
@@ -91,19 +89,13 @@ Open:
   specification, section 9) and the `rtl` check (synthesis leaves the
   backref queue's `stage_distance` array and the copier's `last` word
   without RTL register names).
-- Top (`signoff/pending`), from R28's whole run: IR drop (2.64% and
-  2.72%), drc (M4.W.3 at the lanes' north SRAM grid vias, M6.W.3 at the
-  lanes' 0.128 um clock pins), clock slew at TT (99.8 ps on 2 pins of a gate
-  copy's leaf spanning 148 um) and levels (R28's lane run failed). Commits
-  87b162a, 4e33af4 and 2ef513c (a 10 um M8 and M9 mesh, the lane's supply
-  pins in pieces, the plan's bumps as feed points), 284f537 (two-cut vias,
-  in R29's lane), 365fcde (a 0.160 um clock pin) and 4ec56f7 (gate copy
-  groups) answer them; the top has not yet run whole with them.
-- Idle-to-load power ratio: 83% against 15% (R28). The lane's front and
-  back unit groups run on the root clock, because neither has an idle state
-  that covers its pipeline and pin registers, so their flip-flops are
-  clocked with no stream. Meeting the target needs that idle state and a
-  gate for each group, an RTL change after the freeze.
+- Top (`signoff/pending`), from R29's whole run: drc (M6.W.3 at the
+  lanes' 0.128 um clock pins; commit 365fcde widens them to 0.160 um, not
+  yet in a top) and levels (the lane's run is open).
+- Idle-to-load power ratio: 83% against 15% (R28). Commit 359f143 gates the
+  lane's front and back unit groups, which held 12,800 of the lane's 14,936
+  flip-flops on the root clock; both levels must be built again from it
+  before `checks-power` can measure the ratio.
 - Flat timing (R28): setup -36.9 ps at SS from the top's `feed_data`
   registers, clocked through the decoder gate copies, to the lanes' feed
   input registers, which the lane's views time without a miss, and hold
@@ -169,6 +161,7 @@ Other targets:
 | `make signoff` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command; prints a status line for each command and check (hours, about 30 GB at its peak; outside CI) |
 | `make checks-power-activity` | workload and idle activity of the final netlists, for `make checks-power-deflate_scanner` (about 15 GB) |
 | `make checks-selftest` and `make checks-*-LEVEL` | the project's own checks (four-state simulation, SLVT share, floorplan figures, clock-trunk layers, power ratio, scan shift, flat timing) |
+| `make checks-gating` | the lane bench against a lane with its clock gates forced on, every port on every cycle (RTL, about 20 seconds; in CI) |
 | `make model` | the Murphi models (outside CI) |
 | `python3 model/gen_vectors.py` | regenerates `tests/cases/` |
 
