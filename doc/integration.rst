@@ -111,9 +111,9 @@ an M7 pair on the middle of each piece.
 The static IR drop budget of 2% per rail is split between the levels, since
 the drops add. The table below gives the split with the figures of the last
 runs. The SRAMs were taken at 1.2 mW per 256x64, 0.8 mW per 256x32 and 0.4
-mW per 64x28. R28's top was fed over its 42 M9 pin shapes of each rail, with
-whole lane supply straps. The mesh, lane pins and bump feed points above
-came after it and have not yet been judged by a top run.
+mW per 64x28. R29's top has the mesh, lane pins and bump feed points
+above. R28's, fed over its 42 M9 pin shapes of each rail with whole lane
+supply straps, read 2.64% (VDD) and 2.72% (VSS).
 
 .. table:: Static IR drop budget per rail
 
@@ -121,7 +121,7 @@ came after it and have not yet been judged by a top run.
    Level   Budget  VDD           VSS
    ======  ======  ============  ============
    Lane    0.5%    0.413% (R29)  0.415% (R29)
-   Top     1.5%    2.64% (R28)   2.72% (R28)
+   Top     1.5%    0.344% (R29)  0.324% (R29)
    ======  ======  ============  ============
 
 3 Clocks, Resets and Modes
@@ -249,13 +249,15 @@ clock tree.
 6 Status for Integration
 ========================
 
-The design is not signed off, and RTL freeze is declared at 9308af6. The
-lane of run R29 (commit 04c6098) passes 25 items of its sign-off run, among
-them setup (+24.1 ps), hold (+5.1 ps), IR drop (0.41%), data and clock
-slew, DRC on the windows drawn and LVS, and is open on size and rtl. The
-top's run on R28's databases (commit 017d6c9) passes 25 items, fails IR
-drop and is open on drc, clocks and levels. The table below gives the open
-items by their names in the sign-off pending list.
+The design is not signed off, and RTL freeze is declared at 359f143, which
+gates the lane's front and back unit groups. The runs below were built from
+the RTL before that commit. The lane of run R29 (commit 04c6098) passes 25
+items of its sign-off run, among them setup (+24.1 ps), hold (+5.1 ps), IR
+drop (0.41%), data and clock slew, DRC on the windows drawn and LVS, and is
+open on size and rtl. The top of run R29 (commit 4ec56f7, on that lane)
+passes 27 items, among them setup (+13.0 ps), hold (+0.02 ps), IR drop
+(0.34%) and clock slew (32.7 ps), and is open on drc and levels. The table
+below gives the open items by their names in the sign-off pending list.
 
 .. table:: Open items (runs R28 and R29)
 
@@ -265,17 +267,13 @@ items by their names in the sign-off pending list.
    ``scanner_lane:size``           79,751 cells against 78,000, with 14,936 flip-flops
    ``scanner_lane:rtl``            1,006 of 13,923 registers and 296 of 573 SRAM inputs differ
                                    from the RTL
-   ``deflate_scanner:ir``          2.64% and 2.72% against 1.5%, the lanes' current drawn at the
-                                   middle of each whole supply strap (R28)
-   ``deflate_scanner:clocks``      Two clock pins at 99.8 ps against 60 ps at TT (R28)
-   ``deflate_scanner:drc``         M4.W.3 at the lanes' north SRAM grid vias, M6.W.3 at the
-                                   lanes' clock pins (R28)
-   ``deflate_scanner:levels``      Follows the lane's own run (R28's failed)
+   ``deflate_scanner:drc``         M6.W.3 at the lanes' 0.128 um clock pins (R29)
+   ``deflate_scanner:levels``      Follows the lane's own run (R29's is open)
    ``flat_timing``                 Setup -36.9 ps at SS (func), hold -0.8 ps at FF (func); core
                                    skew 92.1 ps, within 100 ps (R28)
    ``clock_trunk_layers``          Trunk segments below the trunk layers at both levels
    ``power_ratio``                 Idle standard-cell power 83% of the workload's against 15%
-                                   (R28)
+                                   (R28), before the lane's front and back gates of 359f143
    ==============================  ================================================================
 
 The lane's clock pin is 0.160 um high from commit 365fcde (0.128 um in the
