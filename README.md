@@ -58,9 +58,9 @@ The table gives each target with the run that measured it.
 | Scan chains | one clock domain, at most 2,500 flops | 72 chains of 577 to 1,867 flops (lane 8 x 1,867, top 4 of 1,595 to 1,596 core and 4 x 577 fabric), all shifted through the final netlists (`checks-scan`) | R28, R29 |
 | Control outputs after reset, four-state | none unknown | final netlists: lane 9 of 9 (R29), top 2 of 2 (R28) known (`checks-xprop`) | R29, R28 |
 | Clock trunk layers | M5-M6 lane, M6-M7 top | lane 25 of 117 trunk nets with segments off those layers (R29); top 41 of 228 (R28) (`checks-trunk`) | R29, R28 |
-| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 30 of 30, 19 of 20 | R29 |
-| System bench, mutants | as above | pass; 27 of 30, 19 of 20 | R28 |
-| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R29), top 96.9% and 94.8% (R28); in CI | R29, R28 |
+| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 18 of 20 (three survivors hold a new gate open, which no port shows) | CI run on 359f143 |
+| System bench, mutants | as above | pass; 26 of 30, 19 of 20 | CI run on 359f143 |
+| Coverage of lines and branches | 90% | lane 98.6% and 96.9%, top 96.9% and 94.9%; in CI | CI run on 359f143 |
 | Idle-to-load standard-cell power | 15% | 83.07% (220 mW idle, 265 mW workload, at SS); fails (`checks-power`) | R28 |
 | Lane clock gating, seen at the ports | same outputs as with every gate forced on | 12 of 12 lane bench runs equal on every cycle (`checks-gating`, RTL) | 359f143 |
 
@@ -96,6 +96,10 @@ Open:
   lane's front and back unit groups, which held 12,800 of the lane's 14,936
   flip-flops on the root clock; both levels must be built again from it
   before `checks-power` can measure the ratio.
+- Mutants that hold a lane gate open (`back_hold`, the front group's
+  busy term, the reset term of the back gate's enable) survive the lane
+  bench, since gating is invisible at the ports and no bench observes the
+  gated clocks. Only the power ratio measures them.
 - Flat timing (R28): setup -36.9 ps at SS from the top's `feed_data`
   registers, clocked through the decoder gate copies, to the lanes' feed
   input registers, which the lane's views time without a miss, and hold
