@@ -149,10 +149,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the project checks' self-tests, the
-settings check, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
+gating check, the settings check, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the lane flow with scan through global and detailed placement with its gates
 and the floorplan check (and its bad case), the lane's abstract, the top's
-synthesis and `signoff run --early` at both levels.
+synthesis and `signoff run --early` at both levels. A run from a clean
+clone with an empty HOME and 4 threads took 30 minutes on 359f143, over the
+20 minutes aimed at, mostly in the two mutant draws.
 
 Other targets:
 
