@@ -48,6 +48,7 @@ stage does not give.
    R28  top    017d6c9  GDS, signoff       +6.8 (signoff, SS)      0           +7.9   0         0    79%
    R29  lane   04c6098  GDS, signoff       +24.1 (signoff, SS)     0           +5.1   0         0    56%, 13,157 um2 cells
    R29  top    4ec56f7  GDS, signoff       +13.0 (signoff, SS)     0           +0.02  0         0    79%
+   R30  lane   359f143  synthesis, CI      -                       -           -      -         -    14,929 flip-flops
    ===  =====  =======  =================  ======================  ==========  =====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -96,3 +97,7 @@ ran its ``signoff`` and checks (record R29). The top's flow on that lane
 was built on 4ec56f7 to GDS, and its whole ``signoff`` run is OPEN with 27
 items passed (drc: M6.W.3 at the lanes' clock pins; levels: the lane run is
 open); its figures are the command's, hold at FF.
+
+R30 gated the lane's front and back unit groups (record R30): a CI run and
+a power ratio estimate on the lane's synthesized netlist with R29's top
+(20.3% against R28's 83.1%); no flow run.

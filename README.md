@@ -25,7 +25,8 @@ not yet built into a top, and levels stays open while the lane's run is
 open. The project's own checks, last run on R28's top, fail the
 idle-to-load power ratio (83% against 15%) and flat timing (setup -36.9 ps
 at SS). Commit 359f143 gates the lane's front and back unit groups for the
-power ratio; no netlist of it has been measured yet. Each miss stands in
+power ratio, which an estimate on the lane's synthesized netlist puts at
+20.3% (R30); no routed netlist of it has been measured yet. Each miss stands in
 `signoff/pending` and the records. RTL freeze is declared at commit 359f143
 (see below). The figures below come from the runs in `runs/runs.rst`, each
 on the commit named there.
@@ -61,7 +62,7 @@ The table gives each target with the run that measured it.
 | Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 18 of 20 (three survivors hold a new gate open, which no port shows) | CI run on 359f143 |
 | System bench, mutants | as above | pass; 26 of 30, 19 of 20 | CI run on 359f143 |
 | Coverage of lines and branches | 90% | lane 98.6% and 96.9%, top 96.9% and 94.9%; in CI | CI run on 359f143 |
-| Idle-to-load standard-cell power | 15% | 83.07% (220 mW idle, 265 mW workload, at SS); fails (`checks-power`) | R28 |
+| Idle-to-load standard-cell power | 15% | 83.07% (220 mW idle, 265 mW workload, at SS); fails (`checks-power`). With the gates of 359f143, estimated at 20.3% (R29's top with the lane's synthesized netlist, no lane tree) | R28, R30 |
 | Lane clock gating, seen at the ports | same outputs as with every gate forced on | 12 of 12 lane bench runs equal on every cycle (`checks-gating`, RTL) | 359f143 |
 
 ## What is closed and what is open
@@ -94,8 +95,10 @@ Open:
   yet in a top) and levels (the lane's run is open).
 - Idle-to-load power ratio: 83% against 15% (R28). Commit 359f143 gates the
   lane's front and back unit groups, which held 12,800 of the lane's 14,936
-  flip-flops on the root clock; both levels must be built again from it
-  before `checks-power` can measure the ratio.
+  flip-flops on the root clock. An estimate with the lane's synthesized
+  netlist of that commit reads 20.3% (R30), led by combinational power in
+  idle; both levels must be built again from it before `checks-power` can
+  measure the ratio.
 - Mutants that hold a lane gate open (`back_hold`, the front group's
   busy term, the reset term of the back gate's enable) survive the lane
   bench, since gating is invisible at the ports and no bench observes the
