@@ -27,6 +27,20 @@ set_clock_uncertainty -setup 30 [get_clocks fabric_clk]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk fabric_clk}]
 set_clock_transition 40 [get_clocks {core_clk fabric_clk}]
 
+# The lane's Liberty setup arcs take its clock with the late derate, while
+# flat timing captures at its registers with the early one: 14.2% of the
+# lane's insertion delay, about 45 ps (run R28's flat setup miss on the feed
+# paths). The flow's mode adds that at the lanes' clock pins, so that repair
+# leaves the margin on every lane-bound path. Sign-off modes time the lanes
+# as modelled.
+if {$sdc_mode eq "flow"} {
+    set lane_clock_pins [get_pins -quiet {lanes*/core_clk}]
+    if {[llength $lane_clock_pins] != 8} {
+        error "deflate_scanner.sdc: [llength $lane_clock_pins] lane clock pins, 8 expected"
+    }
+    set_clock_uncertainty -setup 80 $lane_clock_pins
+}
+
 # ============================================================================
 # Test mode
 # ============================================================================

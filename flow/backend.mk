@@ -22,6 +22,10 @@ BACKEND_MARGINS_$(LANE) = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10
 BACKEND_MARGINS_$(TOP)  = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=40 CAP_MARGIN=20 HOLD_SLACK_MARGIN=20
 BACKEND_ARGS            = CORNERS="$(BACKEND_CORNERS)" $(BACKEND_MARGINS_$(1)) $(BACKEND_ORFS_ARGS)
 
+# Level hooks of global routing beside flow/route_global.tcl
+ROUTE_HOOKS_$(LANE) =
+ROUTE_HOOKS_$(TOP)  = flow/$(TOP)/route_global.tcl
+
 # Views: name, flow corner
 VIEW_CORNERS := SS:WC TT:TC FF:BC
 
@@ -57,7 +61,7 @@ $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/inputs/cts
 
 $(BUILD)/$(1)/inputs/global-route: $(BUILD)/$(1)/4_cts.odb FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/4_cts.odb $(BUILD)/$(1)/4_cts.sdc \
-	    $$(call SETTINGS,$(1)) flow/route_global.tcl
+	    $$(call SETTINGS,$(1)) flow/route_global.tcl $$(ROUTE_HOOKS_$(1))
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/inputs/global-route
 	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) do-5_1_grt

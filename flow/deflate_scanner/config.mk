@@ -61,3 +61,6 @@ export PLACE_DENSITY     = 0.50
 # Routing layers
 # ============================================================================
 export MAX_ROUTING_LAYER = M7
+
+# The lane's hook, then the trunk rule off short hops
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_global.tcl
