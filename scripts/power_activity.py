@@ -169,19 +169,22 @@ def build(args, modules):
     with open(main, "w") as out:
         out.write(MAIN)
 
-    # Blocks stay whole modules, and only the design's signals are traced
+    # Blocks stay whole modules, and only the design's signals are traced.
+    # Tracing is set by scope: switched off by file, the bench also took the
+    # design's own nets and ports with it, and the netlists' nets, named
+    # _N_ by synthesis, need --trace-underscore.
     top_module = modules[0]
     blocks = [name for name in modules[1:] if name != top_module]
     with open(config, "w") as out:
         out.write("`verilator_config\n")
         out.writelines(f'no_inline -module "{name}"\n' for name in blocks)
-        out.write(f'tracing_off -file "{BENCH}"\n')
-        out.write(f'tracing_off -file "{wrapper}"\n')
+        out.write('tracing_off -scope "power_bench"\n')
+        out.write(f'tracing_on -scope "{SCOPE.replace("/", ".")}"\n')
 
     objects = os.path.join(build_dir, "power_obj")
     binary = os.path.abspath(os.path.join(objects, "power_bench"))
     command = ["verilator", "--cc", "--exe", "--build", "-j", str(args.threads), "--timing", "--trace-saif",
-               "--timescale", "1ns/1ps", "--top-module", "power_bench", "-Mdir", objects, "-o", "power_bench",
+               "--trace-underscore", "--timescale", "1ns/1ps", "--top-module", "power_bench", "-Mdir", objects, "-o", "power_bench",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-LATCH",
                "-Wno-COMBDLY", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-Wno-MODDUP",
                config] + netlists + models + [BENCH, wrapper, main]
@@ -268,6 +271,7 @@ def check_saif(saif, window, test):
     unknown = 0
     scope = []
     found_scope = False
+    scope_nets = 0
     with open(saif) as text:
         for line in text:
             if duration is None:
@@ -288,6 +292,7 @@ def check_saif(saif, window, test):
             net = SAIF_NET.match(line)
             if net:
                 nets += 1
+                scope_nets += "/".join(name for _, name in scope) == SCOPE
                 toggles += int(net.group(7))
                 unknown += int(net.group(4)) + int(net.group(5)) + int(net.group(6))
     expected = window["close"][0] - window["open"][0]
@@ -304,8 +309,10 @@ def check_saif(saif, window, test):
         fail(f"{saif}: {unknown} ps of unknown or floating value")
     if not found_scope:
         fail(f"{saif}: no instance {SCOPE}")
+    if not scope_nets:
+        fail(f"{saif}: no net of {SCOPE} itself, only of its blocks")
     print(f"activity {test:8s} {saif}: {cycles} core cycles ({duration} ps) from core cycle {window['open'][1]}, "
-          f"{nets} nets, {toggles} toggles, scope {SCOPE}")
+          f"{nets} nets ({scope_nets} in the top's own scope), {toggles} toggles, scope {SCOPE}")
 
 
 # ============================================================================
