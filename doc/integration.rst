@@ -235,6 +235,13 @@ Every Liberty view is an estimate, because its SRAM arcs come from the
 typical-only models under the derates of section 3. The top's flow times the
 lane with its SS and FF views, and sign-off reads all three.
 
+A view's setup arcs take the lane's clock with the late derate, while flat
+timing captures at the lane's registers with the early one, which is 14.2% of
+the insertion delay to those registers less. The top's flow therefore adds
+45 ps of setup uncertainty at the lanes' clock pins in its own mode (80 ps in
+all), so that repair leaves that margin on every path into a lane. The
+sign-off modes time the views as written.
+
 The top's core tree takes a lane's insertion as the mean of the minimum and
 maximum clock tree path of the lane view's ``core_clk`` pin, from the slowest
 loaded view. The top's register groups are balanced by delay buffers to the
