@@ -304,9 +304,14 @@ take it. The table below gives the condition that opens each gate.
    ========  ==============================================  =====================================================
 
 The three extra cycles let registers that follow other registers every cycle
-(the port status, the look-ahead) settle before the clock stops. Gating is
-invisible at the ports: the lane gives the same outputs on every cycle as
-the same lane with ``test_mode`` high, which forces every gate on. The queue
+(the port status, the look-ahead) settle before the clock stops. A front or
+back gate is therefore closed from the fourth cycle after its group's last
+wake condition and a DFA or summary gate from the first; once every chunk is
+released and every summary taken, all gates are closed from the sixth cycle
+after the last transfer at the pins (port register, the window bank's two
+remote read stages, the hold). Gating is invisible at the ports: the lane
+gives the same outputs on every cycle as the same lane with ``test_mode``
+high, which forces every gate on. The queue
 entry fields (``refq_tag``, ``refq_dest``, ``refq_length``,
 ``refq_distance``) carry no value while ``refq_valid`` is low, and are then
 free to differ.

@@ -7,10 +7,12 @@ CHECKS_CASES    := tests/cases/checks
 CHECKS_FINAL    ?= 6_final
 FIGURES_STAGE   ?= $(CHECKS_FINAL)
 RESET_CYCLES    ?= 16
+GATING_THREADS  ?= 4
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: checks-selftest checks-selftest-xprop checks-selftest-slvt checks-selftest-figures \
-        checks-selftest-trunk checks-selftest-power checks-selftest-scan checks-selftest-gating checks-gating
+        checks-selftest-trunk checks-selftest-power checks-selftest-scan checks-selftest-gating checks-gating \
+        checks-selftest-idle
 
 # ============================================================================
 # Checks by level
@@ -18,9 +20,10 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 # The checks read the level's databases as they stand and never start the
 # flow. XPROP_NETLIST selects a netlist run in place of the RTL.
 # The lane's bench with a second lane whose gates are forced on by
-# test_mode, compared at every port on every cycle
+# test_mode, compared at every port on every cycle, and a monitor on the
+# gated lane that each gate closes once its group is idle
 checks-gating:
-	python3 scripts/gating_lockstep.py --build $(CHECKS_BUILD)/gating_lockstep
+	python3 scripts/gating_lockstep.py --threads $(GATING_THREADS) --build $(CHECKS_BUILD)/gating_lockstep
 
 checks-xprop-%:
 	python3 scripts/xprop_sim.py $* $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) \
@@ -123,7 +126,27 @@ checks-selftest-gating:
 	@mkdir -p $(SELFTEST)
 	sed 's/ || pat_valid || dfa_busy;/ || pat_valid;/' rtl/lane/scanner_lane.sv > $(SELFTEST)/scanner_lane_awake.sv
 	@! cmp -s rtl/lane/scanner_lane.sv $(SELFTEST)/scanner_lane_awake.sv || { echo "selftest gating: the bad input equals the RTL"; exit 1; }
-	$(call expect_failure,gating,python3 scripts/gating_lockstep.py --build $(SELFTEST)/gating --replace rtl/lane/scanner_lane.sv=$(SELFTEST)/scanner_lane_awake.sv,LOCKSTEP FAIL)
+	$(call expect_failure,gating,python3 scripts/gating_lockstep.py --threads $(GATING_THREADS) --build $(SELFTEST)/gating --replace rtl/lane/scanner_lane.sv=$(SELFTEST)/scanner_lane_awake.sv,LOCKSTEP FAIL)
+
+# Mutants that only hold a gate open. The lanes stay equal at the ports, so
+# only the idle check can catch them.
+IDLE_MUTANTS                 := back-hold front-busy back-reset front-enable
+IDLE_MUTANT_FILE_back-hold    := rtl/lane/scanner_lane.sv
+IDLE_MUTANT_SED_back-hold     := s/else if (back_hold != 2'd0)/else if ({~back_hold[1], back_hold[0]} != 2'd0)/
+IDLE_MUTANT_FILE_front-busy   := rtl/lane/lane_front.sv
+IDLE_MUTANT_SED_front-busy    := s/busy = feed_busy || parser_busy || builder_busy ||/busy = 1'b1 ||/
+IDLE_MUTANT_FILE_back-reset   := rtl/lane/scanner_lane.sv
+IDLE_MUTANT_SED_back-reset    := s/back_enable    = !rst_n ||/back_enable    = !1'b0 ||/
+IDLE_MUTANT_FILE_front-enable := rtl/lane/scanner_lane.sv
+IDLE_MUTANT_SED_front-enable  := s/front_enable   = !rst_n || front_busy ||/front_enable   = !rst_n || 1'b1 ||/
+
+checks-selftest-idle-%:
+	@mkdir -p $(SELFTEST)
+	sed "$(IDLE_MUTANT_SED_$*)" $(IDLE_MUTANT_FILE_$*) > $(SELFTEST)/idle_$*.sv
+	@! cmp -s $(IDLE_MUTANT_FILE_$*) $(SELFTEST)/idle_$*.sv || { echo "selftest idle_$*: the bad input equals the RTL"; exit 1; }
+	$(call expect_failure,idle_$*,python3 scripts/gating_lockstep.py --threads $(GATING_THREADS) --build $(SELFTEST)/idle_$* --replace $(IDLE_MUTANT_FILE_$*)=$(SELFTEST)/idle_$*.sv,IDLE FAIL)
+
+checks-selftest-idle: $(addprefix checks-selftest-idle-,$(IDLE_MUTANTS))
 
 checks-selftest-scan:
 	$(call expect_failure,scan,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_gated_off.chains $(CHECKS_CASES)/scan_gated_off.v --build $(SELFTEST)/scan,SCAN FAIL)
@@ -132,7 +155,7 @@ checks-selftest-scan:
 
 checks-selftest: checks-selftest-xprop checks-selftest-slvt checks-selftest-figures \
                  checks-selftest-trunk checks-selftest-power checks-selftest-scan checks-selftest-flat \
-                 checks-selftest-gating
+                 checks-selftest-gating checks-selftest-idle
 	@echo "checks-selftest: every script fails on its bad input"
 
 # ============================================================================

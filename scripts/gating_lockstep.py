@@ -13,6 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cell_models import fail
 
 DESIGN     = "designs/scanner_lane.json"
+MONITOR    = "tb/gate_idle_monitor.sv"
 MODELS     = ["models/fakeram_256x64.sv", "models/fakeram7_256x32.sv", "models/fakeram7_64x28.sv",
               "models/ICGx1_ASAP7_75t_R.sv"]
 RUN_LIMIT  = 300
@@ -34,11 +35,11 @@ def sources(design, replace):
         if not os.path.isfile(substitute):
             fail(f"{substitute} not found")
         files[files.index(original)] = substitute
-    return files + design["bench"]["files"]
+    return files + design["bench"]["files"] + [MONITOR]
 
 
 def build(args, design, replace):
-    for model in MODELS:
+    for model in MODELS + [MONITOR]:
         if not os.path.isfile(model):
             fail(f"{model} not found")
     obj = os.path.join(args.build, "obj")
@@ -68,16 +69,40 @@ def run(args, binary, plusarg, period_ns):
             subprocess.run([os.path.abspath(binary), "+verilator+seed+1", plusarg, f"+period_ns={period_ns}"],
                            stdout=handle, stderr=subprocess.STDOUT, timeout=RUN_LIMIT)
     except subprocess.TimeoutExpired:
-        return name, False, f"timed out after {RUN_LIMIT} s"
-    # Verilator's own report follows the bench's last line
+        text = f"timed out after {RUN_LIMIT} s"
+        return name, (False, text), (False, text)
+    # Verilator's own report follows the bench's last line, and the monitor's
+    # summary comes from its final block after both
     lines = [line.strip() for line in open(log).read().splitlines()
              if line.strip() and not line.startswith("- ")]
+    bench = [line for line in lines if not line.startswith("GATE ")]
+    gates = [line[5:] for line in lines if line.startswith("GATE ")]
+    return name, bench_verdict(bench, log), idle_verdict(gates, log)
+
+
+def bench_verdict(lines, log):
     failures = [line for line in lines if "BENCH FAIL" in line]
     if failures:
-        return name, False, failures[0]
+        return False, failures[0]
     if not lines or lines[-1] != "BENCH PASS":
-        return name, False, f"no BENCH PASS at the end of {log}"
-    return name, True, "BENCH PASS"
+        return False, f"no BENCH PASS at the end of {log}"
+    return True, "BENCH PASS"
+
+
+def idle_verdict(lines, log):
+    if not lines:
+        return False, f"no report of the gate idle monitor in {log}"
+    failures = [line for line in lines if line.startswith("FAIL ")]
+    if failures:
+        return False, failures[0][5:]
+    if not lines[-1].startswith("PASS "):
+        return False, f"no GATE PASS at the end of {log}"
+    closures = []
+    for line in lines:
+        fields = line.split()
+        if len(fields) == 9 and fields[1] == "closings":
+            closures.append(f"{fields[0]} {fields[2]}/{fields[5]}/{fields[8]}")
+    return True, "closings/closed cycles/tail: " + ", ".join(closures)
 
 
 def main():
@@ -103,16 +128,24 @@ def main():
     period_ns = design["clocks"][0]["period_ns"]
 
     binary = build(args, design, replace)
-    passed = True
+    lockstep = True
+    idle = True
     for plusarg in plusargs:
-        name, ok, text = run(args, binary, plusarg, period_ns)
-        print(f"{'pass' if ok else 'FAIL':4s}  {name:24s} {text}")
-        passed = passed and ok
+        name, (bench_ok, bench_text), (idle_ok, idle_text) = run(args, binary, plusarg, period_ns)
+        print(f"{'pass' if bench_ok else 'FAIL':4s}  {name:24s} lockstep  {bench_text}")
+        print(f"{'pass' if idle_ok else 'FAIL':4s}  {name:24s} idle      {idle_text}")
+        lockstep = lockstep and bench_ok
+        idle = idle and idle_ok
 
-    if passed:
+    if lockstep:
         print(f"LOCKSTEP PASS  {len(plusargs)} runs, gated lane equal to the lane with its gates forced on")
     else:
         print("LOCKSTEP FAIL  the gated lane differs from the lane with its gates forced on, or a run failed")
+    if idle:
+        print(f"IDLE PASS  {len(plusargs)} runs, every gate closed within its bound and in each run's idle tail")
+    else:
+        print("IDLE FAIL  a gate stayed open past its bound or was never seen closed in a run")
+    if not (lockstep and idle):
         sys.exit(1)
 
 

@@ -1024,6 +1024,19 @@ module lane_tb;
              name, beat_count, summary_index, entries_seen, words_checked, scan_checks, cycle);
   endtask
 
+`ifdef LOCKSTEP
+  // Remote reads stop in the gating check's tail, so that every group runs dry
+  localparam int IDLE_TAIL_CYCLES = 32;
+
+  bit idle_tail = 1'b0;
+
+  task automatic quiet_tail();
+    remote_percent = 0;
+    idle_tail      = 1'b1;
+    repeat (IDLE_TAIL_CYCLES) @(posedge core_clk);
+  endtask
+`endif
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -1081,6 +1094,9 @@ module lane_tb;
       end
     endcase
 
+`ifdef LOCKSTEP
+    quiet_tail();
+`endif
     finish_run();
   end
 

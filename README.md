@@ -100,9 +100,11 @@ Open:
   idle; both levels must be built again from it before `checks-power` can
   measure the ratio.
 - Mutants that hold a lane gate open (`back_hold`, the front group's
-  busy term, the reset term of the back gate's enable) survive the lane
-  bench, since gating is invisible at the ports and no bench observes the
-  gated clocks. Only the power ratio measures them.
+  busy term, the reset term of the back gate's enable, and in the system
+  draw the front gate's busy term) survive the sign-off benches, since
+  gating is invisible at the ports and those benches may not observe the
+  gated clocks. The idle monitor in `make checks-gating` fails on each of
+  them (`make checks-selftest-idle`).
 - Flat timing (R28): setup -36.9 ps at SS from the top's `feed_data`
   registers, clocked through the decoder gate copies, to the lanes' feed
   input registers, which the lane's views time without a miss, and hold
@@ -170,7 +172,7 @@ Other targets:
 | `make signoff` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command; prints a status line for each command and check (hours, about 30 GB at its peak; outside CI) |
 | `make checks-power-activity` | workload and idle activity of the final netlists, for `make checks-power-deflate_scanner` (about 15 GB) |
 | `make checks-selftest` and `make checks-*-LEVEL` | the project's own checks (four-state simulation, SLVT share, floorplan figures, clock-trunk layers, power ratio, scan shift, flat timing) |
-| `make checks-gating` | the lane bench against a lane with its clock gates forced on, every port on every cycle (RTL, about 20 seconds; in CI) |
+| `make checks-gating` | the lane bench against a lane with its clock gates forced on, every port on every cycle, and a monitor that each gate of the gated lane closes within its bound once its group is idle (RTL, about 30 seconds; in CI) |
 | `make model` | the Murphi models (outside CI) |
 | `python3 model/gen_vectors.py` | regenerates `tests/cases/` |
 
