@@ -278,6 +278,17 @@ module lane_tb;
     end
     void'($value$plusargs("feed_window=%d", feed_window));
     void'($value$plusargs("copy_hold=%d", copy_hold));
+
+    // The latency lock holds for the listed runs with no setting changed from the plusargs
+    timing_locked = test_name inside {"basic", "local_overlap", "odd", "errors", "states", "headers", "stored",
+                                      "carried_stored"};
+    foreach (TIMING_SETTINGS[index]) begin
+      if ($test$plusargs(TIMING_SETTINGS[index])) begin
+        timing_locked = 1'b0;
+      end
+    end
+    void'($value$plusargs("timing_lock=%d", timing_locked));
+
     void'($urandom(seed));
     scan_in      = 8'($urandom);
     state_offset = $urandom_range(DFA_STATES - 1);
@@ -761,6 +772,82 @@ module lane_tb;
   end
 
   // ==========================================================================
+  // Latency lock
+  // ==========================================================================
+
+  // A locked run compares the cycle, counted from the restart, at which each chunk turns decoded and
+  // then final with tests/cases/timing/<test>.lane.timing, recorded from the frozen RTL. This is the
+  // only check that sees a table build or decode that takes a cycle longer with the same bytes.
+  localparam string TIMING_SETTINGS [10] = '{"dir=", "case=", "seed=", "stall=", "restart_delay=", "stray=",
+                                             "remote=", "late_takes=", "feed_window=", "copy_hold="};
+
+  bit          timing_locked = 1'b0;
+  logic [64:0] timing_lines [CHUNK_DEPTH];
+  int          timing_count  = 0;
+  int          decoded_count = 0;
+  int          final_rises   = 0;
+  bit          decoded_valid = 1'b0;
+  logic [15:0] decoded_seq   = '0;
+  bit          finaled_valid = 1'b0;
+  logic [15:0] finaled_seq   = '0;
+  longint      decoded_at [CHUNK_DEPTH];
+  longint      finaled_at [CHUNK_DEPTH];
+
+  task automatic load_timing();
+    string name;
+    name = {case_dir, "/timing/", test_name, ".lane.timing"};
+    for (int i = 0; i < CHUNK_DEPTH; i++) begin
+      timing_lines[i] = {1'b1, 64'b0};
+    end
+    $readmemh(name, timing_lines);
+    timing_count = 0;
+    while (timing_count < CHUNK_DEPTH && !timing_lines[timing_count][64]) begin
+      timing_count++;
+    end
+    if (timing_count != chunk_count) begin
+      fail($sformatf("latency lock %s holds %0d chunks, the case %0d", name, timing_count, chunk_count));
+      timing_locked = 1'b0;
+    end
+  endtask
+
+  task automatic check_latency(input string event_name, input int chunk, input longint seen, input logic [31:0] locked);
+    if (chunk >= timing_count) begin
+      fail($sformatf("chunk %0d %s, past the %0d chunks of the latency lock", chunk, event_name, timing_count));
+    end else begin
+      assert (seen == longint'(locked))
+        else fail($sformatf("chunk %0d %s %0d cycles after the restart, locked at %0d", chunk, event_name, seen, locked));
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (!running) begin
+      decoded_count = 0;
+      final_rises   = 0;
+      decoded_valid = 1'b0;
+      finaled_valid = 1'b0;
+    end else if (chunk_active) begin
+      if (chunk_decoded && !(decoded_valid && chunk_seq == decoded_seq) && decoded_count < CHUNK_DEPTH) begin
+        decoded_valid             = 1'b1;
+        decoded_seq               = chunk_seq;
+        decoded_at[decoded_count] = cycle - restart_cycle;
+        if (timing_locked) begin
+          check_latency("decoded", decoded_count, decoded_at[decoded_count], timing_lines[decoded_count][63:32]);
+        end
+        decoded_count++;
+      end
+      if (chunk_final && !(finaled_valid && chunk_seq == finaled_seq) && final_rises < CHUNK_DEPTH) begin
+        finaled_valid           = 1'b1;
+        finaled_seq             = chunk_seq;
+        finaled_at[final_rises] = cycle - restart_cycle;
+        if (timing_locked) begin
+          check_latency("final", final_rises, finaled_at[final_rises], timing_lines[final_rises][31:0]);
+        end
+        final_rises++;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Scan time
   // ==========================================================================
 
@@ -1020,6 +1107,16 @@ module lane_tb;
       else fail($sformatf("lane not idle after the case: summary_ready %b refq_valid %b", summary_ready, refq_valid));
     assert (late_takes == 0 || scan_checks > 0)
       else fail("late takes on, but no chunk was scanned from final bytes");
+    for (int chunk = 0; chunk < decoded_count && chunk < final_rises; chunk++) begin
+      $display("TIMING %s.lane %0d %h%h", test_name, chunk, 32'(decoded_at[chunk]), 32'(finaled_at[chunk]));
+    end
+    if (timing_locked) begin
+      assert (decoded_count == timing_count && final_rises == timing_count)
+        else fail($sformatf("%0d chunks decoded and %0d final, the latency lock holds %0d", decoded_count, final_rises, timing_count));
+      $display("TIMING lock checked on %0d chunks", timing_count);
+    end else begin
+      $display("TIMING lock off");
+    end
     $display("DONE %s: %0d beats, %0d summaries, %0d queue entries filled, %0d bank words checked, %0d scan times checked, cycle %0d",
              name, beat_count, summary_index, entries_seen, words_checked, scan_checks, cycle);
   endtask
@@ -1051,6 +1148,9 @@ module lane_tb;
              (test_name == "contention") ? "lane_states" : {"lane_", test_name};
     end
     load_case(name);
+    if (timing_locked) begin
+      load_timing();
+    end
 
     case (test_name)
       "basic", "local_overlap", "odd", "errors", "stall", "states", "headers", "stored", "carried_stored", "trickle",

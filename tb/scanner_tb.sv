@@ -151,6 +151,16 @@ module scanner_tb;
       stall_percent = 25;
     end
 
+    // The latency lock holds for the listed runs with no setting changed from the plusargs
+    timing_locked = test_name inside {"workload", "english", "literal_heavy", "no_flush"} &&
+                    core_period > 0.999 * CORE_PERIOD_NS && core_period < 1.001 * CORE_PERIOD_NS;
+    foreach (TIMING_SETTINGS[index]) begin
+      if ($test$plusargs(TIMING_SETTINGS[index])) begin
+        timing_locked = 1'b0;
+      end
+    end
+    void'($value$plusargs("timing_lock=%d", timing_locked));
+
     void'($urandom(seed));
     fabric_phase = random_fraction() * core_period;
     scan_in      = {$urandom, $urandom, $urandom};
@@ -269,6 +279,60 @@ module scanner_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Latency lock
+  // ==========================================================================
+
+  // A locked run compares the core cycle, counted from the first beat taken, at which each in-order
+  // record is taken with tests/cases/timing/<case>.timing, recorded from the frozen RTL. This is the
+  // only check that sees a fill read granted a cycle late with the same records.
+  localparam string TIMING_SETTINGS [4] = '{"dir=", "case=", "seed=", "stall="};
+
+  bit          timing_locked = 1'b0;
+  bit          timing_loaded = 1'b0;
+  logic [32:0] timing_lines [RECORD_DEPTH];
+  int          timing_count  = 0;
+  longint      record_latency [RECORD_DEPTH];
+
+  task automatic load_timing(input string name);
+    string path;
+    path = {case_dir, "/timing/", name, ".timing"};
+    for (int i = 0; i < RECORD_DEPTH; i++) begin
+      timing_lines[i] = {1'b1, 32'b0};
+    end
+    $readmemh(path, timing_lines);
+    timing_count = 0;
+    while (timing_count < RECORD_DEPTH && !timing_lines[timing_count][32]) begin
+      timing_count++;
+    end
+    timing_loaded = (timing_count == ordered_count);
+    if (!timing_loaded) begin
+      fail($sformatf("latency lock %s holds %0d records, the case %0d", path, timing_count, ordered_count));
+    end
+  endtask
+
+  task automatic check_latency(input int index, input longint seen);
+    record_latency[index] = seen;
+    if (timing_locked && timing_loaded) begin
+      assert (seen == longint'(timing_lines[index][31:0]))
+        else fail($sformatf("%s: record %0d taken %0d core cycles after the first beat, locked at %0d",
+                            traffic_name, index, seen, timing_lines[index][31:0]));
+    end
+  endtask
+
+  task automatic report_latency();
+    for (int index = 0; index < ordered_seen; index++) begin
+      $display("TIMING %s %0d %h", traffic_name, index, 32'(record_latency[index]));
+    end
+    if (timing_locked) begin
+      assert (timing_loaded && ordered_seen == timing_count)
+        else fail($sformatf("%s: %0d records taken, the latency lock holds %0d", traffic_name, ordered_seen, timing_count));
+      $display("TIMING lock checked on %0d records of %s", timing_count, traffic_name);
+    end else begin
+      $display("TIMING lock off");
+    end
+  endtask
+
   task automatic load_case(input string name);
     clear_traffic();
     $readmemh({case_dir, "/", name, ".stream.hex"}, stream_beats);
@@ -282,6 +346,10 @@ module scanner_tb;
     if (beat_count == 0 || ordered_count + set_count == 0) begin
       fail($sformatf("case %s: %0d beats and %0d records read from %s", name, beat_count, ordered_count + set_count, case_dir));
       finish_run();
+    end
+    timing_loaded = 1'b0;
+    if (timing_locked) begin
+      load_timing(name);
     end
   endtask
 
@@ -523,6 +591,7 @@ module scanner_tb;
                        record, record_text(record)));
       end
       record_core_cycle[ordered_seen] = core_cycle;
+      check_latency(ordered_seen, core_cycle - first_beat_core);
       ordered_seen++;
     end
   endtask
@@ -745,6 +814,7 @@ module scanner_tb;
     #(random_fraction() * core_period);
     apply_reset(which, cycles);
     wait_done(name);
+    report_latency();
   endtask
 
   task automatic run_probe(input int bare, input int chunks, input int which, input int cycles);

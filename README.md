@@ -126,15 +126,19 @@ Open:
   host is not implemented (review row DR-18).
 - The system bench's runs took 56 s in all in R28's top run, over the 40 s
   that the command advises.
-- Mutant survivors: lane 103 (the table builder's `want_second`, which
-  changes only the build's cycle count, for which the specification states
-  no bound); top 12 (a crossbar bank compare bit: a lost arbitration
-  cycle, seen only as later records), 26 (an SRAM address bit inverted at
-  every access, which only reorders the rows), 27 (the copier's `head_bad`
+- Mutant survivors: top 26 (an SRAM address bit inverted at every
+  access, which only reorders the rows), 27 (the copier's `head_bad`
   reach term, which a Yosys proof shows to be covered by the `head_beyond`
   term) and 95 (a table builder condition whose case never arises, since
   it needs a first code of exactly 9 bits beside one of at most 8 in one
-  entry). Lane 10 (the DFA's last-pair index) is caught by the lane
+  entry), and top 21, which holds a lane's front gate open. Mutants that
+  change only the cycle in which outputs appear are caught by the latency
+  locks of both benches (`tests/cases/timing`): lane 104 (the table
+  builder's `want_second` in the logic of `odd_second_tag`, which costs a
+  symbol read in the build) and top 11 (a crossbar bank compare bit, which
+  refuses a lone fill read of bank 4 for a cycle). The locks hold the
+  timing of the frozen RTL and are recorded again with any RTL change that
+  moves it. Lane 10 (the DFA's last-pair index) is caught by the lane
   bench's scan-time check, and top 92 (the header parser's store index)
   by the `fixed_rebuild` case.
 - The architecture changes after the review (review rows CH-1 to CH-5) have not
