@@ -121,6 +121,13 @@ checks-selftest-trunk:
 checks-selftest-power:
 	$(call expect_failure,power,python3 scripts/power_ratio.py reports $(CHECKS_CASES)/power_load.rpt $(CHECKS_CASES)/power_idle_high.rpt,POWER FAIL)
 	$(call expect_failure,activity,python3 scripts/power_activity.py --check-saif $(CHECKS_CASES)/activity_late.saif 0 10000,ACTIVITY FAIL)
+	$(call expect_failure,activity-scope,python3 scripts/power_activity.py --check-saif $(CHECKS_CASES)/activity_blocks_only.saif 0 10000,ACTIVITY FAIL)
+	$(call expect_failure,power-annotation,python3 scripts/power_ratio.py run --top flat_top \
+	    --netlist $(CHECKS_CASES)/flat_skewed_top.v $(CHECKS_CASES)/flat_block.v \
+	    --spef $(CHECKS_CASES)/flat_skewed_top.spef '$(CHECKS_CASES)/flat_block.spef@copy_0' '$(CHECKS_CASES)/flat_block.spef@copy_1' \
+	    --sdc $(CHECKS_CASES)/flat_skewed.sdc --liberty $(POWER_LIBERTY) --scope power_bench/bench/dut \
+	    --load $(CHECKS_CASES)/activity_sparse.saif --idle $(CHECKS_CASES)/activity_sparse.saif \
+	    --build $(SELFTEST)/power_annotation,FAIL  only)
 
 checks-selftest-gating:
 	@mkdir -p $(SELFTEST)

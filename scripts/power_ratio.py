@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 LIMIT_PERCENT = 15.0
+ANNOTATED_MIN = 90.0
 CELL_GROUPS   = ("Sequential", "Combinational", "Clock")
 OTHER_GROUPS  = ("Macro", "Pad")
 NUMBER        = r"(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)"
@@ -94,6 +95,17 @@ def run_sta(args, activity, name):
     annotated = re.search(r"Annotated (\d+) pin activities", result.stdout)
     if not annotated or int(annotated.group(1)) == 0:
         fail(f"no pin of the {name} run was annotated from {activity} (scope {args.scope})")
+
+    # Unannotated pins take activity propagated from the default input
+    # activity, which is no measurement of an idle design
+    unannotated = re.search(r"^\s*unannotated\s+(\d+)", result.stdout, re.M)
+    if not unannotated:
+        fail(f"sta gave no unannotated pin count for the {name} activity")
+    share = 100.0 * int(annotated.group(1)) / (int(annotated.group(1)) + int(unannotated.group(1)))
+    annotation.append(f"share {share:.1f}% of pins annotated (at least {ANNOTATED_MIN:.0f}% required)")
+    if share < ANNOTATED_MIN:
+        fail(f"only {share:.1f}% of pins are annotated from the {name} activity {activity} "
+             f"(at least {ANNOTATED_MIN:.0f}%)")
     return report, annotation
 
 
