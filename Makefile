@@ -295,8 +295,7 @@ ci-flow:
 
 ci:
 	$(MAKE) --no-print-directory test-model
-	$(MAKE) --no-print-directory checks-selftest
-	$(MAKE) --no-print-directory checks-gating
+	$(MAKE) --no-print-directory -j 4 --output-sync=target checks-selftest checks-gating
 	$(MAKE) --no-print-directory check-settings
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow signoff-function-$(LANE) signoff-function-$(TOP)
 
