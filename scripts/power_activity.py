@@ -169,17 +169,22 @@ def build(args, modules):
     with open(main, "w") as out:
         out.write(MAIN)
 
-    # Blocks stay whole modules, and only the design's signals are traced.
+    # Blocks stay whole modules, and only the design's nets are traced.
     # Tracing is set by scope: switched off by file, the bench also took the
-    # design's own nets and ports with it, and the netlists' nets, named
-    # _N_ by synthesis, need --trace-underscore.
+    # design's own nets and ports with it. The netlists' nets, named _N_ by
+    # synthesis, need --trace-underscore, which would also trace every
+    # cell's internal wires, so the cell and macro models are left out.
     top_module = modules[0]
     blocks = [name for name in modules[1:] if name != top_module]
+    cells = [path for path in netlists if os.path.basename(path) == "liberty_cells.v"]
+    if len(cells) != 1:
+        fail("the cell models (liberty_cells.v) are not among the prepared netlists")
     with open(config, "w") as out:
         out.write("`verilator_config\n")
         out.writelines(f'no_inline -module "{name}"\n' for name in blocks)
         out.write('tracing_off -scope "power_bench"\n')
         out.write(f'tracing_on -scope "{SCOPE.replace("/", ".")}"\n')
+        out.writelines(f'tracing_off -file "{os.path.abspath(path)}"\n' for path in cells + models)
 
     objects = os.path.join(build_dir, "power_obj")
     binary = os.path.abspath(os.path.join(objects, "power_bench"))
