@@ -47,7 +47,7 @@ POWER_LIBERTY ?= $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/
 # Workload and idle activity of the top's final netlist with the lane's, one
 # SAIF for each over a window of steady state
 POWER_ACTIVITY_BUILD ?= $(CHECKS_BUILD)/power_activity
-POWER_THREADS        ?= 3
+POWER_THREADS        ?= 6
 POWER_TOP_NETLIST    ?= $(BUILD)/deflate_scanner/$(CHECKS_FINAL).v
 POWER_TOP_SPEF       ?= $(BUILD)/deflate_scanner/$(CHECKS_FINAL).spef
 POWER_TOP_SDC        ?= $(BUILD)/deflate_scanner/$(CHECKS_FINAL).sdc

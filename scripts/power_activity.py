@@ -153,6 +153,28 @@ int main(int argc, char** argv) {
 # ============================================================================
 # Build
 # ============================================================================
+# Tracing off from each cell model's first internal wire to its end
+def trace_ports_only(path):
+    lines = open(path).read().splitlines()
+    text = []
+    modules = 0
+    internal = False
+    for line in lines:
+        if re.match(r"^\s*module\s", line):
+            modules += 1
+            internal = False
+        elif not internal and re.match(r"^\s*(wire|reg)\s+(\[[^]]*\]\s*)?_", line):
+            text.append("  /*verilator tracing_off*/")
+            internal = True
+        elif re.match(r"^\s*endmodule\b", line) and internal:
+            text.append("  /*verilator tracing_on*/")
+            internal = False
+        text.append(line)
+    if modules == 0:
+        fail(f"{path} holds no cell model")
+    with open(path, "w") as out:
+        out.write("\n".join(text) + "\n")
+
 def build(args, modules):
     build_dir = args.build
     netlists = cell_models.prepare_verilator(args.netlists, build_dir)
@@ -169,22 +191,23 @@ def build(args, modules):
     with open(main, "w") as out:
         out.write(MAIN)
 
-    # Blocks stay whole modules, and only the design's nets are traced.
-    # Tracing is set by scope: switched off by file, the bench also took the
-    # design's own nets and ports with it. The netlists' nets, named _N_ by
-    # synthesis, need --trace-underscore, which would also trace every
-    # cell's internal wires, so the cell and macro models are left out.
+    # Blocks stay whole modules, and only the design is traced, by scope:
+    # switched off by file, the bench also took the design's own ports with
+    # it. sta reads a pin's activity from its cell's scope, and synthesis
+    # names most cells _N_, which only --trace-underscore traces. That would
+    # also trace every cell's internal _N_ wires, so the cell models stop
+    # tracing after their ports.
     top_module = modules[0]
     blocks = [name for name in modules[1:] if name != top_module]
     cells = [path for path in netlists if os.path.basename(path) == "liberty_cells.v"]
     if len(cells) != 1:
         fail("the cell models (liberty_cells.v) are not among the prepared netlists")
+    trace_ports_only(cells[0])
     with open(config, "w") as out:
         out.write("`verilator_config\n")
         out.writelines(f'no_inline -module "{name}"\n' for name in blocks)
         out.write('tracing_off -scope "power_bench"\n')
         out.write(f'tracing_on -scope "{SCOPE.replace("/", ".")}"\n')
-        out.writelines(f'tracing_off -file "{os.path.abspath(path)}"\n' for path in cells + models)
 
     objects = os.path.join(build_dir, "power_obj")
     binary = os.path.abspath(os.path.join(objects, "power_bench"))
