@@ -17,8 +17,10 @@ BACKEND_ORFS_ARGS ?=
 # routed lane read 8 ps less setup slack and 17% more slew than the global
 # route's estimate (run R25). The routed top still had 8 slew misses up to
 # 163.9 ps and hold misses of 6.3 ps at FF from coupling (run R27), so its
-# margins are wider.
-BACKEND_MARGINS_$(LANE) = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10
+# margins are wider. The lane's fill port registers, on the root clock
+# since the gates of commit 359f143, lost 13.5 ps of hold from global to
+# detailed route (run R31: +6.9 ps against a 10 ps margin, then -6.6 ps).
+BACKEND_MARGINS_$(LANE) = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10 HOLD_SLACK_MARGIN=25
 BACKEND_MARGINS_$(TOP)  = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=40 CAP_MARGIN=20 HOLD_SLACK_MARGIN=20
 BACKEND_ARGS            = CORNERS="$(BACKEND_CORNERS)" $(BACKEND_MARGINS_$(1)) $(BACKEND_ORFS_ARGS)
 
