@@ -257,32 +257,31 @@ clock tree.
 ========================
 
 The design is not signed off, and RTL freeze is declared at 359f143, which
-gates the lane's front and back unit groups. The runs below were built from
-the RTL before that commit. The lane of run R29 (commit 04c6098) passes 25
-items of its sign-off run, among them setup (+24.1 ps), hold (+5.1 ps), IR
-drop (0.41%), data and clock slew, DRC on the windows drawn and LVS, and is
-open on size and rtl. The top of run R29 (commit 4ec56f7, on that lane)
-passes 27 items, among them setup (+13.0 ps), hold (+0.02 ps), IR drop
-(0.34%) and clock slew (32.7 ps), and is open on drc and levels. The table
-below gives the open items by their names in the sign-off pending list.
+gates the lane's front and back unit groups. Run R31 built both levels from
+that RTL. The lane passes 24 items of its sign-off run, among them setup
+(+10.9 ps), IR drop (0.37%), clock slew, DRC and LVS, fails hold at FF
+(-6.6 ps on its fill port) and is open on size and rtl. The top's run had
+passed slack (setup +2.5 ps, hold +4.0 ps), clocks, IR drop (0.41%) and LVS
+when its drc item was still running. The idle-to-load power ratio passes at
+7.81%. The table below gives the open items by their names in the sign-off
+pending list.
 
-.. table:: Open items (runs R28 and R29)
+.. table:: Open items (run R31)
 
    ==============================  ================================================================
    Item                            State
    ==============================  ================================================================
-   ``scanner_lane:size``           79,751 cells against 78,000, with 14,936 flip-flops
-   ``scanner_lane:rtl``            1,006 of 13,923 registers and 296 of 573 SRAM inputs differ
+   ``scanner_lane:slack``          Hold -6.6 ps at FF on 22 endpoints, the worst on the fill port
+   ``scanner_lane:size``           79,261 cells against 78,000, with 14,929 flip-flops
+   ``scanner_lane:rtl``            2,706 of 14,021 registers and 296 of 573 SRAM inputs differ
                                    from the RTL
-   ``deflate_scanner:drc``         M6.W.3 at the lanes' 0.128 um clock pins (R29)
-   ``deflate_scanner:levels``      Follows the lane's own run (R29's is open)
-   ``flat_timing``                 Setup -36.9 ps at SS (func), hold -0.8 ps at FF (func); core
-                                   skew 92.1 ps, within 100 ps (R28)
+   ``deflate_scanner:levels``      Follows the lane's own run (R31's fails slack)
+   ``flat_timing``                 Core skew in func mode 138.4 ps at SS and 106.4 ps at FF
+                                   against 100 ps, at the lanes' SRAM clock pins; setup and hold
+                                   pass
    ``clock_trunk_layers``          Trunk segments below the trunk layers at both levels
-   ``power_ratio``                 Idle standard-cell power 83% of the workload's against 15%
-                                   (R28), before the lane's front and back gates of 359f143
    ==============================  ================================================================
 
-The lane's clock pin is 0.160 um high from commit 365fcde (0.128 um in the
-R28 and R29 views). The top's hand-off views (``make deflate_scanner-views``)
+The lane's clock pin is 0.160 um high
+from commit 365fcde. The top's hand-off views (``make deflate_scanner-views``)
 have not been written in a recorded run.

@@ -91,3 +91,8 @@ Not run
   359f143. ``make signoff`` was started in a clean clone of 359f143 and had
   reached the lane's global route (WNS 0, worst slack +11.6 ps) when the
   record was written.
+
+The estimate above does not stand. Its activity files annotated 364,560 of
+2.64 million pins (13.8%), none of the top's own cells, and sta gave every
+other pin its default input activity. R31 measured the ratio on routed
+netlists with the activity script corrected: 7.81% (record R31).

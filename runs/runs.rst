@@ -49,6 +49,8 @@ stage does not give.
    R29  lane   04c6098  GDS, signoff       +24.1 (signoff, SS)     0           +5.1   0         0    56%, 13,157 um2 cells
    R29  top    4ec56f7  GDS, signoff       +13.0 (signoff, SS)     0           +0.02  0         0    79%
    R30  lane   359f143  synthesis, CI      -                       -           -      -         -    14,929 flip-flops
+   R31  lane   359f143  GDS, signoff       +10.9 (signoff, SS)     0           -6.6   0         0    56%, 13,206 um2 cells
+   R31  top    5badaf4  GDS, signoff       +2.5 (final report)     0           +4.0   0         0    79%
    ===  =====  =======  =================  ======================  ==========  =====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -100,4 +102,14 @@ open); its figures are the command's, hold at FF.
 
 R30 gated the lane's front and back unit groups (record R30): a CI run and
 a power ratio estimate on the lane's synthesized netlist with R29's top
-(20.3% against R28's 83.1%); no flow run.
+(20.3% against R28's 83.1%, a figure that R31 found to rest on 13.8% of pins annotated); no flow run.
+
+R31 ran ``make signoff`` on the RTL of the freeze (record R31): the lane's
+``signoff`` run fails slack (hold -6.6 ps at FF on the fill port) with size
+and rtl open; the top's run reported every item but drc, which had not
+ended when the record was written, with slack, clocks, ir and lvs passed and
+gatesim failed on a bench lock that a later commit corrects. The lane's
+figures are the command's, the top's setup figure is the flow's final report
+and its hold the command's (FF). The idle-to-load power ratio passed at 7.81%,
+flat setup and hold passed, and the core skew across the hierarchy failed in
+func mode (138.4 ps at SS).

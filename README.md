@@ -12,24 +12,26 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 the review of the plan in `doc/design_review.rst` and the hand-off views,
 outline, clocks and open items for chip integration in `doc/integration.rst`.
 
-![Lane routed (run R29): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
+![Lane routed (run R31): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
 
-**Status: not signed off.** The lane of run R29 (commit 04c6098) passes 25
-items of its whole `signoff` run with size and rtl open (SIGNOFF OPEN):
-setup +24.1 ps, hold +5.1 ps, IR drop 0.41%, no slew miss, mutants 30 of
-30. The top built on that lane (run R29, commit 4ec56f7) passes 27 items of
-its whole run with drc and levels open (SIGNOFF OPEN): setup +13.0 ps, hold
-+0.02 ps, IR drop 0.34%, clock slew 32.7 ps at TT. Its drc shows M6.W.3 at
-the lanes' 0.128 um clock pins, widened to 0.160 um in commit 365fcde but
-not yet built into a top, and levels stays open while the lane's run is
-open. The project's own checks, last run on R28's top, fail the
-idle-to-load power ratio (83% against 15%) and flat timing (setup -36.9 ps
-at SS). Commit 359f143 gates the lane's front and back unit groups for the
-power ratio, which an estimate on the lane's synthesized netlist puts at
-20.3% (R30); no routed netlist of it has been measured yet. Each miss stands in
-`signoff/pending` and the records. RTL freeze is declared at commit 359f143
-(see below). The figures below come from the runs in `runs/runs.rst`, each
-on the commit named there.
+![Top routed (run R31): eight lanes in two rows about the spine](runs/images/top_final.png)
+
+**Status: not signed off.** Run R31 rebuilt both levels with `make signoff`
+on the RTL of the freeze (commit 359f143; the top's flow from commit
+5badaf4). The lane's whole `signoff` run fails slack on hold at FF (-6.6 ps
+on 22 fill port endpoints) and leaves size and rtl open (SIGNOFF FAIL, 24
+items passed): setup +10.9 ps, IR drop 0.37%, mutants 28 of 30. The top's
+run had reported every item but drc when these figures were written: slack
+(setup and hold, hold +4.0 ps at FF), clocks, ir, lvs, bench, coverage,
+mutants and rtl pass, and gatesim failed on the system bench's latency lock,
+which commit e5462a2 corrects (gatesim then passes 24 of 24 on R31's
+databases). The top's drc and its whole verdict are not yet recorded. Of the
+project's own checks, the idle-to-load power ratio passes at 7.81% (limit
+15%), flat setup and hold pass, and the core skew across the hierarchy fails
+in func mode (138.4 ps at SS against 100 ps), as do the clock trunk layers.
+Each miss stands in `signoff/pending` and the records. RTL freeze is
+declared at commit 359f143 (see below). The figures below come from the runs
+in `runs/runs.rst`, each on the commit named there.
 
 ## Targets and results
 
@@ -37,33 +39,34 @@ The table gives each target with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps, WNS at least -59 ps at placement | WNS -12.0 ps, TNS -58.1 ps | R29 (04c6098) |
-| Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | core WNS -31.6 ps, TNS -85.6 ps | R28 (017d6c9) |
-| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +24.1 ps, hold +5.1 ps | R29 |
-| Lane data transition | 150 ps at every corner | 0 pins over, worst 142.8 ps | R29 |
-| Lane clock transition | the command's 60 ps at TT | 0 of 14,936 pins over, worst 25.2 ps | R29 |
-| Lane static IR drop, each rail | 0.5% | 0.413% (VDD), 0.415% (VSS), at the distance table SRAM | R29 |
-| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc (73 of 361 windows) and lvs pass; the M4.W.3 and M6.W.3 rules alone on the whole GDS find nothing, but the top's drc found M6.W.3 at the lane's clock pin (R28, R29; pin height changed in 365fcde, not yet run) | R29 |
-| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,751 (14,936 flip-flops); over the limit | R29 |
-| Lane power at SS, workload | - | 55.9 mW (`signoff` power, lane bench's activity) | R29 |
-| Top routed, flow's final report (one SPEF) | setup and hold at least 0 | WNS +13.0 ps, TNS 0; DRC 0 from the detailed router | R29 (4ec56f7) |
-| Top layout, `signoff` drc | no violation | M6.W.3 16 markers at the lanes' clock pins in 706 of 3,528 windows (0.160 um pin of 365fcde not yet in a top) | R29 |
-| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +13.0 ps, hold +0.02 ps, no miss (`signoff` slack) | R29 |
-| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | no data slew or capacitance miss; clock 0 of 8,689 pins over, worst 32.7 ps at TT | R29 |
-| Top static IR drop, each rail | 1.5% | 0.344% (VDD), 0.324% (VSS), fed at the plan's bumps (`signoff` ir) | R29 |
-| Core skew across the hierarchy (flat timing, `checks-flat`) | 100 ps | 92.1 ps at SS (func), 88.0 ps (shift), 53.1 and 46.2 ps at FF; flat setup -36.9 ps at SS (func) and hold -0.8 ps at FF (func) fail | R28 |
+| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | WNS -6.9 ps, TNS -16.8 ps at placement | R31 (359f143) |
+| Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | WNS -85.8 ps, TNS -88.6 ps at placement, with 45 ps more setup margin at the lanes' clock pins | R31 (5badaf4) |
+| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +10.9 ps; hold -6.6 ps at FF on 22 fill port endpoints (fails) | R31 |
+| Lane clock transition and skew | the command's 60 ps at TT | worst 41.0 ps; skew 54.4 ps | R31 |
+| Lane static IR drop, each rail | 0.5% | 0.373% | R31 |
+| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc, lvs and antenna pass | R31 |
+| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,261 (14,929 flip-flops); over the limit | R31 |
+| Lane power at SS, workload | - | 53.6 mW (`signoff` power, lane bench's activity) | R31 |
+| Top routed, flow's final report (one SPEF) | setup and hold at least 0 | WNS 0, worst slack +2.5 ps; DRC 0 from the detailed router | R31 |
+| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +2.5 ps, hold +4.0 ps, no miss (`signoff` slack) | R31 |
+| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | `signoff` electrical and clocks pass | R31 |
+| Top static IR drop, each rail | 1.5% | 0.41% (VDD), 0.31% (VSS), fed at the plan's bumps (`signoff` ir) | R31 |
+| Top layout, `signoff` drc | no violation | not yet recorded for R31; R29 found M6.W.3 at the lanes' 0.128 um clock pins, 0.160 um since 365fcde | R29, R31 |
+| Top bench on the final netlist (`signoff` gatesim) | every run passes | 24 of 24 at e5462a2 on R31's databases; 23 of 24 in R31's whole run (the latency lock of f524619) | R31 |
+| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | setup +3.6 ps at SS, hold +0.8 ps at FF | R31 |
+| Core skew across the hierarchy (`checks-flat`) | 100 ps | func 138.4 ps at SS and 106.4 ps at FF (fails), shift 93.7 and 56.2 ps | R31 |
+| Idle-to-load standard-cell power (`checks-power`) | 15% | 7.81% (14.3 mW idle, 182.6 mW workload, at SS, 100% of pins annotated) | R31 |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | R28 (`signoff` bench) |
-| Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R28 |
-| Lane outline and utilization | square, 52% | 182.016 um square; 55.5% routed (`checks-figures`) | R29 |
-| SLVT share | 32% of cells | lane 0.48% (R29), top 1.69% (R28) (`checks-slvt`) | R29, R28 |
-| Scan chains | one clock domain, at most 2,500 flops | 72 chains of 577 to 1,867 flops (lane 8 x 1,867, top 4 of 1,595 to 1,596 core and 4 x 577 fabric), all shifted through the final netlists (`checks-scan`) | R28, R29 |
-| Control outputs after reset, four-state | none unknown | final netlists: lane 9 of 9 (R29), top 2 of 2 (R28) known (`checks-xprop`) | R29, R28 |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 25 of 117 trunk nets with segments off those layers (R29); top 41 of 228 (R28) (`checks-trunk`) | R29, R28 |
-| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 18 of 20 (three survivors hold a new gate open, which no port shows) | CI run on 359f143 |
-| System bench, mutants | as above | pass; 26 of 30, 19 of 20 | CI run on 359f143 |
-| Coverage of lines and branches | 90% | lane 98.6% and 96.9%, top 96.9% and 94.9%; in CI | CI run on 359f143 |
-| Idle-to-load standard-cell power | 15% | 83.07% (220 mW idle, 265 mW workload, at SS); fails (`checks-power`). With the gates of 359f143, estimated at 20.3% (R29's top with the lane's synthesized netlist, no lane tree) | R28, R30 |
-| Lane clock gating, seen at the ports | same outputs as with every gate forced on | 12 of 12 lane bench runs equal on every cycle (`checks-gating`, RTL) | 359f143 |
+| Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R31 |
+| Lane outline and utilization | square, 52% | 182.016 um square; 56.0% routed | R31 |
+| SLVT share | 32% of cells | lane 0.59%, top 1.52% (`checks-slvt`) | R31 |
+| Scan chains | one clock domain, at most 2,500 flops | 72 chains of 577 to 1,867 flops, 128,121 in all (lane 8 of 1,866 to 1,867), shifted through the final netlists (`checks-scan`) | R31 |
+| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R31), top 2 of 2 (R28) (`checks-xprop`) | R31, R28 |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 34 of 185 trunk nets with segments off those layers; top 47 of 305, and the lane taps cross the spine on M5 or M3 (`checks-trunk`, fails) | R31 |
+| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 18 of 20 (bench of 5badaf4); 28 of 30, 19 of 20 with the latency locks of f524619 (`signoff run --only`) | R31 |
+| System bench, mutants | as above | pass; 27 of 30, 19 of 20 | R31 |
+| Coverage of lines and branches | 90% | lane 98.6% and 96.9%, top 96.9% and 94.9% | R31, CI |
+| Lane clock gating | same outputs as with every gate forced on, and each gate closed when idle | 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`, RTL) | R31 |
 
 ## What is closed and what is open
 
@@ -73,59 +76,71 @@ reference model and generated vectors; the RTL of every unit at full size with
 `DFA_STATES` = 16; the lane and system benches with their mutant draws;
 constraints for both modes with the long-life setup; scan insertion and
 stitching by location at both levels; both levels from synthesis to GDS in
-one build; the whole `signoff` runs of both levels; the project's own checks
-with their bad inputs; CI.
+one `make signoff` run on the frozen RTL (R31); the lane's whole `signoff`
+run; the idle-to-load power ratio; flat setup and hold; the project's own
+checks with their bad inputs; CI.
 
 RTL freeze is declared at commit 359f143. The last RTL change before it
 gates the lane's front and back unit groups (reason: R28's idle-to-load
 power ratio of 83%, with 12,800 of the lane's 14,936 flip-flops on the root
-clock); `make checks-gating` compares that lane with its gates forced on.
-The runs R28 and R29 were built from the RTL of commit 9308af6, the freeze
-declared before it. A later RTL change names its reason.
+clock); `make checks-gating` compares that lane with its gates forced on and
+checks that each gate closes when its group is idle. R31 is built from it;
+R28 and R29 were built from the RTL of commit 9308af6. A later RTL change
+names its reason.
+
+Commits after R31's flow inputs, not yet built: 782c76d (a 25 ps hold margin
+for the lane's tree and global route, for the lane's hold miss). Commits
+e5462a2 (the system bench's lock tolerance) and the records are later than
+the top's `signoff` run, whose bench was that of commit 8af5622.
 
 Open:
 
-- Lane (`signoff/pending`): the size check (79,751 cells against 78,000,
-  with 14,936 flip-flops against the plan's 5,100 of storage, design
-  specification, section 9) and the `rtl` check (synthesis leaves the
-  backref queue's `stage_distance` array and the copier's `last` word
-  without RTL register names).
-- Top (`signoff/pending`), from R29's whole run: drc (M6.W.3 at the
-  lanes' 0.128 um clock pins; commit 365fcde widens them to 0.160 um, not
-  yet in a top) and levels (the lane's run is open).
-- Idle-to-load power ratio: 83% against 15% (R28). Commit 359f143 gates the
-  lane's front and back unit groups, which held 12,800 of the lane's 14,936
-  flip-flops on the root clock. An estimate with the lane's synthesized
-  netlist of that commit reads 20.3% (R30), led by combinational power in
-  idle; both levels must be built again from it before `checks-power` can
-  measure the ratio.
+- Lane (`signoff/pending`), from R31's whole run: slack (hold -6.6 ps at FF
+  on 22 endpoints, the worst from the fill port to the window bank's fill
+  input registers, which the lane's gates put on the root clock behind ten
+  delay buffers), the size check (79,261 cells against 78,000, with 14,929
+  flip-flops against the plan's 5,100 of storage, design specification,
+  section 9) and the `rtl` check (synthesis leaves the backref queue's
+  `stage_distance` array and the copier's `last` word without RTL register
+  names).
+- Top: R31's whole run had not ended its drc item (180 of 706 windows in 65
+  minutes) when these figures were written, so the top's verdict, its drc
+  and its rows of `runs/signoff.csv` are not recorded. Its gatesim failed in
+  that run on the system bench's latency lock and passes with commit
+  e5462a2. Its levels item stays open while the lane's run fails.
+- Core skew across the hierarchy (`checks-flat`, R31): 138.4 ps at SS and
+  106.4 ps at FF in func mode against 100 ps, from the top's crossbar
+  response registers to the lanes' window bank SRAM clock pins, which
+  arrive about 26 ps after the lane's latest flip-flop. Shift mode passes
+  (93.7 ps). The top balances to the lane view's clock pin arcs, which do
+  not see the SRAM pins.
 - Mutants that hold a lane gate open (`back_hold`, the front group's
   busy term, the reset term of the back gate's enable, and in the system
   draw the front gate's busy term) survive the sign-off benches, since
   gating is invisible at the ports and those benches may not observe the
   gated clocks. The idle monitor in `make checks-gating` fails on each of
   them (`make checks-selftest-idle`).
-- Flat timing (R28): setup -36.9 ps at SS from the top's `feed_data`
-  registers, clocked through the decoder gate copies, to the lanes' feed
-  input registers, which the lane's views time without a miss, and hold
-  -0.8 ps at FF. The core skew across the hierarchy, 92.1 ps, is within
-  its 100 ps.
-- Clock trunk layers: the router leaves short segments of trunk nets below
-  the trunk layers (25 of 117 lane trunk nets in R29, up to 8.0 um), and the
-  top's four lane taps cross the spine on M5 or M3 instead of M7 (R28).
+- Clock trunk layers (R31): 34 of 185 lane trunk nets have segments below
+  M5 and M6 (up to 5.4 um), 47 of 305 top trunk nets below M6 and M7, and
+  the top's four lane taps cross the spine on M5 or M3 for 25 to 27 um.
+- The top's trunk nets shorter than 5 um keep the default routing rule
+  (`flow/deflate_scanner/route_global.tcl`): with double spacing on those
+  hops between abutting clock cells, R29's global route spent 38 minutes in
+  overflow rounds.
 - A repair round on the routed database: a script was tried once on R25's
   lane and repaired setup and slew, but it routes every net again (63
   minutes) and does not touch clock nets, so it is not in the flow.
-- `make signoff` ran from a clean clone in R28 (lane flow, lane command
-  and checks, top flow); the top's command and checks, stopped at that
-  session's end, were run again by hand on the same databases (R28 record).
-- The top's repair at global route with 40% slew margin took 55 minutes,
-  and its hold margin of 20 ps added 8,866 hold buffers at the tree step.
+- `make signoff` ran from a clean clone in R31; the lane's flow was
+  resumed from its global route database of an earlier start, and the clone
+  was brought forward between steps (R31 record).
+- The top's repair at global route still takes 47 minutes in
+  repair_design (2,761 slew misses), and its hold margin of 20 ps added
+  9,033 hold buffers at the tree step (R31).
 - Streams with cross-chunk copies run at 0.43 to 0.93 bytes a cycle
   (design specification, section 8.3), and returning segment credits to the
   host is not implemented (review row DR-18).
-- The system bench's runs took 56 s in all in R28's top run, over the 40 s
-  that the command advises.
+- The system bench's twelve runs take about 20 s of simulation; with the
+  build the bench item took 526 s of R31's top run.
 - Mutant survivors: top 26 (an SRAM address bit inverted at every
   access, which only reorders the rows), 27 (the copier's `head_bad`
   reach term, which a Yosys proof shows to be covered by the `head_beyond`
