@@ -176,8 +176,9 @@ It runs the reference model's tests, the project checks' self-tests, the
 gating check, the settings check, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the lane flow with scan through global and detailed placement with its gates
 and the floorplan check (and its bad case), the lane's abstract, the top's
-synthesis and `signoff run --early` at both levels. A run from a clean
-clone with an empty HOME and 4 threads took 30 minutes on 359f143, over the
+synthesis and `signoff run --early` at both levels. The self-tests and the
+gating check run four at a time. A run from a clean clone with an empty HOME
+took 27 minutes on e5462a2, beside other runs on the same machine, over the
 20 minutes aimed at, mostly in the two mutant draws.
 
 Other targets:
