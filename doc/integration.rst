@@ -260,9 +260,10 @@ The design is not signed off, and RTL freeze is declared at 359f143, which
 gates the lane's front and back unit groups. Run R31 built both levels from
 that RTL. The lane passes 24 items of its sign-off run, among them setup
 (+10.9 ps), IR drop (0.37%), clock slew, DRC and LVS, fails hold at FF
-(-6.6 ps on its fill port) and is open on size and rtl. The top's run had
-passed slack (setup +2.5 ps, hold +4.0 ps), clocks, IR drop (0.41%) and LVS
-when its drc item was still running. The idle-to-load power ratio passes at
+(-6.6 ps on its fill port) and is open on size and rtl. The top passes 27
+items, among them slack (setup +2.5 ps, hold +4.0 ps), clocks, IR drop
+(0.41%), DRC and LVS, fails gatesim on a bench lock that commit e5462a2
+corrects, and is open on levels. The idle-to-load power ratio passes at
 7.81%. The table below gives the open items by their names in the sign-off
 pending list.
 

@@ -126,9 +126,14 @@ The top's flow took 2 hours 30 minutes from synthesis to GDS (R29: about
 the slew misses that placement's estimate did not see on the long nets of
 the spine.
 
-The top's ``signoff`` run had not ended when this record was written. Every
-item but drc had reported, and drc had checked 180 of its 706 windows in 65
-minutes on four jobs (about three hours in all). The items reported::
+The top's whole run ended::
+
+   SIGNOFF FAIL deflate_scanner (not signed off): 27 passed; failed: gatesim; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+drc passed on all 706 windows in 9,727 s on four jobs, with no M6.W.3
+marker at the lanes' 0.160 um clock pins. The items::
+
+   PASS  drc          3 of 3 items passed, 9727 s
 
    PASS  slack        30 of 30 items passed, 642 s
    PASS  electrical   13 of 13 items passed, 639 s
@@ -212,7 +217,5 @@ um.
 Not done
 --------
 
-- The top's drc item had not finished; the top's whole verdict and its rows
-  of ``runs/signoff.csv`` are therefore not recorded.
 - The lane's hold miss is not repaired. Commit 782c76d sets a hold margin
   of 25 ps for the lane's tree and global route, not yet built.

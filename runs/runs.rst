@@ -106,9 +106,8 @@ a power ratio estimate on the lane's synthesized netlist with R29's top
 
 R31 ran ``make signoff`` on the RTL of the freeze (record R31): the lane's
 ``signoff`` run fails slack (hold -6.6 ps at FF on the fill port) with size
-and rtl open; the top's run reported every item but drc, which had not
-ended when the record was written, with slack, clocks, ir and lvs passed and
-gatesim failed on a bench lock that a later commit corrects. The lane's
+and rtl open; the top's run fails gatesim, on a bench lock that a later
+commit corrects, with levels open and 27 items passed, drc among them. The lane's
 figures are the command's, the top's setup figure is the flow's final report
 and its hold the command's (FF). The idle-to-load power ratio passed at 7.81%,
 flat setup and hold passed, and the core skew across the hierarchy failed in

@@ -21,11 +21,11 @@ on the RTL of the freeze (commit 359f143; the top's flow from commit
 5badaf4). The lane's whole `signoff` run fails slack on hold at FF (-6.6 ps
 on 22 fill port endpoints) and leaves size and rtl open (SIGNOFF FAIL, 24
 items passed): setup +10.9 ps, IR drop 0.37%, mutants 28 of 30. The top's
-run had reported every item but drc when these figures were written: slack
-(setup and hold, hold +4.0 ps at FF), clocks, ir, lvs, bench, coverage,
-mutants and rtl pass, and gatesim failed on the system bench's latency lock,
-which commit e5462a2 corrects (gatesim then passes 24 of 24 on R31's
-databases). The top's drc and its whole verdict are not yet recorded. Of the
+whole run ends SIGNOFF FAIL with 27 items passed, among them slack (hold
++4.0 ps at FF), clocks, ir, lvs, drc (the M6.W.3 markers of R29 are gone),
+bench, coverage and mutants; levels is open, and gatesim failed on the system
+bench's latency lock, which commit e5462a2 corrects (gatesim then passes 24
+of 24 on R31's databases). Of the
 project's own checks, the idle-to-load power ratio passes at 7.81% (limit
 15%), flat setup and hold pass, and the core skew across the hierarchy fails
 in func mode (138.4 ps at SS against 100 ps), as do the clock trunk layers.
@@ -51,7 +51,7 @@ The table gives each target with the run that measured it.
 | Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +2.5 ps, hold +4.0 ps, no miss (`signoff` slack) | R31 |
 | Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | `signoff` electrical and clocks pass | R31 |
 | Top static IR drop, each rail | 1.5% | 0.41% (VDD), 0.31% (VSS), fed at the plan's bumps (`signoff` ir) | R31 |
-| Top layout, `signoff` drc | no violation | not yet recorded for R31; R29 found M6.W.3 at the lanes' 0.128 um clock pins, 0.160 um since 365fcde | R29, R31 |
+| Top layout, `signoff` drc | no violation | pass (706 windows; no M6.W.3 at the lanes' 0.160 um clock pins) | R31 |
 | Top bench on the final netlist (`signoff` gatesim) | every run passes | 24 of 24 at e5462a2 on R31's databases; 23 of 24 in R31's whole run (the latency lock of f524619) | R31 |
 | Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | setup +3.6 ps at SS, hold +0.8 ps at FF | R31 |
 | Core skew across the hierarchy (`checks-flat`) | 100 ps | func 138.4 ps at SS and 106.4 ps at FF (fails), shift 93.7 and 56.2 ps | R31 |
@@ -76,8 +76,8 @@ reference model and generated vectors; the RTL of every unit at full size with
 `DFA_STATES` = 16; the lane and system benches with their mutant draws;
 constraints for both modes with the long-life setup; scan insertion and
 stitching by location at both levels; both levels from synthesis to GDS in
-one `make signoff` run on the frozen RTL (R31); the lane's whole `signoff`
-run; the idle-to-load power ratio; flat setup and hold; the project's own
+one `make signoff` run on the frozen RTL (R31); the whole `signoff` runs
+of both levels; the idle-to-load power ratio; flat setup and hold; the project's own
 checks with their bad inputs; CI.
 
 RTL freeze is declared at commit 359f143. The last RTL change before it
@@ -103,11 +103,10 @@ Open:
   section 9) and the `rtl` check (synthesis leaves the backref queue's
   `stage_distance` array and the copier's `last` word without RTL register
   names).
-- Top: R31's whole run had not ended its drc item (180 of 706 windows in 65
-  minutes) when these figures were written, so the top's verdict, its drc
-  and its rows of `runs/signoff.csv` are not recorded. Its gatesim failed in
-  that run on the system bench's latency lock and passes with commit
-  e5462a2. Its levels item stays open while the lane's run fails.
+- Top, from R31's whole run (SIGNOFF FAIL, 27 passed): gatesim failed on
+  the system bench's latency lock and passes with commit e5462a2 (`signoff
+  run --only gatesim` on R31's databases); levels stays open while the
+  lane's run fails. The drc item takes 2.7 hours on four jobs.
 - Core skew across the hierarchy (`checks-flat`, R31): 138.4 ps at SS and
   106.4 ps at FF in func mode against 100 ps, from the top's crossbar
   response registers to the lanes' window bank SRAM clock pins, which
