@@ -5,6 +5,7 @@ module feed_buffer (
   input  logic         clk,
   input  logic         pin_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         feed_valid,
   input  logic [1:0]   feed_kind,
@@ -92,12 +93,32 @@ module feed_buffer (
   assign pattern_pop = pat_valid && pat_ready;
   assign pop         = (head_valid && head_pop) || pattern_pop || drop;
 
-  always_ff @(posedge clk) begin
-    if (input_valid) begin
-      entry_kind[write_pointer] <= input_kind;
-      entry_last[write_pointer] <= input_last;
-      entry_data[write_pointer] <= input_data;
+  // Each entry has a clock gate of its own, since ASAP7 flip-flops have no
+  // enable and a multiplexer on every stored bit would cost a cell each.
+  // Scan shift opens the gates.
+  logic [15:0] entry_clk;
+
+  for (genvar slot = 0; slot < 16; slot++) begin : g_entry
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (input_valid && (write_pointer == 4'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[slot])
+    );
+
+    logic [1:0]   kind;
+    logic         last;
+    logic [127:0] data;
+
+    always_ff @(posedge entry_clk[slot]) begin
+      kind <= input_kind;
+      last <= input_last;
+      data <= input_data;
     end
+
+    assign entry_kind[slot] = kind;
+    assign entry_last[slot] = last;
+    assign entry_data[slot] = data;
   end
 
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module lane_front (
   input  logic         clk,
   input  logic         pin_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         feed_valid,
   input  logic [1:0]   feed_kind,
@@ -104,6 +105,7 @@ module lane_front (
     .clk         (clk),
     .pin_clk     (pin_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .feed_valid  (feed_valid),
     .feed_kind   (feed_kind),
     .feed_last   (feed_last),

@@ -545,20 +545,35 @@ module match_copier (
   assign buffer_push_word = compose_word;
   assign buffer_push_data = (compose_kind == KIND_END) ? part : merged;
 
+  // The last complete word loads under one enable: a pushed word, else a
+  // fill into that word, which keeps the local copy current. Written as
+  // nested assignments, synthesis found the enable only after naming the
+  // registers and left the 64 registers unnamed (sign-off rtl check, run R31).
+  logic        last_push;
+  logic        last_fill;
+  logic [63:0] last_next;
+
+  assign last_push = compose_valid && (compose_kind != KIND_END) && compose_push;
+  assign last_fill = fill_write && (fill_write_addr == last_word);
+  assign last_next = last_push ? merged : fill_write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      last <= 64'd0;
+    end else if (last_push || last_fill) begin
+      last <= last_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       part       <= 64'd0;
       part_dirty <= 1'b0;
       part_pos   <= 14'd0;
-      last       <= 64'd0;
       last_word  <= 10'h3ff;
       end_seen   <= 1'b0;
       end_error  <= 2'd0;
     end else begin
-      // A fill into the last complete word keeps the local copy current
-      if (fill_write && (fill_write_addr == last_word)) begin
-        last <= fill_write_data;
-      end
       if (copy_write && copy_write_grant && (buffer_count == 3'd0)) begin
         part_dirty <= 1'b0;
       end
@@ -573,7 +588,6 @@ module match_copier (
         end else begin
           part_pos <= {compose_word, 3'd0} + {10'd0, merge_end};
           if (compose_push) begin
-            last       <= merged;
             last_word  <= compose_word;
             part       <= {56'd0, (merge_end[0] ? compose_lit[15:8] : 8'd0)};
             part_dirty <= merge_end[0];
