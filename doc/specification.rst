@@ -316,6 +316,14 @@ entry fields (``refq_tag``, ``refq_dest``, ``refq_length``,
 ``refq_distance``) carry no value while ``refq_valid`` is low, and are then
 free to differ.
 
+Two storage arrays have a clock gate for each entry, below their group's
+gate: the feed buffer's 16 entries, each opened by a write into it, and the
+reference queue's 64 stages, each opened while the stage advances. ASAP7
+flip-flops have no enable, so every stored bit with an enable would need a
+multiplexer cell, and the 80 gates take 6,661 cells off the lane's synthesis
+(run R32). These gates follow their write enables in test mode too, because
+an open gate would overwrite its entry, and only ``scan_en`` opens them.
+
 The scheduler and crossbar gates wake one core cycle after a lane shows a
 queue head, through a flip-flop beside the spine centre. The lanes'
 ``refq_valid`` pins lie up to a lane width and the spine away from the gate
@@ -525,7 +533,9 @@ before and after, are listed below.
 
 After these changes and the retiming of the front end the lane synthesizes
 to 86,509 cells with 14,833 flip-flops, and the retiming of the
-decode loop for placed timing brought it to 88,266. The main storage is the symbol lists and limits of the table
+decode loop for placed timing brought it to 88,266. The storage clock
+gates of section 5.5 bring it to 81,025 cells, 73,184 of them without
+buffers and ties, against the size limit of 78,000 cells (run R32). The main storage is the symbol lists and limits of the table
 builder (3,700 flip-flops), the feed buffer (2,200), the header parser with
 the code-length store (1,900), the back-reference queue (2,500) and the DFA
 tracks with the chunk summary (2,000).

@@ -67,10 +67,15 @@ foreach clock [all_clocks] {
 # like the nearest leaf buffer among the buffered copies of its own clock
 # net (never past a gate), so that it keeps the registers' latency. Two SRAM
 # pins that joined a leaf of 16 registers were clocked 117 ps after the
-# earliest register (lane tree report, run R28). The buffer stands beside
-# that leaf buffer, among the registers, since one placed at the pin of the
-# 64x28 landed in a short row under it and dropped 1.65% on VSS (run R28).
+# earliest register (lane tree report, run R28). The buffer stands on the
+# way from that leaf buffer to the pin, at most macro_reach from the leaf
+# buffer and no nearer the pin than macro_keep: beside the leaf buffer, a
+# window bank SRAM 73.6 um away was clocked 26 ps after the lane's latest
+# register (run R31), and one placed at the pin of the 64x28 landed in a
+# short row under it and dropped 1.65% on VSS (run R28).
 set dbu          [$block getDbUnitsPerMicron]
+set macro_reach  [expr {40.0 * $dbu}]
+set macro_keep   [expr {15.0 * $dbu}]
 if {![info exists ::macro_clock_pins]} {
     set ::macro_clock_pins {}
 }
@@ -119,7 +124,11 @@ foreach entry $::macro_clock_pins {
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $buffer_name]
     set output [odb::dbNet_create $block "${buffer_name}_out"]
     $output setSigType CLOCK
-    $buffer setLocation {*}[driver_location $nearest]
+    lassign [driver_location $nearest] driver_x driver_y
+    set step [expr {min($macro_reach, max(0.0, $best - $macro_keep))}]
+    set fraction [expr {$best > 0 ? $step / double($best) : 0.0}]
+    $buffer setLocation [expr {round($driver_x + ($x - $driver_x) * $fraction)}] \
+        [expr {round($driver_y + ($y - $driver_y) * $fraction)}]
     $buffer setPlacementStatus PLACED
     foreach term [$buffer getITerms] {
         switch [$term getIoType] {
@@ -128,8 +137,9 @@ foreach entry $::macro_clock_pins {
         }
     }
     $iterm connect $output
-    puts [format "cts_post.tcl: %s/%s on its own %s from %s, nearest leaf driver %.1f um away" $inst_name $pin_name \
-        [[$leaf_buffer getMaster] getName] [$parent getName] [expr {$best / double($dbu)}]]
+    puts [format "cts_post.tcl: %s/%s on its own %s from %s, nearest leaf driver %.1f um away, buffer %.1f um from it" \
+        $inst_name $pin_name [[$leaf_buffer getMaster] getName] [$parent getName] [expr {$best / double($dbu)}] \
+        [expr {$step / double($dbu)}]]
 }
 
 # ============================================================================
