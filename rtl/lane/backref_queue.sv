@@ -4,7 +4,6 @@
 module backref_queue (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        push,
   input  logic [12:0] push_dest,
@@ -35,7 +34,10 @@ module backref_queue (
   localparam int DEPTH  = 64;
   localparam int GROUPS = DEPTH / 8;
 
-  // Stages below the head keep the distance modulo 32768 (0 stands for 32768)
+  // Stages below the head keep the distance modulo 32768 (0 stands for 32768).
+  // The stage arrays are packed, so that synthesis cannot take them for a
+  // memory and regroup their registers under other names (sign-off rtl
+  // check, run R31).
   logic [DEPTH-2:0][12:0] stage_dest;
   logic [DEPTH-2:0][8:0]  stage_length;
   logic [DEPTH-2:0][14:0] stage_distance;
@@ -115,40 +117,24 @@ module backref_queue (
     end
   end
 
-  // Each stage has a clock gate of its own, since ASAP7 flip-flops have no
-  // enable and a multiplexer on every stored bit would cost a cell each.
-  // Scan shift opens the gates. The stage arrays are packed, so that
-  // synthesis cannot take them for a memory and regroup their registers
-  // under other names.
-  logic [DEPTH-1:0] stage_clk;
-
-  for (genvar stage = 0; stage < DEPTH; stage++) begin : g_stage
-    clock_gate gate (
-      .clk         (clk),
-      .enable      (advance[stage]),
-      .test_enable (scan_en),
-      .gated_clk   (stage_clk[stage])
-    );
-  end
-
-  always_ff @(posedge stage_clk[0]) begin
-    stage_dest[0]     <= push_dest;
-    stage_length[0]   <= push_length;
-    stage_distance[0] <= push_distance[14:0];
-  end
-
-  for (genvar stage = 1; stage < DEPTH-1; stage++) begin : g_shift
-    always_ff @(posedge stage_clk[stage]) begin
-      stage_dest[stage]     <= stage_dest[stage-1];
-      stage_length[stage]   <= stage_length[stage-1];
-      stage_distance[stage] <= stage_distance[stage-1];
+  always_ff @(posedge clk) begin
+    if (advance[0]) begin
+      stage_dest[0]     <= push_dest;
+      stage_length[0]   <= push_length;
+      stage_distance[0] <= push_distance[14:0];
     end
-  end
-
-  always_ff @(posedge stage_clk[DEPTH-1]) begin
-    refq_dest     <= stage_dest[DEPTH-2];
-    refq_length   <= stage_length[DEPTH-2];
-    refq_distance <= {stage_distance[DEPTH-2] == 15'd0, stage_distance[DEPTH-2]};
+    for (int stage = 1; stage < DEPTH-1; stage++) begin
+      if (advance[stage]) begin
+        stage_dest[stage]     <= stage_dest[stage-1];
+        stage_length[stage]   <= stage_length[stage-1];
+        stage_distance[stage] <= stage_distance[stage-1];
+      end
+    end
+    if (advance[DEPTH-1]) begin
+      refq_dest     <= stage_dest[DEPTH-2];
+      refq_length   <= stage_length[DEPTH-2];
+      refq_distance <= {stage_distance[DEPTH-2] == 15'd0, stage_distance[DEPTH-2]};
+    end
   end
 
   assign refq_valid = stage_valid[DEPTH-1];

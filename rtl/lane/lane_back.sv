@@ -5,7 +5,6 @@ module lane_back (
   input  logic        clk,
   input  logic        pin_clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        desc_valid,
   output logic        desc_ready,
@@ -333,7 +332,6 @@ module lane_back (
   backref_queue queue (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
     .push          (queue_push),
     .push_dest     (queue_dest),
     .push_end      (queue_end),

@@ -228,7 +228,6 @@ module scanner_lane #(
     .clk             (back_clk),
     .pin_clk         (core_clk),
     .rst_n           (rst_n),
-    .scan_en         (scan_en),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
     .desc_len        (desc_len),
