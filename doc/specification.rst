@@ -311,18 +311,19 @@ released and every summary taken, all gates are closed from the sixth cycle
 after the last transfer at the pins (port register, the window bank's two
 remote read stages, the hold). Gating is invisible at the ports: the lane
 gives the same outputs on every cycle as the same lane with ``test_mode``
-high, which forces every gate on. The queue
+high, which forces the four group gates on. The queue
 entry fields (``refq_tag``, ``refq_dest``, ``refq_length``,
 ``refq_distance``) carry no value while ``refq_valid`` is low, and are then
 free to differ.
 
-Two storage arrays have a clock gate for each entry, below their group's
-gate: the feed buffer's 16 entries, each opened by a write into it, and the
-reference queue's 64 stages, each opened while the stage advances. ASAP7
-flip-flops have no enable, so every stored bit with an enable would need a
-multiplexer cell, and the 80 gates take 6,661 cells off the lane's synthesis
-(run R32). These gates follow their write enables in test mode too, because
-an open gate would overwrite its entry, and only ``scan_en`` opens them.
+The feed buffer's 16 entries have a clock gate each, below the front gate,
+opened by a write into the entry. ASAP7 flip-flops have no enable, so every
+stored bit with an enable would need a multiplexer cell, and the 16 gates
+take about 4,200 cells off the lane's synthesis (run R32). These gates
+follow their write enables in test mode too, because an open gate would
+overwrite its entry, and only ``scan_en`` opens them. The reference queue's
+64 stages keep their enables: with a gate for each stage, the stages'
+chained enable terms read -350 ps at the gates after placement.
 
 The scheduler and crossbar gates wake one core cycle after a lane shows a
 queue head, through a flip-flop beside the spine centre. The lanes'
@@ -533,8 +534,8 @@ before and after, are listed below.
 
 After these changes and the retiming of the front end the lane synthesizes
 to 86,509 cells with 14,833 flip-flops, and the retiming of the
-decode loop for placed timing brought it to 88,266. The storage clock
-gates of section 5.5 bring it to 81,025 cells, 73,184 of them without
+decode loop for placed timing brought it to 88,266. The feed buffer's
+clock gates (section 5.5) bring it to 83,796 cells, 75,594 of them without
 buffers and ties, against the size limit of 78,000 cells (run R32). The main storage is the symbol lists and limits of the table
 builder (3,700 flip-flops), the feed buffer (2,200), the header parser with
 the code-length store (1,900), the back-reference queue (2,500) and the DFA
