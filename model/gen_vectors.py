@@ -1462,6 +1462,52 @@ def case_lane_carried_stored():
     return lane_case("lane_carried_stored", compile_literals(["ERROR", "the "]), chunks)
 
 
+def short_copy_tokens(rng, size):
+    # Text, then far copies, each followed by 16 literals and a burst of copies
+    # of 3 to 10 bytes from 1 to 15 bytes back. The burst reads only bytes after
+    # the far copy, so the span check leaves it local, and it reads words that
+    # the copier still holds while the far copy's words are being filled.
+    tokens = []
+    output = bytearray()
+
+    def emit(token):
+        tokens.append(token)
+        if isinstance(token, int):
+            output.append(token)
+        else:
+            for _ in range(token[0]):
+                output.append(output[-token[1]])
+
+    text = english_text(rng, size + 1024)
+    for value in text[:8192]:
+        emit(value)
+    while len(output) < size:
+        for value in text[len(output):len(output) + rng.randint(20, 60)]:
+            emit(value)
+        emit((rng.randint(20, 258), rng.randint(8200, min(len(output), 16000))))
+        for value in text[len(output):len(output) + 16]:
+            emit(value)
+        for _ in range(rng.randint(10, 20)):
+            if rng.random() < 0.2:
+                emit(rng.choice(text))
+            emit((rng.randint(3, 10), rng.randint(1, 15)))
+    return tokens, bytes(output)
+
+
+def case_lane_short_copies():
+    rng = random.Random(31)
+    tokens, raw = short_copy_tokens(rng, 2 * 8192 + 4000)
+    writer = BitWriter()
+    groups = split_tokens(tokens, [6000, 6000, 6000])
+    for number, group in enumerate(groups):
+        write_dynamic_block(writer, group, number == len(groups) - 1)
+    compressed = writer.finish()
+    assert zlib.decompress(compressed, -15) == raw
+    chunks = lane_chunks(compressed, [1, 2], history=True)
+    assert all(chunk.descriptor.back_reach > 0 for chunk in chunks)
+    return lane_case("lane_short_copies", compile_literals(["the ", "river"]), chunks)
+
+
 def lane_bit(lane, chunk, file_bit):
     return BEAT_BITS * lane.descriptor.header_beats + file_bit - BEAT_BITS * (chunk.start_bit // BEAT_BITS)
 
@@ -1474,7 +1520,7 @@ TOP_CASES = [case_workload, case_english, case_literal_heavy, case_no_flush, cas
              case_max_header, case_bad_header_len, case_odd_length, case_multi_file, case_errors,
              case_order, case_backref_runs, case_buffered_copies, case_final_block, case_fixed_rebuild]
 LANE_CASES = [case_lane_basic, case_lane_local_overlap, case_lane_odd, case_lane_errors, case_lane_states,
-              case_lane_headers, case_lane_stored, case_lane_carried_stored]
+              case_lane_headers, case_lane_stored, case_lane_carried_stored, case_lane_short_copies]
 
 
 @dataclasses.dataclass
@@ -1571,6 +1617,7 @@ CONTENTS = {
     "lane_headers":       "length-1, over-subscribed and unused codes, header errors, bits that run out in a header",
     "lane_stored":        "stored blocks in the data and around chunk starts, stored block errors",
     "lane_carried_stored": "carried stored headers with nothing left, block headers at first_bit",
+    "lane_short_copies":  "far copies, each followed by copies of 1 to 15 bytes back from the bytes after it",
 }
 
 

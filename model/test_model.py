@@ -144,6 +144,22 @@ def test_lane_overlap_queues_local_copies(cases):
     assert overlapping >= 20
 
 
+def test_lane_short_copies_read_past_far_copies(cases):
+    # Short copies after a far copy read only bytes past its end, so the span check leaves them local.
+    near = 0
+    for chunk in cases["lane_short_copies"].lane_chunks:
+        decode  = decode_chunk(chunk.descriptor, chunk.beats, chunk.history)
+        far_end = None
+        for destination, length, distance, _ in decode.copies:
+            if distance > 15:
+                assert destination < distance
+                far_end = destination + length
+            elif far_end is not None:
+                assert destination - distance >= far_end
+                near += destination - far_end < 64
+    assert near >= 200
+
+
 # ----------------------------------------------------------------------------
 # DFA
 # ----------------------------------------------------------------------------

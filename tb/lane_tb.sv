@@ -1154,7 +1154,7 @@ module lane_tb;
 
     case (test_name)
       "basic", "local_overlap", "odd", "errors", "stall", "states", "headers", "stored", "carried_stored", "trickle",
-      "contention": begin
+      "contention", "short_copies": begin
         reset_lane(RESET_CYCLES);
         wait_done(name);
       end
