@@ -143,6 +143,105 @@ foreach entry $::macro_clock_pins {
 }
 
 # ============================================================================
+# Root register branch
+# ============================================================================
+# In the lane, the tree builder balances the root's own registers (the port
+# registers) against the gated groups with a chain of delay buffers, and
+# overshoots: 15 buffers put them 85 ps after the registers' mean arrival at
+# FF, from which the port budgets count, and their inputs then missed hold
+# by 97 ps with no room left to repair (run R32's first tree; R31 had 10
+# buffers and missed hold at the fill port by 6.6 ps). Buffers come off the
+# chain's end until the branch's mean lies within half a buffer of the mean
+# over all registers.
+proc register_clock_pins {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp $::tree_buffers [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[register_clock_pins $output]
+            }
+        } elseif {![regexp $::tree_cells [[$inst getMaster] getName]]} {
+            lappend found [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
+if {[info exists ::root_register_net]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+
+    # Delay buffer chain from the root net
+    set chain {}
+    set net [$block findNet $::root_register_net]
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] eq "INPUT" && [string match delaybuf_* [$inst getName]]} {
+                set next $inst
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        lappend chain $next
+        set net [[$next findITerm Y] getNet]
+    }
+
+    if {[llength $chain] > 1} {
+        set branch_pins [register_clock_pins $net]
+        set all_pins    [all_registers -clock_pins]
+        set branch_mean [mean_arrival $branch_pins]
+        set all_mean    [mean_arrival $all_pins]
+        set first_out   [get_property [sta::find_pin "[[lindex $chain 0] getName]/Y"] arrival_max_rise]
+        set last_out    [get_property [sta::find_pin "[[lindex $chain end] getName]/Y"] arrival_max_rise]
+        set step        [expr {($last_out - $first_out) / ([llength $chain] - 1)}]
+        set excess      [expr {$branch_mean - $all_mean}]
+        set remove      [expr {$step > 0 ? min([llength $chain], max(0, int(round($excess / $step)))) : 0}]
+        if {$remove > 0} {
+            if {$remove == [llength $chain]} {
+                set keep_net [$block findNet $::root_register_net]
+            } else {
+                set keep_net [[[lindex $chain end-$remove] findITerm Y] getNet]
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} {
+                    $iterm connect $keep_net
+                }
+            }
+            set outputs {}
+            foreach inst [lrange $chain end-[expr {$remove - 1}] end] {
+                lappend outputs [[$inst findITerm Y] getNet]
+                odb::dbInst_destroy $inst
+            }
+            foreach output $outputs {
+                if {[llength [$output getITerms]] == 0} {
+                    odb::dbNet_destroy $output
+                }
+            }
+            estimate_parasitics -placement
+        }
+        puts [format "cts_post.tcl: root registers %.1f ps after the mean of %d registers, %d of %d delay buffers of %.1f ps removed, now %.1f ps" \
+            $excess [llength $all_pins] $remove [llength $chain] $step \
+            [expr {[mean_arrival $branch_pins] - [mean_arrival $all_pins]}]]
+    }
+}
+
+# ============================================================================
 # Repair against the built tree
 # ============================================================================
 # The SDC is read again so that the port budgets count from the tree's mean

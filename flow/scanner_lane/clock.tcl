@@ -84,6 +84,10 @@ foreach iterm [$root_net getITerms] {
     puts "clock.tcl: [$gate getName] drives $name"
 }
 
+# cts_post.tcl trims the tree builder's delay buffers above the root's own
+# registers (the port registers)
+set ::root_register_net [$root_net getName]
+
 puts [format "clock.tcl: clock_root_buffer at %.2f %.2f um drives %d pins" \
     [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] [expr {[llength [$root_net getITerms]] - 1}]]
 
