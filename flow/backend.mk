@@ -20,7 +20,12 @@ BACKEND_ORFS_ARGS ?=
 # margins are wider. The lane's fill port registers, on the root clock
 # since the gates of commit 359f143, lost 13.5 ps of hold from global to
 # detailed route (run R31: +6.9 ps against a 10 ps margin, then -6.6 ps).
-BACKEND_MARGINS_$(LANE) = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10 HOLD_SLACK_MARGIN=25
+# A 25 ps margin put 16,127 endpoints, most of them scan paths between
+# neighbouring flip-flops, under repair at the tree step (run R32's second
+# tree, against 1,506 at 10 ps in R31), so the lane keeps 10 ps, and
+# cts_post.tcl brings the root registers to the registers' mean arrival
+# instead.
+BACKEND_MARGINS_$(LANE) = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10 HOLD_SLACK_MARGIN=10
 BACKEND_MARGINS_$(TOP)  = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=40 CAP_MARGIN=20 HOLD_SLACK_MARGIN=20
 BACKEND_ARGS            = CORNERS="$(BACKEND_CORNERS)" $(BACKEND_MARGINS_$(1)) $(BACKEND_ORFS_ARGS)
 
