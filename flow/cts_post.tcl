@@ -151,8 +151,11 @@ foreach entry $::macro_clock_pins {
 # FF, from which the port budgets count, and their inputs then missed hold
 # by 97 ps with no room left to repair (run R32's first tree; R31 had 10
 # buffers and missed hold at the fill port by 6.6 ps). Buffers come off the
-# chain's end until the branch's mean lies within half a buffer of the mean
-# over all registers.
+# chain's end until the branch's mean lies one buffer before the mean over
+# all registers: the port registers' inputs have a zero minimum delay from
+# that mean and about 200 ps of setup to spare, and with the branch at the
+# mean the fill port's hold repair still stopped at +7.2 ps (R32's third
+# tree), where R31 lost 13.5 ps to detailed routing.
 proc register_clock_pins {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -211,7 +214,7 @@ if {[info exists ::root_register_net]} {
         set last_out    [get_property [sta::find_pin "[[lindex $chain end] getName]/Y"] arrival_max_rise]
         set step        [expr {($last_out - $first_out) / ([llength $chain] - 1)}]
         set excess      [expr {$branch_mean - $all_mean}]
-        set remove      [expr {$step > 0 ? min([llength $chain], max(0, int(round($excess / $step)))) : 0}]
+        set remove      [expr {$step > 0 ? min([llength $chain], max(0, int(round($excess / $step)) + 1)) : 0}]
         if {$remove > 0} {
             if {$remove == [llength $chain]} {
                 set keep_net [$block findNet $::root_register_net]
