@@ -61,9 +61,10 @@ $root_buffer setPlacementStatus PLACED
 
 # Each gate drives one buffer beside it, since the tree builder puts a gated
 # branch's first buffer at the middle of its sinks, 60 to 90 um away, and
-# an ICGx1 on that wire gave 226 and 290 ps of clock transition.
-foreach iterm [$root_net getITerms] {
-    set gate [$iterm getInst]
+# an ICGx1 on that wire gave 226 and 290 ps of clock transition. The feed
+# buffer's entry gates, below the front gate, had up to 214 ps without it
+# (run R32's fourth tree).
+foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
         continue
     }
