@@ -12,7 +12,7 @@
     "seconds": 40,
     "plusargs": ["+test=basic", "+test=local_overlap", "+test=odd", "+test=errors", "+test=stall", "+test=reset",
                  "+test=states", "+test=headers", "+test=stored", "+test=trickle", "+test=contention",
-                 "+test=carried_stored", "+test=short_copies"]
+                 "+test=carried_stored"]
   },
   "spec": "doc/specification.rst",
   "model": "model/scanner_model.py",

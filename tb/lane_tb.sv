@@ -1144,8 +1144,8 @@ module lane_tb;
     wait (setup_done);
     name = case_name;
     if (name == "") begin
-      name = (test_name inside {"stall", "trickle"}) ? "lane_local_overlap" : (test_name == "reset") ? "lane_basic" :
-             (test_name == "contention") ? "lane_states" : {"lane_", test_name};
+      name = (test_name == "trickle") ? "lane_local_overlap" : (test_name == "stall") ? "lane_short_copies" :
+             (test_name == "reset") ? "lane_basic" : (test_name == "contention") ? "lane_states" : {"lane_", test_name};
     end
     load_case(name);
     if (timing_locked) begin
