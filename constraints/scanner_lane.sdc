@@ -47,13 +47,6 @@ if {$sdc_mode eq "func"} {
     # drops its setup, which the 1,176 ps core period would otherwise hold
     # it to, and keeps its hold check, so that repair still sees it.
     set_false_path -setup -from [get_ports scan_en]
-
-    # scan_in feeds only the chains' first flip-flops, whose scan inputs
-    # matter in shift mode alone, where sign-off times them against the
-    # 10 ns clock. Held to the core period here, their setup left too little
-    # room for the hold buffers that the port's zero minimum delay needs
-    # (run R32's first tree stopped at -119.9 ps hold after 7,861 buffers).
-    set_false_path -setup -from [get_ports scan_in*]
 }
 
 # ============================================================================
