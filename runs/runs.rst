@@ -51,6 +51,7 @@ stage does not give.
    R30  lane   359f143  synthesis, CI      -                       -           -      -         -    14,929 flip-flops
    R31  lane   359f143  GDS, signoff       +10.9 (signoff, SS)     0           -6.6   0         0    56%, 13,206 um2 cells
    R31  top    5badaf4  GDS, signoff       +2.5 (final report)     0           +4.0   0         0    79%
+   R32  lane   7bd4445  GDS, signoff       -43.9 (signoff, SS)     -99.8       -12.4  0         0    55%, 12,906 um2 cells
    ===  =====  =======  =================  ======================  ==========  =====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -112,3 +113,11 @@ figures are the command's, the top's setup figure is the flow's final report
 and its hold the command's (FF). The idle-to-load power ratio passed at 7.81%,
 flat setup and hold passed, and the core skew across the hierarchy failed in
 func mode (138.4 ps at SS).
+
+R32 rebuilt the lane on the RTL after the freeze (record R32: clock gates on
+the feed buffer's entries, names for the reference queue's stages and the
+copier's last word). Its ``signoff`` run passes size (75,594 logic cells)
+and rtl, fails electrical (scan enable slew 153.9 ps against 150 ps) and
+leaves slack open (hold -12.4 ps at FF at the port registers; setup
+-43.9 ps on three scan_in paths, from a flow constraint reverted after the
+run). Its figures are the command's. The top was not rebuilt on it.

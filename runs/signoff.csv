@@ -14,15 +14,15 @@ deflate_scanner,setup_slack_ns,0.002513
 deflate_scanner,synth_cells,43976
 deflate_scanner,timed_endpoints,38894
 deflate_scanner,wire_length_um,818101
-scanner_lane,cell_area_um2,13205.9
+scanner_lane,cell_area_um2,12905.6
 scanner_lane,core_area_um2,32724.8
 scanner_lane,die_area_um2,33129.8
 scanner_lane,excepted_endpoints,0
 scanner_lane,exceptions,4
-scanner_lane,hold_slack_ns,-0.006623
+scanner_lane,hold_slack_ns,-0.012404
 scanner_lane,period_ns,1.176
-scanner_lane,power_mw,53.5995
-scanner_lane,setup_slack_ns,0.01089
-scanner_lane,synth_cells,88090
-scanner_lane,timed_endpoints,61228
-scanner_lane,wire_length_um,503897
+scanner_lane,power_mw,51.2276
+scanner_lane,setup_slack_ns,-0.043907
+scanner_lane,synth_cells,83796
+scanner_lane,timed_endpoints,61260
+scanner_lane,wire_length_um,497925

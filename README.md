@@ -12,26 +12,25 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 the review of the plan in `doc/design_review.rst` and the hand-off views,
 outline, clocks and open items for chip integration in `doc/integration.rst`.
 
-![Lane routed (run R31): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
-
 ![Top routed (run R31): eight lanes in two rows about the spine](runs/images/top_final.png)
 
-**Status: not signed off.** Run R31 rebuilt both levels with `make signoff`
-on the RTL of the freeze (commit 359f143; the top's flow from commit
-5badaf4). The lane's whole `signoff` run fails slack on hold at FF (-6.6 ps
-on 22 fill port endpoints) and leaves size and rtl open (SIGNOFF FAIL, 24
-items passed): setup +10.9 ps, IR drop 0.37%, mutants 28 of 30. The top's
-whole run ends SIGNOFF FAIL with 27 items passed, among them slack (hold
-+4.0 ps at FF), clocks, ir, lvs, drc (the M6.W.3 markers of R29 are gone),
-bench, coverage and mutants; levels is open, and gatesim failed on the system
-bench's latency lock, which commit e5462a2 corrects (gatesim then passes 24
-of 24 on R31's databases). Of the
-project's own checks, the idle-to-load power ratio passes at 7.81% (limit
-15%), flat setup and hold pass, and the core skew across the hierarchy fails
-in func mode (138.4 ps at SS against 100 ps), as do the clock trunk layers.
-Each miss stands in `signoff/pending` and the records. RTL freeze is
-declared at commit 359f143 (see below). The figures below come from the runs
-in `runs/runs.rst`, each on the commit named there.
+**Status: not signed off.** Run R32 rebuilt the lane on the RTL after the
+freeze (lane RTL of commit 1e07284, flow of commit 7bd4445). Its whole
+`signoff` run ends SIGNOFF FAIL with 25 items passed: size (75,594 logic
+cells against 78,000) and rtl now pass, electrical fails (6 scan enable
+buffer inputs at up to 153.9 ps against 150 ps) and slack is open (hold
+-12.4 ps at FF on 44 port register endpoints; setup -43.9 ps on three
+scan_in paths, from a flow constraint that commit 5168882 reverts). The top
+was not rebuilt on R32's lane: its figures are R31's, on the R31 lane, where
+its whole run ended SIGNOFF FAIL with 27 items passed (gatesim failed on a
+bench lock that commit e5462a2 corrects; levels open). Of the project's own
+checks, the idle-to-load power ratio passes at 7.81% (R31), flat setup and
+hold pass (R31), and the core skew across the hierarchy (138.4 ps at SS
+against 100 ps, R31) and the clock trunk layers fail. Each miss stands in
+`signoff/pending` and the records. The figures below come from the runs in
+`runs/runs.rst`, each on the commit named there.
+
+![Lane routed (run R32): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
 
 ## Targets and results
 
@@ -39,14 +38,14 @@ The table gives each target with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | WNS -6.9 ps, TNS -16.8 ps at placement | R31 (359f143) |
+| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | WNS -12.5 ps at placement | R32 (7bd4445) |
 | Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | WNS -85.8 ps, TNS -88.6 ps at placement, with 45 ps more setup margin at the lanes' clock pins | R31 (5badaf4) |
-| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +10.9 ps; hold -6.6 ps at FF on 22 fill port endpoints (fails) | R31 |
-| Lane clock transition and skew | the command's 60 ps at TT | worst 41.0 ps; skew 54.4 ps | R31 |
-| Lane static IR drop, each rail | 0.5% | 0.373% | R31 |
-| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc, lvs and antenna pass | R31 |
-| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 79,261 (14,929 flip-flops); over the limit | R31 |
-| Lane power at SS, workload | - | 53.6 mW (`signoff` power, lane bench's activity) | R31 |
+| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup -43.9 ps at SS on 3 scan_in paths (a flow constraint reverted since); hold -12.4 ps at FF on 44 port register endpoints (open) | R32 |
+| Lane clock transition and skew | the command's 60 ps at TT | worst 27.2 ps; skew 77.1 ps, port registers 51.2 ps from the mean | R32 |
+| Lane static IR drop, each rail | 0.5% | 0.373% | R32 |
+| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc and lvs pass, antenna not applicable | R32 |
+| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 75,594 (14,929 flip-flops, 20 clock gates) | R32 |
+| Lane power at SS, workload | - | 51.2 mW (`signoff` power, lane bench's activity) | R32 |
 | Top routed, flow's final report (one SPEF) | setup and hold at least 0 | WNS 0, worst slack +2.5 ps; DRC 0 from the detailed router | R31 |
 | Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +2.5 ps, hold +4.0 ps, no miss (`signoff` slack) | R31 |
 | Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | `signoff` electrical and clocks pass | R31 |
@@ -58,15 +57,16 @@ The table gives each target with the run that measured it.
 | Idle-to-load standard-cell power (`checks-power`) | 15% | 7.81% (14.3 mW idle, 182.6 mW workload, at SS, 100% of pins annotated) | R31 |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | R28 (`signoff` bench) |
 | Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R31 |
-| Lane outline and utilization | square, 52% | 182.016 um square; 56.0% routed | R31 |
-| SLVT share | 32% of cells | lane 0.59%, top 1.52% (`checks-slvt`) | R31 |
-| Scan chains | one clock domain, at most 2,500 flops | 72 chains of 577 to 1,867 flops, 128,121 in all (lane 8 of 1,866 to 1,867), shifted through the final netlists (`checks-scan`) | R31 |
-| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R31), top 2 of 2 (R28) (`checks-xprop`) | R31, R28 |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 34 of 185 trunk nets with segments off those layers; top 47 of 305, and the lane taps cross the spine on M5 or M3 (`checks-trunk`, fails) | R31 |
-| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 18 of 20 (bench of 5badaf4); 28 of 30, 19 of 20 with the latency locks of f524619 (`signoff run --only`) | R31 |
+| Lane outline and utilization | square, 52% | 182.016 um square; 54.7% routed (`checks-figures`) | R32 |
+| Lane data transition | 150 ps | 153.9 ps at SS on 6 scan enable buffer inputs (`signoff` electrical fails) | R32 |
+| SLVT share | 32% of cells | lane 0.50% (R32), top 1.52% (R31) (`checks-slvt`) | R32, R31 |
+| Scan chains | one clock domain, at most 2,500 flops | top: 72 chains of 577 to 1,867 flops, 128,121 in all (R31); lane: 8 of 1,866 to 1,867 (R32); shifted through the final netlists (`checks-scan`) | R32, R31 |
+| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R32), top 2 of 2 (R28) (`checks-xprop`) | R32, R28 |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 42 of 350 trunk nets with segments off those layers, up to 10.1 um (R32); top 47 of 305, and the lane taps cross the spine on M5 or M3 (R31) (`checks-trunk`, fails) | R32, R31 |
+| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 19 of 20 | R32 |
 | System bench, mutants | as above | pass; 27 of 30, 19 of 20 | R31 |
-| Coverage of lines and branches | 90% | lane 98.6% and 96.9%, top 96.9% and 94.9% | R31, CI |
-| Lane clock gating | same outputs as with every gate forced on, and each gate closed when idle | 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`, RTL) | R31 |
+| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R32), top 96.9% and 94.9% (R31) | R32, R31, CI |
+| Lane clock gating | same outputs as with the group gates forced on, and each group gate closed when idle | 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`, RTL of 1e07284) | R32 |
 
 ## What is closed and what is open
 
@@ -88,21 +88,35 @@ checks that each gate closes when its group is idle. R31 is built from it;
 R28 and R29 were built from the RTL of commit 9308af6. A later RTL change
 names its reason.
 
-Commits after R31's flow inputs, not yet built: 782c76d (a 25 ps hold margin
-for the lane's tree and global route, for the lane's hold miss). Commits
-e5462a2 (the system bench's lock tolerance) and the records are later than
-the top's `signoff` run, whose bench was that of commit 8af5622.
+RTL changes after the freeze (lane only, record R32): commit e5e4e7a gives
+each of the feed buffer's 16 entries a clock gate (reason: R31's size
+check, 79,261 logic cells against 78,000), packs the reference queue's
+stage arrays and gives the copier's last word one load enable (reason:
+R31's rtl check, where synthesis renamed or left unnamed those registers);
+commit 1e07284 takes back the reference queue's stage gates of e5e4e7a
+(reason: -350 ps at the stage gates after placement). The lane bench gained
+the `lane_short_copies` case (commits 88adbd0 and 5e6ded7) for a surviving
+mutant of the copier's last word.
+
+Commits after R32's flow inputs, not yet built: 5168882 (the flow times
+scan_in setup again, for R32's setup miss). The top's flow inputs are
+unchanged since R31, but its synthesis reads the lane's views, so the top
+must be built again on R32's lane; a start on them stopped in the top's
+`clock.tcl` with "integer value too large to represent" in the balance step
+(not diagnosed).
 
 Open:
 
-- Lane (`signoff/pending`), from R31's whole run: slack (hold -6.6 ps at FF
-  on 22 endpoints, the worst from the fill port to the window bank's fill
-  input registers, which the lane's gates put on the root clock behind ten
-  delay buffers), the size check (79,261 cells against 78,000, with 14,929
-  flip-flops against the plan's 5,100 of storage, design specification,
-  section 9) and the `rtl` check (synthesis leaves the backref queue's
-  `stage_distance` array and the copier's `last` word without RTL register
-  names).
+- Lane (`signoff/pending`), from R32's whole run: electrical (6 inputs of
+  chain 5's scan enable buffers at up to 153.9 ps against 150 ps) and slack
+  (hold -12.4 ps at FF on 44 endpoints, the worst from the feed and summary
+  take ports to their port registers, which global route's hold repair left
+  at -9.3 ps; setup -43.9 ps on three scan_in paths, which the flow did not
+  time in R32). The port registers sit on the root clock behind the tree
+  builder's chain of delay buffers; `flow/cts_post.tcl` trims the chain to
+  one buffer before the registers' mean at SS, and at FF the branch still
+  lies after the port budgets' reference register. A hold ECO on the routed
+  database, or a trim measured at the fast corner, is not done.
 - Top, from R31's whole run (SIGNOFF FAIL, 27 passed): gatesim failed on
   the system bench's latency lock and passes with commit e5462a2 (`signoff
   run --only gatesim` on R31's databases); levels stays open while the
@@ -112,16 +126,19 @@ Open:
   response registers to the lanes' window bank SRAM clock pins, which
   arrive about 26 ps after the lane's latest flip-flop. Shift mode passes
   (93.7 ps). The top balances to the lane view's clock pin arcs, which do
-  not see the SRAM pins.
+  not see the SRAM pins. R32's lane places each SRAM's clock buffer on the
+  way to its pin (commit f9f9363); the flat check was not run on it, since
+  the top was not rebuilt.
 - Mutants that hold a lane gate open (`back_hold`, the front group's
   busy term, the reset term of the back gate's enable, and in the system
   draw the front gate's busy term) survive the sign-off benches, since
   gating is invisible at the ports and those benches may not observe the
   gated clocks. The idle monitor in `make checks-gating` fails on each of
   them (`make checks-selftest-idle`).
-- Clock trunk layers (R31): 34 of 185 lane trunk nets have segments below
-  M5 and M6 (up to 5.4 um), 47 of 305 top trunk nets below M6 and M7, and
-  the top's four lane taps cross the spine on M5 or M3 for 25 to 27 um.
+- Clock trunk layers: 42 of 350 lane trunk nets have segments below M5
+  and M6, up to 10.1 um (R32), 47 of 305 top trunk nets below M6 and M7,
+  and the top's four lane taps cross the spine on M5 or M3 for 25 to 27 um
+  (R31).
 - The top's trunk nets shorter than 5 um keep the default routing rule
   (`flow/deflate_scanner/route_global.tcl`): with double spacing on those
   hops between abutting clock cells, R29's global route spent 38 minutes in
@@ -177,7 +194,7 @@ the lane flow with scan through global and detailed placement with its gates
 and the floorplan check (and its bad case), the lane's abstract, the top's
 synthesis and `signoff run --early` at both levels. The self-tests and the
 gating check run four at a time. A run from a clean clone with an empty HOME
-took 27 minutes on e5462a2, beside other runs on the same machine, over the
+took 23 minutes on 67ef706, beside other runs on the same machine, over the
 20 minutes aimed at, mostly in the two mutant draws.
 
 Other targets:
