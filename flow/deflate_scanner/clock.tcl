@@ -304,7 +304,7 @@ foreach clock $clocks {
     if {$shared > 0} {
         delay_pin [[$block findInst ${name}_top] findITerm A] $shared ${name}_top_delay
     }
-    dict set steps $name [list $shared [lindex $arrivals 0]]
+    dict set steps $name [list $shared $arrivals]
 }
 
 detailed_placement
@@ -313,7 +313,19 @@ foreach clock $clocks {
     set name [dict get $clock name]
     lassign [clock_balance $clock] target arrivals
     lassign [dict get $steps $name] shared before
-    set step [expr {$shared > 0 ? ([lindex $arrivals 0] - $before) / $shared : $step_guess}]
+
+    # Buffer delay from the groups that the shared buffers moved. On R32's
+    # lane one group did not move, and a step read from it alone was zero.
+    set moved {}
+    foreach now $arrivals then $before {
+        if {$now - $then > 1.0} {
+            lappend moved [expr {($now - $then) / $shared}]
+        }
+    }
+    set step $step_guess
+    if {$shared > 0 && [llength $moved]} {
+        set step [lindex [lsort -real $moved] [expr {[llength $moved] / 2}]]
+    }
     set late [expr {[tcl::mathfunc::max {*}$arrivals] - $target}]
     set lane_delay 0
     if {[llength [dict get $clock lanes]] && $late > $step / 2} {
