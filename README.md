@@ -101,9 +101,13 @@ mutant of the copier's last word.
 Commits after R32's flow inputs, not yet built: 5168882 (the flow times
 scan_in setup again, for R32's setup miss). The top's flow inputs are
 unchanged since R31, but its synthesis reads the lane's views, so the top
-must be built again on R32's lane; a start on them stopped in the top's
-`clock.tcl` with "integer value too large to represent" in the balance step
-(not diagnosed).
+must be built again on the lane; a start on R32's views stopped in the
+top's `clock.tcl` with "integer value too large to represent", since one
+core group did not move with the shared delay buffers and the buffer step
+read from it was zero. Commit 311eeac takes the step from the groups that
+moved; on R32's placed top the balance then ends with the core groups at
+1154.5 to 1187.8 ps against 1167.2 ps. The top's flow on R32's lane was
+started again at that commit and had not finished at the time of writing.
 
 Open:
 
