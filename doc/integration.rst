@@ -256,30 +256,35 @@ clock tree.
 6 Status for Integration
 ========================
 
-The design is not signed off, and RTL freeze is declared at 359f143, which
-gates the lane's front and back unit groups. Run R31 built both levels from
-that RTL. The lane passes 24 items of its sign-off run, among them setup
-(+10.9 ps), IR drop (0.37%), clock slew, DRC and LVS, fails hold at FF
-(-6.6 ps on its fill port) and is open on size and rtl. The top passes 27
-items, among them slack (setup +2.5 ps, hold +4.0 ps), clocks, IR drop
-(0.41%), DRC and LVS, fails gatesim on a bench lock that commit e5462a2
-corrects, and is open on levels. The idle-to-load power ratio passes at
-7.81%. The table below gives the open items by their names in the sign-off
-pending list.
+The design is not signed off. RTL freeze is declared at 359f143, and the
+lane's RTL changed after it in commits e5e4e7a and 1e07284 (clock gates on
+the feed buffer's entries, register names for the reference queue's stages
+and the copier's last word). Run R32 built the lane from that RTL: it
+passes 25 items of its sign-off run, among them size (75,594 logic cells),
+rtl, clocks (slew 27.2 ps), IR drop (0.37%), DRC and LVS, fails electrical
+(scan enable slew up to 153.9 ps against 150 ps) and is open on slack (hold
+-12.4 ps at FF at the port registers, setup -43.9 ps on three scan_in paths
+from a flow constraint since reverted). The top was last built in run R31,
+on the R31 lane: it passes 27 items, among them slack (setup +2.5 ps, hold
++4.0 ps), clocks, IR drop (0.41%), DRC and LVS, fails gatesim on a bench
+lock that commit e5462a2 corrects, and is open on levels. The idle-to-load
+power ratio passes at 7.81% (R31). The table below gives the open items by
+their names in the sign-off pending list.
 
-.. table:: Open items (run R31)
+.. table:: Open items (runs R31 and R32)
 
    ==============================  ================================================================
    Item                            State
    ==============================  ================================================================
-   ``scanner_lane:slack``          Hold -6.6 ps at FF on 22 endpoints, the worst on the fill port
-   ``scanner_lane:size``           79,261 cells against 78,000, with 14,929 flip-flops
-   ``scanner_lane:rtl``            2,706 of 14,021 registers and 296 of 573 SRAM inputs differ
-                                   from the RTL
-   ``deflate_scanner:levels``      Follows the lane's own run (R31's fails slack)
+   ``scanner_lane:slack``          Hold -12.4 ps at FF on 44 endpoints at the port registers;
+                                   setup -43.9 ps on 3 scan_in paths (R32)
+   ``scanner_lane:electrical``     6 scan enable buffer inputs at up to 153.9 ps against 150 ps
+                                   (R32)
+   ``deflate_scanner:levels``      Follows the lane's own run (R32's fails electrical), and the
+                                   top's layout holds the R31 lane
    ``flat_timing``                 Core skew in func mode 138.4 ps at SS and 106.4 ps at FF
                                    against 100 ps, at the lanes' SRAM clock pins; setup and hold
-                                   pass
+                                   pass (R31)
    ``clock_trunk_layers``          Trunk segments below the trunk layers at both levels
    ==============================  ================================================================
 
