@@ -198,7 +198,7 @@ the lane flow with scan through global and detailed placement with its gates
 and the floorplan check (and its bad case), the lane's abstract, the top's
 synthesis and `signoff run --early` at both levels. The self-tests and the
 gating check run four at a time. A run from a clean clone with an empty HOME
-took 23 minutes on 67ef706, beside other runs on the same machine, over the
+took 23 minutes on 901a1e6, beside other runs on the same machine, over the
 20 minutes aimed at, mostly in the two mutant draws.
 
 Other targets:
