@@ -153,7 +153,12 @@ Not done
 --------
 
 - The top was not rebuilt on this lane; the top's R31 layout, its whole
-  sign-off run and the flat checks rest on the R31 lane.
+  sign-off run and the flat checks rest on the R31 lane. A start of the
+  top's flow on R32's views reached the end of the tree step at commit
+  311eeac (setup +16.7 ps and hold +19.9 ps in the flow's mode, 8,869 hold
+  buffers, core groups at 1154.5 to 1187.8 ps against 1167.2 ps), whose
+  stage then stopped on a log file that an aborted start of the same step
+  had moved; it was started again and had not finished.
 - The hold miss at the port registers is not repaired. A scripted hold ECO
   on the routed database, or a tree whose root branch is balanced at the
   fast corner, is the next step; a trim measured at the fast corner was
