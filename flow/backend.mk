@@ -50,11 +50,15 @@ $(BUILD)/$(TOP)/lane_layout.gds: $(BUILD)/$(LANE)/6_final.gds flow/gds_unique.py
 # ============================================================================
 # As in the Makefile's level rules: each stage hashes its inputs, then runs
 # its ORFS steps into BUILD/LEVEL/. Global routing is a stage of its own, so
-# that detailed routing starts only on a routing without overflow.
+# that detailed routing starts only on a routing without overflow, and so is
+# the repair on the routed database (flow/eco.tcl), which reads the detailed
+# route's 5_3_fillcell.odb and writes the 5_route.odb that the final stage
+# takes.
 define backend_rules
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-views
+.PHONY: $(1)-cts $(1)-global-route $(1)-detail-route $(1)-route $(1)-final $(1)-views
 $(1)-cts:          $(BUILD)/$(1)/4_cts.odb
 $(1)-global-route: $(BUILD)/$(1)/5_1_grt.odb
+$(1)-detail-route: $(BUILD)/$(1)/5_3_fillcell.odb
 $(1)-route:        $(BUILD)/$(1)/5_route.odb
 $(1)-final:        $(BUILD)/$(1)/6_final.gds
 $(1)-views:        $(BUILD)/$(1)/views/$(1).spef
@@ -77,8 +81,17 @@ $(BUILD)/$(1)/inputs/route: $(BUILD)/$(1)/5_1_grt.odb FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.sdc \
 	    $$(call SETTINGS,$(1))
 
-$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/inputs/route
-	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(BUILD)/$(1)/5_3_fillcell.odb: $(BUILD)/$(1)/inputs/route
+	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
+
+$(BUILD)/$(1)/inputs/eco: $(BUILD)/$(1)/5_3_fillcell.odb FORCE
+	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_3_fillcell.odb $(BUILD)/$(1)/5_route.sdc \
+	    $$(call SETTINGS,$(1)) $$(call CONSTRAINTS,$(1)) flow/eco.tcl flow/route_global.tcl $$(ROUTE_HOOKS_$(1))
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/inputs/eco
+	rm -f $$@
+	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $$@
 
 $(BUILD)/$(1)/inputs/final: $(BUILD)/$(1)/5_route.odb $(FINAL_LAYOUTS_$(1)) FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_final) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.sdc \

@@ -149,13 +149,15 @@ foreach entry $::macro_clock_pins {
 # registers) against the gated groups with a chain of delay buffers, and
 # overshoots: 15 buffers put them 85 ps after the registers' mean arrival at
 # FF, from which the port budgets count, and their inputs then missed hold
-# by 97 ps with no room left to repair (run R32's first tree; R31 had 10
-# buffers and missed hold at the fill port by 6.6 ps). Buffers come off the
-# chain's end until the branch's mean lies one buffer before the mean over
-# all registers: the port registers' inputs have a zero minimum delay from
-# that mean and about 200 ps of setup to spare, and with the branch at the
-# mean the fill port's hold repair still stopped at +7.2 ps (R32's third
-# tree), where R31 lost 13.5 ps to detailed routing.
+# by 97 ps with no room left to repair (run R32's first tree). Buffers come
+# off the chain's end until the branch's mean lies a lead before the mean
+# over all registers. The lead covers what routing adds to the branch's long
+# nets along the south edge: R32's tree left the branch 12.9 ps before the
+# mean in this estimate, and sign-off found its registers up to 51 ps after
+# the routed mean at SS and 47 ps at FF, where the port inputs then missed
+# hold by 12.4 ps behind hold buffers that had taken their setup slack.
+set root_register_lead 60.0
+
 proc register_clock_pins {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -214,7 +216,7 @@ if {[info exists ::root_register_net]} {
         set last_out    [get_property [sta::find_pin "[[lindex $chain end] getName]/Y"] arrival_max_rise]
         set step        [expr {($last_out - $first_out) / ([llength $chain] - 1)}]
         set excess      [expr {$branch_mean - $all_mean}]
-        set remove      [expr {$step > 0 ? min([llength $chain], max(0, int(round($excess / $step)) + 1)) : 0}]
+        set remove      [expr {$step > 0 ? min([llength $chain], max(0, int(round(($excess + $root_register_lead) / $step)))) : 0}]
         if {$remove > 0} {
             if {$remove == [llength $chain]} {
                 set keep_net [$block findNet $::root_register_net]

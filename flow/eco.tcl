@@ -1,0 +1,231 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Hold and transition repair on the routed database
+# ----------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set spef  $::env(RESULTS_DIR)/5_4_eco.spef
+
+# ============================================================================
+# Margins
+# ============================================================================
+# Sign-off read the lane's hold 4 to 5 ps better than this session's
+# extraction (run R32), and setup a few ps worse. The transition margin
+# covers the coupling that sign-off's extraction adds.
+set hold_target  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 5}]
+set setup_target [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+set slew_target  [expr {[info exists ::env(ECO_SLEW_LIMIT)]   ? $::env(ECO_SLEW_LIMIT)   : 135}]
+set hold_cell    BUFx2_ASAP7_75t_R
+set slew_cell    BUFx4_ASAP7_75t_L
+
+# ============================================================================
+# Timing on the routed wires
+# ============================================================================
+# The SDC is read after the parasitics, so that the port budgets count from
+# the routed mean arrival, as in sign-off, and the parasitics again after
+# it, since a load set later is timed wrongly until they are read.
+proc eco_extract {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+}
+
+proc eco_read_timing {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(CLOCK_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_report {title} {
+    puts "eco.tcl: $title"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -violators
+}
+
+eco_extract $spef
+eco_read_timing $spef
+eco_report "before repair"
+
+# ============================================================================
+# Hold
+# ============================================================================
+# Each endpoint under the hold target at the fast corner gets a chain of
+# delay buffers ahead of its pin, as long as its setup slack at the slow
+# corner keeps the setup target. The count comes from one buffer's delay at
+# each corner, read from a path through it once the first one stands.
+set fast  [lindex $::env(CORNERS) end]
+set paths [find_timing_paths -path_delay min -corner $fast -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $hold_target]
+set hold_rows {}
+foreach path $paths {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[get_ports -quiet $name] ne ""} {
+        continue
+    }
+    lappend hold_rows [list $name [get_property $path slack]]
+}
+puts "eco.tcl: [llength $hold_rows] register or macro inputs under $hold_target ps of hold at the fast corner"
+
+# One buffer's delay at each corner with a buffer of its kind as its load,
+# as read on the hold buffers of run R32 (12.5 to 15.1 ps at FF, 33.3 to
+# 39.3 ps at SS)
+set delay_fast 12.5
+set delay_slow 36.0
+
+set inserted  0
+set unmet     {}
+set number    0
+foreach row $hold_rows {
+    lassign $row name hold
+    set pin   [get_pins $name]
+    set setup [get_property $pin slack_max]
+    set need  [expr {int(ceil(($hold_target - $hold) / $delay_fast))}]
+    set room  [expr {int(floor(($setup - $setup_target) / $delay_slow))}]
+    set count [expr {min($need, max(0, $room))}]
+    if {$count < $need} {
+        lappend unmet [format "%s hold %.1f setup %.1f, %d of %d buffers" $name $hold $setup $count $need]
+    }
+    set inst [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -location [list \
+            [expr {[lindex $inst 0] / double($dbu)}] [expr {[lindex $inst 1] / double($dbu)}]] \
+            -buffer_name eco_hold_$number -net_name eco_hold_net_$number
+        incr number
+        incr inserted
+    }
+}
+puts "eco.tcl: $inserted hold buffers on [llength $hold_rows] inputs"
+foreach line $unmet {
+    puts "eco.tcl: setup leaves no room at $line"
+}
+
+# ============================================================================
+# Transition
+# ============================================================================
+# Pins over the transition target at any corner are grouped by net, and
+# each group gets its own buffer at its centre, driven from the same net.
+set_max_transition $slew_target [current_design]
+set lines [split [with_output_to_variable text {report_check_types -max_slew -violators}] "\n"]
+set groups [dict create]
+foreach line $lines {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    dict lappend groups $net $pin
+}
+set number 0
+dict for {net pins} $groups {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+        lappend xs [lindex $location 0]
+        lappend ys [lindex $location 1]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $slew_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_slew_$number -net_name eco_slew_net_$number
+    puts [format "eco.tcl: %s, %d pins over %s ps, buffer at %.1f %.1f um" $net [llength $pins] $slew_target $x $y]
+    incr number
+}
+
+# ============================================================================
+# Placement of the new cells
+# ============================================================================
+# Only the new buffers move: every other cell stays where it was routed.
+set changed {}
+foreach inst [$block getInsts] {
+    if {[string match eco_* [$inst getName]]} {
+        lappend changed $inst
+    }
+}
+if {[llength $changed] == 0} {
+    puts "eco.tcl: nothing to repair"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ============================================================================
+# Routing of the changed nets
+# ============================================================================
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+        }
+    }
+}
+set nets [lsort -unique $nets]
+global_connect
+source $::env(FASTROUTE_TCL)
+source_step_tcl PRE GLOBAL_ROUTE
+global_route -start_incremental
+foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+puts "eco.tcl: [llength $nets] nets routed again"
+
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$arguments
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+    error "eco.tcl: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# ============================================================================
+# Timing after repair
+# ============================================================================
+eco_extract $spef
+eco_read_timing $spef
+eco_report "after repair"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
