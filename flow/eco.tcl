@@ -118,7 +118,8 @@ foreach line $unmet {
 # Pins over the transition target at any corner are grouped by net, and
 # each group gets its own buffer at its centre, driven from the same net.
 set_max_transition $slew_target [current_design]
-set lines [split [with_output_to_variable text {report_check_types -max_slew -violators}] "\n"]
+with_output_to_variable text {report_check_types -max_slew -violators}
+set lines [split $text "\n"]
 set groups [dict create]
 foreach line $lines {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
