@@ -173,8 +173,11 @@ clean-flow:
 # ============================================================================
 # Lane abstract
 # ============================================================================
-# LEF and Liberty of the lane for the top, from the lane's latest database
-ABSTRACT_STAGE ?= 3_place
+# LEF and Liberty of the lane for the top, from the lane's final database
+# once it exists, else from its placed one (CI). The lane's final views are
+# the same files, and an abstract of the placed lane written after them
+# would replace them.
+ABSTRACT_STAGE ?= $(if $(wildcard $(BUILD)/$(LANE)/6_final.odb),6_final,3_place)
 ABSTRACT_CORNERS := SS:WC TT:TC FF:BC
 .PHONY: $(LANE)-abstract
 $(LANE)-abstract: $(BUILD)/$(LANE)/views/$(LANE).lef
