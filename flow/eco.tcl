@@ -59,6 +59,55 @@ eco_extract $spef
 eco_read_timing $spef
 eco_report "before repair"
 
+# The global router records the nets that the edits below touch, and
+# routes only those again at the end
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source_step_tcl PRE GLOBAL_ROUTE
+global_route -start_incremental
+
+# ============================================================================
+# Setup
+# ============================================================================
+# Cells on paths under the setup target at the slow corner take the SLVT
+# flavor of their master. The footprint and pins stay, so no wire changes.
+# Hold buffers keep theirs.
+set flavor_swaps 0
+for {set round 0} {$round < 20} {incr round} {
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max $setup_target] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [get_cells -quiet -of_objects $pin]
+            if {$inst ne "" && ![string match hold* [get_full_name $inst]]} {
+                dict set cells [get_full_name $inst] $inst
+            }
+        }
+    }
+    set swapped 0
+    foreach inst [dict values $cells] {
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+            continue
+        }
+        set faster [get_lib_cells -quiet */${stem}SL]
+        if {$faster eq ""} {
+            continue
+        }
+        replace_cell $inst [lindex $faster 0]
+        incr swapped
+    }
+    incr flavor_swaps $swapped
+    if {$swapped == 0} {
+        break
+    }
+}
+puts "eco.tcl: $flavor_swaps cells on paths under $setup_target ps of setup take the SLVT flavor"
+
 # ============================================================================
 # Hold
 # ============================================================================
@@ -161,11 +210,10 @@ foreach inst [$block getInsts] {
 }
 if {[llength $changed] == 0} {
     puts "eco.tcl: nothing to repair"
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
     exit
 }
 
-remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
@@ -193,9 +241,6 @@ foreach inst $changed {
 }
 set nets [lsort -unique $nets]
 global_connect
-source $::env(FASTROUTE_TCL)
-source_step_tcl PRE GLOBAL_ROUTE
-global_route -start_incremental
 foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -205,14 +250,43 @@ foreach net $nets {
 global_route -end_incremental
 puts "eco.tcl: [llength $nets] nets routed again"
 
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+# Detailed routing of a routed database, with the wires of only the changed
+# nets removed, reached over a million violations at 30% of its first pass
+# (run R32's database, with and without the other nets' guides), so every
+# wire goes and the router starts again from the global route's guides.
+set removed 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
+    }
+}
+puts "eco.tcl: wires of $removed nets removed for detailed routing"
+
+# Detailed routing and antenna repair as in the flow's own step
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log]
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend arguments -verbose 1 -drc_report_iter_step 5
 detailed_route {*}$arguments
+if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    set iterations 1
+    if {[repair_antennas]} {
+        detailed_route {*}$arguments
+    }
+    while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$arguments
+        incr iterations
+    }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
     error "eco.tcl: the design has unrouted nets"

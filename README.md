@@ -206,8 +206,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make scanner_lane-place`, `make deflate_scanner-place` | flow stages (`-synth`, `-floorplan`, `-global-place`, `-place`) into `build/LEVEL/` |
-| `make LEVEL-cts`, `-global-route`, `-route`, `-final`, `-views` | the stages after placement (`flow/backend.mk`) |
-| `make scanner_lane-abstract` | the lane's LEF and Liberty for the top, from its placed database |
+| `make LEVEL-cts`, `-global-route`, `-detail-route`, `-route`, `-final`, `-views` | the stages after placement (`flow/backend.mk`); `-route` ends with the repair of hold and transition on the routed database (`flow/eco.tcl`) |
+| `make scanner_lane-abstract` | the lane's LEF and Liberty for the top, from its final database once it exists, else from its placed one |
 | `make check-floorplan-LEVEL`, `make check-settings` | floorplan, scan and settings targets |
 | `make signoff` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command; prints a status line for each command and check (hours, about 30 GB at its peak; outside CI) |
 | `make checks-power-activity` | workload and idle activity of the final netlists, for `make checks-power-deflate_scanner` (about 15 GB) |
