@@ -178,6 +178,9 @@ foreach line $lines {
     if {$pin eq "" || [get_property $pin direction] ne "input"} {
         continue
     }
+    if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} {
+        continue
+    }
     set net [get_full_name [get_nets -of_objects $pin]]
     dict lappend groups $net $pin
 }
