@@ -170,8 +170,14 @@ set_max_transition $slew_target [current_design]
 with_output_to_variable text {report_check_types -max_slew -violators}
 set lines [split $text "\n"]
 set groups [dict create]
+set output_ports {}
 foreach line $lines {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "output"} {
+        lappend output_ports $name
         continue
     }
     set pin [get_pins -quiet $name]
@@ -198,6 +204,17 @@ dict for {net pins} $groups {
     insert_buffer -buffer_cell $slew_cell -load_pins $pins -location [list $x $y] \
         -buffer_name eco_slew_$number -net_name eco_slew_net_$number
     puts [format "eco.tcl: %s, %d pins over %s ps, buffer at %.1f %.1f um" $net [llength $pins] $slew_target $x $y]
+    incr number
+}
+
+# An output port over the target gets a buffer of its own next to its pin
+foreach name $output_ports {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $slew_cell -net [get_nets -of_objects [get_ports $name]] -location [list $x $y] \
+        -buffer_name eco_slew_$number -net_name eco_slew_net_$number
+    puts [format "eco.tcl: output %s over %s ps, buffer at %.1f %.1f um" $name $slew_target $x $y]
     incr number
 }
 
