@@ -209,10 +209,11 @@ dict for {net pins} $groups {
 
 # An output port over the target gets a buffer of its own next to its pin
 foreach name $output_ports {
-    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set bterm [$block findBTerm $name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $slew_cell -net [get_nets -of_objects [get_ports $name]] -location [list $x $y] \
+    insert_buffer -buffer_cell $slew_cell -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
         -buffer_name eco_slew_$number -net_name eco_slew_net_$number
     puts [format "eco.tcl: output %s over %s ps, buffer at %.1f %.1f um" $name $slew_target $x $y]
     incr number
