@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_final.tcl  Layer resistance for the final drop analysis
+# route_final.tcl  Layer resistance, net names and flavors before the views
 # ----------------------------------------------------------------------------
 # The platform gives M8 and M9 no resistance, which stops the flow's drop
 # analysis at the top (PSM-0021). The values are the extraction rules'.
@@ -25,3 +25,6 @@ foreach net [$block getNets] {
     incr renamed
 }
 utl::info FLW 961 "route_final.tcl: $renamed nets renamed apart from their instances"
+
+# Setup on the routed wires
+source [file join [file dirname [file normalize [info script]]] eco_flavors.tcl]

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# eco_flavors.tcl  SLVT swaps on the routed wires before the final views
+# ----------------------------------------------------------------------------
+# Detailed routing after the repair stage moves setup by several ps (run
+# R33: +0.6 ps before the repair's new route, -9.0 ps after it). Cells on
+# paths under the setup target then take the SLVT flavor of their master,
+# which keeps the footprint, pins and wires, so the extraction stays valid.
+set flavor_target [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
+set flavor_spef   $::env(RESULTS_DIR)/6_1_flavors.spef
+
+# Timing on the routed wires, budgets from the routed mean
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $flavor_spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $flavor_spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $flavor_spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Swaps
+set flavor_swaps 0
+for {set round 0} {$round < 20} {incr round} {
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max $flavor_target] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [get_cells -quiet -of_objects $pin]
+            if {$inst ne "" && ![string match *hold* [get_full_name $inst]]} {
+                dict set cells [get_full_name $inst] $inst
+            }
+        }
+    }
+    set swapped 0
+    foreach inst [dict values $cells] {
+        set master [get_property [get_lib_cells -of_objects $inst] name]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+            continue
+        }
+        set faster [get_lib_cells -quiet */${stem}SL]
+        if {$faster eq ""} {
+            continue
+        }
+        replace_cell $inst [lindex $faster 0]
+        incr swapped
+    }
+    incr flavor_swaps $swapped
+    if {$swapped == 0} {
+        break
+    }
+}
+puts "eco_flavors.tcl: $flavor_swaps cells on paths under $flavor_target ps of setup take the SLVT flavor"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
