@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 # Detailed routing after the repair stage moves setup by several ps (run
 # R33: +0.6 ps before the repair's new route, -9.0 ps after it). Cells on
-# paths under the setup target then take the SLVT flavor of their master,
-# which keeps the footprint, pins and wires, so the extraction stays valid.
+# paths under the setup target, the capturing register too, then take the
+# SLVT flavor of their master, which keeps the footprint, pins and wires,
+# so the extraction stays valid.
 set flavor_target [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
 set flavor_spef   $::env(RESULTS_DIR)/6_1_flavors.spef
 
@@ -30,9 +31,10 @@ for {set round 0} {$round < 20} {incr round} {
     set cells [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
                       -slack_max $flavor_target] {
-        foreach point [get_property $path points] {
+        set points [get_property $path points]
+        foreach point $points {
             set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} {
+            if {[get_property $pin direction] ne "output" && $point ne [lindex $points end]} {
                 continue
             }
             set inst [get_cells -quiet -of_objects $pin]
