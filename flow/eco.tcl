@@ -10,6 +10,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set spef  $::env(RESULTS_DIR)/5_4_eco.spef
+set first_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # ============================================================================
 # Margins
@@ -55,8 +56,8 @@ proc eco_report {title} {
     report_check_types -max_slew -violators
 }
 
-eco_extract $spef
-eco_read_timing $spef
+eco_extract $first_spef
+eco_read_timing $first_spef
 eco_report "before repair"
 
 # The global router records the nets that the edits below touch, and
@@ -232,6 +233,7 @@ foreach inst [$block getInsts] {
 if {[llength $changed] == 0} {
     puts "eco.tcl: nothing to repair"
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $first_spef $spef
     exit
 }
 
@@ -320,8 +322,12 @@ global_connect
 # ============================================================================
 # Timing after repair
 # ============================================================================
+# Extraction drops the detailed router's patches from the wires in memory
+# (5,703 patches on R33's first 3,000 routed nets before it, none after),
+# and a database written after it missed 20,134 M2 minimum areas in
+# sign-off (run R33). The database is written first, and the final stage
+# times with this SPEF instead of extracting again.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract $spef
 eco_read_timing $spef
 eco_report "after repair"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

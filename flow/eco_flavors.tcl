@@ -7,12 +7,14 @@
 # SLVT flavor of their master, which keeps the footprint, pins and wires,
 # so the extraction stays valid.
 set flavor_target [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10}]
-set flavor_spef   $::env(RESULTS_DIR)/6_1_flavors.spef
+set flavor_spef   $::env(RESULTS_DIR)/5_4_eco.spef
 
-# Timing on the routed wires, budgets from the routed mean
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flavor_spef
+# Timing on the routed wires, budgets from the routed mean. The SPEF is the
+# repair stage's: an extraction here would drop the detailed router's
+# patches from the wires before the final database is written.
+if {![file exists $flavor_spef]} {
+    error "eco_flavors.tcl: $flavor_spef not found"
+}
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $flavor_spef
 }

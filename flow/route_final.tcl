@@ -6,6 +6,10 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Setup on the routed wires, before the renames below, since the repair
+# stage's SPEF names the nets as they stand
+source [file join [file dirname [file normalize [info script]]] eco_flavors.tcl]
+
 # Net names
 # The top's clock script names each buffer and the net it drives alike. A
 # netlist or SPEF reader then takes the net for the instance (sign-off found
@@ -25,6 +29,3 @@ foreach net [$block getNets] {
     incr renamed
 }
 utl::info FLW 961 "route_final.tcl: $renamed nets renamed apart from their instances"
-
-# Setup on the routed wires
-source [file join [file dirname [file normalize [info script]]] eco_flavors.tcl]
