@@ -259,32 +259,36 @@ clock tree.
 The design is not signed off. RTL freeze is declared at 359f143, and the
 lane's RTL changed after it in commits e5e4e7a and 1e07284 (clock gates on
 the feed buffer's entries, register names for the reference queue's stages
-and the copier's last word). Run R32 built the lane from that RTL: it
-passes 25 items of its sign-off run, among them size (75,594 logic cells),
-rtl, clocks (slew 27.2 ps), IR drop (0.37%), DRC and LVS, fails electrical
-(scan enable slew up to 153.9 ps against 150 ps) and is open on slack (hold
--12.4 ps at FF at the port registers, setup -43.9 ps on three scan_in paths
-from a flow constraint since reverted). The top was last built in run R31,
-on the R31 lane: it passes 27 items, among them slack (setup +2.5 ps, hold
-+4.0 ps), clocks, IR drop (0.41%), DRC and LVS, fails gatesim on a bench
-lock that commit e5462a2 corrects, and is open on levels. The idle-to-load
-power ratio passes at 7.81% (R31). The table below gives the open items by
-their names in the sign-off pending list.
+and the copier's last word). Run R33 built the lane from that RTL with a
+repair stage on the routed database: it passes 23 items of its sign-off
+run, among them slack (setup +9.5 ps, hold +2.5 ps), electrical, size
+(75,594 logic cells), rtl and IR drop (0.37%), and fails routing, DRC and
+LVS (the repair's extraction dropped the router's patches before its
+database was written, fixed in commit 65a7cb7 and not yet run) and clocks
+(one port register 66.6 ps before the mean at SS). The top was last built
+on R32's lane (run R32, top): it passes 27 items, among them slack (setup
++22.0 ps, hold +7.1 ps), clocks, IR drop (0.35%), DRC, LVS and routing,
+fails electrical (2 pins up to 162.8 ps) and is open on levels. The
+idle-to-load power ratio passes at 7.81% (R31). The table below gives the
+open items by their names in the sign-off pending list.
 
-.. table:: Open items (runs R31 and R32)
+.. table:: Open items (runs R31 to R33)
 
    ==============================  ================================================================
    Item                            State
    ==============================  ================================================================
-   ``scanner_lane:slack``          Hold -12.4 ps at FF on 44 endpoints at the port registers;
-                                   setup -43.9 ps on 3 scan_in paths (R32)
-   ``scanner_lane:electrical``     6 scan enable buffer inputs at up to 153.9 ps against 150 ps
-                                   (R32)
-   ``deflate_scanner:levels``      Follows the lane's own run (R32's fails electrical), and the
-                                   top's layout holds the R31 lane
-   ``flat_timing``                 Core skew in func mode 138.4 ps at SS and 106.4 ps at FF
-                                   against 100 ps, at the lanes' SRAM clock pins; setup and hold
-                                   pass (R31)
+   ``scanner_lane:routing``,       Minimum-area, corner spacing and via enclosure markers and 12 M2
+   ``:drc``, ``:lvs``              shapes missing from the GDS, from the repair stage's extraction
+                                   before its database was written (R33)
+   ``scanner_lane:clocks``         Port skew 66.6 ps at SS against 58.8 ps at one port register
+                                   (R33)
+   ``deflate_scanner:electrical``  2 pins up to 162.8 ps against 150 ps (R32 top, built before
+                                   the repair stage)
+   ``deflate_scanner:levels``      Follows the lane's own run (R33's fails), and the top's layout
+                                   holds the R32 lane
+   ``flat_timing``                 Core skew in func mode 134.9 ps at SS against 100 ps, at lane
+                                   7's summary take register; flat setup -23.7 ps at SS (R32 top,
+                                   fast corner not run)
    ``clock_trunk_layers``          Trunk segments below the trunk layers at both levels
    ==============================  ================================================================
 

@@ -52,6 +52,8 @@ stage does not give.
    R31  lane   359f143  GDS, signoff       +10.9 (signoff, SS)     0           -6.6   0         0    56%, 13,206 um2 cells
    R31  top    5badaf4  GDS, signoff       +2.5 (final report)     0           +4.0   0         0    79%
    R32  lane   7bd4445  GDS, signoff       -43.9 (signoff, SS)     -99.8       -12.4  0         0    55%, 12,906 um2 cells
+   R32  top    311eeac  GDS, signoff       +22.0 (signoff, SS)     0           +7.1   0         0    78%
+   R33  lane   d5da1bc  GDS, signoff       +9.5 (signoff, SS)      0           +2.5   0         30,113  55%, 12,914 um2 cells
    ===  =====  =======  =================  ======================  ==========  =====  ========  ===  ===================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -120,4 +122,15 @@ copier's last word). Its ``signoff`` run passes size (75,594 logic cells)
 and rtl, fails electrical (scan enable slew 153.9 ps against 150 ps) and
 leaves slack open (hold -12.4 ps at FF at the port registers; setup
 -43.9 ps on three scan_in paths, from a flow constraint reverted after the
-run). Its figures are the command's. The top was not rebuilt on it.
+run). Its figures are the command's. The top was built on R32's lane views
+at commit 311eeac (record R33, section on the top): its whole ``signoff``
+run fails electrical on two pins (162.8 ps) with levels open and 27 items
+passed, slack, clocks, drc, lvs and routing among them; its figures are
+the command's.
+
+R33 rebuilt the lane with the port registers' tree branch ahead of the mean
+and a repair stage on the routed database (record R33). Its ``signoff``
+run passes slack and electrical and fails routing, drc and lvs, from the
+repair's extraction, which dropped the router's patches before the
+database was written (DRC column: the command's routing markers), and
+clocks (port skew 66.6 ps at SS). Its figures are the command's.

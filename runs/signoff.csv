@@ -1,28 +1,28 @@
 name,figure,value
 deflate_scanner,bench_bytes_per_cycle,16
 deflate_scanner,bench_cycles,12289
-deflate_scanner,cell_area_um2,8784.95
+deflate_scanner,cell_area_um2,8737.28
 deflate_scanner,core_area_um2,348208
 deflate_scanner,die_area_um2,349742
-deflate_scanner,excepted_endpoints,5702
+deflate_scanner,excepted_endpoints,5700
 deflate_scanner,exceptions,12
-deflate_scanner,hold_slack_ns,0.003962
+deflate_scanner,hold_slack_ns,0.007103
 deflate_scanner,max_delays_ns,11
 deflate_scanner,period_ns,1.176
-deflate_scanner,power_mw,441.163
-deflate_scanner,setup_slack_ns,0.002513
+deflate_scanner,power_mw,422.074
+deflate_scanner,setup_slack_ns,0.021957
 deflate_scanner,synth_cells,43976
-deflate_scanner,timed_endpoints,38894
-deflate_scanner,wire_length_um,818101
-scanner_lane,cell_area_um2,12905.6
+deflate_scanner,timed_endpoints,38892
+deflate_scanner,wire_length_um,809912
+scanner_lane,cell_area_um2,12914.2
 scanner_lane,core_area_um2,32724.8
 scanner_lane,die_area_um2,33129.8
 scanner_lane,excepted_endpoints,0
 scanner_lane,exceptions,4
-scanner_lane,hold_slack_ns,-0.012404
+scanner_lane,hold_slack_ns,0.00247
 scanner_lane,period_ns,1.176
-scanner_lane,power_mw,51.2276
-scanner_lane,setup_slack_ns,-0.043907
+scanner_lane,power_mw,51.2527
+scanner_lane,setup_slack_ns,0.009492
 scanner_lane,synth_cells,83796
 scanner_lane,timed_endpoints,61260
-scanner_lane,wire_length_um,497925
+scanner_lane,wire_length_um,493170

@@ -12,25 +12,27 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 the review of the plan in `doc/design_review.rst` and the hand-off views,
 outline, clocks and open items for chip integration in `doc/integration.rst`.
 
-![Top routed (run R31): eight lanes in two rows about the spine](runs/images/top_final.png)
+![Top routed (run R32, on R32's lane): eight lanes in two rows about the spine](runs/images/top_final.png)
 
-**Status: not signed off.** Run R32 rebuilt the lane on the RTL after the
-freeze (lane RTL of commit 1e07284, flow of commit 7bd4445). Its whole
-`signoff` run ends SIGNOFF FAIL with 25 items passed: size (75,594 logic
-cells against 78,000) and rtl now pass, electrical fails (6 scan enable
-buffer inputs at up to 153.9 ps against 150 ps) and slack is open (hold
--12.4 ps at FF on 44 port register endpoints; setup -43.9 ps on three
-scan_in paths, from a flow constraint that commit 5168882 reverts). The top
-was not rebuilt on R32's lane: its figures are R31's, on the R31 lane, where
-its whole run ended SIGNOFF FAIL with 27 items passed (gatesim failed on a
-bench lock that commit e5462a2 corrects; levels open). Of the project's own
-checks, the idle-to-load power ratio passes at 7.81% (R31), flat setup and
-hold pass (R31), and the core skew across the hierarchy (138.4 ps at SS
-against 100 ps, R31) and the clock trunk layers fail. Each miss stands in
-`signoff/pending` and the records. The figures below come from the runs in
-`runs/runs.rst`, each on the commit named there.
+**Status: not signed off.** Run R33 rebuilt the lane (flow of commit
+d5da1bc) with the port registers' tree branch ahead of the registers' mean
+and a repair stage on the routed database. Its whole `signoff` run ends
+SIGNOFF FAIL: slack and electrical, R32's misses, now pass (setup and hold
+at SS, TT and FF in both modes, no transition over 150 ps), and three items
+fail: routing (8,300 corner spacing and end-of-line markers on M2 to M5),
+lvs (12 M2 shapes missing from the GDS) and clocks (one port register 66.6
+ps before the mean at SS against 58.8 ps). The routing and lvs misses come
+from the repair stage's own detailed route, which R32's flow route did not
+have. The top was built on R32's lane (run R32, top): its whole run ends
+SIGNOFF FAIL with 27 items passed, electrical failing (2 pins up to 162.8
+ps against 150 ps) and levels open; slack, clocks, drc, lvs and routing
+pass. Of the project's own checks, the idle-to-load power ratio passes at
+7.81% (R31), and the core skew across the hierarchy (134.9 ps at SS on
+R32's top and lane against 100 ps) and the clock trunk layers fail. Each
+miss stands in `signoff/pending` and the records. The figures below come
+from the runs in `runs/runs.rst`, each on the commit named there.
 
-![Lane routed (run R32): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
+![Lane routed (run R33): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
 
 ## Targets and results
 
@@ -38,34 +40,34 @@ The table gives each target with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | WNS -12.5 ps at placement | R32 (7bd4445) |
+| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | WNS -13.3 ps at placement | R33 (d5da1bc) |
 | Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | WNS -85.8 ps, TNS -88.6 ps at placement, with 45 ps more setup margin at the lanes' clock pins | R31 (5badaf4) |
-| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup -43.9 ps at SS on 3 scan_in paths (a flow constraint reverted since); hold -12.4 ps at FF on 44 port register endpoints (open) | R32 |
-| Lane clock transition and skew | the command's 60 ps at TT | worst 27.2 ps; skew 77.1 ps, port registers 51.2 ps from the mean | R32 |
-| Lane static IR drop, each rail | 0.5% | 0.373% | R32 |
-| Lane layout | no DRC, LVS, antenna violation | detailed router 0; `signoff` drc and lvs pass, antenna not applicable | R32 |
-| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 75,594 (14,929 flip-flops, 20 clock gates) | R32 |
-| Lane power at SS, workload | - | 51.2 mW (`signoff` power, lane bench's activity) | R32 |
-| Top routed, flow's final report (one SPEF) | setup and hold at least 0 | WNS 0, worst slack +2.5 ps; DRC 0 from the detailed router | R31 |
-| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +2.5 ps, hold +4.0 ps, no miss (`signoff` slack) | R31 |
-| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | `signoff` electrical and clocks pass | R31 |
-| Top static IR drop, each rail | 1.5% | 0.41% (VDD), 0.31% (VSS), fed at the plan's bumps (`signoff` ir) | R31 |
-| Top layout, `signoff` drc | no violation | pass (706 windows; no M6.W.3 at the lanes' 0.160 um clock pins) | R31 |
-| Top bench on the final netlist (`signoff` gatesim) | every run passes | 24 of 24 at e5462a2 on R31's databases; 23 of 24 in R31's whole run (the latency lock of f524619) | R31 |
-| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | setup +3.6 ps at SS, hold +0.8 ps at FF | R31 |
-| Core skew across the hierarchy (`checks-flat`) | 100 ps | func 138.4 ps at SS and 106.4 ps at FF (fails), shift 93.7 and 56.2 ps | R31 |
+| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +9.5 ps at SS, hold +2.5 ps at FF (`signoff` slack passes) | R33 |
+| Lane clock transition and port skew | the command's 60 ps at TT, 58.8 ps from the mean | worst 53.9 ps; port registers up to 66.6 ps before the mean at SS (`signoff` clocks fails) | R33 |
+| Lane static IR drop, each rail | 0.5% | 0.372% (VDD), 0.373% (VSS) | R33 |
+| Lane layout | no DRC, LVS, antenna violation | R33: `signoff` routing, drc and lvs fail (21,824 minimum areas, 8,280 corner spacings, 12 M2 shapes missing from the GDS: the repair stage's extraction dropped the router's patches; fix in 65a7cb7 not yet run); R32: drc and lvs pass; antenna not applicable | R33, R32 |
+| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 75,594 (14,929 flip-flops, 20 clock gates) | R33 |
+| Lane power at SS, workload | - | 51.3 mW (`signoff` power, lane bench's activity) | R33 |
+| Top routed, flow's final report (one SPEF) | setup and hold at least 0 | worst slack -8.6 ps on the `core_rst_n` path delay group; DRC 0 from the detailed router | R32 top |
+| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +22.0 ps, hold +7.1 ps, no miss (`signoff` slack) | R32 top |
+| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | data 162.8 ps at SS on 2 pins (`signoff` electrical fails); clock 42.1 ps (clocks passes) | R32 top |
+| Top static IR drop, each rail | 1.5% | 0.347% (VDD), 0.306% (VSS), fed at the plan's bumps (`signoff` ir) | R32 top |
+| Top layout, `signoff` drc, lvs and routing | no violation | pass | R32 top |
+| Top bench on the final netlist (`signoff` gatesim) | every run passes | 24 of 24 | R32 top |
+| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | R32 top and lane, SS only (stopped before FF): setup -23.7 ps, hold +12.3 ps; R31: setup +3.6 ps at SS, hold +0.8 ps at FF | R32 top, R31 |
+| Core skew across the hierarchy (`checks-flat`) | 100 ps | R32 top and lane at SS: func 134.9 ps, shift 121.3 ps (fails); R31: func 138.4 ps at SS and 106.4 ps at FF | R32 top, R31 |
 | Idle-to-load standard-cell power (`checks-power`) | 15% | 7.81% (14.3 mW idle, 182.6 mW workload, at SS, 100% of pins annotated) | R31 |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | R28 (`signoff` bench) |
 | Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R31 |
-| Lane outline and utilization | square, 52% | 182.016 um square; 54.7% routed (`checks-figures`) | R32 |
-| Lane data transition | 150 ps | 153.9 ps at SS on 6 scan enable buffer inputs (`signoff` electrical fails) | R32 |
-| SLVT share | 32% of cells | lane 0.50% (R32), top 1.52% (R31) (`checks-slvt`) | R32, R31 |
-| Scan chains | one clock domain, at most 2,500 flops | top: 72 chains of 577 to 1,867 flops, 128,121 in all (R31); lane: 8 of 1,866 to 1,867 (R32); shifted through the final netlists (`checks-scan`) | R32, R31 |
-| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R32), top 2 of 2 (R28) (`checks-xprop`) | R32, R28 |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 42 of 350 trunk nets with segments off those layers, up to 10.1 um (R32); top 47 of 305, and the lane taps cross the spine on M5 or M3 (R31) (`checks-trunk`, fails) | R32, R31 |
-| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 19 of 20 | R32 |
-| System bench, mutants | as above | pass; 27 of 30, 19 of 20 | R31 |
-| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R32), top 96.9% and 94.9% (R31) | R32, R31, CI |
+| Lane outline and utilization | square, 52% | 182.016 um square; 54.8% routed (`checks-figures`) | R33 |
+| Lane data transition | 150 ps | worst 137.7 ps at SS (`signoff` electrical passes) | R33 |
+| SLVT share | 32% of cells | lane 1.14% (R33), top 1.52% (R31) (`checks-slvt`) | R33, R31 |
+| Scan chains | one clock domain, at most 2,500 flops | top: 72 chains of 577 to 1,867 flops, 128,121 in all (R31); lane: 8 of 1,866 to 1,867 (R33); shifted through the final netlists (`checks-scan`) | R33, R31 |
+| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R33), top 2 of 2 (R28) (`checks-xprop`) | R33, R28 |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 43 of 347 trunk nets with segments off those layers, up to 14.0 um (R33); top 47 of 305, and the lane taps cross the spine on M5 or M3 (R31) (`checks-trunk`, fails) | R33, R31 |
+| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 19 of 20 | R33 |
+| System bench, mutants | as above | pass; 27 of 30, 19 of 20 | R32 top |
+| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R33), top 96.9% and 94.9% (R32 top) | R33, R32 top, CI |
 | Lane clock gating | same outputs as with the group gates forced on, and each group gate closed when idle | 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`, RTL of 1e07284) | R32 |
 
 ## What is closed and what is open
@@ -98,58 +100,56 @@ commit 1e07284 takes back the reference queue's stage gates of e5e4e7a
 the `lane_short_copies` case (commits 88adbd0 and 5e6ded7) for a surviving
 mutant of the copier's last word.
 
-Commits after R32's flow inputs, not yet built: 5168882 (the flow times
-scan_in setup again, for R32's setup miss). The top's flow inputs are
-unchanged since R31, but its synthesis reads the lane's views, so the top
-must be built again on the lane; a start on R32's views stopped in the
-top's `clock.tcl` with "integer value too large to represent", since one
-core group did not move with the shared delay buffers and the buffer step
-read from it was zero. Commit 311eeac takes the step from the groups that
-moved; on R32's placed top the balance then ends with the core groups at
-1154.5 to 1187.8 ps against 1167.2 ps. The top's flow on R32's lane was
-started again at that commit and had not finished at the time of writing.
+Flow changes after R32 (record R33): the port registers' tree branch ends
+60 ps ahead of the registers' mean (`flow/cts_post.tcl`), a repair stage
+on the routed database (`flow/eco.tcl`: SLVT swaps, hold buffers within the
+setup room, buffers for transition misses, then the whole lane routed again
+from its guides), and SLVT swaps on paths under 10 ps of setup in the final
+stage (`flow/eco_flavors.tcl`). R33 was built with them at d5da1bc. Commit
+65a7cb7 then writes the repair's database before its extraction, which had
+dropped the router's patches in R33; no run has judged it yet. A lane at
+65a7cb7 (from R33's detailed route) and a top on R33's views (at 60d2537,
+before the fix) were running at the time of writing.
 
 Open:
 
-- Lane (`signoff/pending`), from R32's whole run: electrical (6 inputs of
-  chain 5's scan enable buffers at up to 153.9 ps against 150 ps) and slack
-  (hold -12.4 ps at FF on 44 endpoints, the worst from the feed and summary
-  take ports to their port registers, which global route's hold repair left
-  at -9.3 ps; setup -43.9 ps on three scan_in paths, which the flow did not
-  time in R32). The port registers sit on the root clock behind the tree
-  builder's chain of delay buffers; `flow/cts_post.tcl` trims the chain to
-  one buffer before the registers' mean at SS, and at FF the branch still
-  lies after the port budgets' reference register. A hold ECO on the routed
-  database, or a trim measured at the fast corner, is not done.
-- Top, from R31's whole run (SIGNOFF FAIL, 27 passed): gatesim failed on
-  the system bench's latency lock and passes with commit e5462a2 (`signoff
-  run --only gatesim` on R31's databases); levels stays open while the
-  lane's run fails. The drc item takes 2.7 hours on four jobs.
-- Core skew across the hierarchy (`checks-flat`, R31): 138.4 ps at SS and
-  106.4 ps at FF in func mode against 100 ps, from the top's crossbar
-  response registers to the lanes' window bank SRAM clock pins, which
-  arrive about 26 ps after the lane's latest flip-flop. Shift mode passes
-  (93.7 ps). The top balances to the lane view's clock pin arcs, which do
-  not see the SRAM pins. R32's lane places each SRAM's clock buffer on the
-  way to its pin (commit f9f9363); the flat check was not run on it, since
-  the top was not rebuilt.
+- Lane (`signoff/pending`), from R33's whole run: routing, drc and lvs
+  (21,824 minimum areas, 8,280 corner spacings, 12 M2 shapes missing from
+  the GDS), from the repair stage's extraction before its database was
+  written (fix in 65a7cb7, not yet run); clocks (port register
+  `summary.state_q[2]` 66.6 ps before the mean at SS against 58.8 ps; the
+  branch's registers spread about 60 ps among themselves, and the lead
+  that put hold right at FF took this one past the limit at SS).
+- Top, from the R32 top's whole run (SIGNOFF FAIL, 27 passed): electrical
+  (2 pins up to 162.8 ps; that top had no repair stage); levels stays open
+  while the lane's run fails. The drc item took 1.9 hours on six jobs.
+- Core skew across the hierarchy (`checks-flat`): 134.9 ps at SS in func
+  mode on the R32 top and lane (stopped before FF), from the top's crossbar
+  response registers to lane 7's summary take register, a port register
+  that R32's lane clocked late; R31 read 138.4 ps to the lanes' window
+  bank SRAM clock pins. Flat setup read -23.7 ps at SS on the R32 top. R33's
+  lane moves its port registers about 50 ps earlier; no flat run has used
+  it yet.
 - Mutants that hold a lane gate open (`back_hold`, the front group's
   busy term, the reset term of the back gate's enable, and in the system
   draw the front gate's busy term) survive the sign-off benches, since
   gating is invisible at the ports and those benches may not observe the
   gated clocks. The idle monitor in `make checks-gating` fails on each of
   them (`make checks-selftest-idle`).
-- Clock trunk layers: 42 of 350 lane trunk nets have segments below M5
-  and M6, up to 10.1 um (R32), 47 of 305 top trunk nets below M6 and M7,
+- Clock trunk layers: 43 of 347 lane trunk nets have segments below M5
+  and M6, up to 14.0 um (R33), 47 of 305 top trunk nets below M6 and M7,
   and the top's four lane taps cross the spine on M5 or M3 for 25 to 27 um
   (R31).
 - The top's trunk nets shorter than 5 um keep the default routing rule
   (`flow/deflate_scanner/route_global.tcl`): with double spacing on those
   hops between abutting clock cells, R29's global route spent 38 minutes in
   overflow rounds.
-- A repair round on the routed database: a script was tried once on R25's
-  lane and repaired setup and slew, but it routes every net again (63
-  minutes) and does not touch clock nets, so it is not in the flow.
+- The repair stage routes the whole lane again after its edits (38
+  minutes, 18 GB), since a route of only the changed nets reached over a
+  million violations in this flow; it does not touch clock nets, and it
+  keeps a copy of the final stage's SLVT swap loop.
+- The top's R32 build predates the repair stage; the top on R33's views is
+  the first to run it.
 - `make signoff` ran from a clean clone in R31; the lane's flow was
   resumed from its global route database of an earlier start, and the clone
   was brought forward between steps (R31 record).
@@ -198,8 +198,9 @@ the lane flow with scan through global and detailed placement with its gates
 and the floorplan check (and its bad case), the lane's abstract, the top's
 synthesis and `signoff run --early` at both levels. The self-tests and the
 gating check run four at a time. A run from a clean clone with an empty HOME
-took 23 minutes on 901a1e6, beside other runs on the same machine, over the
-20 minutes aimed at, mostly in the two mutant draws.
+took 31 minutes on 60d2537, beside two sign-off runs and a flow run on the
+same machine (23 minutes on 901a1e6), over the 20 minutes aimed at, mostly
+in the two mutant draws.
 
 Other targets:
 
