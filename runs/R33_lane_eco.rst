@@ -183,6 +183,15 @@ routing, gatesim (24 of 24), bench, coverage (96.9%, 94.9%) and mutants
 150.2 ps at SS; this top had no repair stage. Levels stays open on R32's
 lane run.
 
+The project's checks on this top: SLVT 1.68% (pass), floorplan figures
+(pass), four-state simulation (2 of 2 control outputs known, pass), clock
+trunk layers (fail: 41 of 280 trunk nets off M6 and M7, up to 27.3 um
+where the lane taps cross the spine). The scan shift simulation did not
+complete: the C++ compiler stopped with a bus error while building the
+lanes' model beside three other runs (``internal compiler error: Bus error
+signal terminated program cc1plus``), and it was not run again. The
+idle-to-load power ratio was not measured on this top.
+
 A flat timing run of this top with R32's lane (``make checks-flat``) read,
 before it was stopped to leave its memory to the lane's repair stage: func mode at SS, setup -23.7 ps, hold
 +12.3 ps, core skew 134.9 ps from the crossbar's response registers to

@@ -58,13 +58,13 @@ The table gives each target with the run that measured it.
 | Core skew across the hierarchy (`checks-flat`) | 100 ps | R32 top and lane at SS: func 134.9 ps, shift 121.3 ps (fails); R31: func 138.4 ps at SS and 106.4 ps at FF | R32 top, R31 |
 | Idle-to-load standard-cell power (`checks-power`) | 15% | 7.81% (14.3 mW idle, 182.6 mW workload, at SS, 100% of pins annotated) | R31 |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | R28 (`signoff` bench) |
-| Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R31 |
+| Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R32 top |
 | Lane outline and utilization | square, 52% | 182.016 um square; 54.8% routed (`checks-figures`) | R33 |
 | Lane data transition | 150 ps | worst 137.7 ps at SS (`signoff` electrical passes) | R33 |
-| SLVT share | 32% of cells | lane 1.14% (R33), top 1.52% (R31) (`checks-slvt`) | R33, R31 |
+| SLVT share | 32% of cells | lane 1.14% (R33), top 1.68% (R32 top) (`checks-slvt`) | R33, R32 top |
 | Scan chains | one clock domain, at most 2,500 flops | top: 72 chains of 577 to 1,867 flops, 128,121 in all (R31); lane: 8 of 1,866 to 1,867 (R33); shifted through the final netlists (`checks-scan`) | R33, R31 |
-| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R33), top 2 of 2 (R28) (`checks-xprop`) | R33, R28 |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 43 of 347 trunk nets with segments off those layers, up to 14.0 um (R33); top 47 of 305, and the lane taps cross the spine on M5 or M3 (R31) (`checks-trunk`, fails) | R33, R31 |
+| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R33), top 2 of 2 (R32 top) (`checks-xprop`) | R33, R32 top |
+| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 43 of 347 trunk nets with segments off those layers, up to 14.0 um (R33); top 41 of 280, up to 27.3 um, the lane taps across the spine among them (R32 top) (`checks-trunk`, fails) | R33, R32 top |
 | Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 19 of 20 | R33 |
 | System bench, mutants | as above | pass; 27 of 30, 19 of 20 | R32 top |
 | Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R33), top 96.9% and 94.9% (R32 top) | R33, R32 top, CI |
@@ -137,9 +137,8 @@ Open:
   gated clocks. The idle monitor in `make checks-gating` fails on each of
   them (`make checks-selftest-idle`).
 - Clock trunk layers: 43 of 347 lane trunk nets have segments below M5
-  and M6, up to 14.0 um (R33), 47 of 305 top trunk nets below M6 and M7,
-  and the top's four lane taps cross the spine on M5 or M3 for 25 to 27 um
-  (R31).
+  and M6, up to 14.0 um (R33), and 41 of 280 top trunk nets below M6 and
+  M7, up to 27.3 um where the top's lane taps cross the spine (R32 top).
 - The top's trunk nets shorter than 5 um keep the default routing rule
   (`flow/deflate_scanner/route_global.tcl`): with double spacing on those
   hops between abutting clock cells, R29's global route spent 38 minutes in
