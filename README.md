@@ -103,7 +103,7 @@ mutant of the copier's last word.
 Flow changes after R32 (record R33): the port registers' tree branch ends
 60 ps ahead of the registers' mean (`flow/cts_post.tcl`), a repair stage
 on the routed database (`flow/eco.tcl`: SLVT swaps, hold buffers within the
-setup room, buffers for transition misses, then the whole lane routed again
+setup room, buffers for transition misses, then every net routed again
 from its guides), and SLVT swaps on paths under 10 ps of setup in the final
 stage (`flow/eco_flavors.tcl`). R33 was built with them at d5da1bc. Commit
 65a7cb7 then writes the repair's database before its extraction, which had
