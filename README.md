@@ -197,9 +197,9 @@ the lane flow with scan through global and detailed placement with its gates
 and the floorplan check (and its bad case), the lane's abstract, the top's
 synthesis and `signoff run --early` at both levels. The self-tests and the
 gating check run four at a time. A run from a clean clone with an empty HOME
-took 31 minutes on 60d2537, beside two sign-off runs and a flow run on the
-same machine (23 minutes on 901a1e6), over the 20 minutes aimed at, mostly
-in the two mutant draws.
+took 28 minutes on a1ff4f9, beside two flow runs on the same machine (23
+minutes on 901a1e6), over the 20 minutes aimed at, mostly in the two
+mutant draws.
 
 Other targets:
 
