@@ -78,3 +78,9 @@ corner = "SS"
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min    = 16.0
+
+# Outline at RTL freeze: the 2:1 top around eight 182.016 um lanes,
+# 12 um channels, the spine and the west interface column, 836.352 x 418.176 um
+[[goal]]
+figure = "die_area_um2"
+max    = 349750

@@ -30,3 +30,8 @@ corner = "SS"
 macro_mw.fakeram_256x64  = 1.2
 macro_mw.fakeram7_256x32 = 0.8
 macro_mw.fakeram7_64x28  = 0.4
+
+# Outline at RTL freeze: a square lane at 52% utilization, 182.016 um a side
+[[goal]]
+figure = "die_area_um2"
+max    = 33130
