@@ -143,20 +143,91 @@ foreach entry $::macro_clock_pins {
 }
 
 # ============================================================================
+# Registers on upper tree nets
+# ============================================================================
+# The tree builder hangs a few registers on a net that also feeds further
+# buffers, a level above their neighbours' leaves. summary.state_q[2] so
+# sat on a level-one net of the port register branch, 66.6 ps before the
+# registers' mean at SS (run R33, port skew). Each such register moves to
+# the nearest leaf net below that net.
+proc loaded_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![regexp $::tree_buffers [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+            lappend found $output
+        }
+    }
+    return $found
+}
+
+set moved 0
+foreach root $roots {
+    foreach net [lsort -unique [clock_tree_nets $root $::tree_cells]] {
+        set below [loaded_buffers $net]
+        if {[llength $below] < 2} {
+            continue
+        }
+        set registers {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm getIoType] eq "INPUT" && ![$master isBlock] && ![regexp $::tree_cells [$master getName]]} {
+                lappend registers $iterm
+            }
+        }
+        if {![llength $registers]} {
+            continue
+        }
+        set leaves {}
+        foreach child $below {
+            foreach leaf [clock_tree_nets $child $::tree_buffers] {
+                if {[is_clock_leaf $leaf] && [net_driver $leaf] ne ""} {
+                    lappend leaves $leaf
+                }
+            }
+        }
+        foreach iterm $registers {
+            lassign [$iterm getAvgXY] valid x y
+            set nearest ""
+            set best 1e30
+            foreach leaf $leaves {
+                lassign [driver_location $leaf] driver_x driver_y
+                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest $leaf
+                }
+            }
+            if {$nearest eq ""} {
+                continue
+            }
+            $iterm connect $nearest
+            incr moved
+            puts [format "cts_post.tcl: %s/%s from %s to leaf %s, driver %.1f um away" \
+                [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$nearest getName] \
+                [expr {$best / double($dbu)}]]
+        }
+    }
+}
+puts "cts_post.tcl: $moved registers moved from upper tree nets to leaves"
+
+# ============================================================================
 # Root register branch
 # ============================================================================
 # In the lane, the tree builder balances the root's own registers (the port
 # registers) against the gated groups with a chain of delay buffers, and
 # overshoots: 15 buffers put them 85 ps after the registers' mean arrival at
-# FF, from which the port budgets count, and their inputs then missed hold
-# by 97 ps with no room left to repair (run R32's first tree). Buffers come
-# off the chain's end until the branch's mean lies a lead before the mean
-# over all registers. The lead covers what routing adds to the branch's long
-# nets along the south edge: R32's tree left the branch 12.9 ps before the
-# mean in this estimate, and sign-off found its registers up to 51 ps after
-# the routed mean at SS and 47 ps at FF, where the port inputs then missed
-# hold by 12.4 ps behind hold buffers that had taken their setup slack.
-set root_register_lead 60.0
+# FF, from which the port budgets count (run R32's first tree). Buffers come
+# off the chain's end until the branch's mean meets the mean over all
+# registers. This estimate misses the routed branch by 20 to 60 ps (runs
+# R32 and R33), so the repair stage on the routed database sets the chain
+# again from the extracted wires (eco.tcl). Within the branch, R33's routed
+# leaves spread over 27 ps at SS.
+set root_register_lead 0.0
 
 proc register_clock_pins {net} {
     set found {}

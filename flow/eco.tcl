@@ -6,6 +6,7 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [file normalize [info script]]] wire_census.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -68,45 +69,115 @@ source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 
 # ============================================================================
+# Port register branch
+# ============================================================================
+# The lane's port registers hang on the root buffer's delay chain
+# (clock.tcl, cts_post.tcl), whose length the tree step set from placement
+# estimates, 20 to 60 ps off the routed branch (runs R32 and R33). Here the
+# chain's end buffers come off, or new ones go on, until the branch's mean
+# arrival at the slow corner lies within half a buffer of the mean over all
+# registers, from which sign-off counts the port skew.
+proc chain_next {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^(delaybuf_|eco_delay_)} [$inst getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+proc branch_clock_pins {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend found {*}[branch_clock_pins $output]
+            }
+        } elseif {![regexp {^(INV|ICG)} $master]} {
+            lappend found [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
+set chain_root [$block findNet core_clk_root]
+set chain {}
+if {$chain_root ne "NULL"} {
+    set net $chain_root
+    while {[set next [chain_next $net]] ne ""} {
+        lappend chain $next
+        set net [[$next findITerm Y] getNet]
+    }
+}
+if {[llength $chain] > 1} {
+    set branch_end  $net
+    set branch_pins [branch_clock_pins $branch_end]
+    set all_pins    [all_registers -clock_pins]
+    set step [expr {[get_property [sta::find_pin "[[lindex $chain end] getName]/Y"] arrival_max_rise] -
+                    [get_property [sta::find_pin "[[lindex $chain end-1] getName]/Y"] arrival_max_rise]}]
+    set excess [expr {[mean_arrival $branch_pins] - [mean_arrival $all_pins]}]
+    set change [expr {$step > 0 ? int(round($excess / $step)) : 0}]
+    set change [expr {min($change, [llength $chain] - 1)}]
+    set ::branch_change $change
+    puts [format "eco.tcl: port register branch %.1f ps from the mean of %d registers (latest corner), %d pins, chain of %d buffers of %.1f ps" \
+        $excess [llength $all_pins] [llength $branch_pins] [llength $chain] $step]
+    set master [[lindex $chain end] getMaster]
+    for {set index 0} {$index < -$change} {incr index} {
+        set last   [lindex $chain end]
+        set buffer [odb::dbInst_create $block $master eco_delay_$index]
+        set output [odb::dbNet_create $block eco_delay_net_$index]
+        $output setSigType CLOCK
+        foreach iterm [$branch_end getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                $iterm connect $output
+            }
+        }
+        [$buffer findITerm A] connect $branch_end
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[$last getLocation]
+        $buffer setPlacementStatus PLACED
+        lappend chain $buffer
+        set branch_end $output
+    }
+    for {set index 0} {$index < $change} {incr index} {
+        set last  [lindex $chain end]
+        set input [[$last findITerm A] getNet]
+        foreach iterm [$branch_end getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $branch_end
+        set chain [lrange $chain 0 end-1]
+        set branch_end $input
+    }
+    puts [format "eco.tcl: port register branch %+d buffers, now %.1f ps from the mean" [expr {-$change}] \
+        [expr {[mean_arrival $branch_pins] - [mean_arrival $all_pins]}]]
+}
+
+# ============================================================================
 # Setup
 # ============================================================================
 # Cells on paths under the setup target at the slow corner take the SLVT
-# flavor of their master. The footprint and pins stay, so no wire changes.
-# Hold buffers keep theirs.
-set flavor_swaps 0
-for {set round 0} {$round < 20} {incr round} {
-    set cells [dict create]
-    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-                      -slack_max $setup_target] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} {
-                continue
-            }
-            set inst [get_cells -quiet -of_objects $pin]
-            if {$inst ne "" && ![string match hold* [get_full_name $inst]]} {
-                dict set cells [get_full_name $inst] $inst
-            }
-        }
-    }
-    set swapped 0
-    foreach inst [dict values $cells] {
-        set master [get_property [get_lib_cells -of_objects $inst] name]
-        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
-            continue
-        }
-        set faster [get_lib_cells -quiet */${stem}SL]
-        if {$faster eq ""} {
-            continue
-        }
-        replace_cell $inst [lindex $faster 0]
-        incr swapped
-    }
-    incr flavor_swaps $swapped
-    if {$swapped == 0} {
-        break
-    }
-}
+# flavor of their master, which keeps every wire
+source [file join [file dirname [file normalize [info script]]] slvt_swaps.tcl]
+set flavor_swaps [slvt_swaps $setup_target 0]
 puts "eco.tcl: $flavor_swaps cells on paths under $setup_target ps of setup take the SLVT flavor"
 
 # ============================================================================
@@ -230,7 +301,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-if {[llength $changed] == 0} {
+if {[llength $changed] == 0 && (![info exists ::branch_change] || $::branch_change == 0)} {
     puts "eco.tcl: nothing to repair"
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
     file copy -force $first_spef $spef
@@ -315,6 +386,7 @@ if {![design_is_routed]} {
     error "eco.tcl: the design has unrouted nets"
 }
 
+set routed [wire_census]
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
@@ -327,6 +399,7 @@ global_connect
 # and a database written after it missed 20,134 M2 minimum areas in
 # sign-off (run R33). The database is written first, and the final stage
 # times with this SPEF instead of extracting again.
+wire_census_guard $routed "5_route.odb"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 eco_extract $spef
 eco_read_timing $spef

@@ -28,41 +28,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Swaps
-set flavor_swaps 0
-for {set round 0} {$round < 20} {incr round} {
-    set cells [dict create]
-    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-                      -slack_max $flavor_target] {
-        set points [get_property $path points]
-        foreach point $points {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" && $point ne [lindex $points end]} {
-                continue
-            }
-            set inst [get_cells -quiet -of_objects $pin]
-            if {$inst ne "" && ![string match *hold* [get_full_name $inst]]} {
-                dict set cells [get_full_name $inst] $inst
-            }
-        }
-    }
-    set swapped 0
-    foreach inst [dict values $cells] {
-        set master [get_property [get_lib_cells -of_objects $inst] name]
-        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
-            continue
-        }
-        set faster [get_lib_cells -quiet */${stem}SL]
-        if {$faster eq ""} {
-            continue
-        }
-        replace_cell $inst [lindex $faster 0]
-        incr swapped
-    }
-    incr flavor_swaps $swapped
-    if {$swapped == 0} {
-        break
-    }
-}
+source [file join [file dirname [file normalize [info script]]] slvt_swaps.tcl]
+set flavor_swaps [slvt_swaps $flavor_target 1]
 puts "eco_flavors.tcl: $flavor_swaps cells on paths under $flavor_target ps of setup take the SLVT flavor"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

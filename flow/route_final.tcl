@@ -6,6 +6,10 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Wires as routed, against the database that the flow writes after this
+source [file join [file dirname [file normalize [info script]]] wire_census.tcl]
+set ::final_routed [wire_census]
+
 # Setup on the routed wires, before the renames below, since the repair
 # stage's SPEF names the nets as they stand
 source [file join [file dirname [file normalize [info script]]] eco_flavors.tcl]
@@ -29,3 +33,5 @@ foreach net [$block getNets] {
     incr renamed
 }
 utl::info FLW 961 "route_final.tcl: $renamed nets renamed apart from their instances"
+
+wire_census_guard $::final_routed "6_final.odb"
