@@ -232,6 +232,8 @@ signoff-early-top:
 # out.
 # Each command and check leaves its exit status under SIGNOFF_STATUS, so
 # that one failure does not stop the others, and the summary fails on any.
+# The release of both levels comes last, so the run's name (RUN_NAME) is
+# asked for before the flow starts.
 # The sign-off configurations name files under build/, so this target
 # serves the default BUILD only.
 SIGNOFF_STATUS  = $(BUILD)/signoff-status
@@ -243,9 +245,11 @@ CHECKS_$(TOP)   = checks-power-final-$(TOP) checks-flat-$(TOP) \
 .PHONY: signoff signoff-flow-$(LANE) signoff-flow-$(TOP) $(SIGNOFF_PARTS)
 signoff:
 	@[ "$(BUILD)" = build ] || { echo "make signoff: the sign-off configurations read build/, not $(BUILD)"; exit 1; }
+	$(RELEASE_NAME_CHECK)
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory -j 4 $(SIGNOFF_PARTS)
+	$(MAKE) --no-print-directory release; echo $$? > $(SIGNOFF_STATUS)/release
 	@status=0; \
 	for file in $(SIGNOFF_STATUS)/*; do \
 	    printf '%-44s %s\n' "$$(basename $$file)" "$$( [ "$$(cat $$file)" = 0 ] && echo pass || echo "FAIL (exit $$(cat $$file))")"; \
@@ -279,6 +283,25 @@ signoff-checks-$(1): signoff-flow-$(1)
 	done
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_checks,$(level))))
+
+# ============================================================================
+# Release
+# ============================================================================
+# The hand-off files of both levels, from the final databases and the
+# sign-off runs on them, with a manifest of sizes, hashes, run and commit.
+# The release fails when a file that a level's sign-off run read has changed
+# since. release-views then copies the lane's abstract into views/ for
+# commit.
+RELEASE_DIR        = $(BUILD)/release
+RELEASE_NAME_CHECK = @[ "$(origin RUN_NAME)" = "command line" ] || { echo "make $@: name the run on the command line, as RUN_NAME=R40"; exit 1; }
+
+.PHONY: release release-views
+release:
+	$(RELEASE_NAME_CHECK)
+	python3 scripts/release.py collect --build $(BUILD) --out $(RELEASE_DIR) --run '$(RUN_NAME)'
+
+release-views:
+	python3 scripts/release.py views --release $(RELEASE_DIR) --views views
 
 checks-xprop-final-%:
 	$(MAKE) --no-print-directory checks-xprop-$* XPROP_NETLIST="$(SCAN_NETLISTS_$*)"
@@ -318,6 +341,18 @@ check-settings:
 .PHONY: bumps
 bumps:
 	python3 flow/bumps.py signoff/$(TOP).bumps.toml
+
+# Pin and placement tables of doc/integration.rst, from the lane's LEF and
+# the top's final database, each with the run that wrote it
+PIN_LANE_LEF ?= $(BUILD)/$(LANE)/views/$(LANE).lef
+PIN_TOP_ODB  ?= $(BUILD)/$(TOP)/6_final.odb
+PIN_LANE_RUN ?= $(RUN_NAME)
+PIN_TOP_RUN  ?= $(RUN_NAME)
+.PHONY: pin-tables
+pin-tables:
+	@[ -n "$(PIN_LANE_RUN)" ] && [ -n "$(PIN_TOP_RUN)" ] || { echo "make pin-tables: name the runs, as RUN_NAME=R40"; exit 1; }
+	python3 flow/pin_tables.py --lane-lef $(PIN_LANE_LEF) --top-odb $(PIN_TOP_ODB) \
+	    --lane-run '$(PIN_LANE_RUN)' --top-run '$(PIN_TOP_RUN)'
 
 # Layout picture of a level's routed GDS for runs/images
 .PHONY: picture-final-%

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. integration.rst  Hand-off views, outline, clocks and status
+.. integration.rst  Datasheet for placing the scanner in a chip
 .. ----------------------------------------------------------------------------
 
 =================================
@@ -8,59 +8,135 @@ Deflate Scanner Integration Notes
 
 The Deflate scanner is placed in the chip as one hard block, the top
 ``deflate_scanner``, which contains eight placed copies of the hardened lane
-``scanner_lane``. The ports and their protocols are given in the Deflate
-Scanner Interface Specification, section 2, and the sizes, clocks and power
-plan in the Deflate Scanner Design Specification.
+``scanner_lane``. Both levels are built on ASAP7 with one supply pair (VDD
+and VSS), a core clock of 850 MHz and a fabric clock of 1.0 GHz, and are
+timed with the long-life derates of section 8. The ports and their protocols
+are given in the Deflate Scanner Interface Specification, section 2, and the
+sizes, clocks and power plan in the Deflate Scanner Design Specification.
+
+Every figure below names the run that measured it. The runs are listed,
+each with its commit, in the table of Deflate Runs. A value that no run has
+measured is written as not yet measured.
 
 1 Hand-off Views
 ================
 
-Every view is built by ``make`` under ``build/LEVEL/``, where LEVEL is
-``deflate_scanner`` or ``scanner_lane`` (``BUILD=DIR`` moves the folder). The
-table below gives each view with the target that builds it. Views marked as
-estimates carry SRAM timing from the typical-only SRAM models (section 5).
+1.1 Release
+-----------
 
-.. table:: Hand-off views of each level
+The hand-off files of both levels are collected by ``make release
+RUN_NAME=NAME`` from the final databases under ``build/`` and from the
+sign-off runs on them, into ``build/release/``. ``make signoff`` ends with
+the same step, so it also needs ``RUN_NAME`` on its command line. The table
+below gives the contents of a release.
 
-   ===================  =====================================  ====================  ========
-   View                 File under ``build/LEVEL/``            Target                Estimate
-   ===================  =====================================  ====================  ========
-   Layout (GDS)         ``6_final.gds``                        ``LEVEL-final``       no
-   Abstract (LEF)       ``views/LEVEL.lef``                    ``LEVEL-views``       no
-   Liberty SS, TT, FF   ``views/LEVEL_SS.lib``, ``_TT``,       ``LEVEL-views``       yes
-                        ``_FF``
-   Netlist              ``views/LEVEL.v``                      ``LEVEL-views``       no
-   Parasitics (SPEF)    ``views/LEVEL.spef``                   ``LEVEL-views``       no
-   Scan chain list      ``scan_chains.txt``                    ``LEVEL-place``       no
-   ===================  =====================================  ====================  ========
+.. table:: Contents of ``build/release/``
 
-The top's GDS holds the lane's layout, with the lane's via cells renamed so
-that they cannot merge with the top's. The chain list gives each chain's scan
-ports, flip-flop count and inversion count, and the top's list holds the
-lanes' chains under the top ports that reach them.
+   =======================================  =================================  ===============================
+   Content                                  File                               Source
+   =======================================  =================================  ===============================
+   Layout of the lane                       ``gds/scanner_lane.gds``           ``scanner_lane/6_final.gds``
+   Layout of the top, lanes merged in       ``gds/deflate_scanner.gds``        ``deflate_scanner/6_final.gds``
+   Lane abstract                            ``abstract/scanner_lane.lef``      ``scanner_lane/views/``
+   Lane timing views at SS, TT and FF       ``abstract/scanner_lane_SS.lib``,  ``scanner_lane/views/``
+                                            ``_TT.lib``, ``_FF.lib``
+   Netlist without physical-only cells      ``netlist/LEVEL.v``                ``LEVEL/6_final.v``
+   Netlist of every cell, with supply pins  ``netlist/LEVEL.physical.v``       ``LEVEL/6_final.odb``
+   Constraints as committed                 ``sdc/LEVEL.sdc``,                 ``constraints/``
+                                            ``sdc/long_life.tcl``
+   Constraints as sign-off read them        ``sdc/LEVEL.MODE.CORNER.sdc``      ``signoff/LEVEL/timing/``
+   Parasitics                               ``spef/LEVEL.spef``                ``LEVEL/6_final.spef``
+   Scan chain list                          ``scan/LEVEL.chains.txt``          ``LEVEL/scan_chains.txt``
+   Manifest                                 ``MANIFEST.txt``                   written by the release
+   =======================================  =================================  ===============================
 
-The constraints are not built. They are ``constraints/deflate_scanner.sdc``
-and ``constraints/scanner_lane.sdc``, each reading
-``constraints/long_life.tcl``. The ``6_final.sdc`` of the final stage is in
-the flow's own mode (section 3) and must not be used for sign-off.
+The flow writes ``6_final.v`` without the physical-only cells (fill, decap
+and tap cells), so that file serves as the logical netlist. The netlist
+with every cell is written from the final database by ``write_verilog
+-include_pwr_gnd``, and the release checks each master's instance count in
+both netlists against the database.
 
-The target ``scanner_lane-abstract`` writes the same LEF and Liberty names
-from the placed lane with an ideal clock pin, so lane views for integration
-must come from ``scanner_lane-views``, run after any abstract build.
+The committed constraints take their mode (``func`` or ``shift``) from
+``SIGNOFF_MODE``, read ``long_life.tcl`` from ``CONSTRAINTS_DIR`` and source
+the sign-off command's ``sdc.tcl`` for the arrival reference of section 5.1.
+The files ``sdc/LEVEL.MODE.CORNER.sdc`` are the constraints as sign-off read
+them in each mode and at each corner. They need no other file, and their
+port delays name the register clock pin nearest that corner's mean arrival.
+The ``6_final.sdc`` of the final stage is in the flow's own mode (section
+3.4) and is not released.
+
+The flow extracts the parasitics once, with the kit's single set of
+extraction rules. Sign-off extracts each corner again with the same rules.
+The release compares the files and keeps one SPEF for every corner at which
+they agree but for the date line, which it states in the manifest. On the R33
+lane and the R32 top the three corners agreed with the flow's file.
+
+The manifest gives each file with its size, SHA-256, the run's name and the
+commit (``git rev-parse HEAD``). Its header gives the tracked files changed
+since that commit and each level's sign-off verdict, with whether the run
+used ``--release``. The release fails, and leaves no folder, when a file that
+a level's sign-off run read (netlists, layouts, lane views, constraints,
+RTL, benches) has changed since that run, or when the lane's timing views
+have clock tree path arcs of zero, which marks a view of the placed lane.
+
+``make release-views`` copies the lane's LEF and its three Liberty views
+from a release into the repository's ``views/`` folder, with a manifest of
+those four files, so that they can be committed and compared with a later
+build. No release has been made yet.
+
+1.2 Top Views
+-------------
+
+The release holds no abstract of the top. ``make deflate_scanner-views``
+writes the top's LEF, Liberty at SS, TT and FF, netlist and SPEF in the same
+way as the lane's, but no recorded run has written them.
 
 2 Outline, Pins and Layers
 ==========================
 
-The top is a 2:1 rectangle of 836.352 x 418.176 um. The lanes, each
-182.016 um square, stand in two rows of four flush with the north and south
-die edges (north row R0, south row MX), with the 54.144 um spine between the
-rows. The 60.672 um west column holds the fabric pins, both FIFOs and the
-packet decoder (Design Specification, section 6.2).
+2.1 Outline
+-----------
 
-Every top pin is on the west edge, on M4 and at least 0.192 um apart, in the
-three bands that the table below gives. Within a band the pin placer sets the
-positions, and the bits of ``stream_data`` and of ``result_data`` are each
-kept together in order.
+The top is a 2:1 rectangle of 836.352 x 418.176 um. The lanes, each 182.016
+um square, stand in two rows of four flush with the north and south die
+edges, the north row in R0 and the south row in MX, so that every lane's pins
+face the 54.144 um spine between the rows. The 60.672 um west column holds
+the fabric pins, both FIFOs and the packet decoder, and the channels between
+lanes are 11.904 um wide (Design Specification, section 6.2).
+
+The pin and placement tables of this section are generated by
+``flow/pin_tables.py`` (``make pin-tables``) from the lane's LEF and the
+top's final database. Coordinates are in um from the lower-left corner of
+each level's outline, and a pin's position is the centre of its shape along
+its edge. The table below gives the lanes' placement.
+
+.. begin generated: lane-placement
+.. Generated by flow/pin_tables.py from the top database of run R32 top; not edited by hand.
+
+.. table:: Lane placement in the top (run R32 top)
+
+   ================  ===========  ================  ================
+   Instance          Orientation  Lower left (um)   Upper right (um)
+   ================  ===========  ================  ================
+   lanes[0].scanner  R0           60.672, 236.160   242.688, 418.176
+   lanes[1].scanner  R0           254.592, 236.160  436.608, 418.176
+   lanes[2].scanner  R0           448.512, 236.160  630.528, 418.176
+   lanes[3].scanner  R0           642.432, 236.160  824.448, 418.176
+   lanes[4].scanner  MX           642.432, 0.000    824.448, 182.016
+   lanes[5].scanner  MX           448.512, 0.000    630.528, 182.016
+   lanes[6].scanner  MX           254.592, 0.000    436.608, 182.016
+   lanes[7].scanner  MX           60.672, 0.000     242.688, 182.016
+   ================  ===========  ================  ================
+
+.. end generated: lane-placement
+
+2.2 Top Pins
+------------
+
+Every top signal pin is on the west edge, on M4, in the three bands that the
+table below gives. Within a band the pin placer sets the positions, and the
+bits of ``stream_data`` and of ``result_data`` are each kept together in
+order.
 
 .. table:: Pin bands on the west edge
 
@@ -73,12 +149,216 @@ kept together in order.
    South   0 to 139.392 um         ``scan_out[71:0]``
    ======  ======================  ==============================================================
 
-The top routes signals on M2 to M7 (clock nets from M4), and M8 and M9 carry
-only the power mesh. The lanes route on M1 to M6 and block those layers to
-the top. The block has no feed-through, and its LEF is written with every
-occupied layer blocked over the whole outline, so the abstract offers no
-track over the block for chip wiring. The table below gives the use of each
-layer.
+The table below gives the top's signal pins. Neighbouring pins stand 0.096
+um apart in run R32 top, although the pin placer was asked for at least 0.192
+um.
+
+.. begin generated: top-pins
+.. Generated by flow/pin_tables.py from the top database of run R32 top; not edited by hand.
+
+.. table:: Top signal pins (run R32 top)
+
+   ======================  =========  =====  ====  ====  =============  ==================================================
+   Port                    Direction  Layer  Edge  Pins  Size (um)      Centre (um)
+   ======================  =========  =====  ====  ====  =============  ==================================================
+   ``core_clk``            input      M4     west  1     0.084 x 0.024  y 236.172
+   ``core_rst_n``          input      M4     west  1     0.084 x 0.024  y 281.004
+   ``fabric_clk``          input      M4     west  1     0.084 x 0.024  y 208.812
+   ``fabric_rst_n``        input      M4     west  1     0.084 x 0.024  y 208.716
+   ``result_data[63:0]``   output     M4     west  64    0.084 x 0.024  bits 0 to 63 at y 195.852 to 201.900, pitch 0.096
+   ``result_ready``        input      M4     west  1     0.084 x 0.024  y 208.620
+   ``result_valid``        output     M4     west  1     0.084 x 0.024  y 208.524
+   ``scan_en``             input      M4     west  1     0.084 x 0.024  y 282.156
+   ``scan_in[71:0]``       input      M4     west  72    0.084 x 0.024  y 278.796 to 417.324, bit by bit below
+   ``scan_out[71:0]``      output     M4     west  72    0.084 x 0.024  y 132.492 to 139.308, bit by bit below
+   ``stream_data[127:0]``  input      M4     west  128   0.084 x 0.024  bits 0 to 127 at y 208.908 to 221.100, pitch 0.096
+   ``stream_ready``        output     M4     west  1     0.084 x 0.024  y 208.428
+   ``stream_valid``        input      M4     west  1     0.084 x 0.024  y 208.332
+   ``test_mode``           input      M4     west  1     0.084 x 0.024  y 285.036
+   ======================  =========  =====  ====  ====  =============  ==================================================
+
+.. end generated: top-pins
+
+The scan pins are placed out of bit order, so the table below gives each
+bit.
+
+.. begin generated: top-scan-pins
+.. Generated by flow/pin_tables.py from the top database of run R32 top; not edited by hand.
+
+.. table:: Top scan pins on the west edge (run R32 top)
+
+   ===  ==================  ===================
+   Bit  ``scan_in`` y (um)  ``scan_out`` y (um)
+   ===  ==================  ===================
+   0    280.908             132.492
+   1    280.716             135.564
+   2    281.292             139.212
+   3    279.564             137.772
+   4    283.116             134.508
+   5    284.172             134.220
+   6    284.652             138.732
+   7    284.748             136.044
+   8    284.844             138.348
+   9    284.940             132.588
+   10   282.060             132.972
+   11   281.100             135.084
+   12   279.180             136.716
+   13   280.524             133.740
+   14   279.084             135.756
+   15   279.660             137.100
+   16   280.812             139.020
+   17   280.044             133.644
+   18   281.580             136.428
+   19   279.948             137.868
+   20   281.388             133.548
+   21   280.620             137.964
+   22   281.676             135.468
+   23   279.852             138.252
+   24   282.636             133.356
+   25   281.772             133.452
+   26   279.372             136.140
+   27   282.732             138.444
+   28   280.428             135.276
+   29   281.868             132.876
+   30   282.252             135.180
+   31   280.140             136.524
+   32   278.988             138.156
+   33   282.540             133.260
+   34   282.444             138.060
+   35   281.964             138.540
+   36   282.828             134.988
+   37   281.484             136.332
+   38   279.276             136.908
+   39   282.924             134.892
+   40   279.756             133.164
+   41   280.332             134.796
+   42   278.892             132.780
+   43   280.236             137.580
+   44   278.796             134.700
+   45   281.196             137.484
+   46   279.468             139.116
+   47   282.348             134.604
+   48   285.132             135.948
+   49   283.020             137.292
+   50   283.212             137.196
+   51   283.308             136.812
+   52   283.404             134.412
+   53   283.500             136.620
+   54   283.596             137.004
+   55   283.692             138.924
+   56   283.788             134.316
+   57   283.884             135.660
+   58   283.980             133.932
+   59   284.076             139.308
+   60   284.268             133.068
+   61   284.364             133.836
+   62   284.460             137.676
+   63   284.556             134.124
+   64   417.324             138.636
+   65   417.228             135.852
+   66   417.132             135.372
+   67   417.036             134.028
+   68   416.940             138.828
+   69   416.844             136.236
+   70   416.748             132.684
+   71   416.652             137.388
+   ===  ==================  ===================
+
+.. end generated: top-scan-pins
+
+2.3 Lane Pins
+-------------
+
+Every lane signal pin is on the south edge, on M5 at a pitch of 0.144 um
+(three M5 tracks), except ``core_clk``, which is on M6 so that the top's
+clock trunk reaches it from M7. The clock pin is 0.160 um high from commit
+365fcde. The table below gives the lane's signal pins.
+
+.. begin generated: lane-pins
+.. Generated by flow/pin_tables.py from the lane LEF of run R33; not edited by hand.
+
+.. table:: Lane signal pins (run R33)
+
+   ==========================  =========  =====  =====  ====  =============  ===================================================================================================
+   Port                        Direction  Layer  Edge   Pins  Size (um)      Centre (um)
+   ==========================  =========  =====  =====  ====  =============  ===================================================================================================
+   ``bank_addr[9:0]``          input      M5     south  10    0.024 x 0.240  bits 0 to 9 at x 66.012 to 67.308, pitch 0.144
+   ``bank_data[63:0]``         output     M5     south  64    0.024 x 0.240  bits 0 to 63 at x 67.452 to 76.524, pitch 0.144
+   ``bank_read``               input      M5     south  1     0.024 x 0.240  x 76.668
+   ``chunk_active``            output     M5     south  1     0.024 x 0.240  x 105.852
+   ``chunk_decoded``           output     M5     south  1     0.024 x 0.240  x 105.996
+   ``chunk_final``             output     M5     south  1     0.024 x 0.240  x 106.140
+   ``chunk_release``           input      M5     south  1     0.024 x 0.240  x 106.284
+   ``chunk_seq[15:0]``         output     M5     south  16    0.024 x 0.240  bits 0 to 15 at x 106.428 to 108.588, pitch 0.144
+   ``chunk_written[10:0]``     output     M5     south  11    0.024 x 0.240  bits 0 to 10 at x 108.732 to 110.172, pitch 0.144
+   ``core_clk``                input      M6     south  1     0.192 x 0.160  x 91.020
+   ``core_rst_n``              input      M5     south  1     0.024 x 0.240  x 79.260
+   ``feed_credit``             output     M5     south  1     0.024 x 0.240  x 82.188
+   ``feed_data[127:0]``        input      M5     south  128   0.024 x 0.240  bits 0 to 53 at x 82.332 to 89.964, pitch 0.144; bits 54 to 127 at x 92.124 to 102.636, pitch 0.144
+   ``feed_kind[1:0]``          input      M5     south  2     0.024 x 0.240  bits 0 to 1 at x 102.780 to 102.924, pitch 0.144
+   ``feed_last``               input      M5     south  1     0.024 x 0.240  x 103.068
+   ``feed_valid``              input      M5     south  1     0.024 x 0.240  x 103.212
+   ``fill_addr[9:0]``          input      M5     south  10    0.024 x 0.240  bits 0 to 9 at x 51.180 to 52.476, pitch 0.144
+   ``fill_credit``             output     M5     south  1     0.024 x 0.240  x 52.620
+   ``fill_data[63:0]``         input      M5     south  64    0.024 x 0.240  bits 0 to 63 at x 52.764 to 61.836, pitch 0.144
+   ``fill_error``              input      M5     south  1     0.024 x 0.240  x 61.980
+   ``fill_last``               input      M5     south  1     0.024 x 0.240  x 62.124
+   ``fill_mask[7:0]``          input      M5     south  8     0.024 x 0.240  bits 0 to 7 at x 62.268 to 63.276, pitch 0.144
+   ``fill_valid``              input      M5     south  1     0.024 x 0.240  x 63.420
+   ``refq_dest[12:0]``         output     M5     south  13    0.024 x 0.240  bits 0 to 12 at x 112.764 to 114.492, pitch 0.144
+   ``refq_distance[15:0]``     output     M5     south  16    0.024 x 0.240  bits 0 to 15 at x 114.636 to 116.796, pitch 0.144
+   ``refq_length[8:0]``        output     M5     south  9     0.024 x 0.240  bits 0 to 8 at x 116.940 to 118.092, pitch 0.144
+   ``refq_tag[5:0]``           output     M5     south  6     0.024 x 0.240  bits 0 to 5 at x 118.236 to 118.956, pitch 0.144
+   ``refq_valid``              output     M5     south  1     0.024 x 0.240  x 119.100
+   ``scan_en``                 input      M5     south  1     0.024 x 0.240  x 79.404
+   ``scan_in[7:0]``            input      M5     south  8     0.024 x 0.240  x 49.836 to 130.428, bit by bit below
+   ``scan_out[7:0]``           output     M5     south  8     0.024 x 0.240  x 49.980 to 130.572, bit by bit below
+   ``summary_count[12:0]``     output     M5     south  13    0.024 x 0.240  bits 0 to 12 at x 121.692 to 123.420, pitch 0.144
+   ``summary_end_state[3:0]``  output     M5     south  4     0.024 x 0.240  bits 0 to 3 at x 123.564 to 123.996, pitch 0.144
+   ``summary_error[2:0]``      output     M5     south  3     0.024 x 0.240  bits 0 to 2 at x 124.140 to 124.428, pitch 0.144
+   ``summary_first[12:0]``     output     M5     south  13    0.024 x 0.240  bits 0 to 12 at x 124.572 to 126.300, pitch 0.144
+   ``summary_last[12:0]``      output     M5     south  13    0.024 x 0.240  bits 0 to 12 at x 126.444 to 128.172, pitch 0.144
+   ``summary_ready``           output     M5     south  1     0.024 x 0.240  x 128.316
+   ``summary_state[3:0]``      input      M5     south  4     0.024 x 0.240  bits 0 to 3 at x 128.460 to 128.892, pitch 0.144
+   ``summary_take``            input      M5     south  1     0.024 x 0.240  x 129.036
+   ``summary_valid``           output     M5     south  1     0.024 x 0.240  x 129.180
+   ``test_mode``               input      M5     south  1     0.024 x 0.240  x 79.548
+   ==========================  =========  =====  =====  ====  =============  ===================================================================================================
+
+.. end generated: lane-pins
+
+The lane's scan pins are placed out of bit order as well, so the table
+below gives each bit.
+
+.. begin generated: lane-scan-pins
+.. Generated by flow/pin_tables.py from the lane LEF of run R33; not edited by hand.
+
+.. table:: Lane scan pins on the south edge (run R33)
+
+   ===  ==================  ===================
+   Bit  ``scan_in`` x (um)  ``scan_out`` x (um)
+   ===  ==================  ===================
+   0    49.836              49.980
+   1    64.620              64.764
+   2    77.916              78.060
+   3    80.796              80.940
+   4    104.460             104.604
+   5    111.420             111.564
+   6    120.348             120.492
+   7    130.428             130.572
+   ===  ==================  ===================
+
+.. end generated: lane-scan-pins
+
+2.4 Layers
+----------
+
+The top routes signals on M2 to M7 (clock nets from M4), and M8 and M9
+carry only the power mesh. The lanes route on M1 to M6 and block those
+layers to the top. The block has no feed-through, and its LEF is written
+with every occupied layer blocked over the whole outline, so the abstract
+offers no track over the block for chip wiring. The table below gives the
+use of each layer.
 
 .. table:: Layer use
 
@@ -94,42 +374,63 @@ layer.
    M9      Mesh, as M8, and the supply pins            Not used
    ======  ==========================================  ===============================================
 
-The supplies are VDD and VSS in one domain. The top's supply pins are the M9
-straps, and the mesh is fed from bumps on a 40 um pitch per rail (Design
-Specification, section 7). The sign-off configuration takes the bumps as
-16 um pads, each centred between two M9 straps of its rail, with a feed point
-every 4 um along both straps under the pad (``flow/bumps.py``). The top's M7
-straps cross each lane on a 10.8 um pitch and land on its M6 supply pins.
+2.5 Supply Pins
+---------------
 
-The lane's LEF gives each M6 supply strap as pieces of 10.8 um, each centred
-on one of the top's M7 pairs. The metal is one strap, and a LEF reader sees
-one pin. The pieces are there for drop analysis at the top, which draws a
-block's current at the middle of each pin shape, so that the lane's current
-enters along its straps as it is drawn. A chip that places the lane must keep
-an M7 pair on the middle of each piece.
+The top's supply pins are its M9 straps, with M7 pin shapes where the M7
+straps meet the north and south edges, as the table below gives.
 
-The static IR drop budget of 2% per rail is split between the levels, since
-the drops add. The table below gives the split with the figures of the last
-runs. The SRAMs were taken at 1.2 mW per 256x64, 0.8 mW per 256x32 and 0.4
-mW per 64x28. R29's top has the mesh, lane pins and bump feed points
-above. R28's, fed over its 42 M9 pin shapes of each rail with whole lane
-supply straps, read 2.64% (VDD) and 2.72% (VSS).
+.. begin generated: top-supply
+.. Generated by flow/pin_tables.py from the top database of run R32 top; not edited by hand.
 
-.. table:: Static IR drop budget per rail
+.. table:: Top supply pins (run R32 top)
 
-   ======  ======  ============  ============
-   Level   Budget  VDD           VSS
-   ======  ======  ============  ============
-   Lane    0.5%    0.413% (R29)  0.415% (R29)
-   Top     1.5%    0.344% (R29)  0.324% (R29)
-   ======  ======  ============  ============
+   ===  =====  =====  ========================================  ===========================================
+   Net  Layer  Count  Shape (um)                                Centres (um)
+   ===  =====  =====  ========================================  ===========================================
+   VDD  M7     68     pins on the north edge, 0.544 x 0.032     x 64.971 to 819.531, pitch 10.800 to 21.120
+   VDD  M7     68     pins on the south edge, 0.544 x 0.032     x 64.971 to 819.531, pitch 10.800 to 21.120
+   VDD  M9     84     vertical, 1.600 wide, y 0.531 to 417.429  x 4.940 to 834.940, pitch 10.000
+   VSS  M7     68     pins on the north edge, 0.544 x 0.032     x 64.203 to 818.763, pitch 10.800 to 21.120
+   VSS  M7     68     pins on the south edge, 0.544 x 0.032     x 64.203 to 818.763, pitch 10.800 to 21.120
+   VSS  M9     84     vertical, 1.600 wide, y 0.531 to 417.429  x 2.540 to 832.540, pitch 10.000
+   ===  =====  =====  ========================================  ===========================================
 
-3 Clocks, Resets and Modes
-==========================
+.. end generated: top-supply
 
-The two clocks are asynchronous to each other. The core clock is carried from
-its west pin by repeaters on M6 to a root at the spine's centre. The table
-below gives the clock settings of the constraints.
+The lane's supply pins are its M6 straps, which the top's M7 straps cross on
+a 10.8 um pitch. The lane's LEF gives each M6 strap as pieces of 10.8 um,
+each centred on one of the top's M7 pairs. The metal is one strap, and a LEF
+reader sees one pin. The pieces are there for drop analysis at the top, which
+draws a block's current at the middle of each pin shape, so that the lane's
+current enters along its straps as it is drawn. A chip that places the lane
+must keep an M7 pair on the middle of each piece. The table below gives the
+lane's supply pins.
+
+.. begin generated: lane-supply
+.. Generated by flow/pin_tables.py from the lane LEF of run R33; not edited by hand.
+
+.. table:: Lane supply pins (run R33)
+
+   ===  =====  =====  ========================================================  ===============================
+   Net  Layer  Count  Shape (um)                                                Centres (um)
+   ===  =====  =====  ========================================================  ===============================
+   VDD  M6     34     horizontal, 0.288 wide, x 0.540 to 181.440, in 17 pieces  y 1.437 to 179.637, pitch 5.400
+   VSS  M6     34     horizontal, 0.288 wide, x 0.540 to 181.440, in 17 pieces  y 1.053 to 179.253, pitch 5.400
+   ===  =====  =====  ========================================================  ===============================
+
+.. end generated: lane-supply
+
+3 Clocks
+========
+
+3.1 Clock Settings
+------------------
+
+The two clocks are asynchronous to each other. The core clock is carried
+from its west pin by repeaters on M6 to a root at the spine's centre, from
+where the top's tree reaches every lane's clock pin and the spine's
+registers. The table below gives the clock settings of the constraints.
 
 .. table:: Clocks
 
@@ -140,68 +441,152 @@ below gives the clock settings of the constraints.
    ``fabric_clk``  1,000 ps (1.0 GHz)  10 ns         30 ps         8 ps         40 ps
    ==============  ==================  ============  ============  ===========  ==========
 
-The constraints limit data transitions to 150 ps and clock path transitions to
-70 ps, and the sign-off command holds clock pins to 60 ps at TT. Paths
-between the two clocks, which cross through the FIFOs' Gray pointers, are
-bounded by the shorter period with clock latency ignored and have no hold
-check.
+The constraints limit data transitions to 150 ps and clock path transitions
+to 70 ps, and the sign-off command holds clock pins to 60 ps at TT. Paths
+between the two clocks, which cross through the FIFOs' Gray pointers and the
+reset control, are bounded by the shorter period with clock latency ignored
+and have no hold check.
 
-Both levels are timed with the long-life derates below. The SRAM models hold a
-typical view only, so the macros carry the aging derate plus a further 10% for
-the missing slow and fast views.
+3.2 Insertion Delay
+-------------------
 
-.. table:: Long-life derates
+The lane's clock reaches its registers through its own tree from the
+``core_clk`` pin. The table below gives the lane's insertion delay from that
+pin, as the mean arrival at its registers that the sign-off run measured,
+and as the earliest and latest arrival that the lane's Liberty views carry
+(the minimum and maximum clock tree path arcs of ``core_clk``, rising edge,
+written under the constraints with their long-life derates). The column of
+the final run is to be filled from that run's views and sign-off report.
 
-   ======================  =====  =====
-   Object                  Late   Early
-   ======================  =====  =====
-   Cell delay, data        1.124  0.950
-   Cell delay, clock       1.092  0.950
-   Net delay               1.050  0.950
-   SRAM macros             1.177  0.900
-   ======================  =====  =====
+.. table:: Lane insertion delay from its ``core_clk`` pin
 
-The constraints take their mode from ``SIGNOFF_MODE`` or ``SDC_MODE`` (default
-``func``) and find the derates through ``CONSTRAINTS_DIR``. They source the
-sign-off command's ``sdc.tcl`` for the arrival reference of section 4, so they
-must be read where that command is installed. Mode ``func`` holds ``scan_en``
-and ``test_mode`` at 0, and mode ``shift`` holds both at 1 with both clocks at
-10 ns. The flow's own mode leaves both free, so that repair sees the shift
-paths, and serves implementation only.
+   ======  =========================  ==================  ==================  ================
+   Corner  Figure                     R33                 R32                 Final run
+   ======  =========================  ==================  ==================  ================
+   SS      Mean register arrival      403.0 ps            411.7 ps            not yet measured
+   SS      Earliest to latest         317.4 to 433.2 ps   362.8 to 451.3 ps   not yet measured
+   FF      Mean register arrival      240.5 ps            245.3 ps            not yet measured
+   FF      Earliest to latest         192.3 to 265.4 ps   214.8 to 286.6 ps   not yet measured
+   ======  =========================  ==================  ==================  ================
 
-Scan is full scan with SDFH flip-flops, each chain in one clock domain and at
-most 2,500 flip-flops long. The SDFH cells have only an inverted output, so a
-chain inverts once per flip-flop. The 72 chains are assigned to the scan ports
-as the table below gives, with the lengths of run R27.
+The top's insertion delay from its clock pins to its own registers, as the
+mean arrival of sign-off's clock check, is given in the table below.
 
-.. table:: Scan chains
+.. table:: Top insertion delay to its own registers (run R32 top)
 
-   ===========================  ======  ==============  ===============
-   Scan port bits               Chains  Clock           Flip-flops each
-   ===========================  ======  ==============  ===============
-   8L+7 to 8L, lane L = 0 to 7  64      ``core_clk``    1,867
-   67 to 64, top                4       ``core_clk``    about 1,595
-   71 to 68, top                4       ``fabric_clk``  about 577
-   ===========================  ======  ==============  ===============
+   ==============  ==========  ==========
+   Clock           SS          FF
+   ==============  ==========  ==========
+   ``core_clk``    1,023.1 ps  614.9 ps
+   ``fabric_clk``  297.5 ps    167.4 ps
+   ==============  ==========  ==========
+
+Sign-off times the top with the lanes as Liberty views, so the window of
+core register arrivals across the hierarchy comes from the project's flat
+timing check (``make checks-flat-deflate_scanner``), which times every lane
+copy through the lane's own netlist and parasitics. The table below gives its
+figures from the ``core_clk`` port. The target is a core skew of 100 ps
+across the hierarchy (Design Specification, section 7).
+
+.. table:: Core register arrivals across the hierarchy
+
+   ======  =====  ==================================  ==================================  ================
+   Corner  Mode   R32 top with R32 lane               R31                                 Final run
+   ======  =====  ==================================  ==================================  ================
+   SS      func   skew 134.9 ps                       902.7 to 1,041.1 ps, skew 138.4 ps  not yet measured
+   SS      shift  974.3 to 1,095.6 ps, skew 121.3 ps  skew 93.7 ps                        not yet measured
+   FF      func   not yet measured                    535.2 to 641.6 ps, skew 106.4 ps    not yet measured
+   FF      shift  not yet measured                    skew 56.2 ps                        not yet measured
+   ======  =====  ==================================  ==================================  ================
+
+The R32 figures come from a flat run that was stopped before its fast
+corner. The earliest register of its shift window is the stream FIFO's
+pointer synchronizer, and the latest is lane 7's summary take register, a
+port register that R32's lane clocked late. R31's latest arrivals were at a
+window bank SRAM's clock pin in lane 0. R33's lane moves its port registers
+about 50 ps earlier, and no flat run has used it.
+
+3.3 Tree Balancing at the Top
+-----------------------------
+
+The top's core tree takes a lane's insertion as the mean of the minimum and
+maximum clock tree path of the lane view's ``core_clk`` pin, from the slowest
+loaded view. The top's register groups are balanced by delay buffers to the
+mean arrival at the lane clock pins plus that insertion, and the lane branch
+is delayed instead where the groups are already late. In run R27 the top's
+groups landed at 1,013.5 to 1,052.7 ps after the ``core_clk`` port against a
+target of 1,030.7 ps (SS, placement parasitics). A change of the lane
+therefore needs new lane views from its final database and a new top clock
+tree.
+
+3.4 Modes
+---------
+
+The constraints take their mode from ``SIGNOFF_MODE`` or ``SDC_MODE``
+(default ``func``). Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0,
+and mode ``shift`` holds both at 1 with both clocks at 10 ns. The flow's own
+mode leaves both free, so that repair sees the shift paths, and serves
+implementation only. No capture mode is timed.
+
+4 Resets
+========
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low, and
-either resets the whole scanner. Each must be held low for at least 3 cycles
-of its own clock, 3.53 ns for ``core_rst_n`` and 3.0 ns for ``fabric_rst_n``
-(Design Specification, section 5.4). ``stream_ready`` and ``result_valid`` go
-low within 12 fabric cycles of either reset falling and stay low until both
-domains are out of reset. Under ``test_mode`` the reset ports bypass the
-synchronizers, and the constraints bound every path from them to one fabric
-period (1,000 ps in func, 10 ns in shift) without a hold check.
+either resets the whole scanner. Each is synchronized in its own domain by
+three flip-flops, held for 15 more cycles of that domain's clock, and carried
+into the other domain through a three-stage synchronizer there. The reset
+is synchronous at every register, since the ASAP7 scan flip-flops have no
+asynchronous reset, and every clock gate is forced on while its domain is in
+reset. The
+table below gives the requirements and behaviour of each reset (Design
+Specification, section 5.4).
 
-4 Port Timing Budgets
+.. table:: Resets
+
+   ==================================  ===================================  ===================================
+   Item                                ``core_rst_n``                       ``fabric_rst_n``
+   ==================================  ===================================  ===================================
+   Minimum low time                    3 core cycles, 3.53 ns               3 fabric cycles, 3.0 ns
+   Synchronizer                        3 stages on ``core_clk``             3 stages on ``fabric_clk``
+   Held inside after the synchronizer  15 core cycles                       15 fabric cycles
+   Reaches the other domain            through 3 stages on ``fabric_clk``   through 3 stages on ``core_clk``
+   Lanes                               a registered copy at the top and a   through the core domain
+                                       register at each lane's pin
+   Under ``test_mode``                 drives the core and lane resets      drives the fabric reset directly
+                                       directly
+   ==================================  ===================================  ===================================
+
+The fabric domain leaves reset only after the core domain, so the stream and
+result ports open only when both domains run. ``stream_ready`` and
+``result_valid`` go low within 12 fabric cycles of either reset input
+falling, and they are gated by the fabric reset, so that no transfer is
+taken in the cycle in which the reset arrives.
+
+Under ``test_mode`` the reset ports bypass the synchronizers, the hold
+counters and the cross-domain merge (``reset_control``), so that a tester
+controls every reset register directly. The lanes' resets then come from
+``core_rst_n`` through the register at each lane's pin, one core cycle after
+the top's core registers see it. The constraints bound every path from the
+reset ports to one fabric period (1,000 ps in func, 10 ns in shift) with
+clock latency ignored, and check no hold on them.
+
+5 Port Timing Budgets
 =====================
 
+5.1 Reference
+-------------
+
 Input and output delays are referenced to the register clock pin nearest the
-clock's mean arrival, as the sign-off command's ``at_mean_arrival`` selects it,
-so the outside budget counts from the block's mean register clock rather than
-from its clock port. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every
-output drives 10 fF. The table below gives the delays outside the block, and
-every minimum delay is 0.
+clock's mean arrival, as the sign-off command's ``at_mean_arrival`` selects
+it, so the outside budget counts from the block's mean register clock rather
+than from its clock port. In sign-off every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 10 fF. Every minimum delay is 0.
+
+5.2 Top Interface
+-----------------
+
+The table below gives the delays outside the top, from
+``constraints/deflate_scanner.sdc``.
 
 .. table:: Top port budgets
 
@@ -219,79 +604,267 @@ every minimum delay is 0.
 The scan ports get 40% of the period outside. Outside shift their setup is
 not checked, because ``scan_en`` is 0 and ``scan_out`` is defined only in
 shift, so their delays there anchor only the hold checks (Design
-Specification, section 5.6).
+Specification, section 5.6). The fabric ports keep their functional budgets
+in shift mode.
 
-5 Timing Views
+5.3 Lane Ports
+--------------
+
+Every lane port is registered next to its pin, so a path between the top and
+a lane runs from a register at one level to a register at the other. The
+core period is split between the levels, as the table below gives, and the
+lane's constraints apply the top's share as the outside delay of every lane
+input and output.
+
+.. table:: Lane port budgets
+
+   =====  ========  ==================================  ==============================
+   Mode   Period    Top (outside the lane), 70%         Lane, 30%
+   =====  ========  ==================================  ==============================
+   func   1,176 ps  823 ps across a lane width and the  353 ps for the pin buffer and
+                    spine                               the wire to the pin register
+   shift  10 ns     7.0 ns                              3.0 ns
+   =====  ========  ==================================  ==============================
+
+The lane's Liberty views are written without the driving cell, which the
+timing model writer would otherwise count into every arc. Sign-off does not
+check that the top's paths to a lane fit within the top's share. The top
+times them on the lane's views, and the flat timing check of section 3.2
+times them through the lane's netlist.
+
+6 Scan
+======
+
+Scan is full scan with SDFH flip-flops, each chain in one clock domain and
+at most 2,500 flip-flops long. The SDFH cells have only an inverted output,
+so a chain inverts once per flip-flop. The 72 chains are assigned to the
+scan ports as the table below gives, with the lengths of the latest chain
+lists.
+
+.. table:: Scan chains
+
+   ===========================  ======  ==============  ===============  ========
+   Scan port bits               Chains  Clock           Flip-flops each  Run
+   ===========================  ======  ==============  ===============  ========
+   8L+7 to 8L, lane L = 0 to 7  64      ``core_clk``    1,866 or 1,867   R33
+   67 to 64, top                4       ``core_clk``    1,595 or 1,596   R32 top
+   71 to 68, top                4       ``fabric_clk``  577              R32 top
+   ===========================  ======  ==============  ===============  ========
+
+The R32 top with the R32 lane holds 128,121 scan flip-flops. Each level's
+chain list (``scan/LEVEL.chains.txt`` in a release) gives every chain's scan
+ports, flip-flop count and inversion count, and the top's list holds the
+lanes' chains under the top ports that reach them.
+
+The chains are shifted as follows, as the project's scan check does on the
+final netlists (``make checks-scan-LEVEL``).
+
+1. Hold ``core_rst_n`` and ``fabric_rst_n`` high, and ``scan_en`` and
+   ``test_mode`` at 1. ``test_mode`` opens every group clock gate, and
+   ``scan_en`` opens the feed buffer's entry gates, which follow their write
+   enables otherwise.
+2. Pulse ``core_clk`` and ``fabric_clk`` with a 10 ns period. Each
+   ``scan_in`` bit must arrive within 4.0 ns of a rising edge to be taken at
+   the next one, and ``scan_out`` settles within 6.0 ns of a rising edge,
+   which leaves 4.0 ns to the tester (the shift budgets of section 5.2,
+   counted from the mean register clock of the chain's domain).
+3. A bit applied before rising edge c leaves ``scan_out`` after edge
+   c + L - 1 on a chain of L flip-flops, inverted when L is odd. A load of
+   the longest chain takes 1,867 cycles (18.67 us).
+
+The scan check shifted every chain of the R33 lane and of the R31 top. On
+the R32 top it did not complete (the C++ compiler stopped while building the
+lanes' model), and it was not run again.
+
+7 Power
+=======
+
+7.1 Grid and Bumps
+------------------
+
+The supplies are VDD and VSS in one domain, at 0.63 V at SS. The lane has M1
+and M2 rails under every row, M5 and M6 straps on a 5.4 um pitch and its M6
+straps as supply pins, with an extra M5 pair at each row end beside an SRAM
+that lies more than half a pitch from a regular strap. The top has the same rails and M5 and M6 straps, M7 straps on a
+10.8 um pitch that also land on the lanes' M6 pins, and a mesh of 1.6 um
+straps on a 10 um pitch on M8 and M9.
+
+The mesh is fed from bumps on a 40 um pitch per rail, the two rails' arrays
+offset by about half a pitch. Each bump is a 16 um pad centred between two
+M9 straps of its rail, with a feed point every 4 um along both straps under
+the pad. The table below gives the bump plan that ``flow/bumps.py`` (``make
+bumps``) writes into the top's sign-off configuration.
+
+.. table:: Bump plan of the top
+
+   ====  ======================  ===========  ==================  ===========
+   Rail  First bump centre (um)  Bumps        Pitch               Feed points
+   ====  ======================  ===========  ==================  ===========
+   VSS   17.54, 20.0             21 x 10      40 um in x and y    2,100
+   VDD   39.94, 40.0             20 x 10      40 um in x and y    2,000
+   ====  ======================  ===========  ==================  ===========
+
+7.2 IR Drop and Power
+---------------------
+
+The static IR drop budget of 2% per rail is split between the levels, since
+the drops add. The SRAMs are taken at 1.2 mW per 256x64, 0.8 mW per 256x32
+and 0.4 mW per 64x28. The table below gives the split with the figures of the
+latest sign-off runs, at SS on the workload's power, the top fed at the
+bumps above.
+
+.. table:: Static IR drop per rail
+
+   ======  ======  ======  ======  =========
+   Level   Budget  VDD     VSS     Run
+   ======  ======  ======  ======  =========
+   Lane    0.5%    0.372%  0.373%  R33
+   Top     1.5%    0.347%  0.306%  R32 top
+   ======  ======  ======  ======  =========
+
+A top fed over its 42 M9 pin shapes of each rail, with whole lane supply
+straps, read 2.64% (VDD) and 2.72% (VSS) in run R28, which is why the lane
+pins come in pieces and the bumps are modelled.
+
+Sign-off puts the lane at 51.3 mW at SS on the lane bench's workload (R33),
+and the top at 422.1 mW, each lane counting with the 51.23 mW of its own run
+(R32 top on the R32 lane). The idle standard-cell power, with a pattern
+loaded and no stream, is 7.81% of the workload's (R31, against a limit of
+15%).
+
+8 Long-Life Setup
+=================
+
+Timing is signed off at SS (0.63 V, 100 C) and FF with the long-life derates
+of ``constraints/long_life.tcl``, which both levels' constraints source. The
+derates are the 5% on-chip variation with aging on top, and the SRAM models
+hold a typical view only, so the macros carry the aging derate plus a
+further 10% for the missing slow and fast views. The table below gives them.
+
+.. table:: Long-life derates
+
+   ======================  =====  =====
+   Object                  Late   Early
+   ======================  =====  =====
+   Cell delay, data        1.124  0.950
+   Cell delay, clock       1.092  0.950
+   Net delay               1.050  0.950
+   SRAM macros             1.177  0.900
+   ======================  =====  =====
+
+The derates are applied after the clocks, drivers and loads and before the
+port delays. A chip that reuses the committed constraints must keep
+``long_life.tcl`` beside them and point ``CONSTRAINTS_DIR`` at that folder.
+The project's settings check (``make check-settings``) fails when a derate
+is missing or eased, or when the 150 ps data or 70 ps clock transition limit
+is missing.
+
+9 Timing Views
 ==============
 
 Each Liberty view is written in a session of its own, one corner per session
 (SS, TT and FF), because with several corners loaded every view would get the
 slow corner's clock-to-output. The session reads the level's constraints in
-func mode without the driving cells, which the timing model writer would
-otherwise count into every arc. Views of a routed database read its SPEF and
-propagate the clock, so the clock tree path arcs of ``core_clk`` hold the
-block's insertion delay. Views of a placed database keep those arcs at zero.
-Every Liberty view is an estimate, because its SRAM arcs come from the
-typical-only models under the derates of section 3. The top's flow times the
-lane with its SS and FF views, and sign-off reads all three.
+func mode without the driving cells. Views of a routed database read its SPEF
+and propagate the clock, so the clock tree path arcs of ``core_clk`` hold the
+block's insertion delay (section 3.2). Views of a placed database keep those
+arcs at zero. Every Liberty view is an estimate, because its SRAM arcs come
+from the typical-only models under the derates of section 8. The top's flow
+times the lane with its SS and FF views, and sign-off reads all three.
 
 A view's setup arcs take the lane's clock with the late derate, while flat
-timing captures at the lane's registers with the early one, which is 14.2% of
-the insertion delay to those registers less. The top's flow therefore adds
-45 ps of setup uncertainty at the lanes' clock pins in its own mode (80 ps in
-all), so that repair leaves that margin on every path into a lane. The
+timing captures at the lane's registers with the early one, which is 14.2%
+of the insertion delay to those registers less. The top's flow therefore
+adds 45 ps of setup uncertainty at the lanes' clock pins in its own mode (80
+ps in all), so that repair leaves that margin on every path into a lane. The
 sign-off modes time the views as written.
 
-The top's core tree takes a lane's insertion as the mean of the minimum and
-maximum clock tree path of the lane view's ``core_clk`` pin, from the slowest
-loaded view. The top's register groups are balanced by delay buffers to the
-mean arrival at the lane clock pins plus that insertion, and the lane branch
-is delayed instead where the groups are already late. The target is a core
-skew of 100 ps across the hierarchy (Design Specification, section 7). In run
-R27 the top's groups landed at 1,013.5 to 1,052.7 ps after the ``core_clk``
-port against a target of 1,030.7 ps (SS, placement parasitics). A change of
-the lane therefore needs new lane views from its final database and a new top
-clock tree.
+The target ``scanner_lane-abstract`` writes the same LEF and Liberty names
+from the placed lane with an ideal clock pin, so lane views for integration
+must come from ``scanner_lane-views``, run after any abstract build. The
+release refuses such a view (section 1.1).
 
-6 Status for Integration
+10 Known Limits
+===============
+
+The scan rate depends on the content and on whether chunks copy from earlier
+chunks. Self-contained chunks of the workload run at 16.00 bytes a core cycle
+(sign-off bench, R28). The table below gives the limits that remain, by
+their rows in the Deflate Scanner Design Review, with the rates measured for
+them.
+
+.. table:: Known limits
+
+   ======  ===============================================  ========================================================
+   Row     Limit                                            Measured rate
+   ======  ===============================================  ========================================================
+   DR-6    Content whose literal codes do not pair in the   1.01 bytes a decode cycle per lane on literal-heavy text,
+           9-bit index is decode-bound at one literal a     about 8 bytes a cycle for the scanner (reference model
+           cycle                                            count, Design Specification, section 8.2)
+   DR-3    Files without flush points need 36 to 1,018      0.60 bytes a core cycle on the no-flush case
+           queue entries per chunk against 64, and stall    (system bench, commit 94370d9)
+           on a full queue until the scheduler fills
+   DR-18   A chunk with a nonzero ``back_reach`` is sent    0.43 bytes a core cycle on English text and 0.93 on
+           whole after every earlier chunk and decoded      literal-heavy text (system bench, commit 94370d9)
+           alone, since segment credits are not returned
+           to the host
+   ======  ===============================================  ========================================================
+
+The model's decode rates of section 8.2 of the Design Specification count one
+extra cycle for a long code, where the decoder now takes three, so they are
+upper bounds for content with many long codes.
+
+11 Status and Open Items
 ========================
 
 The design is not signed off. RTL freeze is declared at 359f143, and the
 lane's RTL changed after it in commits e5e4e7a and 1e07284 (clock gates on
 the feed buffer's entries, register names for the reference queue's stages
 and the copier's last word). Run R33 built the lane from that RTL with a
-repair stage on the routed database: it passes 23 items of its sign-off
-run, among them slack (setup +9.5 ps, hold +2.5 ps), electrical, size
-(75,594 logic cells), rtl and IR drop (0.37%), and fails routing, DRC and
-LVS (the repair's extraction dropped the router's patches before its
-database was written, fixed in commit 65a7cb7 and not yet run) and clocks
-(one port register 66.6 ps before the mean at SS). The top was last built
-on R32's lane (run R32, top): it passes 27 items, among them slack (setup
-+22.0 ps, hold +7.1 ps), clocks, IR drop (0.35%), DRC, LVS and routing,
-fails electrical (2 pins up to 162.8 ps) and is open on levels. The
-idle-to-load power ratio passes at 7.81% (R31). The table below gives the
-open items by their names in the sign-off pending list.
+repair stage on the routed database. Its sign-off run passes slack (setup
++9.5 ps, hold +2.5 ps), electrical, size (75,594 logic cells), rtl and IR
+drop, and fails routing, DRC and LVS, from the repair's extraction before
+its database was written (fixed in commit 65a7cb7, not yet run), and clocks.
+The top was last built on R32's lane (run R32 top). Its sign-off run passes
+27 items, among them slack (setup +22.0 ps, hold +7.1 ps), clocks, IR drop,
+DRC, LVS and routing, fails electrical and is open on levels. The table below
+gives every row of the sign-off pending list.
 
-.. table:: Open items (runs R31 to R33)
+.. table:: Open items of the sign-off pending list
 
    ==============================  ================================================================
    Item                            State
    ==============================  ================================================================
-   ``scanner_lane:routing``,       Minimum-area, corner spacing and via enclosure markers and 12 M2
-   ``:drc``, ``:lvs``              shapes missing from the GDS, from the repair stage's extraction
-                                   before its database was written (R33)
-   ``scanner_lane:clocks``         Port skew 66.6 ps at SS against 58.8 ps at one port register
-                                   (R33)
-   ``deflate_scanner:electrical``  2 pins up to 162.8 ps against 150 ps (R32 top, built before
-                                   the repair stage)
-   ``deflate_scanner:levels``      Follows the lane's own run (R33's fails), and the top's layout
-                                   holds the R32 lane
-   ``flat_timing``                 Core skew in func mode 134.9 ps at SS against 100 ps, at lane
-                                   7's summary take register; flat setup -23.7 ps at SS (R32 top,
-                                   fast corner not run)
-   ``clock_trunk_layers``          Trunk segments below the trunk layers at both levels
+   ``scanner_lane:routing``        21,824 minimum-area, 8,280 corner spacing and 9 end-of-line and
+                                   spacing markers, from the repair stage's extraction before its
+                                   database was written (R33)
+   ``scanner_lane:drc``            M2.S.6, M3.S.6 and V1.M2.EN.2 in the deck and 12 M2 shapes of the
+                                   database missing from the GDS, from the same cause (R33)
+   ``scanner_lane:lvs``            The same 12 M2 shapes missing from the GDS (R33)
+   ``scanner_lane:clocks``         Port skew 66.6 ps at SS against 58.8 ps at one of 431 port
+                                   registers (R33)
+   ``deflate_scanner:electrical``  2 pins up to 162.8 ps against 150 ps at SS, on a top built
+                                   before the repair stage (R32 top)
+   ``deflate_scanner:levels``      Follows the lane's own run, which fails (R33), and the top's
+                                   layout holds the R32 lane
+   ``flat_timing``                 Core skew across the hierarchy 134.9 ps at SS in func mode
+                                   against 100 ps, and flat setup -23.7 ps at SS (R32 top, fast
+                                   corner not run)
+   ``clock_trunk_layers``          43 of 347 lane trunk nets off M5 and M6, up to 14.0 um (R33), and
+                                   41 of 280 top trunk nets off M6 and M7, up to 27.3 um (R32 top)
    ==============================  ================================================================
 
-The lane's clock pin is 0.160 um high
-from commit 365fcde. The top's hand-off views (``make deflate_scanner-views``)
-have not been written in a recorded run.
+The table below gives the further open items that bear on integration.
+
+.. table:: Other open items for integration
+
+   ==========================================  ===========================================================
+   Item                                        State
+   ==========================================  ===========================================================
+   Top built on the R33 lane                   Not yet run, so the top's views, pins and figures above
+                                               are those of R32
+   Top abstract                                Not written in a recorded run (section 1.2)
+   Release                                     No release has been made, and ``views/`` holds no lane
+                                               view yet
+   Lane insertion and flat arrival windows     Not yet measured on the final run (section 3.2)
+   ==========================================  ===========================================================
