@@ -423,11 +423,23 @@ only the power mesh.
 7 Power
 =======
 
-The core clock trunk (root, gates and upper buffer levels) is routed on M5
-and M6 in lanes and on M6 and M7 at the top. The top's tree runs from the
-spine's centre to every lane's clock pin and the spine's flip-flops, and is
-balanced with the lanes' own insertion delay to a core skew of 100 ps across
-the hierarchy.
+The core clock trunk is routed on M5 and M6 in a lane and on M6 and M7 at
+the top. The trunk is the root net from the core_clk port through the clock
+gates and the upper buffer levels. A leaf buffer is a clock buffer whose
+output drives a register or an SRAM clock pin, and a net that drives a
+register, an SRAM clock pin or a leaf buffer is a leaf net, even when it also
+drives further buffers. Every other net of the tree is trunk. At the top, the
+nets to the lanes' core_clk pins (the taps) are trunk. Leaf nets are routed
+as signals.
+
+A trunk net leaves its two layers only for the access to each of its pins,
+that is, the via stack down to the pin and the detailed router's short jog
+beside it. Every point of a trunk wire segment on another layer must lie
+within 1.0 um of a pin of the same net.
+
+The top's tree runs from the spine's centre to every lane's clock pin and the
+spine's flip-flops, and is balanced with the lanes' own insertion delay to a
+core skew of 100 ps across the hierarchy.
 
 The static IR drop budget of 2% per rail is shared as 0.5% in a lane and
 1.5% at the top, since the drops add. SRAM power for the drop analysis is

@@ -112,11 +112,18 @@ checks-selftest-figures:
 	    $(CHECKS_OPENROAD) $(CHECKS_CASES)/def_to_odb.tcl > $(SELFTEST)/wide_top.log 2>&1
 	$(call expect_failure,figures,env FIGURES_ODB=$(SELFTEST)/wide_top.odb FIGURES_REPORT=$(SELFTEST)/wide_top.txt $(CHECKS_OPENROAD) scripts/floorplan_figures.tcl,FIGURES FAIL)
 
+# The good case has leaf nets on M2 and M3 and via stacks with short jogs at
+# the trunk's pins, and must pass
 checks-selftest-trunk:
 	@mkdir -p $(SELFTEST)
 	CASE_LEFS= CASE_DEF=$(CHECKS_CASES)/trunk_low_layer.def CASE_ODB=$(SELFTEST)/trunk_low_layer.odb \
 	    $(CHECKS_OPENROAD) $(CHECKS_CASES)/def_to_odb.tcl > $(SELFTEST)/trunk_low_layer.log 2>&1
+	CASE_LEFS= CASE_DEF=$(CHECKS_CASES)/trunk_pin_access.def CASE_ODB=$(SELFTEST)/trunk_pin_access.odb \
+	    $(CHECKS_OPENROAD) $(CHECKS_CASES)/def_to_odb.tcl > $(SELFTEST)/trunk_pin_access.log 2>&1
 	$(call expect_failure,trunk,env TRUNK_ODB=$(SELFTEST)/trunk_low_layer.odb $(CHECKS_OPENROAD) scripts/clock_trunk_layers.tcl,TRUNK FAIL)
+	@grep -q "^FAIL  L2 gate   gated_clk" $(SELFTEST)/trunk.log || { cat $(SELFTEST)/trunk.log; echo "selftest trunk: gated_clk not failed"; exit 1; }
+	@TRUNK_ODB=$(SELFTEST)/trunk_pin_access.odb $(CHECKS_OPENROAD) scripts/clock_trunk_layers.tcl > $(SELFTEST)/trunk_good.log 2>&1 && \
+	    grep -q "^TRUNK PASS" $(SELFTEST)/trunk_good.log || { cat $(SELFTEST)/trunk_good.log; echo "selftest trunk: failed a good input"; exit 1; }
 
 checks-selftest-power:
 	$(call expect_failure,power,python3 scripts/power_ratio.py reports $(CHECKS_CASES)/power_load.rpt $(CHECKS_CASES)/power_idle_high.rpt,POWER FAIL)
