@@ -7,6 +7,7 @@ proc wire_census {} {
     set nets    0
     set entries 0
     set patches 0
+    set decoder [odb::dbWireDecoder]
     foreach net [[ord::get_db_block] getNets] {
         set wire [$net getWire]
         if {$wire eq "NULL"} {
@@ -14,7 +15,6 @@ proc wire_census {} {
         }
         incr nets
         incr entries [$wire count]
-        set decoder [odb::dbWireDecoder]
         $decoder begin $wire
         while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
             if {$op == $odb::dbWireDecoder_RECT} {
