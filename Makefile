@@ -354,21 +354,35 @@ pin-tables:
 	python3 flow/pin_tables.py --lane-lef $(PIN_LANE_LEF) --top-odb $(PIN_TOP_ODB) \
 	    --lane-run '$(PIN_LANE_RUN)' --top-run '$(PIN_TOP_RUN)'
 
-# Layout picture of a level's routed GDS for runs/images
-.PHONY: picture-final-%
-picture-final-%:
-	mkdir -p runs/images
-	$${PYTHON_EXE:-python3} flow/render_gds.py $(BUILD)/$*/6_final.gds \
-	    runs/images/$$( [ $* = $(LANE) ] && echo lane || echo top )_final.png
-
-# Placement pictures for runs/images, from each level's placed database
-MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x64.lef fakeram7_256x32.lef fakeram7_64x28.lef) \
-             $(BUILD)/$(LANE)/views/$(LANE).lef
+# Layout pictures for runs/images: unit groups, macros and the core clock
+# trunk from a level's database, and the congestion of its global route.
+# PICTURE_BUILD holds the databases, PICTURE_WORK the extracted data.
+PICTURE_BUILD ?= $(BUILD)
+PICTURE_WORK  ?= $(BUILD)/pictures
+PICTURE_RUN   ?= checkout $(shell git rev-parse --short HEAD)
+PICTURE_FONT  ?= /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf
 PICTURE_STAGE ?= 3_place
-.PHONY: pictures
-pictures:
-	mkdir -p runs/images
-	for level in $(LEVELS); do \
-	    ODB=$(BUILD)/$$level/$(PICTURE_STAGE).odb DEF=$(BUILD)/$$level/$(PICTURE_STAGE).def $(OPENROAD) flow/write_def.tcl > /dev/null || exit 1; \
-	    $${PYTHON_EXE:-python3} flow/render.py $(BUILD)/$$level/$(PICTURE_STAGE).def runs/images/$$( [ $$level = $(LANE) ] && echo lane || echo top )_place.png $(MACRO_LEFS) || exit 1; \
-	done
+picture_name   = $(if $(filter $(LANE),$(1)),lane,top)
+picture_pixels = $(if $(filter $(LANE),$(1)),1100,1600)
+
+# level, stage, view, picture suffix
+define picture
+	PICTURE_ODB=$(PICTURE_BUILD)/$(1)/$(2).odb PICTURE_VIEW=$(3) PICTURE_CLOCK=core_clk \
+	    PICTURE_DATA=$(PICTURE_WORK)/$(1)_$(2)_$(3).txt $(OPENROAD) flow/picture.tcl
+	$${PYTHON_EXE:-python3} flow/picture.py $(PICTURE_WORK)/$(1)_$(2)_$(3).txt \
+	    runs/images/$(call picture_name,$(1))_$(4).png \
+	    "$(1), $(PICTURE_RUN), $(PICTURE_BUILD)/$(1)/$(2).odb" \
+	    --pixels $(call picture_pixels,$(1)) --font $(PICTURE_FONT)
+endef
+
+.PHONY: pictures picture-final-% picture-place-%
+picture-final-%:
+	mkdir -p runs/images $(PICTURE_WORK)
+	$(call picture,$*,6_final,layout,final)
+	$(call picture,$*,5_1_grt,congestion,congestion)
+
+picture-place-%:
+	mkdir -p runs/images $(PICTURE_WORK)
+	$(call picture,$*,$(PICTURE_STAGE),layout,place)
+
+pictures: $(foreach level,$(LEVELS),picture-final-$(level) picture-place-$(level))
