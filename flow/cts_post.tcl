@@ -5,7 +5,7 @@
 # Cells of a clock tree by master name: buffers keep the net's function,
 # inverters and gates change it
 set ::tree_buffers {^(BUF|HB)}
-set ::tree_cells   {^(BUF|HB|INV|ICG)}
+set ::tree_cells   {^(BUF|HB|INV|CKINV|ICG)}
 
 # Nets of the tree below a clock net, through the cells that match
 proc clock_tree_nets {net cells} {
