@@ -222,12 +222,15 @@ puts "cts_post.tcl: $moved registers moved from upper tree nets to leaves"
 # registers) against the gated groups with a chain of delay buffers, and
 # overshoots: 15 buffers put them 85 ps after the registers' mean arrival at
 # FF, from which the port budgets count (run R32's first tree). Buffers come
-# off the chain's end until the branch's mean meets the mean over all
-# registers. This estimate misses the routed branch by 20 to 60 ps (runs
-# R32 and R33), so the repair stage on the routed database sets the chain
-# again from the extracted wires (eco.tcl). Within the branch, R33's routed
-# leaves spread over 27 ps at SS.
-set root_register_lead 0.0
+# off the chain's end until the branch's mean lies a lead before the mean
+# over all registers. The port inputs' hold at FF sets the lead: their
+# minimum delay counts from the mean, and each hold buffer costs three
+# times its FF delay in setup at SS. With the branch on the mean, the tree
+# step put up to six hold buffers on port inputs and read -42 ps of setup
+# (R34's first tree), against +14.8 ps with this lead (R33). The estimate
+# misses the routed branch by 20 to 60 ps (runs R32 and R33), so the
+# repair stage sets the chain again from the extracted wires (eco.tcl).
+set root_register_lead 60.0
 
 proc register_clock_pins {net} {
     set found {}

@@ -75,8 +75,11 @@ global_route -start_incremental
 # (clock.tcl, cts_post.tcl), whose length the tree step set from placement
 # estimates, 20 to 60 ps off the routed branch (runs R32 and R33). Here the
 # chain's end buffers come off, or new ones go on, until the branch's mean
-# arrival at the slow corner lies within half a buffer of the mean over all
-# registers, from which sign-off counts the port skew.
+# arrival at the slow corner lies within half a buffer of its target before
+# the mean over all registers, from which sign-off counts the port skew
+# (58.8 ps either way). The target keeps the port inputs' hold as the tree
+# step planned it: R33's routed branch, 25 ps before the mean with its
+# registers 14 to 41 ps before it, met hold and setup at every corner.
 proc chain_next {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -115,6 +118,7 @@ proc mean_arrival {pins} {
     return [expr {$sum / max(1, [llength $pins])}]
 }
 
+set branch_lead 25.0
 set chain_root [$block findNet core_clk_root]
 set chain {}
 if {$chain_root ne "NULL"} {
@@ -130,12 +134,12 @@ if {[llength $chain] > 1} {
     set all_pins    [all_registers -clock_pins]
     set step [expr {[get_property [sta::find_pin "[[lindex $chain end] getName]/Y"] arrival_max_rise] -
                     [get_property [sta::find_pin "[[lindex $chain end-1] getName]/Y"] arrival_max_rise]}]
-    set excess [expr {[mean_arrival $branch_pins] - [mean_arrival $all_pins]}]
+    set excess [expr {[mean_arrival $branch_pins] - [mean_arrival $all_pins] + $branch_lead}]
     set change [expr {$step > 0 ? int(round($excess / $step)) : 0}]
     set change [expr {min($change, [llength $chain] - 1)}]
     set ::branch_change $change
-    puts [format "eco.tcl: port register branch %.1f ps from the mean of %d registers (latest corner), %d pins, chain of %d buffers of %.1f ps" \
-        $excess [llength $all_pins] [llength $branch_pins] [llength $chain] $step]
+    puts [format "eco.tcl: port register branch %.1f ps from the mean of %d registers (latest corner), target -%.1f ps, %d pins, chain of %d buffers of %.1f ps" \
+        [expr {$excess - $branch_lead}] [llength $all_pins] $branch_lead [llength $branch_pins] [llength $chain] $step]
     set master [[lindex $chain end] getMaster]
     for {set index 0} {$index < -$change} {incr index} {
         set last   [lindex $chain end]
