@@ -239,7 +239,7 @@ signoff-early-top:
 SIGNOFF_STATUS  = $(BUILD)/signoff-status
 SIGNOFF_PARTS  := signoff-command-$(LANE) signoff-command-$(TOP) signoff-checks-$(LANE) signoff-checks-$(TOP)
 CHECKS_$(LANE)  = checks-gating $(foreach check,slvt trunk figures scan xprop-final,checks-$(check)-$(LANE))
-CHECKS_$(TOP)   = checks-power-final-$(TOP) checks-flat-$(TOP) \
+CHECKS_$(TOP)   = checks-rate checks-power-final-$(TOP) checks-flat-$(TOP) \
                   $(foreach check,slvt trunk figures scan xprop-final,checks-$(check)-$(TOP))
 
 .PHONY: signoff signoff-flow-$(LANE) signoff-flow-$(TOP) $(SIGNOFF_PARTS)
@@ -321,7 +321,7 @@ ci-flow:
 
 ci:
 	$(MAKE) --no-print-directory test-model
-	$(MAKE) --no-print-directory -j 4 --output-sync=target checks-selftest checks-gating
+	$(MAKE) --no-print-directory -j 4 --output-sync=target checks-selftest checks-gating checks-rate
 	$(MAKE) --no-print-directory check-settings
 	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow signoff-function-$(LANE) signoff-function-$(TOP)
 

@@ -8,11 +8,12 @@ CHECKS_FINAL    ?= 6_final
 FIGURES_STAGE   ?= $(CHECKS_FINAL)
 RESET_CYCLES    ?= 16
 GATING_THREADS  ?= 4
+RATE_THREADS    ?= 2
 CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: checks-selftest checks-selftest-xprop checks-selftest-slvt checks-selftest-figures \
         checks-selftest-trunk checks-selftest-power checks-selftest-scan checks-selftest-gating checks-gating \
-        checks-selftest-idle
+        checks-selftest-idle checks-rate checks-selftest-rate
 
 # ============================================================================
 # Checks by level
@@ -24,6 +25,11 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 # gated lane that each gate closes once its group is idle
 checks-gating:
 	python3 scripts/gating_lockstep.py --threads $(GATING_THREADS) --build $(CHECKS_BUILD)/gating_lockstep
+
+# The system bench on the RTL with a probe in each lane's DFA engine, the
+# workload on three seeds, against the goal of 16 bytes per core cycle
+checks-rate:
+	python3 scripts/dfa_rate.py --threads $(RATE_THREADS) --build $(CHECKS_BUILD)/dfa_rate
 
 checks-xprop-%:
 	python3 scripts/xprop_sim.py $* $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) \
@@ -167,9 +173,18 @@ checks-selftest-scan:
 	$(call expect_failure,scan_broken,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_broken.chains $(CHECKS_CASES)/scan_broken.v --build $(SELFTEST)/scan_broken,SCAN FAIL)
 	$(call expect_failure,scan_unparsed,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_unparsed.chains $(CHECKS_CASES)/scan_broken.v --build $(SELFTEST)/scan_unparsed,SCAN FAIL)
 
+# Stream stalls on seed 1, compiled into the self-test build alone. At this
+# share some engines wait for data inside their windows, which the bench's
+# record-timed rate does not show.
+RATE_SELFTEST_STALL := 70
+checks-selftest-rate:
+	$(call expect_failure,rate,python3 scripts/dfa_rate.py --threads $(RATE_THREADS) --build $(SELFTEST)/rate \
+	    --throttle $(RATE_SELFTEST_STALL) --seeds 1,RATE FAIL)
+	@grep -q "^RATE bytes_per_core_cycle .*below" $(SELFTEST)/rate.log || { cat $(SELFTEST)/rate.log; echo "selftest rate: no rate below the limit"; exit 1; }
+
 checks-selftest: checks-selftest-xprop checks-selftest-slvt checks-selftest-figures \
                  checks-selftest-trunk checks-selftest-power checks-selftest-scan checks-selftest-flat \
-                 checks-selftest-gating checks-selftest-idle
+                 checks-selftest-gating checks-selftest-idle checks-selftest-rate
 	@echo "checks-selftest: every script fails on its bad input"
 
 # ============================================================================
