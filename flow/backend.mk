@@ -29,6 +29,11 @@ BACKEND_MARGINS_$(LANE) = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10 HOL
 BACKEND_MARGINS_$(TOP)  = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=40 CAP_MARGIN=20 HOLD_SLACK_MARGIN=20
 BACKEND_ARGS            = CORNERS="$(BACKEND_CORNERS)" $(BACKEND_MARGINS_$(1)) $(BACKEND_ORFS_ARGS)
 
+# The top's tree reads the lane's sink window from its final netlist and
+# SPEF (flow/deflate_scanner/clock.tcl)
+CLOCK_INPUTS_$(LANE) =
+CLOCK_INPUTS_$(TOP)  = flow/clock_sinks.tcl $(BUILD)/$(LANE)/views/$(LANE).v $(BUILD)/$(LANE)/views/$(LANE).spef
+
 # Level hooks of global routing beside flow/route_global.tcl
 ROUTE_HOOKS_$(LANE) =
 ROUTE_HOOKS_$(TOP)  = flow/$(TOP)/route_global.tcl
@@ -65,7 +70,7 @@ $(1)-views:        $(BUILD)/$(1)/views/$(1).spef
 
 $(BUILD)/$(1)/inputs/cts: $(BUILD)/$(1)/3_place.odb FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_cts) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.sdc \
-	    $$(call SETTINGS,$(1)) $$(call CONSTRAINTS,$(1)) flow/$(1)/clock.tcl flow/cts_post.tcl
+	    $$(call SETTINGS,$(1)) $$(call CONSTRAINTS,$(1)) flow/$(1)/clock.tcl flow/cts_post.tcl $$(CLOCK_INPUTS_$(1))
 
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/inputs/cts
 	$$(call orfs,$(1),cts) $$(call BACKEND_ARGS,$(1)) do-4_1_cts do-4_cts

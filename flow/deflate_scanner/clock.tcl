@@ -16,6 +16,7 @@ set ::trunk_reach  [expr {round(60 * $dbu)}]
 set group_master   [$db findMaster BUFx4_ASAP7_75t_L]
 set group_span     [expr {round(40 * $dbu)}]
 set group_load     240
+set ::clock_sinks_script [file join [file dirname [file dirname [file normalize [info script]]]] clock_sinks.tcl]
 
 # Tree builder settings. The tree's own non-default rule is left off, since
 # repair after the tree then stops (ODB-0445); cts_post.tcl gives the trunk
@@ -64,14 +65,25 @@ proc ::clock_run {name from_x from_y to_x to_y input} {
 }
 
 # Symmetric tree along the spine to the lane pin columns, halved down to
-# one tap for each column
+# one tap for each column. Each lane pin gets a buffer of its own at the
+# spine's edge, so that the tap's run across the spine drives buffers only
+# and takes the trunk layers in global routing, which gives a net into a
+# block's clock pin the signal layers (the taps of R32's top crossed the
+# spine on M5 and M3, 27 um each).
 proc ::lane_tree {name x y input columns taps} {
     if {[llength $columns] == 1} {
         set column [lindex $columns 0]
         set net    [clock_run $name $x $y $column $y $input]
         set net    [clock_buffer $::trunk_master "${name}_tap" $column $y $net]
+        set index  0
         foreach iterm [dict get $taps $column] {
-            $iterm connect $net
+            set box    [$iterm getBBox]
+            set pin_y  [expr {([$box yMin] + [$box yMax]) / 2}]
+            set height [$::trunk_master getHeight]
+            set gap    [expr {round(1.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+            set pin_buffer_y [expr {$pin_y < $y ? $pin_y + $gap : $pin_y - $gap - $height}]
+            $iterm connect [clock_buffer $::trunk_master "${name}_pin$index" $column $pin_buffer_y $net]
+            incr index
         }
         return
     }
@@ -116,56 +128,63 @@ proc ::pin_arrival {iterm} {
     return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-# Target arrival of a clock's registers, and each group's arrival midway
-# between its first and last register. With lanes, the target is their
-# mean pin arrival plus their insertion; without, the latest group.
+# Mean late arrival of a list of pins
+proc ::mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [pin_arrival $iterm]}]
+    }
+    return [expr {$sum / max(1, [llength $iterms])}]
+}
+
+# Target arrival of a clock's registers, and each group's mean register
+# arrival. With lanes, the target is their mean pin arrival plus their
+# insertion; without, the latest group.
 proc ::clock_balance {clock} {
     set arrivals {}
     foreach pin [dict get $clock groups] {
         set inst   [$pin getInst]
         set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-        set values [lsort -real [lmap iterm [tree_registers [[$inst findITerm $output] getNet]] {pin_arrival $iterm}]]
-        lappend arrivals [expr {([lindex $values 0] + [lindex $values end]) / 2.0}]
+        lappend arrivals [mean_arrival [tree_registers [[$inst findITerm $output] getNet]]]
     }
     set lanes [dict get $clock lanes]
     if {![llength $lanes]} {
         return [list [tcl::mathfunc::max {*}$arrivals] $arrivals]
     }
-    set sum 0
-    foreach iterm $lanes {
-        set sum [expr {$sum + [pin_arrival $iterm]}]
-    }
-    return [list [expr {$sum / [llength $lanes] + [dict get $clock insertion]}] $arrivals]
+    return [list [expr {[mean_arrival $lanes] + [dict get $clock insertion]}] $arrivals]
 }
 
 # ============================================================================
 # Lane insertion
 # ============================================================================
-# A lane's registers are clocked the mean of its view's minimum and maximum
-# clock tree path after its pin. Of the loaded views the slowest counts,
-# since the arrivals are read at the slow corner.
-proc ::view_insertion {cell pin} {
-    set best 0
-    foreach lib_cell [get_lib_cells */$cell] {
-        set file [open [get_property $lib_cell filename]]
-        set text [read $file]
-        close $file
-        if {![regexp -indices [format {pin\s*\(\s*"?%s"?\s*\)} $pin] $text found]} {
-            utl::error FLW 954 "clock.tcl: no pin $pin in the view of $cell"
-        }
-        set start [lindex $found 1]
-        set end   [string first "pin" $text $start]
-        set body  [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-        set values {}
-        foreach kind {min max} {
-            if {![regexp [format {%s_clock_tree_path\s*;\s*cell_rise\s*\(scalar\)\s*\{\s*values\s*\(\s*"([-0-9.eE]+)"} $kind] $body -> value]} {
-                utl::error FLW 955 "clock.tcl: no $kind clock tree path on $cell/$pin"
-            }
-            lappend values $value
-        }
-        set best [expr {max($best, ([lindex $values 0] + [lindex $values 1]) / 2.0)}]
+# A lane's insertion is the mean arrival over its registers and SRAMs after
+# its clock pin, each SRAM one sink among about 15,000, so the SRAMs move it
+# by less than 0.1 ps. It is read in sta at the slow corner from the netlist
+# and SPEF beside the lane's timing view (flow/clock_sinks.tcl), with the
+# slew that the tree gives the lane pins. The view holds only the earliest
+# and the latest sink, and on R33's lane their midpoint (375.3 ps) lay
+# 17.9 ps before the mean (393.2 ps at SS with an ideal pin slew).
+proc ::lane_insertion {cell pin transition} {
+    set lib_cell [lindex [get_lib_cells */$cell] 0]
+    if {$lib_cell eq ""} {
+        utl::error FLW 954 "clock.tcl: no timing view of $cell"
     }
-    return $best
+    set views [file dirname [get_property $lib_cell filename]]
+    set sta   [expr {[info exists ::env(OPENSTA_EXE)] && $::env(OPENSTA_EXE) ne "" ? $::env(OPENSTA_EXE) : "sta"}]
+    set ::env(SINKS_NETLIST)    [file join $views $cell.v]
+    set ::env(SINKS_SPEF)       [file join $views $cell.spef]
+    set ::env(SINKS_TOP)        $cell
+    set ::env(SINKS_CORNER)     SS
+    set ::env(SINKS_CLOCK)      $pin
+    set ::env(SINKS_TRANSITION) $transition
+    if {[catch {exec $sta -no_init -no_splash -threads 1 -exit $::clock_sinks_script 2>@1} output]
+        || ![regexp -line {^sinks SS all\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)} $output -> count earliest mean latest]} {
+        utl::error FLW 955 "clock.tcl: no sink window of $cell/$pin: [lindex [regexp -all -inline -line {^SINKS FAIL.*$} $output] 0]"
+    }
+    foreach line [regexp -all -inline -line {^sinks .*$} $output] {
+        utl::info FLW 957 "clock.tcl: $cell $line"
+    }
+    return $mean
 }
 
 # ============================================================================
@@ -249,7 +268,6 @@ foreach clock [all_clocks] {
         set root     [clock_buffer $::trunk_master ${name}_root $root_x $root_y $feed]
 
         # Lane branch
-        set insertion 0
         if {[llength $lanes]} {
             set taps [dict create]
             foreach sink $lanes {
@@ -257,8 +275,6 @@ foreach clock [all_clocks] {
             }
             set lane_root [clock_buffer $::trunk_master ${name}_lane $root_x $root_y $root]
             lane_tree ${name}_lane $root_x $root_y $lane_root [lsort -integer [dict keys $taps]] $taps
-            set lane_pin  [lindex $lanes 0 2]
-            set insertion [view_insertion [[[$lane_pin getInst] getMaster] getName] [[$lane_pin getMTerm] getName]]
         }
 
         # Top branch
@@ -268,7 +284,7 @@ foreach clock [all_clocks] {
         }
         lappend tree_nets $top
         lappend clocks [dict create name $name lanes [lmap sink $lanes {lindex $sink 2}] \
-            groups $groups insertion $insertion]
+            groups $groups insertion 0]
     }
 }
 set tree_nets [lmap net $tree_nets {$net getName}]
@@ -291,12 +307,30 @@ repair_clock_nets
 # that the top's registers follow the lane pins by the lanes' insertion.
 # Where a group is already late, the lane branch is delayed instead. Each
 # group input then gets its remainder in whole buffers, in two rounds.
+# The derates come off while the arrivals are read, as in flat timing,
+# and go back on at the end. The tree of commit 60d2537, balanced with
+# them on the view's midpoint, put the top's register mean 50.8 ps before
+# the lanes' sink mean (SS, no derates), of which about 26 ps came from
+# the derates.
 set_propagated_clock [all_clocks]
+unset_timing_derate
 set step_guess 20.0
 set steps [dict create]
 
 detailed_placement
 estimate_parasitics -placement
+set clocks [lmap clock $clocks {
+    set lanes [dict get $clock lanes]
+    if {[llength $lanes]} {
+        set slews [lmap iterm $lanes {
+            get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise
+        }]
+        set lane_pin [lindex $lanes 0]
+        dict set clock insertion [lane_insertion [[[$lane_pin getInst] getMaster] getName] \
+            [[$lane_pin getMTerm] getName] [expr {[tcl::mathfunc::max {*}$slews]}]]
+    }
+    set clock
+}]
 foreach clock $clocks {
     set name [dict get $clock name]
     lassign [clock_balance $clock] target arrivals
@@ -354,14 +388,27 @@ foreach round {1 2} {
     }
 }
 
+# Register window of each clock
 detailed_placement
 estimate_parasitics -placement
 foreach clock $clocks {
     lassign [clock_balance $clock] target arrivals
-    utl::info FLW 953 [format "clock.tcl: %s groups at %.1f to %.1f ps against %.1f" \
-        [dict get $clock name] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+    set registers {}
+    foreach pin [dict get $clock groups] {
+        set inst   [$pin getInst]
+        set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+        lappend registers {*}[lmap iterm [tree_registers [[$inst findITerm $output] getNet]] {pin_arrival $iterm}]
+    }
+    set sum 0.0
+    foreach value $registers {
+        set sum [expr {$sum + $value}]
+    }
+    utl::info FLW 953 [format "clock.tcl: %s group means at %.1f to %.1f ps, %d registers at %.1f, mean %.1f, %.1f ps against %.1f" \
+        [dict get $clock name] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $registers] \
+        [tcl::mathfunc::min {*}$registers] [expr {$sum / [llength $registers]}] [tcl::mathfunc::max {*}$registers] $target]
 }
 utl::info FLW 956 "clock.tcl: $trims trim buffers"
+source [file join $::env(CONSTRAINTS_DIR) long_life.tcl]
 
 # The stage's own run of the tree builder finds these nets built, leaves
 # them (CTS-0105) and ends without a clock net (CTS-0083)
