@@ -509,15 +509,19 @@ about 50 ps earlier, and no flat run has used it.
 3.3 Tree Balancing at the Top
 -----------------------------
 
-The top's core tree takes a lane's insertion as the mean of the minimum and
-maximum clock tree path of the lane view's ``core_clk`` pin, from the slowest
-loaded view. The top's register groups are balanced by delay buffers to the
-mean arrival at the lane clock pins plus that insertion, and the lane branch
-is delayed instead where the groups are already late. In run R27 the top's
-groups landed at 1,013.5 to 1,052.7 ps after the ``core_clk`` port against a
-target of 1,030.7 ps (SS, placement parasitics). A change of the lane
-therefore needs new lane views from its final database and a new top clock
-tree.
+The top's core tree takes a lane's insertion as the mean arrival over all
+the lane's sinks (14,929 registers and 9 SRAM clock pins) after its
+``core_clk`` pin. It is read at SS without derates from the lane's final
+netlist and SPEF, with the clock transition that the top's tree gives the
+lane pins (``flow/clock_sinks.tcl``). The top's register groups are balanced
+by delay buffers on their mean register arrival to the mean arrival at the
+lane clock pins plus that insertion, and the lane branch is delayed instead
+where the groups are already late. On R33's lane views this gave 400.5 ps
+of insertion, and on the placement of commit 60d2537 it moved the top's
+register mean from 50.8 ps before the lanes' sink mean to 1.7 ps after it
+(SS, placement parasitics, no derates). Each lane pin has a buffer of its
+own at the spine's edge. A change of the lane therefore needs new lane views
+from its final database and a new top clock tree.
 
 3.4 Modes
 ---------
