@@ -25,8 +25,15 @@ BACKEND_ORFS_ARGS ?=
 # tree, against 1,506 at 10 ps in R31), so the lane keeps 10 ps, and
 # cts_post.tcl brings the root registers to the registers' mean arrival
 # instead.
+# The top's hold margin is the hold that the R32 top lost from its last
+# repair to sign-off. Global route's repair left every endpoint at +20.0 ps
+# or more at FF, and sign-off read +7.1 ps at worst at FF (scan_in[66] to
+# the stream FIFO's read_data[70]), so no endpoint lost more than 12.9 ps.
+# The repair stage on the routed database (eco.tcl) mends what is left. On
+# the placement of 60d2537, 13 ps put 3,464 hold buffers at the tree step
+# in 289 s, against 8,861 in 893 s at 20 ps.
 BACKEND_MARGINS_$(LANE) = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10 HOLD_SLACK_MARGIN=10
-BACKEND_MARGINS_$(TOP)  = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=40 CAP_MARGIN=20 HOLD_SLACK_MARGIN=20
+BACKEND_MARGINS_$(TOP)  = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=40 CAP_MARGIN=20 HOLD_SLACK_MARGIN=13
 BACKEND_ARGS            = CORNERS="$(BACKEND_CORNERS)" $(BACKEND_MARGINS_$(1)) $(BACKEND_ORFS_ARGS)
 
 # The top's tree reads the lane's sink window from its final netlist and
