@@ -190,7 +190,8 @@ puts "eco.tcl: $flavor_swaps cells on paths under $setup_target ps of setup take
 # Each endpoint under the hold target at the fast corner gets a chain of
 # delay buffers ahead of its pin, as long as its setup slack at the slow
 # corner keeps the setup target. The count comes from one buffer's delay at
-# each corner, read from a path through it once the first one stands.
+# each corner, read from a path through it once the first one stands. An
+# input with no setup check (infinite slack) takes every buffer it needs.
 set fast  [lindex $::env(CORNERS) end]
 set paths [find_timing_paths -path_delay min -corner $fast -group_path_count 10000 \
     -endpoint_path_count 1 -slack_max $hold_target]
@@ -218,7 +219,7 @@ foreach row $hold_rows {
     set pin   [get_pins $name]
     set setup [get_property $pin slack_max]
     set need  [expr {int(ceil(($hold_target - $hold) / $delay_fast))}]
-    set room  [expr {int(floor(($setup - $setup_target) / $delay_slow))}]
+    set room  [expr {$setup > 1e6 ? $need : int(floor(($setup - $setup_target) / $delay_slow))}]
     set count [expr {min($need, max(0, $room))}]
     if {$count < $need} {
         lappend unmet [format "%s hold %.1f setup %.1f, %d of %d buffers" $name $hold $setup $count $need]
