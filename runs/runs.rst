@@ -14,47 +14,49 @@ stage does not give.
 
 .. table:: Runs
 
-   ===  =====  =======  =================  ======================  ==========  =====  ========  ===  ===================
-   Run  Level  Commit   Stage reached      WNS, ps                 TNS, ps     Hold   Overflow  DRC  Area
-   ===  =====  =======  =================  ======================  ==========  =====  ========  ===  ===================
-   R1   lane   f358e69  synthesis          -                       -           -      -         -    111,780 cells
-   R3   lane   a1178e3  placement          -10.6 (7,496 untimed)   -11.2       -      -         -    87,048 cells, 50.0%
-   R4   top    a1178e3  placement          -848 core, fabric met   -343,610    -      -         -    41,641 cells, 79%
-   R5   lane   7cf2710  placement          -968                    -1,070,414  -      -         -    86,871 cells, 50.0%
-   R6   both   94370d9  signoff function   -                       -           -      -         -    -
-   R7   lane   7f512b8  placement          -272.6                  -17,996     -      -         -    86,509 cells, 50.0%
-   R8   top    618a421  placement          -295 (func mode)        -           -      -         -    on 886 x 443 um
-   R9   lane   618a421  placement (CI)     -596.8                  -           -      -         -    182 um, 51.1%
-   R10  lane   d3488b1  placement          -240.3                  -10,895     -      -         -    86,509 cells, 50%
-   R11  top    d3488b1  placement          -284.6 core, +49.5 fab  -3,337      -      -         -    836 x 418 um
-   R12  lane   de134e4  placement          -42.4                   -436        -      -         -    88,266 cells, 50.0%
-   R13  top    e95061a  placement          +32.6 core, +14.5 fab   0           -      -         -    43,157 cells, 78%
-   R14  both   e95061a  signoff function   -                       -           -      -         -    -
-   R15  both   d3488b1  scan, placement    -338.0 (lane)           -           -      -         -    54.4%
-   R16  both   d3488b1  lane global route  -290 (repair off)       -           +10    0         -    566,788 um wire
-   R17  lane   8e148a8  placement, scan    -62.5                   -250        -      -         -    55%
-   R18  lane   5f7c862  placement, scan    -70.9                   -231        -      -         -    54%
-   R19  lane   c920370  placement, scan    +3.0                    0           -      -         -    88,209 cells, 54%
-   R20  top    c920370  placement, scan    -433.6 core, -16.9 fab  -6,679      -      -         -    78%
-   R21  top    cdfd252  placement, scan    -5.1 core, -37.8 fab    -2,195      -      -         -    51,341 cells, 78%
-   R22  lane   660660a  placement, scan    -15.7                   -51         -      -         -    88,322 cells, 54%
-   R23  top    660660a  placement, scan    +27.2 core, +56.0 fab   0           -      -         -    52,111 cells, 78%
-   R24  lane   c920370  detailed route     -66.8 (global route)    -1,300      -      0         4    56%
-   R25  lane   3b3099c  GDS, signoff       -8.0 (signoff, SS)      -29.5       +6.4   0         0    56%, 13,078 um2 cells
-   R26  top    660660a  GDS                -58.9 (final report)    -214        -      0         0    78%
-   R27  lane   5432b42  GDS, signoff       +17.3 (signoff, SS)     0           +5.6   0         0    56%, 13,071 um2 cells
-   R27  top    9308af6  GDS, signoff       +26.7 (final report)    0           -      0         0    78%
-   R28  lane   017d6c9  GDS, signoff       +16.8 (signoff, SS)     0           +5.3   0         0    56%, 13,128 um2 cells
-   R28  top    017d6c9  GDS, signoff       +6.8 (signoff, SS)      0           +7.9   0         0    79%
-   R29  lane   04c6098  GDS, signoff       +24.1 (signoff, SS)     0           +5.1   0         0    56%, 13,157 um2 cells
-   R29  top    4ec56f7  GDS, signoff       +13.0 (signoff, SS)     0           +0.02  0         0    79%
-   R30  lane   359f143  synthesis, CI      -                       -           -      -         -    14,929 flip-flops
-   R31  lane   359f143  GDS, signoff       +10.9 (signoff, SS)     0           -6.6   0         0    56%, 13,206 um2 cells
-   R31  top    5badaf4  GDS, signoff       +2.5 (final report)     0           +4.0   0         0    79%
-   R32  lane   7bd4445  GDS, signoff       -43.9 (signoff, SS)     -99.8       -12.4  0         0    55%, 12,906 um2 cells
-   R32  top    311eeac  GDS, signoff       +22.0 (signoff, SS)     0           +7.1   0         0    78%
-   R33  lane   d5da1bc  GDS, signoff       +9.5 (signoff, SS)      0           +2.5   0         30,113  55%, 12,914 um2 cells
-   ===  =====  =======  =================  ======================  ==========  =====  ========  ===  ===================
+   ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
+   Run   Level  Commit   Stage reached      WNS, ps                 TNS, ps     Hold   Overflow  DRC     Area
+   ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
+   R1    lane   f358e69  synthesis          -                       -           -      -         -       111,780 cells
+   R3    lane   a1178e3  placement          -10.6 (7,496 untimed)   -11.2       -      -         -       87,048 cells, 50.0%
+   R4    top    a1178e3  placement          -848 core, fabric met   -343,610    -      -         -       41,641 cells, 79%
+   R5    lane   7cf2710  placement          -968                    -1,070,414  -      -         -       86,871 cells, 50.0%
+   R6    both   94370d9  signoff function   -                       -           -      -         -       -
+   R7    lane   7f512b8  placement          -272.6                  -17,996     -      -         -       86,509 cells, 50.0%
+   R8    top    618a421  placement          -295 (func mode)        -           -      -         -       on 886 x 443 um
+   R9    lane   618a421  placement (CI)     -596.8                  -           -      -         -       182 um, 51.1%
+   R10   lane   d3488b1  placement          -240.3                  -10,895     -      -         -       86,509 cells, 50%
+   R11   top    d3488b1  placement          -284.6 core, +49.5 fab  -3,337      -      -         -       836 x 418 um
+   R12   lane   de134e4  placement          -42.4                   -436        -      -         -       88,266 cells, 50.0%
+   R13   top    e95061a  placement          +32.6 core, +14.5 fab   0           -      -         -       43,157 cells, 78%
+   R14   both   e95061a  signoff function   -                       -           -      -         -       -
+   R15   both   d3488b1  scan, placement    -338.0 (lane)           -           -      -         -       54.4%
+   R16   both   d3488b1  lane global route  -290 (repair off)       -           +10    0         -       566,788 um wire
+   R17   lane   8e148a8  placement, scan    -62.5                   -250        -      -         -       55%
+   R18   lane   5f7c862  placement, scan    -70.9                   -231        -      -         -       54%
+   R19   lane   c920370  placement, scan    +3.0                    0           -      -         -       88,209 cells, 54%
+   R20   top    c920370  placement, scan    -433.6 core, -16.9 fab  -6,679      -      -         -       78%
+   R21   top    cdfd252  placement, scan    -5.1 core, -37.8 fab    -2,195      -      -         -       51,341 cells, 78%
+   R22   lane   660660a  placement, scan    -15.7                   -51         -      -         -       88,322 cells, 54%
+   R23   top    660660a  placement, scan    +27.2 core, +56.0 fab   0           -      -         -       52,111 cells, 78%
+   R24   lane   c920370  detailed route     -66.8 (global route)    -1,300      -      0         4       56%
+   R25   lane   3b3099c  GDS, signoff       -8.0 (signoff, SS)      -29.5       +6.4   0         0       56%, 13,078 um2 cells
+   R26   top    660660a  GDS                -58.9 (final report)    -214        -      0         0       78%
+   R27   lane   5432b42  GDS, signoff       +17.3 (signoff, SS)     0           +5.6   0         0       56%, 13,071 um2 cells
+   R27   top    9308af6  GDS, signoff       +26.7 (final report)    0           -      0         0       78%
+   R28   lane   017d6c9  GDS, signoff       +16.8 (signoff, SS)     0           +5.3   0         0       56%, 13,128 um2 cells
+   R28   top    017d6c9  GDS, signoff       +6.8 (signoff, SS)      0           +7.9   0         0       79%
+   R29   lane   04c6098  GDS, signoff       +24.1 (signoff, SS)     0           +5.1   0         0       56%, 13,157 um2 cells
+   R29   top    4ec56f7  GDS, signoff       +13.0 (signoff, SS)     0           +0.02  0         0       79%
+   R30   lane   359f143  synthesis, CI      -                       -           -      -         -       14,929 flip-flops
+   R31   lane   359f143  GDS, signoff       +10.9 (signoff, SS)     0           -6.6   0         0       56%, 13,206 um2 cells
+   R31   top    5badaf4  GDS, signoff       +2.5 (final report)     0           +4.0   0         0       79%
+   R32   lane   7bd4445  GDS, signoff       -43.9 (signoff, SS)     -99.8       -12.4  0         0       55%, 12,906 um2 cells
+   R32   top    311eeac  GDS, signoff       +22.0 (signoff, SS)     0           +7.1   0         0       78%
+   R33   lane   d5da1bc  GDS, signoff       +9.5 (signoff, SS)      0           +2.5   0         30,113  55%, 12,914 um2 cells
+   R33b  lane   65a7cb7  signoff layout     -9.0 (repair stage)     -63.3       +2.5   0         0       R33's detailed route
+   R34   lane   7a73c3c  GDS, signoff       +15.1 (signoff, SS)     0           +5.3   0         0       55%, 12,930 um2 cells
+   ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
 levels: the lane passed every item (98.5% of lines, 97.3% of branches, 29 of
@@ -134,3 +136,15 @@ run passes slack and electrical and fails routing, drc and lvs, from the
 repair's extraction, which dropped the router's patches before the
 database was written (DRC column: the command's routing markers), and
 clocks (port skew 66.6 ps at SS). Its figures are the command's.
+
+R33b took R33's detailed route through the repair and final stages of
+commit 65a7cb7 (record R33b): ``signoff run --only routing,drc,lvs``
+passed every item of the three, so the patches that R33 lost are kept.
+The census of ``flow/wire_census.tcl`` fails on R33's own sequence.
+
+R34 rebuilt the lane from its tree (record R34) with the stray port
+register moved to a leaf and the port register branch set on the routed
+wires. Its whole ``signoff`` run ends SIGNOFF PASS with 28 items passed,
+goals included (port skew: the 431 port registers lie 40.0 ps before to
+26.4 ps after the register mean at SS). Its figures are the command's.
+
