@@ -12,27 +12,26 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 the review of the plan in `doc/design_review.rst` and the hand-off views,
 outline, clocks and open items for chip integration in `doc/integration.rst`.
 
-![Top routed (run R32, on R32's lane): eight lanes in two rows about the spine](runs/images/top_final.png)
+![Top routed (run R32, on R32's lane): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
 
-**Status: not signed off.** Run R33 rebuilt the lane (flow of commit
-d5da1bc) with the port registers' tree branch ahead of the registers' mean
-and a repair stage on the routed database. Its whole `signoff` run ends
-SIGNOFF FAIL: slack and electrical, R32's misses, now pass (setup and hold
-at SS, TT and FF in both modes, no transition over 150 ps), and three items
-fail: routing (8,300 corner spacing and end-of-line markers on M2 to M5),
-lvs (12 M2 shapes missing from the GDS) and clocks (one port register 66.6
-ps before the mean at SS against 58.8 ps). The routing and lvs misses come
-from the repair stage's own detailed route, which R32's flow route did not
-have. The top was built on R32's lane (run R32, top): its whole run ends
-SIGNOFF FAIL with 27 items passed, electrical failing (2 pins up to 162.8
-ps against 150 ps) and levels open; slack, clocks, drc, lvs and routing
-pass. Of the project's own checks, the idle-to-load power ratio passes at
-7.81% (R31), and the core skew across the hierarchy (134.9 ps at SS on
-R32's top and lane against 100 ps) and the clock trunk layers fail. Each
-miss stands in `signoff/pending` and the records. The figures below come
-from the runs in `runs/runs.rst`, each on the commit named there.
+**Status: the lane is signed off; the top is not.** Run R34 rebuilt the
+lane from its clock tree (flow of commit 7a73c3c) and its whole `signoff`
+run ends **SIGNOFF PASS** with 28 items passed, goals included: setup +15.1
+ps at SS and hold +5.3 ps at FF in both modes, port skew 40.0 ps against
+58.8 ps, drc, lvs and routing clean. The top's latest whole run is R32's,
+on R32's lane (SIGNOFF FAIL, 27 passed: electrical with 2 pins up to 162.8
+ps, built before the repair stage existed; levels open). A top on R34's
+views was started at commit 298bb14 and had not finished at the time of
+writing, so no top has yet been signed off on the passing lane. Of the
+project's own checks, the lane's SLVT share, figures, scan shift and
+four-state check pass on R34; the clock trunk layers fail at both levels,
+and the core skew across the hierarchy has not been measured on R34's lane.
+Each miss stands in `signoff/pending` and the records. The figures below
+come from the runs in `runs/runs.rst`, each on the commit named there.
 
-![Lane routed (run R33): metals M3 to M6, SRAMs on the west, east and north edges](runs/images/lane_final.png)
+![Lane routed (run R34): SRAMs named, cells shaded by unit group, the core clock trunk in red and black](runs/images/lane_final.png)
+
+![Lane global route congestion (run R34)](runs/images/lane_congestion.png)
 
 ## Targets and results
 
@@ -40,14 +39,14 @@ The table gives each target with the run that measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | WNS -13.3 ps at placement | R33 (d5da1bc) |
+| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | WNS -13.3 ps at placement | R33 (d5da1bc), placement reused by R34 |
 | Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | WNS -85.8 ps, TNS -88.6 ps at placement, with 45 ps more setup margin at the lanes' clock pins | R31 (5badaf4) |
-| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +9.5 ps at SS, hold +2.5 ps at FF (`signoff` slack passes) | R33 |
-| Lane clock transition and port skew | the command's 60 ps at TT, 58.8 ps from the mean | worst 53.9 ps; port registers up to 66.6 ps before the mean at SS (`signoff` clocks fails) | R33 |
-| Lane static IR drop, each rail | 0.5% | 0.372% (VDD), 0.373% (VSS) | R33 |
-| Lane layout | no DRC, LVS, antenna violation | R33: `signoff` routing, drc and lvs fail (21,824 minimum areas, 8,280 corner spacings, 12 M2 shapes missing from the GDS: the repair stage's extraction dropped the router's patches; fix in 65a7cb7 not yet run); R32: drc and lvs pass; antenna not applicable | R33, R32 |
-| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 75,594 (14,929 flip-flops, 20 clock gates) | R33 |
-| Lane power at SS, workload | - | 51.3 mW (`signoff` power, lane bench's activity) | R33 |
+| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +15.1 ps at SS, hold +5.3 ps at FF (`signoff` slack passes) | R34 |
+| Lane clock transition and port skew | the command's 60 ps at TT, 58.8 ps from the mean | worst 47.2 ps; port registers 40.0 ps before to 26.4 ps after the mean at SS, 23.1 ps before at FF (`signoff` clocks passes) | R34 |
+| Lane static IR drop, each rail | 0.5% | 0.372% (VDD), 0.373% (VSS) | R34 |
+| Lane layout | no DRC, LVS, antenna violation | `signoff` routing, drc and lvs pass; antenna not applicable (R34); R33's lost router patches are kept since commit 65a7cb7 (R33b) | R34, R33b |
+| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 75,594 (14,929 flip-flops, 20 clock gates) | R34 |
+| Lane power at SS, workload | - | 51.2 mW (`signoff` power, lane bench's activity) | R34 |
 | Top routed, flow's final report (one SPEF) | setup and hold at least 0 | worst slack -8.6 ps on the `core_rst_n` path delay group; DRC 0 from the detailed router | R32 top |
 | Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +22.0 ps, hold +7.1 ps, no miss (`signoff` slack) | R32 top |
 | Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | data 162.8 ps at SS on 2 pins (`signoff` electrical fails); clock 42.1 ps (clocks passes) | R32 top |
@@ -57,17 +56,17 @@ The table gives each target with the run that measured it.
 | Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | R32 top and lane, SS only (stopped before FF): setup -23.7 ps, hold +12.3 ps; R31: setup +3.6 ps at SS, hold +0.8 ps at FF | R32 top, R31 |
 | Core skew across the hierarchy (`checks-flat`) | 100 ps | R32 top and lane at SS: func 134.9 ps, shift 121.3 ps (fails); R31: func 138.4 ps at SS and 106.4 ps at FF | R32 top, R31 |
 | Idle-to-load standard-cell power (`checks-power`) | 15% | 7.81% (14.3 mW idle, 182.6 mW workload, at SS, 100% of pins annotated) | R31 |
-| Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 | R28 (`signoff` bench) |
+| Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 at the ports (`signoff` bench); 16.00 bytes per core cycle at the eight DFA engines on seeds 1 to 3 (`checks-rate`, RTL) | R28, CI |
 | Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R32 top |
-| Lane outline and utilization | square, 52% | 182.016 um square; 54.8% routed (`checks-figures`) | R33 |
-| Lane data transition | 150 ps | worst 137.7 ps at SS (`signoff` electrical passes) | R33 |
-| SLVT share | 32% of cells | lane 1.14% (R33), top 1.68% (R32 top) (`checks-slvt`) | R33, R32 top |
-| Scan chains | one clock domain, at most 2,500 flops | top: 72 chains of 577 to 1,867 flops, 128,121 in all (R31); lane: 8 of 1,866 to 1,867 (R33); shifted through the final netlists (`checks-scan`) | R33, R31 |
-| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R33), top 2 of 2 (R32 top) (`checks-xprop`) | R33, R32 top |
-| Clock trunk layers | M5-M6 lane, M6-M7 top | lane 43 of 347 trunk nets with segments off those layers, up to 14.0 um (R33); top 41 of 280, up to 27.3 um, the lane taps across the spine among them (R32 top) (`checks-trunk`, fails) | R33, R32 top |
-| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 19 of 20 | R33 |
+| Lane outline and utilization | square, 52%; die area goal 33,130 um2 | 182.016 um square, 33,130 um2 (`signoff` goals passes); 54.8% routed (`checks-figures`) | R34 |
+| Lane data transition | 150 ps | worst 136.9 ps at FF (`signoff` electrical passes) | R34 |
+| SLVT share | 32% of cells | lane 0.68% (R34), top 1.68% (R32 top) (`checks-slvt`) | R34, R32 top |
+| Scan chains | one clock domain, at most 2,500 flops | top: 72 chains of 577 to 1,867 flops, 128,121 in all (R31); lane: 8 of 1,866 to 1,867 (R34); shifted through the final netlists (`checks-scan`) | R34, R31 |
+| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R34), top 2 of 2 (R32 top) (`checks-xprop`) | R34, R32 top |
+| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane 39 of 141 trunk nets leave those layers, up to 35.5 um on M3 (R34); top 19 of 216, the four lane taps across the spine at 27 um among them (R32 top) (`checks-trunk`, fails) | R34, R32 top |
+| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 19 of 20 | R34 |
 | System bench, mutants | as above | pass; 27 of 30, 19 of 20 | R32 top |
-| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R33), top 96.9% and 94.9% (R32 top) | R33, R32 top, CI |
+| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R34), top 96.9% and 94.9% (R32 top) | R34, R32 top, CI |
 | Lane clock gating | same outputs as with the group gates forced on, and each group gate closed when idle | 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`, RTL of 1e07284) | R32 |
 
 ## What is closed and what is open
@@ -79,8 +78,9 @@ reference model and generated vectors; the RTL of every unit at full size with
 constraints for both modes with the long-life setup; scan insertion and
 stitching by location at both levels; both levels from synthesis to GDS in
 one `make signoff` run on the frozen RTL (R31); the whole `signoff` runs
-of both levels; the idle-to-load power ratio; flat setup and hold; the project's own
-checks with their bad inputs; CI.
+of both levels; the lane signed off with SIGNOFF PASS in a whole run, goals
+included (R34); the idle-to-load power ratio; the project's own checks with
+their bad inputs; the release and picture scripts; CI.
 
 RTL freeze is declared at commit 359f143. The last RTL change before it
 gates the lane's front and back unit groups (reason: R28's idle-to-load
@@ -100,36 +100,53 @@ commit 1e07284 takes back the reference queue's stage gates of e5e4e7a
 the `lane_short_copies` case (commits 88adbd0 and 5e6ded7) for a surviving
 mutant of the copier's last word.
 
-Flow changes after R32 (record R33): the port registers' tree branch ends
-60 ps ahead of the registers' mean (`flow/cts_post.tcl`), a repair stage
-on the routed database (`flow/eco.tcl`: SLVT swaps, hold buffers within the
-setup room, buffers for transition misses, then every net routed again
-from its guides), and SLVT swaps on paths under 10 ps of setup in the final
-stage (`flow/eco_flavors.tcl`). R33 was built with them at d5da1bc. Commit
-65a7cb7 then writes the repair's database before its extraction, which had
-dropped the router's patches in R33; no run has judged it yet. A lane at
-65a7cb7 (from R33's detailed route) and a top on R33's views (at 60d2537,
-before the fix) were running at the time of writing.
+Flow changes after R32 (records R33, R33b and R34): a repair stage on the
+routed database (`flow/eco.tcl`: the port register branch set from the
+extracted wires to 25 ps before the register mean, SLVT swaps, hold
+buffers within the setup room, buffers for transition misses, then every
+net routed again from its guides), SLVT swaps on paths under 10 ps of
+setup in the final stage (`flow/eco_flavors.tcl`, one swap procedure in
+`flow/slvt_swaps.tcl`), registers that the tree builder hung on an upper
+tree net moved to a leaf (`flow/cts_post.tcl`), and a census of wires and
+router patches that stops the repair and final stages when a database
+would be written with fewer of them (`flow/wire_census.tcl`; it fails on
+R33's sequence, where an extraction before the write had dropped 150,956
+patches). The top's tree now balances its register groups on their mean
+arrival against the lanes' sink mean, read from the lane's final netlist
+and SPEF, gives each lane pin a buffer at the spine's edge, and takes a
+13 ps hold margin from R32's measured loss (commits 0469c39 and 075f1a2).
 
 Open:
 
-- Lane (`signoff/pending`), from R33's whole run: routing, drc and lvs
-  (21,824 minimum areas, 8,280 corner spacings, 12 M2 shapes missing from
-  the GDS), from the repair stage's extraction before its database was
-  written (fix in 65a7cb7, not yet run); clocks (port register
-  `summary.state_q[2]` 66.6 ps before the mean at SS against 58.8 ps; the
-  branch's registers spread about 60 ps among themselves, and the lead
-  that put hold right at FF took this one past the limit at SS).
 - Top, from the R32 top's whole run (SIGNOFF FAIL, 27 passed): electrical
   (2 pins up to 162.8 ps; that top had no repair stage); levels stays open
-  while the lane's run fails. The drc item took 1.9 hours on six jobs.
+  until a top is built and signed off on R34's views. The drc item took
+  1.9 hours on six jobs. A top on R34's views (commit 298bb14) was in its
+  flow at the time of writing.
 - Core skew across the hierarchy (`checks-flat`): 134.9 ps at SS in func
   mode on the R32 top and lane (stopped before FF), from the top's crossbar
   response registers to lane 7's summary take register, a port register
-  that R32's lane clocked late; R31 read 138.4 ps to the lanes' window
-  bank SRAM clock pins. Flat setup read -23.7 ps at SS on the R32 top. R33's
-  lane moves its port registers about 50 ps earlier; no flat run has used
-  it yet.
+  that R32's lane clocked late. On placement estimates with R33's lane, the
+  top's new tree puts its register mean 1.7 ps after the lanes' sink mean
+  at SS, where the old one left it 50.8 ps before; the lane's own sinks then
+  set the window (R33: 330.5 to 440.4 ps after its pin at SS). R34's lane
+  moved its one early port register to a leaf (its port registers now lie
+  40.0 ps before to 26.4 ps after the mean), and no flat run has used it.
+- Clock trunk layers: 39 of 141 lane trunk nets leave M5 and M6 outside
+  pin access, up to 35.5 um on M3 (R34), and 19 of 216 top trunk nets leave
+  M6 and M7, among them the four lane taps, which cross the spine for 27 um
+  on M5 and M3 (R32 top). Global routing gives the trunk layers only to
+  clock nets without a register clock pin, a block's clock pin counts as
+  one, and this OpenROAD has no layer range for a single net. The top's
+  taps now end in a buffer at each lane pin (not yet routed).
+- Spine placement by plan: placing the 91 per-lane spine and crossbar
+  return registers of each lane over its column (a hook tried at
+  placement) left every lane's registers within 18 um of its column but
+  made the placement's reset path group worse (WNS -157.5 ps against
+  -107.2 ps) and found 705 slew misses against 658, so it was not taken
+  in. Fences per lane stopped global placement from converging. The top's
+  global-route repair still takes 37 minutes on 2,775 slew misses at a
+  40 ps slew margin (top on R33's views, commit 0469c39).
 - Mutants that hold a lane gate open (`back_hold`, the front group's
   busy term, the reset term of the back gate's enable, and in the system
   draw the front gate's busy term) survive the sign-off benches, since
@@ -143,18 +160,16 @@ Open:
   (`flow/deflate_scanner/route_global.tcl`): with double spacing on those
   hops between abutting clock cells, R29's global route spent 38 minutes in
   overflow rounds.
-- The repair stage routes the whole lane again after its edits (38
-  minutes, 18 GB), since a route of only the changed nets reached over a
-  million violations in this flow; it does not touch clock nets, and it
-  keeps a copy of the final stage's SLVT swap loop.
-- The top's R32 build predates the repair stage; the top on R33's views is
-  the first to run it.
+- The repair stage routes the whole level again after its edits (45
+  minutes and 18 GB for the lane in R34), since a route of only the changed
+  nets reached over a million violations in this flow.
 - `make signoff` ran from a clean clone in R31; the lane's flow was
   resumed from its global route database of an earlier start, and the clone
-  was brought forward between steps (R31 record).
-- The top's repair at global route still takes 47 minutes in
-  repair_design (2,761 slew misses), and its hold margin of 20 ps added
-  9,033 hold buffers at the tree step (R31).
+  was brought forward between steps (R31 record). The release target
+  (`make release`) has been run on R32's pair only; no final pair exists.
+- The system bench's figure stays timed at the ports, since the sign-off
+  design check refuses a bench that reaches inside the design; the rate at
+  the DFA engines is the project's check `make checks-rate`.
 - Streams with cross-chunk copies run at 0.43 to 0.93 bytes a cycle
   (design specification, section 8.3), and returning segment credits to the
   host is not implemented (review row DR-18).
@@ -183,7 +198,8 @@ Open:
 The project needs these installed tools: `signoff` (the sign-off command,
 version 1.6 or later), OpenROAD and OpenROAD-flow-scripts with the ASAP7
 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, Icarus
-Verilog, KLayout, Python 3 with pytest, and rumur for `make model`.
+Verilog, KLayout, Python 3 with pytest, rumur for `make model`, and the
+DejaVu Sans TrueType font for the layout pictures (`PICTURE_FONT`).
 
 ## Use
 
@@ -192,14 +208,15 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the project checks' self-tests, the
-gating check, the settings check, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
-the lane flow with scan through global and detailed placement with its gates
+gating check, the scan rate check at the DFA engines, the settings check,
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+lane flow with scan through global and detailed placement with its gates
 and the floorplan check (and its bad case), the lane's abstract, the top's
 synthesis and `signoff run --early` at both levels. The self-tests and the
-gating check run four at a time. A run from a clean clone with an empty HOME
-took 28 minutes on a1ff4f9, beside two flow runs on the same machine (23
-minutes on 901a1e6), over the 20 minutes aimed at, mostly in the two
-mutant draws.
+gating and rate checks run four at a time. A run from a clean clone with an
+empty HOME took 32 minutes on 2cb5517 at the lowest priority beside two
+flow runs and a sign-off run on the same machine (28 minutes on a1ff4f9),
+over the 20 minutes aimed at, mostly in the two mutant draws.
 
 Other targets:
 
@@ -213,6 +230,9 @@ Other targets:
 | `make checks-power-activity` | workload and idle activity of the final netlists, for `make checks-power-deflate_scanner` (about 15 GB) |
 | `make checks-selftest` and `make checks-*-LEVEL` | the project's own checks (four-state simulation, SLVT share, floorplan figures, clock-trunk layers, power ratio, scan shift, flat timing) |
 | `make checks-gating` | the lane bench against a lane with its clock gates forced on, every port on every cycle, and a monitor that each gate of the gated lane closes within its bound once its group is idle (RTL, about 30 seconds; in CI) |
+| `make checks-rate` | the system bench on the RTL with a probe bound into each lane's DFA engine, the workload on seeds 1 to 3, bytes per core cycle at the engines against 16.0 (about a minute; in CI) |
+| `make release RUN_NAME=NAME`, `make release-views` | the hand-off files of both levels with a manifest of sizes, SHA-256, run and commit into `build/release/`, and the lane's abstract into `views/` (`scripts/release.py`) |
+| `make pictures`, `make picture-final-LEVEL` | layout pictures of each level (unit groups, macros, clock trunk) and its global route congestion map, into `runs/images/` (`flow/picture.tcl`, `flow/picture.py`) |
 | `make model` | the Murphi models (outside CI) |
 | `python3 model/gen_vectors.py` | regenerates `tests/cases/` |
 
@@ -235,3 +255,4 @@ changes.
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `doc/` | specification, interface, review |
 | `runs/` | run table, run records, layout pictures |
+| `views/` | the lane's released abstract, from `make release-views` (empty until a release) |
