@@ -15,9 +15,12 @@ BACKEND_CORNERS    = slow fast
 BACKEND_ORFS_ARGS ?=
 # Repair after the tree and at global route aims past the limits, since the
 # routed lane read 8 ps less setup slack and 17% more slew than the global
-# route's estimate (run R25). The routed top still had 8 slew misses up to
-# 163.9 ps and hold misses of 6.3 ps at FF from coupling (run R27), so its
-# margins are wider. The lane's fill port registers, on the root clock
+# route's estimate (run R25). The top's slew and capacitance margins were
+# twice the lane's after R27's routed top kept 8 slew misses up to 163.9
+# ps, but at 40% its global-route repair took 37 minutes on 2,775 misses
+# and left one pin over 135 ps on the routed wires (top on R33's views),
+# which the repair stage on the routed database now mends, so the top
+# takes the lane's margins. The lane's fill port registers, on the root clock
 # since the gates of commit 359f143, lost 13.5 ps of hold from global to
 # detailed route (run R31: +6.9 ps against a 10 ps margin, then -6.6 ps).
 # A 25 ps margin put 16,127 endpoints, most of them scan paths between
@@ -33,7 +36,7 @@ BACKEND_ORFS_ARGS ?=
 # the placement of 60d2537, 13 ps put 3,464 hold buffers at the tree step
 # in 289 s, against 8,861 in 893 s at 20 ps.
 BACKEND_MARGINS_$(LANE) = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10 HOLD_SLACK_MARGIN=10
-BACKEND_MARGINS_$(TOP)  = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=40 CAP_MARGIN=20 HOLD_SLACK_MARGIN=13
+BACKEND_MARGINS_$(TOP)  = SETUP_SLACK_MARGIN=15 SLEW_MARGIN=20 CAP_MARGIN=10 HOLD_SLACK_MARGIN=13
 BACKEND_ARGS            = CORNERS="$(BACKEND_CORNERS)" $(BACKEND_MARGINS_$(1)) $(BACKEND_ORFS_ARGS)
 
 # The top's tree reads the lane's sink window from its final netlist and
