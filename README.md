@@ -21,8 +21,8 @@ ps at SS and hold +5.3 ps at FF in both modes, port skew 40.0 ps against
 58.8 ps, drc, lvs and routing clean. The top's latest whole run is R32's,
 on R32's lane (SIGNOFF FAIL, 27 passed: electrical with 2 pins up to 162.8
 ps, built before the repair stage existed; levels open). A top on R34's
-views was started at commit 298bb14 and had not finished at the time of
-writing, so no top has yet been signed off on the passing lane. Of the
+views (R36, commit c956a1e) was in its flow at the time of writing, so no
+top has yet been signed off on the passing lane. Of the
 project's own checks, the lane's SLVT share, figures, scan shift and
 four-state check pass on R34; the clock trunk layers fail at both levels,
 and the core skew across the hierarchy has not been measured on R34's lane.
@@ -121,7 +121,7 @@ Open:
 - Top, from the R32 top's whole run (SIGNOFF FAIL, 27 passed): electrical
   (2 pins up to 162.8 ps; that top had no repair stage); levels stays open
   until a top is built and signed off on R34's views. The drc item took
-  1.9 hours on six jobs. A top on R34's views (commit 298bb14) was in its
+  1.9 hours on six jobs. A top on R34's views (R36, commit c956a1e) was in its
   flow at the time of writing.
 - Core skew across the hierarchy (`checks-flat`): 134.9 ps at SS in func
   mode on the R32 top and lane (stopped before FF), from the top's crossbar
