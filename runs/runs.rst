@@ -56,6 +56,7 @@ stage does not give.
    R33   lane   d5da1bc  GDS, signoff       +9.5 (signoff, SS)      0           +2.5   0         30,113  55%, 12,914 um2 cells
    R33b  lane   65a7cb7  signoff layout     -9.0 (repair stage)     -63.3       +2.5   0         0       R33's detailed route
    R34   lane   7a73c3c  GDS, signoff       +15.1 (signoff, SS)     0           +5.3   0         0       55%, 12,930 um2 cells
+   R35   top    298bb14  GDS, signoff part  +16.0 (repair stage)    0           +5.4   0         0       78%, on R33's lane
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -147,4 +148,14 @@ register moved to a leaf and the port register branch set on the routed
 wires. Its whole ``signoff`` run ends SIGNOFF PASS with 28 items passed,
 goals included (port skew: the 431 port registers lie 40.0 ps before to
 26.4 ps after the register mean at SS). Its figures are the command's.
+
+R35 took the top on R33's views from its placement through the new tree
+(groups balanced on the lanes' sink mean, a buffer at each lane pin), both
+routes, the first repair stage at the top and the final stage (record
+R35). A partial ``signoff`` run passed slack, clocks, lvs and routing, and
+electrical kept one pin at 150.7 ps at the input of a repair buffer. Flat
+setup passed at SS (+9.5 ps) and flat hold read -3.7 ps; the core skew read
+146.8 ps, from R33's stray port register to a window bank SRAM. R36 builds
+the top on R34's views at commit c956a1e and was in its flow at the time of
+writing.
 

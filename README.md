@@ -12,7 +12,7 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 the review of the plan in `doc/design_review.rst` and the hand-off views,
 outline, clocks and open items for chip integration in `doc/integration.rst`.
 
-![Top routed (run R32, on R32's lane): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
+![Top routed (run R35, a trial on R33's lane): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
 
 **Status: the lane is signed off; the top is not.** Run R34 rebuilt the
 lane from its clock tree (flow of commit 7a73c3c) and its whole `signoff`
@@ -22,7 +22,10 @@ ps at SS and hold +5.3 ps at FF in both modes, port skew 40.0 ps against
 on R32's lane (SIGNOFF FAIL, 27 passed: electrical with 2 pins up to 162.8
 ps, built before the repair stage existed; levels open). A top on R34's
 views (R36, commit c956a1e) was in its flow at the time of writing, so no
-top has yet been signed off on the passing lane. Of the
+top has yet been signed off on the passing lane. A trial top on R33's views
+(R35) ran the new tree and the repair stage: slack, clocks, lvs and routing
+passed, one repair buffer's input read 150.7 ps, and flat setup passed at
+SS (+9.5 ps) with flat hold at -3.7 ps. Of the
 project's own checks, the lane's SLVT share, figures, scan shift and
 four-state check pass on R34; the clock trunk layers fail at both levels,
 and the core skew across the hierarchy has not been measured on R34's lane.
@@ -129,24 +132,35 @@ Open:
   that R32's lane clocked late. On placement estimates with R33's lane, the
   top's new tree puts its register mean 1.7 ps after the lanes' sink mean
   at SS, where the old one left it 50.8 ps before; the lane's own sinks then
-  set the window (R33: 330.5 to 440.4 ps after its pin at SS). R34's lane
-  moved its one early port register to a leaf (its port registers now lie
-  40.0 ps before to 26.4 ps after the mean), and no flat run has used it.
+  set the window (R33: 330.5 to 440.4 ps after its pin at SS). The routed
+  trial R35 on R33's lane read 146.8 ps in func and 114.5 ps in shift at SS,
+  from R33's stray port register (927.6 ps) to a window bank SRAM's clock
+  pin (1,074.4 ps), with flat hold at -3.7 ps on a path from a lane's
+  summary count into the top's stitcher. R34's lane moved that register to
+  a leaf (its port registers now lie 40.0 ps before to 26.4 ps after the
+  mean), and no flat run has used it; its late SRAM pins (37 ps after the
+  mean) remain.
 - Clock trunk layers: 39 of 141 lane trunk nets leave M5 and M6 outside
   pin access, up to 35.5 um on M3 (R34), and 19 of 216 top trunk nets leave
   M6 and M7, among them the four lane taps, which cross the spine for 27 um
   on M5 and M3 (R32 top). Global routing gives the trunk layers only to
   clock nets without a register clock pin, a block's clock pin counts as
   one, and this OpenROAD has no layer range for a single net. The top's
-  taps now end in a buffer at each lane pin (not yet routed).
+  taps now end in a buffer at each lane pin, and in R35 they ran 51 um on
+  M7 and passed; 17 of 283 top trunk nets still fail there, the worst a
+  25.6 um M4 run of the west lane branch.
 - Spine placement by plan: placing the 91 per-lane spine and crossbar
   return registers of each lane over its column (a hook tried at
   placement) left every lane's registers within 18 um of its column but
   made the placement's reset path group worse (WNS -157.5 ps against
   -107.2 ps) and found 705 slew misses against 658, so it was not taken
   in. Fences per lane stopped global placement from converging. The top's
-  global-route repair still takes 37 minutes on 2,775 slew misses at a
-  40 ps slew margin (top on R33's views, commit 0469c39).
+  global-route repair took 37 minutes on 2,775 slew misses at a 40% slew
+  margin (R35), which commit c956a1e lowers to the lane's 20% now that the
+  repair stage mends the routed misses; R36 is its first run.
+- The repair stage's transition buffers sit at the centre of the loads,
+  and the driver's run to them is not checked again before the reroute
+  (R35: 150.7 ps at one such buffer's input).
 - Mutants that hold a lane gate open (`back_hold`, the front group's
   busy term, the reset term of the back gate's enable, and in the system
   draw the front gate's busy term) survive the sign-off benches, since
