@@ -242,7 +242,9 @@ foreach line $unmet {
 # Transition
 # ============================================================================
 # Pins over the transition target at any corner are grouped by net, and
-# each group gets its own buffer at its centre, driven from the same net.
+# each group gets its own buffer, driven from the same net, midway between
+# the driver and the group's centre. At the group's centre, the run from
+# the driver left one buffer input at 150.7 ps (top, run R35).
 set_max_transition $slew_target [current_design]
 with_output_to_variable text {report_check_types -max_slew -violators}
 set lines [split $text "\n"]
@@ -278,6 +280,13 @@ dict for {net pins} $groups {
     }
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+    foreach iterm [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            lassign [$iterm getAvgXY] valid driver_x driver_y
+            set x [expr {($x + $driver_x / double($dbu)) / 2.0}]
+            set y [expr {($y + $driver_y / double($dbu)) / 2.0}]
+        }
+    }
     insert_buffer -buffer_cell $slew_cell -load_pins $pins -location [list $x $y] \
         -buffer_name eco_slew_$number -net_name eco_slew_net_$number
     puts [format "eco.tcl: %s, %d pins over %s ps, buffer at %.1f %.1f um" $net [llength $pins] $slew_target $x $y]
