@@ -156,6 +156,10 @@ R35). A partial ``signoff`` run passed slack, clocks, lvs and routing, and
 electrical kept one pin at 150.7 ps at the input of a repair buffer. Flat
 setup passed at SS (+9.5 ps) and flat hold read -3.7 ps; the core skew read
 146.8 ps, from R33's stray port register to a window bank SRAM. R36 builds
-the top on R34's views at commit c956a1e and was in its flow at the time of
-writing.
+the top on R34's views at commit c956a1e (its repair stage at 79d9f2d) and
+was in its detailed route at the time of writing: the tree step read the
+lane's sinks at 352.2 to 429.4 ps after its pin at SS (R33: 326.5 to
+436.4), put 4,072 hold buffers (13 ps margin) and read setup +15.3 ps and
+hold +12.8 ps; global route's repair took 284 s on 434 slew misses at a
+20% slew margin, and the stage 28 minutes.
 

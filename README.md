@@ -157,7 +157,12 @@ Open:
   in. Fences per lane stopped global placement from converging. The top's
   global-route repair took 37 minutes on 2,775 slew misses at a 40% slew
   margin (R35), which commit c956a1e lowers to the lane's 20% now that the
-  repair stage mends the routed misses; R36 is its first run.
+  repair stage mends the routed misses. On R34's views with that margin and
+  the 13 ps hold margin (R36, to global route), the tree step put 4,072
+  hold buffers in 7 minutes (R35: 9,328 in 17 minutes at 20 ps) and global
+  route's repair took 5 minutes on 434 slew misses, 28 minutes for the
+  whole stage (R35: 69). Whether the routed top keeps its slack is for
+  R36's repair stage and sign-off to show.
 - The repair stage's transition buffers sit at the centre of the loads,
   and the driver's run to them is not checked again before the reroute
   (R35: 150.7 ps at one such buffer's input).
