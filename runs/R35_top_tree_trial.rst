@@ -58,10 +58,17 @@ Sign-off, partial
    PASS  clocks       13 of 13 items passed, 727 s
    PASS  lvs          7 of 7 items passed, 727 s
    PASS  routing      6 of 6 items passed, 1116 s
+   PASS  ir           2 of 2 items passed, 1353 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail scanner_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR goals        0 of 2 items passed, 0 s
 
 The one transition miss is the input of a buffer that the repair stage
-itself put on a long net: the stage buffers the loads at their centre and
-leaves the driver's run to that buffer unchecked. The open row is R32's.
+itself put on a long net: the stage buffered the loads at their centre and
+left the driver's run to that buffer unchecked (commit 79d9f2d puts such a
+buffer midway). The open row is R32's. Levels is open since R33's lane GDS
+was never judged by a passing run, and goals has no figure to judge in a
+partial run (the bench and the die area are not measured by these items).
 
 Flat timing
 -----------
@@ -82,8 +89,10 @@ lane's mean; R34's earliest port register lies 40.0 ps before it), and the
 latest is a window bank SRAM's clock pin, 37 ps after the lane's mean. The
 worst hold path runs from lane 2's summary count register into the top's
 stitcher (``summary_count[33]``), whose gate group the top's tree clocks
-among its latest. The fast corner's results were not in at the time of
-writing.
+among its latest. At FF in func mode, flat setup passed (+218.2 ps), flat
+hold read -3.4 ps and the core skew 91.8 ps, within its limit (559.7 ps at
+the same stray register to 651.5 ps at the same SRAM pin); FF in shift mode
+was not in at the time of writing.
 
 Clock trunk
 -----------
