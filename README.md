@@ -233,9 +233,9 @@ lane flow with scan through global and detailed placement with its gates
 and the floorplan check (and its bad case), the lane's abstract, the top's
 synthesis and `signoff run --early` at both levels. The self-tests and the
 gating and rate checks run four at a time. A run from a clean clone with an
-empty HOME took 32 minutes on 2cb5517 at the lowest priority beside two
-flow runs and a sign-off run on the same machine (28 minutes on a1ff4f9),
-over the 20 minutes aimed at, mostly in the two mutant draws.
+empty HOME took 21.5 minutes on e1a5175 beside two flow runs on the same
+machine (32 minutes on 2cb5517 at the lowest priority beside three), about
+the 20 minutes aimed at, mostly in the two mutant draws.
 
 Other targets:
 
