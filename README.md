@@ -163,18 +163,17 @@ Open:
   route's repair took 5 minutes on 434 slew misses, 28 minutes for the
   whole stage (R35: 69). Whether the routed top keeps its slack is for
   R36's repair stage and sign-off to show.
-- The repair stage's transition buffers sit at the centre of the loads,
-  and the driver's run to them is not checked again before the reroute
-  (R35: 150.7 ps at one such buffer's input).
+- The repair stage's transition buffers sat at the centre of the loads,
+  and the driver's run to them was not checked again before the reroute
+  (R35: 150.7 ps at one such buffer's input). Commit 79d9f2d puts them
+  midway between the driver and the loads; only R36's repair stage will
+  run it.
 - Mutants that hold a lane gate open (`back_hold`, the front group's
   busy term, the reset term of the back gate's enable, and in the system
   draw the front gate's busy term) survive the sign-off benches, since
   gating is invisible at the ports and those benches may not observe the
   gated clocks. The idle monitor in `make checks-gating` fails on each of
   them (`make checks-selftest-idle`).
-- Clock trunk layers: 43 of 347 lane trunk nets have segments below M5
-  and M6, up to 14.0 um (R33), and 41 of 280 top trunk nets below M6 and
-  M7, up to 27.3 um where the top's lane taps cross the spine (R32 top).
 - The top's trunk nets shorter than 5 um keep the default routing rule
   (`flow/deflate_scanner/route_global.tcl`): with double spacing on those
   hops between abutting clock cells, R29's global route spent 38 minutes in
