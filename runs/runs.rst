@@ -161,5 +161,10 @@ was in its detailed route at the time of writing: the tree step read the
 lane's sinks at 352.2 to 429.4 ps after its pin at SS (R33: 326.5 to
 436.4), put 4,072 hold buffers (13 ps margin) and read setup +15.3 ps and
 hold +12.8 ps; global route's repair took 284 s on 434 slew misses at a
-20% slew margin, and the stage 28 minutes.
+20% slew margin, and the stage 28 minutes. Its detailed route took 32
+minutes. The repair stage found setup +21.0 ps, hold -2.3 ps and 37 nets
+with pins over 135 ps (worst 167.0 ps), put 19 hold buffers and a buffer
+on each of those nets, routed again, and read setup +7.1 ps, hold +3.8 ps
+and no pin over the limit, with the census equal to the routed database.
+Its final stage was running at the time of writing.
 

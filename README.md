@@ -161,8 +161,9 @@ Open:
   the 13 ps hold margin (R36, to global route), the tree step put 4,072
   hold buffers in 7 minutes (R35: 9,328 in 17 minutes at 20 ps) and global
   route's repair took 5 minutes on 434 slew misses, 28 minutes for the
-  whole stage (R35: 69). Whether the routed top keeps its slack is for
-  R36's repair stage and sign-off to show.
+  whole stage (R35: 69). R36's repair stage then buffered 37 routed nets
+  over 135 ps and read setup +7.1 ps and hold +3.8 ps after its new route;
+  its final stage and sign-off had not run at the time of writing.
 - The repair stage's transition buffers sat at the centre of the loads,
   and the driver's run to them was not checked again before the reroute
   (R35: 150.7 ps at one such buffer's input). Commit 79d9f2d puts them
