@@ -44,6 +44,14 @@ BACKEND_ARGS            = CORNERS="$(BACKEND_CORNERS)" $(BACKEND_MARGINS_$(1)) $
 CLOCK_INPUTS_$(LANE) =
 CLOCK_INPUTS_$(TOP)  = flow/clock_sinks.tcl $(BUILD)/$(LANE)/views/$(LANE).v $(BUILD)/$(LANE)/views/$(LANE).spef
 
+# The repair stage on the routed database (flow/eco.tcl) at the top: the
+# lanes' clock pins brought to the latest one's arrival, and a hold margin
+# at each corner on the paths out of a lane, equal to the gap that flat
+# timing read below the top with the lane's views (run R36: 39.4 ps at SS
+# and 22.4 ps at FF on the lane-to-stitcher paths).
+ECO_ARGS_$(LANE) =
+ECO_ARGS_$(TOP)  = ECO_BLOCK_MASTER=$(LANE) ECO_BLOCK_CLOCK_PIN=core_clk ECO_BLOCK_HOLD_MARGINS="slow 40 fast 23"
+
 # Level hooks of global routing beside flow/route_global.tcl
 ROUTE_HOOKS_$(LANE) =
 ROUTE_HOOKS_$(TOP)  = flow/$(TOP)/route_global.tcl
@@ -100,12 +108,12 @@ $(BUILD)/$(1)/5_3_fillcell.odb: $(BUILD)/$(1)/inputs/route
 	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 $(BUILD)/$(1)/inputs/eco: $(BUILD)/$(1)/5_3_fillcell.odb FORCE
-	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_3_fillcell.odb $(BUILD)/$(1)/5_route.sdc \
+	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS) $$(ECO_ARGS_$(1))" $(BUILD)/$(1)/5_3_fillcell.odb $(BUILD)/$(1)/5_route.sdc \
 	    $$(call SETTINGS,$(1)) $$(call CONSTRAINTS,$(1)) flow/eco.tcl flow/wire_census.tcl flow/slvt_swaps.tcl flow/route_global.tcl $$(ROUTE_HOOKS_$(1))
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/inputs/eco
 	rm -f $$@
-	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) $$(ECO_ARGS_$(1)) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $$@
 
 $(BUILD)/$(1)/inputs/final: $(BUILD)/$(1)/5_route.odb $(FINAL_LAYOUTS_$(1)) FORCE

@@ -176,6 +176,85 @@ if {[llength $chain] > 1} {
 }
 
 # ============================================================================
+# Block clock pins
+# ============================================================================
+# The top's tree reached the lanes' clock pins 19 ps apart at SS (run R36,
+# without derates: the four inner lanes at 620.6 to 622.1 ps, the outer
+# four at 636.3 to 639.6), and flat timing adds that spread to the lane's
+# own window (96.4 ps from the earliest to the latest sink, both lanes
+# alike), which read 115.3 ps of core skew against 100. Each block clock
+# pin that the slow corner reaches more than block_pin_tolerance before
+# the latest one gets a buffer in front of it, of the master whose delay
+# brings its arrival nearest the latest.
+set block_pin_tolerance 3.0
+set block_pin_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set block_clock_pin [expr {[info exists ::env(ECO_BLOCK_CLOCK_PIN)] ? $::env(ECO_BLOCK_CLOCK_PIN) : ""}]
+if {$block_clock_pin ne ""} {
+    set block_name [expr {[info exists ::env(ECO_BLOCK_MASTER)] ? $::env(ECO_BLOCK_MASTER) : ""}]
+    set clock_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $block_name} {
+            set iterm [$inst findITerm $block_clock_pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco.tcl: [$inst getName] has no connected pin $block_clock_pin"
+            }
+            lappend clock_pins $iterm
+        }
+    }
+    if {[llength $clock_pins] < 2} {
+        error "eco.tcl: [llength $clock_pins] clock pins of $block_name instances, two or more expected"
+    }
+    proc block_pin_arrival {iterm} {
+        return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    }
+    set latest [tcl::mathfunc::max {*}[lmap iterm $clock_pins {block_pin_arrival $iterm}]]
+    set db [ord::get_db]
+    set index 0
+    foreach iterm $clock_pins {
+        set before [block_pin_arrival $iterm]
+        if {$latest - $before <= $block_pin_tolerance} {
+            puts [format "eco.tcl: %s/%s at %.1f ps, %.1f ps before the latest" [[$iterm getInst] getName] \
+                $block_clock_pin $before [expr {$latest - $before}]]
+            continue
+        }
+        set input  [$iterm getNet]
+        set driver ""
+        foreach term [$input getITerms] {
+            if {[$term getIoType] eq "OUTPUT"} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "eco.tcl: the net of [[$iterm getInst] getName]/$block_clock_pin has no driving cell"
+        }
+        set buffer [odb::dbInst_create $block [$db findMaster [lindex $block_pin_masters 0]] eco_clock_$index]
+        set output [odb::dbNet_create $block eco_clock_net_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $iterm connect $output
+        lassign [$driver getLocation] x y
+        $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+        $buffer setPlacementStatus PLACED
+        set best ""
+        set best_error 1e30
+        foreach name $block_pin_masters {
+            $buffer swapMaster [$db findMaster $name]
+            set miss [expr {abs([block_pin_arrival $iterm] - $latest)}]
+            if {$miss < $best_error} {
+                set best $name
+                set best_error $miss
+            }
+        }
+        $buffer swapMaster [$db findMaster $best]
+        puts [format "eco.tcl: %s/%s at %.1f ps, %.1f ps before the latest: %s ahead of it, now %.1f ps" \
+            [[$iterm getInst] getName] $block_clock_pin $before [expr {$latest - $before}] $best [block_pin_arrival $iterm]]
+        incr index
+    }
+    set ::block_pin_buffers $index
+}
+
+# ============================================================================
 # Setup
 # ============================================================================
 # Cells on paths under the setup target at the slow corner take the SLVT
@@ -211,6 +290,56 @@ puts "eco.tcl: [llength $hold_rows] register or macro inputs under $hold_target 
 set delay_fast 12.5
 set delay_slow 36.0
 
+# Paths out of a hardened block
+# A block's Liberty view holds one arc for both checks, written with the
+# late derates, which the top then takes early again: flat timing read the
+# lane-to-stitcher paths 39.4 ps (SS) and 22.4 ps (FF) worse than the top
+# with the views did (run R36). Each endpoint reached from a block's output
+# keeps a margin of its own at each corner (ECO_BLOCK_HOLD_MARGINS, corner
+# and ps), counted in buffers of the corner's early delay.
+set block_master  [expr {[info exists ::env(ECO_BLOCK_MASTER)] ? $::env(ECO_BLOCK_MASTER) : ""}]
+set block_margins [expr {[info exists ::env(ECO_BLOCK_HOLD_MARGINS)] ? $::env(ECO_BLOCK_HOLD_MARGINS) : {}}]
+set block_needs   [dict create]
+set block_slacks  [dict create]
+if {$block_master ne ""} {
+    set block_outputs [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == $block_master"] \
+        -filter "direction == output"]
+    if {[llength $block_outputs] == 0} {
+        error "eco.tcl: no output pin of a $block_master instance"
+    }
+    set early_delay [dict create [lindex $::env(CORNERS) 0] 33.0 $fast 12.0]
+    foreach corner $::env(CORNERS) {
+        if {![dict exists $block_margins $corner]} {
+            error "eco.tcl: ECO_BLOCK_HOLD_MARGINS gives no margin at corner $corner"
+        }
+        set target [expr {$hold_target + [dict get $block_margins $corner]}]
+        set count_below 0
+        foreach path [find_timing_paths -path_delay min -corner $corner -through $block_outputs \
+                          -group_path_count 10000 -endpoint_path_count 1 -slack_max $target] {
+            set name [get_full_name [get_property $path endpoint]]
+            if {[get_ports -quiet $name] ne ""} {
+                continue
+            }
+            set slack [get_property $path slack]
+            set need  [expr {int(ceil(($target - $slack) / [dict get $early_delay $corner]))}]
+            if {![dict exists $block_needs $name] || [dict get $block_needs $name] < $need} {
+                dict set block_needs $name $need
+                dict set block_slacks $name "$slack at $corner"
+            }
+            incr count_below
+        }
+        puts "eco.tcl: $count_below inputs reached from a $block_master under $target ps of hold at $corner"
+    }
+    # An input only under its block margin needs no buffer for the general
+    # target; its row carries the slack that set its block need
+    dict for {name need} $block_needs {
+        if {[lsearch -exact -index 0 $hold_rows $name] < 0} {
+            lappend hold_rows [list $name $hold_target]
+        }
+        puts "eco.tcl: $name from a $block_master, hold [dict get $block_slacks $name], $need buffers"
+    }
+}
+
 set inserted  0
 set unmet     {}
 set number    0
@@ -219,6 +348,9 @@ foreach row $hold_rows {
     set pin   [get_pins $name]
     set setup [get_property $pin slack_max]
     set need  [expr {int(ceil(($hold_target - $hold) / $delay_fast))}]
+    if {[dict exists $block_needs $name]} {
+        set need [expr {max($need, [dict get $block_needs $name])}]
+    }
     set room  [expr {$setup > 1e6 ? $need : int(floor(($setup - $setup_target) / $delay_slow))}]
     set count [expr {min($need, max(0, $room))}]
     if {$count < $need} {
