@@ -295,10 +295,18 @@ set delay_slow 36.0
 # late derates, which the top then takes early again: flat timing read the
 # lane-to-stitcher paths 39.4 ps (SS) and 22.4 ps (FF) worse than the top
 # with the views did (run R36). Each endpoint reached from a block's output
-# keeps a margin of its own at each corner (ECO_BLOCK_HOLD_MARGINS, corner
-# and ps), counted in buffers of the corner's early delay.
+# keeps a margin of its own at each corner (ECO_BLOCK_HOLD_MARGINS, as
+# CORNER:PS with commas between), counted in buffers of the corner's early delay.
 set block_master  [expr {[info exists ::env(ECO_BLOCK_MASTER)] ? $::env(ECO_BLOCK_MASTER) : ""}]
-set block_margins [expr {[info exists ::env(ECO_BLOCK_HOLD_MARGINS)] ? $::env(ECO_BLOCK_HOLD_MARGINS) : {}}]
+set block_margins [dict create]
+if {[info exists ::env(ECO_BLOCK_HOLD_MARGINS)]} {
+    foreach pair [split $::env(ECO_BLOCK_HOLD_MARGINS) ,] {
+        if {![regexp {^(\w+):([0-9.]+)$} $pair -> corner margin]} {
+            error "eco.tcl: ECO_BLOCK_HOLD_MARGINS entry '$pair' is not CORNER:PS"
+        }
+        dict set block_margins $corner $margin
+    }
+}
 set block_needs   [dict create]
 set block_slacks  [dict create]
 if {$block_master ne ""} {
