@@ -236,8 +236,9 @@ if {$block_clock_pin ne ""} {
         lassign [$driver getLocation] x y
         $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
         $buffer setPlacementStatus PLACED
+        # No buffer stays a choice: the smallest one may overshoot further
         set best ""
-        set best_error 1e30
+        set best_error [expr {$latest - $before}]
         foreach name $block_pin_masters {
             $buffer swapMaster [$db findMaster $name]
             set miss [expr {abs([block_pin_arrival $iterm] - $latest)}]
@@ -245,6 +246,14 @@ if {$block_clock_pin ne ""} {
                 set best $name
                 set best_error $miss
             }
+        }
+        if {$best eq ""} {
+            $iterm connect $input
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            puts [format "eco.tcl: %s/%s at %.1f ps, %.1f ps before the latest: every buffer overshoots, none added" \
+                [[$iterm getInst] getName] $block_clock_pin $before [expr {$latest - $before}]]
+            continue
         }
         $buffer swapMaster [$db findMaster $best]
         puts [format "eco.tcl: %s/%s at %.1f ps, %.1f ps before the latest: %s ahead of it, now %.1f ps" \
