@@ -303,8 +303,9 @@ set delay_slow 36.0
 # A block's Liberty view holds one arc for both checks, written with the
 # late derates, which the top then takes early again: flat timing read the
 # lane-to-stitcher paths 39.4 ps (SS) and 22.4 ps (FF) worse than the top
-# with the views did (run R36). Each endpoint reached from a block's output
-# keeps a margin of its own at each corner (ECO_BLOCK_HOLD_MARGINS, as
+# with the views did, and the paths into the lanes' port registers 16 to
+# 21 ps worse at FF (run R36). Each endpoint reached from a block's output,
+# and each block input, keeps a margin of its own at each corner (ECO_BLOCK_HOLD_MARGINS, as
 # CORNER:PS with commas between), counted in buffers of the corner's early delay.
 set block_master  [expr {[info exists ::env(ECO_BLOCK_MASTER)] ? $::env(ECO_BLOCK_MASTER) : ""}]
 set block_margins [dict create]
@@ -319,10 +320,16 @@ if {[info exists ::env(ECO_BLOCK_HOLD_MARGINS)]} {
 set block_needs   [dict create]
 set block_slacks  [dict create]
 if {$block_master ne ""} {
-    set block_outputs [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == $block_master"] \
-        -filter "direction == output"]
-    if {[llength $block_outputs] == 0} {
-        error "eco.tcl: no output pin of a $block_master instance"
+    set block_cells   [get_cells -quiet -hierarchical -filter "ref_name == $block_master"]
+    set block_outputs [get_pins -quiet -of_objects $block_cells -filter "direction == output"]
+    set block_inputs  {}
+    foreach pin [get_pins -quiet -of_objects $block_cells -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+            lappend block_inputs $pin
+        }
+    }
+    if {[llength $block_outputs] == 0 || [llength $block_inputs] == 0} {
+        error "eco.tcl: no output or data input pin of a $block_master instance"
     }
     set early_delay [dict create [lindex $::env(CORNERS) 0] 33.0 $fast 12.0]
     foreach corner $::env(CORNERS) {
@@ -331,8 +338,12 @@ if {$block_master ne ""} {
         }
         set target [expr {$hold_target + [dict get $block_margins $corner]}]
         set count_below 0
-        foreach path [find_timing_paths -path_delay min -corner $corner -through $block_outputs \
-                          -group_path_count 10000 -endpoint_path_count 1 -slack_max $target] {
+        set paths [concat \
+            [find_timing_paths -path_delay min -corner $corner -through $block_outputs \
+                 -group_path_count 10000 -endpoint_path_count 1 -slack_max $target] \
+            [find_timing_paths -path_delay min -corner $corner -to $block_inputs \
+                 -group_path_count 10000 -endpoint_path_count 1 -slack_max $target]]
+        foreach path $paths {
             set name [get_full_name [get_property $path endpoint]]
             if {[get_ports -quiet $name] ne ""} {
                 continue
@@ -345,7 +356,7 @@ if {$block_master ne ""} {
             }
             incr count_below
         }
-        puts "eco.tcl: $count_below inputs reached from a $block_master under $target ps of hold at $corner"
+        puts "eco.tcl: $count_below inputs from or of a $block_master under $target ps of hold at $corner"
     }
     # An input only under its block margin needs no buffer for the general
     # target; its row carries the slack that set its block need
@@ -353,7 +364,7 @@ if {$block_master ne ""} {
         if {[lsearch -exact -index 0 $hold_rows $name] < 0} {
             lappend hold_rows [list $name $hold_target]
         }
-        puts "eco.tcl: $name from a $block_master, hold [dict get $block_slacks $name], $need buffers"
+        puts "eco.tcl: $name from or of a $block_master, hold [dict get $block_slacks $name], $need buffers"
     }
 }
 
@@ -373,7 +384,15 @@ foreach row $hold_rows {
     if {$count < $need} {
         lappend unmet [format "%s hold %.1f setup %.1f, %d of %d buffers" $name $hold $setup $count $need]
     }
-    set inst [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    # A hardened block's input takes its buffers at the pin, not at the
+    # block's origin
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$block_master ne "" && [[[$db_pin getInst] getMaster] getName] eq $block_master} {
+        lassign [$db_pin getAvgXY] valid pin_x pin_y
+        set inst [list $pin_x $pin_y]
+    } else {
+        set inst [[$db_pin getInst] getLocation]
+    }
     for {set index 0} {$index < $count} {incr index} {
         insert_buffer -buffer_cell $hold_cell -load_pins [list $pin] -location [list \
             [expr {[lindex $inst 0] / double($dbu)}] [expr {[lindex $inst 1] / double($dbu)}]] \
