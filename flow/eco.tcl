@@ -337,24 +337,23 @@ if {$block_master ne ""} {
             error "eco.tcl: ECO_BLOCK_HOLD_MARGINS gives no margin at corner $corner"
         }
         set target [expr {$hold_target + [dict get $block_margins $corner]}]
+        # Each search's paths are read before the next search, which frees them
         set count_below 0
-        set paths [concat \
-            [find_timing_paths -path_delay min -corner $corner -through $block_outputs \
-                 -group_path_count 10000 -endpoint_path_count 1 -slack_max $target] \
-            [find_timing_paths -path_delay min -corner $corner -to $block_inputs \
-                 -group_path_count 10000 -endpoint_path_count 1 -slack_max $target]]
-        foreach path $paths {
-            set name [get_full_name [get_property $path endpoint]]
-            if {[get_ports -quiet $name] ne ""} {
-                continue
+        foreach {kind pins} [list -through $block_outputs -to $block_inputs] {
+            foreach path [find_timing_paths -path_delay min -corner $corner $kind $pins \
+                              -group_path_count 10000 -endpoint_path_count 1 -slack_max $target] {
+                set name [get_full_name [get_property $path endpoint]]
+                if {[get_ports -quiet $name] ne ""} {
+                    continue
+                }
+                set slack [get_property $path slack]
+                set need  [expr {int(ceil(($target - $slack) / [dict get $early_delay $corner]))}]
+                if {![dict exists $block_needs $name] || [dict get $block_needs $name] < $need} {
+                    dict set block_needs $name $need
+                    dict set block_slacks $name "$slack at $corner"
+                }
+                incr count_below
             }
-            set slack [get_property $path slack]
-            set need  [expr {int(ceil(($target - $slack) / [dict get $early_delay $corner]))}]
-            if {![dict exists $block_needs $name] || [dict get $block_needs $name] < $need} {
-                dict set block_needs $name $need
-                dict set block_slacks $name "$slack at $corner"
-            }
-            incr count_below
         }
         puts "eco.tcl: $count_below inputs from or of a $block_master under $target ps of hold at $corner"
     }
