@@ -65,6 +65,7 @@ class Release:
         self.rows = []
         self.notes = []
         self.hashes = {}
+        self.level_runs = {}
 
     def source_hash(self, path):
         key = Path(path).resolve()
@@ -208,6 +209,14 @@ class Release:
             note += f"; it serves {', '.join(served)}, where sign-off's extraction equals it but for the date"
         self.add(flow, f"spef/{level}.spef", note)
 
+    # A level built by an earlier run (the lane of a top built on its views)
+    # names that run and its commit; every other file names this release's.
+    def origin(self, name, commit):
+        for level in LEVELS:
+            if level in name and level in self.level_runs:
+                return self.level_runs[level]
+        return self.run, commit
+
     def write_manifest(self, commit, changed, reports):
         width = max(len(row[0]) for row in self.rows)
         lines = [
@@ -215,6 +224,10 @@ class Release:
             "",
             f"run        {self.run}",
             f"commit     {commit}",
+        ] + [
+            f"level      {level} from run {run}, commit {level_commit}"
+            for level, (run, level_commit) in sorted(self.level_runs.items())
+        ] + [
             f"changed    {', '.join(changed) if changed else 'none'}",
             f"written    {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC",
         ]
@@ -225,7 +238,8 @@ class Release:
                          f"(signoff {report.get('version', '?')}, {bars})")
         lines += ["", f"{'file':<{width}}  {'bytes':>11}  {'sha256':<64}  run  commit  source"]
         for name, size, digest, source in sorted(self.rows):
-            lines.append(f"{name:<{width}}  {size:>11}  {digest}  {self.run}  {commit}  {source}")
+            run, made_at = self.origin(name, commit)
+            lines.append(f"{name:<{width}}  {size:>11}  {digest}  {run}  {made_at}  {source}")
         lines += ["", "notes"] + [f"  {note}" for note in sorted(self.notes)]
         (self.out / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
 
@@ -244,6 +258,12 @@ def count_instances(netlist, masters):
 def collect(arguments):
     if not RUN_PATTERN.fullmatch(arguments.run):
         raise ReleaseError(f"run name '{arguments.run}': letters, digits, '_', '.' and '-' only")
+    level_runs = {}
+    for entry in arguments.level_run or []:
+        match = re.fullmatch(r"([a-z_]+)=([A-Za-z0-9][A-Za-z0-9_.-]*)@([0-9a-f]{7,40})", entry)
+        if not match or match.group(1) not in LEVELS:
+            raise ReleaseError(f"--level-run {entry}: LEVEL=RUN@COMMIT with a level of {', '.join(LEVELS)}")
+        level_runs[match.group(1)] = (match.group(2), match.group(3))
     build = Path(arguments.build)
     out = Path(arguments.out)
     partial = out.parent / f"{out.name}.partial"
@@ -255,6 +275,7 @@ def collect(arguments):
     changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
 
     release = Release(build, partial, arguments.run)
+    release.level_runs = level_runs
     try:
         reports = {level: release.signoff_report(level) for level in LEVELS}
 
@@ -320,6 +341,8 @@ def main():
     collecting.add_argument("--build", required=True)
     collecting.add_argument("--out", required=True)
     collecting.add_argument("--run", required=True)
+    collecting.add_argument("--level-run", action="append",
+                            help="LEVEL=RUN@COMMIT for a level built by an earlier run")
     viewing = commands.add_parser("views", help="copy the lane's abstract into the repository")
     viewing.add_argument("--release", required=True)
     viewing.add_argument("--views", required=True)

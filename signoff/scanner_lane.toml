@@ -66,3 +66,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; functional mode holds the test inputs low"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+# The lane's abstract in views/ (make release, make release-views) against
+# the one that the build just wrote
+[[rebuilt]]
+committed = "views/scanner_lane.lef"
+built     = "build/scanner_lane/views/scanner_lane.lef"
+
+[[rebuilt]]
+committed = "views/scanner_lane_*.lib"
+built     = "build/scanner_lane/views/scanner_lane_*.lib"

@@ -5,4 +5,6 @@ This folder takes the lane's abstract from a release of the final build:
 `scanner_lane_FF.lib`, with a `MANIFEST.txt` that gives each file's size,
 SHA-256, run and commit. `make release-views` copies them here from
 `build/release/` for commit, so that a later build of the lane can be
-compared with them. No release has been made yet.
+compared with them (the `[[rebuilt]]` entries of the lane's sign-off
+configuration). The files here are run R34's lane views, released with the
+top of run R36 (`MANIFEST.txt`).
