@@ -181,16 +181,20 @@ if {[llength $chain] > 1} {
 # The top's tree reached the lanes' clock pins 19 ps apart at SS (run R36,
 # without derates: the four inner lanes at 620.6 to 622.1 ps, the outer
 # four at 636.3 to 639.6), and flat timing adds that spread to the lane's
-# own window (96.4 ps from the earliest to the latest sink, both lanes
-# alike), which read 115.3 ps of core skew against 100. Each block clock
-# pin that the slow corner reaches more than block_pin_tolerance before
-# the latest one gets a buffer in front of it, of the master whose delay
-# brings its arrival nearest the latest.
-set block_pin_tolerance 3.0
-set block_pin_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# own window (96.4 ps from its earliest to its latest sink), which read
+# 115.3 ps of core skew against 100. Buffers in front of the early pins
+# alone left them 3.9 ps apart, since the smallest one adds 17 ps, and flat
+# timing read 101.4 ps (run R37). Each pin therefore takes the size of its
+# driving buffer and, if any, the buffer in front of it, out of the
+# choices below, so that all pins come nearest one common arrival at the
+# slow corner. Every choice is timed in place.
+set block_pin_masters    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set block_driver_masters {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set block_clock_pin [expr {[info exists ::env(ECO_BLOCK_CLOCK_PIN)] ? $::env(ECO_BLOCK_CLOCK_PIN) : ""}]
+set ::eco_resized {}
 if {$block_clock_pin ne ""} {
     set block_name [expr {[info exists ::env(ECO_BLOCK_MASTER)] ? $::env(ECO_BLOCK_MASTER) : ""}]
+    set db [ord::get_db]
     set clock_pins {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $block_name} {
@@ -207,16 +211,11 @@ if {$block_clock_pin ne ""} {
     proc block_pin_arrival {iterm} {
         return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
     }
-    set latest [tcl::mathfunc::max {*}[lmap iterm $clock_pins {block_pin_arrival $iterm}]]
-    set db [ord::get_db]
+
+    # Each pin's arrival for every driver size, without and with a buffer
+    set choices {}
     set index 0
     foreach iterm $clock_pins {
-        set before [block_pin_arrival $iterm]
-        if {$latest - $before <= $block_pin_tolerance} {
-            puts [format "eco.tcl: %s/%s at %.1f ps, %.1f ps before the latest" [[$iterm getInst] getName] \
-                $block_clock_pin $before [expr {$latest - $before}]]
-            continue
-        }
         set input  [$iterm getNet]
         set driver ""
         foreach term [$input getITerms] {
@@ -224,8 +223,14 @@ if {$block_clock_pin ne ""} {
                 set driver [$term getInst]
             }
         }
-        if {$driver eq ""} {
-            error "eco.tcl: the net of [[$iterm getInst] getName]/$block_clock_pin has no driving cell"
+        if {$driver eq "" || [llength [$input getITerms]] != 2} {
+            error "eco.tcl: the net of [[$iterm getInst] getName]/$block_clock_pin is not one driving cell to the pin"
+        }
+        set original [[$driver getMaster] getName]
+        set options {}
+        foreach driver_master $block_driver_masters {
+            $driver swapMaster [$db findMaster $driver_master]
+            lappend options [list [block_pin_arrival $iterm] $driver_master ""]
         }
         set buffer [odb::dbInst_create $block [$db findMaster [lindex $block_pin_masters 0]] eco_clock_$index]
         set output [odb::dbNet_create $block eco_clock_net_$index]
@@ -233,32 +238,84 @@ if {$block_clock_pin ne ""} {
         [$buffer findITerm A] connect $input
         [$buffer findITerm Y] connect $output
         $iterm connect $output
-        lassign [$driver getLocation] x y
-        $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
-        $buffer setPlacementStatus PLACED
-        # No buffer stays a choice: the smallest one may overshoot further
-        set best ""
-        set best_error [expr {$latest - $before}]
-        foreach name $block_pin_masters {
-            $buffer swapMaster [$db findMaster $name]
-            set miss [expr {abs([block_pin_arrival $iterm] - $latest)}]
-            if {$miss < $best_error} {
-                set best $name
-                set best_error $miss
+        foreach driver_master $block_driver_masters {
+            $driver swapMaster [$db findMaster $driver_master]
+            foreach buffer_master $block_pin_masters {
+                $buffer swapMaster [$db findMaster $buffer_master]
+                lappend options [list [block_pin_arrival $iterm] $driver_master $buffer_master]
             }
         }
-        if {$best eq ""} {
-            $iterm connect $input
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $output
-            puts [format "eco.tcl: %s/%s at %.1f ps, %.1f ps before the latest: every buffer overshoots, none added" \
-                [[$iterm getInst] getName] $block_clock_pin $before [expr {$latest - $before}]]
-            continue
-        }
-        $buffer swapMaster [$db findMaster $best]
-        puts [format "eco.tcl: %s/%s at %.1f ps, %.1f ps before the latest: %s ahead of it, now %.1f ps" \
-            [[$iterm getInst] getName] $block_clock_pin $before [expr {$latest - $before}] $best [block_pin_arrival $iterm]]
+        $iterm connect $input
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $driver swapMaster [$db findMaster $original]
+        lappend choices [list $iterm $driver $original $options [block_pin_arrival $iterm]]
         incr index
+    }
+
+    # The common arrival with the smallest spread; the unchanged pin breaks ties
+    proc nearest_option {options target original} {
+        set best ""
+        set best_miss 1e30
+        foreach option $options {
+            lassign $option arrival driver_master buffer_master
+            set miss [expr {abs($arrival - $target)}]
+            if {$driver_master eq $original && $buffer_master eq ""} {
+                set miss [expr {$miss - 0.05}]
+            }
+            if {$miss < $best_miss} {
+                set best $option
+                set best_miss $miss
+            }
+        }
+        return $best
+    }
+    set best_spread 1e30
+    foreach choice $choices {
+        foreach option [lindex $choice 3] {
+            set target [lindex $option 0]
+            set arrivals {}
+            foreach other $choices {
+                lappend arrivals [lindex [nearest_option [lindex $other 3] $target [lindex $other 2]] 0]
+            }
+            set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+            if {$spread < $best_spread - 0.01} {
+                set best_spread $spread
+                set best_target $target
+            }
+        }
+    }
+
+    set index 0
+    foreach choice $choices {
+        lassign $choice iterm driver original options before
+        lassign [nearest_option $options $best_target $original] arrival driver_master buffer_master
+        $driver swapMaster [$db findMaster $driver_master]
+        set added "no buffer"
+        if {$buffer_master ne ""} {
+            set input  [$iterm getNet]
+            set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] eco_clock_$index]
+            set output [odb::dbNet_create $block eco_clock_net_$index]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm Y] connect $output
+            $iterm connect $output
+            lassign [$driver getLocation] x y
+            $buffer setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+            $buffer setPlacementStatus PLACED
+            set added "$buffer_master ahead of it"
+            incr index
+        }
+        if {$driver_master ne $original} {
+            lappend ::eco_resized $driver
+        }
+        puts [format "eco.tcl: %s/%s at %.1f ps: driver %s, %s" [[$iterm getInst] getName] $block_clock_pin \
+            $before $driver_master $added]
+    }
+    foreach choice $choices {
+        set iterm [lindex $choice 0]
+        puts [format "eco.tcl: %s/%s now at %.1f ps (target %.1f ps, spread %.1f ps)" [[$iterm getInst] getName] \
+            $block_clock_pin [block_pin_arrival $iterm] $best_target $best_spread]
     }
     set ::block_pin_buffers $index
 }
@@ -482,6 +539,10 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+foreach inst $::eco_resized {
+    lappend changed $inst
+    $inst setPlacementStatus PLACED
+}
 if {[llength $changed] == 0 && (![info exists ::branch_change] || $::branch_change == 0)} {
     puts "eco.tcl: nothing to repair"
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
@@ -491,7 +552,7 @@ if {[llength $changed] == 0 && (![info exists ::branch_change] || $::branch_chan
 
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]] && [lsearch -exact $::eco_resized $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
