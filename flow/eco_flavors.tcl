@@ -33,3 +33,52 @@ set flavor_swaps [slvt_swaps $flavor_target 1]
 puts "eco_flavors.tcl: $flavor_swaps cells on paths under $flavor_target ps of setup take the SLVT flavor"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Transition on the routed wires
+# The repair stage buffers pins over its target before its new route, and
+# that route left two or three other pins at 151 to 152 ps at SS (runs R37
+# and R38). The driver of each pin over the final target takes the SLVT
+# flavor, which keeps its footprint and wires, unless that costs hold below
+# the smaller of its own and 2 ps. Both levels' constraints limit data
+# transitions to 150 ps, which is restored after the search.
+set final_slew_target [expr {[info exists ::env(ECO_FINAL_SLEW_LIMIT)] ? $::env(ECO_FINAL_SLEW_LIMIT) : 145}]
+set_max_transition $final_slew_target [current_design]
+with_output_to_variable slew_text {report_check_types -max_slew -violators}
+set slew_drivers [dict create]
+foreach line [split $slew_text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set slew_drivers [get_full_name $driver] $driver
+    }
+}
+set slew_swaps 0
+dict for {name driver} $slew_drivers {
+    set inst   [get_cells -of_objects $driver]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+        puts "eco_flavors.tcl: $name over $final_slew_target ps, driver $master has no SLVT flavor to take"
+        continue
+    }
+    set faster [get_lib_cells -quiet */${stem}SL]
+    if {$faster eq ""} {
+        continue
+    }
+    set hold_before [get_property $driver slack_min]
+    replace_cell $inst [lindex $faster 0]
+    set hold_after [get_property $driver slack_min]
+    if {$hold_after < min($hold_before, 2.0)} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        puts [format "eco_flavors.tcl: %s over %s ps, SLVT kept out for hold (%.1f ps)" $name $final_slew_target $hold_after]
+        continue
+    }
+    incr slew_swaps
+}
+set_max_transition 150 [current_design]
+puts "eco_flavors.tcl: $slew_swaps drivers of pins over $final_slew_target ps take the SLVT flavor"
+report_check_types -max_slew -violators
