@@ -57,6 +57,10 @@ stage does not give.
    R33b  lane   65a7cb7  signoff layout     -9.0 (repair stage)     -63.3       +2.5   0         0       R33's detailed route
    R34   lane   7a73c3c  GDS, signoff       +15.1 (signoff, SS)     0           +5.3   0         0       55%, 12,930 um2 cells
    R35   top    298bb14  GDS, signoff part  +16.0 (repair stage)    0           +5.4   0         0       78%, on R33's lane
+   R36   top    79d9f2d  GDS, signoff       +40.9 (signoff, SS)     0           +3.8   0         0       78%, on R34's lane
+   R34r  lane   6955dc9  signoff --release  +15.1 (signoff, SS)     0           +5.3   0         0       R34's build
+   R37   top    9a1a5bb  GDS, flat timing   +36.2 (repair stage)    0           +3.5   0         -       R36's detailed route
+   R38   top    2ae5f9f  GDS                +29.9 (repair stage)    0           +4.3   0         -       R36's detailed route
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -155,16 +159,28 @@ routes, the first repair stage at the top and the final stage (record
 R35). A partial ``signoff`` run passed slack, clocks, lvs and routing, and
 electrical kept one pin at 150.7 ps at the input of a repair buffer. Flat
 setup passed at SS (+9.5 ps) and flat hold read -3.7 ps; the core skew read
-146.8 ps, from R33's stray port register to a window bank SRAM. R36 builds
-the top on R34's views at commit c956a1e (its repair stage at 79d9f2d) and
-was in its detailed route at the time of writing: the tree step read the
-lane's sinks at 352.2 to 429.4 ps after its pin at SS (R33: 326.5 to
-436.4), put 4,072 hold buffers (13 ps margin) and read setup +15.3 ps and
-hold +12.8 ps; global route's repair took 284 s on 434 slew misses at a
-20% slew margin, and the stage 28 minutes. Its detailed route took 32
-minutes. The repair stage found setup +21.0 ps, hold -2.3 ps and 37 nets
-with pins over 135 ps (worst 167.0 ps), put 19 hold buffers and a buffer
-on each of those nets, routed again, and read setup +7.1 ps, hold +3.8 ps
-and no pin over the limit, with the census equal to the routed database.
-Its final stage was running at the time of writing.
+146.8 ps, from R33's stray port register to a window bank SRAM.
+
+R36 built the top on R34's views from its placement of commit c956a1e,
+its repair stage and final stage at 79d9f2d (record R36). Its whole
+``signoff`` run passed 28 checks, electrical, drc and goals among them,
+and failed levels, which ran before R34's lane report had been put beside
+the top's; a run of levels alone then passed. Flat timing failed hold
+(-10.8 ps at SS, -6.0 ps at FF, lane summary registers to the stitcher)
+and the core skew at SS in func mode (115.3 ps). Its figures are the
+command's, hold at FF.
+
+R34r ran the lane's ``signoff`` with ``--release`` on R34's build, with
+R34's views committed in ``views/`` and the ``[[rebuilt]]`` entries in the
+lane's configuration: SIGNOFF PASS with 30 items passed, rebuilt and record
+among them.
+
+R37 and R38 took R36's detailed route through a new repair stage (record
+R37): the lane pins brought to one arrival and a hold margin on the lanes'
+paths. R37's flat timing passed setup and hold at SS and FF in both modes
+and missed the core skew at SS in func mode by 1.4 ps; its sign-off run
+failed electrical (3 pins at 150.9 to 151.7 ps at SS) and was stopped
+before drc. R38 sized each lane pin's driver as well, which left the pins
+within 0.6 ps; its final report kept two pins at 151.0 and 151.6 ps, and
+its sign-off run was stopped. Figures of both are the repair stage's.
 
