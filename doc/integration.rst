@@ -68,8 +68,8 @@ The ``6_final.sdc`` of the final stage is in the flow's own mode (section
 The flow extracts the parasitics once, with the kit's single set of
 extraction rules. Sign-off extracts each corner again with the same rules.
 The release compares the files and keeps one SPEF for every corner at which
-they agree but for the date line, which it states in the manifest. On the R33
-lane and the R32 top the three corners agreed with the flow's file.
+they agree but for the date line, which it states in the manifest. On the R34
+lane and the R39 top the three corners agreed with the flow's file.
 
 The manifest gives each file with its size, SHA-256, the run's name and the
 commit (``git rev-parse HEAD``). Its header gives the tracked files changed
@@ -484,13 +484,13 @@ SRAMs.
 The top's insertion delay from its clock pins to its own registers, as the
 mean arrival of sign-off's clock check, is given in the table below.
 
-.. table:: Top insertion delay to its own registers (run R32 top)
+.. table:: Top insertion delay to its own registers (run R39)
 
    ==============  ==========  ==========
    Clock           SS          FF
    ==============  ==========  ==========
-   ``core_clk``    1,023.1 ps  614.9 ps
-   ``fabric_clk``  297.5 ps    167.4 ps
+   ``core_clk``    1,031.0 ps  614.3 ps
+   ``fabric_clk``  297.8 ps    167.7 ps
    ==============  ==========  ==========
 
 Sign-off times the top with the lanes as Liberty views, so the window of
@@ -502,21 +502,24 @@ across the hierarchy (Design Specification, section 7).
 
 .. table:: Core register arrivals across the hierarchy
 
-   ======  =====  ==================================  ==================================  ================
-   Corner  Mode   R32 top with R32 lane               R31                                 Final run
-   ======  =====  ==================================  ==================================  ================
-   SS      func   skew 134.9 ps                       902.7 to 1,041.1 ps, skew 138.4 ps  not yet measured
-   SS      shift  974.3 to 1,095.6 ps, skew 121.3 ps  skew 93.7 ps                        not yet measured
-   FF      func   not yet measured                    535.2 to 641.6 ps, skew 106.4 ps    not yet measured
-   FF      shift  not yet measured                    skew 56.2 ps                        not yet measured
-   ======  =====  ==================================  ==================================  ================
+   ======  =====  ===================================  ===================================
+   Corner  Mode   R39 top with R34 lane                R36 top with R34 lane
+   ======  =====  ===================================  ===================================
+   SS      func   966.5 to 1,065.2 ps, skew 98.7 ps    953.5 to 1,068.9 ps, skew 115.3 ps
+   SS      shift  966.5 to 1,033.5 ps, skew 67.0 ps    953.5 to 1,032.9 ps, skew 79.3 ps
+   FF      func   580.9 to 643.4 ps, skew 62.5 ps      573.2 to 646.5 ps, skew 73.3 ps
+   FF      shift  580.9 to 616.8 ps, skew 35.8 ps      573.2 to 616.5 ps, skew 43.3 ps
+   ======  =====  ===================================  ===================================
 
-The R32 figures come from a flat run that was stopped before its fast
-corner. The earliest register of its shift window is the stream FIFO's
-pointer synchronizer, and the latest is lane 7's summary take register, a
-port register that R32's lane clocked late. R31's latest arrivals were at a
-window bank SRAM's clock pin in lane 0. R33's lane moves its port registers
-about 50 ps earlier, and no flat run has used it.
+The skew is the latest late arrival less the earliest early arrival, both
+without derates. In func mode the earliest sink is a front feed port
+register of a lane and the latest a window bank SRAM's clock pin of another.
+Each lane spans 96.4 ps of that at SS by itself, so the spread of the lane
+pins decides the rest (section 3.3). In shift mode the SRAMs are no sinks.
+Flat setup and hold pass at both corners in both modes on R39 (worst hold
++2.5 ps at FF in shift mode and +3.2 ps in func mode), where R36 read hold
+-10.8 ps at SS and -6.0 ps at FF on lane outputs into the stitcher
+(section 9).
 
 3.3 Tree Balancing at the Top
 -----------------------------
@@ -671,12 +674,12 @@ lists.
    ===========================  ======  ==============  ===============  ========
    Scan port bits               Chains  Clock           Flip-flops each  Run
    ===========================  ======  ==============  ===============  ========
-   8L+7 to 8L, lane L = 0 to 7  64      ``core_clk``    1,866 or 1,867   R33
-   67 to 64, top                4       ``core_clk``    1,595 or 1,596   R32 top
-   71 to 68, top                4       ``fabric_clk``  577              R32 top
+   8L+7 to 8L, lane L = 0 to 7  64      ``core_clk``    1,866 or 1,867   R34
+   67 to 64, top                4       ``core_clk``    1,595 or 1,596   R39
+   71 to 68, top                4       ``fabric_clk``  577              R39
    ===========================  ======  ==============  ===============  ========
 
-The R32 top with the R32 lane holds 128,121 scan flip-flops. Each level's
+The R39 top with the R34 lane holds 128,121 scan flip-flops. Each level's
 chain list (``scan/LEVEL.chains.txt`` in a release) gives every chain's scan
 ports, flip-flop count and inversion count, and the top's list holds the
 lanes' chains under the top ports that reach them.
@@ -697,9 +700,9 @@ final netlists (``make checks-scan-LEVEL``).
    c + L - 1 on a chain of L flip-flops, inverted when L is odd. A load of
    the longest chain takes 1,867 cycles (18.67 us).
 
-The scan check shifted every chain of the R33 lane and of the R31 top. On
-the R32 top it did not complete (the C++ compiler stopped while building the
-lanes' model), and it was not run again.
+The scan check shifted every chain of the R34 lane and of the R39 top with
+the R34 lane (3,750 cycles with ``scan_en`` and ``test_mode`` at 1, Verilator
+on the final netlists).
 
 7 Power
 =======
@@ -743,19 +746,33 @@ bumps above.
    ======  ======  ======  ======  =========
    Level   Budget  VDD     VSS     Run
    ======  ======  ======  ======  =========
-   Lane    0.5%    0.372%  0.373%  R33
-   Top     1.5%    0.347%  0.306%  R32 top
+   Lane    0.5%    0.372%  0.373%  R34
+   Top     1.5%    0.353%  0.344%  R39
    ======  ======  ======  ======  =========
 
 A top fed over its 42 M9 pin shapes of each rail, with whole lane supply
 straps, read 2.64% (VDD) and 2.72% (VSS) in run R28, which is why the lane
 pins come in pieces and the bumps are modelled.
 
-Sign-off puts the lane at 51.3 mW at SS on the lane bench's workload (R33),
-and the top at 422.1 mW, each lane counting with the 51.23 mW of its own run
-(R32 top on the R32 lane). The idle standard-cell power, with a pattern
-loaded and no stream, is 7.81% of the workload's (R31, against a limit of
-15%).
+Sign-off puts the lane at 51.2 mW at SS on the lane bench's workload (R34),
+and the top at 422.1 mW, each lane counting with the 51.22 mW of its own run
+(R39 on R34's lane). The idle standard-cell power of the whole scanner, with
+a pattern loaded and no stream, is 8.60% of the workload's at SS (14.5 mW
+against 168.1 mW, every pin annotated, R39 on R34's lane), against a limit
+of 15%. The table below gives it by group.
+
+.. table:: Power of the whole scanner at SS (R39 on R34's lane)
+
+   ==================  ==========  ==========
+   Group               Workload    Idle
+   ==================  ==========  ==========
+   Registers           83.8 mW     5.82 mW
+   Combinational       26.5 mW     3.66 mW
+   Clock tree          57.8 mW     4.97 mW
+   SRAMs               157 mW      9.28 mW
+   ==================  ==========  ==========
+
+The split between the lanes and the top is not reported by the check.
 
 8 Long-Life Setup
 =================
@@ -852,41 +869,27 @@ upper bounds for content with many long codes.
 11 Status and Open Items
 ========================
 
-The design is not signed off. RTL freeze is declared at 359f143, and the
-lane's RTL changed after it in commits e5e4e7a and 1e07284 (clock gates on
-the feed buffer's entries, register names for the reference queue's stages
-and the copier's last word). Run R33 built the lane from that RTL with a
-repair stage on the routed database. Its sign-off run passes slack (setup
-+9.5 ps, hold +2.5 ps), electrical, size (75,594 logic cells), rtl and IR
-drop, and fails routing, DRC and LVS, from the repair's extraction before
-its database was written (fixed in commit 65a7cb7, not yet run), and clocks.
-The top was last built on R32's lane (run R32 top). Its sign-off run passes
-27 items, among them slack (setup +22.0 ps, hold +7.1 ps), clocks, IR drop,
-DRC, LVS and routing, fails electrical and is open on levels. The table below
-gives every row of the sign-off pending list.
+The lane is signed off. Run R34 built it on the RTL after the freeze
+(commits e5e4e7a and 1e07284), and its whole sign-off run ends SIGNOFF PASS
+with every item passed, goals included. The same build with its views in
+``views/`` passes ``signoff run --release`` (run R34r), the rebuilt check
+among its items. The top was built on R34's views (run R36) and its repair
+and final stages run again on R36's detailed route (R37 to R39). R39's
+whole sign-off run ends SIGNOFF PASS with 29 items passed, levels and goals
+included (setup +39.2 ps at SS, hold +4.3 ps at FF).
+Flat timing across the hierarchy on R39 with R34's lane passes setup, hold
+and the core skew of 100 ps at SS and FF in both modes (section 3.2). The
+table below gives every row of the sign-off pending list.
 
 .. table:: Open items of the sign-off pending list
 
    ==============================  ================================================================
    Item                            State
    ==============================  ================================================================
-   ``scanner_lane:routing``        21,824 minimum-area, 8,280 corner spacing and 9 end-of-line and
-                                   spacing markers, from the repair stage's extraction before its
-                                   database was written (R33)
-   ``scanner_lane:drc``            M2.S.6, M3.S.6 and V1.M2.EN.2 in the deck and 12 M2 shapes of the
-                                   database missing from the GDS, from the same cause (R33)
-   ``scanner_lane:lvs``            The same 12 M2 shapes missing from the GDS (R33)
-   ``scanner_lane:clocks``         Port skew 66.6 ps at SS against 58.8 ps at one of 431 port
-                                   registers (R33)
-   ``deflate_scanner:electrical``  2 pins up to 162.8 ps against 150 ps at SS, on a top built
-                                   before the repair stage (R32 top)
-   ``deflate_scanner:levels``      Follows the lane's own run, which fails (R33), and the top's
-                                   layout holds the R32 lane
-   ``flat_timing``                 Core skew across the hierarchy 134.9 ps at SS in func mode
-                                   against 100 ps, and flat setup -23.7 ps at SS (R32 top, fast
-                                   corner not run)
-   ``clock_trunk_layers``          43 of 347 lane trunk nets off M5 and M6, up to 14.0 um (R33), and
-                                   41 of 280 top trunk nets off M6 and M7, up to 27.3 um (R32 top)
+   ``clock_trunk_layers``          39 of 141 lane trunk nets off M5 and M6, up to 35.5 um on M3
+                                   (R34), and 16 of 319 top trunk nets off M6 and M7, 15 of them
+                                   by jogs of up to 3.7 um and one repair buffer's net by 47.6 um
+                                   on M4 (R39)
    ==============================  ================================================================
 
 The table below gives the further open items that bear on integration.
@@ -896,10 +899,12 @@ The table below gives the further open items that bear on integration.
    ==========================================  ===========================================================
    Item                                        State
    ==========================================  ===========================================================
-   Top built on the R33 lane                   Not yet run, so the top's views, pins and figures above
-                                               are those of R32
-   Top abstract                                Not written in a recorded run (section 1.2)
-   Release                                     No release has been made, and ``views/`` holds no lane
-                                               view yet
-   Lane insertion and flat arrival windows     Not yet measured on the final run (section 3.2)
+   Release 1.0                                 No ``make signoff`` from a fresh clone on the current flow,
+                                               and no ``signoff run --release`` of the top; the release
+                                               of R39 with R34's lane is collected (section 1.1)
+   Top abstract                                Written by R39's build, not released (section 1.2)
+   Core skew margin                            98.7 ps against 100 ps at SS in func mode (R39), of which
+                                               each lane's own window takes 96.4 ps (section 3.2)
+   Lane view hold arcs                         Written with the late derates; the top keeps 40 ps (SS)
+                                               and 23 ps (FF) of extra hold on lane paths (section 9)
    ==========================================  ===========================================================

@@ -61,6 +61,7 @@ stage does not give.
    R34r  lane   6955dc9  signoff --release  +15.1 (signoff, SS)     0           +5.3   0         0       R34's build
    R37   top    9a1a5bb  GDS, flat timing   +36.2 (repair stage)    0           +3.5   0         -       R36's detailed route
    R38   top    2ae5f9f  GDS                +29.9 (repair stage)    0           +4.3   0         -       R36's detailed route
+   R39   top    75bf654  GDS, signoff       +39.2 (signoff, SS)     0           +4.3   0         0       78%, R38's layout
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -183,4 +184,14 @@ failed electrical (3 pins at 150.9 to 151.7 ps at SS) and was stopped
 before drc. R38 sized each lane pin's driver as well, which left the pins
 within 0.6 ps; its final report kept two pins at 151.0 and 151.6 ps, and
 its sign-off run was stopped. Figures of both are the repair stage's.
+
+R39 is R38's database with its final stage run again at 75bf654, in which
+the drivers of three pins over 145 ps took the SLVT flavor (record R37).
+Its whole ``signoff`` run, with R34's lane report in place from the start,
+ends SIGNOFF PASS with 29 items passed, levels and goals among them, so
+both levels are signed off on one build (R34 and R39). Flat timing with
+R34's lane passes at SS and FF in both modes (core skew 98.7 ps at SS in
+func mode), and the idle-to-load power ratio reads 8.60%. A first sign-off
+run of R39 ended in errors in drc, ir and mutants when the disk filled, and
+was made again. Its figures are the command's, hold at FF.
 

@@ -12,25 +12,34 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 the review of the plan in `doc/design_review.rst` and the hand-off views,
 outline, clocks and open items for chip integration in `doc/integration.rst`.
 
-![Top routed (run R35, a trial on R33's lane): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
+![Top routed (run R38, whose layout R39 keeps): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
 
-**Status: the lane is signed off; the top is not.** Run R34 rebuilt the
-lane from its clock tree (flow of commit 7a73c3c) and its whole `signoff`
-run ends **SIGNOFF PASS** with 28 items passed, goals included: setup +15.1
-ps at SS and hold +5.3 ps at FF in both modes, port skew 40.0 ps against
-58.8 ps, drc, lvs and routing clean. The top's latest whole run is R32's,
-on R32's lane (SIGNOFF FAIL, 27 passed: electrical with 2 pins up to 162.8
-ps, built before the repair stage existed; levels open). A top on R34's
-views (R36, commit c956a1e) was in its flow at the time of writing, so no
-top has yet been signed off on the passing lane. A trial top on R33's views
-(R35) ran the new tree and the repair stage: slack, clocks, lvs and routing
-passed, one repair buffer's input read 150.7 ps, and flat setup passed at
-SS (+9.5 ps) with flat hold at -3.7 ps. Of the
-project's own checks, the lane's SLVT share, figures, scan shift and
-four-state check pass on R34; the clock trunk layers fail at both levels,
-and the core skew across the hierarchy has not been measured on R34's lane.
-Each miss stands in `signoff/pending` and the records. The figures below
-come from the runs in `runs/runs.rst`, each on the commit named there.
+**Status: both levels are signed off on one build: the lane (R34) and the
+top on its views (R39) each end SIGNOFF PASS in a whole run.** Run R34 rebuilt the lane from its clock tree (flow of
+commit 7a73c3c); its whole `signoff` run ends **SIGNOFF PASS** with 28 items
+passed, goals included (setup +15.1 ps at SS, hold +5.3 ps at FF, port skew
+40.0 ps against 58.8 ps), and the same build passes `signoff run --release`
+with its views committed in `views/` (R34r, 30 items, rebuilt and record
+among them). The top was built on R34's views (R36), and its repair stage
+on the routed database was redone twice on R36's detailed route: R37 and
+R38 bring the eight lane clock pins to one arrival and keep a hold margin
+on every path out of and into a lane, and R39 is R38 with its final stage
+redone, in which the drivers of three pins over 145 ps took the SLVT flavor
+(commit 75bf654). R39's whole `signoff`
+run ends **SIGNOFF PASS** with 29 items passed, goals and levels included
+(setup +39.2 ps at SS, hold +4.3 ps at FF, worst data transition 141.8 ps,
+drc, lvs and routing clean). Flat timing
+across the hierarchy on R39 with R34's lane (`checks-flat`) passes setup and
+hold at SS and FF in both modes, and the core skew at 98.7 ps against 100
+(SS, func mode).
+Of the project's own checks, SLVT share, floorplan figures, scan shift and
+four-state pass at both levels; the clock trunk layers fail at both levels
+(lane 39 of 141 trunk nets, top 16 of 319 off their layers), and the
+idle-to-load power ratio passes at 8.60% (R39). Each miss
+stands in `signoff/pending` and the records. The figures below come from the
+runs in `runs/runs.rst`, each on the commit named there; the README's
+figures come from commits up to 75bf654. Release 1.0, a `make signoff`
+from a fresh clone, has not been run.
 
 ![Lane routed (run R34): SRAMs named, cells shaded by unit group, the core clock trunk in red and black](runs/images/lane_final.png)
 
@@ -50,26 +59,27 @@ The table gives each target with the run that measured it.
 | Lane layout | no DRC, LVS, antenna violation | `signoff` routing, drc and lvs pass; antenna not applicable (R34); R33's lost router patches are kept since commit 65a7cb7 (R33b) | R34, R33b |
 | Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 75,594 (14,929 flip-flops, 20 clock gates) | R34 |
 | Lane power at SS, workload | - | 51.2 mW (`signoff` power, lane bench's activity) | R34 |
-| Top routed, flow's final report (one SPEF) | setup and hold at least 0 | worst slack -8.6 ps on the `core_rst_n` path delay group; DRC 0 from the detailed router | R32 top |
-| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +22.0 ps, hold +7.1 ps, no miss (`signoff` slack) | R32 top |
-| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | data 162.8 ps at SS on 2 pins (`signoff` electrical fails); clock 42.1 ps (clocks passes) | R32 top |
-| Top static IR drop, each rail | 1.5% | 0.347% (VDD), 0.306% (VSS), fed at the plan's bumps (`signoff` ir) | R32 top |
-| Top layout, `signoff` drc, lvs and routing | no violation | pass | R32 top |
-| Top bench on the final netlist (`signoff` gatesim) | every run passes | 24 of 24 | R32 top |
-| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | R32 top and lane, SS only (stopped before FF): setup -23.7 ps, hold +12.3 ps; R31: setup +3.6 ps at SS, hold +0.8 ps at FF | R32 top, R31 |
-| Core skew across the hierarchy (`checks-flat`) | 100 ps | R32 top and lane at SS: func 134.9 ps, shift 121.3 ps (fails); R31: func 138.4 ps at SS and 106.4 ps at FF | R32 top, R31 |
-| Idle-to-load standard-cell power (`checks-power`) | 15% | 7.81% (14.3 mW idle, 182.6 mW workload, at SS, 100% of pins annotated) | R31 |
+| Top power at SS, workload | - | 422.1 mW, each lane counted with the 51.22 mW of its own run (`signoff` power) | R39 |
+| Top routed, flow's final report (one SPEF) | setup and hold at least 0 | worst setup slack +29.9 ps (flow mode), no transition miss; census of wires and patches equal to the routed database | R39 |
+| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +39.2 ps at SS, hold +4.3 ps at FF (`signoff` slack passes) | R39 |
+| Top data and clock transition | 150 ps data, the command's 60 ps clock at TT | data 141.8 ps at SS; clock 44.9 ps (`signoff` electrical and clocks pass) | R39 |
+| Top static IR drop, each rail | 1.5% | 0.353% (VDD), 0.344% (VSS), fed at the plan's bumps (`signoff` ir) | R39 |
+| Top layout, `signoff` drc, lvs, routing and levels | no violation; the lane's own run passes on the same GDS | pass | R39 |
+| Top bench on the final netlist (`signoff` gatesim) | every run passes | 24 of 24 | R39 |
+| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | setup +15.1 ps at SS, hold +10.5 ps at SS and +3.2 ps at FF in func mode, +2.5 ps at FF in shift mode (R36: hold -10.8 ps at SS) | R39 with R34's lane |
+| Core skew across the hierarchy (`checks-flat`) | 100 ps | func 98.7 ps at SS and 62.5 ps at FF, shift 67.0 and 35.8 ps (R36: 115.3 ps at SS) | R39 with R34's lane |
+| Idle-to-load standard-cell power (`checks-power`) | 15% | 8.60% (14.5 mW idle, 168.1 mW workload, standard cells of the whole scanner at SS, 100% of pins annotated) | R39 with R34's lane |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 at the ports (`signoff` bench); 16.00 bytes per core cycle at the eight DFA engines on seeds 1 to 3 (`checks-rate`, RTL) | R28, CI |
-| Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R32 top |
+| Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) | R39 |
 | Lane outline and utilization | square, 52%; die area goal 33,130 um2 | 182.016 um square, 33,130 um2 (`signoff` goals passes); 54.8% routed (`checks-figures`) | R34 |
 | Lane data transition | 150 ps | worst 136.9 ps at FF (`signoff` electrical passes) | R34 |
-| SLVT share | 32% of cells | lane 0.68% (R34), top 1.68% (R32 top) (`checks-slvt`) | R34, R32 top |
-| Scan chains | one clock domain, at most 2,500 flops | top: 72 chains of 577 to 1,867 flops, 128,121 in all (R31); lane: 8 of 1,866 to 1,867 (R34); shifted through the final netlists (`checks-scan`) | R34, R31 |
-| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R34), top 2 of 2 (R32 top) (`checks-xprop`) | R34, R32 top |
-| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane 39 of 141 trunk nets leave those layers, up to 35.5 um on M3 (R34); top 19 of 216, the four lane taps across the spine at 27 um among them (R32 top) (`checks-trunk`, fails) | R34, R32 top |
+| SLVT share | 32% of cells | lane 0.68% (R34), top 0.45% (R39) (`checks-slvt`) | R34, R39 |
+| Scan chains | one clock domain, at most 2,500 flops | top: 72 chains of 577 to 1,867 flops, 128,121 in all; lane: 8 of 1,866 to 1,867; shifted through the final netlists (`checks-scan`) | R39, R34 |
+| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R34), top 2 of 2 (R39) (`checks-xprop`) | R34, R39 |
+| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane 39 of 141 trunk nets leave those layers, up to 35.5 um on M3 (R34); top 16 of 319, up to 47.6 um on M4 on one repair buffer's net and 3.7 um on the rest (R39) (`checks-trunk`, fails) | R34, R39 |
 | Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 19 of 20 | R34 |
-| System bench, mutants | as above | pass; 27 of 30, 19 of 20 | R32 top |
-| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R34), top 96.9% and 94.9% (R32 top) | R34, R32 top, CI |
+| System bench, mutants | as above | pass; 27 of 30, 19 of 20 | R39 |
+| Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R34), top 96.9% and 94.9% (R39) | R34, R39, CI |
 | Lane clock gating | same outputs as with the group gates forced on, and each group gate closed when idle | 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`, RTL of 1e07284) | R32 |
 
 ## What is closed and what is open
@@ -82,8 +92,10 @@ constraints for both modes with the long-life setup; scan insertion and
 stitching by location at both levels; both levels from synthesis to GDS in
 one `make signoff` run on the frozen RTL (R31); the whole `signoff` runs
 of both levels; the lane signed off with SIGNOFF PASS in a whole run, goals
-included (R34); the idle-to-load power ratio; the project's own checks with
-their bad inputs; the release and picture scripts; CI.
+included (R34), and with `--release` on its committed views (R34r); the top
+on R34's views (R36 to R39) with flat setup, hold and core skew met at SS
+and FF in both modes (R39); the idle-to-load power ratio; the project's own
+checks with their bad inputs; the release and picture scripts; CI.
 
 RTL freeze is declared at commit 359f143. The last RTL change before it
 gates the lane's front and back unit groups (reason: R28's idle-to-load
@@ -118,74 +130,69 @@ patches). The top's tree now balances its register groups on their mean
 arrival against the lanes' sink mean, read from the lane's final netlist
 and SPEF, gives each lane pin a buffer at the spine's edge, and takes a
 13 ps hold margin from R32's measured loss (commits 0469c39 and 075f1a2).
+Records R36 and R37: the top's repair stage trims the eight lane clock
+pins to one arrival by the size of each pin's driver and a front buffer,
+and keeps an extra hold margin on every path out of and into a lane
+(commits 70dd4d8 to 2ae5f9f); the final stage gives the drivers of pins
+over 145 ps the SLVT flavor (75bf654). `make release` names the run and
+commit of a level built earlier (`RELEASE_LEVEL_RUNS`), and R34's lane
+views are committed in `views/` with `[[rebuilt]]` entries in the lane's
+configuration.
 
 Open:
 
-- Top, from the R32 top's whole run (SIGNOFF FAIL, 27 passed): electrical
-  (2 pins up to 162.8 ps; that top had no repair stage); levels stays open
-  until a top is built and signed off on R34's views. The drc item took
-  1.9 hours on six jobs. A top on R34's views (R36, commit c956a1e) was in its
-  flow at the time of writing.
-- Core skew across the hierarchy (`checks-flat`): 134.9 ps at SS in func
-  mode on the R32 top and lane (stopped before FF), from the top's crossbar
-  response registers to lane 7's summary take register, a port register
-  that R32's lane clocked late. On placement estimates with R33's lane, the
-  top's new tree puts its register mean 1.7 ps after the lanes' sink mean
-  at SS, where the old one left it 50.8 ps before; the lane's own sinks then
-  set the window (R33: 330.5 to 440.4 ps after its pin at SS). The routed
-  trial R35 on R33's lane read 146.8 ps in func and 114.5 ps in shift at SS,
-  from R33's stray port register (927.6 ps) to a window bank SRAM's clock
-  pin (1,074.4 ps), with flat hold at -3.7 ps on a path from a lane's
-  summary count into the top's stitcher. R34's lane moved that register to
-  a leaf (its port registers now lie 40.0 ps before to 26.4 ps after the
-  mean), and no flat run has used it; its late SRAM pins (37 ps after the
-  mean) remain.
-- Clock trunk layers: 39 of 141 lane trunk nets leave M5 and M6 outside
-  pin access, up to 35.5 um on M3 (R34), and 19 of 216 top trunk nets leave
-  M6 and M7, among them the four lane taps, which cross the spine for 27 um
-  on M5 and M3 (R32 top). Global routing gives the trunk layers only to
-  clock nets without a register clock pin, a block's clock pin counts as
-  one, and this OpenROAD has no layer range for a single net. The top's
-  taps now end in a buffer at each lane pin, and in R35 they ran 51 um on
-  M7 and passed; 17 of 283 top trunk nets still fail there, the worst a
-  25.6 um M4 run of the west lane branch.
+- Release 1.0 has not been made: no `make signoff` has run from a fresh
+  clone on the current flow, and the top has had no `signoff run
+  --release`, which compares its figures with a recorded run of its own
+  first. The lane's `--release` run passed on R34's build (R34r). The chain
+  from a fresh clone took about 3 hours for the lane and 2.5 for the top at
+  six threads (R34, R36), and the top's `signoff` run 1.4 hours, most of it
+  drc.
+- Clock trunk layers (`checks-trunk`): 39 of 141 lane trunk nets leave M5
+  and M6 outside pin access, up to 35.5 um on M3 (R34), and 16 of 319 top
+  trunk nets leave M6 and M7 (R39): 15 by jogs of 0.1 to 3.7 um on M4 and
+  M5 along the trunk runs, and one repair buffer's net on the top register
+  tree by 47.6 um on M4. Global routing gives the trunk layers only to
+  clock nets without a register clock pin, and this OpenROAD has no layer
+  range for one net. The top's lane taps end in a buffer at each lane pin
+  and run on M6 and M7.
+- Core skew across the hierarchy passes with 1.3 ps to spare at SS in
+  func mode (98.7 ps, R39). Each lane spans 96.4 ps by itself, from its
+  port registers, whose branch runs 25 ps before the lane's register mean
+  for port input hold, to its window bank SRAMs, 8 to 9 ps after its
+  latest register. A wider margin needs a lane rebuild.
+- The lane's Liberty views hold one arc per check, written with the
+  long-life late derates, so the top's hold on paths out of and into a lane
+  reads 16 to 39 ps better with the views than flat (R36). The top's repair
+  stage keeps 40 ps (slow) and 23 ps (fast) of extra hold on those paths
+  (`ECO_BLOCK_HOLD_MARGINS`), from that measured gap. A chip timing the
+  block with the views needs the same margins or flat timing.
 - Spine placement by plan: placing the 91 per-lane spine and crossbar
-  return registers of each lane over its column (a hook tried at
-  placement) left every lane's registers within 18 um of its column but
-  made the placement's reset path group worse (WNS -157.5 ps against
-  -107.2 ps) and found 705 slew misses against 658, so it was not taken
-  in. Fences per lane stopped global placement from converging. The top's
-  global-route repair took 37 minutes on 2,775 slew misses at a 40% slew
-  margin (R35), which commit c956a1e lowers to the lane's 20% now that the
-  repair stage mends the routed misses. On R34's views with that margin and
-  the 13 ps hold margin (R36, to global route), the tree step put 4,072
-  hold buffers in 7 minutes (R35: 9,328 in 17 minutes at 20 ps) and global
-  route's repair took 5 minutes on 434 slew misses, 28 minutes for the
-  whole stage (R35: 69). R36's repair stage then buffered 37 routed nets
-  over 135 ps and read setup +7.1 ps and hold +3.8 ps after its new route;
-  its final stage and sign-off had not run at the time of writing.
-- The repair stage's transition buffers sat at the centre of the loads,
-  and the driver's run to them was not checked again before the reroute
-  (R35: 150.7 ps at one such buffer's input). Commit 79d9f2d puts them
-  midway between the driver and the loads; only R36's repair stage will
-  run it.
+  return registers of each lane over its column left every lane's
+  registers within 18 um of its column but made the placement's reset path
+  group worse (WNS -157.5 ps against -107.2 ps) with 705 slew misses
+  against 658, so it was not taken in, and fences per lane stopped global
+  placement from converging. With the 20% slew margin and the 13 ps hold
+  margin the top's tree step put 4,072 hold buffers in 7 minutes (R35:
+  9,328 in 17 minutes) and global route's repair took 5 minutes on 434
+  slew misses, 28 minutes for the stage (R35: 69). The top's logic still
+  gathers in the west half (`runs/images/top_final.png`).
+- The repair stage routes the whole level again after its edits (29
+  minutes at the top, 45 minutes and 18 GB for the lane), since a route of
+  only the changed nets reached over a million violations in this flow. That
+  new route moved two or three data pins from under 135 ps to 151 ps at the
+  top (R37, R38); the final stage now gives their drivers the SLVT flavor
+  (R39).
+- The top's trunk nets shorter than 5 um keep the default routing rule
+  (`flow/deflate_scanner/route_global.tcl`): with double spacing on those
+  hops between abutting clock cells, R29's global route spent 38 minutes in
+  overflow rounds.
 - Mutants that hold a lane gate open (`back_hold`, the front group's
   busy term, the reset term of the back gate's enable, and in the system
   draw the front gate's busy term) survive the sign-off benches, since
   gating is invisible at the ports and those benches may not observe the
   gated clocks. The idle monitor in `make checks-gating` fails on each of
   them (`make checks-selftest-idle`).
-- The top's trunk nets shorter than 5 um keep the default routing rule
-  (`flow/deflate_scanner/route_global.tcl`): with double spacing on those
-  hops between abutting clock cells, R29's global route spent 38 minutes in
-  overflow rounds.
-- The repair stage routes the whole level again after its edits (45
-  minutes and 18 GB for the lane in R34), since a route of only the changed
-  nets reached over a million violations in this flow.
-- `make signoff` ran from a clean clone in R31; the lane's flow was
-  resumed from its global route database of an earlier start, and the clone
-  was brought forward between steps (R31 record). The release target
-  (`make release`) has been run on R32's pair only; no final pair exists.
 - The system bench's figure stays timed at the ports, since the sign-off
   design check refuses a bench that reaches inside the design; the rate at
   the DFA engines is the project's check `make checks-rate`.
@@ -234,8 +241,9 @@ and the floorplan check (and its bad case), the lane's abstract, the top's
 synthesis and `signoff run --early` at both levels. The self-tests and the
 gating and rate checks run four at a time. A run from a clean clone with an
 empty HOME took 21.5 minutes on e1a5175 beside two flow runs on the same
-machine (32 minutes on 2cb5517 at the lowest priority beside three), about
-the 20 minutes aimed at, mostly in the two mutant draws.
+machine, and 32.4 minutes on 2ae5f9f at a lower priority beside two top
+flows and two sign-off runs, mostly in the two mutant draws and the lane's
+placement.
 
 Other targets:
 
@@ -274,4 +282,4 @@ changes.
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `doc/` | specification, interface, review |
 | `runs/` | run table, run records, layout pictures |
-| `views/` | the lane's released abstract, from `make release-views` (empty until a release) |
+| `views/` | the lane's released abstract (run R34's views, released with R39), from `make release-views` |
