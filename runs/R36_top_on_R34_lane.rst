@@ -2,9 +2,9 @@
 .. R36_top_on_R34_lane.rst  Top built and signed off on R34's lane views
 .. ----------------------------------------------------------------------------
 
-===========================================
+============================================
 R36 Top Built on R34's Lane, and Flat Timing
-===========================================
+============================================
 
 R36 builds the top from its placement (build ``dsc-run12``, placement of
 commit c956a1e) on the views of R34's lane, whose whole ``signoff`` run
