@@ -246,6 +246,7 @@ CHECKS_$(TOP)   = checks-rate checks-power-final-$(TOP) checks-flat-$(TOP) \
 signoff:
 	@[ "$(BUILD)" = build ] || { echo "make signoff: the sign-off configurations read build/, not $(BUILD)"; exit 1; }
 	$(RELEASE_NAME_CHECK)
+	$(SIGNOFF_FLAG_CHECK)
 	rm -rf $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory -j 4 $(SIGNOFF_PARTS)
@@ -264,15 +265,24 @@ signoff-flow-$(TOP): signoff-flow-$(LANE)
 	$(MAKE) --no-print-directory $(TOP)-final
 
 # The command's runs stand in recipes without a sub-make, so that make -n
-# only prints them. Each renews its level's rows of runs/signoff.csv, which
-# is committed with the run's record.
+# only prints them. With --record (the default) each renews its level's
+# rows of runs/signoff.csv, which is committed with the run's record. With
+# SIGNOFF_FLAG=--release each is held to the release bars instead: nothing
+# open, the committed views equal to the ones just built (rebuilt) and the
+# main figures within 2% of the committed rows of runs/signoff.csv
+# (record), so that a release from a fresh clone needs one command run a
+# level.
+SIGNOFF_FLAG ?= --record
+SIGNOFF_FLAG_CHECK = @case '$(SIGNOFF_FLAG)' in --record|--release) ;; *) echo "make $@: SIGNOFF_FLAG is --record or --release, not '$(SIGNOFF_FLAG)'"; exit 1;; esac
 signoff-command-$(LANE): signoff-flow-$(LANE)
+	$(SIGNOFF_FLAG_CHECK)
 	mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/$(LANE).toml --record -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/command-$(LANE)
+	signoff run signoff/$(LANE).toml $(SIGNOFF_FLAG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/command-$(LANE)
 
 signoff-command-$(TOP): signoff-flow-$(TOP) signoff-command-$(LANE)
+	$(SIGNOFF_FLAG_CHECK)
 	mkdir -p $(SIGNOFF_STATUS)
-	signoff run signoff/$(TOP).toml --record -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/command-$(TOP)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_STATUS)/command-$(TOP)
 
 define signoff_checks
 signoff-checks-$(1): signoff-flow-$(1)
