@@ -132,7 +132,10 @@ checks-selftest-trunk:
 	    grep -q "^TRUNK PASS" $(SELFTEST)/trunk_good.log || { cat $(SELFTEST)/trunk_good.log; echo "selftest trunk: failed a good input"; exit 1; }
 
 checks-selftest-power:
-	$(call expect_failure,power,python3 scripts/power_ratio.py reports $(CHECKS_CASES)/power_load.rpt $(CHECKS_CASES)/power_idle_high.rpt,POWER FAIL)
+	$(call expect_failure,power,python3 scripts/power_ratio.py reports $(CHECKS_CASES)/power_load.rpt $(CHECKS_CASES)/power_idle_high.rpt \
+	    $(CHECKS_CASES)/power_load_split.rpt $(CHECKS_CASES)/power_idle_high_split.rpt,POWER FAIL)
+	$(call expect_failure,power-split,python3 scripts/power_ratio.py reports $(CHECKS_CASES)/power_load.rpt $(CHECKS_CASES)/power_idle_high.rpt \
+	    $(CHECKS_CASES)/power_load_split_lost_clock.rpt $(CHECKS_CASES)/power_idle_high_split.rpt,FAIL  split)
 	$(call expect_failure,activity,python3 scripts/power_activity.py --check-saif $(CHECKS_CASES)/activity_late.saif 0 10000,ACTIVITY FAIL)
 	$(call expect_failure,activity-scope,python3 scripts/power_activity.py --check-saif $(CHECKS_CASES)/activity_blocks_only.saif 0 10000,ACTIVITY FAIL)
 	$(call expect_failure,power-annotation,python3 scripts/power_ratio.py run --top flat_top \
