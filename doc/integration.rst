@@ -772,7 +772,28 @@ of 15%. The table below gives it by group.
    SRAMs               157 mW      9.28 mW
    ==================  ==========  ==========
 
-The split between the lanes and the top is not reported by the check.
+The check also splits the standard-cell power between the top's own cells
+and each lane, in the same analysis. The table below gives that split for
+R39 on R34's lane (check of commit a9ba0f0 on R39's activity files). The
+parts add up to the groups above within 0.08%.
+
+.. table:: Standard-cell power by part at SS, mW (R39 on R34's lane)
+
+   ============  ==========  =============  ==========  ==========  =============  ==========
+   Part          Registers   Combinational  Clock       Registers   Combinational  Clock
+                 (workload)  (workload)     (workload)  (idle)      (idle)         (idle)
+   ============  ==========  =============  ==========  ==========  =============  ==========
+   Top           5.59        1.77           5.15        0.667       0.365          1.407
+   Lane 0        9.80        3.12           6.59        0.644       0.413          0.445
+   Lane 1        9.74        3.08           6.56        0.644       0.413          0.445
+   Lane 2        9.73        3.05           6.55        0.644       0.413          0.445
+   Lane 3        9.72        3.05           6.55        0.644       0.413          0.445
+   Lane 4        9.75        3.11           6.57        0.644       0.413          0.445
+   Lane 5        9.80        3.10           6.59        0.644       0.413          0.445
+   Lane 6        9.80        3.10           6.60        0.644       0.413          0.445
+   Lane 7        9.86        3.15           6.63        0.644       0.411          0.445
+   Sum           83.80       26.52          57.79       5.819       3.665          4.969
+   ============  ==========  =============  ==========  ==========  =============  ==========
 
 8 Long-Life Setup
 =================
