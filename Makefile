@@ -305,13 +305,15 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_checks,$(level))))
 RELEASE_DIR        = $(BUILD)/release
 # A level built by an earlier run, as LEVEL=RUN@COMMIT (a top on a lane's views)
 RELEASE_LEVEL_RUNS ?=
+# The levels released, both when empty; the lane alone renews views/
+RELEASE_LEVELS     ?=
 RELEASE_NAME_CHECK = @[ "$(origin RUN_NAME)" = "command line" ] || { echo "make $@: name the run on the command line, as RUN_NAME=R40"; exit 1; }
 
 .PHONY: release release-views
 release:
 	$(RELEASE_NAME_CHECK)
 	python3 scripts/release.py collect --build $(BUILD) --out $(RELEASE_DIR) --run '$(RUN_NAME)' \
-	    $(foreach entry,$(RELEASE_LEVEL_RUNS),--level-run '$(entry)')
+	    $(foreach entry,$(RELEASE_LEVEL_RUNS),--level-run '$(entry)') $(foreach level,$(RELEASE_LEVELS),--level $(level))
 
 release-views:
 	python3 scripts/release.py views --release $(RELEASE_DIR) --views views

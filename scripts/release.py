@@ -231,7 +231,7 @@ class Release:
             f"changed    {', '.join(changed) if changed else 'none'}",
             f"written    {datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC",
         ]
-        for level in LEVELS:
+        for level in reports:
             report = reports[level]
             bars = "release bars" if report.get("release") else "without --release"
             lines.append(f"signoff    {level} {report.get('verdict', 'unknown')} "
@@ -274,16 +274,25 @@ def collect(arguments):
     commit = git("rev-parse", "HEAD").strip()
     changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
 
+    # A release of the lane alone serves views/ between releases of both
+    levels = [level for level in LEVELS if level in (arguments.level or LEVELS)]
+    if set(arguments.level or LEVELS) - set(LEVELS):
+        raise ReleaseError(f"--level: one of {', '.join(LEVELS)}")
+    if LANE not in levels:
+        raise ReleaseError(f"--level: a release holds the lane, whose views the top reads")
+    if set(level_runs) - set(levels):
+        raise ReleaseError(f"--level-run names a level that the release leaves out")
+
     release = Release(build, partial, arguments.run)
     release.level_runs = level_runs
     try:
-        reports = {level: release.signoff_report(level) for level in LEVELS}
+        reports = {level: release.signoff_report(level) for level in levels}
 
-        for level in LEVELS:
+        for level in levels:
             release.add(build / level / "6_final.gds", f"gds/{level}.gds",
                         "the lane's layout merged in" if level == TOP else None)
         release.abstract()
-        for level in LEVELS:
+        for level in levels:
             release.netlists(level)
             release.constraints(level)
             release.parasitics(level)
@@ -343,6 +352,8 @@ def main():
     collecting.add_argument("--run", required=True)
     collecting.add_argument("--level-run", action="append",
                             help="LEVEL=RUN@COMMIT for a level built by an earlier run")
+    collecting.add_argument("--level", action="append",
+                            help="a level to release (both when none is given)")
     viewing = commands.add_parser("views", help="copy the lane's abstract into the repository")
     viewing.add_argument("--release", required=True)
     viewing.add_argument("--views", required=True)
