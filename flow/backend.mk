@@ -50,8 +50,7 @@ CLOCK_INPUTS_$(TOP)  = flow/clock_sinks.tcl $(BUILD)/$(LANE)/views/$(LANE).v $(B
 # timing read below the top with the lane's views (run R36: 39.4 ps at SS
 # and 22.4 ps at FF on the lane-to-stitcher paths).
 ECO_ARGS_$(LANE) =
-ECO_ARGS_$(TOP)  = ECO_BLOCK_MASTER=$(LANE) ECO_BLOCK_CLOCK_PIN=core_clk ECO_BLOCK_ROOT_MASTER=BUFx12_ASAP7_75t_L \
-                   ECO_BLOCK_HOLD_MARGINS=slow:40,fast:23
+ECO_ARGS_$(TOP)  = ECO_BLOCK_MASTER=$(LANE) ECO_BLOCK_CLOCK_PIN=core_clk ECO_BLOCK_HOLD_MARGINS=slow:40,fast:23
 
 # Level hooks of global routing beside flow/route_global.tcl
 ROUTE_HOOKS_$(LANE) =

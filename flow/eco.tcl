@@ -212,27 +212,6 @@ if {$block_clock_pin ne ""} {
         return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
     }
 
-    # Arrival at a probe that copies the block's root buffer, hung on the
-    # pin's net for the measure, so that the transition at the pin counts as
-    # it does at the root buffer. Pins 0.7 ps apart by their own arrival
-    # read 3.9 ps more than the lane's own window in flat timing (R42: core
-    # skew 100.3 ps at SS against 96.4 ps).
-    set ::block_root_master [expr {[info exists ::env(ECO_BLOCK_ROOT_MASTER)] ? $::env(ECO_BLOCK_ROOT_MASTER) : ""}]
-    proc block_root_arrival {iterm} {
-        if {$::block_root_master eq ""} {
-            return [block_pin_arrival $iterm]
-        }
-        set block [ord::get_db_block]
-        set probe  [odb::dbInst_create $block [[ord::get_db] findMaster $::block_root_master] eco_clock_probe]
-        set output [odb::dbNet_create $block eco_clock_probe_net]
-        [$probe findITerm A] connect [$iterm getNet]
-        [$probe findITerm Y] connect $output
-        set arrival [get_property [sta::find_pin "eco_clock_probe/Y"] arrival_max_rise]
-        odb::dbInst_destroy $probe
-        odb::dbNet_destroy $output
-        return $arrival
-    }
-
     # Each pin's arrival for every driver size, without and with a buffer
     set choices {}
     set index 0
@@ -251,7 +230,7 @@ if {$block_clock_pin ne ""} {
         set options {}
         foreach driver_master $block_driver_masters {
             $driver swapMaster [$db findMaster $driver_master]
-            lappend options [list [block_root_arrival $iterm] $driver_master ""]
+            lappend options [list [block_pin_arrival $iterm] $driver_master ""]
         }
         set buffer [odb::dbInst_create $block [$db findMaster [lindex $block_pin_masters 0]] eco_clock_$index]
         set output [odb::dbNet_create $block eco_clock_net_$index]
@@ -263,14 +242,14 @@ if {$block_clock_pin ne ""} {
             $driver swapMaster [$db findMaster $driver_master]
             foreach buffer_master $block_pin_masters {
                 $buffer swapMaster [$db findMaster $buffer_master]
-                lappend options [list [block_root_arrival $iterm] $driver_master $buffer_master]
+                lappend options [list [block_pin_arrival $iterm] $driver_master $buffer_master]
             }
         }
         $iterm connect $input
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
         $driver swapMaster [$db findMaster $original]
-        lappend choices [list $iterm $driver $original $options [block_root_arrival $iterm]]
+        lappend choices [list $iterm $driver $original $options [block_pin_arrival $iterm]]
         incr index
     }
 
@@ -335,9 +314,8 @@ if {$block_clock_pin ne ""} {
     }
     foreach choice $choices {
         set iterm [lindex $choice 0]
-        puts [format "eco.tcl: %s/%s now at %.1f ps, its root probe at %.1f ps (target %.1f ps, spread %.1f ps)" \
-            [[$iterm getInst] getName] $block_clock_pin [block_pin_arrival $iterm] [block_root_arrival $iterm] \
-            $best_target $best_spread]
+        puts [format "eco.tcl: %s/%s now at %.1f ps (target %.1f ps, spread %.1f ps)" [[$iterm getInst] getName] \
+            $block_clock_pin [block_pin_arrival $iterm] $best_target $best_spread]
     }
     set ::block_pin_buffers $index
 }
