@@ -85,8 +85,11 @@ those four files, so that they can be committed and compared with a later
 build (the ``[[rebuilt]]`` entries of the lane's sign-off configuration). A
 top built on the views of an earlier lane run names that run and its commit
 for the lane's files (``RELEASE_LEVEL_RUNS=scanner_lane=RUN@COMMIT``).
-``views/`` holds the views of run R34's lane, and the lane's sign-off run
-with ``--release`` passed on them with the rebuilt check (section 11).
+``make release RELEASE_LEVELS=scanner_lane`` releases the lane alone, which
+serves to renew ``views/`` after a lane build. ``views/`` holds the views
+of run R41's lane from such a release, and R41's sign-off run passed its
+rebuilt check on them. R34's views, which R34r passed with ``--release``,
+were there before and are the views that the top runs R39 and R42 read.
 
 1.2 Top Views
 -------------
@@ -556,6 +559,40 @@ and mode ``shift`` holds both at 1 with both clocks at 10 ns. The flow's own
 mode leaves both free, so that repair sees the shift paths, and serves
 implementation only. No capture mode is timed.
 
+3.5 Clock Trunk Layers
+----------------------
+
+The core clock trunk is routed on M5 and M6 in a lane and on M6 and M7 at
+the top (Design Specification, section 7). ``make checks-trunk-LEVEL``
+traces the tree from the ``core_clk`` port in the routed database, takes a
+net as trunk by its place in the tree (the root, the gate inputs, the upper
+buffer levels and, at the top, the taps to the lanes' clock pins) and sums
+each trunk net's wire by layer. Wire on another layer is allowed only
+within 1.0 um of a pin of the same net, which covers the via stack and the
+access jog. The check fails on its bad input, a routed case whose trunk
+net runs on M3 (``make checks-selftest-trunk``). The table below gives the
+results of the latest builds, with the wire of all trunk nets in um, pin
+access included.
+
+.. table:: Clock trunk layers
+
+   =====  ===  ==========  =====  =====  =====  ======  ======  =====  ==============  ==============
+   Level  Run  Trunk nets  M2     M3     M4     M5      M6      M7     Nets off their  Longest miss
+                                                                       layers
+   =====  ===  ==========  =====  =====  =====  ======  ======  =====  ==============  ==============
+   Lane   R34  141         47.0   201.8  473.3  2284.5  1517.4  -      39              35.5 um on M3
+   Lane   R41  141         39.8   100.2  144.3  2379.4  1844.1  -      38              10.0 um on M4
+   Top    R39  319         75.0   107.4  96.1   42.4    2581.9  617.6  16              47.6 um on M4
+   Top    R42  323         79.3   107.9  43.1   43.7    2628.5  612.8  18              4.0 um on M4
+   =====  ===  ==========  =====  =====  =====  ======  ======  =====  ==============  ==============
+
+Both levels fail. Since R41 and R42, global routing keeps 5% of the trunk
+layers' tracks instead of 25% (record R40), which took the longest miss
+from 35.5 um to 10.0 um in the lane and from 47.6 um to 4.0 um at the top.
+The misses left come from detailed routing: jogs of 0.1 to 6.9 um off the
+trunk layers, and in the lane one run of 10.0 um on M4 where the net's M6
+guide lies over a supply strap.
+
 4 Resets
 ========
 
@@ -890,27 +927,34 @@ upper bounds for content with many long codes.
 11 Status and Open Items
 ========================
 
-The lane is signed off. Run R34 built it on the RTL after the freeze
-(commits e5e4e7a and 1e07284), and its whole sign-off run ends SIGNOFF PASS
-with every item passed, goals included. The same build with its views in
-``views/`` passes ``signoff run --release`` (run R34r), the rebuilt check
-among its items. The top was built on R34's views (run R36) and its repair
-and final stages run again on R36's detailed route (R37 to R39). R39's
-whole sign-off run ends SIGNOFF PASS with 29 items passed, levels and goals
-included (setup +39.2 ps at SS, hold +4.3 ps at FF).
-Flat timing across the hierarchy on R39 with R34's lane passes setup, hold
-and the core skew of 100 ps at SS and FF in both modes (section 3.2). The
-table below gives every row of the sign-off pending list.
+Both levels have been signed off in whole runs, on two flows. Run R34
+built the lane on the RTL after the freeze (commits e5e4e7a and 1e07284),
+and the top was built on R34's views (R36) with its repair and final
+stages run again (R37 to R39). Both whole sign-off runs end SIGNOFF PASS,
+and flat timing of R39 with R34's lane meets setup, hold and the core
+skew of 100 ps at SS and FF in both modes (section 3.2).
+
+On the current flow, in which global routing keeps 5% of the clock trunk
+layers' tracks (section 3.5), run R41 routed the lane again: its whole
+sign-off run ends SIGNOFF PASS with 29 items passed, the rebuilt check on
+its views in ``views/`` among them (setup +11.3 ps at SS, hold +4.7 ps at
+FF). Run R42 built the top from its sources on R34's views: SIGNOFF PASS
+with 29 items passed, levels and goals included (setup +22.6 ps at SS,
+hold +4.2 ps at FF). Flat timing of R42 with R34's lane meets setup and
+hold and misses the core skew at SS in func mode by 0.3 ps. The top has
+not been built on R41's views. The table below gives every row of the
+sign-off pending list.
 
 .. table:: Open items of the sign-off pending list
 
    ==============================  ================================================================
    Item                            State
    ==============================  ================================================================
-   ``clock_trunk_layers``          39 of 141 lane trunk nets off M5 and M6, up to 35.5 um on M3
-                                   (R34), and 16 of 319 top trunk nets off M6 and M7, 15 of them
-                                   by jogs of up to 3.7 um and one repair buffer's net by 47.6 um
-                                   on M4 (R39)
+   ``clock_trunk_layers``          38 of 141 lane trunk nets off M5 and M6, up to 10.0 um on M4
+                                   (R41), and 18 of 323 top trunk nets off M6 and M7, up to 4.0 um
+                                   on M4 (R42), all from detailed routing (section 3.5)
+   ``flat_timing``                 Core skew 100.3 ps against 100 ps at SS in func mode (R42 with
+                                   R34's lane); R39 on the same lane read 98.7 ps
    ==============================  ================================================================
 
 The table below gives the further open items that bear on integration.
@@ -924,8 +968,9 @@ The table below gives the further open items that bear on integration.
                                                and no ``signoff run --release`` of the top; the release
                                                of R39 with R34's lane is collected (section 1.1)
    Top abstract                                Written by R39's build, not released (section 1.2)
-   Core skew margin                            98.7 ps against 100 ps at SS in func mode (R39), of which
-                                               each lane's own window takes 96.4 ps (section 3.2)
+   Core skew margin                            Each lane's own window takes 96.4 ps of the 100 ps, and the
+                                               lanes' clocks differ by 2.3 to 3.9 ps more in flat timing
+                                               than the repair stage reads at their pins (section 3.2)
    Lane view hold arcs                         Written with the late derates; the top keeps 40 ps (SS)
                                                and 23 ps (FF) of extra hold on lane paths (section 9)
    ==========================================  ===========================================================

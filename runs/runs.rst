@@ -62,6 +62,10 @@ stage does not give.
    R37   top    9a1a5bb  GDS, flat timing   +36.2 (repair stage)    0           +3.5   0         -       R36's detailed route
    R38   top    2ae5f9f  GDS                +29.9 (repair stage)    0           +4.3   0         -       R36's detailed route
    R39   top    75bf654  GDS, signoff       +39.2 (signoff, SS)     0           +4.3   0         0       78%, R38's layout
+   R40   lane   50bf4b1  global route       +15.1 (global route)    -           -      0         -       stopped release
+   R41   lane   9578b3a  GDS, signoff       +11.3 (signoff, SS)     0           +4.7   0         0       12,870 um2 cells
+   R42   top    9578b3a  GDS, signoff       +22.6 (signoff, SS)     0           +4.2   0         0       78%, on R34's lane
+   R43   top    60ac6a7  GDS, flat timing   +22.9 (final stage)     0           +4.8   0         -       R42's detailed route
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -194,4 +198,26 @@ R34's lane passes at SS and FF in both modes (core skew 98.7 ps at SS in
 func mode), and the idle-to-load power ratio reads 8.60%. A first sign-off
 run of R39 ended in errors in drc, ir and mutants when the disk filled, and
 was made again. Its figures are the command's, hold at FF.
+
+R40 started release 1.0 from a fresh clone of 50bf4b1 at twelve threads
+and was stopped in the lane's detailed routing, once a global route from
+R34's tree had shown why the lane's trunk nets leave their layers (record
+R40): the router's overflow rounds took the trunk rule off 15 nets, and
+with 5% instead of 25% of the trunk layers' tracks kept from the router
+none lost it. Its placement and global route figures equal R34's at eight
+threads, but its route guides and first detailed-routing pass do not.
+
+R41 is the lane with that change, from R40's tree (record R41): SIGNOFF
+PASS with 29 items passed, the rebuilt check on its own views among them,
+and the longest trunk miss down from 35.5 to 10.0 um. Its figures are the
+command's, hold at FF.
+
+R42 is the top from its sources with the same change, on R34's lane views
+(record R42): SIGNOFF PASS with 29 items passed, levels and goals among
+them, and the top's longest trunk miss down from 47.6 to 4.0 um. Flat
+timing with R34's lane meets setup and hold and misses the core skew at SS
+in func mode (100.3 ps). R43 ran R42's repair and final stages again with
+the lane pins timed at a probe copy of the lane's root buffer; its flat
+core skew read 101.3 ps, and the change was taken back. Figures of R42 are
+the command's, hold at FF; those of R43 the final stage's, in flow mode.
 

@@ -14,32 +14,36 @@ outline, clocks and open items for chip integration in `doc/integration.rst`.
 
 ![Top routed (run R38, whose layout R39 keeps): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
 
-**Status: both levels are signed off on one build: the lane (R34) and the
-top on its views (R39) each end SIGNOFF PASS in a whole run.** Run R34 rebuilt the lane from its clock tree (flow of
-commit 7a73c3c); its whole `signoff` run ends **SIGNOFF PASS** with 28 items
-passed, goals included (setup +15.1 ps at SS, hold +5.3 ps at FF, port skew
-40.0 ps against 58.8 ps), and the same build passes `signoff run --release`
-with its views committed in `views/` (R34r, 30 items, rebuilt and record
-among them). The top was built on R34's views (R36), and its repair stage
-on the routed database was redone twice on R36's detailed route: R37 and
-R38 bring the eight lane clock pins to one arrival and keep a hold margin
-on every path out of and into a lane, and R39 is R38 with its final stage
-redone, in which the drivers of three pins over 145 ps took the SLVT flavor
-(commit 75bf654). R39's whole `signoff`
-run ends **SIGNOFF PASS** with 29 items passed, goals and levels included
-(setup +39.2 ps at SS, hold +4.3 ps at FF, worst data transition 141.8 ps,
-drc, lvs and routing clean). Flat timing
-across the hierarchy on R39 with R34's lane (`checks-flat`) passes setup and
-hold at SS and FF in both modes, and the core skew at 98.7 ps against 100
-(SS, func mode).
-Of the project's own checks, SLVT share, floorplan figures, scan shift and
-four-state pass at both levels; the clock trunk layers fail at both levels
-(lane 39 of 141 trunk nets, top 16 of 319 off their layers), and the
-idle-to-load power ratio passes at 8.60% (R39). Each miss
-stands in `signoff/pending` and the records. The figures below come from the
-runs in `runs/runs.rst`, each on the commit named there; the README's
-figures come from commits up to 75bf654. Release 1.0, a `make signoff`
-from a fresh clone, has not been run.
+**Status: the lane is signed off on the current flow (R41), and the top
+on R34's lane passes its whole `signoff` run on the same flow (R42), but
+that pair misses the flat core skew by 0.3 ps; the earlier pair R34 and
+R39 meets everything but the clock trunk layers. Release 1.0 has not been
+made.**
+
+Run R41 (commit 9578b3a) routed the lane again with 5% of the clock trunk
+layers' tracks kept from global routing instead of 25% (record R40): its
+whole `signoff` run ends **SIGNOFF PASS** with 29 items passed, rebuilt and
+goals included (setup +11.3 ps at SS, hold +4.7 ps at FF, port skew 41.4
+ps against 58.8 ps), and its views are committed in `views/`. Run R42
+built the top from its sources on the same commit, on R34's lane views:
+its whole `signoff` run ends **SIGNOFF PASS** with 29 items passed, levels
+and goals included (setup +22.6 ps at SS, hold +4.2 ps at FF, worst data
+transition 144.0 ps). Flat timing of R42 with R34's lane passes setup and
+hold at SS and FF in both modes and misses the core skew at SS in func mode
+(100.3 ps against 100); R43, which timed the lane pins at a copy of the
+lane's root buffer, read 101.3 ps, and that change was taken back. The
+clock trunk layers still fail at both levels, with the longest miss down
+from 35.5 to 10.0 um in the lane (R41) and from 47.6 to 4.0 um at the top
+(R42). The pair R34 and R39 stays signed off: SIGNOFF PASS at both levels
+and flat timing met (core skew 98.7 ps), with the trunk misses of the
+older flow. Each miss stands in `signoff/pending` and the records. The
+figures below come from the runs in `runs/runs.rst`, each on the commit
+named there; the README's figures come from commits up to 60ac6a7.
+
+Release 1.0, a `make signoff` from a fresh clone, has not been made. R40
+started it at 50bf4b1 and was stopped in the lane's detailed routing once
+the cause of the trunk misses was found. The top has not been built on
+R41's views, so the release is also the first run of that pair.
 
 ![Lane routed (run R34): SRAMs named, cells shaded by unit group, the core clock trunk in red and black](runs/images/lane_final.png)
 
@@ -47,7 +51,9 @@ from a fresh clone, has not been run.
 
 ## Targets and results
 
-The table gives each target with the run that measured it.
+The first table gives each target with the run that measured it, for the
+pair R34 and R39 that passes everything but the trunk layers. The second
+gives the current flow's runs, the lane R41 and the top R42 on R34's lane.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -82,6 +88,19 @@ The table gives each target with the run that measured it.
 | Coverage of lines and branches | 90% | lane 98.6% and 96.9% (R34), top 96.9% and 94.9% (R39) | R34, R39, CI |
 | Lane clock gating | same outputs as with the group gates forced on, and each group gate closed when idle | 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`, RTL of 1e07284) | R32 |
 
+The current flow (commit 9578b3a) gives the figures below.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Lane, whole `signoff` run | SIGNOFF PASS | PASS, 29 items, rebuilt and goals included; setup +11.3 ps at SS, hold +4.7 ps at FF, port skew 41.4 ps, data transition 135.2 ps, IR 0.372% and 0.373%, 51.13 mW | R41 |
+| Top on R34's lane, whole `signoff` run | SIGNOFF PASS | PASS, 29 items, levels and goals included; setup +22.6 ps at SS, hold +4.2 ps at FF, data transition 144.0 ps, clock 45.6 ps, IR 0.356% and 0.343%, 422.12 mW | R42 |
+| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | setup +15.1 ps at SS, hold +10.4 ps at SS and +4.2 ps at FF in func mode, +8.5 ps at FF in shift mode | R42 with R34's lane |
+| Core skew across the hierarchy (`checks-flat`) | 100 ps | func 100.3 ps at SS (fails) and 68.8 ps at FF, shift 54.0 and 29.0 ps; R43: 101.3 ps at SS | R42, R43 |
+| Clock trunk layers (`checks-trunk`) | as above | lane 38 of 141 nets off their layers, longest 10.0 um on M4 (R41); top 18 of 323, longest 4.0 um on M4 (R42) (fails) | R41, R42 |
+| SLVT share, floorplan figures | as above | lane 0.48%, top 0.42%; figures pass | R41, R42 |
+| Scan chains, four-state | as above | lane: 8 chains of 1,866 to 1,867 flops shifted, 9 of 9 control outputs known | R41 |
+| Mutants, coverage | as above | lane 28 of 30 and 19 of 20, 98.6% and 96.9%; top 27 of 30 and 19 of 20, 96.9% and 94.9% | R41, R42 |
+
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents; the Murphi models
@@ -94,8 +113,11 @@ one `make signoff` run on the frozen RTL (R31); the whole `signoff` runs
 of both levels; the lane signed off with SIGNOFF PASS in a whole run, goals
 included (R34), and with `--release` on its committed views (R34r); the top
 on R34's views (R36 to R39) with flat setup, hold and core skew met at SS
-and FF in both modes (R39); the idle-to-load power ratio; the project's own
-checks with their bad inputs; the release and picture scripts; CI.
+and FF in both modes (R39); on the current flow, the lane signed off with
+its views committed (R41) and the top on R34's views signed off (R42); the
+idle-to-load power ratio with its split between the top and each lane; the
+project's own checks with their bad inputs; the release and picture
+scripts; CI.
 
 RTL freeze is declared at commit 359f143. The last RTL change before it
 gates the lane's front and back unit groups (reason: R28's idle-to-load
@@ -137,30 +159,43 @@ and keeps an extra hold margin on every path out of and into a lane
 over 145 ps the SLVT flavor (75bf654). `make release` names the run and
 commit of a level built earlier (`RELEASE_LEVEL_RUNS`), and R34's lane
 views are committed in `views/` with `[[rebuilt]]` entries in the lane's
-configuration.
+configuration. Records R40 to R42: global routing keeps 5% of the two
+clock trunk layers' tracks instead of 25% at both levels
+(`flow/route_global.tcl`, commit 9578b3a), `make release
+RELEASE_LEVELS=scanner_lane` releases the lane alone, which renewed
+`views/` from R41, and `make signoff SIGNOFF_FLAG=--release` holds both
+command runs to the release bars.
 
 Open:
 
-- Release 1.0 has not been made: no `make signoff` has run from a fresh
-  clone on the current flow, and the top has had no `signoff run
-  --release`, which compares its figures with a recorded run of its own
-  first. The lane's `--release` run passed on R34's build (R34r). The chain
-  from a fresh clone took about 3 hours for the lane and 2.5 for the top at
-  six threads (R34, R36), and the top's `signoff` run 1.4 hours, most of it
-  drc.
-- Clock trunk layers (`checks-trunk`): 39 of 141 lane trunk nets leave M5
-  and M6 outside pin access, up to 35.5 um on M3 (R34), and 16 of 319 top
-  trunk nets leave M6 and M7 (R39): 15 by jogs of 0.1 to 3.7 um on M4 and
-  M5 along the trunk runs, and one repair buffer's net on the top register
-  tree by 47.6 um on M4. Global routing gives the trunk layers only to
-  clock nets without a register clock pin, and this OpenROAD has no layer
-  range for one net. The top's lane taps end in a buffer at each lane pin
-  and run on M6 and M7.
-- Core skew across the hierarchy passes with 1.3 ps to spare at SS in
-  func mode (98.7 ps, R39). Each lane spans 96.4 ps by itself, from its
-  port registers, whose branch runs 25 ps before the lane's register mean
-  for port input hold, to its window bank SRAMs, 8 to 9 ps after its
-  latest register. A wider margin needs a lane rebuild.
+- Release 1.0 has not been made. R40, a `make signoff` from a fresh clone
+  of 50bf4b1 at twelve threads, was stopped in the lane's detailed routing
+  once the trunk layers' cause was found. At twelve threads the lane took
+  about 2 hours from its sources to its views (R40 to R41), the top 2 hours
+  (R42) and the top's `signoff` run 82 minutes, 77 of them in drc, so a
+  release takes about five and a half hours before its `--release` runs. A build at twelve threads differs
+  from one at eight (R40 against R34: the same placement and global route
+  figures, 352 lines of route guides apart), so the release must run at
+  the thread count of the build whose views are committed (R41, twelve).
+- Clock trunk layers (`checks-trunk`): 38 of 141 lane trunk nets leave M5
+  and M6 outside pin access, up to 10.0 um on M4 (R41), and 18 of 323 top
+  trunk nets leave M6 and M7, up to 4.0 um on M4 (R42). Three attempts:
+  the router's clock layer range with the trunk rule (since R24), the
+  top's lane taps rebuilt as buffered runs on M6 and M7 (R35 to R39), and
+  5% instead of 25% of the trunk layers' tracks kept from global routing
+  (R40 to R42), which took the longest misses from 35.5 and 47.6 um to
+  10.0 and 4.0 um. The misses left are detailed-routing jogs and one lane
+  run where the net's M6 guide lies over a supply strap; this OpenROAD's
+  detailed router takes no layer range for one net.
+- Core skew across the hierarchy: R42 with R34's lane reads 100.3 ps at
+  SS in func mode against 100 (R39 read 98.7 ps). Each lane spans 96.4 ps
+  by itself, from its port registers, whose branch runs 25 ps before the
+  lane's register mean for port input hold, to its window bank SRAMs, 8 to
+  9 ps after its latest register, and the lanes' clocks differ by a further
+  2.3 to 3.9 ps in flat timing where the top's repair stage reads their
+  pins within 0.7 ps with the lane's view. Timing the pins at a copy of the
+  lane's root buffer made it worse (R43, 101.3 ps). A lasting margin needs
+  the pins trimmed on flat timing or a narrower lane window.
 - The lane's Liberty views hold one arc per check, written with the
   long-life late derates, so the top's hold on paths out of and into a lane
   reads 16 to 39 ps better with the views than flat (R36). The top's repair
@@ -241,9 +276,10 @@ and the floorplan check (and its bad case), the lane's abstract, the top's
 synthesis and `signoff run --early` at both levels. The self-tests and the
 gating and rate checks run four at a time. A run from a clean clone with an
 empty HOME took 21.5 minutes on e1a5175 beside two flow runs on the same
-machine, and 32.4 minutes on 2ae5f9f at a lower priority beside two top
-flows and two sign-off runs, mostly in the two mutant draws and the lane's
-placement.
+machine, 32.4 minutes on 2ae5f9f at a lower priority beside two top
+flows and two sign-off runs, and 28 minutes on 60ac6a7 beside a top
+sign-off run and a top repair stage, mostly in the two mutant draws and the
+lane's placement.
 
 Other targets:
 
@@ -253,12 +289,12 @@ Other targets:
 | `make LEVEL-cts`, `-global-route`, `-detail-route`, `-route`, `-final`, `-views` | the stages after placement (`flow/backend.mk`); `-route` ends with the repair of hold and transition on the routed database (`flow/eco.tcl`) |
 | `make scanner_lane-abstract` | the lane's LEF and Liberty for the top, from its final database once it exists, else from its placed one |
 | `make check-floorplan-LEVEL`, `make check-settings` | floorplan, scan and settings targets |
-| `make signoff` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command; prints a status line for each command and check (hours, about 30 GB at its peak; outside CI) |
+| `make signoff RUN_NAME=NAME` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command, then the release; prints a status line for each command and check (at `THREADS=12 SIGNOFF_JOBS=12` about two hours a level and 82 minutes for the top's command run, R41 and R42; about 30 GB at its peak; outside CI). `SIGNOFF_FLAG=--release` holds both command runs to the release bars instead of recording their figures |
 | `make checks-power-activity` | workload and idle activity of the final netlists, for `make checks-power-deflate_scanner` (about 15 GB) |
 | `make checks-selftest` and `make checks-*-LEVEL` | the project's own checks (four-state simulation, SLVT share, floorplan figures, clock-trunk layers, power ratio, scan shift, flat timing) |
 | `make checks-gating` | the lane bench against a lane with its clock gates forced on, every port on every cycle, and a monitor that each gate of the gated lane closes within its bound once its group is idle (RTL, about 30 seconds; in CI) |
 | `make checks-rate` | the system bench on the RTL with a probe bound into each lane's DFA engine, the workload on seeds 1 to 3, bytes per core cycle at the engines against 16.0 (about a minute; in CI) |
-| `make release RUN_NAME=NAME`, `make release-views` | the hand-off files of both levels with a manifest of sizes, SHA-256, run and commit into `build/release/`, and the lane's abstract into `views/` (`scripts/release.py`) |
+| `make release RUN_NAME=NAME`, `make release-views` | the hand-off files of both levels (`RELEASE_LEVELS=scanner_lane` for the lane alone) with a manifest of sizes, SHA-256, run and commit into `build/release/`, and the lane's abstract into `views/` (`scripts/release.py`) |
 | `make pictures`, `make picture-final-LEVEL` | layout pictures of each level (unit groups, macros, clock trunk) and its global route congestion map, into `runs/images/` (`flow/picture.tcl`, `flow/picture.py`) |
 | `make model` | the Murphi models (outside CI) |
 | `python3 model/gen_vectors.py` | regenerates `tests/cases/` |
