@@ -117,11 +117,11 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/inputs/eco
 	test -f $$@
 
 $(BUILD)/$(1)/inputs/final: $(BUILD)/$(1)/5_route.odb $(FINAL_LAYOUTS_$(1)) FORCE
-	flow/stamp.sh $$@ "$$(DONT_USE_final) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.sdc \
+	flow/stamp.sh $$@ "$$(DONT_USE_final) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS) $$(ECO_ARGS_$(1))" $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.sdc \
 	    $(BUILD)/$(1)/5_4_eco.spef $$(call SETTINGS,$(1)) flow/route_final.tcl flow/eco_flavors.tcl flow/slvt_swaps.tcl flow/wire_census.tcl $(FINAL_LAYOUTS_$(1))
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/inputs/final
-	$$(call orfs,$(1),final) $$(call BACKEND_ARGS,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$$(call orfs,$(1),final) $$(call BACKEND_ARGS,$(1)) $$(ECO_ARGS_$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.gds
 

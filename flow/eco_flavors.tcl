@@ -34,6 +34,107 @@ puts "eco_flavors.tcl: $flavor_swaps cells on paths under $flavor_target ps of s
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Block clock pins on the routed wires
+# The repair stage brings the lanes' clock pins to one arrival before its
+# new route, which left them 2.4 ps apart at SS (R42: 703.6 to 706.1 ps)
+# and the core skew across the hierarchy at 100.3 ps. Each pin's driver,
+# and the buffer in front of it if the repair stage put one there, take the
+# flavors (R, L or SL) that bring the pins nearest one arrival without
+# derates, as flat timing reads the skew. A flavor keeps footprint and wires.
+set block_clock_pin [expr {[info exists ::env(ECO_BLOCK_CLOCK_PIN)] ? $::env(ECO_BLOCK_CLOCK_PIN) : ""}]
+if {$block_clock_pin ne ""} {
+    unset_timing_derate
+    set block_master $::env(ECO_BLOCK_MASTER)
+    set choices {}
+    foreach block [get_cells -hierarchical -filter "ref_name == $block_master"] {
+        set pin [get_pins [get_full_name $block]/$block_clock_pin]
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        set chain [list $driver]
+        if {[string match eco_clock_* [get_full_name $driver]]} {
+            set input [get_pins -of_objects $driver -filter "direction == input"]
+            lappend chain [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+        }
+
+        # Every flavor of every cell of the chain, timed in place
+        set originals [lmap cell $chain {get_property [get_lib_cells -of_objects $cell] name}]
+        set flavors {}
+        foreach master $originals {
+            if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem]} {
+                error "eco_flavors.tcl: $master has no flavors"
+            }
+            set masters {}
+            foreach flavor {R L SL} {
+                if {[get_lib_cells -quiet */${stem}$flavor] ne ""} {
+                    lappend masters ${stem}$flavor
+                }
+            }
+            lappend flavors $masters
+        }
+        set combinations {{}}
+        foreach masters $flavors {
+            set longer {}
+            foreach combination $combinations {
+                foreach master $masters {
+                    lappend longer [concat $combination [list $master]]
+                }
+            }
+            set combinations $longer
+        }
+        set options {}
+        foreach combination $combinations {
+            foreach cell $chain master $combination {
+                replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            }
+            lappend options [list [get_property $pin arrival_max_rise] $combination]
+        }
+        foreach cell $chain master $originals {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        }
+        lappend choices [list $pin $chain $originals $options [get_property $pin arrival_max_rise]]
+    }
+
+    # The common arrival with the smallest spread; unchanged cells break ties
+    proc nearest_flavors {options target originals} {
+        set best ""
+        set best_miss 1e30
+        foreach option $options {
+            lassign $option arrival combination
+            set miss [expr {abs($arrival - $target) - ($combination eq $originals ? 0.05 : 0.0)}]
+            if {$miss < $best_miss} {
+                set best $option
+                set best_miss $miss
+            }
+        }
+        return $best
+    }
+    set best_spread 1e30
+    foreach choice $choices {
+        foreach option [lindex $choice 3] {
+            set target [lindex $option 0]
+            set arrivals [lmap other $choices {lindex [nearest_flavors [lindex $other 3] $target [lindex $other 2]] 0}]
+            set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+            if {$spread < $best_spread - 0.01} {
+                set best_spread $spread
+                set best_target $target
+            }
+        }
+    }
+    foreach choice $choices {
+        lassign $choice pin chain originals options before
+        lassign [nearest_flavors $options $best_target $originals] arrival combination
+        foreach cell $chain master $combination {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        }
+        puts [format "eco_flavors.tcl: %s at %.1f ps, now %.1f ps without derates: %s" [get_full_name $pin] $before \
+            [get_property $pin arrival_max_rise] [join $combination {, }]]
+    }
+    puts [format "eco_flavors.tcl: block clock pins within %.1f ps of %.1f ps" $best_spread $best_target]
+    read_sdc $::env(CLOCK_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
 # Transition on the routed wires
 # The repair stage buffers pins over its target before its new route, and
 # that route left two or three other pins at 151 to 152 ps at SS (runs R37
