@@ -93,7 +93,9 @@ if {$block_clock_pin ne ""} {
         lappend choices [list $pin $chain $originals $options [get_property $pin arrival_max_rise]]
     }
 
-    # The common arrival with the smallest spread; unchanged cells break ties
+    # The common arrival with the smallest spread, within 0.3 ps of it the
+    # one nearest the pins' mean arrival before, which keeps the lanes where
+    # the top's own registers were balanced; unchanged cells break ties
     proc nearest_flavors {options target originals} {
         set best ""
         set best_miss 1e30
@@ -107,18 +109,27 @@ if {$block_clock_pin ne ""} {
         }
         return $best
     }
-    set best_spread 1e30
+    set befores [lmap choice $choices {lindex $choice 4}]
+    set mean_before [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$befores]] / [llength $befores]}]
+    set targets {}
     foreach choice $choices {
         foreach option [lindex $choice 3] {
             set target [lindex $option 0]
             set arrivals [lmap other $choices {lindex [nearest_flavors [lindex $other 3] $target [lindex $other 2]] 0}]
-            set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-            if {$spread < $best_spread - 0.01} {
-                set best_spread $spread
-                set best_target $target
-            }
+            lappend targets [list $target [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
         }
     }
+    set best_spread [tcl::mathfunc::min {*}[lmap entry $targets {lindex $entry 1}]]
+    set best_shift 1e30
+    foreach entry $targets {
+        lassign $entry target spread
+        if {$spread <= $best_spread + 0.3 && abs($target - $mean_before) < $best_shift} {
+            set best_shift [expr {abs($target - $mean_before)}]
+            set best_target $target
+            set chosen_spread $spread
+        }
+    }
+    set best_spread $chosen_spread
     foreach choice $choices {
         lassign $choice pin chain originals options before
         lassign [nearest_flavors $options $best_target $originals] arrival combination
@@ -128,7 +139,7 @@ if {$block_clock_pin ne ""} {
         puts [format "eco_flavors.tcl: %s at %.1f ps, now %.1f ps without derates: %s" [get_full_name $pin] $before \
             [get_property $pin arrival_max_rise] [join $combination {, }]]
     }
-    puts [format "eco_flavors.tcl: block clock pins within %.1f ps of %.1f ps" $best_spread $best_target]
+    puts [format "eco_flavors.tcl: block clock pins within %.1f ps of %.1f ps (mean before %.1f ps)" $best_spread $best_target $mean_before]
     read_sdc $::env(CLOCK_SDC_FILE)
     set_propagated_clock [all_clocks]
     report_worst_slack -max -digits 1
