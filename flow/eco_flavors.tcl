@@ -39,8 +39,9 @@ report_worst_slack -min -digits 1
 # new route, which left them 2.4 ps apart at SS (R42: 703.6 to 706.1 ps)
 # and the core skew across the hierarchy at 100.3 ps. Each pin's driver,
 # and the buffer in front of it if the repair stage put one there, take the
-# flavors (R, L or SL) that bring the pins nearest one arrival without
-# derates, as flat timing reads the skew. A flavor keeps footprint and wires.
+# flavors (R, L or SL) that bring the pin nearest the earliest pin's arrival
+# without derates, as flat timing reads the skew. A flavor keeps footprint
+# and wires.
 set block_clock_pin [expr {[info exists ::env(ECO_BLOCK_CLOCK_PIN)] ? $::env(ECO_BLOCK_CLOCK_PIN) : ""}]
 if {$block_clock_pin ne ""} {
     unset_timing_derate
@@ -93,9 +94,10 @@ if {$block_clock_pin ne ""} {
         lappend choices [list $pin $chain $originals $options [get_property $pin arrival_max_rise]]
     }
 
-    # The common arrival with the smallest spread, within 0.3 ps of it the
-    # one nearest the pins' mean arrival before, which keeps the lanes where
-    # the top's own registers were balanced; unchanged cells break ties
+    # Every pin comes nearest the earliest pin's arrival, unchanged cells
+    # breaking ties. A later common arrival moved the lanes' latest SRAMs
+    # away from the top's earliest registers (run R44: the pins 0.7 ps
+    # apart 4 ps later, core skew 103.2 ps).
     proc nearest_flavors {options target originals} {
         set best ""
         set best_miss 1e30
@@ -109,27 +111,9 @@ if {$block_clock_pin ne ""} {
         }
         return $best
     }
-    set befores [lmap choice $choices {lindex $choice 4}]
-    set mean_before [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$befores]] / [llength $befores]}]
-    set targets {}
-    foreach choice $choices {
-        foreach option [lindex $choice 3] {
-            set target [lindex $option 0]
-            set arrivals [lmap other $choices {lindex [nearest_flavors [lindex $other 3] $target [lindex $other 2]] 0}]
-            lappend targets [list $target [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
-        }
-    }
-    set best_spread [tcl::mathfunc::min {*}[lmap entry $targets {lindex $entry 1}]]
-    set best_shift 1e30
-    foreach entry $targets {
-        lassign $entry target spread
-        if {$spread <= $best_spread + 0.3 && abs($target - $mean_before) < $best_shift} {
-            set best_shift [expr {abs($target - $mean_before)}]
-            set best_target $target
-            set chosen_spread $spread
-        }
-    }
-    set best_spread $chosen_spread
+    set best_target [tcl::mathfunc::min {*}[lmap choice $choices {lindex $choice 4}]]
+    set arrivals [lmap choice $choices {lindex [nearest_flavors [lindex $choice 3] $best_target [lindex $choice 2]] 0}]
+    set best_spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
     foreach choice $choices {
         lassign $choice pin chain originals options before
         lassign [nearest_flavors $options $best_target $originals] arrival combination
@@ -139,7 +123,7 @@ if {$block_clock_pin ne ""} {
         puts [format "eco_flavors.tcl: %s at %.1f ps, now %.1f ps without derates: %s" [get_full_name $pin] $before \
             [get_property $pin arrival_max_rise] [join $combination {, }]]
     }
-    puts [format "eco_flavors.tcl: block clock pins within %.1f ps of %.1f ps (mean before %.1f ps)" $best_spread $best_target $mean_before]
+    puts [format "eco_flavors.tcl: block clock pins within %.1f ps, the earliest at %.1f ps" $best_spread $best_target]
     read_sdc $::env(CLOCK_SDC_FILE)
     set_propagated_clock [all_clocks]
     report_worst_slack -max -digits 1
