@@ -524,6 +524,27 @@ Flat setup and hold pass at both corners in both modes on R39 (worst hold
 -10.8 ps at SS and -6.0 ps at FF on lane outputs into the stitcher
 (section 9).
 
+The current flow's top R42, on the same lane, reads the arrivals of the
+table below. Its repair stage's new route left the lane pins 2.1 ps apart,
+and the core skew at SS in func mode reached 100.3 ps. R45 is R42's final
+stage again, in which each lane pin's driver and front buffer took the cell
+flavor that brings the pin nearest the earliest pin on the routed wires
+(section 3.3); it has had no sign-off run.
+
+.. table:: Core register arrivals across the hierarchy, current flow
+
+   ======  =====  ===================================  ===================================
+   Corner  Mode   R42 top with R34 lane                R45 top with R34 lane
+   ======  =====  ===================================  ===================================
+   SS      func   979.6 to 1,079.9 ps, skew 100.3 ps   979.6 to 1,077.8 ps, skew 98.3 ps
+   SS      shift  979.6 to 1,033.5 ps, skew 54.0 ps    979.6 to 1,033.5 ps, skew 54.0 ps
+   FF      func   582.9 to 651.7 ps, skew 68.8 ps      582.9 to 651.2 ps, skew 68.3 ps
+   FF      shift  589.6 to 618.6 ps, skew 29.0 ps      589.6 to 618.2 ps, skew 28.5 ps
+   ======  =====  ===================================  ===================================
+
+Flat setup and hold pass on R42 and R45 at both corners in both modes
+(worst hold +4.2 ps at FF in func mode).
+
 3.3 Tree Balancing at the Top
 -----------------------------
 
@@ -548,7 +569,14 @@ pin's driving buffer and, where needed, puts a buffer in front of the pin,
 each out of five sizes timed in place, so that all eight pins come nearest
 one arrival. In run R38 the eight pins lie within 0.6 ps of each other
 (635.0 to 635.6 ps at SS without derates, timed with the lane views on the
-routed wires).
+routed wires). The stage then routes every net again, which can move the
+pins apart (R42: 647.6 to 649.7 ps on the final wires). The final stage
+therefore gives each lane pin's driver and front buffer the flavor (R, L
+or SL) that brings the pin nearest the earliest pin's arrival without
+derates, which keeps footprints and wires (R45: lanes 3 and 4 take the SL
+driver, and the pins lie within 2.3 ps, 646.5 to 648.8 ps). Bringing all
+pins to one later arrival instead put the lanes' latest SRAMs further from
+the top's earliest registers (R44: core skew 103.2 ps).
 
 3.4 Modes
 ---------
@@ -811,16 +839,17 @@ of 15%. The table below gives it by group.
 
 The check also splits the standard-cell power between the top's own cells
 and each lane, in the same analysis. The table below gives that split for
-R39 on R34's lane (check of commit a9ba0f0 on R39's activity files). The
-parts add up to the groups above within 0.08%.
+R42 on R34's lane, whose own run of the check also reads 8.60% (14.45 mW
+idle against 168.09 mW). The parts add up to the design's groups within
+0.08%.
 
-.. table:: Standard-cell power by part at SS, mW (R39 on R34's lane)
+.. table:: Standard-cell power by part at SS, mW (R42 on R34's lane)
 
    ============  ==========  =============  ==========  ==========  =============  ==========
    Part          Registers   Combinational  Clock       Registers   Combinational  Clock
                  (workload)  (workload)     (workload)  (idle)      (idle)         (idle)
    ============  ==========  =============  ==========  ==========  =============  ==========
-   Top           5.59        1.77           5.15        0.667       0.365          1.407
+   Top           5.59        1.76           5.15        0.667       0.361          1.411
    Lane 0        9.80        3.12           6.59        0.644       0.413          0.445
    Lane 1        9.74        3.08           6.56        0.644       0.413          0.445
    Lane 2        9.73        3.05           6.55        0.644       0.413          0.445
@@ -829,7 +858,7 @@ parts add up to the groups above within 0.08%.
    Lane 5        9.80        3.10           6.59        0.644       0.413          0.445
    Lane 6        9.80        3.10           6.60        0.644       0.413          0.445
    Lane 7        9.86        3.15           6.63        0.644       0.411          0.445
-   Sum           83.80       26.52          57.79       5.819       3.665          4.969
+   Sum           83.80       26.52          57.80       5.819       3.661          4.974
    ============  ==========  =============  ==========  ==========  =============  ==========
 
 8 Long-Life Setup
@@ -941,8 +970,10 @@ its views in ``views/`` among them (setup +11.3 ps at SS, hold +4.7 ps at
 FF). Run R42 built the top from its sources on R34's views: SIGNOFF PASS
 with 29 items passed, levels and goals included (setup +22.6 ps at SS,
 hold +4.2 ps at FF). Flat timing of R42 with R34's lane meets setup and
-hold and misses the core skew at SS in func mode by 0.3 ps. The top has
-not been built on R41's views. The table below gives every row of the
+hold and misses the core skew at SS in func mode by 0.3 ps. R45, R42 with
+the lane pins trimmed by cell flavor in its final stage, meets all three
+(core skew 98.3 ps at SS) but has had no sign-off run. The top has not
+been built on R41's views. The table below gives every row of the
 sign-off pending list.
 
 .. table:: Open items of the sign-off pending list
@@ -954,7 +985,8 @@ sign-off pending list.
                                    (R41), and 18 of 323 top trunk nets off M6 and M7, up to 4.0 um
                                    on M4 (R42), all from detailed routing (section 3.5)
    ``flat_timing``                 Core skew 100.3 ps against 100 ps at SS in func mode (R42 with
-                                   R34's lane); R39 on the same lane read 98.7 ps
+                                   R34's lane); R39 on the same lane read 98.7 ps and R45, with
+                                   no sign-off run, 98.3 ps
    ==============================  ================================================================
 
 The table below gives the further open items that bear on integration.

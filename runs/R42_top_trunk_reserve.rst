@@ -2,9 +2,9 @@
 .. R42_top_trunk_reserve.rst  Top with the trunk layers' routing reserve
 .. ----------------------------------------------------------------------------
 
-==============================================
-R42 and R43 Top with the Trunk Layers' Reserve
-==============================================
+===================================================
+R42 to R45 Top with the Trunk Layers' Reserve
+===================================================
 
 R42 builds the top from its sources at commit 9578b3a, in which global
 routing keeps 5% of the trunk layers' tracks (M6 and M7) instead of 25%
@@ -106,10 +106,53 @@ input register (979.6 ps) to lane 1's window bank SRAM (1,080.9 ps),
 worse than R42, and the change was taken back (commit 3eb0ee7). The flat
 run was stopped after that corner; R43 had no sign-off run.
 
-Not done
---------
+R44 and R45
+-----------
 
-Power ratio, scan shift and four-state checks of R42 were started after
-its sign-off run; their results are in the runs table's notes if they
-finished before this record was committed. No layout picture of R41 or
-R42 was made; the committed pictures are R34's and R38's.
+Timed on its own final database with the lane views, R42's eight lane
+pins lie 2.4 ps apart at SS with derates (703.6 to 706.1 ps) and 2.1 ps
+without (647.6 to 649.7 ps), where the repair stage had read 0.7 ps before
+its new route. A flat analysis of R42 without derates puts the outputs of
+the lanes' root buffers 2.6 ps apart (671.4 to 674.0 ps), of which the
+pins account for 2.1 ps, so most of the spread comes from the top's new
+route, which the repair stage cannot see.
+
+The final stage therefore trims the pins on the routed wires (commit
+f9ff8f2 and later): each lane pin's driver and front buffer take the
+flavor (R, L or SL) that brings the pin nearest the chosen arrival, timed
+without derates, which keeps footprints and wires. Both runs repeat R42's
+final stage only, on R42's repair stage database (build ``dsc-fix4``).
+
+.. table:: Lane pin flavors in the final stage, flat core skew at SS in func mode
+
+   ======  =======  ===========================================  ================  ================
+   Run     Commit   Choice                                       Pins, no derates  Core skew
+   ======  =======  ===========================================  ================  ================
+   R42     9578b3a  none                                         647.6 to 649.7    100.3 ps (fails)
+   R44     f9ff8f2  one common arrival with the smallest spread  652.3 to 653.0    103.2 ps (fails)
+   R45     ebc9b52  each pin nearest the earliest pin            646.5 to 648.8    98.3 ps
+   ======  =======  ===========================================  ================  ================
+
+R44 slowed all eight pins by 2.8 to 5.3 ps, which brought the
+lanes' latest SRAMs later than the top's earliest register
+(``crossbar.select_data[35]``, 980.3 ps) by more than the lane's own
+window. A variant that preferred the target nearest the pins' mean (commit
+d1e1977) chose nearly the same flavors and was not judged further. R45
+leaves six pins and gives the SL flavor to the drivers of lanes 3 and 4;
+its flat core skew at SS in func mode is 98.3 ps, from lane 7's feed input
+register (979.6 ps) to lane 2's window bank SRAM (1,077.8 ps). The other
+corners and modes pass as well (68.3 ps at FF in func mode, 54.0 and
+28.5 ps in shift mode), with flat setup +15.1 ps at SS and hold +4.2 ps at
+FF. R45's final report reads setup +26.0 ps and hold +4.2 ps in flow mode.
+R45 has had no sign-off run.
+
+Checks after the sign-off run
+-----------------------------
+
+Scan shift passes through all 72 chains of the final netlists (577 to
+1,867 flops, 128,121 in all), four-state leaves 2 of 2 control outputs
+known after reset, and the idle-to-load power ratio reads 8.60% (14.45 mW
+idle against 168.09 mW, every pin annotated), its split between the top
+and the lanes agreeing with the design's groups within 0.08%.
+``runs/images/top_final.png`` and ``top_congestion.png`` are R42's,
+``lane_final.png`` and ``lane_congestion.png`` R41's.

@@ -66,6 +66,8 @@ stage does not give.
    R41   lane   9578b3a  GDS, signoff       +11.3 (signoff, SS)     0           +4.7   0         0       12,870 um2 cells
    R42   top    9578b3a  GDS, signoff       +22.6 (signoff, SS)     0           +4.2   0         0       78%, on R34's lane
    R43   top    60ac6a7  GDS, flat timing   +22.9 (final stage)     0           +4.8   0         -       R42's detailed route
+   R44   top    f9ff8f2  GDS, flat timing   +19.6 (final stage)     0           +4.2   0         -       R42's repair stage
+   R45   top    ebc9b52  GDS, flat timing   +26.0 (final stage)     0           +4.2   0         -       R42's repair stage
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -220,4 +222,10 @@ in func mode (100.3 ps). R43 ran R42's repair and final stages again with
 the lane pins timed at a probe copy of the lane's root buffer; its flat
 core skew read 101.3 ps, and the change was taken back. Figures of R42 are
 the command's, hold at FF; those of R43 the final stage's, in flow mode.
+
+R44 and R45 ran R42's final stage again with the lane clock pins trimmed
+by cell flavor on the routed wires (record R42). R44 brought all eight pins
+to one later arrival and read a flat core skew of 103.2 ps; R45 brings each
+pin nearest the earliest one and reads 98.3 ps at SS in func mode. Neither
+has had a sign-off run; their figures are the final stage's, in flow mode.
 

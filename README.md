@@ -12,7 +12,7 @@ crossbar, reconcile scheduler, state stitcher). The specification is in
 the review of the plan in `doc/design_review.rst` and the hand-off views,
 outline, clocks and open items for chip integration in `doc/integration.rst`.
 
-![Top routed (run R38, whose layout R39 keeps): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
+![Top routed (run R42): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
 
 **Status: the lane is signed off on the current flow (R41), and the top
 on R34's lane passes its whole `signoff` run on the same flow (R42), but
@@ -31,23 +31,28 @@ and goals included (setup +22.6 ps at SS, hold +4.2 ps at FF, worst data
 transition 144.0 ps). Flat timing of R42 with R34's lane passes setup and
 hold at SS and FF in both modes and misses the core skew at SS in func mode
 (100.3 ps against 100); R43, which timed the lane pins at a copy of the
-lane's root buffer, read 101.3 ps, and that change was taken back. The
+lane's root buffer, read 101.3 ps, and that change was taken back. R45 is
+R42's final stage again with each lane pin's driver and front buffer given
+the flavor that brings the pin nearest the earliest pin on the routed wires
+(commit ebc9b52): flat timing then meets the core skew (98.3 ps at SS in
+func mode) with setup and hold met at SS and FF in both modes, but R45 has had no
+sign-off run. The
 clock trunk layers still fail at both levels, with the longest miss down
 from 35.5 to 10.0 um in the lane (R41) and from 47.6 to 4.0 um at the top
 (R42). The pair R34 and R39 stays signed off: SIGNOFF PASS at both levels
 and flat timing met (core skew 98.7 ps), with the trunk misses of the
 older flow. Each miss stands in `signoff/pending` and the records. The
 figures below come from the runs in `runs/runs.rst`, each on the commit
-named there; the README's figures come from commits up to 60ac6a7.
+named there; the README's figures come from commits up to ebc9b52.
 
 Release 1.0, a `make signoff` from a fresh clone, has not been made. R40
 started it at 50bf4b1 and was stopped in the lane's detailed routing once
 the cause of the trunk misses was found. The top has not been built on
 R41's views, so the release is also the first run of that pair.
 
-![Lane routed (run R34): SRAMs named, cells shaded by unit group, the core clock trunk in red and black](runs/images/lane_final.png)
+![Lane routed (run R41): SRAMs named, cells shaded by unit group, the core clock trunk in red and black](runs/images/lane_final.png)
 
-![Lane global route congestion (run R34)](runs/images/lane_congestion.png)
+![Lane global route congestion (run R41)](runs/images/lane_congestion.png)
 
 ## Targets and results
 
@@ -95,7 +100,7 @@ The current flow (commit 9578b3a) gives the figures below.
 | Lane, whole `signoff` run | SIGNOFF PASS | PASS, 29 items, rebuilt and goals included; setup +11.3 ps at SS, hold +4.7 ps at FF, port skew 41.4 ps, data transition 135.2 ps, IR 0.372% and 0.373%, 51.13 mW | R41 |
 | Top on R34's lane, whole `signoff` run | SIGNOFF PASS | PASS, 29 items, levels and goals included; setup +22.6 ps at SS, hold +4.2 ps at FF, data transition 144.0 ps, clock 45.6 ps, IR 0.356% and 0.343%, 422.12 mW | R42 |
 | Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | setup +15.1 ps at SS, hold +10.4 ps at SS and +4.2 ps at FF in func mode, +8.5 ps at FF in shift mode | R42 with R34's lane |
-| Core skew across the hierarchy (`checks-flat`) | 100 ps | func 100.3 ps at SS (fails) and 68.8 ps at FF, shift 54.0 and 29.0 ps; R43: 101.3 ps at SS | R42, R43 |
+| Core skew across the hierarchy (`checks-flat`) | 100 ps | func 100.3 ps at SS (fails) and 68.8 ps at FF, shift 54.0 and 29.0 ps; R43: 101.3 ps at SS; R45 (final-stage pin flavors, no sign-off run): func 98.3 ps at SS and 68.3 ps at FF, shift 54.0 and 28.5 ps | R42, R43, R45 |
 | Clock trunk layers (`checks-trunk`) | as above | lane 38 of 141 nets off their layers, longest 10.0 um on M4 (R41); top 18 of 323, longest 4.0 um on M4 (R42) (fails) | R41, R42 |
 | SLVT share, floorplan figures | as above | lane 0.48%, top 0.42%; figures pass | R41, R42 |
 | Scan chains, four-state | as above | lane: 8 chains of 1,866 to 1,867 flops shifted, 9 of 9 control outputs known | R41 |
@@ -164,7 +169,10 @@ clock trunk layers' tracks instead of 25% at both levels
 (`flow/route_global.tcl`, commit 9578b3a), `make release
 RELEASE_LEVELS=scanner_lane` releases the lane alone, which renewed
 `views/` from R41, and `make signoff SIGNOFF_FLAG=--release` holds both
-command runs to the release bars.
+command runs to the release bars. The top's final stage gives each lane
+clock pin's driver and front buffer the flavor that brings the pin nearest
+the earliest pin's arrival without derates on the routed wires
+(`flow/eco_flavors.tcl`, commit ebc9b52, run R45).
 
 Open:
 
@@ -188,14 +196,18 @@ Open:
   run where the net's M6 guide lies over a supply strap; this OpenROAD's
   detailed router takes no layer range for one net.
 - Core skew across the hierarchy: R42 with R34's lane reads 100.3 ps at
-  SS in func mode against 100 (R39 read 98.7 ps). Each lane spans 96.4 ps
+  SS in func mode against 100 (R39 read 98.7 ps), and R45, with the lane
+  pins trimmed by flavor in the final stage, 98.3 ps; R45 has had no
+  sign-off run, and no top has been built on R41's lane. Each lane spans 96.4 ps
   by itself, from its port registers, whose branch runs 25 ps before the
   lane's register mean for port input hold, to its window bank SRAMs, 8 to
   9 ps after its latest register, and the lanes' clocks differ by a further
   2.3 to 3.9 ps in flat timing where the top's repair stage reads their
-  pins within 0.7 ps with the lane's view. Timing the pins at a copy of the
-  lane's root buffer made it worse (R43, 101.3 ps). A lasting margin needs
-  the pins trimmed on flat timing or a narrower lane window.
+  pins within 0.7 ps with the lane's view, since its new route moves them
+  (R42: 2.1 ps apart on the final wires). Timing the pins at a copy of the
+  lane's root buffer made it worse (R43, 101.3 ps), and one later common
+  arrival too (R44, 103.2 ps). The flavor steps are about 3 ps, so the
+  margin stays small.
 - The lane's Liberty views hold one arc per check, written with the
   long-life late derates, so the top's hold on paths out of and into a lane
   reads 16 to 39 ps better with the views than flat (R36). The top's repair
