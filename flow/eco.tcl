@@ -468,7 +468,10 @@ foreach line $unmet {
 # Pins over the transition target at any corner are grouped by net, and
 # each group gets its own buffer, driven from the same net, midway between
 # the driver and the group's centre. At the group's centre, the run from
-# the driver left one buffer input at 150.7 ps (top, run R35).
+# the driver left one buffer input at 150.7 ps (top, run R35). The centre
+# is taken from the pins' own shapes: a lane's origin lies up to 182 um from
+# its pins, and a buffer placed by the lanes' origins left two lane inputs
+# at 190 ps (top, run R46).
 set_max_transition $slew_target [current_design]
 with_output_to_variable text {report_check_types -max_slew -violators}
 set lines [split $text "\n"]
@@ -498,9 +501,12 @@ dict for {net pins} $groups {
     set xs {}
     set ys {}
     foreach pin $pins {
-        set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
-        lappend xs [lindex $location 0]
-        lappend ys [lindex $location 1]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid pin_x pin_y
+        if {!$valid} {
+            error "eco.tcl: [get_full_name $pin] has no shape"
+        }
+        lappend xs $pin_x
+        lappend ys $pin_y
     }
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
