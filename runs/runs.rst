@@ -68,6 +68,9 @@ stage does not give.
    R43   top    60ac6a7  GDS, flat timing   +22.9 (final stage)     0           +4.8   0         -       R42's detailed route
    R44   top    f9ff8f2  GDS, flat timing   +19.6 (final stage)     0           +4.2   0         -       R42's repair stage
    R45   top    ebc9b52  GDS, flat timing   +26.0 (final stage)     0           +4.2   0         -       R42's repair stage
+   R46   lane   b7e3d8b  GDS, signoff       +11.3 (signoff, SS)     0           +4.7   0         0       release 1.0, as R41
+   R46   top    b7e3d8b  GDS, signoff       +30.1 (signoff, SS)     0           +1.6   0         0       release 1.0, 3 slews
+   R47   top    352eacb  GDS, signoff part  +26.0 (signoff, SS)     0           +3.5   0         -       R46's detailed route
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -228,4 +231,13 @@ by cell flavor on the routed wires (record R42). R44 brought all eight pins
 to one later arrival and read a flat core skew of 103.2 ps; R45 brings each
 pin nearest the earliest one and reads 98.3 ps at SS in func mode. Neither
 has had a sign-off run; their figures are the final stage's, in flow mode.
+
+R46 is release 1.0, ``make signoff`` with ``SIGNOFF_FLAG=--release`` from a
+fresh clone of b7e3d8b in 4 hours 29 minutes (record R46). The lane
+repeats R41 and passes with ``--release``; the top fails on three data
+transitions and on the record check's excepted endpoints (R42's row came
+from R34's lane), and flat timing fails on the core skew (105.4 ps) and on
+one hold path at FF in shift mode. R47 runs R46's repair and final stages
+again with the transition buffers placed by their load pins (commit
+352eacb); its figures are the command's, from a run without drc.
 

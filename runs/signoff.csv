@@ -1,19 +1,19 @@
 name,figure,value
 deflate_scanner,bench_bytes_per_cycle,16
 deflate_scanner,bench_cycles,12289
-deflate_scanner,cell_area_um2,8000.98
+deflate_scanner,cell_area_um2,8074.19
 deflate_scanner,core_area_um2,348208
 deflate_scanner,die_area_um2,349742
-deflate_scanner,excepted_endpoints,5706
+deflate_scanner,excepted_endpoints,5702
 deflate_scanner,exceptions,12
-deflate_scanner,hold_slack_ns,0.00418
+deflate_scanner,hold_slack_ns,0.001576
 deflate_scanner,max_delays_ns,11
 deflate_scanner,period_ns,1.176
-deflate_scanner,power_mw,422.122
-deflate_scanner,setup_slack_ns,0.022646
+deflate_scanner,power_mw,421.211
+deflate_scanner,setup_slack_ns,0.030063
 deflate_scanner,synth_cells,43976
-deflate_scanner,timed_endpoints,38898
-deflate_scanner,wire_length_um,800974
+deflate_scanner,timed_endpoints,38894
+deflate_scanner,wire_length_um,800935
 scanner_lane,cell_area_um2,12869.6
 scanner_lane,core_area_um2,32724.8
 scanner_lane,die_area_um2,33129.8
