@@ -1001,9 +1001,12 @@ and R39 (both SIGNOFF PASS, flat core skew 98.7 ps) and R41 with R42 on
 R34's lane (both SIGNOFF PASS, flat core skew 100.3 ps).
 
 Run R47 repeated R46's repair and final stages with the repair stage's
-transition buffers placed by their load pins (commit 352eacb). Its command
-run with ``--only electrical,slack`` passes both (setup +26.0 ps at SS,
-hold +3.5 ps at FF). @@R47WHOLE@@
+transition buffers placed by their load pins (commit 352eacb). Its whole command
+run ends SIGNOFF PASS with 30 items (setup +26.0 ps at SS, hold +3.5 ps at
+FF, worst data transition 142.3 ps), so the lane of R46 and the top of R47
+each pass a whole run; R47 is no release, since it reused R46's stages up to
+detailed routing. Flat timing of R47 still fails (core skew 107.1 ps at SS in func
+mode, hold -6.3 ps at FF in shift mode).
 
 The table below gives every row of the sign-off pending list.
 

@@ -231,4 +231,23 @@ SS in flow mode, ``place40349/A`` (153.4 ps) and ``place38886/A`` (150.4
 ps), whose drivers the final stage gave the SLVT flavor; its final report
 lists none. A run of the command with ``--only electrical,slack`` on R47 (own folder)
 passes both: no transition over 150 ps at any corner, setup +26.0 ps at SS
-and hold +3.5 ps at FF. @@R47WHOLE@@
+and hold +3.5 ps at FF. 
+
+The whole command run on R47 (``signoff run
+signoff/deflate_scanner.toml -j 12``, own folder, with R46's lane report and
+the top rows of ``runs/signoff.csv`` from R46 in the working tree) ends::
+
+   PASS  electrical   13 of 13 items passed, 543 s
+   PASS  drc          3 of 3 items passed, 3209 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS deflate_scanner: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup is +26.0 ps at SS, hold +3.5 ps at FF, the worst data transition
+142.3 ps at SS, IR drop 0.363% and 0.373%, power 421.21 mW. Flat timing
+of R47 with R46's lane still fails: core skew 107.1 ps at SS in func mode,
+whose late end is now a top register (``crossbar.response_data[60]``,
+1,070.6 ps), and hold -6.3 ps at FF in shift mode on the same kind of scan
+input path; setup passes (+11.3 ps at SS) and the other skews pass (85.8,
+70.8 and 58.7 ps). R47 is no release: its top reused R46's stages up to
+detailed routing, and its command run was not run with ``--release``.

@@ -70,7 +70,7 @@ stage does not give.
    R45   top    ebc9b52  GDS, flat timing   +26.0 (final stage)     0           +4.2   0         -       R42's repair stage
    R46   lane   b7e3d8b  GDS, signoff       +11.3 (signoff, SS)     0           +4.7   0         0       release 1.0, as R41
    R46   top    b7e3d8b  GDS, signoff       +30.1 (signoff, SS)     0           +1.6   0         0       release 1.0, 3 slews
-   R47   top    352eacb  GDS, signoff part  +26.0 (signoff, SS)     0           +3.5   0         -       R46's detailed route
+   R47   top    352eacb  GDS, signoff       +26.0 (signoff, SS)     0           +3.5   0         0       R46's detailed route
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -239,5 +239,6 @@ transitions and on the record check's excepted endpoints (R42's row came
 from R34's lane), and flat timing fails on the core skew (105.4 ps) and on
 one hold path at FF in shift mode. R47 runs R46's repair and final stages
 again with the transition buffers placed by their load pins (commit
-352eacb); its figures are the command's, from a run without drc.
+352eacb): its whole command run ends SIGNOFF PASS, and its flat core skew
+reads 107.1 ps; its figures are the command's.
 

@@ -44,6 +44,11 @@ each level's main figures with the committed rows of `runs/signoff.csv`
   endpoints against the 5,706 of the committed row, which came from the
   top R42 on R34's lane; the rows of R46's top are now recorded (a
   `signoff run --record --only` of the figure checks on R46's build).
+- R47, R46's top repair and final stages again with that fix, from R46's
+  detailed route: its whole `signoff` run ends **SIGNOFF PASS**, 30 items
+  (setup +26.0 ps at SS, hold +3.5 ps at FF, worst data transition 142.3
+  ps), so R46's lane and R47's top each pass a whole run. R47 is no
+  release and had no `--release` run; its flat core skew reads 107.1 ps.
 - Flat timing of the top with the lane: setup passes at SS and FF in both
   modes, and the core skew at SS in func mode reads 105.4 ps against 100
   ps. The eight lane pins lie within 1.7 ps, so the lane of R41 and R46
@@ -169,7 +174,7 @@ Open:
 - Release 1.0 is not signed off (R46). The top's `signoff --release`
   fails on three data transitions (`deflate_scanner:electrical` in
   `signoff/pending`). Two come from the repair stage's buffer placement,
-  fixed in commit 352eacb (R47 passes electrical). The third is a repeater chain's 92 um
+  fixed in commit 352eacb (R47 passes electrical and its whole run). The third is a repeater chain's 92 um
   hop on M2, driven by a BUFx2, which the repair stage saw under its
   135 ps target and which reached 169.9 ps after its new route of every
   net (157.5 ps with the final stage's SLVT driver). The repair stage has
