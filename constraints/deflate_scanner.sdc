@@ -44,12 +44,13 @@ if {$sdc_mode eq "flow"} {
 # ============================================================================
 # Test mode
 # ============================================================================
-# Functional mode holds both test inputs low, shift mode holds both high
+# Functional mode holds both test inputs low. Shift mode holds test_mode
+# high and leaves scan_en free, so that the enable is timed against the
+# 10 ns shift clock.
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # The flow's mode leaves both test inputs free, so that repair sees the
@@ -126,8 +127,9 @@ set_input_delay  {*}$fabric_outside -min 0            $fabric_scan_in
 set_output_delay {*}$fabric_outside -max $fabric_scan $fabric_scan_out
 set_output_delay {*}$fabric_outside -min 0            $fabric_scan_out
 
-# scan_en and test_mode reach both domains. They are static in each mode,
-# so they get the core scan budget on the core clock.
+# scan_en and test_mode reach both domains, with the core scan budget on
+# the core clock. At the fabric flops the crossing bound below holds
+# scan_en's setup, and its hold there is not checked.
 set_input_delay  {*}$core_outside -max $core_scan [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core_outside -min 0          [get_ports {scan_en test_mode}]
 

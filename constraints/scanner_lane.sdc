@@ -27,12 +27,18 @@ set_clock_transition 40 [get_clocks core_clk]
 # ============================================================================
 # Test mode
 # ============================================================================
-# Functional mode holds both test inputs low, shift mode holds both high
+# Functional mode holds both test inputs low. Shift mode holds test_mode
+# high and leaves scan_en free, so that the enable is timed against the
+# 10 ns shift clock.
 if {$sdc_mode eq "func"} {
-    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
+
+    # The abstract leaves scan_en free, so that the lane's Liberty view
+    # carries the SE pins' setup and hold arcs for the top's shift mode
+    if {![info exists ::env(SDC_VIEW)] || $::env(SDC_VIEW) ne "abstract"} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
 } elseif {$sdc_mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # The flow's mode leaves both test inputs free, so that repair sees the

@@ -610,10 +610,11 @@ the top's earliest registers (R44: core skew 103.2 ps).
 ---------
 
 The constraints take their mode from ``SIGNOFF_MODE`` or ``SDC_MODE``
-(default ``func``). Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0,
-and mode ``shift`` holds both at 1 with both clocks at 10 ns. The flow's own
-mode leaves both free, so that repair sees the shift paths, and serves
-implementation only. No capture mode is timed.
+(default ``func``). Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0.
+Mode ``shift`` holds ``test_mode`` at 1 and leaves ``scan_en`` free, with both
+clocks at 10 ns, so that shift, ``scan_en`` and capture are timed at the shift
+period. The flow's own mode leaves both free, so that repair sees the shift
+paths, and serves implementation only.
 
 3.5 Clock Trunk Layers
 ----------------------
@@ -722,7 +723,8 @@ The table below gives the delays outside the top, from
    ``stream_ready``, ``result_valid``, ``result_data``   ``fabric_clk``  450 ps             450 ps
    ``scan_in[67:0]``, ``scan_out[67:0]``                 ``core_clk``    470 ps, hold only  4.0 ns
    ``scan_in[71:68]``, ``scan_out[71:68]``               ``fabric_clk``  400 ps, hold only  4.0 ns
-   ``scan_en``, ``test_mode``                            ``core_clk``    470 ps             4.0 ns
+   ``scan_en``                                           ``core_clk``    held at 0          4.0 ns
+   ``test_mode``                                         ``core_clk``    held at 0          held at 1
    ``core_rst_n``, ``fabric_rst_n`` (maximum delay)      none            1,000 ps           10 ns
    ====================================================  ==============  =================  ==========
 

@@ -219,8 +219,9 @@ limits are 150 ps on data nets and 70 ps on clock nets at every corner.
 5.3 Modes
 ---------
 
-The mode ``func`` has ``scan_en`` and ``test_mode`` at 0, and ``shift`` has
-both at 1. Scan is full scan with SDFH flip-flops, chains inside one clock
+The mode ``func`` has ``scan_en`` and ``test_mode`` at 0. The mode ``shift``
+has ``test_mode`` at 1 and leaves ``scan_en`` free, so that it times the
+shift paths, ``scan_en`` and the capture paths at the 10 ns shift period. Scan is full scan with SDFH flip-flops, chains inside one clock
 domain and at most 2,500 flip-flops a chain.
 
 The flow swaps every flip-flop for its scan twin after the floorplan and
