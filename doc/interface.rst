@@ -106,6 +106,8 @@ The descriptor payload is one beat with the fields below.
    [127:112]    seq              Overwritten by the scanner with the header's seq
    ===========  ===============  ============================================================
 
+Bits of the descriptor beat that no field uses are ignored.
+
 3.4 Chunk Segments
 ------------------
 
@@ -117,10 +119,10 @@ end of its last beat. The data beats follow, and the first token starts at bit
 ``first_bit`` of the first data beat.
 
 With ``hdr_bits`` equal to 0 the chunk starts on a block boundary and its data
-starts with a block header. With ``stored_remain`` above 0 the carried header
-is the three bits of a stored block, and the data starts with that many raw
-bytes at a ``first_bit`` that is a multiple of 8. The stream is raw Deflate
-without a zlib wrapper.
+starts with a block header at ``first_bit``. With ``stored_remain`` above 0
+the carried header is the three bits of a stored block, and the data starts
+with that many raw bytes at a ``first_bit`` that is a multiple of 8. The
+stream is raw Deflate without a zlib wrapper.
 
 A chunk ends when ``out_len`` bytes have been produced. The rest of its bits
 are ignored. When the last segment is used up before ``out_len`` bytes, the
@@ -129,9 +131,10 @@ chunk ends with ``bad_code``.
 3.5 Dealing Rules
 -----------------
 
-The host deals segments of up to 8 beats round-robin over the chunks in
-flight. Chunk m goes to lane m mod 8. The scanner depends on the rules below
-to stay free of deadlock, and the packet decoder checks each of them.
+The host deals segments of up to 8 beats over the chunks in flight, commonly
+round-robin. The order of segments among the chunks in flight is free. Chunk m
+goes to lane m mod 8. The scanner depends on the rules below to stay free of
+deadlock, and the packet decoder checks each of them.
 
 1. Chunks start in order. Each descriptor's seq is the previous descriptor's
    seq plus one, and a chunk's segments follow its descriptor.
@@ -144,17 +147,24 @@ to stay free of deadlock, and the packet decoder checks each of them.
    after it has ``file_start``.
 
 A violation is an order error. The offending chunk's descriptor and segments
-are discarded and an order-error record for its seq is written to the result
-stream at once, ahead of records still due in chunk order. No other state
-changes. The host must then send that chunk again in a legal position. A
-pattern packet that breaks rule 4, and a header of an unknown type, are
-discarded in the same way, with the header's seq in the record. After a
-refused descriptor, segments of that seq are dropped without another record
-until one with the last flag, or until that seq's descriptor is accepted. A
-segment of a seq that is neither in flight nor being dropped gives a record
-and starts dropping that seq. A refused descriptor gives one record however
+are discarded, and an order-error record for its seq is written to the result
+stream at once when the packet decoder reads its header (for a descriptor, its
+payload beat), ahead of records still due in chunk order. Packets are read in
+stream order, so a packet behind a held pattern, or behind beats that wait for
+a lane's feed credit, waits with them. No other state changes. The host must
+then send that chunk again in a legal position. A pattern packet that breaks
+rule 4, and a header of an unknown type, are discarded in the same way, with
+the header's seq in the record. A refused descriptor gives one record however
 many rules it breaks. After every accepted pattern, including the first after
 reset, descriptors are refused until one with ``file_start`` is accepted.
+
+After a refused descriptor, segments of that seq are dropped without another
+record until one with the last flag, or until that seq's descriptor is
+accepted. A segment of a seq that is neither in flight nor being dropped gives
+a record and, unless it has the last flag, starts dropping that seq. Dropping
+is kept for one seq per lane (seq mod 8). A later refused descriptor of that
+lane, or a stray segment of it without the last flag, takes its place, and the
+earlier seq's further segments are strays.
 
 The decoder holds a legal pattern packet until every earlier chunk has its
 result record, then loads it into every lane. Chunks that follow it wait
@@ -192,8 +202,8 @@ decoder. They are those of zlib's inflate where it has one.
   Every byte of such a copy reads as zero. Copies decoded before a
   ``bad_code`` or ``bad_header`` still count, so ``index_error`` can come
   with either.
-* The bytes of a chunk that ended in an error are undefined, and so is the
-  record of a later chunk that copies from them.
+* The bytes of a chunk that ended with ``bad_code`` or ``bad_header`` are
+  undefined, and so is the record of a later chunk that copies from them.
 
 4 Result Record
 ===============
@@ -230,6 +240,8 @@ state. An order-error record holds only seq and ``order_error``, and every
 other field is 0. The start state after reset is 0 when the first chunk has
 no ``file_start``. ``no_pattern`` is set when no pattern was accepted before
 the chunk's descriptor, and the chunk's decode flags are reported with it.
+Such a record, like one with an error flag, has its end state equal to its
+start state and zero match fields.
 
 The state count in the pattern does not change the scan. Every track runs on
 the table as sent, so a pattern should send unused states to state 0 and leave
@@ -283,7 +295,7 @@ The lane partition ``scanner_lane`` has the ports below. All are on
    ``refq_valid``             out    1      Queue head shown
    ``refq_tag``               out    6      Queue slot of the head
    ``refq_dest``              out    13     Destination byte offset
-   ``refq_length``            out    9      Copy length, 3 to 258
+   ``refq_length``            out    9      Copy length after the cut at ``out_len``, 1 to 258
    ``refq_distance``          out    16     Copy distance, 1 to 32,768
    ``chunk_seq``              out    16     Seq of the decode chunk
    ``chunk_active``           out    1      A decode chunk has started
@@ -349,8 +361,14 @@ chunk start.
 
 When ``summary_ready`` is high the stitcher may pulse ``summary_take`` with a
 start state. The lane answers with one ``summary_valid`` pulse carrying that
-track's record, and frees the storage. ``summary_take`` while
-``summary_ready`` is low is ignored.
+track's record, and frees the storage. A take sampled at the clock edge at
+which ``summary_ready`` rises at the pin is served. A take at any earlier edge
+while it is low is ignored.
+
+With ``summary_error`` nonzero, the summary has the chosen state as its end
+state and zero match fields. Otherwise, until the first pattern after reset,
+its end state is undefined and its match fields are zero, because reset
+empties the accepting set.
 
 7 Contention and Ordering
 =========================
@@ -376,8 +394,8 @@ the table below.
                                                      chunk has its record.
    Reset of either domain during a transfer          The transfer is lost. Both domains reset, and no port accepts
                                                      a beat until both are out of reset.
-   ``summary_take`` in the cycle ``summary_ready``   The take is served.
-   rises
+   ``summary_take`` while ``summary_ready`` rises    Served if sampled at the edge at which ``summary_ready``
+                                                     rises (section 6.6).
    ================================================  ===============================================================
 
 8 State Seen at the Ports

@@ -67,8 +67,11 @@ track's record, and writes the result record.
 
 A copy whose source lies before the chunk cannot be resolved by its lane. The
 copier writes zeros in its place and queues it (destination, length,
-distance). A local copy whose source overlaps the queued span, from the
-head's destination to the newest entry's end, is queued as well. The check
+distance), unless the lane can tell at once that it is an index error
+(``back_reach`` 0, ``file_start``, or a reach beyond ``back_reach`` chunks of
+8,192 bytes or beyond 32 KB), in which case it stays zero and is not queued.
+A local copy whose source overlaps the queued span, from the head's
+destination to the newest entry's end, is queued as well. The check
 against the span rather than each entry queues 7 to 14% more copies on files
 without flush points, and saves the comparators of 64 entries. The DFA stops at the first unresolved byte.
 
@@ -202,9 +205,10 @@ The clocks are listed below.
    ``fabric_clk``  ``fabric_clk``   1,000 ps       10 ns           30 / 8 ps
    ==============  ===============  =============  ==============  ==========================
 
-The two clocks are asynchronous. They meet only in the two FIFOs and the reset
-control, through three-stage synchronizers, and every path between them is
-bounded by a maximum delay of one period of the faster clock.
+In functional mode the clocks run at the periods of the table. The two clocks
+are asynchronous. They meet only in the two FIFOs and the reset control,
+through three-stage synchronizers, and every path between them is bounded by
+a maximum delay of one period of the faster clock.
 
 5.2 Long-Life Timing
 --------------------
@@ -461,12 +465,18 @@ timing repair adds SLVT.
 ------------------
 
 The DFA scans 2 bytes a cycle, 4,096 cycles for an 8,192-byte chunk. A lane
-keeps up with its DFA while its decoder, including the table build of each
-dynamic block, delivers the chunk's bytes within those cycles. The decoder
-takes one first-level entry a cycle: one literal, two literals whose codes
-together fit the 9-bit index, a length or a distance. A code longer than the
-index costs three more cycles. The content must therefore give at least about
-2 bytes a decode cycle, with the build time on top.
+keeps up with its DFA while its decoder delivers the chunk's bytes within
+those cycles, counting each block header and the table build of each dynamic
+block, and of each fixed block unless the tables already hold the fixed code.
+A block header and its table build take at most 1,150 cycles, and a stored
+block header at most 8 cycles, from the end of the previous block or the
+chunk's start to the block's first token. These bounds hold while the
+block's bits are in the feed buffer, the copier accepts tokens and a carried
+header is exactly ``hdr_bits`` long. The decoder takes one first-level entry
+a cycle: one literal, two literals whose codes together fit the 9-bit index,
+a length or a distance. A code longer than the index costs three more cycles.
+The content must therefore give at least about 2 bytes a decode cycle, with
+the build time on top.
 
 8.2 Decode Rate by Content
 --------------------------
