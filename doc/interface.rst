@@ -119,9 +119,10 @@ end of its last beat. The data beats follow, and the first token starts at bit
 ``first_bit`` of the first data beat.
 
 With ``hdr_bits`` equal to 0 the chunk starts on a block boundary and its data
-starts with a block header at ``first_bit``. With ``stored_remain`` above 0
-the carried header is the three bits of a stored block, and the data starts
-with that many raw bytes at a ``first_bit`` that is a multiple of 8. The
+starts with a block header at ``first_bit``. When the carried header is the
+three bits of a stored block and ``stored_remain`` is above 0, the data starts
+with that many raw bytes at a ``first_bit`` that is a multiple of 8. Under a
+carried fixed or dynamic header ``stored_remain`` is ignored. The
 stream is raw Deflate without a zlib wrapper.
 
 A chunk ends when ``out_len`` bytes have been produced. The rest of its bits
@@ -353,8 +354,10 @@ The lane starts a new decode chunk only when the previous one is final. Its
 copier writes word w of the new chunk only after the previous chunk was
 released and the DFA has passed word w of the previous chunk.
 ``chunk_release`` is sent once per chunk by the scheduler, when the chunk is
-final and no later chunk can read it. The lane keeps the release for the next
-chunk start.
+final and no later chunk can read it. The lane counts the releases still owed
+(chunks started less releases received), so that each release frees the next
+chunk in order, also after a chunk that ended before its first write. While
+three releases are owed, ``desc_ready`` stays low.
 
 6.6 Summary
 -----------

@@ -44,6 +44,7 @@ module header_parser (
 
   localparam logic [1:0] ERROR_HEADER  = 2'b01;
   localparam logic [1:0] ERROR_CODE    = 2'b10;
+  localparam logic [1:0] ERROR_SHORT   = 2'b11;
 
   localparam logic [3:0] STATE_IDLE       = 4'd0;
   localparam logic [3:0] STATE_SEEK_FIRST = 4'd1;
@@ -125,13 +126,13 @@ module header_parser (
   // Bit requests
   // --------------------------------------------------------------------------
 
-  logic [1:0] short_error;
+  logic past_header;
 
   function automatic logic bits_short(input logic [6:0] count, input logic ended_now, input logic [8:0] left);
     return ended_now && ({2'b00, count} > left);
   endfunction
 
-  assign short_error = carried ? ERROR_HEADER : ERROR_CODE;
+  assign past_header = position > {8'b0, header_bits};
   assign cl_batch    = (cl_left > 5'd16) ? 5'd16 : cl_left;
 
   // --------------------------------------------------------------------------
@@ -220,7 +221,7 @@ module header_parser (
         decode_symbol = 1'b1;
         if (bits_short(cl_need, ended, available) || (bits_short(7'd7, ended, available) && cl_match == 19'd0)) begin
           decode_fault = 1'b1;
-          decode_error = short_error;
+          decode_error = ERROR_SHORT;
         end else if (cl_match == 19'd0) begin
           decode_fault = 1'b1;
           decode_error = ERROR_HEADER;
@@ -387,7 +388,7 @@ module header_parser (
 
         STATE_BLOCK: begin
           if (bits_short(7'd3, ended, available)) begin
-            parse_error <= short_error;
+            parse_error <= ERROR_CODE;
             parse_done  <= 1'b1;
             state       <= STATE_IDLE;
           end else if (enough) begin
@@ -397,14 +398,8 @@ module header_parser (
             missing_end    <= 1'b0;
             literal_count  <= '0;
             distance_count <= '0;
-            if (carried && stored_remain != 16'd0) begin
-              if (look[2:1] == 2'b00) begin
-                state <= STATE_SEEK_DATA;
-              end else begin
-                parse_error <= ERROR_HEADER;
-                parse_done  <= 1'b1;
-                state       <= STATE_IDLE;
-              end
+            if (carried && stored_remain != 16'd0 && look[2:1] == 2'b00) begin
+              state <= STATE_SEEK_DATA;
             end else begin
               case (look[2:1])
                 2'b00: begin
@@ -443,7 +438,7 @@ module header_parser (
 
         STATE_ALIGN: begin
           if (bits_short({4'b0, 3'd0 - position[2:0]}, ended, available)) begin
-            parse_error <= short_error;
+            parse_error <= ERROR_CODE;
             parse_done  <= 1'b1;
             state       <= STATE_IDLE;
           end else if (enough) begin
@@ -453,7 +448,7 @@ module header_parser (
 
         STATE_STORED_LEN: begin
           if (bits_short(7'd32, ended, available)) begin
-            parse_error <= short_error;
+            parse_error <= ERROR_CODE;
             parse_done  <= 1'b1;
             state       <= STATE_IDLE;
           end else if (enough) begin
@@ -469,7 +464,7 @@ module header_parser (
 
         STATE_DYNAMIC: begin
           if (bits_short(7'd14, ended, available)) begin
-            parse_error <= short_error;
+            parse_error <= ERROR_CODE;
             parse_done  <= 1'b1;
             state       <= STATE_IDLE;
           end else if (enough) begin
@@ -491,7 +486,7 @@ module header_parser (
         // up to 16 code-length code lengths a cycle
         STATE_CL_LENGTHS: begin
           if (bits_short(7'(3 * cl_batch), ended, available)) begin
-            parse_error <= short_error;
+            parse_error <= ERROR_CODE;
             parse_done  <= 1'b1;
             state       <= STATE_IDLE;
           end else if (enough) begin
@@ -558,9 +553,17 @@ module header_parser (
           end
         end
 
+        // A carried header's first beat holds every field before its code
+        // lengths, so only a code-length symbol can run out in it. The symbol
+        // was consumed, and the position now shows whether it reached past
+        // hdr_bits.
         STATE_CODES: begin
           if (code_fault) begin
-            parse_error <= code_error;
+            if (code_error == ERROR_SHORT) begin
+              parse_error <= (carried && past_header) ? ERROR_HEADER : ERROR_CODE;
+            end else begin
+              parse_error <= code_error;
+            end
             parse_done  <= 1'b1;
             state       <= STATE_IDLE;
           end else if (store_index == 9'd320) begin
@@ -598,7 +601,7 @@ module header_parser (
         end
 
         STATE_SEEK_DATA: begin
-          if (position > {8'b0, header_bits}) begin
+          if (past_header) begin
             parse_error <= ERROR_HEADER;
           end
           parse_done <= 1'b1;
@@ -608,7 +611,7 @@ module header_parser (
         // A carried stored header with nothing left: the data starts with the
         // next block's header
         STATE_SEEK_NEXT: begin
-          if (position > {8'b0, header_bits}) begin
+          if (past_header) begin
             parse_error <= ERROR_HEADER;
             parse_done  <= 1'b1;
             state       <= STATE_IDLE;
@@ -627,7 +630,7 @@ module header_parser (
         parse_stored <= 1'b0;
         parse_count  <= stored_remain;
       end
-      if (state == STATE_BLOCK && enough && carried && stored_remain != 16'd0) begin
+      if (state == STATE_BLOCK && enough && carried && look[2:1] == 2'b00 && stored_remain != 16'd0) begin
         parse_stored <= 1'b1;
       end
     end

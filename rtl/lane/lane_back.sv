@@ -133,8 +133,8 @@ module lane_back (
   logic [2:0]  held_error;
 
   logic        release_pulse;
+  logic [3:1]  release_owed;
   logic        previous_free;
-  logic        decode_released;
   logic        decode_done_scan;
 
   assign decode_error    = {copy_index_error || fill_index_error, end_error};
@@ -142,7 +142,7 @@ module lane_back (
   assign decode_scan_len = (decode_final && (decode_error != 3'd0)) ? 14'd0 : decode_len;
 
   // At most two chunks: the decode chunk and one older chunk still scanning
-  assign desc_ready = !decode_active || (decode_final && !scan_held);
+  assign desc_ready = (!decode_active || (decode_final && !scan_held)) && !release_owed[3];
   assign start      = desc_valid && desc_ready;
 
   assign decode_done_scan = decode_scanned || (scan_done && !scan_held);
@@ -185,8 +185,6 @@ module lane_back (
   // ==========================================================================
   // Row release
   // ==========================================================================
-  // Releases arrive once per chunk in chunk order, so a pulse belongs to the
-  // chunk before the decode chunk until that one is free
   always_ff @(posedge pin_clk) begin
     if (!rst_n) begin
       release_pulse <= 1'b0;
@@ -195,23 +193,21 @@ module lane_back (
     end
   end
 
+  // Releases owed (chunks started less releases received) as a thermometer
+  // code. The decode chunk writes once only its own release is owed. A chunk
+  // that ends before its first write is final without a release, so nothing
+  // else bounds the count, and a start waits while three are owed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      previous_free   <= 1'b1;
-      decode_released <= 1'b1;
-    end else begin
-      if (start) begin
-        previous_free   <= decode_released || (release_pulse && previous_free);
-        decode_released <= 1'b0;
-      end else if (release_pulse) begin
-        if (previous_free) begin
-          decode_released <= 1'b1;
-        end else begin
-          previous_free <= 1'b1;
-        end
-      end
+      release_owed <= 3'b000;
+    end else if (start && !release_pulse) begin
+      release_owed <= {release_owed[2:1], 1'b1};
+    end else if (release_pulse && !start) begin
+      release_owed <= {1'b0, release_owed[3:2]};
     end
   end
+
+  assign previous_free = !release_owed[2];
 
   always_comb begin
     if (!previous_free) begin
