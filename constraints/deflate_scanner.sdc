@@ -156,7 +156,8 @@ if {$sdc_mode ne "shift"} {
 # Resets
 # ============================================================================
 # core_rst_n and fabric_rst_n are asynchronous. Each enters a three-stage
-# synchronizer in its own domain, and under test_mode it bypasses them to
+# synchronizer in its own domain, core_rst_n a second one on fabric_clk
+# that closes the ports, and under test_mode each bypasses them to
 # every reset register. The bound of one fabric period keeps the bypass
 # within a cycle of either clock. No hold check applies to an asynchronous
 # input.

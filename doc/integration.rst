@@ -672,7 +672,7 @@ Specification, section 5.4).
    ==================================  ===================================  ===================================
    Item                                ``core_rst_n``                       ``fabric_rst_n``
    ==================================  ===================================  ===================================
-   Minimum low time                    3 core cycles, 3.53 ns               3 fabric cycles, 3.0 ns
+   Minimum low time                    4.0 ns (4 fabric cycles)             4 fabric cycles, 4.0 ns
    Synchronizer                        3 stages on ``core_clk``             3 stages on ``fabric_clk``
    Held inside after the synchronizer  15 core cycles                       15 fabric cycles
    Reaches the other domain            through 3 stages on ``fabric_clk``   through 3 stages on ``core_clk``
@@ -683,10 +683,13 @@ Specification, section 5.4).
    ==================================  ===================================  ===================================
 
 The fabric domain leaves reset only after the core domain, so the stream and
-result ports open only when both domains run. ``stream_ready`` and
-``result_valid`` go low within 12 fabric cycles of either reset input
-falling, and they are gated by the fabric reset, so that no transfer is
-taken in the cycle in which the reset arrives.
+result ports open only when both domains run. ``core_rst_n`` is also sampled
+by three stages on ``fabric_clk``, and ``stream_ready`` and ``result_valid``
+are gated by both inputs' fabric-clock synchronizers and by the fabric reset.
+They go low after the third fabric edge that samples either reset input low,
+within 3 fabric cycles of the fall (4 when the first sample resolves high),
+so a beat offered in the first cycle after a reset of the minimum length waits
+until both domains run.
 
 Under ``test_mode`` the reset ports bypass the synchronizers, the hold
 counters and the cross-domain merge (``reset_control``), so that a tester

@@ -248,19 +248,25 @@ scan flip-flops have no asynchronous reset. Every clock gate is forced on
 while its domain is in reset, so gated flip-flops see the reset. The lanes get
 a registered copy of the core reset.
 
-Each reset input must be held low for at least 3 cycles of its own clock,
-3.53 ns for ``core_rst_n`` and 3.0 ns for ``fabric_rst_n``. Two cycles give
-one clean sample in the first synchronizer stage with its setup and hold, and
-the third covers a metastable first sample. Inside, each domain's reset is
-held for 15 cycles past its synchronizer, so the length that the logic sees
-does not depend on the input pulse. The table below shows what that held
-reset must clear.
+Each reset input must be held low for at least 4.0 ns, which is 4 fabric
+cycles and more than 3 core cycles. In a synchronizer, two cycles give one
+clean sample in the first stage with its setup and hold, and the third covers
+a metastable first sample. Both inputs are also sampled by three stages on
+the fabric clock to close the ports (below), and the fourth fabric cycle
+closes them by the first fabric edge after the input rises when the first
+sample resolves high. Inside, each domain's reset is held for 15 cycles past
+its synchronizer, so the length that the logic sees does not depend on the
+input pulse. The table below shows what the input and that held reset must
+clear.
 
 .. table:: Reset length budget
 
    ==========================================  ==================================================
    Item                                        Cycles needed
    ==========================================  ==================================================
+   Input, own synchronizer                     3 of the domain's clock
+   Input, port close on the fabric clock       4 fabric cycles, 4.0 ns (three samples and a
+                                               metastable first one)
    Synchronizer into the other domain          3 of that domain's clock
    FIFO pointer reset seen across the FIFO     About 5 fabric + 4 core cycles, 9.7 ns, 8.3 core
    Lane reset pipeline                         2 core cycles (top register, lane pin register)
@@ -270,11 +276,15 @@ reset must clear.
    ==========================================  ==================================================
 
 The fabric domain leaves reset only after the core domain, so the stream and
-result ports open only when both domains run. ``stream_ready`` and
-``result_valid`` go low within 12 fabric cycles of either reset input
-falling (at most 4 core plus 4 fabric cycles, about 9 fabric cycles), and are
-gated by the fabric reset so that no transfer is taken in the cycle the reset
-arrives.
+result ports open only when both domains run. ``core_rst_n`` is also
+synchronized on the fabric clock, and ``stream_ready`` and ``result_valid``
+are gated by both inputs' fabric-clock synchronizers as well as by the fabric
+reset. They go low after the third fabric edge that samples either input low,
+within 3 fabric cycles of the fall, or 4 when the first sample resolves high,
+and stay low until both domains are out of reset. The fabric logic enters
+reset one fabric cycle after the ports close, and the core logic at least 3
+core cycles after the fall. A beat offered in the first fabric cycle after a
+reset of the minimum length therefore waits until both domains run.
 
 5.5 Clock Gating
 ----------------

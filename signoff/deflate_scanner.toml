@@ -87,7 +87,7 @@ model = ["models/fakeram7_64x28.sv"]
 scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset inputs, each synchronized in its own domain and carried into the other"
+reason = "asynchronous reset inputs, each synchronized in its own domain and carried into the other; core_rst_n is also synchronized on fabric_clk to close the ports"
 
 [[crossing]]
 scheme = "synchroniser"

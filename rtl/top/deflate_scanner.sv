@@ -28,6 +28,7 @@ module deflate_scanner (
   // ==========================================================================
   logic core_reset_n;
   logic fabric_reset_n;
+  logic port_reset_n;
   logic lane_reset_n;
 
   reset_control resets (
@@ -38,6 +39,7 @@ module deflate_scanner (
     .test_mode      (test_mode),
     .core_reset_n   (core_reset_n),
     .fabric_reset_n (fabric_reset_n),
+    .port_reset_n   (port_reset_n),
     .lane_reset_n   (lane_reset_n)
   );
 
@@ -205,6 +207,7 @@ module deflate_scanner (
     .write_clk    (fabric_clk),
     .storage_clk  (stream_storage_clk),
     .write_rst_n  (fabric_reset_n),
+    .port_rst_n   (port_reset_n),
     .write_valid  (stream_valid),
     .write_ready  (stream_ready),
     .write_data   (stream_data),
@@ -232,6 +235,7 @@ module deflate_scanner (
     .write_enable (result_write_enable),
     .read_clk     (fabric_clk),
     .read_rst_n   (fabric_reset_n),
+    .port_rst_n   (port_reset_n),
     .read_valid   (result_valid),
     .read_ready   (result_ready),
     .read_data    (result_data)

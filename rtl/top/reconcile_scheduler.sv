@@ -288,11 +288,12 @@ module reconcile_scheduler #(
   // Final frontier
   // ==========================================================================
   // frontier_next is the oldest chunk that is not final, and reach_span[k]
-  // holds the bytes of the k chunks before it. Everything the advance uses is
-  // registered from the frontier, the table or the lane registers, and is
-  // current once the frontier has held for three cycles and the frontier
-  // chunk has been dispatched for three. The next spans are summed over two
-  // cycles, the low byte first.
+  // holds the bytes of the k chunks before it. back_piece[k] holds the low
+  // 9 bits of the k-th chunk's own length, less one. Everything the advance
+  // uses is registered from the frontier, the table or the lane registers,
+  // and is current once the frontier has held for three cycles and the
+  // frontier chunk has been dispatched for three. The next spans are summed
+  // over two cycles, the low byte first.
 
   typedef enum logic [2:0] {
     IDLE,
@@ -318,6 +319,7 @@ module reconcile_scheduler #(
   logic                 lane_later;
   logic                 lane_final;
   logic [5:1][15:0]     reach_span;
+  logic [4:1][8:0]      back_piece;
   logic [5:2][8:0]      span_low;
   logic [5:2][15:0]     span_next;
 
@@ -377,8 +379,12 @@ module reconcile_scheduler #(
   always_ff @(posedge core_clk) begin
     if (frontier_advance) begin
       reach_span[1] <= 16'(frontier_length);
+      back_piece[1] <= frontier_length[8:0] - 9'd1;
       for (int back = 2; back <= 5; back++) begin
         reach_span[back] <= span_next[back];
+      end
+      for (int back = 2; back <= 4; back++) begin
+        back_piece[back] <= back_piece[back-1];
       end
     end
   end
@@ -537,11 +543,15 @@ module reconcile_scheduler #(
   // --------------------------------------------------------------------------
   // Read sequencer
   // --------------------------------------------------------------------------
-  // A source range has at most two pieces, the end of one chunk and the start
-  // of the next. piece_bounded marks a piece that ends within the period,
-  // and piece_left counts its bytes less one.
+  // A source range is read one piece a chunk, from the chunk where it starts
+  // through each later chunk that it reaches, up to the copying chunk.
+  // piece_back counts the piece's chunk back from the frontier, piece_bounded
+  // marks a piece whose chunk can end within the period, and piece_left
+  // counts its bytes less one. The next chunk's bound and length are selected
+  // by piece_back from registers, so a piece change adds no arithmetic.
 
   logic [2:0]  start_lane;
+  logic [2:0]  start_back;
   logic [12:0] start_offset;
   logic        start_bounded;
   logic [8:0]  start_piece;
@@ -550,8 +560,11 @@ module reconcile_scheduler #(
 
   logic [2:0]  source_lane;
   logic [12:0] source_offset;
+  logic [2:0]  piece_back;
   logic        piece_bounded;
   logic [8:0]  piece_left;
+  logic        next_bounded;
+  logic [8:0]  next_left;
   logic [8:0]  period_left;
   logic [8:0]  issue_left;
   logic [2:0]  issue_byte;
@@ -575,6 +588,19 @@ module reconcile_scheduler #(
   logic issue;
   logic slot_free;
   logic granted;
+
+  // bound and length of the chunk after the piece's own
+  always_comb begin
+    next_bounded = 1'b0;
+    next_left    = back_piece[1];
+    for (int back = 2; back <= 5; back++) begin
+      if (piece_back == 3'(back)) begin
+        next_bounded = back_near[back-2];
+        next_left    = back_piece[back-1];
+      end
+    end
+  end
+
   always_comb begin
     raw_hazard = 1'b0;
     for (int slot = 0; slot < 4; slot++) begin
@@ -716,6 +742,7 @@ module reconcile_scheduler #(
 
         PREPARE: begin
           start_lane        <= active_lane - source_back;
+          start_back        <= source_back;
           start_offset      <= source_base;
           start_bounded     <= source_bounded;
           start_span        <= source_span;
@@ -777,6 +804,7 @@ module reconcile_scheduler #(
     if (state == WAIT) begin
       source_lane     <= start_lane;
       source_offset   <= start_offset;
+      piece_back      <= start_back;
       piece_bounded   <= start_bounded;
       piece_left      <= start_piece;
       period_left     <= copy_period;
@@ -789,13 +817,16 @@ module reconcile_scheduler #(
       if (period_left == 9'd1) begin
         source_lane   <= start_lane;
         source_offset <= start_offset;
+        piece_back    <= start_back;
         piece_bounded <= start_bounded;
         piece_left    <= start_piece;
         period_left   <= copy_period;
       end else if (piece_bounded && piece_left == 9'd0) begin
         source_lane   <= source_lane + 3'd1;
         source_offset <= '0;
-        piece_bounded <= 1'b0;
+        piece_back    <= piece_back - 3'd1;
+        piece_bounded <= next_bounded;
+        piece_left    <= next_left;
         period_left   <= period_left - 9'd1;
       end else begin
         source_offset <= source_offset + 13'd1;

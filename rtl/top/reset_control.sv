@@ -9,6 +9,7 @@ module reset_control (
   input  logic test_mode,
   output logic core_reset_n,
   output logic fabric_reset_n,
+  output logic port_reset_n,
   output logic lane_reset_n
 );
 
@@ -16,6 +17,7 @@ module reset_control (
 
   logic       core_local_n;
   logic       fabric_local_n;
+  logic       core_input_n;
   logic [3:0] core_hold;
   logic [3:0] fabric_hold;
   logic       core_stretched_n;
@@ -25,6 +27,7 @@ module reset_control (
   logic       core_in_fabric_n;
   logic       core_merged_n;
   logic       fabric_merged_n;
+  logic       port_closed_n;
   logic       lane_copy_n;
 
   // ==========================================================================
@@ -44,12 +47,25 @@ module reset_control (
     .data_out (fabric_local_n)
   );
 
+  // The core reset input is also sampled on the fabric clock, so that the
+  // fabric ports close after the third fabric edge that samples either input
+  // low. That is before either domain's logic enters reset, and no later than
+  // the first fabric edge after an input of minimum length rises.
+  sync_bit core_input_sync (
+    .clk      (fabric_clk),
+    .rst_n    (1'b1),
+    .data_in  (core_rst_n),
+    .data_out (core_input_n)
+  );
+
   // ==========================================================================
   // Pulse stretch
   // ==========================================================================
   // Each local reset is held 15 cycles past its release. That covers the
   // round trip through the other domain's synchronizer and its FIFO pointer
   // reset, so a short raw pulse still clears both sides before either runs.
+  // The fabric count also holds the core input's fabric sample, which keeps
+  // the fabric domain in reset until the merged core reset has crossed.
   always_ff @(posedge core_clk) begin
     if (!core_local_n) begin
       core_hold <= HOLD_CYCLES;
@@ -59,7 +75,7 @@ module reset_control (
   end
 
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_local_n) begin
+    if (!fabric_local_n || !core_input_n) begin
       fabric_hold <= HOLD_CYCLES;
     end else if (fabric_hold != 4'd0) begin
       fabric_hold <= fabric_hold - 4'd1;
@@ -67,7 +83,7 @@ module reset_control (
   end
 
   assign core_stretched_n   = core_local_n & (core_hold == 4'd0);
-  assign fabric_stretched_n = fabric_local_n & (fabric_hold == 4'd0);
+  assign fabric_stretched_n = fabric_local_n & core_input_n & (fabric_hold == 4'd0);
 
   // registered for the crossing into the core domain
   always_ff @(posedge fabric_clk) begin
@@ -106,9 +122,14 @@ module reset_control (
     fabric_merged_n <= fabric_stretched_n & core_in_fabric_n;
   end
 
+  // The port reset closes stream_ready and result_valid from the fabric
+  // synchronizers' outputs, one cycle ahead of the merged fabric reset.
+  assign port_closed_n = fabric_merged_n & fabric_local_n & core_input_n;
+
   // test bypass
   assign core_reset_n   = test_mode ? core_rst_n   : core_merged_n;
   assign fabric_reset_n = test_mode ? fabric_rst_n : fabric_merged_n;
+  assign port_reset_n   = test_mode ? fabric_rst_n : port_closed_n;
   assign lane_reset_n   = test_mode ? core_rst_n   : lane_copy_n;
 
 endmodule

@@ -16,6 +16,7 @@ module result_fifo #(
   // fabric side
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             port_rst_n,
   output logic             read_valid,
   input  logic             read_ready,
   output logic [WIDTH-1:0] read_data
@@ -85,8 +86,10 @@ module result_fifo #(
   // ==========================================================================
   // Read side
   // ==========================================================================
+  // The port closes on port_rst_n, which falls a cycle ahead of read_rst_n
+  // and stays low while it is.
   assign empty            = read_gray == write_gray_synced;
-  assign read_valid       = read_held & read_rst_n;
+  assign read_valid       = read_held & port_rst_n;
   assign load             = ~empty & (~read_held | read_ready);
   assign read_binary_next = read_binary + {4'd0, load};
   assign read_gray_next   = read_binary_next ^ (read_binary_next >> 1);

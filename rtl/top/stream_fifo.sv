@@ -8,6 +8,7 @@ module stream_fifo #(
   input  logic             write_clk,
   input  logic             storage_clk,
   input  logic             write_rst_n,
+  input  logic             port_rst_n,
   input  logic             write_valid,
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
@@ -52,10 +53,11 @@ module stream_fifo #(
   // ==========================================================================
   // Write side
   // ==========================================================================
-  // The port closes in the cycle that the reset reaches this side, so no
-  // transfer is taken while the pointer is held. Both outcomes of the full
-  // compare are formed from registers, so the port's valid only selects one.
-  assign write_ready       = write_open & write_rst_n;
+  // The port closes on port_rst_n, which falls a cycle ahead of write_rst_n
+  // and stays low while it is, so no transfer is taken that the pointer
+  // reset would lose. Both outcomes of the full compare are formed from
+  // registers, so the port's valid only selects one.
+  assign write_ready       = write_open & port_rst_n;
   assign write_accept      = write_valid & write_ready;
   assign write_binary_plus = write_binary + 5'd1;
   assign write_binary_next = write_accept ? write_binary_plus : write_binary;
