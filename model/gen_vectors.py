@@ -1020,6 +1020,119 @@ def case_fixed_rebuild():
     return build_case("fixed_rebuild", builder)
 
 
+def piece_file(pieces, dynamic=False):
+    # One block for each token list, so every chunk starts on a block boundary.
+    writer = BitWriter()
+    for number, tokens in enumerate(pieces):
+        final = number == len(pieces) - 1
+        if dynamic:
+            write_dynamic_block(writer, tokens, final)
+        else:
+            write_fixed_block(writer, tokens, final)
+    compressed = writer.finish()
+    raw = token_output([token for tokens in pieces for token in tokens])
+    assert zlib.decompress(compressed, -15) == raw
+    starts = [0]
+    for tokens in pieces[:-1]:
+        starts.append(starts[-1] + len(token_output(tokens)))
+    return raw, compressed, starts
+
+
+def spanning_copy_file(rng, lengths, copy_at, source_back, length):
+    # Literal chunks of the given lengths, then a chunk with copy_at literals, one
+    # copy whose source starts source_back bytes before the copying chunk, and a
+    # literal tail. Byte 0xFF is left out, so that no byte merges the tracks.
+    letters = b"abcdefghijklmnopqrstuvwxyz0123456789"
+    pieces  = [[rng.choice(letters) for _ in range(size)] for size in lengths]
+    copying = [rng.choice(letters) for _ in range(copy_at)]
+    copying.append((length, source_back + copy_at))
+    copying += [rng.choice(letters) for _ in range(10)]
+    return piece_file(pieces + [copying])
+
+
+def case_spanning_copies(seed=34):
+    # Copies whose source starts near the end of a 300-byte chunk and runs through
+    # a chunk of 1, 9 or 40 bytes into a later chunk: the copying chunk itself, or
+    # a third chunk before it. Some copies are longer than their distance. A copy
+    # at offset 0 whose period ends with the short chunk reads no third chunk.
+    rng     = random.Random(seed)
+    builder = StreamBuilder(300)
+    builder.pattern(permutation_pattern(seed, 0xFF))
+    variants = []
+    for short in (1, 9, 40):
+        tail = short // 3 + 2
+        variants += [
+            ([300, short], 6, 3 + short, 3 + short + 3),                   # A's end, B, C's start
+            ([300, short], 6, 3 + short, 3 + short + 6 + 15),              # the same, repeating
+            ([300, short], 6, 100 + short, 100 + short + 5),               # 100 bytes of A
+            ([300, short], 0, 2 + short, 2 + short + 12),                  # period ending with B
+            ([300, short], 2, 2 + short, 2 + short + 2 + 12),              # period into C
+            ([300, short, 300], 6, 303 + short, 3 + short + 5),            # copy in D
+            ([300, short, tail], 6, 3 + short + tail, 3 + short + tail + 16),  # all of a short C, repeating
+        ]
+    for lengths, copy_at, source_back, length in variants:
+        raw, compressed, starts = spanning_copy_file(rng, lengths, copy_at, source_back, length)
+        source = builder.add_file(compressed, raw, starts=starts)
+        assert [chunk.out_len for chunk in source.chunks[:-1]] == lengths
+        assert source.chunks[-1].back_reach == len(lengths)
+    return build_case("spanning_copies", builder)
+
+
+def reading_pair(rng, size):
+    # A chunk of 8,192 bytes, then a chunk of short copies from it
+    text   = log_records(rng, 8192)
+    first, output = file_tokens(zlib_raw(text))
+    assert output == text
+    second   = []
+    produced = 0
+    while produced < size:
+        if rng.random() < 0.2:
+            second.append(rng.choice(b"abcdefgh"))
+            produced += 1
+            continue
+        length = rng.randint(4, 24)
+        start  = rng.randrange(8192 - length)
+        second.append((length, 8192 + produced - start))
+        produced += length
+    return piece_file([first, second], dynamic=True)
+
+
+def filler_file(builder, rng):
+    raw = log_records(rng, rng.randint(150, 400))
+    builder.add_file(zlib_raw(raw), raw)
+
+
+def case_late_release(seed=33):
+    # Chunk 0's release waits for the fills of chunk 1. Chunk 8, in the same lane,
+    # ends with bad_header before it writes a word, so chunk 16 starts while the
+    # releases of chunks 0 and 8 are both owed. Chunk 17 then copies from chunk 16
+    # while chunk 24, again in that lane, decodes 8,000 bytes fast.
+    rng     = random.Random(seed)
+    start   = 136
+    builder = StreamBuilder(start)
+    builder.pattern(permutation_pattern(seed, 0xFF))
+    for number in range(25):
+        if number in (0, 16):
+            raw, compressed, starts = reading_pair(rng, 2048)
+            source = builder.add_file(compressed, raw, starts=starts)
+            assert [chunk.back_reach for chunk in source.chunks] == [0, 1]
+        elif number == 8:
+            # carried fixed header (BFINAL 0, BTYPE 01) of 3 bits stated as 2
+            tokens = list(log_records(rng, 500))
+            writer = BitWriter()
+            write_tokens(writer, tokens, FIXED_LITLEN_LENGTHS, FIXED_DIST_LENGTHS)
+            descriptor = Descriptor(len(tokens), 0, 2, 0, False, 0, builder.seq)
+            builder.items.append(ChunkItem(builder.seq, descriptor, [0b010] + bytes_to_beats(writer.finish())))
+            builder.seq += 1
+        elif number == 24:
+            tokens = run_piece(rng, 8000)
+            builder.add_file(dynamic_bytes(tokens), token_output(tokens))
+        elif number not in (1, 17):
+            filler_file(builder, rng)
+    assert builder.seq == start + 25
+    return build_case("late_release", builder)
+
+
 # ----------------------------------------------------------------------------
 # Lane-level cases
 # ----------------------------------------------------------------------------
@@ -1508,6 +1621,96 @@ def case_lane_short_copies():
     return lane_case("lane_short_copies", compile_literals(["the ", "river"]), chunks)
 
 
+def inner_chunk(head, body, dynamic=False, repeats=True, first_bit=None):
+    # A chunk that starts at a token inside a block that is not final. Each of head and body
+    # copies only from itself, so the chunk has back_reach 0.
+    tokens = file_tokens(zlib_raw(head))[0] + file_tokens(zlib_raw(body))[0]
+    writer = BitWriter()
+    if dynamic:
+        write_dynamic_block(writer, tokens, False, repeats=repeats)
+    else:
+        write_fixed_block(writer, tokens, False)
+    write_fixed_block(writer, [], True)
+    index = index_file(writer.finish())
+    chunk = split_file(index, [0, len(head)])[1]
+    lane  = LaneChunk(chunk.descriptor(), chunk_beats(index, chunk), [], body)
+    assert not lane.descriptor.file_start and lane.descriptor.back_reach == 0
+
+    # data moved to another first_bit
+    if first_bit is not None:
+        data = (int.from_bytes(index.data, "little") >> chunk.start_bit).to_bytes(len(index.data), "little")
+        lane.beats = lane.beats[:lane.descriptor.header_beats] + shifted_beats(data, first_bit)
+        lane.descriptor.first_bit = first_bit
+    return lane
+
+
+def case_lane_release():
+    # A good, B ends in its carried header before its first word, then C and D good. No chunk
+    # has a dynamic header, which would hold back its first word by about 1,000 cycles.
+    rng = random.Random(34)
+    raw = log_records(rng, 1000)
+    writer = BitWriter()
+    write_stored_block(writer, raw, True)
+    chunks = [own_chunk(writer.finish(), len(raw), raw)]
+
+    bad = inner_chunk(log_records(rng, 200), log_records(rng, 2400))
+    assert bad.descriptor.hdr_bits == 3 and bad.beats[0] == 0b010
+    bad.descriptor.hdr_bits = 2
+    bad.expected = None
+    assert decode_chunk(bad.descriptor, bad.beats).error_bits == 0b001
+    chunks.append(bad)
+
+    for size in (800, 600):
+        raw = log_records(rng, size)
+        chunks.append(own_chunk(zlib_raw(raw, strategy=zlib.Z_FIXED), len(raw), raw))
+    return lane_case("lane_release", compile_literals(["ERROR", "=404"]), chunks)
+
+
+def case_lane_carried_runout():
+    # A carried dynamic header of exactly 540 bits, whose segments end in its header beats
+    rng  = random.Random(35)
+    head = english_text(rng, 200)
+    size = 1000
+    while True:
+        body  = english_text(random.Random(size), size)
+        whole = inner_chunk(head, body, dynamic=True, repeats=False, first_bit=5)
+        if whole.descriptor.hdr_bits == 540:
+            break
+        size += 1
+        assert size < 3000
+
+    # Segments that end after 4 or 1 of the 5 header beats run out within hdr_bits, so bad_code.
+    # With hdr_bits 512 the read passes hdr_bits where the bits run out, so bad_header.
+    header = whole.beats[:5]
+    chunks = []
+    for beats, hdr_bits in ((4, 540), (1, 540), (4, 512)):
+        descriptor = Descriptor(40, 5, hdr_bits, 0, False, 0)
+        chunks.append(LaneChunk(descriptor, header[:beats], [], None))
+    whole.descriptor.out_len = 40
+    whole.expected = body[:40]
+    chunks.append(whole)
+    flags = [decode_chunk(chunk.descriptor, chunk.beats).error_bits for chunk in chunks]
+    assert flags == [0b010, 0b010, 0b001, 0b000]
+    return lane_case("lane_carried_runout", compile_literals(["the ", "river"]), chunks)
+
+
+def case_lane_carried_fixed():
+    # Chunks inside a fixed or dynamic block, with a stored_remain that applies only under a
+    # carried stored header
+    rng = random.Random(36)
+    chunks = []
+    for remain in (100, 1, 7, 4096, 65535, 0):
+        chunk = inner_chunk(log_records(rng, 300), log_records(rng, 1200))
+        assert chunk.descriptor.hdr_bits == 3 and chunk.beats[0] == 0b010
+        chunk.descriptor.stored_remain = remain
+        chunks.append(chunk)
+    chunk = inner_chunk(english_text(rng, 300), english_text(rng, 1200), dynamic=True)
+    assert chunk.descriptor.hdr_bits > 3
+    chunk.descriptor.stored_remain = 100
+    chunks.append(chunk)
+    return lane_case("lane_carried_fixed", compile_literals(["ERROR", "the "]), chunks)
+
+
 def lane_bit(lane, chunk, file_bit):
     return BEAT_BITS * lane.descriptor.header_beats + file_bit - BEAT_BITS * (chunk.start_bit // BEAT_BITS)
 
@@ -1518,9 +1721,11 @@ def lane_bit(lane, chunk, file_bit):
 
 TOP_CASES = [case_workload, case_english, case_literal_heavy, case_no_flush, case_stored, case_fixed,
              case_max_header, case_bad_header_len, case_odd_length, case_multi_file, case_errors,
-             case_order, case_backref_runs, case_buffered_copies, case_final_block, case_fixed_rebuild]
+             case_order, case_backref_runs, case_buffered_copies, case_final_block, case_fixed_rebuild,
+             case_spanning_copies, case_late_release]
 LANE_CASES = [case_lane_basic, case_lane_local_overlap, case_lane_odd, case_lane_errors, case_lane_states,
-              case_lane_headers, case_lane_stored, case_lane_carried_stored, case_lane_short_copies]
+              case_lane_headers, case_lane_stored, case_lane_carried_stored, case_lane_short_copies,
+              case_lane_release, case_lane_carried_runout, case_lane_carried_fixed]
 
 
 @dataclasses.dataclass
@@ -1609,6 +1814,8 @@ CONTENTS = {
     "buffered_copies":    "fast chunks scanned slowly, then short copies from words the copier still holds",
     "final_block":        "final fixed and stored blocks that end before out_len, another block after them",
     "fixed_rebuild":      "dynamic headers that fail in their code lengths, then a fixed block in each lane",
+    "spanning_copies":    "copy sources from a chunk's end through a chunk of 1, 9 or 40 bytes into a later chunk",
+    "late_release":       "a bad header behind a late release in one lane, then copies from that lane's next chunk",
     "lane_basic":         "flushed, carried-header and fixed chunks, matches that depend on the start state",
     "lane_local_overlap": "far copies and local copies that read them (back_reach above 0)",
     "lane_odd":           "odd chunk lengths with a match on the last byte",
@@ -1618,6 +1825,9 @@ CONTENTS = {
     "lane_stored":        "stored blocks in the data and around chunk starts, stored block errors",
     "lane_carried_stored": "carried stored headers with nothing left, block headers at first_bit",
     "lane_short_copies":  "far copies, each followed by copies of 1 to 15 bytes back from the bytes after it",
+    "lane_release":       "a bad header that ends its chunk before the first word, between good chunks",
+    "lane_carried_runout": "a carried dynamic header of 540 bits whose segments end in its header beats",
+    "lane_carried_fixed": "chunks inside fixed and dynamic blocks with a nonzero stored_remain",
 }
 
 

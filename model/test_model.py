@@ -25,7 +25,10 @@ TOP_NAMES  = [builder.__name__[len("case_"):] for builder in gen_vectors.TOP_CAS
 LANE_NAMES = [builder.__name__[len("case_"):] for builder in gen_vectors.LANE_CASES]
 
 # chunks that the generator breaks on purpose, by case
-BROKEN = {"bad_header_len": 2, "errors": 8, "final_block": 16, "fixed_rebuild": 8}
+BROKEN = {"bad_header_len": 2, "errors": 8, "final_block": 16, "fixed_rebuild": 8, "late_release": 1}
+
+# cases whose files are cut at set points into chunks shorter than the host index makes
+SET_SPLITS = {"spanning_copies"}
 
 
 # ----------------------------------------------------------------------------
@@ -442,7 +445,7 @@ def test_host_index_rules(cases, runs, name):
         chunks = source.chunks
         for number, chunk in enumerate(chunks):
             assert 1 <= chunk.out_len <= MAX_OUT_LEN
-            if number < len(chunks) - 1:
+            if number < len(chunks) - 1 and name not in SET_SPLITS:
                 assert chunk.out_len >= MIN_OUT_LEN
             assert chunk.hdr_bits <= 2316
             assert 0 <= chunk.back_reach <= 5

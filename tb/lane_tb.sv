@@ -562,6 +562,15 @@ module lane_tb;
   int          words_checked  = 0;
   longint      last_release   = 0;
 
+  // A chunk with a release delay of 0 or more gets chunk_release that many cycles after it turns
+  // final, and its read-back stops short of the release. Otherwise the release follows the read-back.
+  int          release_delay [CHUNK_DEPTH] = '{default: -1};
+  longint      release_due    = 0;
+
+  function automatic bit release_near();
+    return release_delay[back_chunk] >= 0 && cycle + BANK_LATENCY + 2 >= release_due;
+  endfunction
+
   // The bench marks its own reads for the data check
   bit          read_check     = 1'b0;
   int          read_check_chunk = 0;
@@ -594,10 +603,11 @@ module lane_tb;
       case (back_phase)
         BACK_IDLE: begin
           if (back_count < final_count) begin
-            back_chunk = final_queue[back_count];
+            back_chunk  = final_queue[back_count];
             back_count++;
-            back_wait  = FILL_SETTLE;
-            back_phase = (chunk_errors[back_chunk] != 3'b000) ? BACK_RELEASE : BACK_SETTLE;
+            back_wait   = FILL_SETTLE;
+            release_due = final_seen[back_chunk] + longint'(release_delay[back_chunk]);
+            back_phase  = (chunk_errors[back_chunk] != 3'b000) ? BACK_RELEASE : BACK_SETTLE;
           end else if ($urandom_range(99) < remote_percent) begin
             // Unchecked reads at random addresses contend with the lane's own users
             bank_read <= 1'b1;
@@ -608,7 +618,10 @@ module lane_tb;
         // Read back only once the last fill has had time to be written
         BACK_SETTLE: begin
           back_wait = (cycle - last_fill < FILL_SETTLE) ? FILL_SETTLE : back_wait - 1;
-          if (back_wait <= 0) begin
+          if (release_near()) begin
+            back_wait  = BANK_LATENCY + 2;
+            back_phase = BACK_DRAIN;
+          end else if (back_wait <= 0) begin
             back_word  = 0;
             back_words = (chunk_lengths[back_chunk] + 7) / 8;
             back_phase = BACK_READ;
@@ -616,7 +629,10 @@ module lane_tb;
         end
 
         BACK_READ: begin
-          if (!stall_now()) begin
+          if (release_near()) begin
+            back_wait  = BANK_LATENCY + 2;
+            back_phase = BACK_DRAIN;
+          end else if (!stall_now()) begin
             bank_read        <= 1'b1;
             bank_addr        <= 10'(back_word);
             read_check       <= 1'b1;
@@ -637,10 +653,12 @@ module lane_tb;
         end
 
         BACK_RELEASE: begin
-          chunk_release <= 1'b1;
-          releases++;
-          last_release = cycle;
-          back_phase   = BACK_IDLE;
+          if (release_delay[back_chunk] < 0 || cycle >= release_due) begin
+            chunk_release <= 1'b1;
+            releases++;
+            last_release = cycle;
+            back_phase   = BACK_IDLE;
+          end
         end
       endcase
     end
@@ -921,13 +939,17 @@ module lane_tb;
   bit          head_valid     = 1'b0;
   logic [5:0]  head_tag       = '0;
   logic [12:0] head_dest      = '0;
+  int          releases_seen  = 0;
+  int          early_chunk    = -1;
 
   always @(posedge core_clk) begin
     if (!running) begin
-      monitor_feed = FEED_CREDITS;
-      monitor_fill = FILL_CREDITS;
-      take_pending = 1'b0;
-      take_seen    = 1'b0;
+      monitor_feed  = FEED_CREDITS;
+      monitor_fill  = FILL_CREDITS;
+      take_pending  = 1'b0;
+      take_seen     = 1'b0;
+      releases_seen = 0;
+      early_chunk   = -1;
     end else begin
 
       // Credits
@@ -973,6 +995,15 @@ module lane_tb;
       status_valid   = chunk_active;
       status_seq     = chunk_seq;
       status_written = chunk_written;
+
+      // Chunk k writes only after the releases of chunks 0 to k-1 have reached the pin, reported once a chunk
+      if (chunk_active && chunk_written != 11'd0 && chunk_of_seq(chunk_seq) > releases_seen &&
+          chunk_of_seq(chunk_seq) != early_chunk) begin
+        early_chunk = chunk_of_seq(chunk_seq);
+        fail($sformatf("chunk %0d (seq %0d) has %0d words written with %0d of the %0d releases of earlier chunks given",
+                       early_chunk, chunk_seq, chunk_written, releases_seen, early_chunk));
+      end
+      releases_seen += int'(chunk_release);
 
       // Queue heads in destination order within a chunk
       if (refq_valid && head_valid && refq_tag != head_tag && chunk_seq == status_seq) begin
@@ -1098,6 +1129,8 @@ module lane_tb;
     running       = 1'b1;
   endtask
 
+  bit main_case = 1'b1;
+
   task automatic wait_done(input string name);
     while (!case_done()) begin
       @(posedge core_clk);
@@ -1107,7 +1140,8 @@ module lane_tb;
       else fail($sformatf("lane not idle after the case: summary_ready %b refq_valid %b", summary_ready, refq_valid));
     assert (late_takes == 0 || scan_checks > 0)
       else fail("late takes on, but no chunk was scanned from final bytes");
-    for (int chunk = 0; chunk < decoded_count && chunk < final_rises; chunk++) begin
+    // Only the run's own case has TIMING lines, since a lock file holds one case
+    for (int chunk = 0; main_case && chunk < decoded_count && chunk < final_rises; chunk++) begin
       $display("TIMING %s.lane %0d %h%h", test_name, chunk, 32'(decoded_at[chunk]), 32'(finaled_at[chunk]));
     end
     if (timing_locked) begin
@@ -1119,6 +1153,55 @@ module lane_tb;
     end
     $display("DONE %s: %0d beats, %0d summaries, %0d queue entries filled, %0d bank words checked, %0d scan times checked, cycle %0d",
              name, beat_count, summary_index, entries_seen, words_checked, scan_checks, cycle);
+  endtask
+
+  // Further cases in a run, without the latency lock
+  task automatic load_more(input string name);
+    @(negedge core_clk);
+    running = 1'b0;
+    load_case(name);
+    timing_locked = 1'b0;
+    main_case     = 1'b0;
+  endtask
+
+  task automatic run_more(input string name);
+    load_more(name);
+    reset_lane(RESET_CYCLES);
+    wait_done(name);
+  endtask
+
+  // Release delays of lane_release's chunks A, B and C, one set a reset. B turns final about 990
+  // cycles after A and C starts about 1,050 cycles after A, so a longer delay of A leaves the
+  // releases of A and B both owed when C starts. D is released after its read-back.
+  localparam int RELEASE_SETS = 15;
+  localparam int RELEASE_DELAYS [RELEASE_SETS][3] = '{
+    '{   0,    0,  0},
+    '{ 300,  200, 10},
+    '{ 900,  300, 20},
+    '{1040,  600, 50},
+    '{1045,    0, 50},
+    '{1050,  100,  5},
+    '{1055,  300, 20},
+    '{1100,   50, 15},
+    '{1100,  200, 50},
+    '{1200,    0,  5},
+    '{1200,    0, 50},
+    '{1200,  400,  5},
+    '{1200, 1500,  5},
+    '{1500,  100, 20},
+    '{1500,  600, 50}
+  };
+
+  task automatic run_release_delays();
+    load_more("lane_release");
+    for (int set = 0; set < RELEASE_SETS; set++) begin
+      foreach (RELEASE_DELAYS[set][chunk]) begin
+        release_delay[chunk] = RELEASE_DELAYS[set][chunk];
+      end
+      $display("RELEASE delays A %0d B %0d C %0d", RELEASE_DELAYS[set][0], RELEASE_DELAYS[set][1], RELEASE_DELAYS[set][2]);
+      reset_lane(RESET_CYCLES);
+      wait_done("lane_release");
+    end
   endtask
 
 `ifdef LOCKSTEP
@@ -1157,6 +1240,19 @@ module lane_tb;
       "contention", "short_copies": begin
         reset_lane(RESET_CYCLES);
         wait_done(name);
+
+        // Late releases around a chunk that ends before its first word
+        if (test_name == "errors" && case_name == "") begin
+          run_release_delays();
+        end
+
+        // Carried headers that run out of segments, and stored_remain under a carried fixed or dynamic header
+        if (test_name == "headers" && case_name == "") begin
+          run_more("lane_carried_runout");
+        end
+        if (test_name == "carried_stored" && case_name == "") begin
+          run_more("lane_carried_fixed");
+        end
       end
 
       "reset": begin

@@ -11,12 +11,17 @@ module scanner_tb;
   // Settings
   // ==========================================================================
 
-  // Reset lengths in cycles of the reset input's own clock
+  // Reset lengths in cycles of the reset input's own clock, and the minimum low time in ns
   localparam int  RESET_MIN_CYCLES   = 3;
+  localparam real RESET_MIN_NS       = 4.0;
   localparam int  RESET_LONG_CYCLES  = 24;
 
   // Fabric cycles from a reset port falling until both fabric outputs must be low
-  localparam int  RESET_ENTRY_CYCLES = 12;
+  localparam int  RESET_ENTRY_CYCLES = 4;
+
+  // Cycles of its own clock that a domain's reset is held past its synchronizer, so neither
+  // domain leaves reset sooner after its reset input rises
+  localparam int  RESET_HOLD_CYCLES  = 15;
 
   localparam real CORE_PERIOD_NS     = 1.176;
   localparam real FABRIC_PERIOD_NS   = 1.000;
@@ -219,6 +224,7 @@ module scanner_tb;
   logic [63:0]  set_records     [RECORD_DEPTH];
   bit           set_taken       [RECORD_DEPTH];
   longint       record_core_cycle [RECORD_DEPTH];
+  realtime      record_time       [RECORD_DEPTH];
 
   int           beat_count    = 0;
   int           ordered_count = 0;
@@ -596,6 +602,7 @@ module scanner_tb;
                        record, record_text(record)));
       end
       record_core_cycle[ordered_seen] = core_cycle;
+      record_time[ordered_seen]       = $realtime;
       check_latency(ordered_seen, core_cycle - first_beat_core);
       ordered_seen++;
     end
@@ -854,16 +861,72 @@ module scanner_tb;
     test_mode = 1'b0;
   endtask
 
+  // Core clock edges, for the rate window
+  realtime core_edge_first = 0.0;
+  realtime core_edge_last  = 0.0;
+  longint  core_edges      = 0;
+
+  always @(posedge core_clk) begin
+    if (core_edges == 0) begin
+      core_edge_first = $realtime;
+    end
+    core_edge_last = $realtime;
+    core_edges++;
+  end
+
+  // Core cycles between the writes of two records, from their arrival times. A record is written at
+  // a core edge and taken a fixed delay plus less than one fabric period later, so the arrival
+  // phases of all records within the core period leave an empty arc of at least one minus the period
+  // ratio. A cut in that arc maps each arrival back to its own core edge. The count is resolved when
+  // every arc wide enough to hold the cut gives the same count.
+  task automatic write_cycles(input int first, input int last, output longint cycles, output bit resolved);
+    real    period;
+    real    least_gap;
+    real    phases [$];
+    real    gap;
+    real    cut;
+    longint count;
+    int     cuts;
+    period    = (core_edges > 1) ? (core_edge_last - core_edge_first) / real'(core_edges - 1) : core_period;
+    least_gap = 1.0 - fabric_period / core_period - 0.01;
+    for (int index = 0; index < ordered_seen; index++) begin
+      phases.push_back(record_time[index] / period - $floor(record_time[index] / period));
+    end
+    phases.sort();
+
+    cycles   = 0;
+    cuts     = 0;
+    resolved = 1'b1;
+    for (int index = 0; index < phases.size(); index++) begin
+      gap = (index + 1 < phases.size()) ? phases[index + 1] - phases[index] : phases[0] + 1.0 - phases[index];
+      if (gap >= least_gap) begin
+        cut   = phases[index] + gap / 2.0;
+        count = longint'($floor(record_time[last] / period - cut)) - longint'($floor(record_time[first] / period - cut));
+        if (cuts > 0 && count != cycles) begin
+          resolved = 1'b0;
+        end
+        cycles = (count > cycles) ? count : cycles;
+        cuts++;
+      end
+    end
+    if (cuts == 0) begin
+      resolved = 1'b0;
+      cycles   = record_core_cycle[last] - record_core_cycle[first];
+    end
+  endtask
+
   // Scan rate over the whole rounds of eight records after the first round, in which every lane is
   // busy. It takes the bytes of records LANES to the last record of the last whole round over the core
-  // cycles from record LANES-1 to that record. Both ends are record arrivals on the fabric clock, so
-  // the count carries one core cycle of quantization (0.0013 bytes a cycle over three rounds), and the
-  // figure is printed to the 0.01 that this resolves.
+  // cycles between the writes of record LANES-1 and that record. A case of fewer rounds is timed from
+  // its first beat to its last record arrival, within a core cycle. The figure is rounded down, so a
+  // window one core cycle longer than its bytes at 16 a cycle reads below 16.000.
   task automatic report_rate(input string label, input bit figure);
     int     first;
     int     last;
     longint bytes;
     longint cycles;
+    longint arrivals;
+    bit     resolved;
     real    rate;
     if (ordered_count >= 2 * LANES) begin
       first = LANES - 1;
@@ -876,12 +939,20 @@ module scanner_tb;
     for (int index = first + 1; index <= last; index++) begin
       bytes += longint'(out_length[ordered_records[index][63:52]]);
     end
-    cycles = record_core_cycle[last] - ((first < 0) ? first_beat_core : record_core_cycle[first]);
-    rate   = (cycles > 0) ? real'(bytes) / real'(cycles) : 0.0;
-    $display("RATE %s: %0d bytes in %0d core cycles (records %0d to %0d), %0.3f bytes per cycle",
-             label, bytes, cycles, first + 1, last, rate);
+    arrivals = record_core_cycle[last] - ((first < 0) ? first_beat_core : record_core_cycle[first]);
+    cycles   = arrivals;
+    resolved = 1'b1;
+    if (first >= 0) begin
+      write_cycles(first, last, cycles, resolved);
+    end
+    rate = (cycles > 0) ? real'(bytes) / real'(cycles) : 0.0;
+    $display("RATE %s: %0d bytes in %0d core cycles (records %0d to %0d, arrivals %0d core cycles apart), %0.4f bytes per cycle",
+             label, bytes, cycles, first + 1, last, arrivals, rate);
+    if (!resolved) begin
+      fail($sformatf("%s: record arrival phases leave no single cut, window counted as %0d core cycles", label, cycles));
+    end
     if (figure) begin
-      $display("FIGURE bytes_per_cycle %0.2f", rate);
+      $display("FIGURE bytes_per_cycle %0.3f", $floor(rate * 1000.0) / 1000.0);
       $display("FIGURE cycles %0d", cycles);
     end
   endtask
@@ -941,6 +1012,148 @@ module scanner_tb;
                stream_window + 1, result_window + 1);
     end
     wait_done("probe after sweep");
+  endtask
+
+  // ==========================================================================
+  // Port closing at a minimum-length reset
+  // ==========================================================================
+
+  // From the first fabric edge after the reset input falls, no beat may be taken and result_valid
+  // must stay low until the first beat taken once both domains can be out of reset. The host offers
+  // the header of a pattern packet from the first cycle after the input rises and holds it.
+  localparam int ENTRY_CHUNKS      = 2;
+  localparam int ENTRY_WAIT_CYCLES = 4000;
+
+  bit      entry_watch   = 1'b0;
+  int      entry_edge    = 0;
+  int      entry_open    = 0;
+  realtime entry_open_ns = 0.0;
+  string   entry_label   = "";
+  string   entry_early   = "";
+  string   entry_results = "";
+
+  always @(posedge fabric_clk) begin
+    if (entry_watch) begin
+      entry_edge++;
+      if (result_valid) begin
+        if (entry_results == "") begin
+          fail($sformatf("%s: result_valid high at fabric edge %0d after the fall, before the stream port opened",
+                         entry_label, entry_edge));
+        end
+        entry_results = {entry_results, $sformatf(" %0d", entry_edge)};
+      end
+      if (stream_valid && stream_ready) begin
+        if ($realtime < entry_open_ns) begin
+          if (entry_early == "") begin
+            fail($sformatf("%s: beat taken at fabric edge %0d after the fall, before both domains can be out of reset",
+                           entry_label, entry_edge));
+          end
+          entry_early = {entry_early, $sformatf(" %0d", entry_edge)};
+        end else begin
+          entry_open  = entry_edge;
+          entry_watch = 1'b0;
+        end
+      end
+    end
+  end
+
+  // One reset alone, falling the given fraction of the reference clock's period before one of its
+  // rising edges, held for length_ns or, at 0, for 3 cycles of its own clock
+  task automatic reset_entry(input int which, input int reference, input real lead, input real length_ns = 0.0);
+    real    length;
+    real    reference_period;
+    real    own_period;
+    longint limit;
+
+    own_period       = (which == CORE) ? core_period : fabric_period;
+    reference_period = (reference == CORE) ? core_period : fabric_period;
+    length           = (length_ns > 0.0) ? length_ns : real'(RESET_MIN_CYCLES) * own_period;
+    entry_label      = $sformatf("%s reset of %0.3f ns falling %0.3f ns before a %s edge", (which == CORE) ? "core" : "fabric",
+                                 length, lead * reference_period, (reference == CORE) ? "core" : "fabric");
+
+    // Pattern and chunks, nothing offered until the reset input rises
+    build_probe(0, ENTRY_CHUNKS);
+    arm_checker();
+    beat_index    = 0;
+    gate_index    = 0;
+    gate_records  = 1;
+    anchor_index  = -1;
+    anchor_hit    = 1'b0;
+    driver_hold   = 1'b0;
+    checker_hold  = 1'b0;
+    entry_early   = "";
+    entry_results = "";
+    entry_open    = 0;
+
+    if (reference == CORE) begin
+      @(posedge core_clk);
+    end else begin
+      @(posedge fabric_clk);
+    end
+    #((1.0 - lead) * reference_period);
+
+    entry_edge    = 0;
+    entry_open_ns = $realtime + 1.0e9;
+    entry_watch   = 1'b1;
+    if (which == CORE) begin
+      core_rst_n = 1'b0;
+    end else begin
+      fabric_rst_n = 1'b0;
+    end
+    #(length);
+    if (which == CORE) begin
+      core_rst_n = 1'b1;
+    end else begin
+      fabric_rst_n = 1'b1;
+    end
+
+    // Header beat offered as the input rises
+    entry_open_ns = $realtime + real'(RESET_HOLD_CYCLES) * own_period;
+    restart_cycle = fabric_cycle;
+    gate_index    = -1;
+    stream_data   = stream_beats[0][127:0];
+    stream_valid  = 1'b1;
+
+    limit = fabric_cycle + ENTRY_WAIT_CYCLES;
+    while ((entry_watch || !traffic_done()) && fabric_cycle < limit) begin
+      @(posedge fabric_clk);
+    end
+    $display("ENTRY %s: header taken at fabric edge %0d after the fall, port closed until %0.3f ns after the fall, early beats at edges [%s ], result_valid at edges [%s ]",
+             entry_label, entry_open, length + real'(RESET_HOLD_CYCLES) * own_period, entry_early, entry_results);
+    if (entry_watch) begin
+      entry_watch = 1'b0;
+      fail($sformatf("%s: header beat not taken within %0d fabric cycles", entry_label, ENTRY_WAIT_CYCLES));
+    end
+    if (!traffic_done()) begin
+      fail($sformatf("%s: %0d of %0d beats taken, %0d of %0d records after %0d fabric cycles", entry_label,
+                     beat_index, beat_count, ordered_seen, ordered_count, ENTRY_WAIT_CYCLES));
+    end
+    fabric_cycles(DRAIN_CYCLES);
+
+    // A failed case leaves a broken stream, so the next starts from a long reset
+    if (!traffic_done()) begin
+      run_probe(0, ENTRY_CHUNKS, BOTH, RESET_LONG_CYCLES);
+    end
+  endtask
+
+  // Fall phases as fractions of the reference clock's period
+  task automatic sweep_reset_entry();
+    reset_entry(FABRIC, FABRIC, 0.27);
+    reset_entry(FABRIC, FABRIC, 0.05);
+    reset_entry(FABRIC, FABRIC, 0.75);
+    reset_entry(FABRIC, CORE,   0.27);
+    reset_entry(FABRIC, CORE,   0.80);
+    reset_entry(CORE,   CORE,   0.27);
+    reset_entry(CORE,   CORE,   0.05);
+    reset_entry(CORE,   CORE,   0.90);
+    reset_entry(CORE,   FABRIC, 0.27);
+    reset_entry(CORE,   FABRIC, 0.60);
+
+    // The minimum low time of design specification 5.4
+    reset_entry(FABRIC, FABRIC, 0.27, RESET_MIN_NS);
+    reset_entry(FABRIC, FABRIC, 0.05, RESET_MIN_NS);
+    reset_entry(CORE,   FABRIC, 0.27, RESET_MIN_NS);
+    reset_entry(CORE,   CORE,   0.05, RESET_MIN_NS);
   endtask
 
   // Pattern alone, then no stream for a set number of core cycles, the state in which the idle
@@ -1011,6 +1224,14 @@ module scanner_tb;
         // A final block that ends before out_len must end its chunk
         if (test_name == "errors" && case_name == "") begin
           run_case("final_block", CORE, RESET_LONG_CYCLES);
+
+          // Releases owed for two chunks of one lane
+          run_case("late_release", FABRIC, RESET_LONG_CYCLES);
+        end
+
+        // Copy sources through short chunks
+        if (test_name == "backref_runs" && case_name == "") begin
+          run_case("spanning_copies", CORE, RESET_LONG_CYCLES);
         end
       end
 
@@ -1056,6 +1277,7 @@ module scanner_tb;
         run_probe(1, 2, CORE, RESET_MIN_CYCLES);
         run_probe(1, 2, FABRIC, RESET_MIN_CYCLES);
         run_probe(1, 2, BOTH, RESET_MIN_CYCLES);
+        sweep_reset_entry();
         sweep_transfers();
         run_test_mode();
       end
