@@ -54,6 +54,15 @@ output_ns = [0.0, 0.470]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
+# scan_en is timed in shift mode with the scan data ports' share of the
+# shift period
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 driver    = "BUFx2_ASAP7_75t_R"
