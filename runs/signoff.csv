@@ -14,15 +14,15 @@ deflate_scanner,setup_slack_ns,0.030063
 deflate_scanner,synth_cells,43976
 deflate_scanner,timed_endpoints,38894
 deflate_scanner,wire_length_um,800935
-scanner_lane,cell_area_um2,12869.6
+scanner_lane,cell_area_um2,12879.1
 scanner_lane,core_area_um2,32724.8
 scanner_lane,die_area_um2,33129.8
 scanner_lane,excepted_endpoints,0
-scanner_lane,exceptions,4
-scanner_lane,hold_slack_ns,0.004697
+scanner_lane,exceptions,3
+scanner_lane,hold_slack_ns,0.000622
 scanner_lane,period_ns,1.176
-scanner_lane,power_mw,51.1309
-scanner_lane,setup_slack_ns,0.011316
-scanner_lane,synth_cells,83796
-scanner_lane,timed_endpoints,61260
-scanner_lane,wire_length_um,486281
+scanner_lane,power_mw,51.0957
+scanner_lane,setup_slack_ns,0.011671
+scanner_lane,synth_cells,83424
+scanner_lane,timed_endpoints,76210
+scanner_lane,wire_length_um,491551
