@@ -757,7 +757,9 @@ input and output.
    =====  ========  ==================================  ==============================
 
 The lane's Liberty views are written without the driving cell, which the
-timing model writer would otherwise count into every arc. Sign-off does not
+timing model writer would otherwise count into every arc, and with
+``scan_en`` free, so that they hold its setup and hold arcs for the top's
+shift mode. Sign-off does not
 check that the top's paths to a lane fit within the top's share. The top
 times them on the lane's views, and the flat timing check of section 3.2
 times them through the lane's netlist.
@@ -963,10 +965,10 @@ release refuses such a view (section 1.1).
 ===============
 
 The scan rate depends on the content and on whether chunks copy from earlier
-chunks. Self-contained chunks of the workload run at 16.00 bytes a core cycle
-(sign-off bench, R28). The table below gives the limits that remain, by
-their rows in the Deflate Scanner Design Review, with the rates measured for
-them.
+chunks. Self-contained chunks of the workload run at 16.000 bytes a core
+cycle, 196,608 bytes in 12,288 core cycles (sign-off bench, commit
+c2afb81). The table below gives the limits that remain, by their rows in
+the Deflate Scanner Design Review, with the rates measured for them.
 
 .. table:: Known limits
 
