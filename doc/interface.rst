@@ -254,8 +254,9 @@ them out of the accepting set.
 Either reset alone resets the whole scanner. Each reset input is
 synchronized in its own domain by three flip-flops and carried into the other
 domain through that domain's synchronizer. Both FIFOs, the packet decoder, the
-lanes and the loaded pattern are cleared, and ``stream_ready`` and
-``result_valid`` stay low until both domains are out of reset. Under
+lanes and the loaded pattern are cleared. ``stream_ready`` and
+``result_valid`` go low within 4 fabric cycles of either reset input falling
+and stay low until both domains are out of reset. Under
 ``test_mode`` the synchronizers are bypassed by the reset ports.
 
 The minimum length of each reset is given in the Deflate Scanner Design
