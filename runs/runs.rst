@@ -71,6 +71,8 @@ stage does not give.
    R46   lane   b7e3d8b  GDS, signoff       +11.3 (signoff, SS)     0           +4.7   0         0       release 1.0, as R41
    R46   top    b7e3d8b  GDS, signoff       +30.1 (signoff, SS)     0           +1.6   0         0       release 1.0, 3 slews
    R47   top    352eacb  GDS, signoff       +26.0 (signoff, SS)     0           +3.5   0         0       R46's detailed route
+   R48   lane   c2afb81  GDS, signoff       +11.7 (signoff, SS)     0           +0.6   0         0       repaired RTL, 12,879 um2
+   R48   top    c2afb81  repair stage       +15.8 (global route)    0           -      0         -       repaired RTL, 78%
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -241,4 +243,11 @@ one hold path at FF in shift mode. R47 runs R46's repair and final stages
 again with the transition buffers placed by their load pins (commit
 352eacb): its whole command run ends SIGNOFF PASS, and its flat core skew
 reads 107.1 ps; its figures are the command's.
+
+R48 builds both levels on the repaired RTL (commits 5a294c6 to c2afb81),
+the lane from a fresh clone and the top by ``make signoff`` in the same
+build folder. The lane ends SIGNOFF PASS once ``views/`` holds its new
+views (record R48). The top's flow had reached the detailed route of
+its repair stage when the record was committed, and no sign-off run of it
+was made.
 

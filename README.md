@@ -15,87 +15,79 @@ outline, clocks and open items for chip integration in `doc/integration.rst`.
 
 ![Top routed (run R46, release 1.0): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
 
-**Status: release 1.0 has been run (R46, commit b7e3d8b) and is not
-signed off. The lane passes its whole `signoff --release` run. The top's
-run fails on three data transitions over 150 ps, and the flat timing
-(core skew 105.4 ps against 100) and the clock trunk layers fail the
-project's own checks.**
+**Status: five port-level RTL defects found after release 1.0 are
+repaired, with a bench case each, and `scan_en` is now timed in shift
+mode. Run R48 builds both levels again from those sources (commit
+c2afb81). The lane passes its whole `signoff` run (SIGNOFF PASS). The
+top's flow of R48 had reached the detailed route of its repair stage when
+these results were committed, so the top on the repaired RTL is not
+signed off. Release 1.0 (R46) holds the RTL before the repairs and is not
+signed off either.**
 
-R46 is a `make signoff` from a fresh clone of b7e3d8b in an empty build
-folder, at twelve threads, with `SIGNOFF_FLAG=--release`: both levels from
-their sources to GDS, `signoff run --release` on the lane and then on the
-top, the project's checks on the final databases and the release of the
-hand-off files (record R46). It took 4 hours 29 minutes and used up to
-46.0 GB of the machine's 47 GB. With `--release` the command also compares the
-committed lane views in `views/` with the ones just built (equal) and
-each level's main figures with the committed rows of `runs/signoff.csv`
-(the lane run R41 and the top run R42 of the same flow).
+R48 built the lane from a fresh clone into an empty build folder (`make
+scanner_lane-views THREADS=12`, at commit 967c345, which holds every lane
+input of c2afb81) and then ran `make signoff RUN_NAME=R48 THREADS=12
+SIGNOFF_JOBS=6` at c2afb81 in the same folder, which found the lane current
+and went on with the top (record R48).
 
-- Lane: **SIGNOFF PASS**, 30 items, rebuilt and record included, every
-  figure equal to R41's.
-- Top: **SIGNOFF FAIL** on electrical and record, 28 items passed, levels
-  and goals included. Two lane inputs (`summary_state[2]` of lanes 3 and
-  4) reach 190.1 and 179.2 ps at SS, since the repair stage placed their transition buffer by the
-  lanes' origins instead of their pins (fixed in commit 352eacb; R47, R46's repair and final stages again with it,
-  passes electrical),
-  and one repeater input reaches 157.5 ps, whose 92 um M2 hop rose from
-  under 135 ps to 169.9 ps in the repair stage's new route and that no
-  stage repaired (open). The record check failed on 5,702 excepted
-  endpoints against the 5,706 of the committed row, which came from the
-  top R42 on R34's lane; the rows of R46's top are now recorded (a
-  `signoff run --record --only` of the figure checks on R46's build).
-- R47, R46's top repair and final stages again with that fix, from R46's
-  detailed route: its whole `signoff` run ends **SIGNOFF PASS**, 30 items
-  (setup +26.0 ps at SS, hold +3.5 ps at FF, worst data transition 142.3
-  ps), so R46's lane and R47's top each pass a whole run. R47 is no
-  release and had no `--release` run; its flat core skew reads 107.1 ps.
-- Flat timing of the top with the lane: setup passes at SS and FF in both
-  modes, and the core skew at SS in func mode reads 105.4 ps against 100
-  ps. The eight lane pins lie within 1.7 ps, so the lane of R41 and R46
-  spans at least 103.7 ps from its earliest port register to its latest
-  window bank SRAM by itself (R34's lane: 96.4 ps), and no top on this
-  lane can meet the target. Hold passes but for one path at FF in shift
-  mode (-5.0 ps), a scan input whose budget flat timing counts from a
-  lane register's clock.
+- Lane: **SIGNOFF PASS**, 29 items. The command run inside `make signoff`
+  failed only on rebuilt, since `views/` still held R41's Liberty views;
+  the built views were copied into `views/` and the same command run again
+  on the same build passed. Setup +11.7 ps at SS, hold +0.6 ps at FF,
+  `scan_en` to the scan flops' enables +2.29 ns at SS in shift mode.
+- Top: placed with a worst slack of +0.03 ps (flow mode, ideal clocks)
+  and +15.8 ps after global routing, whose overflow rounds took 40 minutes
+  and the trunk rule off nine clock nets; detailed routing ended with no
+  violation, and the repair stage put 160 hold buffers on 160 inputs
+  (R46: 1,519 on 636). The flow had reached the detailed route of its
+  repair stage when these results were committed; no sign-off run of this
+  top was made.
+- R46 and R47 (records R46): on the RTL before the repairs, release 1.0's
+  lane passed `signoff --release`, and its top failed on three data
+  transitions; R47, R46's top repair and final stages again with the
+  repair stage fix of commit 352eacb, ended SIGNOFF PASS. Their flat core
+  skew read 105.4 and 107.1 ps against 100 ps.
 
-Every figure in the table below comes from R46, on commit b7e3d8b.
+Each figure in the table below names its run: R48 (commit c2afb81, the
+repaired RTL) or R46 (commit b7e3d8b, the RTL before the repairs, whose
+top figures are the latest sign-off figures of a top).
 
 ## Targets and results
 
-| Target | Limit | Measured in R46 |
+| Target | Limit | Measured (run) |
 |---|---|---|
-| Lane, whole `signoff run --release` | SIGNOFF PASS | PASS, 30 items; rebuilt (committed views equal to the built ones) and record (every main figure equal to R41's row) included |
-| Top, whole `signoff run --release` | SIGNOFF PASS | FAIL on electrical (three transitions over 150 ps) and record (5,702 excepted endpoints against 5,706 in R42's row, which was built on R34's lane); 28 items pass, levels and goals included |
-| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | WNS -13.3 ps, TNS -26.5 ps at placement, ideal clocks |
-| Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | WNS -141.9 ps, TNS -185.3 ps at placement, ideal clocks, with the setup margin of the lanes' clock pins |
-| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +11.3 ps at SS, hold +4.7 ps at FF |
-| Lane clock transition and port skew | the command's 60 ps at TT, 58.8 ps from the mean | worst 26.1 ps; port registers 41.4 ps before the mean at SS, 24.2 ps at FF |
-| Lane data transition | 150 ps | worst 135.2 ps at SS |
-| Lane static IR drop, each rail | 0.5% | 0.372% (VDD), 0.373% (VSS) |
-| Lane layout | no DRC, LVS, antenna violation | `signoff` drc, lvs and routing pass; antenna not applicable |
-| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | 75,594 (14,929 flip-flops) |
-| Lane outline and utilization | square, 52%; die area goal 33,130 um2 | 182.016 um square, 33,130 um2 (`signoff` goals passes); 54.9% after routing |
-| Lane power at SS, workload | - | 51.13 mW (`signoff` power, lane bench's activity) |
-| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | setup +30.1 ps at SS, hold +1.6 ps at FF |
-| Top data transition | 150 ps | fails: `summary_state[2]` of lanes 3 and 4 at 190.1 and 179.2 ps, one repeater input at 157.5 ps (SS) |
-| Top clock transition and port skew | the command's 60 ps at TT, 50 ps | 39.1 ps; fabric port registers 13.9 ps from the mean at SS |
-| Top static IR drop, each rail | 1.5% | 0.380% (VDD), 0.391% (VSS), fed at the plan's bumps |
-| Top layout, `signoff` drc, lvs, routing and levels | no violation; the lane's own run passes on the same GDS | pass |
-| Top bench on the final netlist (`signoff` gatesim) | every run passes | 24 of 24 |
-| Top power at SS, workload | - | 421.2 mW, each lane counted with the 51.13 mW of its own run |
-| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | setup +8.7 ps at SS; hold +14.3 ps at SS and +1.6 ps at FF in func mode, +24.0 ps at SS and -5.0 ps at FF in shift mode (fails: `scan_in[64]` to the stream buffer, its budget counted from a lane register's clock) |
-| Core skew across the hierarchy (`checks-flat`) | 100 ps | func 105.4 ps at SS (fails) and 73.0 ps at FF, shift 82.4 and 59.6 ps |
-| Idle-to-load standard-cell power (`checks-power`) | 15% | 8.43% (14.09 mW idle, 167.16 mW workload, standard cells of the whole scanner at SS, 100% of pins annotated) |
-| Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.00 at the ports (`signoff` bench); 16.00 bytes per core cycle at the eight DFA engines on seeds 1 to 3 (`checks-rate`, RTL) |
-| Top outline and channels | 2:1, channels at most 12 um | 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) |
-| SLVT share | 32% of cells | lane 0.48%, top 0.48% (`checks-slvt`) |
-| Scan chains | one clock domain, at most 2,500 flops | lane: 8 of 1,866 to 1,867 flops; top: 72 chains of 577 to 1,867 flops, 128,121 in all; shifted through the final netlists (`checks-scan`) |
-| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known; top final netlist 2 of 2 (`checks-xprop`) |
-| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane 38 of 141 trunk nets leave those layers, up to 10.0 um on M4; top 12 of 265, up to 15.4 um on M4 (`checks-trunk`, fails) |
-| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | pass; 28 of 30, 19 of 20 |
-| System bench, mutants | as above | pass; 27 of 30, 19 of 20 |
-| Coverage of lines and branches | 90% | lane 98.6% and 96.9%, top 96.9% and 94.9% |
-| Lane clock gating | same outputs as with the group gates forced on, and each group gate closed when idle | 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`) |
+| Lane, whole `signoff run` | SIGNOFF PASS | R48: PASS, 29 items, rebuilt included (the committed views are R48's); record not applicable with `--record`, which wrote R48's rows |
+| Top, whole `signoff run` | SIGNOFF PASS | R48: not run (the flow reached the detailed route of its repair stage). R46 (`--release`): FAIL on electrical (three transitions over 150 ps) and record; R47 (R46's repair and final stages again with commit 352eacb): PASS, 30 items |
+| Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | R48: WNS -36.9 ps, TNS -234.1 ps at placement, ideal clocks |
+| Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | R48: worst slack +0.03 ps, TNS 0 at placement; R46: WNS -141.9 ps, TNS -185.3 ps at placement, ideal clocks, with the setup margin of the lanes' clock pins |
+| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R48: setup +11.7 ps at SS, hold +0.6 ps at FF; shift mode setup +2.29 ns at SS on `scan_en` to an SE pin |
+| Lane clock transition and port skew | the command's 60 ps at TT, 58.8 ps from the mean | R48: worst 36.8 ps; port registers within 29.0 ps of the mean at SS, 18.4 ps at FF |
+| Lane data transition | 150 ps | R48: worst 130 ps at SS |
+| Lane static IR drop, each rail | 0.5% | R48: 0.373% (VDD), 0.374% (VSS) |
+| Lane layout | no DRC, LVS, antenna violation | R48: `signoff` drc, lvs and routing pass; antenna not applicable |
+| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | R48: 75,318 (14,930 flip-flops) |
+| Lane outline and utilization | square, 52%; die area goal 33,130 um2 | R48: 182.016 um square, 33,130 um2 (`signoff` goals passes); 55.0% after routing |
+| Lane power at SS, workload | - | R48: 51.10 mW (`signoff` power, lane bench's activity) |
+| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R46: setup +30.1 ps at SS, hold +1.6 ps at FF |
+| Top data transition | 150 ps | R46 fails: `summary_state[2]` of lanes 3 and 4 at 190.1 and 179.2 ps, one repeater input at 157.5 ps (SS) |
+| Top clock transition and port skew | the command's 60 ps at TT, 50 ps | R46: 39.1 ps; fabric port registers 13.9 ps from the mean at SS |
+| Top static IR drop, each rail | 1.5% | R46: 0.380% (VDD), 0.391% (VSS), fed at the plan's bumps |
+| Top layout, `signoff` drc, lvs, routing and levels | no violation; the lane's own run passes on the same GDS | R46: pass |
+| Top bench on the final netlist (`signoff` gatesim) | every run passes | R46: 24 of 24 |
+| Top power at SS, workload | - | R46: 421.2 mW, each lane counted with the 51.13 mW of its own run |
+| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | R46: setup +8.7 ps at SS; hold +14.3 ps at SS and +1.6 ps at FF in func mode, +24.0 ps at SS and -5.0 ps at FF in shift mode (fails: `scan_in[64]` to the stream buffer, its budget counted from a lane register's clock) |
+| Core skew across the hierarchy (`checks-flat`) | 100 ps | R46: func 105.4 ps at SS (fails) and 73.0 ps at FF, shift 82.4 and 59.6 ps |
+| Idle-to-load standard-cell power (`checks-power`) | 15% | R46: 8.43% (14.09 mW idle, 167.16 mW workload, standard cells of the whole scanner at SS, 100% of pins annotated) |
+| Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.000 at the ports, 196,608 bytes in 12,288 core cycles (`signoff` bench, commit c2afb81); 16.00 bytes per core cycle at the eight DFA engines on seeds 1 to 3 (`checks-rate`, RTL) |
+| Top outline and channels | 2:1, channels at most 12 um | R46: 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) |
+| SLVT share | 32% of cells | lane 0.66% (R48), top 0.48% (R46) (`checks-slvt`) |
+| Scan chains | one clock domain, at most 2,500 flops | lane (R48): 8 of 1,866 to 1,867 flops, 14,930 in all; top (R46): 72 chains of 577 to 1,867 flops, 128,121 in all; shifted through the final netlists (`checks-scan`) |
+| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R48); top final netlist 2 of 2 (R46) (`checks-xprop`) |
+| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane (R48) 39 of 141 trunk nets leave those layers, up to 4.4 um on M3; top (R46) 12 of 265, up to 15.4 um on M4 (`checks-trunk`, fails) |
+| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | R48: pass; 28 of 30, 19 of 20 |
+| System bench, mutants | as above | commit c2afb81: pass; 27 of 30, 19 of 20 |
+| Coverage of lines and branches | 90% | lane 98.9% and 97.3% (R48), top 97.0% and 94.7% (commit c2afb81) |
+| Lane clock gating | same outputs as with the group gates forced on, and each group gate closed when idle | R48: 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`) |
 
 ## What is closed and what is open
 
@@ -107,9 +99,12 @@ constraints for both modes with the long-life setup; scan insertion and
 stitching by location at both levels; both levels from their sources to
 GDS, views and hand-off files in one `make signoff` run from a fresh clone
 (R46, release 1.0) with `signoff run --release` at both levels; the lane
-signed off with SIGNOFF PASS in whole runs (R34, R41) and with `--release`
-from a fresh clone, its views rebuilt equal to the committed ones (R46);
-the top's whole `signoff` runs, which passed on R34's lane (R39, R42); the
+signed off with SIGNOFF PASS in whole runs (R34, R41, and R48 on the
+repaired RTL) and with `--release` from a fresh clone, its views rebuilt
+equal to the committed ones (R46); the repairs of five port-level defects
+with a bench case each (commits 5a294c6 to 967c345); `scan_en` timed in
+shift mode at both levels, met at the lane (R48); the top's whole
+`signoff` runs, which passed on R34's lane (R39, R42) and on R46's (R47); the
 idle-to-load power ratio with its split between the top and each lane;
 the project's own checks with their bad inputs; the release and picture
 scripts; CI.
@@ -169,18 +164,42 @@ shapes instead of their instances' origins (`flow/eco.tcl`, commit
 two lane inputs under the limit, and its new route left no other
 transition over it.
 
+RTL changes after R46 (record R48), each with a bench case that fails
+before its mend: the lane counts the chunk releases still owed, so that a
+late release frees only the next chunk after a chunk that ended before its
+first write, and a start waits while three are owed; a carried header that
+runs out of bits ends with `bad_header` only when the read passes
+`hdr_bits`, else `bad_code`; `stored_remain` counts only under a carried
+stored header (commit 5a294c6). At the top, the fill engine reads a copy's
+source one piece a chunk over every chunk that it touches, each bounded by
+its `out_len`; `core_rst_n` is also synchronized on `fabric_clk`, and
+`stream_ready` and `result_valid` close after the third fabric sample of
+either reset input, so that no beat is taken after a reset of the minimum
+length (now 4.0 ns for both inputs) until both domains run (commit
+7e82485). Shift mode now leaves `scan_en` free, so that its 4.0 ns budget
+is timed against the 10 ns shift clock at both levels, and the lane's
+Liberty views carry its arcs (commits e319705 and d13b672). The system
+bench prints `bytes_per_cycle` to three decimals, rounded down, over the
+core cycles between the writes of the window's first and last records
+(commit 967c345).
+
 Open:
 
-- Release 1.0 is not signed off (R46). The top's `signoff --release`
-  fails on three data transitions (`deflate_scanner:electrical` in
-  `signoff/pending`). Two come from the repair stage's buffer placement,
-  fixed in commit 352eacb (R47 passes electrical and its whole run). The third is a repeater chain's 92 um
-  hop on M2, driven by a BUFx2, which the repair stage saw under its
-  135 ps target and which reached 169.9 ps after its new route of every
-  net (157.5 ps with the final stage's SLVT driver). The repair stage has
-  no second round after its route, and the final stage changes no
-  footprint. A release needs a new `make signoff` from a fresh clone,
-  about four and a half hours at twelve threads (R46).
+- The top on the repaired RTL is not signed off. R48's top flow had
+  reached the detailed route of its repair stage when these results were
+  committed. Its global route spent 40 minutes in overflow rounds and took
+  the trunk rule off nine clock nets (R46: four), and the machine's other
+  work slowed the lane's stages, so the run did not end in time. A
+  `make signoff` run (or its top part on R48's lane) is still needed,
+  and then a release from a fresh clone. The lane's committed views in
+  `views/` are R48's, so a `--release` run's rebuilt check compares with
+  them.
+- Transitions after the repair stage's route: in R46 one repeater input
+  (a 92 um M2 hop driven by a BUFx2) rose from under the stage's 135 ps
+  target to 169.9 ps in its new route of every net (157.5 ps with the
+  final stage's SLVT driver); R47 and the lane of R48 show no transition
+  over 150 ps, but the repair stage has no second round after its route,
+  and the final stage changes no footprint.
 - Core skew across the hierarchy (`checks-flat`, `flat_timing` in
   `signoff/pending`): 105.4 ps at SS in func mode against 100 ps on R46,
   from lane 4's feed input register (963.5 ps) to lane 0's window bank
@@ -196,10 +215,10 @@ Open:
   560.9 ps, while the capture register is clocked at 668.7 ps. The top's
   own sign-off run passes that path.
 - Clock trunk layers (`checks-trunk`, `clock_trunk_layers` in
-  `signoff/pending`): 38 of 141 lane trunk nets leave M5 and M6 outside
-  pin access, up to 10.0 um on M4, and 12 of 265 top trunk nets leave M6
-  and M7, up to 15.4 um on M4 on the root net of the top's register tree
-  (R46). Three attempts: the router's clock layer range with the trunk rule (since R24), the
+  `signoff/pending`): 39 of 141 lane trunk nets leave M5 and M6 outside
+  pin access, up to 4.4 um on M3 (R48), and 12 of 265 top trunk nets
+  leave M6 and M7, up to 15.4 um on M4 on the root net of the top's
+  register tree (R46). Three attempts: the router's clock layer range with the trunk rule (since R24), the
   top's lane taps rebuilt as buffered runs on M6 and M7 (R35 to R39), and
   5% instead of 25% of the trunk layers' tracks kept from global routing
   (R40 to R42), which took the longest misses from 35.5 and 47.6 um to
@@ -208,6 +227,17 @@ Open:
   detailed router takes no layer range for one net.
 - Memory: R46 used up to 46.0 GB of 47 GB, when the power check's
   Verilator build (about 16 GB) ran beside the top's sign-off run.
+- `scan_en` reaches the four fabric chains' flops as a core-clock input,
+  so its setup there falls under the crossing bound and its hold there is
+  not checked.
+- Reset entry: simulation cannot show a metastable first sample, so the
+  bench checks the port closing at set phases only; the bound of 4 fabric
+  cycles for a first sample that resolves high, and the 4.0 ns minimum
+  low time that follows from it, are derived in design specification 5.4,
+  not measured. The bench also passes resets of 3 cycles of each clock,
+  shorter than that minimum.
+- A start of a lane chunk waits while three releases are owed. Whether
+  a bench case holds a start at that bound was not checked.
 - The lane's Liberty views hold one arc per check, written with the
   long-life late derates, so the top's hold on paths out of and into a lane
   reads 16 to 39 ps better with the views than flat (R36). The top's repair
@@ -237,8 +267,12 @@ Open:
   gated clocks. The idle monitor in `make checks-gating` fails on each of
   them (`make checks-selftest-idle`).
 - The system bench's figure stays timed at the ports, since the sign-off
-  design check refuses a bench that reaches inside the design; the rate at
-  the DFA engines is the project's check `make checks-rate`.
+  design check refuses a bench that reaches inside the design. The bench
+  maps each record's arrival back to the core cycle of its write from the
+  arrivals' phases; where the phases leave no single cut (a stalled
+  stream), it counts one cycle more than the arrivals, so the figure can
+  only read low. The rate at the DFA engines is the project's check
+  `make checks-rate`.
 - Streams with cross-chunk copies run at 0.43 to 0.93 bytes a cycle
   (design specification, section 8.3), and returning segment credits to the
   host is not implemented (review row DR-18).
