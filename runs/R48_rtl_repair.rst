@@ -174,7 +174,9 @@ The flow had reached the detailed route of its repair stage when this
 record was committed. The end of the repair stage, the final stage, the
 top's command run, its checks (flat timing, power ratio, scan, four-state,
 SLVT, trunk, figures, rate) and the release had not run, so nothing here
-signs off the top on the repaired RTL.
+signs off the top on the repaired RTL. The run was then stopped; its
+build folder keeps the top's databases up to ``5_3_fillcell.odb``, so a
+new ``make signoff`` there starts again at the repair stage.
 
 Not run
 -------

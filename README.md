@@ -189,7 +189,8 @@ Open:
   reached the detailed route of its repair stage when these results were
   committed. Its global route spent 40 minutes in overflow rounds and took
   the trunk rule off nine clock nets (R46: four), and the machine's other
-  work slowed the lane's stages, so the run did not end in time. A
+  work slowed the lane's stages, so the run did not end in time and was
+  stopped at that point. A
   `make signoff` run (or its top part on R48's lane) is still needed,
   and then a release from a fresh clone. The lane's committed views in
   `views/` are R48's, so a `--release` run's rebuilt check compares with
