@@ -128,10 +128,15 @@ set_output_delay {*}$fabric_outside -max $fabric_scan $fabric_scan_out
 set_output_delay {*}$fabric_outside -min 0            $fabric_scan_out
 
 # scan_en and test_mode reach both domains, with the core scan budget on
-# the core clock. At the fabric flops the crossing bound below holds
-# scan_en's setup, and its hold there is not checked.
-set_input_delay  {*}$core_outside -max $core_scan [get_ports {scan_en test_mode}]
-set_input_delay  {*}$core_outside -min 0          [get_ports {scan_en test_mode}]
+# the core clock. scan_en also takes the fabric scan budget on the fabric
+# clock, so that its setup and hold at the fabric-clock scan flops (chains
+# 68 to 71) are timed against that clock. Its core-clock arrival at those
+# flops, and its fabric-clock arrival at core flops, are crossings, bounded
+# below.
+set_input_delay  {*}$core_outside   -max $core_scan   [get_ports {scan_en test_mode}]
+set_input_delay  {*}$core_outside   -min 0            [get_ports {scan_en test_mode}]
+set_input_delay  {*}$fabric_outside -max $fabric_scan -add_delay [get_ports scan_en]
+set_input_delay  {*}$fabric_outside -min 0            -add_delay [get_ports scan_en]
 
 # Outside shift mode the scan data ports carry no setup requirement:
 # - No register of the RTL reads a scan_in bit (bits 0 to 63 go to the
