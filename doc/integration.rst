@@ -726,12 +726,15 @@ The table below gives the delays outside the top, from
    ``stream_ready``, ``result_valid``, ``result_data``   ``fabric_clk``  450 ps             450 ps
    ``scan_in[67:0]``, ``scan_out[67:0]``                 ``core_clk``    470 ps, hold only  4.0 ns
    ``scan_in[71:68]``, ``scan_out[71:68]``               ``fabric_clk``  400 ps, hold only  4.0 ns
-   ``scan_en``                                           ``core_clk``    held at 0          4.0 ns
+   ``scan_en``                                           ``core_clk``,   held at 0          4.0 ns
+                                                         ``fabric_clk``
    ``test_mode``                                         ``core_clk``    held at 0          held at 1
    ``core_rst_n``, ``fabric_rst_n`` (maximum delay)      none            1,000 ps           10 ns
    ====================================================  ==============  =================  ==========
 
-The scan ports get 40% of the period outside. Outside shift their setup is
+The scan ports get 40% of the period outside. ``scan_en`` takes its budget
+on both clocks, so that shift mode times its setup and hold at the scan
+flops of each domain against that domain's shift clock. Outside shift their setup is
 not checked, because ``scan_en`` is 0 and ``scan_out`` is defined only in
 shift, so their delays there anchor only the hold checks (Design
 Specification, section 5.6). The fabric ports keep their functional budgets

@@ -356,7 +356,9 @@ register at the other. The top takes 70% of the core period (823 ps) for its
 wire across a lane width and the spine, and the lane keeps 30% (353 ps) for
 its pin buffer and the wire to the pin register. In shift mode the lane's
 split is the same, 7.0 ns outside of 10 ns. The tester gives the top's scan
-ports 40% of the shift period outside (4.0 ns of 10 ns). In functional mode
+ports 40% of the shift period outside (4.0 ns of 10 ns), and ``scan_en`` that
+budget on both clocks, so that its setup and hold are timed at the scan
+flops of each domain against that domain's shift clock. In functional mode
 ``scan_en`` is 0, no scan flop loads its scan input and ``scan_out`` carries
 no defined value, so the top's scan data ports have no setup requirement
 there; their delays (40% of the core period) stand only for the hold
