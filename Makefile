@@ -89,7 +89,7 @@ $(BUILD)/$(1)/3_3_place_gp.odb: $(BUILD)/$(1)/inputs/global-place
 	$$(call orfs,$(1),place) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(BUILD)/$(1)/inputs/place: $(BUILD)/$(1)/3_3_place_gp.odb FORCE
-	flow/stamp.sh $$@ "$$(DONT_USE_place) $$(ORFS_ARGS)" $(BUILD)/$(1)/3_3_place_gp.odb \
+	flow/stamp.sh $$@ "$$(DONT_USE_place) $$(ORFS_ARGS)" $(BUILD)/$(1)/3_3_place_gp.odb $(BUILD)/$(1)/2_floorplan.sdc \
 	    $$(ABSTRACT_$(1)) $$(call SETTINGS,$(1)) flow/place_connect.tcl
 
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/inputs/place
