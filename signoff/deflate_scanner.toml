@@ -99,6 +99,12 @@ modes  = ["func"]
 reason = "asynchronous reset inputs, each synchronized in its own domain and carried into the other; core_rst_n is also synchronized on fabric_clk to close the ports"
 
 [[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["shift"]
+reason = "shift mode holds test_mode at 1, under which both reset inputs bypass their synchronizers to every reset register; the tester holds them high through shift and capture (integration notes, section 6)"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["resets.core_merged_n", "resets.fabric_stretched_q"]
 reason = "each domain's held reset, carried into the other domain through three stages"
