@@ -1018,6 +1018,17 @@ each pass a whole run; R47 is no release, since it reused R46's stages up to
 detailed routing. Flat timing of R47 still fails (core skew 107.1 ps at SS in func
 mode, hold -6.3 ps at FF in shift mode).
 
+Runs R48 and R49 build both levels again on the RTL repaired after
+release 1.0, the top in R49 with ``scan_en``'s shift budget on both clocks
+(section 5.2). The lane ends SIGNOFF PASS with 29 items (setup +11.7 ps at
+SS, hold +0.6 ps at FF, R48). The top's whole run of R49 ends SIGNOFF FAIL
+on the clock transition of one leaf net, whose eleven register clock pins
+read up to 100.4 ps against 60 ps at TT, and on the crossings check, whose
+configuration then had no entry for the reset inputs in shift mode; with
+that entry the crossings check passes on the same build. Its setup is
++23.5 ps at SS and its hold +5.5 ps at FF. The block on the repaired RTL
+is therefore not signed off.
+
 The table below gives every row of the sign-off pending list.
 
 .. table:: Open items of the sign-off pending list
@@ -1025,17 +1036,12 @@ The table below gives every row of the sign-off pending list.
    ==============================  ================================================================
    Item                            State
    ==============================  ================================================================
-   ``deflate_scanner:electrical``  R46: ``summary_state[2]`` of lanes 3 and 4 at 190.1 and 179.2 ps
-                                   behind a repair buffer placed by the lanes' origins (fixed in
-                                   352eacb), and a 92 um M2 repeater hop at 157.5 ps whose
-                                   transition rose in the repair stage's new route
-   ``clock_trunk_layers``          38 of 141 lane trunk nets off M5 and M6, up to 10.0 um on M4,
-                                   and 12 of 265 top trunk nets off M6 and M7, up to 15.4 um on
-                                   M4 (R46, section 3.5)
-   ``flat_timing``                 Core skew 105.4 ps against 100 ps at SS in func mode, since the
-                                   lane of R41 and R46 spans at least 103.7 ps by itself; hold
-                                   -5.0 ps at FF in shift mode on a scan input counted from a lane
-                                   register's clock (R46, section 3.2)
+   ``clock_trunk_layers``          39 of 141 lane trunk nets off M5 and M6, up to 4.4 um on M3
+                                   (R48), and 10 of 208 top trunk nets off M6 and M7, up to 10.6
+                                   um on M4 (R49, section 3.5)
+   ``flat_timing``                 Core skew 105.7 ps against 100 ps at SS in func mode, from a
+                                   top register at 1,028.5 ps to a lane's window bank SRAM at
+                                   1,134.2 ps (R49, section 3.2); setup and hold pass
    ==============================  ================================================================
 
 The table below gives the further open items that bear on integration.
@@ -1045,12 +1051,13 @@ The table below gives the further open items that bear on integration.
    ==========================================  ===========================================================
    Item                                        State
    ==========================================  ===========================================================
-   Release 1.0 signed off                      A new ``make signoff`` from a fresh clone once the top's
-                                               transitions and the lane's clock window are mended
+   Signed-off release                          The top's leaf clock transition mended (R49), a new top
+                                               sign-off run, then ``make signoff`` from a fresh clone
    Top abstract                                Written by R38's build, not released (section 1.2)
-   Core skew margin                            The lane of R41 and R46 spans at least 103.7 ps of the
-                                               100 ps at SS by itself (R34's lane: 96.4 ps), from its port
-                                               registers' branch to its window bank SRAMs (section 3.2)
+   Core skew margin                            R49 reads 105.7 ps at SS; the lane of R41 and R46 spans
+                                               at least 103.7 ps of the 100 ps by itself (R34's lane:
+                                               96.4 ps), from its port registers' branch to its window
+                                               bank SRAMs (section 3.2)
    Lane view hold arcs                         Written with the late derates; the top keeps 40 ps (SS)
                                                and 23 ps (FF) of extra hold on lane paths (section 9)
    ==========================================  ===========================================================

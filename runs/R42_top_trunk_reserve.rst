@@ -154,5 +154,6 @@ Scan shift passes through all 72 chains of the final netlists (577 to
 known after reset, and the idle-to-load power ratio reads 8.60% (14.45 mW
 idle against 168.09 mW, every pin annotated), its split between the top
 and the lanes agreeing with the design's groups within 0.08%.
-``runs/images/top_final.png`` and ``top_congestion.png`` are R42's,
-``lane_final.png`` and ``lane_congestion.png`` R41's.
+``runs/images/top_final.png`` and ``top_congestion.png`` were R42's when
+this record was committed, ``lane_final.png`` and ``lane_congestion.png``
+R41's.

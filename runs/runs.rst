@@ -73,6 +73,7 @@ stage does not give.
    R47   top    352eacb  GDS, signoff       +26.0 (signoff, SS)     0           +3.5   0         0       R46's detailed route
    R48   lane   c2afb81  GDS, signoff       +11.7 (signoff, SS)     0           +0.6   0         0       repaired RTL, 12,879 um2
    R48   top    c2afb81  repair stage       +15.8 (global route)    0           -      0         -       repaired RTL, 78%
+   R49   top    ef55f2f  GDS, signoff       +23.5 (signoff, SS)     0           +5.5   0         0       clock slew 100.4 ps
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -250,4 +251,12 @@ build folder. The lane ends SIGNOFF PASS once ``views/`` holds its new
 views (record R48). The top's flow had reached the detailed route of
 its repair stage when the record was committed, and no sign-off run of it
 was made.
+
+R49 builds the top again on R48's lane, with ``scan_en``'s shift budget on
+both clocks (commit ef55f2f), by ``make signoff`` in R48's build folder
+(record R49). The lane's command run repeats R48's SIGNOFF PASS. The
+top's whole run fails on clocks (eleven clock pins of one leaf net over
+60 ps at TT) and on crossings (the reset inputs in shift mode, listed by
+commit 64bde8a, after which the crossings check passes on the same
+build).
 

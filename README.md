@@ -13,53 +13,60 @@ the review of the plan in `doc/design_review.rst` and the hand-off views,
 outline, clocks and open items for chip integration in `doc/integration.rst`.
 
 
-![Top routed (run R46, release 1.0): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
+![Top routed (run R49, the repaired RTL): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
 
 **Status: five port-level RTL defects found after release 1.0 are
-repaired, with a bench case each, and `scan_en` is now timed in shift
-mode. Run R48 builds both levels again from those sources (commit
-c2afb81). The lane passes its whole `signoff` run (SIGNOFF PASS). The
-top's flow of R48 had reached the detailed route of its repair stage when
-these results were committed, so the top on the repaired RTL is not
-signed off. Release 1.0 (R46) holds the RTL before the repairs and is not
-signed off either.**
+repaired, with a bench case each, and shift mode times `scan_en` at both
+levels, at the top on both clocks. The lane on the repaired RTL passes its
+whole `signoff` run (SIGNOFF PASS, R48, repeated in R49). The top on the
+repaired RTL (R49, commit ef55f2f) is not signed off: its whole run FAILS
+on clocks (eleven register clock pins on one leaf net of the state
+stitcher's gated clock at up to 100.4 ps against 60 ps at TT) and on
+crossings (the reset inputs' crossings in shift mode had no entry; commit
+64bde8a lists them, and the crossings check then passes on R49's build).
+Its other 27 items pass, with setup +23.5 ps at SS and hold +5.5 ps at
+FF. Release 1.0 (R46) holds the RTL before the repairs and is not signed
+off either.**
 
 R48 built the lane from a fresh clone into an empty build folder (`make
 scanner_lane-views THREADS=12`, at commit 967c345, which holds every lane
 input of c2afb81) and then ran `make signoff RUN_NAME=R48 THREADS=12
-SIGNOFF_JOBS=6` at c2afb81 in the same folder, which found the lane current
-and went on with the top (record R48).
+SIGNOFF_JOBS=6` at c2afb81 in the same folder (record R48). R49 ran `make
+signoff RUN_NAME=R49 THREADS=12 SIGNOFF_JOBS=6` at ef55f2f in that folder,
+which found the lane current and rebuilt the top from synthesis (record
+R49). The commits after ef55f2f add the crossing entry above and the
+constraints that the place stage copies to its input hash, so a `make`
+in that folder would redo the top's place stage, and change documents and
+records; they change no source, constraint or flow script of the layout.
 
-- Lane: **SIGNOFF PASS**, 29 items. The command run inside `make signoff`
-  failed only on rebuilt, since `views/` still held R41's Liberty views;
-  the built views were copied into `views/` and the same command run again
-  on the same build passed. Setup +11.7 ps at SS, hold +0.6 ps at FF,
-  `scan_en` to the scan flops' enables +2.29 ns at SS in shift mode.
-- Top: placed with a worst slack of +0.03 ps (flow mode, ideal clocks)
-  and +15.8 ps after global routing, whose overflow rounds took 40 minutes
-  and the trunk rule off nine clock nets; detailed routing ended with no
-  violation, and the repair stage put 160 hold buffers on 160 inputs
-  (R46: 1,519 on 636). The flow had reached the detailed route of its
-  repair stage when these results were committed; no sign-off run of this
-  top was made.
+- Lane: **SIGNOFF PASS**, 29 items (R48, and R49 on the same build).
+  Setup +11.7 ps at SS, hold +0.6 ps at FF, `scan_en` to the scan flops'
+  enables +2.29 ns at SS in shift mode.
+- Top (R49): **SIGNOFF FAIL**, 27 items passed; failed clocks and
+  crossings. Setup +23.5 ps at SS, hold +5.5 ps at FF; shift mode setup
+  +4.33 ns at SS; worst data transition 138.6 ps at SS; IR drop 0.308%
+  (VDD) and 0.324% (VSS); drc, lvs, routing, levels, gatesim (24 of 24)
+  and goals pass. The placement stage was kept from R48 (worst slack
+  +0.03 ps), global routing took 44 minutes and the trunk rule off nine
+  clock nets, and detailed routing ended with no violation.
 - R46 and R47 (records R46): on the RTL before the repairs, release 1.0's
   lane passed `signoff --release`, and its top failed on three data
   transitions; R47, R46's top repair and final stages again with the
   repair stage fix of commit 352eacb, ended SIGNOFF PASS. Their flat core
   skew read 105.4 and 107.1 ps against 100 ps.
 
-Each figure in the table below names its run: R48 (commit c2afb81, the
-repaired RTL) or R46 (commit b7e3d8b, the RTL before the repairs, whose
-top figures are the latest sign-off figures of a top).
+Each figure in the table below names its run: R49 (commit ef55f2f, the
+repaired RTL, top), R48 (commit c2afb81, the repaired RTL, lane) or R46
+(commit b7e3d8b, the RTL before the repairs).
 
 ## Targets and results
 
 | Target | Limit | Measured (run) |
 |---|---|---|
 | Lane, whole `signoff run` | SIGNOFF PASS | R48: PASS, 29 items, rebuilt included (the committed views are R48's); record not applicable with `--record`, which wrote R48's rows |
-| Top, whole `signoff run` | SIGNOFF PASS | R48: not run (the flow reached the detailed route of its repair stage). R46 (`--release`): FAIL on electrical (three transitions over 150 ps) and record; R47 (R46's repair and final stages again with commit 352eacb): PASS, 30 items |
+| Top, whole `signoff run` | SIGNOFF PASS | R49: FAIL on clocks and crossings, 27 passed; crossings then passes with commit 64bde8a (`--only crossings`, same build). R47 (RTL before the repairs): PASS, 30 items |
 | Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | R48: WNS -36.9 ps, TNS -234.1 ps at placement, ideal clocks |
-| Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | R48: worst slack +0.03 ps, TNS 0 at placement; R46: WNS -141.9 ps, TNS -185.3 ps at placement, ideal clocks, with the setup margin of the lanes' clock pins |
+| Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | R49 (placement kept from R48): worst slack +0.03 ps, TNS 0 at placement, ideal clocks, with the setup margin of the lanes' clock pins |
 | Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R48: setup +11.7 ps at SS, hold +0.6 ps at FF; shift mode setup +2.29 ns at SS on `scan_en` to an SE pin |
 | Lane clock transition and port skew | the command's 60 ps at TT, 58.8 ps from the mean | R48: worst 36.8 ps; port registers within 29.0 ps of the mean at SS, 18.4 ps at FF |
 | Lane data transition | 150 ps | R48: worst 130 ps at SS |
@@ -68,25 +75,25 @@ top figures are the latest sign-off figures of a top).
 | Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | R48: 75,318 (14,930 flip-flops) |
 | Lane outline and utilization | square, 52%; die area goal 33,130 um2 | R48: 182.016 um square, 33,130 um2 (`signoff` goals passes); 55.0% after routing |
 | Lane power at SS, workload | - | R48: 51.10 mW (`signoff` power, lane bench's activity) |
-| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R46: setup +30.1 ps at SS, hold +1.6 ps at FF |
-| Top data transition | 150 ps | R46 fails: `summary_state[2]` of lanes 3 and 4 at 190.1 and 179.2 ps, one repeater input at 157.5 ps (SS) |
-| Top clock transition and port skew | the command's 60 ps at TT, 50 ps | R46: 39.1 ps; fabric port registers 13.9 ps from the mean at SS |
-| Top static IR drop, each rail | 1.5% | R46: 0.380% (VDD), 0.391% (VSS), fed at the plan's bumps |
-| Top layout, `signoff` drc, lvs, routing and levels | no violation; the lane's own run passes on the same GDS | R46: pass |
-| Top bench on the final netlist (`signoff` gatesim) | every run passes | R46: 24 of 24 |
-| Top power at SS, workload | - | R46: 421.2 mW, each lane counted with the 51.13 mW of its own run |
-| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | R46: setup +8.7 ps at SS; hold +14.3 ps at SS and +1.6 ps at FF in func mode, +24.0 ps at SS and -5.0 ps at FF in shift mode (fails: `scan_in[64]` to the stream buffer, its budget counted from a lane register's clock) |
-| Core skew across the hierarchy (`checks-flat`) | 100 ps | R46: func 105.4 ps at SS (fails) and 73.0 ps at FF, shift 82.4 and 59.6 ps |
-| Idle-to-load standard-cell power (`checks-power`) | 15% | R46: 8.43% (14.09 mW idle, 167.16 mW workload, standard cells of the whole scanner at SS, 100% of pins annotated) |
+| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R49: setup +23.5 ps at SS, hold +5.5 ps at FF; shift mode setup +4.33 ns at SS; `scan_en` at the fabric-clock scan flops: hold +66.6 ps at FF, setup +5.41 ns at SS (read apart with OpenROAD on sign-off's database) |
+| Top data transition | 150 ps | R49: worst 138.6 ps at SS (`place38983/A`) |
+| Top clock transition and port skew | the command's 60 ps at TT, 50 ps | R49 fails: 100.4 ps at TT on `summary_first[0]`, 11 of 8,734 register clock pins over 60 ps, all on one leaf net; fabric port registers 13.2 ps from the mean at SS |
+| Top static IR drop, each rail | 1.5% | R49: 0.308% (VDD), 0.324% (VSS), fed at the plan's bumps |
+| Top layout, `signoff` drc, lvs, routing and levels | no violation; the lane's own run passes on the same GDS | R49: pass |
+| Top bench on the final netlist (`signoff` gatesim) | every run passes | R49: 24 of 24 |
+| Top power at SS, workload | - | R49: 420.7 mW, each lane counted with the 51.10 mW of its own run |
+| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | R49: setup +16.4 ps at SS; hold +15.7 ps at SS and +2.9 ps at FF in func mode, +34.2 ps at SS and +2.6 ps at FF in shift mode |
+| Core skew across the hierarchy (`checks-flat`) | 100 ps | R49: func 105.7 ps at SS (fails) and 65.7 ps at FF, shift 37.3 and 28.7 ps |
+| Idle-to-load standard-cell power (`checks-power`) | 15% | R49: 8.39% (13.99 mW idle, 166.82 mW workload, standard cells of the whole scanner at SS, 100% of pins annotated) |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.000 at the ports, 196,608 bytes in 12,288 core cycles (`signoff` bench, commit c2afb81); 16.00 bytes per core cycle at the eight DFA engines on seeds 1 to 3 (`checks-rate`, RTL) |
-| Top outline and channels | 2:1, channels at most 12 um | R46: 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) |
-| SLVT share | 32% of cells | lane 0.66% (R48), top 0.48% (R46) (`checks-slvt`) |
-| Scan chains | one clock domain, at most 2,500 flops | lane (R48): 8 of 1,866 to 1,867 flops, 14,930 in all; top (R46): 72 chains of 577 to 1,867 flops, 128,121 in all; shifted through the final netlists (`checks-scan`) |
+| Top outline and channels | 2:1, channels at most 12 um | R49: 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) |
+| SLVT share | 32% of cells | lane 0.66% (R48), top 0.43% (R49) (`checks-slvt`) |
+| Scan chains | one clock domain, at most 2,500 flops | lane (R48): 8 of 1,866 to 1,867 flops, 14,930 in all; top (R49): 72 chains of 577 to 1,867 flops, 128,174 in all; shifted through the final netlists (`checks-scan`) |
 | Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R48); top final netlist 2 of 2 (R46) (`checks-xprop`) |
-| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane (R48) 39 of 141 trunk nets leave those layers, up to 4.4 um on M3; top (R46) 12 of 265, up to 15.4 um on M4 (`checks-trunk`, fails) |
+| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane (R48) 39 of 141 trunk nets leave those layers, up to 4.4 um on M3; top (R49) 10 of 208, up to 10.6 um on M4 (`checks-trunk`, fails) |
 | Lane bench, mutants | pass; 26 of 30 and 14 of 20 | R48: pass; 28 of 30, 19 of 20 |
-| System bench, mutants | as above | commit c2afb81: pass; 27 of 30, 19 of 20 |
-| Coverage of lines and branches | 90% | lane 98.9% and 97.3% (R48), top 97.0% and 94.7% (commit c2afb81) |
+| System bench, mutants | as above | R49 (commit ef55f2f): pass; 27 of 30, 19 of 20 |
+| Coverage of lines and branches | 90% | lane 98.9% and 97.3% (R48), top 97.0% and 94.7% (R49) |
 | Lane clock gating | same outputs as with the group gates forced on, and each group gate closed when idle | R48: 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`) |
 
 ## What is closed and what is open
@@ -103,7 +110,9 @@ signed off with SIGNOFF PASS in whole runs (R34, R41, and R48 on the
 repaired RTL) and with `--release` from a fresh clone, its views rebuilt
 equal to the committed ones (R46); the repairs of five port-level defects
 with a bench case each (commits 5a294c6 to 967c345); `scan_en` timed in
-shift mode at both levels, met at the lane (R48); the top's whole
+shift mode at both levels, met at the lane (R48) and in the top's timing of
+R49, where it also takes its budget on the fabric clock (hold at the
+fabric-clock scan flops +66.6 ps at FF); the top's whole
 `signoff` runs, which passed on R34's lane (R39, R42) and on R46's (R47); the
 idle-to-load power ratio with its split between the top and each lane;
 the project's own checks with their bad inputs; the release and picture
@@ -181,20 +190,27 @@ is timed against the 10 ns shift clock at both levels, and the lane's
 Liberty views carry its arcs (commits e319705 and d13b672). The system
 bench prints `bytes_per_cycle` to three decimals, rounded down, over the
 core cycles between the writes of the window's first and last records
-(commit 967c345).
+(commit 967c345). Record R49: the top's `scan_en` also takes its 4.0 ns shift budget
+on `fabric_clk` (commit ef55f2f), so that shift mode times its setup and
+hold at the four fabric chains' flops against that clock; the reset
+inputs' crossings in shift mode are listed (commit 64bde8a); the place
+stage's input hash includes the constraints that it copies (commit
+794077d).
 
 Open:
 
-- The top on the repaired RTL is not signed off. R48's top flow had
-  reached the detailed route of its repair stage when these results were
-  committed. Its global route spent 40 minutes in overflow rounds and took
-  the trunk rule off nine clock nets (R46: four), and the machine's other
-  work slowed the lane's stages, so the run did not end in time and was
-  stopped at that point. A
-  `make signoff` run (or its top part on R48's lane) is still needed,
-  and then a release from a fresh clone. The lane's committed views in
-  `views/` are R48's, so a `--release` run's rebuilt check compares with
-  them.
+- The top on the repaired RTL is not signed off (R49). Its clock
+  transition fails on one leaf net of the tree,
+  `clknet_1_0__leaf_stitcher.clk_part2`, under the state stitcher's
+  second group clock gate: the tree builder hung `summary_first[0]` on it
+  33 um away from the other twelve registers, and detailed routing ran the
+  whole net on M2 and M3 (4.3 kOhm in all at TT), so eleven of its
+  clock pins read 60.0 to 100.4 ps against 60 ps at TT. The gate's other
+  leaf lies further from that register. No repair has been run: a leaf
+  buffer for the far register, or the leaf buffer moved to its sinks,
+  before the repair stage's new route, then a new sign-off run of the top
+  and a release from a fresh clone. The lane's committed views in `views/`
+  are R48's, so a `--release` run's rebuilt check compares with them.
 - Transitions after the repair stage's route: in R46 one repeater input
   (a 92 um M2 hop driven by a BUFx2) rose from under the stage's 135 ps
   target to 169.9 ps in its new route of every net (157.5 ps with the
@@ -228,9 +244,6 @@ Open:
   detailed router takes no layer range for one net.
 - Memory: R46 used up to 46.0 GB of 47 GB, when the power check's
   Verilator build (about 16 GB) ran beside the top's sign-off run.
-- `scan_en` reaches the four fabric chains' flops as a core-clock input,
-  so its setup there falls under the crossing bound and its hold there is
-  not checked.
 - Reset entry: simulation cannot show a metastable first sample, so the
   bench checks the port closing at set phases only; the bound of 4 fabric
   cycles for a first sample that resolves high, and the 4.0 ns minimum
