@@ -214,28 +214,27 @@ Open:
 - Transitions after the repair stage's route: in R46 one repeater input
   (a 92 um M2 hop driven by a BUFx2) rose from under the stage's 135 ps
   target to 169.9 ps in its new route of every net (157.5 ps with the
-  final stage's SLVT driver); R47 and the lane of R48 show no transition
+  final stage's SLVT driver); R47, the lane of R48 and the top of R49 show no data transition
   over 150 ps, but the repair stage has no second round after its route,
   and the final stage changes no footprint.
 - Core skew across the hierarchy (`checks-flat`, `flat_timing` in
-  `signoff/pending`): 105.4 ps at SS in func mode against 100 ps on R46,
-  from lane 4's feed input register (963.5 ps) to lane 0's window bank
-  SRAM (1,069.0 ps). The eight lane pins lie within 1.7 ps, so the lane of
-  R41 and R46 spans at least 103.7 ps by itself, where R34's lane spanned
-  96.4 ps and the pair R34 and R39 met the target (98.7 ps). The port
-  registers' branch runs 25 ps before the lane's register mean for port
-  input hold (lane hold +4.7 ps at FF), and the window bank SRAMs come
-  after its latest registers. Flat setup passes at SS and FF in both
-  modes. Flat hold misses by 5.0 ps at FF in shift mode from `scan_in[64]`
-  to a top scan register: flat timing counts that input's budget from a
-  register clock near the mean of all core registers, a lane register at
-  560.9 ps, while the capture register is clocked at 668.7 ps. The top's
-  own sign-off run passes that path.
+  `signoff/pending`): 105.7 ps at SS in func mode against 100 ps on R49,
+  from the top register `chunk_seq[70]` (1,028.5 ps) to lane 5's window
+  bank SRAM (1,134.2 ps); R46 read 105.4 ps, from lane 4's feed input
+  register to lane 0's window bank SRAM. The eight lane pins lie within
+  1.9 ps (R49); the lane of R41 and R46 spans at least 103.7 ps by
+  itself, where R34's lane spanned 96.4 ps and the pair R34 and R39 met
+  the target (98.7 ps). The port registers' branch runs 25 ps before the
+  lane's register mean for port input hold, and the window bank SRAMs
+  come after its latest registers. Flat setup and hold pass at SS and FF
+  in both modes on R49 (hold +2.6 ps at FF in shift mode, where R46 read
+  -5.0 ps).
 - Clock trunk layers (`checks-trunk`, `clock_trunk_layers` in
   `signoff/pending`): 39 of 141 lane trunk nets leave M5 and M6 outside
-  pin access, up to 4.4 um on M3 (R48), and 12 of 265 top trunk nets
-  leave M6 and M7, up to 15.4 um on M4 on the root net of the top's
-  register tree (R46). Three attempts: the router's clock layer range with the trunk rule (since R24), the
+  pin access, up to 4.4 um on M3 (R48), and 10 of 208 top trunk nets
+  leave M6 and M7, up to 10.6 um on M4 on a net of the top's register
+  tree whose trunk rule global routing took off (R49; R46: 12 of 265,
+  15.4 um). Three attempts: the router's clock layer range with the trunk rule (since R24), the
   top's lane taps rebuilt as buffered runs on M6 and M7 (R35 to R39), and
   5% instead of 25% of the trunk layers' tracks kept from global routing
   (R40 to R42), which took the longest misses from 35.5 and 47.6 um to
