@@ -794,10 +794,13 @@ lanes' chains under the top ports that reach them.
 The chains are shifted as follows, as the project's scan check does on the
 final netlists (``make checks-scan-LEVEL``).
 
-1. Hold ``core_rst_n`` and ``fabric_rst_n`` high, and ``scan_en`` and
-   ``test_mode`` at 1. ``test_mode`` opens every group clock gate, and
-   ``scan_en`` opens the feed buffer's entry gates, which follow their write
-   enables otherwise.
+1. Hold ``core_rst_n`` and ``fabric_rst_n`` high through shift and
+   capture, and ``scan_en`` and ``test_mode`` at 1. ``test_mode`` opens
+   every group clock gate, and ``scan_en`` opens the feed buffer's entry
+   gates, which follow their write enables otherwise. Under ``test_mode``
+   both reset inputs reach every reset register with no synchronizer and
+   no timed hold check (section 4), so they must not change while either
+   clock pulses in shift or in capture.
 2. Pulse ``core_clk`` and ``fabric_clk`` with a 10 ns period. Each
    ``scan_in`` bit must arrive within 4.0 ns of a rising edge to be taken at
    the next one, and ``scan_out`` settles within 6.0 ns of a rising edge,
