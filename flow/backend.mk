@@ -52,6 +52,14 @@ CLOCK_INPUTS_$(TOP)  = flow/clock_sinks.tcl $(BUILD)/$(LANE)/views/$(LANE).v $(B
 ECO_ARGS_$(LANE) =
 ECO_ARGS_$(TOP)  = ECO_BLOCK_MASTER=$(LANE) ECO_BLOCK_CLOCK_PIN=core_clk ECO_BLOCK_HOLD_MARGINS=slow:40,fast:23
 
+# The stage's global-route hook, where a level needs its own: at the top,
+# flow/deflate_scanner/eco_leaves.tcl runs the top's hook of the global-route
+# stage, then splits the clock leaves that span too far or whose clock pins
+# read over its slew target on the routed wires, before the stage's other
+# edits. The stage hashes the file.
+ECO_HOOK_$(LANE) =
+ECO_HOOK_$(TOP)  = flow/$(TOP)/eco_leaves.tcl
+
 # Level hooks of global routing beside flow/route_global.tcl
 ROUTE_HOOKS_$(LANE) =
 ROUTE_HOOKS_$(TOP)  = flow/$(TOP)/route_global.tcl
@@ -109,11 +117,12 @@ $(BUILD)/$(1)/5_3_fillcell.odb: $(BUILD)/$(1)/inputs/route
 
 $(BUILD)/$(1)/inputs/eco: $(BUILD)/$(1)/5_3_fillcell.odb FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS) $$(ECO_ARGS_$(1))" $(BUILD)/$(1)/5_3_fillcell.odb $(BUILD)/$(1)/5_route.sdc \
-	    $$(call SETTINGS,$(1)) $$(call CONSTRAINTS,$(1)) flow/eco.tcl flow/wire_census.tcl flow/slvt_swaps.tcl flow/route_global.tcl $$(ROUTE_HOOKS_$(1))
+	    $$(call SETTINGS,$(1)) $$(call CONSTRAINTS,$(1)) flow/eco.tcl flow/wire_census.tcl flow/slvt_swaps.tcl flow/route_global.tcl $$(ROUTE_HOOKS_$(1)) $$(ECO_HOOK_$(1))
 
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/inputs/eco
 	rm -f $$@
-	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) $$(ECO_ARGS_$(1)) run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) $$(ECO_ARGS_$(1)) $$(if $$(ECO_HOOK_$(1)),PRE_GLOBAL_ROUTE_TCL=$(PROJECT)/$$(ECO_HOOK_$(1))) \
+	    run RUN_SCRIPT=$(PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $$@
 
 $(BUILD)/$(1)/inputs/final: $(BUILD)/$(1)/5_route.odb $(FINAL_LAYOUTS_$(1)) FORCE
