@@ -88,10 +88,11 @@ top built on the views of an earlier lane run names that run and its commit
 for the lane's files (``RELEASE_LEVEL_RUNS=scanner_lane=RUN@COMMIT``).
 ``make release RELEASE_LEVELS=scanner_lane`` releases the lane alone, which
 serves to renew ``views/`` after a lane build. ``views/`` holds the views
-of run R41's lane from such a release. Release 1.0 (run R46) built the lane
-again from a fresh clone, and its sign-off run with ``--release`` found its
-four views equal to the committed ones (rebuilt check: the LEF equal, no
-Liberty entry different). The top of release 1.0 was built on them.
+of run R48's lane, the lane on the repaired RTL, from such a release; the
+tops of R49 and R50 are built on them. Release 1.0 (run R46) built the lane
+of the RTL before the repairs from a fresh clone, and its sign-off run with
+``--release`` found its four views equal to the views then committed (R41's;
+rebuilt check: the LEF equal, no Liberty entry different).
 
 1.2 Top Views
 -------------

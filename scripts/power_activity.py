@@ -7,6 +7,7 @@ import glob
 import hashlib
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -228,8 +229,11 @@ def build(args, modules):
     if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read().strip() == digest.hexdigest():
         print(f"activity build  {binary} is up to date with its inputs ({stamp})", flush=True)
         return binary
-    if os.path.isfile(stamp):
-        os.remove(stamp)
+    # A new build starts from an empty folder: dependency files of a build
+    # made through another checkout name that checkout's paths, and stopped
+    # the build when it was gone (run R50)
+    if os.path.isdir(objects):
+        shutil.rmtree(objects)
 
     print(f"activity build  {' '.join(command)}", flush=True)
     try:
