@@ -607,6 +607,18 @@ driver, and the pins lie within 2.3 ps, 646.5 to 648.8 ps). Bringing all
 pins to one later arrival instead put the lanes' latest SRAMs further from
 the top's earliest registers (R44: core skew 103.2 ps).
 
+The leaves of the top's register tree are routed as signals. The tree
+builder can hang registers of a small gated group far apart on one leaf:
+in R49 a leaf of the state stitcher's gated clock spanned 84 um with its
+buffer, detailed routing ran it on M2 and M3, and its clock pins read up to
+100.4 ps at TT against 60 ps. Before it routes every net again, the repair
+stage therefore splits each leaf that spans over 50 um with its driver, or
+whose clock pins read over 50 ps on the routed wires, into groups of at
+most 40 um: the driver moves to the centre of the group nearest to it, and
+each other group gets a copy of the driver at its centre, fed from the same
+gate (``flow/deflate_scanner/eco_leaves.tcl``). R50 split 8 of 540 leaves
+with 11 copies, and its worst register clock pin reads 33.5 ps at TT.
+
 3.4 Modes
 ---------
 
@@ -782,12 +794,13 @@ lists.
    ===========================  ======  ==============  ===============  ========
    Scan port bits               Chains  Clock           Flip-flops each  Run
    ===========================  ======  ==============  ===============  ========
-   8L+7 to 8L, lane L = 0 to 7  64      ``core_clk``    1,866 or 1,867   R34
-   67 to 64, top                4       ``core_clk``    1,595 or 1,596   R39
-   71 to 68, top                4       ``fabric_clk``  577              R39
+   8L+7 to 8L, lane L = 0 to 7  64      ``core_clk``    1,866 or 1,867   R48
+   67 to 64, top                4       ``core_clk``    1,605 or 1,606   R50
+   71 to 68, top                4       ``fabric_clk``  577 or 578       R50
    ===========================  ======  ==============  ===============  ========
 
-The R39 top with the R34 lane holds 128,121 scan flip-flops. Each level's
+The R50 top with the R48 lane holds 128,174 scan flip-flops (the top's
+chains are stitched at placement, which R50 kept from R49). Each level's
 chain list (``scan/LEVEL.chains.txt`` in a release) gives every chain's scan
 ports, flip-flop count and inversion count, and the top's list holds the
 lanes' chains under the top ports that reach them.
@@ -811,8 +824,8 @@ final netlists (``make checks-scan-LEVEL``).
    c + L - 1 on a chain of L flip-flops, inverted when L is odd. A load of
    the longest chain takes 1,867 cycles (18.67 us).
 
-The scan check shifted every chain of the R34 lane and of the R39 top with
-the R34 lane (3,750 cycles with ``scan_en`` and ``test_mode`` at 1, Verilator
+The scan check shifted every chain of the R48 lane and of the R50 top with
+the R48 lane (3,750 cycles with ``scan_en`` and ``test_mode`` at 1, Verilator
 on the final netlists).
 
 7 Power
@@ -857,53 +870,52 @@ bumps above.
    ======  ======  ======  ======  =========
    Level   Budget  VDD     VSS     Run
    ======  ======  ======  ======  =========
-   Lane    0.5%    0.372%  0.373%  R46
-   Top     1.5%    0.380%  0.391%  R46
+   Lane    0.5%    0.373%  0.374%  R48
+   Top     1.5%    0.310%  0.325%  R50
    ======  ======  ======  ======  =========
 
 A top fed over its 42 M9 pin shapes of each rail, with whole lane supply
 straps, read 2.64% (VDD) and 2.72% (VSS) in run R28, which is why the lane
 pins come in pieces and the bumps are modelled.
 
-Sign-off puts the lane at 51.13 mW at SS on the lane bench's workload,
-and the top at 421.2 mW, each lane counting with the 51.13 mW of its own
-run (release run R46). The idle standard-cell power of the whole scanner,
-with a pattern loaded and no stream, is 8.43% of the workload's at SS
-(14.09 mW against 167.16 mW, all 2,819,633 pins annotated, R46), against a
-limit of 15%. R39 and R42 on R34's lane read 8.60%. The table below gives
-it by group.
+Sign-off puts the lane at 51.10 mW at SS on the lane bench's workload
+(R48), and the top at 420.8 mW, each lane counting with the 51.10 mW of
+its own run (R50). The idle standard-cell power of the whole scanner, with
+a pattern loaded and no stream, is 8.39% of the workload's at SS (13.99 mW
+against 166.88 mW, every pin annotated, R50), against a limit of 15%.
+Release 1.0 (R46) read 8.43%. The table below gives it by group.
 
-.. table:: Power of the whole scanner at SS (R46)
+.. table:: Power of the whole scanner at SS (R50)
 
    ==================  ==========  ==========
    Group               Workload    Idle
    ==================  ==========  ==========
-   Registers           83.8 mW     5.82 mW
-   Combinational       25.9 mW     3.45 mW
-   Clock tree          57.5 mW     4.83 mW
+   Registers           83.8 mW     5.83 mW
+   Combinational       25.9 mW     3.38 mW
+   Clock tree          57.1 mW     4.78 mW
    SRAMs               157 mW      9.28 mW
    ==================  ==========  ==========
 
 The check also splits the standard-cell power between the top's own cells
 and each lane, in the same analysis. The table below gives that split for
-R46. The parts add up to the design's groups within 0.08%.
+R50. The parts add up to the design's groups within 0.08%.
 
-.. table:: Standard-cell power by part at SS, mW (R46)
+.. table:: Standard-cell power by part at SS, mW (R50)
 
    ============  ==========  =============  ==========  ==========  =============  ==========
    Part          Registers   Combinational  Clock       Registers   Combinational  Clock
                  (workload)  (workload)     (workload)  (idle)      (idle)         (idle)
    ============  ==========  =============  ==========  ==========  =============  ==========
-   Top           5.59        1.77           4.96        0.669       0.360          1.298
-   Lane 0        9.80        3.04           6.58        0.644       0.386          0.441
-   Lane 1        9.74        3.00           6.55        0.644       0.386          0.441
-   Lane 2        9.73        2.98           6.53        0.644       0.386          0.441
-   Lane 3        9.72        2.97           6.53        0.644       0.386          0.441
-   Lane 4        9.75        3.03           6.55        0.644       0.386          0.441
-   Lane 5        9.80        3.02           6.58        0.644       0.386          0.441
-   Lane 6        9.80        3.02           6.59        0.644       0.386          0.441
-   Lane 7        9.86        3.07           6.62        0.644       0.385          0.441
-   Sum           83.80       25.89          57.49       5.821       3.447          4.826
+   Top           5.63        1.67           4.83        0.671       0.345          1.219
+   Lane 0        9.80        3.06           6.55        0.645       0.379          0.445
+   Lane 1        9.74        3.02           6.52        0.645       0.379          0.445
+   Lane 2        9.74        2.99           6.50        0.645       0.379          0.445
+   Lane 3        9.72        2.99           6.50        0.645       0.379          0.445
+   Lane 4        9.75        3.05           6.52        0.645       0.379          0.445
+   Lane 5        9.80        3.03           6.55        0.645       0.379          0.445
+   Lane 6        9.81        3.03           6.56        0.645       0.379          0.445
+   Lane 7        9.86        3.09           6.59        0.645       0.379          0.445
+   Sum           83.85       25.93          57.12       5.833       3.378          4.782
    ============  ==========  =============  ==========  ==========  =============  ==========
 
 8 Long-Life Setup
@@ -1022,16 +1034,20 @@ each pass a whole run; R47 is no release, since it reused R46's stages up to
 detailed routing. Flat timing of R47 still fails (core skew 107.1 ps at SS in func
 mode, hold -6.3 ps at FF in shift mode).
 
-Runs R48 and R49 build both levels again on the RTL repaired after
-release 1.0, the top in R49 with ``scan_en``'s shift budget on both clocks
+Runs R48 to R50 build both levels again on the RTL repaired after
+release 1.0, the top with ``scan_en``'s shift budget on both clocks
 (section 5.2). The lane ends SIGNOFF PASS with 29 items (setup +11.7 ps at
-SS, hold +0.6 ps at FF, R48). The top's whole run of R49 ends SIGNOFF FAIL
-on the clock transition of one leaf net, whose eleven register clock pins
-read up to 100.4 ps against 60 ps at TT, and on the crossings check, whose
-configuration then had no entry for the reset inputs in shift mode; with
-that entry the crossings check passes on the same build. Its setup is
-+23.5 ps at SS and its hold +5.5 ps at FF. The block on the repaired RTL
-is therefore not signed off.
+SS, hold +0.6 ps at FF, R48, repeated in R49 and R50). The top of R49
+failed on the clock transition of one leaf net (eleven register clock pins
+at up to 100.4 ps against 60 ps at TT) and on the crossings check, whose
+configuration then had no entry for the reset inputs in shift mode. R50
+repeats R49's top from its repair stage on, which now splits clock leaves
+that span too far (section 3.3): its whole run ends SIGNOFF PASS with 29
+items, setup +24.9 ps at SS, hold +5.4 ps at FF and its worst clock pin at
+33.5 ps at TT. Both levels on the repaired RTL are therefore signed off
+in whole runs, the lane by R48 and R50 and the top by R50; the flat core
+skew and the clock trunk layers below stay open, and no release of the
+repaired RTL has been built from a fresh clone.
 
 The table below gives every row of the sign-off pending list.
 
@@ -1041,11 +1057,11 @@ The table below gives every row of the sign-off pending list.
    Item                            State
    ==============================  ================================================================
    ``clock_trunk_layers``          39 of 141 lane trunk nets off M5 and M6, up to 4.4 um on M3
-                                   (R48), and 10 of 208 top trunk nets off M6 and M7, up to 10.6
-                                   um on M4 (R49, section 3.5)
-   ``flat_timing``                 Core skew 105.7 ps against 100 ps at SS in func mode, from a
-                                   top register at 1,028.5 ps to a lane's window bank SRAM at
-                                   1,134.2 ps (R49, section 3.2); setup and hold pass
+                                   (R48), and 9 of 208 top trunk nets off M6 and M7, up to 10.6
+                                   um on M4 (R50, section 3.5)
+   ``flat_timing``                 Core skew 106.5 ps against 100 ps at SS in func mode, from a
+                                   top register at 1,028.1 ps to a lane's window bank SRAM at
+                                   1,134.6 ps (R50, section 3.2); setup and hold pass
    ==============================  ================================================================
 
 The table below gives the further open items that bear on integration.
@@ -1055,10 +1071,10 @@ The table below gives the further open items that bear on integration.
    ==========================================  ===========================================================
    Item                                        State
    ==========================================  ===========================================================
-   Signed-off release                          The top's leaf clock transition mended (R49), a new top
-                                               sign-off run, then ``make signoff`` from a fresh clone
+   Release of the repaired RTL                 ``make signoff`` with ``--release`` from a fresh clone;
+                                               R50's top kept R49's placement and routing
    Top abstract                                Written by R38's build, not released (section 1.2)
-   Core skew margin                            R49 reads 105.7 ps at SS; the lane of R41 and R46 spans
+   Core skew margin                            R50 reads 106.5 ps at SS; the lane of R41 and R46 spans
                                                at least 103.7 ps of the 100 ps by itself (R34's lane:
                                                96.4 ps), from its port registers' branch to its window
                                                bank SRAMs (section 3.2)

@@ -74,6 +74,8 @@ stage does not give.
    R48   lane   c2afb81  GDS, signoff       +11.7 (signoff, SS)     0           +0.6   0         0       repaired RTL, 12,879 um2
    R48   top    c2afb81  repair stage       +15.8 (global route)    0           -      0         -       repaired RTL, 78%
    R49   top    ef55f2f  GDS, signoff       +23.5 (signoff, SS)     0           +5.5   0         0       clock slew 100.4 ps
+   R50   lane   17b51bf  signoff            +11.7 (signoff, SS)     0           +0.6   0         0       R48's layout
+   R50   top    17b51bf  GDS, signoff       +24.9 (signoff, SS)     0           +5.4   0         0       R49's detailed route
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -259,4 +261,10 @@ top's whole run fails on clocks (eleven clock pins of one leaf net over
 60 ps at TT) and on crossings (the reset inputs in shift mode, listed by
 commit 64bde8a, after which the crossings check passes on the same
 build).
+
+R50 repeats R49's top from its repair stage on, which now splits the clock
+leaves that span over 50 um or read over 50 ps (commit 17b51bf, record
+R50), by ``make signoff`` in the same build folder. Both levels end SIGNOFF
+PASS, the lane on R48's layout and the top with its worst clock pin at 33.5
+ps at TT.
 

@@ -13,20 +13,18 @@ the review of the plan in `doc/design_review.rst` and the hand-off views,
 outline, clocks and open items for chip integration in `doc/integration.rst`.
 
 
-![Top routed (run R49, the repaired RTL): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
+![Top routed (run R50, the repaired RTL): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
 
 **Status: five port-level RTL defects found after release 1.0 are
 repaired, with a bench case each, and shift mode times `scan_en` at both
-levels, at the top on both clocks. The lane on the repaired RTL passes its
-whole `signoff` run (SIGNOFF PASS, R48, repeated in R49). The top on the
-repaired RTL (R49, commit ef55f2f) is not signed off: its whole run FAILS
-on clocks (eleven register clock pins on one leaf net of the state
-stitcher's gated clock at up to 100.4 ps against 60 ps at TT) and on
-crossings (the reset inputs' crossings in shift mode had no entry; commit
-64bde8a lists them, and the crossings check then passes on R49's build).
-Its other 27 items pass, with setup +23.5 ps at SS and hold +5.5 ps at
-FF. Release 1.0 (R46) holds the RTL before the repairs and is not signed
-off either.**
+levels, at the top on both clocks. Both levels on the repaired RTL pass
+their whole `signoff` runs: the lane (SIGNOFF PASS, 29 items, R48, repeated
+in R49 and R50) and the top (SIGNOFF PASS, 29 items, R50 at commit 17b51bf,
+setup +24.9 ps at SS, hold +5.4 ps at FF, worst clock pin 33.5 ps at TT).
+Open: the core skew across the hierarchy (106.5 ps against 100 ps in flat
+timing) and the clock trunk layers at both levels, both in the sign-off
+pending list, and a release of the repaired RTL from a fresh clone (R50
+kept R49's routing). Release 1.0 (R46) holds the RTL before the repairs.**
 
 R48 built the lane from a fresh clone into an empty build folder (`make
 scanner_lane-views THREADS=12`, at commit 967c345, which holds every lane
@@ -34,39 +32,45 @@ input of c2afb81) and then ran `make signoff RUN_NAME=R48 THREADS=12
 SIGNOFF_JOBS=6` at c2afb81 in the same folder (record R48). R49 ran `make
 signoff RUN_NAME=R49 THREADS=12 SIGNOFF_JOBS=6` at ef55f2f in that folder,
 which found the lane current and rebuilt the top from synthesis (record
-R49). The commits after ef55f2f add the crossing entry above and the
-constraints that the place stage copies to its input hash, so a `make`
-in that folder would redo the top's place stage, and change documents and
-records; they change no source, constraint or flow script of the layout.
+R49). R50 ran `make signoff RUN_NAME=R50 THREADS=12 SIGNOFF_JOBS=6` at
+17b51bf in that folder (record R50): the place stage's new input hash
+(commit 794077d) made both levels' place stages and the top's tree stage
+run again, and each wrote a database equal to the one before, so the top
+kept R49's global and detailed routes, and its repair stage (now with the
+clock leaf split) and final stage ran again. The commits after
+17b51bf change the power check's object folder, documents and records.
 
-- Lane: **SIGNOFF PASS**, 29 items (R48, and R49 on the same build).
+- Lane: **SIGNOFF PASS**, 29 items (R48, and R49 and R50 on the same build).
   Setup +11.7 ps at SS, hold +0.6 ps at FF, `scan_en` to the scan flops'
   enables +2.29 ns at SS in shift mode.
-- Top (R49): **SIGNOFF FAIL**, 27 items passed; failed clocks and
-  crossings. Setup +23.5 ps at SS, hold +5.5 ps at FF; shift mode setup
-  +4.33 ns at SS; worst data transition 138.6 ps at SS; IR drop 0.308%
-  (VDD) and 0.324% (VSS); drc, lvs, routing, levels, gatesim (24 of 24)
-  and goals pass. The placement stage was kept from R48 (worst slack
-  +0.03 ps), global routing took 44 minutes and the trunk rule off nine
-  clock nets, and detailed routing ended with no violation.
+- Top (R50): **SIGNOFF PASS**, 29 items. Setup +24.9 ps at SS, hold
+  +5.4 ps at FF; shift mode setup +4.33 ns at SS; worst clock pin 33.5 ps
+  at TT; worst data transition 139.8 ps at SS; IR drop 0.310% (VDD) and
+  0.325% (VSS); drc, lvs, routing, crossings, levels, gatesim (24 of 24)
+  and goals pass. The repair stage split 8 of 540 clock leaves with 11
+  driver copies (`flow/deflate_scanner/eco_leaves.tcl`).
+- Top (R49): SIGNOFF FAIL on clocks (eleven clock pins of one leaf net at
+  up to 100.4 ps against 60 ps at TT) and crossings (the reset inputs in
+  shift mode, listed since commit 64bde8a); its other 27 items passed.
 - R46 and R47 (records R46): on the RTL before the repairs, release 1.0's
   lane passed `signoff --release`, and its top failed on three data
   transitions; R47, R46's top repair and final stages again with the
   repair stage fix of commit 352eacb, ended SIGNOFF PASS. Their flat core
   skew read 105.4 and 107.1 ps against 100 ps.
 
-Each figure in the table below names its run: R49 (commit ef55f2f, the
-repaired RTL, top), R48 (commit c2afb81, the repaired RTL, lane) or R46
-(commit b7e3d8b, the RTL before the repairs).
+Each figure in the table below names its run: R50 (commit 17b51bf, the
+repaired RTL, top; its lane is R48's), R49 (commit ef55f2f, the top's
+placement and routing that R50 kept), R48 (commit c2afb81, the repaired
+RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 
 ## Targets and results
 
 | Target | Limit | Measured (run) |
 |---|---|---|
 | Lane, whole `signoff run` | SIGNOFF PASS | R48: PASS, 29 items, rebuilt included (the committed views are R48's); record not applicable with `--record`, which wrote R48's rows |
-| Top, whole `signoff run` | SIGNOFF PASS | R49: FAIL on clocks and crossings, 27 passed; crossings then passes with commit 64bde8a (`--only crossings`, same build). R47 (RTL before the repairs): PASS, 30 items |
+| Top, whole `signoff run` | SIGNOFF PASS | R50: PASS, 29 items (rebuilt not applicable at the top; record not applicable with `--record`, which wrote R50's rows). R49: FAIL on clocks and crossings. R47 (RTL before the repairs): PASS, 30 items |
 | Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | R48: WNS -36.9 ps, TNS -234.1 ps at placement, ideal clocks |
-| Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | R49 (placement kept from R48): worst slack +0.03 ps, TNS 0 at placement, ideal clocks, with the setup margin of the lanes' clock pins |
+| Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | R49 (placement kept from R48, and by R50): worst slack +0.03 ps, TNS 0 at placement, ideal clocks, with the setup margin of the lanes' clock pins |
 | Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R48: setup +11.7 ps at SS, hold +0.6 ps at FF; shift mode setup +2.29 ns at SS on `scan_en` to an SE pin |
 | Lane clock transition and port skew | the command's 60 ps at TT, 58.8 ps from the mean | R48: worst 36.8 ps; port registers within 29.0 ps of the mean at SS, 18.4 ps at FF |
 | Lane data transition | 150 ps | R48: worst 130 ps at SS |
@@ -75,25 +79,25 @@ repaired RTL, top), R48 (commit c2afb81, the repaired RTL, lane) or R46
 | Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | R48: 75,318 (14,930 flip-flops) |
 | Lane outline and utilization | square, 52%; die area goal 33,130 um2 | R48: 182.016 um square, 33,130 um2 (`signoff` goals passes); 55.0% after routing |
 | Lane power at SS, workload | - | R48: 51.10 mW (`signoff` power, lane bench's activity) |
-| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R49: setup +23.5 ps at SS, hold +5.5 ps at FF; shift mode setup +4.33 ns at SS; `scan_en` at the fabric-clock scan flops: hold +66.6 ps at FF, setup +5.41 ns at SS (read apart with OpenROAD on sign-off's database) |
-| Top data transition | 150 ps | R49: worst 138.6 ps at SS (`place38983/A`) |
-| Top clock transition and port skew | the command's 60 ps at TT, 50 ps | R49 fails: 100.4 ps at TT on `summary_first[0]`, 11 of 8,734 register clock pins over 60 ps, all on one leaf net; fabric port registers 13.2 ps from the mean at SS |
-| Top static IR drop, each rail | 1.5% | R49: 0.308% (VDD), 0.324% (VSS), fed at the plan's bumps |
-| Top layout, `signoff` drc, lvs, routing and levels | no violation; the lane's own run passes on the same GDS | R49: pass |
-| Top bench on the final netlist (`signoff` gatesim) | every run passes | R49: 24 of 24 |
-| Top power at SS, workload | - | R49: 420.7 mW, each lane counted with the 51.10 mW of its own run |
-| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | R49: setup +16.4 ps at SS; hold +15.7 ps at SS and +2.9 ps at FF in func mode, +34.2 ps at SS and +2.6 ps at FF in shift mode |
-| Core skew across the hierarchy (`checks-flat`) | 100 ps | R49: func 105.7 ps at SS (fails) and 65.7 ps at FF, shift 37.3 and 28.7 ps |
-| Idle-to-load standard-cell power (`checks-power`) | 15% | R49: 8.39% (13.99 mW idle, 166.82 mW workload, standard cells of the whole scanner at SS, 100% of pins annotated) |
+| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R50: setup +24.9 ps at SS, hold +5.4 ps at FF; shift mode setup +4.33 ns at SS. R49: `scan_en` at the fabric-clock scan flops: hold +66.6 ps at FF, setup +5.41 ns at SS (read apart with OpenROAD on sign-off's database; not read on R50) |
+| Top data transition | 150 ps | R50: worst 139.8 ps at SS (`place40185/A`) |
+| Top clock transition and port skew | the command's 60 ps at TT, 50 ps | R50: worst 33.5 ps at TT (`chunk_seq[114]`), none of 8,734 register clock pins over 60 ps (R49: 100.4 ps, 11 pins of one leaf); fabric port registers 13.1 ps from the mean at SS |
+| Top static IR drop, each rail | 1.5% | R50: 0.310% (VDD), 0.325% (VSS), fed at the plan's bumps |
+| Top layout, `signoff` drc, lvs, routing and levels | no violation; the lane's own run passes on the same GDS | R50: pass |
+| Top bench on the final netlist (`signoff` gatesim) | every run passes | R50: 24 of 24 |
+| Top power at SS, workload | - | R50: 420.8 mW, each lane counted with the 51.10 mW of its own run |
+| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | R50: setup +16.4 ps at SS; hold +15.7 ps at SS and +1.5 ps at FF in func mode, +34.2 ps at SS and +1.9 ps at FF in shift mode |
+| Core skew across the hierarchy (`checks-flat`) | 100 ps | R50: func 106.5 ps at SS (fails) and 66.2 ps at FF, shift 40.9 and 32.2 ps (R49: 105.7 ps at SS) |
+| Idle-to-load standard-cell power (`checks-power`) | 15% | R50: 8.39% (13.99 mW idle, 166.88 mW workload, standard cells of the whole scanner at SS, 100% of pins annotated; run again alone after its object folder fix, commit 5259374) |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.000 at the ports, 196,608 bytes in 12,288 core cycles (`signoff` bench, commit c2afb81); 16.00 bytes per core cycle at the eight DFA engines on seeds 1 to 3 (`checks-rate`, RTL) |
-| Top outline and channels | 2:1, channels at most 12 um | R49: 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) |
-| SLVT share | 32% of cells | lane 0.66% (R48), top 0.43% (R49) (`checks-slvt`) |
-| Scan chains | one clock domain, at most 2,500 flops | lane (R48): 8 of 1,866 to 1,867 flops, 14,930 in all; top (R49): 72 chains of 577 to 1,867 flops, 128,174 in all; shifted through the final netlists (`checks-scan`) |
-| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R48); top final netlist 2 of 2 (R46) (`checks-xprop`) |
-| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane (R48) 39 of 141 trunk nets leave those layers, up to 4.4 um on M3; top (R49) 10 of 208, up to 10.6 um on M4 (`checks-trunk`, fails) |
+| Top outline and channels | 2:1, channels at most 12 um | R50: 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) |
+| SLVT share | 32% of cells | lane 0.66% (R48), top 0.43% (R50) (`checks-slvt`) |
+| Scan chains | one clock domain, at most 2,500 flops | lane (R48): 8 of 1,866 to 1,867 flops, 14,930 in all; top (R50): 72 chains of 577 to 1,867 flops, 128,174 in all; shifted through the final netlists (`checks-scan`) |
+| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R48); top final netlist 2 of 2 (R50) (`checks-xprop`) |
+| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane (R48) 39 of 141 trunk nets leave those layers, up to 4.4 um on M3; top (R50) 9 of 208, up to 10.6 um on M4 (`checks-trunk`, fails) |
 | Lane bench, mutants | pass; 26 of 30 and 14 of 20 | R48: pass; 28 of 30, 19 of 20 |
-| System bench, mutants | as above | R49 (commit ef55f2f): pass; 27 of 30, 19 of 20 |
-| Coverage of lines and branches | 90% | lane 98.9% and 97.3% (R48), top 97.0% and 94.7% (R49) |
+| System bench, mutants | as above | R50 (commit 17b51bf): pass; 27 of 30, 19 of 20 |
+| Coverage of lines and branches | 90% | lane 98.9% and 97.3% (R48), top 97.0% and 94.7% (R50) |
 | Lane clock gating | same outputs as with the group gates forced on, and each group gate closed when idle | R48: 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`) |
 
 ## What is closed and what is open
@@ -110,10 +114,11 @@ signed off with SIGNOFF PASS in whole runs (R34, R41, and R48 on the
 repaired RTL) and with `--release` from a fresh clone, its views rebuilt
 equal to the committed ones (R46); the repairs of five port-level defects
 with a bench case each (commits 5a294c6 to 967c345); `scan_en` timed in
-shift mode at both levels, met at the lane (R48) and in the top's timing of
-R49, where it also takes its budget on the fabric clock (hold at the
-fabric-clock scan flops +66.6 ps at FF); the top's whole
-`signoff` runs, which passed on R34's lane (R39, R42) and on R46's (R47); the
+shift mode at both levels, met at the lane (R48) and at the top (R49 and
+R50), where it also takes its budget on the fabric clock (hold at the
+fabric-clock scan flops +66.6 ps at FF in R49); the top's whole
+`signoff` runs, which passed on R34's lane (R39, R42), on R46's (R47) and,
+on the repaired RTL, on R48's (R50); the
 idle-to-load power ratio with its split between the top and each lane;
 the project's own checks with their bad inputs; the release and picture
 scripts; CI.
@@ -195,45 +200,57 @@ on `fabric_clk` (commit ef55f2f), so that shift mode times its setup and
 hold at the four fabric chains' flops against that clock; the reset
 inputs' crossings in shift mode are listed (commit 64bde8a); the place
 stage's input hash includes the constraints that it copies (commit
-794077d).
+794077d). Record R50: the top's repair stage first splits the clock leaves
+that span over 50 um with their driver or whose clock pins read over 50 ps
+on the routed wires (`flow/deflate_scanner/eco_leaves.tcl`, the stage's
+global-route hook at the top, commit 17b51bf): the loads are cut into
+groups of at most 40 um, the driver moves to its group's centre and each
+other group gets a copy of the driver fed from the same gate. R49's leaf
+was missed because OpenSTA's transition check listed no clock pin against
+the constraints' 70 ps clock-path limit while the pin read 104 ps at SS,
+so the hook reads each clock pin's slew. The power check's gate-level
+bench builds from an empty object folder (commit 5259374).
 
 Open:
 
-- The top on the repaired RTL is not signed off (R49). Its clock
-  transition fails on one leaf net of the tree,
-  `clknet_1_0__leaf_stitcher.clk_part2`, under the state stitcher's
-  second group clock gate: the tree builder hung `summary_first[0]` on it
-  33 um away from the other twelve registers, and detailed routing ran the
-  whole net on M2 and M3 (4.3 kOhm in all at TT), so eleven of its
-  clock pins read 60.0 to 100.4 ps against 60 ps at TT. The gate's other
-  leaf lies further from that register. No repair has been run: a leaf
-  buffer for the far register, or the leaf buffer moved to its sinks,
-  before the repair stage's new route, then a new sign-off run of the top
-  and a release from a fresh clone. The lane's committed views in `views/`
-  are R48's, so a `--release` run's rebuilt check compares with them.
+- Release of the repaired RTL: no `make signoff SIGNOFF_FLAG=--release`
+  from a fresh clone has been run on it. R50's top kept R49's placement,
+  tree and routes, which the place stage's new input hash rebuilt equal,
+  and its lane is R48's, built from a fresh clone. `views/` holds R48's
+  lane views, so a `--release` run's rebuilt check compares with them.
+  R50's `make signoff` wrote a release (`RELEASE PASS`, 29 files, run R50)
+  into its build folder, which is not committed.
+- The leaf split of the repair stage acts before the stage routes every
+  net again, so a leaf that the new route makes slow is not seen by the
+  flow; R50's worst clock pin read 39.0 ps at SS on the stage's own
+  extraction and 33.5 ps at TT in sign-off. The 50 ps, 50 um and 40 um
+  bounds are set from R49's layout (nine leaves over 50 um, median 16.6
+  um), not from a sweep.
 - Transitions after the repair stage's route: in R46 one repeater input
   (a 92 um M2 hop driven by a BUFx2) rose from under the stage's 135 ps
   target to 169.9 ps in its new route of every net (157.5 ps with the
-  final stage's SLVT driver); R47, the lane of R48 and the top of R49 show no data transition
+  final stage's SLVT driver); R47, the lane of R48 and the tops of R49 and R50 show no data transition
   over 150 ps, but the repair stage has no second round after its route,
   and the final stage changes no footprint.
 - Core skew across the hierarchy (`checks-flat`, `flat_timing` in
-  `signoff/pending`): 105.7 ps at SS in func mode against 100 ps on R49,
-  from the top register `chunk_seq[70]` (1,028.5 ps) to lane 5's window
-  bank SRAM (1,134.2 ps); R46 read 105.4 ps, from lane 4's feed input
-  register to lane 0's window bank SRAM. The eight lane pins lie within
-  1.9 ps (R49); the lane of R41 and R46 spans at least 103.7 ps by
+  `signoff/pending`): 106.5 ps at SS in func mode against 100 ps on R50,
+  from the top register `chunk_seq[70]` (1,028.1 ps) to lane 5's window
+  bank SRAM (1,134.6 ps); R49 read 105.7 ps between the same registers
+  and R46 105.4 ps, from lane 4's feed input register to lane 0's window
+  bank SRAM. The eight lane pins lie within 1.7 ps (R50); the lane of R41
+  and R46 spans at least 103.7 ps by
   itself, where R34's lane spanned 96.4 ps and the pair R34 and R39 met
   the target (98.7 ps). The port registers' branch runs 25 ps before the
   lane's register mean for port input hold, and the window bank SRAMs
   come after its latest registers. Flat setup and hold pass at SS and FF
-  in both modes on R49 (hold +2.6 ps at FF in shift mode, where R46 read
-  -5.0 ps).
+  in both modes on R50 (hold +1.5 ps at FF in func mode and +1.9 ps in
+  shift mode, where R46 read -5.0 ps).
 - Clock trunk layers (`checks-trunk`, `clock_trunk_layers` in
   `signoff/pending`): 39 of 141 lane trunk nets leave M5 and M6 outside
-  pin access, up to 4.4 um on M3 (R48), and 10 of 208 top trunk nets
+  pin access, up to 4.4 um on M3 (R48), and 9 of 208 top trunk nets
   leave M6 and M7, up to 10.6 um on M4 on a net of the top's register
-  tree whose trunk rule global routing took off (R49; R46: 12 of 265,
+  tree whose trunk rule global routing took off (R50; R49: 10 of 208;
+  R46: 12 of 265,
   15.4 um). Three attempts: the router's clock layer range with the trunk rule (since R24), the
   top's lane taps rebuilt as buffered runs on M6 and M7 (R35 to R39), and
   5% instead of 25% of the trunk layers' tracks kept from global routing
@@ -242,7 +259,9 @@ Open:
   run where the net's M6 guide lies over a supply strap; this OpenROAD's
   detailed router takes no layer range for one net.
 - Memory: R46 used up to 46.0 GB of 47 GB, when the power check's
-  Verilator build (about 16 GB) ran beside the top's sign-off run.
+  Verilator build (about 16 GB) ran beside the top's sign-off run; R50 up
+  to 44.0 GB with the power check, the top's sign-off run and a CI run
+  side by side.
 - Reset entry: simulation cannot show a metastable first sample, so the
   bench checks the port closing at set phases only; the bound of 4 fabric
   cycles for a first sample that resolves high, and the 4.0 ns minimum
@@ -334,7 +353,8 @@ empty HOME took 21.5 minutes on e1a5175 beside two flow runs on the same
 machine, 32.4 minutes on 2ae5f9f at a lower priority beside two top
 flows and two sign-off runs, and 28 minutes on 60ac6a7 beside a top
 sign-off run and a top repair stage, mostly in the two mutant draws and the
-lane's placement. CI itself passed on the release commit b7e3d8b in 1,144
+lane's placement, and 35.5 minutes on 5259374 beside R50's top sign-off
+run and its power check. CI itself passed on the release commit b7e3d8b in 1,144
 seconds.
 
 Other targets:
