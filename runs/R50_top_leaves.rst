@@ -131,6 +131,18 @@ The worst clock pin is ``chunk_seq[114]`` at 33.5 ps at TT, a register
 that no split touched; the clock pins of R49's failing leaf now hang on
 three leaves of 3, 1 and 9 registers.
 
+The paths from ``scan_en`` to the 2,311 ``fabric_clk`` registers were read
+apart again, as in R49, with OpenROAD on sign-off's database, its SS and FF
+parasitics and the shift mode of the top constraints::
+
+   FF hold   stream_buffer.store_data[76]$_DFFE_PP_/SE       66.95 (MET)
+   SS hold   stream_buffer.storage[6][103]$_DFFE_PP_/SE     125.58 (MET)
+   FF setup  result_buffer.read_data[15]$_SDFFE_PN0P_/SE   5639.40 (MET)
+   SS setup  result_buffer.read_data[15]$_SDFFE_PN0P_/SE   5408.97 (MET)
+
+in ps, against the fabric shift clock with 4.0 ns outside. TT was not read
+apart.
+
 The lane's command run gives the figures of R48: setup +11.7 ps at SS (an
 output path), hold +0.6 ps at FF, clock transition 36.8 ps at TT, worst
 data transition 130 ps, IR drop 0.373% and 0.374%.

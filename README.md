@@ -79,7 +79,7 @@ RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 | Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | R48: 75,318 (14,930 flip-flops) |
 | Lane outline and utilization | square, 52%; die area goal 33,130 um2 | R48: 182.016 um square, 33,130 um2 (`signoff` goals passes); 55.0% after routing |
 | Lane power at SS, workload | - | R48: 51.10 mW (`signoff` power, lane bench's activity) |
-| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R50: setup +24.9 ps at SS, hold +5.4 ps at FF; shift mode setup +4.33 ns at SS. R49: `scan_en` at the fabric-clock scan flops: hold +66.6 ps at FF, setup +5.41 ns at SS (read apart with OpenROAD on sign-off's database; not read on R50) |
+| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R50: setup +24.9 ps at SS, hold +5.4 ps at FF; shift mode setup +4.33 ns at SS; `scan_en` at the fabric-clock scan flops: hold +67.0 ps at FF, setup +5.41 ns at SS (read apart with OpenROAD on sign-off's database; R49: +66.6 ps and +5.41 ns) |
 | Top data transition | 150 ps | R50: worst 139.8 ps at SS (`place40185/A`) |
 | Top clock transition and port skew | the command's 60 ps at TT, 50 ps | R50: worst 33.5 ps at TT (`chunk_seq[114]`), none of 8,734 register clock pins over 60 ps (R49: 100.4 ps, 11 pins of one leaf); fabric port registers 13.1 ps from the mean at SS |
 | Top static IR drop, each rail | 1.5% | R50: 0.310% (VDD), 0.325% (VSS), fed at the plan's bumps |
@@ -116,7 +116,7 @@ equal to the committed ones (R46); the repairs of five port-level defects
 with a bench case each (commits 5a294c6 to 967c345); `scan_en` timed in
 shift mode at both levels, met at the lane (R48) and at the top (R49 and
 R50), where it also takes its budget on the fabric clock (hold at the
-fabric-clock scan flops +66.6 ps at FF in R49); the top's whole
+fabric-clock scan flops +67.0 ps at FF in R50); the top's whole
 `signoff` runs, which passed on R34's lane (R39, R42), on R46's (R47) and,
 on the repaired RTL, on R48's (R50); the
 idle-to-load power ratio with its split between the top and each lane;
