@@ -232,8 +232,8 @@ signoff-early-top:
 # out.
 # Each command and check leaves its exit status under SIGNOFF_STATUS, so
 # that one failure does not stop the others, and the summary fails on any.
-# The release of both levels comes last, so the run's name (RUN_NAME) is
-# asked for before the flow starts.
+# The release of both levels comes last, so the run's name (RUN_NAME, see
+# Release) is checked before the flow starts.
 # The sign-off configurations name files under build/, so this target
 # serves the default BUILD only.
 SIGNOFF_STATUS  = $(BUILD)/signoff-status
@@ -307,7 +307,15 @@ RELEASE_DIR        = $(BUILD)/release
 RELEASE_LEVEL_RUNS ?=
 # The levels released, both when empty; the lane alone renews views/
 RELEASE_LEVELS     ?=
-RELEASE_NAME_CHECK = @[ "$(origin RUN_NAME)" = "command line" ] || { echo "make $@: name the run on the command line, as RUN_NAME=R40"; exit 1; }
+# The run's name in the manifest: RUN_NAME=R40 on the command line, else
+# checkout-COMMIT, from the commit that make started on. It is exported,
+# so that the sub-makes of make signoff release under the same name after
+# the command runs have renewed runs/signoff.csv.
+ifeq ($(origin RUN_NAME),undefined)
+RUN_NAME := checkout-$(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unversioned)
+endif
+export RUN_NAME
+RELEASE_NAME_CHECK = @[[ '$(RUN_NAME)' =~ ^[A-Za-z0-9_.-]+$$ ]] || { echo "make $@: run name '$(RUN_NAME)': letters, digits, '_', '.' and '-' only"; exit 1; }
 
 .PHONY: release release-views
 release:

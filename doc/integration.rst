@@ -24,11 +24,12 @@ measured is written as not yet measured.
 1.1 Release
 -----------
 
-The hand-off files of both levels are collected by ``make release
-RUN_NAME=NAME`` from the final databases under ``build/`` and from the
-sign-off runs on them, into ``build/release/``. ``make signoff`` ends with
-the same step, so it also needs ``RUN_NAME`` on its command line. The table
-below gives the contents of a release.
+The hand-off files of both levels are collected by ``make release``
+from the final databases under ``build/`` and from the sign-off runs on
+them, into ``build/release/``; ``make signoff`` ends with the same step.
+The manifest names the run as given by ``RUN_NAME=NAME`` on the command
+line, or ``checkout-COMMIT`` (the commit that make started on) without it.
+The table below gives the contents of a release.
 
 .. table:: Contents of ``build/release/``
 

@@ -365,12 +365,12 @@ Other targets:
 | `make LEVEL-cts`, `-global-route`, `-detail-route`, `-route`, `-final`, `-views` | the stages after placement (`flow/backend.mk`); `-route` ends with the repair of hold and transition on the routed database (`flow/eco.tcl`) |
 | `make scanner_lane-abstract` | the lane's LEF and Liberty for the top, from its final database once it exists, else from its placed one |
 | `make check-floorplan-LEVEL`, `make check-settings` | floorplan, scan and settings targets |
-| `make signoff RUN_NAME=NAME` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command, then the release; prints a status line for each command and check (at `THREADS=12 SIGNOFF_JOBS=12` 4 hours 29 minutes from a fresh clone: the lane 1 hour 34 minutes to its views, the top 1 hour 33 minutes to its GDS and 60 minutes for its command run, R46; up to 46 GB of memory in use; outside CI). `SIGNOFF_FLAG=--release` holds both command runs to the release bars instead of recording their figures |
+| `make signoff`, `make signoff RUN_NAME=NAME` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command, then the release; prints a status line for each command and check (at `THREADS=12 SIGNOFF_JOBS=12` 4 hours 29 minutes from a fresh clone: the lane 1 hour 34 minutes to its views, the top 1 hour 33 minutes to its GDS and 60 minutes for its command run, R46; up to 46 GB of memory in use; outside CI). The release is named `RUN_NAME`, or `checkout-COMMIT` without it. `SIGNOFF_FLAG=--release` holds both command runs to the release bars instead of recording their figures |
 | `make checks-power-activity` | workload and idle activity of the final netlists, for `make checks-power-deflate_scanner` (about 15 GB) |
 | `make checks-selftest` and `make checks-*-LEVEL` | the project's own checks (four-state simulation, SLVT share, floorplan figures, clock-trunk layers, power ratio, scan shift, flat timing) |
 | `make checks-gating` | the lane bench against a lane with its clock gates forced on, every port on every cycle, and a monitor that each gate of the gated lane closes within its bound once its group is idle (RTL, about 30 seconds; in CI) |
 | `make checks-rate` | the system bench on the RTL with a probe bound into each lane's DFA engine, the workload on seeds 1 to 3, bytes per core cycle at the engines against 16.0 (about a minute; in CI) |
-| `make release RUN_NAME=NAME`, `make release-views` | the hand-off files of both levels (`RELEASE_LEVELS=scanner_lane` for the lane alone) with a manifest of sizes, SHA-256, run and commit into `build/release/`, and the lane's abstract into `views/` (`scripts/release.py`) |
+| `make release`, `make release RUN_NAME=NAME`, `make release-views` | the hand-off files of both levels (`RELEASE_LEVELS=scanner_lane` for the lane alone) with a manifest of sizes, SHA-256, run and commit into `build/release/`, and the lane's abstract into `views/` (`scripts/release.py`) |
 | `make pictures`, `make picture-final-LEVEL` | layout pictures of each level (unit groups, macros, clock trunk) and its global route congestion map, into `runs/images/` (`flow/picture.tcl`, `flow/picture.py`) |
 | `make model` | the Murphi models (outside CI) |
 | `python3 model/gen_vectors.py` | regenerates `tests/cases/` |
