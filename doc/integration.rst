@@ -1048,7 +1048,10 @@ items, setup +24.9 ps at SS, hold +5.4 ps at FF and its worst clock pin at
 33.5 ps at TT. Both levels on the repaired RTL are therefore signed off
 in whole runs, the lane by R48 and R50 and the top by R50; the flat core
 skew and the clock trunk layers below stay open, and no release of the
-repaired RTL has been built from a fresh clone.
+repaired RTL has been built from a fresh clone. Run R51, ``make signoff``
+from a fresh clone of commit cf932f7, built the lane's views equal to
+those of section 1.1 and signed off the lane with R48's figures; its top
+had not reached sign-off when this was written.
 
 The table below gives every row of the sign-off pending list.
 

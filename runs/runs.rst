@@ -76,6 +76,8 @@ stage does not give.
    R49   top    ef55f2f  GDS, signoff       +23.5 (signoff, SS)     0           +5.5   0         0       clock slew 100.4 ps
    R50   lane   17b51bf  signoff            +11.7 (signoff, SS)     0           +0.6   0         0       R48's layout
    R50   top    17b51bf  GDS, signoff       +24.9 (signoff, SS)     0           +5.4   0         0       R49's detailed route
+   R51   lane   cf932f7  GDS, signoff       +11.7 (signoff, SS)     0           +0.6   0         0       fresh clone, = R48
+   R51   top    cf932f7  global route       +0.03 (placement)       0           -      -         -       fresh clone, unfinished
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -267,4 +269,10 @@ leaves that span over 50 um or read over 50 ps (commit 17b51bf, record
 R50), by ``make signoff`` in the same build folder. Both levels end SIGNOFF
 PASS, the lane on R48's layout and the top with its worst clock pin at 33.5
 ps at TT.
+
+R51 runs ``make signoff`` without a run name (commit cf932f7) from a fresh
+clone into an empty build folder (record R51). The lane ends SIGNOFF PASS
+with R48's figures and views equal to the committed ones; the top's flow
+had reached its global routing stage when the record was committed, and
+no sign-off run of the top was made in R51.
 

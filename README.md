@@ -21,10 +21,14 @@ levels, at the top on both clocks. Both levels on the repaired RTL pass
 their whole `signoff` runs: the lane (SIGNOFF PASS, 29 items, R48, repeated
 in R49 and R50) and the top (SIGNOFF PASS, 29 items, R50 at commit 17b51bf,
 setup +24.9 ps at SS, hold +5.4 ps at FF, worst clock pin 33.5 ps at TT).
-Open: the core skew across the hierarchy (106.5 ps against 100 ps in flat
-timing) and the clock trunk layers at both levels, both in the sign-off
-pending list, and a release of the repaired RTL from a fresh clone (R50
-kept R49's routing). Release 1.0 (R46) holds the RTL before the repairs.**
+`make signoff` runs without a run name (commit cf932f7); from a fresh
+clone (R51) it signed off the lane again with R48's figures, and its top
+had reached global routing when this was written. Open: the core skew
+across the hierarchy (106.5 ps against 100 ps in flat timing) and the clock
+trunk layers at both levels, both in the sign-off pending list, and a whole
+`make signoff` of the repaired RTL from a fresh clone through the top's
+sign-off and release (R50 kept R49's routing; R51's top did not finish).
+Release 1.0 (R46) holds the RTL before the repairs.**
 
 R48 built the lane from a fresh clone into an empty build folder (`make
 scanner_lane-views THREADS=12`, at commit 967c345, which holds every lane
@@ -39,8 +43,14 @@ run again, and each wrote a database equal to the one before, so the top
 kept R49's global and detailed routes, and its repair stage (now with the
 clock leaf split) and final stage ran again. The commits after
 17b51bf change the power check's object folder, documents and records.
+R51 ran `make signoff THREADS=12 SIGNOFF_JOBS=8`, with no run name, at
+cf932f7 from a fresh clone into an empty build folder (record R51): the
+lane's views came out equal to the committed ones and its command run
+wrote rows equal to R48's; the top's flow was in its global routing stage
+when this was written, and the top's command run had not started.
 
-- Lane: **SIGNOFF PASS**, 29 items (R48, and R49 and R50 on the same build).
+- Lane: **SIGNOFF PASS**, 29 items (R48, and R49 and R50 on the same build;
+  R51 from a fresh clone, with the same figures).
   Setup +11.7 ps at SS, hold +0.6 ps at FF, `scan_en` to the scan flops'
   enables +2.29 ns at SS in shift mode.
 - Top (R50): **SIGNOFF PASS**, 29 items. Setup +24.9 ps at SS, hold
@@ -58,7 +68,8 @@ clock leaf split) and final stage ran again. The commits after
   repair stage fix of commit 352eacb, ended SIGNOFF PASS. Their flat core
   skew read 105.4 and 107.1 ps against 100 ps.
 
-Each figure in the table below names its run: R50 (commit 17b51bf, the
+Each figure in the table below names its run: R51 (commit cf932f7, a
+fresh clone; lane only), R50 (commit 17b51bf, the
 repaired RTL, top; its lane is R48's), R49 (commit ef55f2f, the top's
 placement and routing that R50 kept), R48 (commit c2afb81, the repaired
 RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
@@ -67,7 +78,7 @@ RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 
 | Target | Limit | Measured (run) |
 |---|---|---|
-| Lane, whole `signoff run` | SIGNOFF PASS | R48: PASS, 29 items, rebuilt included (the committed views are R48's); record not applicable with `--record`, which wrote R48's rows |
+| Lane, whole `signoff run` | SIGNOFF PASS | R48: PASS, 29 items, rebuilt included (the committed views are R48's); record not applicable with `--record`, which wrote R48's rows. R51 (fresh clone, commit cf932f7): PASS, 29 items, rows equal to R48's |
 | Top, whole `signoff run` | SIGNOFF PASS | R50: PASS, 29 items (rebuilt not applicable at the top; record not applicable with `--record`, which wrote R50's rows). R49: FAIL on clocks and crossings. R47 (RTL before the repairs): PASS, 30 items |
 | Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | R48: WNS -36.9 ps, TNS -234.1 ps at placement, ideal clocks |
 | Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | R49 (placement kept from R48, and by R50): worst slack +0.03 ps, TNS 0 at placement, ideal clocks, with the setup margin of the lanes' clock pins |
@@ -214,7 +225,10 @@ bench builds from an empty object folder (commit 5259374).
 Open:
 
 - Release of the repaired RTL: no `make signoff SIGNOFF_FLAG=--release`
-  from a fresh clone has been run on it. R50's top kept R49's placement,
+  from a fresh clone has been run on it, and no whole `make signoff` from
+  one has reached the top's sign-off: R51's (commit cf932f7) signed off
+  the lane and had reached the top's global routing stage when this was
+  written. R50's top kept R49's placement,
   tree and routes, which the place stage's new input hash rebuilt equal,
   and its lane is R48's, built from a fresh clone. `views/` holds R48's
   lane views, so a `--release` run's rebuilt check compares with them.
@@ -365,7 +379,7 @@ Other targets:
 | `make LEVEL-cts`, `-global-route`, `-detail-route`, `-route`, `-final`, `-views` | the stages after placement (`flow/backend.mk`); `-route` ends with the repair of hold and transition on the routed database (`flow/eco.tcl`) |
 | `make scanner_lane-abstract` | the lane's LEF and Liberty for the top, from its final database once it exists, else from its placed one |
 | `make check-floorplan-LEVEL`, `make check-settings` | floorplan, scan and settings targets |
-| `make signoff`, `make signoff RUN_NAME=NAME` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command, then the release; prints a status line for each command and check (at `THREADS=12 SIGNOFF_JOBS=12` 4 hours 29 minutes from a fresh clone: the lane 1 hour 34 minutes to its views, the top 1 hour 33 minutes to its GDS and 60 minutes for its command run, R46; up to 46 GB of memory in use; outside CI). The release is named `RUN_NAME`, or `checkout-COMMIT` without it. `SIGNOFF_FLAG=--release` holds both command runs to the release bars instead of recording their figures |
+| `make signoff`, `make signoff RUN_NAME=NAME` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command, then the release; prints a status line for each command and check, and ends with make's exit status 2 when any fails, as the open items below still make it do (both levels' `checks-trunk` and the top's `checks-flat` failed in R50, the lane's `checks-trunk` in R51) (at `THREADS=12 SIGNOFF_JOBS=12` 4 hours 29 minutes from a fresh clone: the lane 1 hour 34 minutes to its views, the top 1 hour 33 minutes to its GDS and 60 minutes for its command run, R46; up to 46 GB of memory in use; outside CI; in R51, at `THREADS=12 SIGNOFF_JOBS=8` on a machine where each stage took longer than in R48, the lane took 3 hours 48 minutes to its views and 47 minutes for its command run). The release is named `RUN_NAME`, or `checkout-COMMIT` without it. `SIGNOFF_FLAG=--release` holds both command runs to the release bars instead of recording their figures |
 | `make checks-power-activity` | workload and idle activity of the final netlists, for `make checks-power-deflate_scanner` (about 15 GB) |
 | `make checks-selftest` and `make checks-*-LEVEL` | the project's own checks (four-state simulation, SLVT share, floorplan figures, clock-trunk layers, power ratio, scan shift, flat timing) |
 | `make checks-gating` | the lane bench against a lane with its clock gates forced on, every port on every cycle, and a monitor that each gate of the gated lane closes within its bound once its group is idle (RTL, about 30 seconds; in CI) |
