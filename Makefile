@@ -225,6 +225,8 @@ signoff-early-top:
 # Every level from its sources to GDS, then the command on each level and
 # the project's own checks on the final databases. The lane's command and
 # checks run beside the top's flow, and the top's checks beside its command.
+# The clock transition check of each level follows its command, whose
+# extraction it reads.
 # The lane's report stands under build/signoff, where the top's levels check
 # reads it, so the lane's command runs first. The top's checks run one after
 # another, since the power activity and flat timing each take about 15 GB,
@@ -237,7 +239,8 @@ signoff-early-top:
 # The sign-off configurations name files under build/, so this target
 # serves the default BUILD only.
 SIGNOFF_STATUS  = $(BUILD)/signoff-status
-SIGNOFF_PARTS  := signoff-command-$(LANE) signoff-command-$(TOP) signoff-checks-$(LANE) signoff-checks-$(TOP)
+SIGNOFF_PARTS  := signoff-command-$(LANE) signoff-command-$(TOP) signoff-checks-$(LANE) signoff-checks-$(TOP) \
+                  signoff-clock-slew-$(LANE) signoff-clock-slew-$(TOP)
 CHECKS_$(LANE)  = checks-gating $(foreach check,slvt trunk figures scan xprop-final,checks-$(check)-$(LANE))
 CHECKS_$(TOP)   = checks-rate checks-power-final-$(TOP) checks-flat-$(TOP) \
                   $(foreach check,slvt trunk figures scan xprop-final,checks-$(check)-$(TOP))
@@ -293,6 +296,15 @@ signoff-checks-$(1): signoff-flow-$(1)
 	done
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_checks,$(level))))
+
+# The clock transition check reads the parasitics that the level's command
+# run extracted, so it follows the command
+define signoff_clock_slew
+signoff-clock-slew-$(1): signoff-command-$(1)
+	mkdir -p $$(SIGNOFF_STATUS)
+	$$(MAKE) --no-print-directory -j 1 checks-clock-slew-$(1); echo $$$$? > $$(SIGNOFF_STATUS)/checks-clock-slew-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_clock_slew,$(level))))
 
 # ============================================================================
 # Release

@@ -13,7 +13,7 @@ CHECKS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
 .PHONY: checks-selftest checks-selftest-xprop checks-selftest-slvt checks-selftest-figures \
         checks-selftest-trunk checks-selftest-power checks-selftest-scan checks-selftest-gating checks-gating \
-        checks-selftest-idle checks-rate checks-selftest-rate
+        checks-selftest-idle checks-rate checks-selftest-rate checks-selftest-clock-slew
 
 # ============================================================================
 # Checks by level
@@ -91,6 +91,35 @@ SCAN_NETLISTS_deflate_scanner = $(BUILD)/deflate_scanner/$(CHECKS_FINAL).v $(BUI
 checks-scan-%:
 	python3 scripts/scan_shift_sim.py $* $(or $(SCAN_CHAINS),$(BUILD)/$*/scan_chains.txt) $(SCAN_NETLISTS_$*) \
 	    --build $(CHECKS_BUILD)/scan_shift_sim/$*
+
+# Clock transition: every pin of the level's clock networks at each sign-off
+# corner and mode, on the final database with the parasitics that the
+# sign-off command extracted at that corner (its parasitics folder, so the
+# check runs after the command), against the specification's 70 ps. The
+# top reads the lane's timing view at the corner.
+CLOCK_SLEW_CORNERS            ?= SS TT FF
+CLOCK_SLEW_MODES              ?= func shift
+CLOCK_SLEW_LIMIT_PS           := 70
+CLOCK_SLEW_SIGNOFF            ?= $(BUILD)/signoff
+CLOCK_SLEW_BLOCK_scanner_lane    =
+CLOCK_SLEW_BLOCK_deflate_scanner = $(BUILD)/scanner_lane/views/scanner_lane_CORNER.lib
+checks-clock-slew-%:
+	@mkdir -p $(CHECKS_BUILD)/clock_slew/$*
+	@status=0; \
+	for corner in $(CLOCK_SLEW_CORNERS); do \
+	    for mode in $(CLOCK_SLEW_MODES); do \
+	        log=$(CHECKS_BUILD)/clock_slew/$*/$$corner-$$mode.log; \
+	        FLOW_HOME=$(FLOW_HOME) CLOCK_SLEW_LEVEL=$* CLOCK_SLEW_ODB=$(BUILD)/$*/$(CHECKS_FINAL).odb \
+	        CLOCK_SLEW_SPEF=$(CLOCK_SLEW_SIGNOFF)/$*/parasitics/$$corner.spef CLOCK_SLEW_SDC=constraints/$*.sdc \
+	        CLOCK_SLEW_BLOCK_LIBS="$(subst CORNER,$$corner,$(CLOCK_SLEW_BLOCK_$*))" \
+	        CLOCK_SLEW_CORNER=$$corner CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
+	            $(CHECKS_OPENROAD) scripts/clock_slew.tcl > $$log 2>&1; \
+	        grep -E "^(pass|FAIL)  " $$log | grep -v "^FAIL  $$corner/$$mode/clock_pin " || echo "FAIL  $$corner/$$mode gave no items, see $$log"; \
+	        grep "^FAIL  $$corner/$$mode/clock_pin " $$log | head -n 10; \
+	        tail -n 1 $$log | grep -qx "CLOCK SLEW PASS" || status=1; \
+	    done; \
+	done; \
+	if [ $$status = 0 ]; then echo "CLOCK SLEW PASS"; else echo "CLOCK SLEW FAIL"; exit 1; fi
 
 # ============================================================================
 # Self-test on bad inputs
@@ -171,6 +200,18 @@ checks-selftest-idle-%:
 
 checks-selftest-idle: $(addprefix checks-selftest-idle-,$(IDLE_MUTANTS))
 
+# Two clock leaves, one loaded past the limit: its pins must fail, the
+# other leaf's must not
+checks-selftest-clock-slew:
+	@mkdir -p $(SELFTEST)
+	CASE_LEFS= CASE_DEF=$(CHECKS_CASES)/clock_slew_loaded_leaf.def CASE_ODB=$(SELFTEST)/clock_slew_loaded_leaf.odb \
+	    $(CHECKS_OPENROAD) $(CHECKS_CASES)/def_to_odb.tcl > $(SELFTEST)/clock_slew_loaded_leaf.log 2>&1
+	$(call expect_failure,clock_slew,env FLOW_HOME=$(FLOW_HOME) CLOCK_SLEW_LEVEL=clock_case CLOCK_SLEW_ODB=$(SELFTEST)/clock_slew_loaded_leaf.odb \
+	    CLOCK_SLEW_SPEF=$(CHECKS_CASES)/clock_slew_loaded_leaf.spef CLOCK_SLEW_SDC=$(CHECKS_CASES)/clock_slew_case.sdc \
+	    CLOCK_SLEW_CORNER=SS CLOCK_SLEW_MODE=func CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) $(CHECKS_OPENROAD) scripts/clock_slew.tcl,CLOCK SLEW FAIL)
+	@grep -q "^FAIL  SS/func/clock_pin  *flop_0/CLK " $(SELFTEST)/clock_slew.log || { echo "selftest clock_slew: flop_0/CLK not failed"; exit 1; }
+	@! grep -q "^FAIL  .*flop_4/CLK" $(SELFTEST)/clock_slew.log || { echo "selftest clock_slew: the light leaf failed"; exit 1; }
+
 checks-selftest-scan:
 	$(call expect_failure,scan,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_gated_off.chains $(CHECKS_CASES)/scan_gated_off.v --build $(SELFTEST)/scan,SCAN FAIL)
 	$(call expect_failure,scan_broken,python3 scripts/scan_shift_sim.py scan_case $(CHECKS_CASES)/scan_broken.chains $(CHECKS_CASES)/scan_broken.v --build $(SELFTEST)/scan_broken,SCAN FAIL)
@@ -186,7 +227,7 @@ checks-selftest-rate:
 	@grep -q "^RATE bytes_per_core_cycle .*below" $(SELFTEST)/rate.log || { cat $(SELFTEST)/rate.log; echo "selftest rate: no rate below the limit"; exit 1; }
 
 checks-selftest: checks-selftest-xprop checks-selftest-slvt checks-selftest-figures \
-                 checks-selftest-trunk checks-selftest-power checks-selftest-scan checks-selftest-flat \
+                 checks-selftest-trunk checks-selftest-power checks-selftest-scan checks-selftest-flat checks-selftest-clock-slew \
                  checks-selftest-gating checks-selftest-idle checks-selftest-rate
 	@echo "checks-selftest: every script fails on its bad input"
 
