@@ -12,35 +12,9 @@
 # corner and to its own clock-pin bar at TT alone, so this check reads
 # each pin's slew itself.
 
-proc fail {message} {
-    puts "FAIL  $message"
-    puts "CLOCK SLEW FAIL"
-    exit 1
-}
-
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        fail "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc step {label body} {
-    if {[catch {uplevel 1 $body} message]} {
-        fail "$label: [lindex [split $message \n] 0]"
-    }
-}
-
-set failures 0
-proc item {ok name text} {
-    global failures
-    if {$ok} {
-        puts [format "pass  %-28s %s" $name $text]
-    } else {
-        puts [format "FAIL  %-28s %s" $name $text]
-        incr failures
-    }
-}
+set check_verdict "CLOCK SLEW"
+set item_width    28
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
 # ============================================================================
 # Settings
@@ -72,20 +46,7 @@ set tag $corner/$mode
 # ============================================================================
 # The standard cells at the corner in three Vt flavours, the SRAM macros'
 # typical views and, at the top, the lane's view at the corner
-set nldm      $flow_home/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {RVT LVT SLVT} {
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-        set found [glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib*]
-        if {[llength $found] != 1} {
-            fail "no single $group $vt $corner Liberty file of release $release under $nldm"
-        }
-        lappend libraries {*}$found
-    }
-}
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
-    lappend libraries $nldm/$macro.lib
-}
+set libraries [corner_libraries $flow_home $corner]
 if {[info exists ::env(CLOCK_SLEW_BLOCK_LIBS)]} {
     foreach library $::env(CLOCK_SLEW_BLOCK_LIBS) {
         if {![file readable $library]} {
@@ -111,25 +72,6 @@ if {[$block getName] ne $level} {
     fail "$odb_file holds [$block getName], not $level"
 }
 
-# Extraction leaves a net without loads out of the SPEF, so only
-# unannotated drivers with a load count
-proc has_load {name} {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        return 1
-    }
-    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-    set found 0
-    while {[$edges has_next]} {
-        if {[[$edges next] role] eq "wire"} {
-            set found 1
-            break
-        }
-    }
-    $edges finish
-    return $found
-}
-
 step "parasitics" {
     set divider [lindex [exec grep -m1 DIVIDER $spef_file] 1]
     if {$divider ne ""} {
@@ -137,18 +79,7 @@ step "parasitics" {
     }
     read_spef $spef_file
     sta::set_path_divider /
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set annotation_text [sta::redirect_string_end]
-    if {![regexp {Found ([0-9]+) unannotated drivers} $annotation_text -> unannotated]} {
-        fail "parasitics: no driver count in report_parasitic_annotation"
-    }
-    set loaded {}
-    foreach line [split $annotation_text \n] {
-        if {[regexp {^\s+(\S+)\s*$} $line -> name] && [has_load $name]} {
-            lappend loaded $name
-        }
-    }
+    lassign [unannotated_drivers] unannotated loaded
 }
 item [expr {[llength $loaded] == 0}] $tag/parasitics \
     [expr {[llength $loaded] == 0 ? "every loaded driver annotated from [file tail $spef_file]" :
@@ -250,9 +181,4 @@ foreach row [lrange $rows 0 9] {
     puts [format "worst %-28s %7.1f ps  %s (%s)" $tag $slew $name $cell]
 }
 
-if {$failures == 0} {
-    puts "CLOCK SLEW PASS"
-} else {
-    puts "CLOCK SLEW FAIL"
-    exit 1
-}
+verdict

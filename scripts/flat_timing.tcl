@@ -5,35 +5,9 @@
 # block netlist defines the block, so every copy is timed through its own
 # cells and parasitics, not through the block's timing view.
 
-proc fail {message} {
-    puts "FAIL  $message"
-    puts "FLAT FAIL"
-    exit 1
-}
-
-proc setting {name} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        fail "$name is not set"
-    }
-    return $::env($name)
-}
-
-proc step {label body} {
-    if {[catch {uplevel 1 $body} message]} {
-        fail "$label: [lindex [split $message \n] 0]"
-    }
-}
-
-set failures 0
-proc item {ok name text} {
-    global failures
-    if {$ok} {
-        puts [format "pass  %-24s %s" $name $text]
-    } else {
-        puts [format "FAIL  %-24s %s" $name $text]
-        incr failures
-    }
-}
+set check_verdict FLAT
+set item_width    24
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
 # ============================================================================
 # Settings
@@ -69,20 +43,7 @@ set tag $corner/$mode
 # ============================================================================
 # The flow's standard-cell views at the corner, in three Vt flavours, and
 # the SRAM macros' typical views
-set nldm      $flow_home/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {RVT LVT SLVT} {
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-        set found [glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib*]
-        if {[llength $found] != 1} {
-            fail "no single $group $vt $corner Liberty file of release $release under $nldm"
-        }
-        lappend libraries {*}$found
-    }
-}
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_64x28} {
-    lappend libraries $nldm/$macro.lib
-}
+set libraries [corner_libraries $flow_home $corner]
 step "Liberty" {
     foreach library $libraries {
         read_liberty $library
@@ -105,44 +66,12 @@ if {[llength $copy_names] != $copies} {
 # ============================================================================
 # Parasitics
 # ============================================================================
-# Extraction leaves a net without loads (an adder's unused carry output) out
-# of the SPEF, so only unannotated drivers with a load count. A top port
-# counts as loaded.
-proc has_load {name} {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        return 1
-    }
-    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-    set found 0
-    while {[$edges has_next]} {
-        if {[[$edges next] role] eq "wire"} {
-            set found 1
-            break
-        }
-    }
-    $edges finish
-    return $found
-}
-
 step "parasitics" {
     read_spef $env(FLAT_TOP_SPEF)
     foreach copy $copy_names {
         read_spef -path $copy $env(FLAT_BLOCK_SPEF)
     }
-    sta::redirect_string_begin
-    report_parasitic_annotation -report_unannotated
-    set annotation_text [sta::redirect_string_end]
-
-    if {![regexp {Found ([0-9]+) unannotated drivers} $annotation_text -> unannotated]} {
-        fail "parasitics: no driver count in report_parasitic_annotation"
-    }
-    set loaded {}
-    foreach line [split $annotation_text \n] {
-        if {[regexp {^\s+(\S+)\s*$} $line -> name] && [has_load $name]} {
-            lappend loaded $name
-        }
-    }
+    lassign [unannotated_drivers] unannotated loaded
     if {[llength $loaded] == 0} {
         item 1 $tag/parasitics "every loaded driver annotated, $unannotated outputs without loads"
     } else {
@@ -242,5 +171,4 @@ step "clock latency" {
             $skew $skew_limit {*}$earliest {*}$latest]
 }
 
-puts [expr {$failures == 0 ? "FLAT PASS" : "FLAT FAIL"}]
-exit [expr {$failures == 0 ? 0 : 1}]
+verdict
