@@ -68,9 +68,11 @@ The findings are listed in the table below.
                     is still being sent, and the shared feed bus deadlocks.      segment of every chunk up to m-8.
    DR-18  high      Chunks with back-references are sent whole, one at a time,   None yet. The rate of such streams is stated in the design   ``top:no_flush`` (rate printed)
                     so eight lanes run at about 4.6 bytes a cycle.               specification and the case stays open.
-   DR-19  high      Nothing in sign-off holds the aging derates or the 70 ps     The committed SDC carries the long-life derates and the      Sign-off ``sdc`` and ``electrical`` checks,
-                    clock transition limit.                                      clock transition limit, which sign-off reads; the project's  ``scripts/check_settings.py``
-                                                                                 settings check fails when either is missing.
+   DR-19  high      Nothing in sign-off holds the aging derates or the 70 ps     The committed SDC carries the long-life derates and both     Sign-off ``sdc`` and ``electrical`` checks,
+                    clock transition limit.                                      transition limits; the settings check fails when either is   ``scripts/check_settings.py``,
+                                                                                 missing. The timer does not apply the SDC's clock-path       ``scripts/clock_slew.tcl``
+                                                                                 limit, so the project's clock transition check holds every
+                                                                                 clock pin to 70 ps at SS, TT and FF on the final database.
    DR-20  medium    Nothing marks a chunk's last segment, so a truncated chunk   A last-segment flag in the segment header. Bits that run     ``top:errors``
                     hangs without a result.                                      out end the chunk with ``bad_code`` and a record.
    =====  ========  ===========================================================  ===========================================================  ==================================================

@@ -453,8 +453,13 @@ registers. The table below gives the clock settings of the constraints.
    ``fabric_clk``  1,000 ps (1.0 GHz)  10 ns         30 ps         8 ps         40 ps
    ==============  ==================  ============  ============  ===========  ==========
 
-The constraints limit data transitions to 150 ps and clock path transitions
-to 70 ps, and the sign-off command holds clock pins to 60 ps at TT. Paths
+Transitions are limited to 150 ps on data and to 70 ps on every pin of a
+clock network, at every corner (Design Specification, section 5.2). The
+constraints set both limits, but the timer applies only the first: a limit
+given with ``set_max_transition -clock_path`` is not applied, so the timer
+holds clock pins to 150 ps, in the flow and in the sign-off command alike.
+The clock limit is held by the project's clock transition check
+(section 3.6). Paths
 between the two clocks, which cross through the FIFOs' Gray pointers and the
 reset control, are bounded by the shorter period with clock latency ignored
 and have no hold check.
@@ -608,18 +613,6 @@ driver, and the pins lie within 2.3 ps, 646.5 to 648.8 ps). Bringing all
 pins to one later arrival instead put the lanes' latest SRAMs further from
 the top's earliest registers (R44: core skew 103.2 ps).
 
-The leaves of the top's register tree are routed as signals. The tree
-builder can hang registers of a small gated group far apart on one leaf:
-in R49 a leaf of the state stitcher's gated clock spanned 84 um with its
-buffer, detailed routing ran it on M2 and M3, and its clock pins read up to
-100.4 ps at TT against 60 ps. Before it routes every net again, the repair
-stage therefore splits each leaf that spans over 50 um with its driver, or
-whose clock pins read over 50 ps on the routed wires, into groups of at
-most 40 um: the driver moves to the centre of the group nearest to it, and
-each other group gets a copy of the driver at its centre, fed from the same
-gate (``flow/deflate_scanner/eco_leaves.tcl``). R50 split 8 of 540 leaves
-with 11 copies, and its worst register clock pin reads 33.5 ps at TT.
-
 3.4 Modes
 ---------
 
@@ -667,6 +660,63 @@ trunk layers, and in the lane one run of 10.0 um on M4 where the net's M6
 guide lies over a supply strap. Release 1.0 (run R46) repeats R41's lane,
 and its top misses by up to 15.4 um on M4 on the root net of the top's
 register tree (``clknet_0_core_clk_top_net``).
+
+3.6 Clock Transition
+--------------------
+
+``make checks-clock-slew-LEVEL`` (``scripts/clock_slew.tcl``) holds every
+pin of the level's clock networks to 70 ps: the clock ports, the pins of
+the tree's clock gates, buffers and inverters, and the register and macro
+clock pins (at the top the lanes' ``core_clk`` pins; the lane's own run
+covers the pins inside it). It reads the level's final database with the
+parasitics that the sign-off command extracted at each corner, in one
+session for each of SS, TT and FF and each of the modes ``func`` and
+``shift``, takes each pin's larger late slew, rising or falling, and fails
+on every pin over the limit, naming the pin, its cell, the corner, the
+mode and the slew. It also fails when a register clock pin lies outside
+every clock network, a loaded driver has no parasitics or a clock pin has
+no slew. ``make signoff`` runs it after each level's command run, whose
+extraction it reads. Its bad input, a hand-made leaf that drives four
+flip-flops through 40 fF, fails on that leaf's pins and not on a lighter
+leaf beside it (``make checks-selftest-clock-slew``).
+
+The sign-off command holds register clock pins to 60 ps at TT (its
+``clocks`` check) and every pin to the 150 ps data limit (``electrical``);
+it has no setting for clock pins at SS and FF, so this check stands in for
+it there (``clock_transition`` in the sign-off pending list).
+
+The top's repair stage splits the leaves of its register tree that span
+over 50 um with their driver, or whose clock pins read over 50 ps on the
+stage's extraction at the slow or the fast corner, into groups of at most
+40 um, before it routes every net again: the driver moves to the centre of
+the group nearest to it, and each other group gets a copy of the driver at
+its centre, fed from the same gate (``flow/deflate_scanner/eco_leaves.tcl``).
+In R49 a leaf of the stitcher's gated clock spanned 84 um with its buffer,
+detailed routing ran it on M2 and M3, and its clock pins read up to 100.4
+ps at TT; R50 split 8 of 540 leaves with 11 copies. No step of either
+level's flow acts on a tree net that drives buffers, and the lane's flow
+splits no clock net.
+
+The lane misses the limit. In R51's lane, whose layout equals R48's, a
+BUFx8 of the DFA engine's gate tree (``clkbuf_3_7_0_clock_gate_buffer_dfa_gate_gate_out``)
+drives twelve leaf buffers, an SRAM's buffer and a dummy load over 132 um
+of M5 and M6, 27 by 51 um around it, and their input pins read up to 93.9
+ps at SS; a BUFx24 in its place would still leave 70.7 ps at SS, so the
+net needs splitting. The top has not been checked: the check was written
+after R50, whose databases are gone, and R51's top did not reach its
+sign-off run.
+
+The table below gives the worst clock pin of each level at each corner,
+from the check; the two modes read the same slews.
+
+.. table:: Worst clock pin by corner (``make checks-clock-slew-LEVEL``)
+
+   =====  =====  =========================================  =========================================  =========================================
+   Level  Run    SS                                         TT                                         FF
+   =====  =====  =========================================  =========================================  =========================================
+   Lane   R51    93.9 ps, 14 of 18,560 pins over 70 ps      82.2 ps, 7 pins over 70 ps                 79.6 ps, 6 pins over 70 ps
+   Top    -      not checked                                not checked                                not checked
+   =====  =====  =========================================  =========================================  =========================================
 
 4 Resets
 ========
@@ -942,9 +992,11 @@ further 10% for the missing slow and fast views. The table below gives them.
 The derates are applied after the clocks, drivers and loads and before the
 port delays. A chip that reuses the committed constraints must keep
 ``long_life.tcl`` beside them and point ``CONSTRAINTS_DIR`` at that folder.
-The project's settings check (``make check-settings``) fails when a derate
-is missing or eased, or when the 150 ps data or 70 ps clock transition limit
-is missing.
+The project's settings check (``make check-settings``) reads the committed
+constraints' text: it fails when a derate is missing or eased, or when the
+line of the 150 ps data or the 70 ps clock transition limit is missing. The
+timer applies the data limit at every pin; the clock limit is held on the
+final database by the clock transition check (section 3.6).
 
 9 Timing Views
 ==============
@@ -1043,7 +1095,7 @@ failed on the clock transition of one leaf net (eleven register clock pins
 at up to 100.4 ps against 60 ps at TT) and on the crossings check, whose
 configuration then had no entry for the reset inputs in shift mode. R50
 repeats R49's top from its repair stage on, which now splits clock leaves
-that span too far (section 3.3): its whole run ends SIGNOFF PASS with 29
+that span too far (section 3.6): its whole run ends SIGNOFF PASS with 29
 items, setup +24.9 ps at SS, hold +5.4 ps at FF and its worst clock pin at
 33.5 ps at TT. Both levels on the repaired RTL are therefore signed off
 in whole runs, the lane by R48 and R50 and the top by R50; the flat core
@@ -1052,6 +1104,12 @@ repaired RTL has been built from a fresh clone. Run R51, ``make signoff``
 from a fresh clone of commit cf932f7, built the lane's views equal to
 those of section 1.1 and signed off the lane with R48's figures; its top
 had not reached sign-off when this was written.
+
+The clock transition check of section 3.6, added after R51, fails on R51's
+lane (93.9 ps at SS against 70 ps), whose layout equals R48's and the
+views of section 1.1, and has not run on any top. Neither level is
+therefore signed off against the specification's clock transition limit
+at SS and FF.
 
 The table below gives every row of the sign-off pending list.
 
@@ -1066,6 +1124,10 @@ The table below gives every row of the sign-off pending list.
    ``flat_timing``                 Core skew 106.5 ps against 100 ps at SS in func mode, from a
                                    top register at 1,028.1 ps to a lane's window bank SRAM at
                                    1,134.6 ps (R50, section 3.2); setup and hold pass
+   ``clock_transition``            The sign-off command has no clock pin limit at SS and FF; the
+                                   project's check stands in and fails on R51's lane (93.9 ps at
+                                   SS, 82.2 ps at TT, 79.6 ps at FF against 70 ps); the top is not
+                                   checked (section 3.6)
    ==============================  ================================================================
 
 The table below gives the further open items that bear on integration.

@@ -78,6 +78,7 @@ stage does not give.
    R50   top    17b51bf  GDS, signoff       +24.9 (signoff, SS)     0           +5.4   0         0       R49's detailed route
    R51   lane   cf932f7  GDS, signoff       +11.7 (signoff, SS)     0           +0.6   0         0       fresh clone, = R48
    R51   top    cf932f7  global route       +0.03 (placement)       0           -      -         -       fresh clone, unfinished
+   R52   lane   935c003  repair stage       -8.4 (final stage)      -27.6       -5.2   0         0       split tried, not kept
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -276,3 +277,11 @@ with R48's figures and views equal to the committed ones; the top's flow
 had reached its global routing stage when the record was committed, and
 no sign-off run of the top was made in R51.
 
+R52 runs the new clock transition check (commit 6844832) on R51's lane,
+where 14 clock pins read over 70 ps at SS, up to 93.9 ps, and runs the
+lane's repair stage again with a split of its slow clock tree nets
+(commit 935c003, not on main; record R52). The worst clock pin fell to
+74.6 ps at SS on the flow's extraction, but the routed lane missed setup
+and hold, so the split was not taken into the flow. Its figures are the
+final stage's, both corners on the flow's extraction; TNS is the repair
+stage's.

@@ -69,14 +69,16 @@ def check_sdc(level, path, derate_file, failures):
         failures.append(f"{path}: no data transition limit of 150 ps")
     else:
         print(f"pass  {path} data transition 150 ps")
+    # The timer does not apply a limit given with -clock_path: this finds the
+    # constraints' line only, and scripts/clock_slew.tcl holds the clock pins
     limited = set()
     for match in re.finditer(r"^set_max_transition 70\s+-clock_path \[get_clocks \{?([^}\]]*)\}?\]", text, re.M):
         limited.update(match.group(1).split())
     for clock in CLOCKS[level]:
         if clock not in limited:
-            failures.append(f"{path}: no clock transition limit of 70 ps on {clock}")
+            failures.append(f"{path}: no clock transition line of 70 ps on {clock}")
         else:
-            print(f"pass  {path} clock transition 70 ps on {clock}")
+            print(f"pass  {path} clock transition line of 70 ps on {clock}")
 
 
 def main():

@@ -23,9 +23,13 @@ in R49 and R50) and the top (SIGNOFF PASS, 29 items, R50 at commit 17b51bf,
 setup +24.9 ps at SS, hold +5.4 ps at FF, worst clock pin 33.5 ps at TT).
 `make signoff` runs without a run name (commit cf932f7); from a fresh
 clone (R51) it signed off the lane again with R48's figures, and its top
-had reached global routing when this was written. Open: the core skew
+had reached global routing when this was written. Open: the clock
+transition limit of 70 ps on every clock pin at SS, TT and FF, which the
+sign-off command does not hold and the project's clock transition check
+(commit 6844832) fails on the lane (93.9 ps at SS on R51's lane, whose
+layout equals R48's) and has not run on a top; the core skew
 across the hierarchy (106.5 ps against 100 ps in flat timing) and the clock
-trunk layers at both levels, both in the sign-off pending list, and a whole
+trunk layers at both levels, all three in the sign-off pending list, and a whole
 `make signoff` of the repaired RTL from a fresh clone through the top's
 sign-off and release (R50 kept R49's routing; R51's top did not finish).
 Release 1.0 (R46) holds the RTL before the repairs.**
@@ -48,9 +52,16 @@ cf932f7 from a fresh clone into an empty build folder (record R51): the
 lane's views came out equal to the committed ones and its command run
 wrote rows equal to R48's; the top's flow was in its global routing stage
 when this was written, and the top's command run had not started.
+R52 (record R52) ran the new clock transition check on R51's lane and
+tried a split of the lane's slow clock tree nets in the lane's repair
+stage; the split brought the worst clock pin from 93.9 ps to 74.6 ps on
+the flow's extraction but left the routed lane 8.4 ps short of setup and
+5.2 ps short of hold, so it was not taken into the flow.
 
 - Lane: **SIGNOFF PASS**, 29 items (R48, and R49 and R50 on the same build;
-  R51 from a fresh clone, with the same figures).
+  R51 from a fresh clone, with the same figures). The project's clock
+  transition check fails on it: 14 clock pins over 70 ps at SS, up to
+  93.9 ps (R51).
   Setup +11.7 ps at SS, hold +0.6 ps at FF, `scan_en` to the scan flops'
   enables +2.29 ns at SS in shift mode.
 - Top (R50): **SIGNOFF PASS**, 29 items. Setup +24.9 ps at SS, hold
@@ -83,7 +94,8 @@ RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 | Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | R48: WNS -36.9 ps, TNS -234.1 ps at placement, ideal clocks |
 | Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | R49 (placement kept from R48, and by R50): worst slack +0.03 ps, TNS 0 at placement, ideal clocks, with the setup margin of the lanes' clock pins |
 | Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R48: setup +11.7 ps at SS, hold +0.6 ps at FF; shift mode setup +2.29 ns at SS on `scan_en` to an SE pin |
-| Lane clock transition and port skew | the command's 60 ps at TT, 58.8 ps from the mean | R48: worst 36.8 ps; port registers within 29.0 ps of the mean at SS, 18.4 ps at FF |
+| Lane clock transition | 70 ps on every clock pin at SS, TT and FF (`checks-clock-slew`; the command holds register clock pins to 60 ps at TT) | R51 (layout equal to R48's): worst 93.9 ps at SS (14 pins over 70 ps), 82.2 ps at TT (7), 79.6 ps at FF (6), on the loads of one DFA gate tree net (fails); register clock pins 36.8 ps at TT (R48, command) |
+| Lane port skew | 58.8 ps from the mean | R48: port registers within 29.0 ps of the mean at SS, 18.4 ps at FF |
 | Lane data transition | 150 ps | R48: worst 130 ps at SS |
 | Lane static IR drop, each rail | 0.5% | R48: 0.373% (VDD), 0.374% (VSS) |
 | Lane layout | no DRC, LVS, antenna violation | R48: `signoff` drc, lvs and routing pass; antenna not applicable |
@@ -92,7 +104,8 @@ RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 | Lane power at SS, workload | - | R48: 51.10 mW (`signoff` power, lane bench's activity) |
 | Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R50: setup +24.9 ps at SS, hold +5.4 ps at FF; shift mode setup +4.33 ns at SS; `scan_en` at the fabric-clock scan flops: hold +67.0 ps at FF, setup +5.41 ns at SS (read apart with OpenROAD on sign-off's database; R49: +66.6 ps and +5.41 ns) |
 | Top data transition | 150 ps | R50: worst 139.8 ps at SS (`place40185/A`) |
-| Top clock transition and port skew | the command's 60 ps at TT, 50 ps | R50: worst 33.5 ps at TT (`chunk_seq[114]`), none of 8,734 register clock pins over 60 ps (R49: 100.4 ps, 11 pins of one leaf); fabric port registers 13.1 ps from the mean at SS |
+| Top clock transition | 70 ps on every clock pin at SS, TT and FF (`checks-clock-slew`; the command holds register clock pins to 60 ps at TT) | not checked at 70 ps on any top; R50 (command): register clock pins worst 33.5 ps at TT (`chunk_seq[114]`), none of 8,734 over 60 ps (R49: 100.4 ps, 11 pins of one leaf) |
+| Top port skew | 50 ps | R50: fabric port registers 13.1 ps from the mean at SS |
 | Top static IR drop, each rail | 1.5% | R50: 0.310% (VDD), 0.325% (VSS), fed at the plan's bumps |
 | Top layout, `signoff` drc, lvs, routing and levels | no violation; the lane's own run passes on the same GDS | R50: pass |
 | Top bench on the final netlist (`signoff` gatesim) | every run passes | R50: 24 of 24 |
@@ -224,6 +237,27 @@ bench builds from an empty object folder (commit 5259374).
 
 Open:
 
+- Clock transition (`checks-clock-slew`, `clock_transition` in
+  `signoff/pending`, whose reason starts with `tool:`): the specification
+  holds every clock pin to 70 ps at every corner. The constraints'
+  `set_max_transition 70 -clock_path` has no effect in the timer, which
+  holds clock pins to 150 ps in the flow and in the sign-off command; the
+  command holds register clock pins to 60 ps at TT alone and has no
+  setting for clock pins at SS and FF. The project's check stands in and
+  fails on R51's lane (layout equal to R48's, the committed views): a
+  BUFx8 of the DFA engine's gate tree drives twelve leaf buffers, an SRAM's
+  buffer and a dummy load over 132 um of M5 and M6, and their pins read up
+  to 93.9 ps at SS, 82.2 ps at TT and 79.6 ps at FF; one pin of a front
+  gate tree net reads 71.9 ps at SS. A BUFx24 in the BUFx8's place would
+  still leave 70.7 ps. The top has not been checked at 70 ps. No step of
+  the lane's flow acts on a slow clock net, and the top's repair stage
+  splits only leaves. R52 split the lane's four tree nets over 60 ps in the
+  repair stage (the split kept as `runs/R52_clock_split.patch`, not
+  applied): the worst pin fell to 74.6 ps at SS on the flow's extraction,
+  on the parent nets of the copies, but the stage's repairs after the
+  split timed the split nets without wires and the routed lane missed
+  setup by 8.4 ps and hold by 5.2 ps. A split before detailed routing, or a
+  second repair round on the routed split, is still to be tried.
 - Release of the repaired RTL: no `make signoff SIGNOFF_FLAG=--release`
   from a fresh clone has been run on it, and no whole `make signoff` from
   one has reached the top's sign-off: R51's (commit cf932f7) signed off
@@ -379,9 +413,9 @@ Other targets:
 | `make LEVEL-cts`, `-global-route`, `-detail-route`, `-route`, `-final`, `-views` | the stages after placement (`flow/backend.mk`); `-route` ends with the repair of hold and transition on the routed database (`flow/eco.tcl`) |
 | `make scanner_lane-abstract` | the lane's LEF and Liberty for the top, from its final database once it exists, else from its placed one |
 | `make check-floorplan-LEVEL`, `make check-settings` | floorplan, scan and settings targets |
-| `make signoff`, `make signoff RUN_NAME=NAME` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command, then the release; prints a status line for each command and check, and ends with make's exit status 2 when any fails, as the open items below still make it do (both levels' `checks-trunk` and the top's `checks-flat` failed in R50, the lane's `checks-trunk` in R51) (at `THREADS=12 SIGNOFF_JOBS=12` 4 hours 29 minutes from a fresh clone: the lane 1 hour 34 minutes to its views, the top 1 hour 33 minutes to its GDS and 60 minutes for its command run, R46; up to 46 GB of memory in use; outside CI; in R51, at `THREADS=12 SIGNOFF_JOBS=8` on a machine where each stage took longer than in R48, the lane took 3 hours 48 minutes to its views and 47 minutes for its command run). The release is named `RUN_NAME`, or `checkout-COMMIT` without it. `SIGNOFF_FLAG=--release` holds both command runs to the release bars instead of recording their figures |
+| `make signoff`, `make signoff RUN_NAME=NAME` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command, then the release; prints a status line for each command and check, and ends with make's exit status 2 when any fails, as the open items below still make it do (both levels' `checks-trunk` and the top's `checks-flat` failed in R50, the lane's `checks-trunk` in R51; the lane's `checks-clock-slew` fails on R51's lane). Each level's clock transition check runs after its command run, whose extraction it reads (at `THREADS=12 SIGNOFF_JOBS=12` 4 hours 29 minutes from a fresh clone: the lane 1 hour 34 minutes to its views, the top 1 hour 33 minutes to its GDS and 60 minutes for its command run, R46; up to 46 GB of memory in use; outside CI; in R51, at `THREADS=12 SIGNOFF_JOBS=8` on a machine where each stage took longer than in R48, the lane took 3 hours 48 minutes to its views and 47 minutes for its command run). The release is named `RUN_NAME`, or `checkout-COMMIT` without it. `SIGNOFF_FLAG=--release` holds both command runs to the release bars instead of recording their figures |
 | `make checks-power-activity` | workload and idle activity of the final netlists, for `make checks-power-deflate_scanner` (about 15 GB) |
-| `make checks-selftest` and `make checks-*-LEVEL` | the project's own checks (four-state simulation, SLVT share, floorplan figures, clock-trunk layers, power ratio, scan shift, flat timing) |
+| `make checks-selftest` and `make checks-*-LEVEL` | the project's own checks (four-state simulation, SLVT share, floorplan figures, clock-trunk layers, power ratio, scan shift, flat timing, clock transition). The clock transition check (`make checks-clock-slew-LEVEL`, `scripts/clock_slew.tcl`) stands in for the sign-off command, which cannot hold the 70 ps clock limit at SS and FF: it reads every clock pin at SS, TT and FF in both modes on the final database with the command's extraction |
 | `make checks-gating` | the lane bench against a lane with its clock gates forced on, every port on every cycle, and a monitor that each gate of the gated lane closes within its bound once its group is idle (RTL, about 30 seconds; in CI) |
 | `make checks-rate` | the system bench on the RTL with a probe bound into each lane's DFA engine, the workload on seeds 1 to 3, bytes per core cycle at the engines against 16.0 (about a minute; in CI) |
 | `make release`, `make release RUN_NAME=NAME`, `make release-views` | the hand-off files of both levels (`RELEASE_LEVELS=scanner_lane` for the lane alone) with a manifest of sizes, SHA-256, run and commit into `build/release/`, and the lane's abstract into `views/` (`scripts/release.py`) |
