@@ -149,6 +149,27 @@ variant, copies midway between the driver and their group, was written but
 not run. None of the three is in the flow; the lane's layout is still
 R48's.
 
+At global route
+---------------
+
+The same nets on R51's global-route database (``5_1_grt.odb``, parasitics
+estimated from its guides with ``estimate_parasitics -global_routing``, SS,
+func) read higher than the sign-off extraction of the routed lane:
+
+.. table:: Worst load by net at SS, global-route estimate and routed lane
+
+   ================================================================  ===========  =============
+   Net                                                               Global       Routed,
+                                                                     route        sign-off SPEF
+   ================================================================  ===========  =============
+   ``clknet_3_7_0_clock_gate_buffer_dfa_gate_gate_out``              114.1 ps     93.9 ps
+   ``clknet_3_0_0_clock_gate_buffer_dfa_gate_gate_out``              90.6 ps      68.3 ps
+   ``clknet_5_24__leaf_clock_gate_buffer_front_gate_gate_out_regs``  86.3 ps      71.9 ps
+   ``clknet_3_4_0_clock_gate_buffer_dfa_gate_gate_out``              73.2 ps      63.4 ps
+   ``clknet_5_21__leaf_clock_gate_buffer_back_gate_gate_out``        68.8 ps      52.5 ps
+   ``clknet_3_6_0_clock_gate_buffer_dfa_gate_gate_out``              66.1 ps      55.8 ps
+   ================================================================  ===========  =============
+
 Not done
 --------
 

@@ -256,8 +256,11 @@ Open:
   applied): the worst pin fell to 74.6 ps at SS on the flow's extraction,
   on the parent nets of the copies, but the stage's repairs after the
   split timed the split nets without wires and the routed lane missed
-  setup by 8.4 ps and hold by 5.2 ps. A split before detailed routing, or a
-  second repair round on the routed split, is still to be tried.
+  setup by 8.4 ps and hold by 5.2 ps. On R51's global-route database the
+  router's estimate puts the same nets' loads at 114.1 and 90.6 ps at SS
+  (record R52), so a split in the global-route stage, which the detailed
+  route and the repair stage would then see as built, or a second repair
+  round on the routed split, is still to be tried.
 - Release of the repaired RTL: no `make signoff SIGNOFF_FLAG=--release`
   from a fresh clone has been run on it, and no whole `make signoff` from
   one has reached the top's sign-off: R51's (commit cf932f7) signed off
