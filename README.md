@@ -20,7 +20,9 @@ repaired, with a bench case each, and shift mode times `scan_en` at both
 levels, at the top on both clocks. Both levels on the repaired RTL pass
 their whole `signoff` runs: the lane (SIGNOFF PASS, 29 items, R48, repeated
 in R49 and R50) and the top (SIGNOFF PASS, 29 items, R50 at commit 17b51bf,
-setup +24.9 ps at SS, hold +5.4 ps at FF, worst clock pin 33.5 ps at TT).
+setup +24.9 ps at SS, hold +5.4 ps at FF, worst register clock pin 33.5 ps
+at TT), but neither is signed off against the specification's clock
+transition limit at SS and FF.
 `make signoff` runs without a run name (commit cf932f7); from a fresh
 clone (R51) it signed off the lane again with R48's figures, and its top
 had reached global routing when this was written. Open: the clock
@@ -65,8 +67,8 @@ the flow's extraction but left the routed lane 8.4 ps short of setup and
   Setup +11.7 ps at SS, hold +0.6 ps at FF, `scan_en` to the scan flops'
   enables +2.29 ns at SS in shift mode.
 - Top (R50): **SIGNOFF PASS**, 29 items. Setup +24.9 ps at SS, hold
-  +5.4 ps at FF; shift mode setup +4.33 ns at SS; worst clock pin 33.5 ps
-  at TT; worst data transition 139.8 ps at SS; IR drop 0.310% (VDD) and
+  +5.4 ps at FF; shift mode setup +4.33 ns at SS; worst register clock
+  pin 33.5 ps at TT (the command's `clocks` check; not checked at 70 ps); worst data transition 139.8 ps at SS; IR drop 0.310% (VDD) and
   0.325% (VSS); drc, lvs, routing, crossings, levels, gatesim (24 of 24)
   and goals pass. The repair stage split 8 of 540 clock leaves with 11
   driver copies (`flow/deflate_scanner/eco_leaves.tcl`).
