@@ -702,9 +702,17 @@ BUFx8 of the DFA engine's gate tree (``clkbuf_3_7_0_clock_gate_buffer_dfa_gate_g
 drives twelve leaf buffers, an SRAM's buffer and a dummy load over 132 um
 of M5 and M6, 27 by 51 um around it, and their input pins read up to 93.9
 ps at SS; a BUFx24 in its place would still leave 70.7 ps at SS, so the
-net needs splitting. The top has not been checked: the check was written
-after R50, whose databases are gone, and R51's top did not reach its
-sign-off run.
+net needs splitting.
+
+The top misses it too. R51's top, built by the committed flow on the lane
+of section 1.1, was checked with the sign-off command's extraction of that
+top (``signoff run --only parasitics`` in a folder of its own, since R51's
+top had no whole sign-off run): 31 pins over 70 ps at SS, all on five nets
+of the top's register tree. The root net (``clknet_0_core_clk_top_net``, a
+BUFx12 with four loads spread over 296 um) reaches its four BUFx12 loads at
+up to 105.4 ps, and those four drive the first delay buffers of the
+register groups' balancing chains over 132 to 214 um each, at up to 100.1
+ps. No register, SRAM or lane clock pin is among the misses.
 
 The table below gives the worst clock pin of each level at each corner,
 from the check; the two modes read the same slews.
@@ -715,7 +723,7 @@ from the check; the two modes read the same slews.
    Level  Run    SS                                         TT                                         FF
    =====  =====  =========================================  =========================================  =========================================
    Lane   R51    93.9 ps, 14 of 18,560 pins over 70 ps      82.2 ps, 7 pins over 70 ps                 79.6 ps, 6 pins over 70 ps
-   Top    -      not checked                                not checked                                not checked
+   Top    R51    105.4 ps, 31 of 11,118 pins over 70 ps     94.5 ps, 18 pins over 70 ps                92.3 ps, 16 pins over 70 ps
    =====  =====  =========================================  =========================================  =========================================
 
 4 Resets
@@ -1103,11 +1111,11 @@ skew and the clock trunk layers below stay open, and no release of the
 repaired RTL has been built from a fresh clone. Run R51, ``make signoff``
 from a fresh clone of commit cf932f7, built the lane's views equal to
 those of section 1.1 and signed off the lane with R48's figures; its top
-had not reached sign-off when this was written.
+was taken on to its GDS without a command run.
 
 The clock transition check of section 3.6, added after R51, fails on R51's
 lane (93.9 ps at SS against 70 ps), whose layout equals R48's and the
-views of section 1.1, and has not run on any top. Neither level is
+views of section 1.1, and on R51's top (105.4 ps at SS). Neither level is
 therefore signed off against the specification's clock transition limit
 at SS and FF.
 
@@ -1126,8 +1134,8 @@ The table below gives every row of the sign-off pending list.
                                    1,134.6 ps (R50, section 3.2); setup and hold pass
    ``clock_transition``            The sign-off command has no clock pin limit at SS and FF; the
                                    project's check stands in and fails on R51's lane (93.9 ps at
-                                   SS, 82.2 ps at TT, 79.6 ps at FF against 70 ps); the top is not
-                                   checked (section 3.6)
+                                   SS, 82.2 ps at TT, 79.6 ps at FF against 70 ps) and on R51's
+                                   top (105.4, 94.5 and 92.3 ps; section 3.6)
    ==============================  ================================================================
 
 The table below gives the further open items that bear on integration.

@@ -170,12 +170,46 @@ func) read higher than the sign-off extraction of the routed lane:
    ``clknet_3_6_0_clock_gate_buffer_dfa_gate_gate_out``              66.1 ps      55.8 ps
    ================================================================  ===========  =============
 
-Not done
---------
+R51's top
+---------
 
-No top has been checked at 70 ps: R50's databases are gone with the
-machine, and R51's top (on the same lane) was in its repair stage when
-this record was written, with no sign-off run.
+R51's top flow, the committed flow on the committed lane views, ran on to
+its final stage during R52 (repair stage as in R50: 8 of 540 leaves split
+with 11 copies; setup +24.9 ps and hold +5.6 ps on the flow's extraction).
+It had no whole sign-off run, so ``signoff run signoff/deflate_scanner.toml
+--only parasitics -j 4`` wrote the command's extraction into a folder of
+its own (382 s, ``PASS parasitics``), and the check read it (``make
+checks-clock-slew-deflate_scanner`` with ``CLOCK_SLEW_SIGNOFF`` set to that
+folder, 6 minutes):
+
+.. table:: R51's top against 70 ps
+
+   ======  ===========  ===========================================================  ==========
+   Corner  Clock pins   Worst pin                                                    Over 70 ps
+   ======  ===========  ===========================================================  ==========
+   SS      11,118       105.4 ps, ``clkbuf_2_0__f_core_clk_top_net/A``               31
+   TT      11,118       94.5 ps, the same pin                                        18
+   FF      11,118       92.3 ps, ``crossbar_gate.gate_part1_delay2_1/A``             16
+   ======  ===========  ===========================================================  ==========
+
+Both modes read the same; each session counts 8,742 register clock pins and
+the two clocks. At SS the 31 pins lie on five nets:
+
+.. table:: Top nets with clock pins over 70 ps at SS
+
+   ========================================  ==========  ========  =====  ========
+   Net                                       Driver      Worst     Loads  Span
+   ========================================  ==========  ========  =====  ========
+   ``clknet_0_core_clk_top_net``             BUFx12      105.4 ps  4      296 um
+   ``clknet_2_3__leaf_core_clk_top_net``     BUFx12      100.1 ps  13     140 um
+   ``clknet_2_0__leaf_core_clk_top_net``     BUFx12      91.9 ps   13     163 um
+   ``clknet_2_2__leaf_core_clk_top_net``     BUFx12      77.1 ps   9      214 um
+   ``clknet_2_1__leaf_core_clk_top_net``     BUFx12      73.3 ps   12     132 um
+   ========================================  ==========  ========  =====  ========
+
+The root net of the top's register tree and its four children, whose loads
+are the first delay buffers of the register groups' balancing chains. No
+register, SRAM or lane clock pin is among the misses.
 
 CI
 --

@@ -77,7 +77,7 @@ stage does not give.
    R50   lane   17b51bf  signoff            +11.7 (signoff, SS)     0           +0.6   0         0       R48's layout
    R50   top    17b51bf  GDS, signoff       +24.9 (signoff, SS)     0           +5.4   0         0       R49's detailed route
    R51   lane   cf932f7  GDS, signoff       +11.7 (signoff, SS)     0           +0.6   0         0       fresh clone, = R48
-   R51   top    cf932f7  global route       +0.03 (placement)       0           -      -         -       fresh clone, unfinished
+   R51   top    cf932f7  GDS (no signoff)   +24.9 (repair stage)    0           +5.6   0         0       fresh clone, no command
    R52   lane   935c003  repair stage       -8.4 (final stage)      -27.6       -5.2   0         0       split tried, not kept
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
@@ -275,7 +275,9 @@ R51 runs ``make signoff`` without a run name (commit cf932f7) from a fresh
 clone into an empty build folder (record R51). The lane ends SIGNOFF PASS
 with R48's figures and views equal to the committed ones; the top's flow
 had reached its global routing stage when the record was committed, and
-no sign-off run of the top was made in R51.
+no sign-off run of the top was made in R51. The same flow at ee304e5 in
+that folder later took the top on to its GDS, with no command run; its
+figures are the repair stage's, on the flow's extraction.
 
 R52 runs the new clock transition check (commit 6844832) on R51's lane,
 where 14 clock pins read over 70 ps at SS, up to 93.9 ps, and runs the

@@ -24,12 +24,14 @@ setup +24.9 ps at SS, hold +5.4 ps at FF, worst register clock pin 33.5 ps
 at TT), but neither is signed off against the specification's clock
 transition limit at SS and FF.
 `make signoff` runs without a run name (commit cf932f7); from a fresh
-clone (R51) it signed off the lane again with R48's figures, and its top
-had reached global routing when this was written. Open: the clock
+clone (R51) it signed off the lane again with R48's figures; its top
+reached its GDS after the session that started it, through `make
+signoff-flow-deflate_scanner` in the same build folder, with no command
+run. Open: the clock
 transition limit of 70 ps on every clock pin at SS, TT and FF, which the
 sign-off command does not hold and the project's clock transition check
-(commit 6844832) fails on the lane (93.9 ps at SS on R51's lane, whose
-layout equals R48's) and has not run on a top; the core skew
+(commit 6844832) fails on both levels (93.9 ps at SS on R51's lane, whose
+layout equals R48's, and 105.4 ps on R51's top); the core skew
 across the hierarchy (106.5 ps against 100 ps in flat timing) and the clock
 trunk layers at both levels, all three in the sign-off pending list, and a whole
 `make signoff` of the repaired RTL from a fresh clone through the top's
@@ -52,10 +54,13 @@ clock leaf split) and final stage ran again. The commits after
 R51 ran `make signoff THREADS=12 SIGNOFF_JOBS=8`, with no run name, at
 cf932f7 from a fresh clone into an empty build folder (record R51): the
 lane's views came out equal to the committed ones and its command run
-wrote rows equal to R48's; the top's flow was in its global routing stage
-when this was written, and the top's command run had not started.
+wrote rows equal to R48's; the top's flow had reached its global routing
+stage when that session ended, and `make signoff-flow-deflate_scanner
+THREADS=12` at ee304e5 (whose flow equals cf932f7's) in the same folder
+took it on to its GDS (repair stage as in R50, setup +24.9 ps and hold
++5.6 ps on the flow's extraction), with no command run of the top.
 R52 (record R52) ran the new clock transition check on R51's lane and
-tried a split of the lane's slow clock tree nets in the lane's repair
+on R51's top, which had finished its flow by then, and tried a split of the lane's slow clock tree nets in the lane's repair
 stage; the split brought the worst clock pin from 93.9 ps to 74.6 ps on
 the flow's extraction but left the routed lane 8.4 ps short of setup and
 5.2 ps short of hold, so it was not taken into the flow.
@@ -68,7 +73,8 @@ the flow's extraction but left the routed lane 8.4 ps short of setup and
   enables +2.29 ns at SS in shift mode.
 - Top (R50): **SIGNOFF PASS**, 29 items. Setup +24.9 ps at SS, hold
   +5.4 ps at FF; shift mode setup +4.33 ns at SS; worst register clock
-  pin 33.5 ps at TT (the command's `clocks` check; not checked at 70 ps); worst data transition 139.8 ps at SS; IR drop 0.310% (VDD) and
+  pin 33.5 ps at TT (the command's `clocks` check; R50 was not checked at
+  70 ps, and R51's top from the same flow fails that check at 105.4 ps); worst data transition 139.8 ps at SS; IR drop 0.310% (VDD) and
   0.325% (VSS); drc, lvs, routing, crossings, levels, gatesim (24 of 24)
   and goals pass. The repair stage split 8 of 540 clock leaves with 11
   driver copies (`flow/deflate_scanner/eco_leaves.tcl`).
@@ -106,7 +112,7 @@ RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 | Lane power at SS, workload | - | R48: 51.10 mW (`signoff` power, lane bench's activity) |
 | Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R50: setup +24.9 ps at SS, hold +5.4 ps at FF; shift mode setup +4.33 ns at SS; `scan_en` at the fabric-clock scan flops: hold +67.0 ps at FF, setup +5.41 ns at SS (read apart with OpenROAD on sign-off's database; R49: +66.6 ps and +5.41 ns) |
 | Top data transition | 150 ps | R50: worst 139.8 ps at SS (`place40185/A`) |
-| Top clock transition | 70 ps on every clock pin at SS, TT and FF (`checks-clock-slew`; the command holds register clock pins to 60 ps at TT) | not checked at 70 ps on any top; R50 (command): register clock pins worst 33.5 ps at TT (`chunk_seq[114]`), none of 8,734 over 60 ps (R49: 100.4 ps, 11 pins of one leaf) |
+| Top clock transition | 70 ps on every clock pin at SS, TT and FF (`checks-clock-slew`; the command holds register clock pins to 60 ps at TT) | R51 (committed flow and lane views; the command's extraction by `signoff run --only parasitics`): worst 105.4 ps at SS (31 pins over 70 ps), 94.5 ps at TT (18), 92.3 ps at FF (16), on the root net of the register tree and its four children (fails); R50 (command): register clock pins worst 33.5 ps at TT (`chunk_seq[114]`), none of 8,734 over 60 ps (R49: 100.4 ps, 11 pins of one leaf) |
 | Top port skew | 50 ps | R50: fabric port registers 13.1 ps from the mean at SS |
 | Top static IR drop, each rail | 1.5% | R50: 0.310% (VDD), 0.325% (VSS), fed at the plan's bumps |
 | Top layout, `signoff` drc, lvs, routing and levels | no violation; the lane's own run passes on the same GDS | R50: pass |
@@ -251,7 +257,11 @@ Open:
   buffer and a dummy load over 132 um of M5 and M6, and their pins read up
   to 93.9 ps at SS, 82.2 ps at TT and 79.6 ps at FF; one pin of a front
   gate tree net reads 71.9 ps at SS. A BUFx24 in the BUFx8's place would
-  still leave 70.7 ps. The top has not been checked at 70 ps. No step of
+  still leave 70.7 ps. R51's top fails as well: 31 pins over 70 ps at SS, up to 105.4 ps (94.5
+  at TT, 92.3 at FF), on five nets of the top's register tree, the root
+  net (a BUFx12 with four loads over 296 um) and its four children
+  (BUFx12s that drive the register groups' delay chains over 132 to 214
+  um); those nets need repeaters or a tree built to shorter spans. No step of
   the lane's flow acts on a slow clock net, and the top's repair stage
   splits only leaves. R52 split the lane's four tree nets over 60 ps in the
   repair stage (the split kept as `runs/R52_clock_split.patch`, not
@@ -266,8 +276,7 @@ Open:
 - Release of the repaired RTL: no `make signoff SIGNOFF_FLAG=--release`
   from a fresh clone has been run on it, and no whole `make signoff` from
   one has reached the top's sign-off: R51's (commit cf932f7) signed off
-  the lane and had reached the top's global routing stage when this was
-  written. R50's top kept R49's placement,
+  the lane, and its top was taken on to its GDS without a command run. R50's top kept R49's placement,
   tree and routes, which the place stage's new input hash rebuilt equal,
   and its lane is R48's, built from a fresh clone. `views/` holds R48's
   lane views, so a `--release` run's rebuilt check compares with them.
