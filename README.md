@@ -88,7 +88,8 @@ the flow's extraction but left the routed lane 8.4 ps short of setup and
   skew read 105.4 and 107.1 ps against 100 ps.
 
 Each figure in the table below names its run: R51 (commit cf932f7, a
-fresh clone; lane only), R50 (commit 17b51bf, the
+fresh clone: the lane, and the top's clock transition, read on R51's top
+as its flow at ee304e5 left it), R50 (commit 17b51bf, the
 repaired RTL, top; its lane is R48's), R49 (commit ef55f2f, the top's
 placement and routing that R50 kept), R48 (commit c2afb81, the repaired
 RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
@@ -416,8 +417,9 @@ machine, 32.4 minutes on 2ae5f9f at a lower priority beside two top
 flows and two sign-off runs, and 28 minutes on 60ac6a7 beside a top
 sign-off run and a top repair stage, mostly in the two mutant draws and the
 lane's placement, and 35.5 minutes on 5259374 beside R50's top sign-off
-run and its power check. CI itself passed on the release commit b7e3d8b in 1,144
-seconds.
+run and its power check; 50.8 minutes on 23a12ea on six cores at a lower
+priority beside R51's top flow. CI itself passed on the release commit
+b7e3d8b in 1,144 seconds and on ee304e5 in 2,591 seconds.
 
 Other targets:
 
