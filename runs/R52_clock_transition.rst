@@ -170,6 +170,27 @@ func) read higher than the sign-off extraction of the routed lane:
    ``clknet_3_6_0_clock_gate_buffer_dfa_gate_gate_out``              66.1 ps      55.8 ps
    ================================================================  ===========  =============
 
+A split at global route
+-----------------------
+
+The same split was tried, in an OpenROAD session and not in the flow, on
+R51's global-route database with the router's estimate (SS, func), tree
+target 60 ps, leaves on their slews alone, copies renamed ``eco_split_N``.
+It split 12 of 1,393 clock nets with 17 copies; the net
+``clock_gate_buffer_front_gate_gate_out`` (the front gate's buffer, 73.1 ps
+on the estimate, 57.2 ps routed) joins the four of the repair stage. With
+each copy at its group's centre and the kept driver moved to its own group,
+the split nets read at most 57.5 ps after the split, but three parent nets
+rose to 107.4, 100.4 and 86.7 ps, and ``front.aligner.clk``, the net into
+the front gate's buffer, which had moved to (91.7, 2.0) um, to 374.1 ps.
+With every driver of a tree net left in place and each copy beside it, fed
+from the same parent, the worst clock net read 72.4 ps (a copy that drives
+one load 124 um from the front gate's buffer), the next 60.6 ps, and every
+parent net at most 56.0 ps. The router's estimate reads these nets 20 to
+35% above the sign-off extraction of the routed lane (table above), and
+the stages after global routing would time the split nets from their own
+routes.
+
 R51's top
 ---------
 

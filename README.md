@@ -270,10 +270,12 @@ Open:
   on the parent nets of the copies, but the stage's repairs after the
   split timed the split nets without wires and the routed lane missed
   setup by 8.4 ps and hold by 5.2 ps. On R51's global-route database the
-  router's estimate puts the same nets' loads at 114.1 and 90.6 ps at SS
-  (record R52), so a split in the global-route stage, which the detailed
-  route and the repair stage would then see as built, or a second repair
-  round on the routed split, is still to be tried.
+  router's estimate puts the same nets' loads at 114.1 and 90.6 ps at SS,
+  and the same split there, tried in a session of its own with each copy
+  beside its driver instead of at its group's centre, left every clock net
+  at 72.4 ps or less on that estimate, parents included (record R52). A
+  split in the global-route stage, which detailed routing and the repair
+  stage would then see as built, is still to be run through the flow.
 - Release of the repaired RTL: no `make signoff SIGNOFF_FLAG=--release`
   from a fresh clone has been run on it, and no whole `make signoff` from
   one has reached the top's sign-off: R51's (commit cf932f7) signed off
