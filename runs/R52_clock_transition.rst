@@ -186,7 +186,16 @@ the front gate's buffer, which had moved to (91.7, 2.0) um, to 374.1 ps.
 With every driver of a tree net left in place and each copy beside it, fed
 from the same parent, the worst clock net read 72.4 ps (a copy that drives
 one load 124 um from the front gate's buffer), the next 60.6 ps, and every
-parent net at most 56.0 ps. The router's estimate reads these nets 20 to
+parent net at most 56.0 ps. That variant is ``runs/R52_clock_split.patch``
+with the copies renamed and these lines before each group's cell is
+placed::
+
+   if {$kind eq "tree"} {
+       set cx $dx
+       set cy $dy
+   }
+
+The router's estimate reads these nets 20 to
 35% above the sign-off extraction of the routed lane (table above), and
 the stages after global routing would time the split nets from their own
 routes.
