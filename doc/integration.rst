@@ -458,8 +458,8 @@ clock network, at every corner (Design Specification, section 5.2). The
 constraints set both limits, but the timer applies only the first: a limit
 given with ``set_max_transition -clock_path`` is not applied, so the timer
 holds clock pins to 150 ps, in the flow and in the sign-off command alike.
-The clock limit is held by the project's clock transition check
-(section 3.6). Paths
+The clock limit is checked by the project's clock transition check,
+which both levels fail (section 3.6). Paths
 between the two clocks, which cross through the FIFOs' Gray pointers and the
 reset control, are bounded by the shorter period with clock latency ignored
 and have no hold check.
@@ -1003,8 +1003,8 @@ port delays. A chip that reuses the committed constraints must keep
 The project's settings check (``make check-settings``) reads the committed
 constraints' text: it fails when a derate is missing or eased, or when the
 line of the 150 ps data or the 70 ps clock transition limit is missing. The
-timer applies the data limit at every pin; the clock limit is held on the
-final database by the clock transition check (section 3.6).
+timer applies the data limit at every pin; the clock limit is checked on
+the final database by the clock transition check (section 3.6).
 
 9 Timing Views
 ==============
