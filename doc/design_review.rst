@@ -71,8 +71,9 @@ The findings are listed in the table below.
    DR-19  high      Nothing in sign-off holds the aging derates or the 70 ps     The committed SDC carries the long-life derates and both     Sign-off ``sdc`` and ``electrical`` checks,
                     clock transition limit.                                      transition limits; the settings check fails when either is   ``scripts/check_settings.py``,
                                                                                  missing. The timer does not apply the SDC's clock-path       ``scripts/clock_slew.tcl``
-                                                                                 limit, so the project's clock transition check holds every
-                                                                                 clock pin to 70 ps at SS, TT and FF on the final database.
+                                                                                 limit, so the project's clock transition check reads every
+                                                                                 clock pin against 70 ps at SS, TT and FF on the final
+                                                                                 database; both levels still fail it.
    DR-20  medium    Nothing marks a chunk's last segment, so a truncated chunk   A last-segment flag in the segment header. Bits that run     ``top:errors``
                     hangs without a result.                                      out end the chunk with ``bad_code`` and a record.
    =====  ========  ===========================================================  ===========================================================  ==================================================
