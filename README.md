@@ -25,9 +25,8 @@ at TT), but neither is signed off against the specification's clock
 transition limit at SS and FF.
 `make signoff` runs without a run name (commit cf932f7); from a fresh
 clone (R51) it signed off the lane again with R48's figures; its top
-reached its GDS after the session that started it, through `make
-signoff-flow-deflate_scanner` in the same build folder, with no command
-run. Open: the clock
+reached its GDS in a later run of `make signoff-flow-deflate_scanner` in
+the same build folder, with no command run. Open: the clock
 transition limit of 70 ps on every clock pin at SS, TT and FF, which the
 sign-off command does not hold and the project's clock transition check
 (commit 6844832) fails on both levels (93.9 ps at SS on R51's lane, whose
@@ -55,7 +54,7 @@ R51 ran `make signoff THREADS=12 SIGNOFF_JOBS=8`, with no run name, at
 cf932f7 from a fresh clone into an empty build folder (record R51): the
 lane's views came out equal to the committed ones and its command run
 wrote rows equal to R48's; the top's flow had reached its global routing
-stage when that session ended, and `make signoff-flow-deflate_scanner
+stage when R51's `make signoff` stopped, and `make signoff-flow-deflate_scanner
 THREADS=12` at ee304e5 (whose flow equals cf932f7's) in the same folder
 took it on to its GDS (repair stage as in R50, setup +24.9 ps and hold
 +5.6 ps on the flow's extraction), with no command run of the top.
@@ -271,7 +270,7 @@ Open:
   split timed the split nets without wires and the routed lane missed
   setup by 8.4 ps and hold by 5.2 ps. On R51's global-route database the
   router's estimate puts the same nets' loads at 114.1 and 90.6 ps at SS,
-  and the same split there, tried in a session of its own with each copy
+  and the same split there, tried in an OpenROAD session of its own with each copy
   beside its driver instead of at its group's centre, left every clock net
   at 72.4 ps or less on that estimate, parents included (record R52). A
   split in the global-route stage, which detailed routing and the repair
