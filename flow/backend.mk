@@ -52,17 +52,23 @@ CLOCK_INPUTS_$(TOP)  = flow/clock_sinks.tcl $(BUILD)/$(LANE)/views/$(LANE).v $(B
 ECO_ARGS_$(LANE) =
 ECO_ARGS_$(TOP)  = ECO_BLOCK_MASTER=$(LANE) ECO_BLOCK_CLOCK_PIN=core_clk ECO_BLOCK_HOLD_MARGINS=slow:40,fast:23
 
-# The stage's global-route hook, where a level needs its own: at the top,
+# The stage's global-route hook. The lane takes the shared layer settings
+# alone, since its own hook would route and split again. At the top,
 # flow/deflate_scanner/eco_leaves.tcl runs the top's hook of the global-route
 # stage, then splits the clock leaves that span too far or whose clock pins
 # read over its slew target on the routed wires, before the stage's other
 # edits. The stage hashes the file.
-ECO_HOOK_$(LANE) =
+ECO_HOOK_$(LANE) = flow/route_global.tcl
 ECO_HOOK_$(TOP)  = flow/$(TOP)/eco_leaves.tcl
 
-# Level hooks of global routing beside flow/route_global.tcl
-ROUTE_HOOKS_$(LANE) =
-ROUTE_HOOKS_$(TOP)  = flow/$(TOP)/route_global.tcl
+# Level hooks of global routing beside flow/route_global.tcl. The lane's
+# splits slow clock nets on a first global route and is given to the stage
+# here; the top's is set in its settings. The top's repair stage splits
+# leaves with the same procedures (flow/clock_split.tcl).
+ROUTE_HOOKS_$(LANE) = flow/$(LANE)/route_global.tcl flow/clock_split.tcl
+ROUTE_HOOKS_$(TOP)  = flow/$(TOP)/route_global.tcl flow/clock_split.tcl
+GRT_HOOK_$(LANE)    = PRE_GLOBAL_ROUTE_TCL=$(PROJECT)/flow/$(LANE)/route_global.tcl
+GRT_HOOK_$(TOP)     =
 
 # Views: name, flow corner
 VIEW_CORNERS := SS:WC TT:TC FF:BC
@@ -106,7 +112,7 @@ $(BUILD)/$(1)/inputs/global-route: $(BUILD)/$(1)/4_cts.odb FORCE
 	    $$(call SETTINGS,$(1)) flow/route_global.tcl $$(ROUTE_HOOKS_$(1))
 
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/inputs/global-route
-	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) do-5_1_grt
+	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) $$(GRT_HOOK_$(1)) do-5_1_grt
 
 $(BUILD)/$(1)/inputs/route: $(BUILD)/$(1)/5_1_grt.odb FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.sdc \
