@@ -14,15 +14,15 @@ deflate_scanner,setup_slack_ns,0.024877
 deflate_scanner,synth_cells,44064
 deflate_scanner,timed_endpoints,47811
 deflate_scanner,wire_length_um,793025
-scanner_lane,cell_area_um2,12879.1
+scanner_lane,cell_area_um2,12882.7
 scanner_lane,core_area_um2,32724.8
 scanner_lane,die_area_um2,33129.8
 scanner_lane,excepted_endpoints,0
 scanner_lane,exceptions,3
-scanner_lane,hold_slack_ns,0.000622
+scanner_lane,hold_slack_ns,0.001512
 scanner_lane,period_ns,1.176
-scanner_lane,power_mw,51.0957
-scanner_lane,setup_slack_ns,0.011671
+scanner_lane,power_mw,51.1485
+scanner_lane,setup_slack_ns,0.018391
 scanner_lane,synth_cells,83424
 scanner_lane,timed_endpoints,76210
-scanner_lane,wire_length_um,491551
+scanner_lane,wire_length_um,491888

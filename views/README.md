@@ -6,6 +6,6 @@ This folder takes the lane's abstract from a release of the final build:
 SHA-256, run and commit. `make release-views` copies them here from
 `build/release/` for commit, so that a later build of the lane can be
 compared with them (the `[[rebuilt]]` entries of the lane's sign-off
-configuration). The files here are run R48's lane views, from a release of
+configuration). The files here are run R53's lane views, from a release of
 the lane alone (`scripts/release.py collect --level scanner_lane`, which
 `make release RELEASE_LEVELS=scanner_lane` runs; `MANIFEST.txt`).
