@@ -73,7 +73,8 @@ The findings are listed in the table below.
                                                                                  missing. The timer does not apply the SDC's clock-path       ``scripts/clock_slew.tcl``
                                                                                  limit, so the project's clock transition check reads every
                                                                                  clock pin against 70 ps at SS, TT and FF on the final
-                                                                                 database; both levels still fail it.
+                                                                                 database. The lane splits slow clock nets at global
+                                                                                 route and passes it (R53); the top still fails it.
    DR-20  medium    Nothing marks a chunk's last segment, so a truncated chunk   A last-segment flag in the segment header. Bits that run     ``top:errors``
                     hangs without a result.                                      out end the chunk with ``bad_code`` and a record.
    =====  ========  ===========================================================  ===========================================================  ==================================================

@@ -89,8 +89,9 @@ top built on the views of an earlier lane run names that run and its commit
 for the lane's files (``RELEASE_LEVEL_RUNS=scanner_lane=RUN@COMMIT``).
 ``make release RELEASE_LEVELS=scanner_lane`` releases the lane alone, which
 serves to renew ``views/`` after a lane build. ``views/`` holds the views
-of run R48's lane, the lane on the repaired RTL, from such a release; the
-tops of R49 and R50 are built on them. Release 1.0 (run R46) built the lane
+of run R53's lane, the lane on the repaired RTL with its clock nets split
+at global route, from such a release; the tops of R49 to R51 are built on
+R48's views, whose abstract is the same and whose Liberty timing differs. Release 1.0 (run R46) built the lane
 of the RTL before the repairs from a fresh clone, and its sign-off run with
 ``--release`` found its four views equal to the views then committed (R41's;
 rebuilt check: the LEF equal, no Liberty entry different).
@@ -459,7 +460,7 @@ constraints set both limits, but the timer applies only the first: a limit
 given with ``set_max_transition -clock_path`` is not applied, so the timer
 holds clock pins to 150 ps, in the flow and in the sign-off command alike.
 The clock limit is checked by the project's clock transition check,
-which both levels fail (section 3.6). Paths
+which the lane passes and the top fails (section 3.6). Paths
 between the two clocks, which cross through the FIFOs' Gray pointers and the
 reset control, are bounded by the shorter period with clock latency ignored
 and have no hold check.
@@ -683,7 +684,7 @@ leaf beside it (``make checks-selftest-clock-slew``).
 The sign-off command holds register clock pins to 60 ps at TT (its
 ``clocks`` check) and every pin to the 150 ps data limit (``electrical``);
 it has no setting for clock pins at SS and FF, so this check stands in for
-it there (``clock_transition`` in the sign-off pending list).
+it there.
 
 The top's repair stage splits the leaves of its register tree that span
 over 50 um with their driver, or whose clock pins read over 50 ps on the
@@ -693,19 +694,25 @@ the group nearest to it, and each other group gets a copy of the driver at
 its centre, fed from the same gate (``flow/deflate_scanner/eco_leaves.tcl``).
 In R49 a leaf of the stitcher's gated clock spanned 84 um with its buffer,
 detailed routing ran it on M2 and M3, and its clock pins read up to 100.4
-ps at TT; R50 split 8 of 540 leaves with 11 copies. No step of either
-level's flow acts on a tree net that drives buffers, and the lane's flow
-splits no clock net.
+ps at TT; R50 split 8 of 540 leaves with 11 copies.
 
-The lane misses the limit. In R51's lane, whose layout equals R48's, a
-BUFx8 of the DFA engine's gate tree (``clkbuf_3_7_0_clock_gate_buffer_dfa_gate_gate_out``)
-drives twelve leaf buffers, an SRAM's buffer and a dummy load over 132 um
-of M5 and M6, 27 by 51 um around it, and their input pins read up to 93.9
-ps at SS; a BUFx24 in its place would still leave 70.7 ps at SS, so the
-net needs splitting.
+The lane's global-route stage routes once, estimates every clock pin's
+slew from that route at both flow corners, and splits tree nets whose pins
+read over 60 ps and leaves over 50 ps, before the stage's own route and
+repairs (``flow/scanner_lane/route_global.tcl``). The loads are cut into
+groups of at most 40 um as at the top. A tree net's driver stays in place
+and its copies stand beside it, each fed from the same parent; a leaf's
+driver and copies stand at their groups' centres. The router's estimate
+read these nets 20 to 35% above the sign-off extraction of the routed
+lane, which the targets leave as margin. In R51's lane, without the split,
+a BUFx8 of the DFA engine's gate tree drove twelve leaf buffers, an SRAM's
+buffer and a dummy load over 132 um of M5 and M6, and their input pins
+read up to 93.9 ps at SS; a BUFx24 in its place would still have left
+70.7 ps. R53's stage split 12 of 1,393 clock nets with 17 copies, and its
+lane reads 48.0 ps at SS at most.
 
-The top misses it too. R51's top, built by the committed flow on the lane
-of section 1.1, was checked with the sign-off command's extraction of that
+The top misses the limit. R51's top, built by the committed flow on R48's
+lane views, was checked with the sign-off command's extraction of that
 top (``signoff run --only parasitics`` in a folder of its own, since R51's
 top had no whole sign-off run): 31 pins over 70 ps at SS, all on five nets
 of the top's register tree. The root net (``clknet_0_core_clk_top_net``, a
@@ -723,6 +730,7 @@ from the check; the two modes read the same slews.
    Level  Run    SS                                         TT                                         FF
    =====  =====  =========================================  =========================================  =========================================
    Lane   R51    93.9 ps, 14 of 18,560 pins over 70 ps      82.2 ps, 7 pins over 70 ps                 79.6 ps, 6 pins over 70 ps
+   Lane   R53    48.0 ps, none of 18,594 pins over 70 ps    41.7 ps, none over 70 ps                   40.2 ps, none over 70 ps
    Top    R51    105.4 ps, 31 of 11,118 pins over 70 ps     94.5 ps, 18 pins over 70 ps                92.3 ps, 16 pins over 70 ps
    =====  =====  =========================================  =========================================  =========================================
 
@@ -1113,11 +1121,14 @@ from a fresh clone of commit cf932f7, built the lane's views equal to
 those of section 1.1 and signed off the lane with R48's figures; its top
 was taken on to its GDS without a command run.
 
-The clock transition check of section 3.6, added after R51, fails on R51's
-lane (93.9 ps at SS against 70 ps), whose layout equals R48's and the
-views of section 1.1, and on R51's top (105.4 ps at SS). Neither level is
-therefore signed off against the specification's clock transition limit
-at SS and FF.
+The clock transition check of section 3.6, added after R51, failed on
+R51's lane (93.9 ps at SS against 70 ps), whose layout equals R48's, and
+fails on R51's top (105.4 ps at SS). Run R53 rebuilt the lane with its
+clock nets split at global route: SIGNOFF PASS with 29 items (setup
++18.4 ps at SS, hold +1.5 ps at FF) and the clock transition check passed
+(48.0 ps at SS). Its views are those of section 1.1. The top has not been
+built on them, so the top is signed off neither on the current lane nor
+against the clock transition limit.
 
 The table below gives every row of the sign-off pending list.
 
@@ -1126,16 +1137,12 @@ The table below gives every row of the sign-off pending list.
    ==============================  ================================================================
    Item                            State
    ==============================  ================================================================
-   ``clock_trunk_layers``          39 of 141 lane trunk nets off M5 and M6, up to 4.4 um on M3
-                                   (R48), and 9 of 208 top trunk nets off M6 and M7, up to 10.6
+   ``clock_trunk_layers``          32 of 142 lane trunk nets off M5 and M6, up to 4.7 um on M3
+                                   (R53), and 9 of 208 top trunk nets off M6 and M7, up to 10.6
                                    um on M4 (R50, section 3.5)
    ``flat_timing``                 Core skew 106.5 ps against 100 ps at SS in func mode, from a
                                    top register at 1,028.1 ps to a lane's window bank SRAM at
                                    1,134.6 ps (R50, section 3.2); setup and hold pass
-   ``clock_transition``            The sign-off command has no clock pin limit at SS and FF; the
-                                   project's check stands in and fails on R51's lane (93.9 ps at
-                                   SS, 82.2 ps at TT, 79.6 ps at FF against 70 ps) and on R51's
-                                   top (105.4, 94.5 and 92.3 ps; section 3.6)
    ==============================  ================================================================
 
 The table below gives the further open items that bear on integration.
@@ -1147,6 +1154,10 @@ The table below gives the further open items that bear on integration.
    ==========================================  ===========================================================
    Release of the repaired RTL                 ``make signoff`` with ``--release`` from a fresh clone;
                                                R50's top kept R49's placement and routing
+   Top on R53's lane views                     Not built; the top's figures rest on R48's lane views
+   Top clock transition                        105.4 ps at SS, 94.5 ps at TT, 92.3 ps at FF against
+                                               70 ps on the register tree's root net and its four
+                                               children (R51, section 3.6)
    Top abstract                                Written by R38's build, not released (section 1.2)
    Core skew margin                            R50 reads 106.5 ps at SS; the lane of R41 and R46 spans
                                                at least 103.7 ps of the 100 ps by itself (R34's lane:

@@ -79,6 +79,7 @@ stage does not give.
    R51   lane   cf932f7  GDS, signoff       +11.7 (signoff, SS)     0           +0.6   0         0       fresh clone, = R48
    R51   top    cf932f7  GDS (no signoff)   +24.9 (repair stage)    0           +5.6   0         0       fresh clone, no command
    R52   lane   935c003  repair stage       -8.4 (final stage)      -27.6       -5.2   0         0       split tried, not kept
+   R53   lane   96c3e7d  GDS, signoff       +18.4 (signoff, SS)     0           +1.5   0         0       clock split, 12,883 um2
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -287,3 +288,9 @@ lane's repair stage again with a split of its slow clock tree nets
 and hold, so the split was not taken into the flow. Its figures are the
 final stage's, both corners on the flow's extraction; TNS is the repair
 stage's.
+
+R53 builds the lane at commit 96c3e7d, whose global-route stage splits the
+clock nets that read over their targets on a first route, from an empty
+build folder, and runs the lane's whole sign-off on it (record R53): SIGNOFF
+PASS with 29 items, and the clock transition check passes with its worst
+clock pin at 48.0 ps at SS, where R51 read 93.9 ps.

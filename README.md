@@ -17,24 +17,20 @@ outline, clocks and open items for chip integration in `doc/integration.rst`.
 
 **Status: five port-level RTL defects found after release 1.0 are
 repaired, with a bench case each, and shift mode times `scan_en` at both
-levels, at the top on both clocks. Both levels on the repaired RTL pass
-their whole `signoff` runs: the lane (SIGNOFF PASS, 29 items, R48, repeated
-in R49 and R50) and the top (SIGNOFF PASS, 29 items, R50 at commit 17b51bf,
-setup +24.9 ps at SS, hold +5.4 ps at FF, worst register clock pin 33.5 ps
-at TT), but neither is signed off against the specification's clock
-transition limit at SS and FF.
-`make signoff` runs without a run name (commit cf932f7); from a fresh
-clone (R51) it signed off the lane again with R48's figures; its top
-reached its GDS in a later run of `make signoff-flow-deflate_scanner` in
-the same build folder, with no command run. Open: the clock
-transition limit of 70 ps on every clock pin at SS, TT and FF, which the
-sign-off command does not hold and the project's clock transition check
-(commit 6844832) fails on both levels (93.9 ps at SS on R51's lane, whose
-layout equals R48's, and 105.4 ps on R51's top); the core skew
-across the hierarchy (106.5 ps against 100 ps in flat timing) and the clock
-trunk layers at both levels, all three in the sign-off pending list, and a whole
-`make signoff` of the repaired RTL from a fresh clone through the top's
-sign-off and release (R50 kept R49's routing; R51's top did not finish).
+levels, at the top on both clocks. The lane (R53, commit 96c3e7d) passes
+its whole `signoff` run (SIGNOFF PASS, 29 items, setup +18.4 ps at SS,
+hold +1.5 ps at FF) and the project's clock transition check at SS, TT and
+FF (worst clock pin 48.0 ps against 70 ps), since its global-route stage
+splits the clock nets that ran past that limit. The top's last whole run
+(R50 at commit 17b51bf, SIGNOFF PASS, 29 items, setup +24.9 ps at SS, hold
++5.4 ps at FF) was built on R48's lane views, and the top has not been
+built on R53's. R51's top, from the same flow on R48's views, fails the
+clock transition check at 105.4 ps at SS (see Known issues). Open: the
+top's build and sign-off on R53's lane, with its clock transition; the
+core skew across the hierarchy (106.5 ps against 100 ps in flat timing,
+R50) and the clock trunk layers at both levels, both in the sign-off
+pending list; and a whole `make signoff` of the repaired RTL from a fresh
+clone through the top's sign-off and release (R51's top did not finish).
 Release 1.0 (R46) holds the RTL before the repairs.**
 
 R48 built the lane from a fresh clone into an empty build folder (`make
@@ -63,13 +59,18 @@ on R51's top, which had finished its flow by then, and tried a split of the lane
 stage; the split brought the worst clock pin from 93.9 ps to 74.6 ps on
 the flow's extraction but left the routed lane 8.4 ps short of setup and
 5.2 ps short of hold, so it was not taken into the flow.
+R53 (record R53) built the lane at commit 96c3e7d, whose global-route
+stage splits slow clock nets on a first route (12 nets, 17 copies), from
+an empty build folder (`make scanner_lane-views THREADS=12`), ran `signoff
+run signoff/scanner_lane.toml --record -j 12` and the lane's checks on it,
+and renewed `views/` from a release of the lane alone.
 
-- Lane: **SIGNOFF PASS**, 29 items (R48, and R49 and R50 on the same build;
-  R51 from a fresh clone, with the same figures). The project's clock
-  transition check fails on it: 14 clock pins over 70 ps at SS, up to
-  93.9 ps (R51).
-  Setup +11.7 ps at SS, hold +0.6 ps at FF, `scan_en` to the scan flops'
-  enables +2.29 ns at SS in shift mode.
+- Lane (R53): **SIGNOFF PASS**, 29 items. Setup +18.4 ps at SS, hold
+  +1.5 ps at FF; the project's clock transition check passes, worst clock
+  pin 48.0 ps at SS, 41.7 ps at TT and 40.2 ps at FF, none of 18,594 over
+  70 ps. R48's lane (SIGNOFF PASS, repeated in R49 to R51, setup +11.7 ps,
+  hold +0.6 ps, `scan_en` to the scan flops' enables +2.29 ns at SS in
+  shift mode) failed that check at 93.9 ps at SS (R51).
 - Top (R50): **SIGNOFF PASS**, 29 items. Setup +24.9 ps at SS, hold
   +5.4 ps at FF; shift mode setup +4.33 ns at SS; worst register clock
   pin 33.5 ps at TT (the command's `clocks` check; R50 was not checked at
@@ -86,7 +87,8 @@ the flow's extraction but left the routed lane 8.4 ps short of setup and
   repair stage fix of commit 352eacb, ended SIGNOFF PASS. Their flat core
   skew read 105.4 and 107.1 ps against 100 ps.
 
-Each figure in the table below names its run: R51 (commit cf932f7, a
+Each figure in the table below names its run: R53 (commit 96c3e7d, the
+lane with its clock nets split at global route), R51 (commit cf932f7, a
 fresh clone: the lane, and the top's clock transition, read on R51's top
 as its flow at ee304e5 left it), R50 (commit 17b51bf, the
 repaired RTL, top; its lane is R48's), R49 (commit ef55f2f, the top's
@@ -97,19 +99,19 @@ RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 
 | Target | Limit | Measured (run) |
 |---|---|---|
-| Lane, whole `signoff run` | SIGNOFF PASS | R48: PASS, 29 items, rebuilt included (the committed views are R48's); record not applicable with `--record`, which wrote R48's rows. R51 (fresh clone, commit cf932f7): PASS, 29 items, rows equal to R48's |
+| Lane, whole `signoff run` | SIGNOFF PASS | R53: PASS, 29 items, rebuilt included (the committed views are R53's); record not applicable with `--record`, which wrote R53's rows. R48 and R51 (fresh clone): PASS, 29 items, on the layout before the clock split |
 | Top, whole `signoff run` | SIGNOFF PASS | R50: PASS, 29 items (rebuilt not applicable at the top; record not applicable with `--record`, which wrote R50's rows). R49: FAIL on clocks and crossings. R47 (RTL before the repairs): PASS, 30 items |
 | Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | R48: WNS -36.9 ps, TNS -234.1 ps at placement, ideal clocks |
 | Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | R49 (placement kept from R48, and by R50): worst slack +0.03 ps, TNS 0 at placement, ideal clocks, with the setup margin of the lanes' clock pins |
-| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R48: setup +11.7 ps at SS, hold +0.6 ps at FF; shift mode setup +2.29 ns at SS on `scan_en` to an SE pin |
-| Lane clock transition | 70 ps on every clock pin at SS, TT and FF (`checks-clock-slew`; the command holds register clock pins to 60 ps at TT) | R51 (layout equal to R48's): worst 93.9 ps at SS (14 pins over 70 ps), 82.2 ps at TT (7), 79.6 ps at FF (6), on the loads of one DFA gate tree net (fails); register clock pins 36.8 ps at TT (R48, command) |
-| Lane port skew | 58.8 ps from the mean | R48: port registers within 29.0 ps of the mean at SS, 18.4 ps at FF |
-| Lane data transition | 150 ps | R48: worst 130 ps at SS |
-| Lane static IR drop, each rail | 0.5% | R48: 0.373% (VDD), 0.374% (VSS) |
-| Lane layout | no DRC, LVS, antenna violation | R48: `signoff` drc, lvs and routing pass; antenna not applicable |
-| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | R48: 75,318 (14,930 flip-flops) |
-| Lane outline and utilization | square, 52%; die area goal 33,130 um2 | R48: 182.016 um square, 33,130 um2 (`signoff` goals passes); 55.0% after routing |
-| Lane power at SS, workload | - | R48: 51.10 mW (`signoff` power, lane bench's activity) |
+| Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R53: setup +18.4 ps at SS, hold +1.5 ps at FF; shift mode setup +2.30 ns at SS on `scan_en` to an SE pin (R48: +11.7 ps, +0.6 ps, +2.29 ns) |
+| Lane clock transition | 70 ps on every clock pin at SS, TT and FF (`checks-clock-slew`; the command holds register clock pins to 60 ps at TT) | R53: worst 48.0 ps at SS, 41.7 ps at TT, 40.2 ps at FF, none of 18,594 clock pins over 70 ps (passes); register clock pins 35.5 ps at TT (command). R51 (layout of R48): 93.9 ps at SS, 14 pins over (failed) |
+| Lane port skew | 58.8 ps from the mean | R53: port registers within 26.8 ps of the mean at SS, 17.9 ps at FF |
+| Lane data transition | 150 ps | R53: worst 129.5 ps at SS |
+| Lane static IR drop, each rail | 0.5% | R53: 0.373% (VDD), 0.374% (VSS) |
+| Lane layout | no DRC, LVS, antenna violation | R53: `signoff` drc, lvs and routing pass; antenna not applicable |
+| Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | R53: 75,318 (14,930 flip-flops) |
+| Lane outline and utilization | square, 52%; die area goal 33,130 um2 | R53: 182.016 um square, 33,130 um2 (`signoff` goals passes); 54.7% after routing (R48: 55.0%) |
+| Lane power at SS, workload | - | R53: 51.15 mW (`signoff` power, lane bench's activity; R48: 51.10 mW) |
 | Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R50: setup +24.9 ps at SS, hold +5.4 ps at FF; shift mode setup +4.33 ns at SS; `scan_en` at the fabric-clock scan flops: hold +67.0 ps at FF, setup +5.41 ns at SS (read apart with OpenROAD on sign-off's database; R49: +66.6 ps and +5.41 ns) |
 | Top data transition | 150 ps | R50: worst 139.8 ps at SS (`place40185/A`) |
 | Top clock transition | 70 ps on every clock pin at SS, TT and FF (`checks-clock-slew`; the command holds register clock pins to 60 ps at TT) | R51 (committed flow and lane views; the command's extraction by `signoff run --only parasitics`): worst 105.4 ps at SS (31 pins over 70 ps), 94.5 ps at TT (18), 92.3 ps at FF (16), on the root net of the register tree and its four children (fails); R50 (command): register clock pins worst 33.5 ps at TT (`chunk_seq[114]`), none of 8,734 over 60 ps (R49: 100.4 ps, 11 pins of one leaf) |
@@ -123,13 +125,13 @@ RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 | Idle-to-load standard-cell power (`checks-power`) | 15% | R50: 8.39% (13.99 mW idle, 166.88 mW workload, standard cells of the whole scanner at SS, 100% of pins annotated; run again alone after its object folder fix, commit 5259374) |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.000 at the ports, 196,608 bytes in 12,288 core cycles (`signoff` bench, commit c2afb81); 16.00 bytes per core cycle at the eight DFA engines on seeds 1 to 3 (`checks-rate`, RTL) |
 | Top outline and channels | 2:1, channels at most 12 um | R50: 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) |
-| SLVT share | 32% of cells | lane 0.66% (R48), top 0.43% (R50) (`checks-slvt`) |
+| SLVT share | 32% of cells | lane 0.76% (R53), top 0.43% (R50) (`checks-slvt`) |
 | Scan chains | one clock domain, at most 2,500 flops | lane (R48): 8 of 1,866 to 1,867 flops, 14,930 in all; top (R50): 72 chains of 577 to 1,867 flops, 128,174 in all; shifted through the final netlists (`checks-scan`) |
 | Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R48); top final netlist 2 of 2 (R50) (`checks-xprop`) |
-| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane (R48) 39 of 141 trunk nets leave those layers, up to 4.4 um on M3; top (R50) 9 of 208, up to 10.6 um on M4 (`checks-trunk`, fails) |
-| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | R48: pass; 28 of 30, 19 of 20 |
+| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane (R53) 32 of 142 trunk nets leave those layers, up to 4.7 um on M3; top (R50) 9 of 208, up to 10.6 um on M4 (`checks-trunk`, fails) |
+| Lane bench, mutants | pass; 26 of 30 and 14 of 20 | R53: pass; 28 of 30, 19 of 20 |
 | System bench, mutants | as above | R50 (commit 17b51bf): pass; 27 of 30, 19 of 20 |
-| Coverage of lines and branches | 90% | lane 98.9% and 97.3% (R48), top 97.0% and 94.7% (R50) |
+| Coverage of lines and branches | 90% | lane 98.9% and 97.3% (R53), top 97.0% and 94.7% (R50) |
 | Lane clock gating | same outputs as with the group gates forced on, and each group gate closed when idle | R48: 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`) |
 
 ## What is closed and what is open
@@ -142,8 +144,8 @@ constraints for both modes with the long-life setup; scan insertion and
 stitching by location at both levels; both levels from their sources to
 GDS, views and hand-off files in one `make signoff` run from a fresh clone
 (R46, release 1.0) with `signoff run --release` at both levels; the lane
-signed off with SIGNOFF PASS in whole runs (R34, R41, and R48 on the
-repaired RTL) and with `--release` from a fresh clone, its views rebuilt
+signed off with SIGNOFF PASS in whole runs (R34, R41, and R48 and R53 on
+the repaired RTL, R53 also against the 70 ps clock transition limit) and with `--release` from a fresh clone, its views rebuilt
 equal to the committed ones (R46); the repairs of five port-level defects
 with a bench case each (commits 5a294c6 to 967c345); `scan_en` timed in
 shift mode at both levels, met at the lane (R48) and at the top (R49 and
@@ -241,46 +243,33 @@ other group gets a copy of the driver fed from the same gate. R49's leaf
 was missed because OpenSTA's transition check listed no clock pin against
 the constraints' 70 ps clock-path limit while the pin read 104 ps at SS,
 so the hook reads each clock pin's slew. The power check's gate-level
-bench builds from an empty object folder (commit 5259374).
+bench builds from an empty object folder (commit 5259374). Record R53:
+the lane's global-route stage routes once, reads every clock pin's slew
+on that route and splits tree nets over 60 ps and leaves over 50 ps
+before its own route and repairs (`flow/scanner_lane/route_global.tcl`,
+commit 96c3e7d); a tree net's driver stays in place and its copies stand
+beside it. The split procedures are shared with the top's leaf split
+(`flow/clock_split.tcl`).
 
 Open:
 
-- Clock transition (`checks-clock-slew`, `clock_transition` in
-  `signoff/pending`, whose reason starts with `tool:`): the specification
-  holds every clock pin to 70 ps at every corner. The constraints'
-  `set_max_transition 70 -clock_path` has no effect in the timer, which
-  holds clock pins to 150 ps in the flow and in the sign-off command; the
-  command holds register clock pins to 60 ps at TT alone and has no
-  setting for clock pins at SS and FF. The project's check stands in and
-  fails on R51's lane (layout equal to R48's, the committed views): a
-  BUFx8 of the DFA engine's gate tree drives twelve leaf buffers, an SRAM's
-  buffer and a dummy load over 132 um of M5 and M6, and their pins read up
-  to 93.9 ps at SS, 82.2 ps at TT and 79.6 ps at FF; one pin of a front
-  gate tree net reads 71.9 ps at SS. A BUFx24 in the BUFx8's place would
-  still leave 70.7 ps. R51's top fails as well: 31 pins over 70 ps at SS, up to 105.4 ps (94.5
-  at TT, 92.3 at FF), on five nets of the top's register tree, the root
-  net (a BUFx12 with four loads over 296 um) and its four children
-  (BUFx12s that drive the register groups' delay chains over 132 to 214
-  um); those nets need repeaters or a tree built to shorter spans. No step of
-  the lane's flow acts on a slow clock net, and the top's repair stage
-  splits only leaves. R52 split the lane's four tree nets over 60 ps in the
-  repair stage (the split kept as `runs/R52_clock_split.patch`, not
-  applied): the worst pin fell to 74.6 ps at SS on the flow's extraction,
-  on the parent nets of the copies, but the stage's repairs after the
-  split timed the split nets without wires and the routed lane missed
-  setup by 8.4 ps and hold by 5.2 ps. On R51's global-route database the
-  router's estimate puts the same nets' loads at 114.1 and 90.6 ps at SS,
-  and the same split there, tried in an OpenROAD session of its own with each copy
-  beside its driver instead of at its group's centre, left every clock net
-  at 72.4 ps or less on that estimate, parents included (record R52). A
-  split in the global-route stage, which detailed routing and the repair
-  stage would then see as built, is still to be run through the flow.
+- Top on R53's lane: the lane's views changed with R53 (the abstract is
+  equal, the Liberty views' timing differs), and the top has not been
+  built, checked or signed off on them. Its figures in this file are
+  R50's and R51's, on R48's lane views.
+- Clock transition of the top (`checks-clock-slew`; see Known issues):
+  R51's top fails it on five nets of its register tree, the root net (a
+  BUFx12 with four loads over 296 um) and its four children (BUFx12s that
+  drive the register groups' delay chains over 132 to 214 um). The top's
+  repair stage splits only leaves, and its global-route stage splits
+  nothing; those nets need repeaters, a split like the lane's, or a tree
+  built to shorter spans.
 - Release of the repaired RTL: no `make signoff SIGNOFF_FLAG=--release`
   from a fresh clone has been run on it, and no whole `make signoff` from
   one has reached the top's sign-off: R51's (commit cf932f7) signed off
   the lane, and its top was taken on to its GDS without a command run. R50's top kept R49's placement,
   tree and routes, which the place stage's new input hash rebuilt equal,
-  and its lane is R48's, built from a fresh clone. `views/` holds R48's
+  and its lane is R48's, built from a fresh clone. `views/` holds R53's
   lane views, so a `--release` run's rebuilt check compares with them.
   R50's `make signoff` wrote a release (`RELEASE PASS`, 29 files, run R50)
   into its build folder, which is not committed.
@@ -310,8 +299,8 @@ Open:
   in both modes on R50 (hold +1.5 ps at FF in func mode and +1.9 ps in
   shift mode, where R46 read -5.0 ps).
 - Clock trunk layers (`checks-trunk`, `clock_trunk_layers` in
-  `signoff/pending`): 39 of 141 lane trunk nets leave M5 and M6 outside
-  pin access, up to 4.4 um on M3 (R48), and 9 of 208 top trunk nets
+  `signoff/pending`): 32 of 142 lane trunk nets leave M5 and M6 outside
+  pin access, up to 4.7 um on M3 (R53; R48: 39 of 141, 4.4 um), and 9 of 208 top trunk nets
   leave M6 and M7, up to 10.6 um on M4 on a net of the top's register
   tree whose trunk rule global routing took off (R50; R49: 10 of 208;
   R46: 12 of 265,
@@ -391,6 +380,29 @@ Open:
   not released, and R46 did not build it.
 - The architecture changes after the review (review rows CH-1 to CH-5) have not
   had an outside review.
+- The lane's clock split reads slews on the router's estimate at its
+  first global route, with targets of 60 ps (tree nets) and 50 ps
+  (leaves) that leave the 20 to 35% by which that estimate read above
+  sign-off's extraction in R51 and R52; the targets are not from a sweep,
+  and no step after the global-route stage reads clock slews in the lane.
+  Its hook ends with `estimate_parasitics -placement`, since the stage's
+  first repair stopped with EST-0104 otherwise (record R53).
+
+### Known issues
+
+The items below break the specification's limits although the sign-off
+command here passes them; each is listed under the name that the sign-off
+command's checks give it, with the project's check that finds it.
+
+| Item | Figure (run) | Check |
+|---|---|---|
+| `deflate_scanner:electrical:slew/func/SS`, `slew/shift/SS` | 31 clock pins over 70 ps, worst 105.4 ps at `clkbuf_2_0__f_core_clk_top_net/A` (R51, on R48's lane views) | `checks-clock-slew-deflate_scanner` |
+| `deflate_scanner:electrical:slew/func/TT`, `slew/shift/TT` | 18 clock pins over 70 ps, worst 94.5 ps (R51) | `checks-clock-slew-deflate_scanner` |
+| `deflate_scanner:electrical:slew/func/FF`, `slew/shift/FF` | 16 clock pins over 70 ps, worst 92.3 ps (R51) | `checks-clock-slew-deflate_scanner` |
+
+The lane's items of the same names (14, 7 and 6 clock pins over 70 ps on
+R48's layout, up to 93.9 ps at SS) are met by R53: 48.0 ps at SS, 41.7 ps
+at TT and 40.2 ps at FF.
 
 ## Tools
 
@@ -430,7 +442,7 @@ Other targets:
 | `make LEVEL-cts`, `-global-route`, `-detail-route`, `-route`, `-final`, `-views` | the stages after placement (`flow/backend.mk`); `-route` ends with the repair of hold and transition on the routed database (`flow/eco.tcl`) |
 | `make scanner_lane-abstract` | the lane's LEF and Liberty for the top, from its final database once it exists, else from its placed one |
 | `make check-floorplan-LEVEL`, `make check-settings` | floorplan, scan and settings targets |
-| `make signoff`, `make signoff RUN_NAME=NAME` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command, then the release; prints a status line for each command and check, and ends with make's exit status 2 when any fails, as the open items below still make it do (both levels' `checks-trunk` and the top's `checks-flat` failed in R50, the lane's `checks-trunk` in R51; the lane's `checks-clock-slew` fails on R51's lane). Each level's clock transition check runs after its command run, whose extraction it reads (at `THREADS=12 SIGNOFF_JOBS=12` 4 hours 29 minutes from a fresh clone: the lane 1 hour 34 minutes to its views, the top 1 hour 33 minutes to its GDS and 60 minutes for its command run, R46; up to 46 GB of memory in use; outside CI; in R51, at `THREADS=12 SIGNOFF_JOBS=8` on a machine where each stage took longer than in R48, the lane took 3 hours 48 minutes to its views and 47 minutes for its command run). The release is named `RUN_NAME`, or `checkout-COMMIT` without it. `SIGNOFF_FLAG=--release` holds both command runs to the release bars instead of recording their figures |
+| `make signoff`, `make signoff RUN_NAME=NAME` | every level from its sources to GDS and views, `signoff` on the lane and then the top, and the project's checks on the final databases, the lane's beside the top's flow and the top's beside its command, then the release; prints a status line for each command and check, and ends with make's exit status 2 when any fails, as the open items below still make it do (both levels' `checks-trunk` and the top's `checks-flat` failed in R50, the lane's `checks-trunk` in R51 and R53; the top's `checks-clock-slew` fails on R51's top, and the lane's passes on R53's lane). Each level's clock transition check runs after its command run, whose extraction it reads (at `THREADS=12 SIGNOFF_JOBS=12` 4 hours 29 minutes from a fresh clone: the lane 1 hour 34 minutes to its views, the top 1 hour 33 minutes to its GDS and 60 minutes for its command run, R46; up to 46 GB of memory in use; outside CI; in R51, at `THREADS=12 SIGNOFF_JOBS=8` on a machine where each stage took longer than in R48, the lane took 3 hours 48 minutes to its views and 47 minutes for its command run). The release is named `RUN_NAME`, or `checkout-COMMIT` without it. `SIGNOFF_FLAG=--release` holds both command runs to the release bars instead of recording their figures |
 | `make checks-power-activity` | workload and idle activity of the final netlists, for `make checks-power-deflate_scanner` (about 15 GB) |
 | `make checks-selftest` and `make checks-*-LEVEL` | the project's own checks (four-state simulation, SLVT share, floorplan figures, clock-trunk layers, power ratio, scan shift, flat timing, clock transition). The clock transition check (`make checks-clock-slew-LEVEL`, `scripts/clock_slew.tcl`) stands in for the sign-off command, which cannot hold the 70 ps clock limit at SS and FF: it reads every clock pin at SS, TT and FF in both modes on the final database with the command's extraction |
 | `make checks-gating` | the lane bench against a lane with its clock gates forced on, every port on every cycle, and a monitor that each gate of the gated lane closes within its bound once its group is idle (RTL, about 30 seconds; in CI) |
