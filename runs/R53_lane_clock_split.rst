@@ -127,8 +127,10 @@ The ``shift`` sessions read the same slews.
 Checks
 ------
 
-``make signoff-checks-scanner_lane``: gating, SLVT share and floorplan
-figures pass; the clock trunk check fails as before (32 of 142 trunk nets
+``make signoff-checks-scanner_lane``: gating, SLVT share (0.76%), floorplan
+figures (54.7% utilization after routing), scan shift through the final
+netlist (8 chains, 14,930 flops) and the four-state simulation (9 of 9
+control outputs known) pass; the clock trunk check fails as before (32 of 142 trunk nets
 leave M5 and M6 outside pin access, up to 4.7 um on M3; R48 39 of 141, up
 to 4.4 um), which stays in the pending list.
 

@@ -126,8 +126,8 @@ RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.000 at the ports, 196,608 bytes in 12,288 core cycles (`signoff` bench, commit c2afb81); 16.00 bytes per core cycle at the eight DFA engines on seeds 1 to 3 (`checks-rate`, RTL) |
 | Top outline and channels | 2:1, channels at most 12 um | R50: 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) |
 | SLVT share | 32% of cells | lane 0.76% (R53), top 0.43% (R50) (`checks-slvt`) |
-| Scan chains | one clock domain, at most 2,500 flops | lane (R48): 8 of 1,866 to 1,867 flops, 14,930 in all; top (R50): 72 chains of 577 to 1,867 flops, 128,174 in all; shifted through the final netlists (`checks-scan`) |
-| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R48); top final netlist 2 of 2 (R50) (`checks-xprop`) |
+| Scan chains | one clock domain, at most 2,500 flops | lane (R53): 8 of 1,866 to 1,867 flops, 14,930 in all; top (R50): 72 chains of 577 to 1,867 flops, 128,174 in all; shifted through the final netlists (`checks-scan`) |
+| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R53); top final netlist 2 of 2 (R50) (`checks-xprop`) |
 | Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane (R53) 32 of 142 trunk nets leave those layers, up to 4.7 um on M3; top (R50) 9 of 208, up to 10.6 um on M4 (`checks-trunk`, fails) |
 | Lane bench, mutants | pass; 26 of 30 and 14 of 20 | R53: pass; 28 of 30, 19 of 20 |
 | System bench, mutants | as above | R50 (commit 17b51bf): pass; 27 of 30, 19 of 20 |
