@@ -134,6 +134,14 @@ control outputs known) pass; the clock trunk check fails as before (32 of 142 tr
 leave M5 and M6 outside pin access, up to 4.7 um on M3; R48 39 of 141, up
 to 4.4 um), which stays in the pending list.
 
+CI
+--
+
+``.ci/run`` on a clean clone of e9c686f (the commits after it change the
+README and this record) with an empty ``HOME``, on six cores at a lower
+priority beside the top's flow, ran to its last step in 30.6 minutes with
+no error line from make.
+
 What was not run
 ----------------
 

@@ -431,7 +431,8 @@ flows and two sign-off runs, and 28 minutes on 60ac6a7 beside a top
 sign-off run and a top repair stage, mostly in the two mutant draws and the
 lane's placement, and 35.5 minutes on 5259374 beside R50's top sign-off
 run and its power check; 50.8 minutes on 23a12ea on six cores at a lower
-priority beside R51's top flow. CI itself passed on the release commit
+priority beside R51's top flow; 30.6 minutes on e9c686f on six cores at
+a lower priority beside a top flow. CI itself passed on the release commit
 b7e3d8b in 1,144 seconds and on ee304e5 in 2,591 seconds.
 
 Other targets:
