@@ -70,6 +70,14 @@ ROUTE_HOOKS_$(TOP)  = flow/$(TOP)/route_global.tcl flow/clock_split.tcl
 GRT_HOOK_$(LANE)    = PRE_GLOBAL_ROUTE_TCL=$(PROJECT)/flow/$(LANE)/route_global.tcl
 GRT_HOOK_$(TOP)     =
 
+# The detailed-route stage's hook. At the top, flow/deflate_scanner/route_detail.tcl
+# repeats the long nets of the register tree on the global route, before
+# the router starts; the stage hashes it and the files that it sources.
+DRT_HOOK_$(LANE)       =
+DRT_HOOK_$(TOP)        = flow/$(TOP)/route_detail.tcl
+DRT_HOOK_FILES_$(LANE) =
+DRT_HOOK_FILES_$(TOP)  = $(DRT_HOOK_$(TOP)) flow/route_global.tcl $(ROUTE_HOOKS_$(TOP))
+
 # Views: name, flow corner
 VIEW_CORNERS := SS:WC TT:TC FF:BC
 
@@ -116,10 +124,11 @@ $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/inputs/global-route
 
 $(BUILD)/$(1)/inputs/route: $(BUILD)/$(1)/5_1_grt.odb FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS)" $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/5_1_grt.sdc \
-	    $$(call SETTINGS,$(1))
+	    $$(call SETTINGS,$(1)) $$(DRT_HOOK_FILES_$(1))
 
 $(BUILD)/$(1)/5_3_fillcell.odb: $(BUILD)/$(1)/inputs/route
-	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$$(call orfs,$(1),route) $$(call BACKEND_ARGS,$(1)) $$(if $$(DRT_HOOK_$(1)),PRE_DETAIL_ROUTE_TCL=$(PROJECT)/$$(DRT_HOOK_$(1))) \
+	    do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 $(BUILD)/$(1)/inputs/eco: $(BUILD)/$(1)/5_3_fillcell.odb FORCE
 	flow/stamp.sh $$@ "$$(DONT_USE_route) $$(BACKEND_CORNERS) $$(BACKEND_MARGINS_$(1)) $$(BACKEND_ORFS_ARGS) $$(ORFS_ARGS) $$(ECO_ARGS_$(1))" $(BUILD)/$(1)/5_3_fillcell.odb $(BUILD)/$(1)/5_route.sdc \
