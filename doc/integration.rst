@@ -473,19 +473,20 @@ The lane's clock reaches its registers through its own tree from the
 pin, as the mean arrival at its registers that the sign-off run measured,
 and as the earliest and latest arrival that the lane's Liberty views carry
 (the minimum and maximum clock tree path arcs of ``core_clk``, rising edge,
-written under the constraints with their long-life derates). R41 is the
-lane of the committed views, and R34 the lane of the tops R39 and R42.
+written under the constraints with their long-life derates). R53 is the
+lane of the committed views; R41 and R34 are earlier lanes (R34 the lane of
+the tops R39 and R42).
 
 .. table:: Lane insertion delay from its ``core_clk`` pin
 
-   ======  =========================  ==================  ==================  ==================
-   Corner  Figure                     R41                 R34                 R33
-   ======  =========================  ==================  ==================  ==================
-   SS      Mean register arrival      402.6 ps            401.8 ps            403.0 ps
-   SS      Earliest to latest         340.6 to 431.4 ps   341.1 to 426.2 ps   317.4 to 433.2 ps
-   FF      Mean register arrival      239.9 ps            239.0 ps            240.5 ps
-   FF      Earliest to latest         205.0 to 263.4 ps   205.2 to 259.0 ps   192.3 to 265.4 ps
-   ======  =========================  ==================  ==================  ==================
+   ======  =========================  ==================  ==================  ==================  ==================
+   Corner  Figure                     R53                 R41                 R34                 R33
+   ======  =========================  ==================  ==================  ==================  ==================
+   SS      Mean register arrival      409.4 ps            402.6 ps            401.8 ps            403.0 ps
+   SS      Earliest to latest         360.6 to 433.6 ps   340.6 to 431.4 ps   341.1 to 426.2 ps   317.4 to 433.2 ps
+   FF      Mean register arrival      242.3 ps            239.9 ps            239.0 ps            240.5 ps
+   FF      Earliest to latest         212.0 to 261.6 ps   205.0 to 263.4 ps   205.2 to 259.0 ps   192.3 to 265.4 ps
+   ======  =========================  ==================  ==================  ==================  ==================
 
 Without derates and with an ideal pin transition, R34's netlist and SPEF put
 its 14,929 registers at 349.0 to 417.8 ps (mean 392.0 ps) and its nine SRAM

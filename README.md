@@ -114,7 +114,7 @@ RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 | Lane power at SS, workload | - | R53: 51.15 mW (`signoff` power, lane bench's activity; R48: 51.10 mW) |
 | Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R50: setup +24.9 ps at SS, hold +5.4 ps at FF; shift mode setup +4.33 ns at SS; `scan_en` at the fabric-clock scan flops: hold +67.0 ps at FF, setup +5.41 ns at SS (read apart with OpenROAD on sign-off's database; R49: +66.6 ps and +5.41 ns) |
 | Top data transition | 150 ps | R50: worst 139.8 ps at SS (`place40185/A`) |
-| Top clock transition | 70 ps on every clock pin at SS, TT and FF (`checks-clock-slew`; the command holds register clock pins to 60 ps at TT) | R51 (committed flow and lane views; the command's extraction by `signoff run --only parasitics`): worst 105.4 ps at SS (31 pins over 70 ps), 94.5 ps at TT (18), 92.3 ps at FF (16), on the root net of the register tree and its four children (fails); R50 (command): register clock pins worst 33.5 ps at TT (`chunk_seq[114]`), none of 8,734 over 60 ps (R49: 100.4 ps, 11 pins of one leaf) |
+| Top clock transition | 70 ps on every clock pin at SS, TT and FF (`checks-clock-slew`; the command holds register clock pins to 60 ps at TT) | R51, on R48's lane views (the command's extraction by `signoff run --only parasitics`): worst 105.4 ps at SS (31 pins over 70 ps), 94.5 ps at TT (18), 92.3 ps at FF (16), on the root net of the register tree and its four children (fails); R50 (command): register clock pins worst 33.5 ps at TT (`chunk_seq[114]`), none of 8,734 over 60 ps (R49: 100.4 ps, 11 pins of one leaf) |
 | Top port skew | 50 ps | R50: fabric port registers 13.1 ps from the mean at SS |
 | Top static IR drop, each rail | 1.5% | R50: 0.310% (VDD), 0.325% (VSS), fed at the plan's bumps |
 | Top layout, `signoff` drc, lvs, routing and levels | no violation; the lane's own run passes on the same GDS | R50: pass |
