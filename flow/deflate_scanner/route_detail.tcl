@@ -21,7 +21,8 @@
 #     its own input, one group each (flow/clock_split.tcl's tree split);
 #   - else every group gets a repeater of the driver's size midway between
 #     the driver and the group's centre, driven by the net. Each load thus
-#     gains one stage and each wire about half its length.
+#     gains one stage and each wire about half its length;
+#   - a clock port over the target gets a buffer next to its pin.
 #
 # A repeated net delays everything below it by about one buffer, less the
 # wire delay that it saves. The top's registers are balanced against the
@@ -227,6 +228,46 @@ proc repeat_clock_nets {settings} {
     return [list $added $touched]
 }
 
+# A clock port whose loads read over the target gets a buffer of the
+# driver copies' size next to its pin, which then drives the port's loads.
+# The constraints drive each input from a BUFx2, and the clock port's first
+# repeater stands up to 60 um in (clock.tcl): on R53's routed top that
+# port read 68.7 ps at SS and its load 69.3 ps, after the register tree's
+# repeats. Every sink of the clock gains the same stage.
+proc repeat_clock_ports {settings} {
+    set block    [ord::get_db_block]
+    set dbu      [$block getDbUnitsPerMicron]
+    set core_box [$block getCoreArea]
+    set tool     [dict get $settings tool]
+    set master   [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set added {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm eq "NULL" || [set net [$bterm getNet]] eq "NULL"} {
+                continue
+            }
+            set loads [$net getITerms]
+            set worst [repeat_worst_slew $loads]
+            if {![llength $loads] || $worst <= [dict get $settings tree_slew]} {
+                continue
+            }
+            set box  [$bterm getBBox]
+            set name "[dict get $settings prefix]_port_[$bterm getName]"
+            set x [expr {min(max([$box xCenter], [$core_box xMin] + [$master getWidth] / 2), [$core_box xMax] - [$master getWidth] / 2)}]
+            set y [expr {min(max([$box yCenter], [$core_box yMin] + [$master getHeight] / 2), [$core_box yMax] - [$master getHeight] / 2)}]
+            lassign [repeat_cell $master $name $net [$net getNonDefaultRule] $x $y] cell output
+            foreach iterm $loads {
+                $iterm connect $output
+            }
+            lappend added $cell
+            puts [format "%s: clock port %s, worst load %.1f ps, %d loads: %s at %.1f %.1f um" $tool \
+                [$bterm getName] $worst [llength $loads] $name [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        }
+    }
+    return $added
+}
+
 # ============================================================================
 # Shared delay chain
 # ============================================================================
@@ -268,6 +309,8 @@ set before [repeat_arrivals]
 
 global_route -start_incremental
 lassign [repeat_clock_nets $repeat_settings] repeat_added repeat_touched
+set repeat_ports [repeat_clock_ports $repeat_settings]
+lappend repeat_added {*}$repeat_ports
 split_legalize $repeat_added route_detail.tcl
 global_route -end_incremental
 
