@@ -74,7 +74,8 @@ The findings are listed in the table below.
                                                                                  limit, so the project's clock transition check reads every
                                                                                  clock pin against 70 ps at SS, TT and FF on the final
                                                                                  database. The lane splits slow clock nets at global
-                                                                                 route and passes it (R53); the top still fails it.
+                                                                                 route (R53), the top repeats long clock tree nets before
+                                                                                 detailed routing (R54), and both pass it.
    DR-20  medium    Nothing marks a chunk's last segment, so a truncated chunk   A last-segment flag in the segment header. Bits that run     ``top:errors``
                     hangs without a result.                                      out end the chunk with ``bad_code`` and a record.
    =====  ========  ===========================================================  ===========================================================  ==================================================

@@ -460,7 +460,7 @@ constraints set both limits, but the timer applies only the first: a limit
 given with ``set_max_transition -clock_path`` is not applied, so the timer
 holds clock pins to 150 ps, in the flow and in the sign-off command alike.
 The clock limit is checked by the project's clock transition check,
-which the lane passes and the top fails (section 3.6). Paths
+which both levels pass (section 3.6). Paths
 between the two clocks, which cross through the FIFOs' Gray pointers and the
 reset control, are bounded by the shorter period with clock latency ignored
 and have no hold check.
@@ -498,13 +498,13 @@ SRAMs.
 The top's insertion delay from its clock pins to its own registers, as the
 mean arrival of sign-off's clock check, is given in the table below.
 
-.. table:: Top insertion delay to its own registers (run R46)
+.. table:: Top insertion delay to its own registers (run R54)
 
    ==============  ==========  ==========
    Clock           SS          FF
    ==============  ==========  ==========
-   ``core_clk``    1,037.6 ps  627.1 ps
-   ``fabric_clk``  310.6 ps    174.5 ps
+   ``core_clk``    1,083.9 ps  651.3 ps
+   ``fabric_clk``  288.9 ps    169.6 ps
    ==============  ==========  ==========
 
 Sign-off times the top with the lanes as Liberty views, so the window of
@@ -582,6 +582,28 @@ clock (560.9 ps) while the capture register is clocked at 668.7 ps; the
 top's own sign-off run, which counts the budget from the top's registers,
 passes it.
 
+The current top, R54, stands on R53's lane views, whose lane spans 73.0
+ps by its views at SS (section 1.1's views; R41's spanned 90.8 ps), and
+its register tree is repeated before detailed routing (section 3.6). Its
+flat arrivals with R53's lane netlist and SPEF are given in the table
+below; it meets the 100 ps target.
+
+.. table:: Core register arrivals across the hierarchy, R54
+
+   ======  =====  ===================================
+   Corner  Mode   R54 top with R53 lane
+   ======  =====  ===================================
+   SS      func   1,019.2 to 1,114.8 ps, skew 95.6 ps
+   SS      shift  1,019.2 to 1,095.8 ps, skew 76.6 ps
+   FF      func   617.2 to 675.6 ps, skew 58.4 ps
+   FF      shift  618.2 to 657.9 ps, skew 39.7 ps
+   ======  =====  ===================================
+
+At SS in func mode the skew runs from the top register
+``stream_buffer.read_binary[3]`` to lane 3's window bank SRAM. Flat setup
+passes (+17.2 ps at SS) and flat hold passes at both corners in both modes
+(worst +1.3 ps at FF in func mode, +7.0 ps at FF in shift mode).
+
 3.3 Tree Balancing at the Top
 -----------------------------
 
@@ -607,13 +629,25 @@ each out of five sizes timed in place, so that all eight pins come nearest
 one arrival. In run R38 the eight pins lie within 0.6 ps of each other
 (635.0 to 635.6 ps at SS without derates, timed with the lane views on the
 routed wires). The stage then routes every net again, which can move the
-pins apart (R42: 647.6 to 649.7 ps on the final wires). The final stage
+pins apart (R42: 647.6 to 649.7 ps on the final wires; R54: 719.3 to
+738.1 ps before the repair stage's sizing). The final stage
 therefore gives each lane pin's driver and front buffer the flavor (R, L
 or SL) that brings the pin nearest the earliest pin's arrival without
 derates, which keeps footprints and wires (R45: lanes 3 and 4 take the SL
 driver, and the pins lie within 2.3 ps, 646.5 to 648.8 ps). Bringing all
 pins to one later arrival instead put the lanes' latest SRAMs further from
-the top's earliest registers (R44: core skew 103.2 ps).
+the top's earliest registers (R44: core skew 103.2 ps). In R54 the final
+stage left the eight pins within 0.6 ps (677.1 to 677.8 ps at SS without
+derates).
+
+The top's detailed-route stage changes the tree before the router starts
+(``flow/deflate_scanner/route_detail.tcl``, section 3.6): it repeats long
+tree nets and buffers the clock ports, which moves the top's registers
+against the lanes. It reads the mean arrival of the top's registers and
+of the lane clock pins on the router's estimate before and after its
+edits, and the top branch's shared delay chain loses or gains the whole
+buffers that bring the shift nearest zero. In R54 the registers moved
++17.6 ps against the lanes, and one buffer less (28.1 ps) left -9.5 ps.
 
 3.4 Modes
 ---------
@@ -652,6 +686,7 @@ access included.
    Top    R42  323         79.3   107.9  43.1   43.7    2628.5  612.8  18              4.0 um on M4
    Lane   R46  141         39.8   100.2  144.3  2379.4  1844.1  -      38              10.0 um on M4
    Top    R46  265         64.5   89.6   122.0  37.4    2496.6  644.7  12              15.4 um on M4
+   Top    R54  237         55.2   73.4   73.6   55.3    2571.9  586.3  20              10.4 um on M4
    =====  ===  ==========  =====  =====  =====  ======  ======  =====  ==============  ==============
 
 Both levels fail. Since R41 and R42, global routing keeps 5% of the trunk
@@ -661,7 +696,10 @@ The misses left come from detailed routing: jogs of 0.1 to 6.9 um off the
 trunk layers, and in the lane one run of 10.0 um on M4 where the net's M6
 guide lies over a supply strap. Release 1.0 (run R46) repeats R41's lane,
 and its top misses by up to 15.4 um on M4 on the root net of the top's
-register tree (``clknet_0_core_clk_top_net``).
+register tree (``clknet_0_core_clk_top_net``). R54's top, whose register
+tree is repeated before detailed routing, misses on 20 of 237 trunk nets,
+by up to 10.4 um on M4 on the repeater net ``drt_clock_21_net``, whose two
+loads stand 10.4 um apart on one row.
 
 3.6 Clock Transition
 --------------------
@@ -712,15 +750,32 @@ read up to 93.9 ps at SS; a BUFx24 in its place would still have left
 70.7 ps. R53's stage split 12 of 1,393 clock nets with 17 copies, and its
 lane reads 48.0 ps at SS at most.
 
-The top misses the limit. R51's top, built by the committed flow on R48's
-lane views, was checked with the sign-off command's extraction of that
-top (``signoff run --only parasitics`` in a folder of its own, since R51's
-top had no whole sign-off run): 31 pins over 70 ps at SS, all on five nets
-of the top's register tree. The root net (``clknet_0_core_clk_top_net``, a
-BUFx12 with four loads spread over 296 um) reaches its four BUFx12 loads at
-up to 105.4 ps, and those four drive the first delay buffers of the
-register groups' balancing chains over 132 to 214 um each, at up to 100.1
-ps. No register, SRAM or lane clock pin is among the misses.
+The top's tree builder spreads the top branch of the core clock over the
+spine: its sink region there is 400 by 17 um, and it stops dividing at
+fifteen sinks a region, so the register tree's root net ran 134 um each
+way to four buffers, and each of those drove nine to thirteen group inputs
+over up to 136 um. R51's top, on R48's lane views, read 31 pins over 70 ps
+at SS on those five nets, up to 105.4 ps (the command's extraction of that
+top by ``signoff run --only parasitics``, since R51's top had no whole
+sign-off run).
+
+The top's detailed-route stage therefore repeats such nets on the global
+route, before the router starts (``flow/deflate_scanner/route_detail.tcl``).
+Each clock tree net whose pins read over 55 ps on the router's estimate
+has its loads cut into groups of at most 40 um, as the lane's split does.
+Where every group's centre lies within 30 um of the driver, the driver gets
+copies beside it; else every group gets a repeater of the driver's size
+midway between the driver and the group's centre, so that each load gains
+one stage and each wire about half its length. A clock port whose loads
+read over 55 ps gets a buffer next to its pin, since the constraints drive
+it from a BUFx2 and its first repeater stands up to 60 um in. The shift
+that this gives the top's registers against the lanes is taken off the
+shared delay chain (section 3.3). In R54 it repeated six nets (the register
+tree's root net, 110.5 ps on the estimate, its four children, 78.7 to
+109.3 ps, and the clock root net, 71.5 ps), gave four load-heavy nets
+copies and both clock ports a buffer, and left the repeated nets at 47.3
+ps on the estimate. R54's top reads 52.1 ps at SS at most, on the
+sign-off command's extraction.
 
 The table below gives the worst clock pin of each level at each corner,
 from the check; the two modes read the same slews.
@@ -733,6 +788,7 @@ from the check; the two modes read the same slews.
    Lane   R51    93.9 ps, 14 of 18,560 pins over 70 ps      82.2 ps, 7 pins over 70 ps                 79.6 ps, 6 pins over 70 ps
    Lane   R53    48.0 ps, none of 18,594 pins over 70 ps    41.7 ps, none over 70 ps                   40.2 ps, none over 70 ps
    Top    R51    105.4 ps, 31 of 11,118 pins over 70 ps     94.5 ps, 18 pins over 70 ps                92.3 ps, 16 pins over 70 ps
+   Top    R54    52.1 ps, none of 11,208 pins over 70 ps    45.0 ps, none over 70 ps                   43.6 ps, none over 70 ps
    =====  =====  =========================================  =========================================  =========================================
 
 4 Resets
@@ -938,8 +994,8 @@ bumps above.
    ======  ======  ======  ======  =========
    Level   Budget  VDD     VSS     Run
    ======  ======  ======  ======  =========
-   Lane    0.5%    0.373%  0.374%  R48
-   Top     1.5%    0.310%  0.325%  R50
+   Lane    0.5%    0.373%  0.374%  R53
+   Top     1.5%    0.301%  0.311%  R54
    ======  ======  ======  ======  =========
 
 A top fed over its 42 M9 pin shapes of each rail, with whole lane supply
@@ -1127,9 +1183,15 @@ R51's lane (93.9 ps at SS against 70 ps), whose layout equals R48's, and
 fails on R51's top (105.4 ps at SS). Run R53 rebuilt the lane with its
 clock nets split at global route: SIGNOFF PASS with 29 items (setup
 +18.4 ps at SS, hold +1.5 ps at FF) and the clock transition check passed
-(48.0 ps at SS). Its views are those of section 1.1. The top has not been
-built on them, so the top is signed off neither on the current lane nor
-against the clock transition limit.
+(48.0 ps at SS). Its views are those of section 1.1. Run R54 built the top
+on them, with its register tree repeated before detailed routing (section
+3.6): its whole run ends SIGNOFF PASS with 29 items, setup +15.6 ps at SS,
+hold +7.5 ps at FF and its worst data transition 144.1 ps at SS; the clock
+transition check passes (52.1 ps at SS), and so does flat timing with
+R53's lane, core skew included (95.6 ps at SS, section 3.2). Both levels
+of the repaired RTL are therefore signed off on the committed lane views
+and against the clock transition limit; the clock trunk layers stay open,
+and no release of the repaired RTL has been built from a fresh clone.
 
 The table below gives every row of the sign-off pending list.
 
@@ -1139,11 +1201,8 @@ The table below gives every row of the sign-off pending list.
    Item                            State
    ==============================  ================================================================
    ``clock_trunk_layers``          32 of 142 lane trunk nets off M5 and M6, up to 4.7 um on M3
-                                   (R53), and 9 of 208 top trunk nets off M6 and M7, up to 10.6
-                                   um on M4 (R50, section 3.5)
-   ``flat_timing``                 Core skew 106.5 ps against 100 ps at SS in func mode, from a
-                                   top register at 1,028.1 ps to a lane's window bank SRAM at
-                                   1,134.6 ps (R50, section 3.2); setup and hold pass
+                                   (R53), and 20 of 237 top trunk nets off M6 and M7, up to 10.4
+                                   um on M4 (R54, section 3.5)
    ==============================  ================================================================
 
 The table below gives the further open items that bear on integration.
@@ -1154,16 +1213,14 @@ The table below gives the further open items that bear on integration.
    Item                                        State
    ==========================================  ===========================================================
    Release of the repaired RTL                 ``make signoff`` with ``--release`` from a fresh clone;
-                                               R50's top kept R49's placement and routing
-   Top on R53's lane views                     Not built; the top's figures rest on R48's lane views
-   Top clock transition                        105.4 ps at SS, 94.5 ps at TT, 92.3 ps at FF against
-                                               70 ps on the register tree's root net and its four
-                                               children (R51, section 3.6)
+                                               R54's top was built in R53's build folder from its
+                                               global route on, and not released
+   Top power ratio on R54                      The check's Verilator build was stopped by the kernel
+                                               for memory beside R54's sign-off run; rerun alone
    Top abstract                                Written by R38's build, not released (section 1.2)
-   Core skew margin                            R50 reads 106.5 ps at SS; the lane of R41 and R46 spans
-                                               at least 103.7 ps of the 100 ps by itself (R34's lane:
-                                               96.4 ps), from its port registers' branch to its window
-                                               bank SRAMs (section 3.2)
+   Core skew margin                            R54 reads 95.6 ps at SS against 100 ps (section 3.2);
+                                               a lane whose own window widens, as R41's did, can
+                                               take it over the target
    Lane view hold arcs                         Written with the late derates; the top keeps 40 ps (SS)
                                                and 23 ps (FF) of extra hold on lane paths (section 9)
    ==========================================  ===========================================================

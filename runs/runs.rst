@@ -80,6 +80,7 @@ stage does not give.
    R51   top    cf932f7  GDS (no signoff)   +24.9 (repair stage)    0           +5.6   0         0       fresh clone, no command
    R52   lane   935c003  repair stage       -8.4 (final stage)      -27.6       -5.2   0         0       split tried, not kept
    R53   lane   96c3e7d  GDS, signoff       +18.4 (signoff, SS)     0           +1.5   0         0       clock split, 12,883 um2
+   R54   top    305ed55  GDS, signoff       +15.6 (signoff, SS)     0           +7.5   0         0       clock repeats, 7,933 um2
    ====  =====  =======  =================  ======================  ==========  =====  ========  ======  =====================
 
 R6 ran ``signoff run --only lock,design,bench,coverage,mutants`` at both
@@ -294,3 +295,11 @@ clock nets that read over their targets on a first route, from an empty
 build folder, and runs the lane's whole sign-off on it (record R53): SIGNOFF
 PASS with 29 items, and the clock transition check passes with its worst
 clock pin at 48.0 ps at SS, where R51 read 93.9 ps.
+
+R54 builds the top on R53's lane views at commit 305ed55, whose
+detailed-route stage repeats the register tree's long nets and buffers the
+clock ports, in R53's build folder from its global route on, and runs the
+top's whole sign-off and its checks on it (record R54): SIGNOFF PASS with
+29 items, the clock transition check passes with its worst clock pin at
+52.1 ps at SS (R51's top: 105.4 ps), and flat timing passes with a core
+skew of 95.6 ps at SS (R50: 106.5 ps).

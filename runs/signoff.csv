@@ -1,19 +1,19 @@
 name,figure,value
 deflate_scanner,bench_bytes_per_cycle,16
 deflate_scanner,bench_cycles,12288
-deflate_scanner,cell_area_um2,7942.25
+deflate_scanner,cell_area_um2,7932.64
 deflate_scanner,core_area_um2,348208
 deflate_scanner,die_area_um2,349742
-deflate_scanner,excepted_endpoints,23188
+deflate_scanner,excepted_endpoints,23190
 deflate_scanner,exceptions,11
-deflate_scanner,hold_slack_ns,0.005391
+deflate_scanner,hold_slack_ns,0.00752
 deflate_scanner,max_delays_ns,11
 deflate_scanner,period_ns,1.176
-deflate_scanner,power_mw,420.793
-deflate_scanner,setup_slack_ns,0.024877
+deflate_scanner,power_mw,421.374
+deflate_scanner,setup_slack_ns,0.015592
 deflate_scanner,synth_cells,44064
-deflate_scanner,timed_endpoints,47811
-deflate_scanner,wire_length_um,793025
+deflate_scanner,timed_endpoints,47813
+deflate_scanner,wire_length_um,794296
 scanner_lane,cell_area_um2,12882.7
 scanner_lane,core_area_um2,32724.8
 scanner_lane,die_area_um2,33129.8

@@ -13,25 +13,22 @@ the review of the plan in `doc/design_review.rst` and the hand-off views,
 outline, clocks and open items for chip integration in `doc/integration.rst`.
 
 
-![Top routed (run R50, the repaired RTL): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
+![Top routed (run R54, on R53's lane views): eight lanes in two rows about the spine, cells shaded by unit group, the core clock trunk in red](runs/images/top_final.png)
 
-**Status: five port-level RTL defects found after release 1.0 are
-repaired, with a bench case each, and shift mode times `scan_en` at both
-levels, at the top on both clocks. The lane (R53, commit 96c3e7d) passes
-its whole `signoff` run (SIGNOFF PASS, 29 items, setup +18.4 ps at SS,
-hold +1.5 ps at FF) and the project's clock transition check at SS, TT and
-FF (worst clock pin 48.0 ps against 70 ps), since its global-route stage
-splits the clock nets that ran past that limit. The top's last whole run
-(R50 at commit 17b51bf, SIGNOFF PASS, 29 items, setup +24.9 ps at SS, hold
-+5.4 ps at FF) was built on R48's lane views, and the top has not been
-built on R53's. R51's top, from the same flow on R48's views, fails the
-clock transition check at 105.4 ps at SS (see Known issues). Open: the
-top's build and sign-off on R53's lane, with its clock transition; the
-core skew across the hierarchy (106.5 ps against 100 ps in flat timing,
-R50) and the clock trunk layers at both levels, both in the sign-off
-pending list; and a whole `make signoff` of the repaired RTL from a fresh
-clone through the top's sign-off and release (R51's top did not finish).
-Release 1.0 (R46) holds the RTL before the repairs.**
+**Status: both levels of the repaired RTL are signed off on the committed
+lane views, each by a whole `signoff` run (SIGNOFF PASS, 29 items) and
+against the 70 ps clock transition limit at SS, TT and FF. The lane (R53,
+commit 96c3e7d): setup +18.4 ps at SS, hold +1.5 ps at FF, worst clock pin
+48.0 ps. The top (R54, commit 305ed55, built on R53's lane views): setup
++15.6 ps at SS, hold +7.5 ps at FF, worst clock pin 52.1 ps, since its
+detailed-route stage repeats the long nets of its register tree and
+buffers its clock ports. Flat timing across the hierarchy passes on R54,
+core skew included (95.6 ps against 100 ps). Open: the clock trunk layers
+at both levels (sign-off pending list); the top's idle-to-load power ratio,
+whose check was stopped by the kernel for memory during R54 and is
+rerun alone; and a whole `make signoff` of the repaired RTL from a fresh
+clone through the top's sign-off and release. Release 1.0 (R46) holds the
+RTL before the repairs.**
 
 R48 built the lane from a fresh clone into an empty build folder (`make
 scanner_lane-views THREADS=12`, at commit 967c345, which holds every lane
@@ -64,6 +61,13 @@ stage splits slow clock nets on a first route (12 nets, 17 copies), from
 an empty build folder (`make scanner_lane-views THREADS=12`), ran `signoff
 run signoff/scanner_lane.toml --record -j 12` and the lane's checks on it,
 and renewed `views/` from a release of the lane alone.
+R54 (record R54) built the top at commit 305ed55 on R53's lane views in
+R53's build folder (`make deflate_scanner-final THREADS=12`; the top's
+stages up to global routing, built there on R53's views by the flow of
+ad9a8fd, kept their stamps, so detailed routing was the first stage to
+run), then ran `signoff run signoff/deflate_scanner.toml --record -j 10`
+and `make signoff-checks-deflate_scanner` and
+`make checks-clock-slew-deflate_scanner` on it.
 
 - Lane (R53): **SIGNOFF PASS**, 29 items. Setup +18.4 ps at SS, hold
   +1.5 ps at FF; the project's clock transition check passes, worst clock
@@ -71,13 +75,16 @@ and renewed `views/` from a release of the lane alone.
   70 ps. R48's lane (SIGNOFF PASS, repeated in R49 to R51, setup +11.7 ps,
   hold +0.6 ps, `scan_en` to the scan flops' enables +2.29 ns at SS in
   shift mode) failed that check at 93.9 ps at SS (R51).
-- Top (R50): **SIGNOFF PASS**, 29 items. Setup +24.9 ps at SS, hold
-  +5.4 ps at FF; shift mode setup +4.33 ns at SS; worst register clock
-  pin 33.5 ps at TT (the command's `clocks` check; R50 was not checked at
-  70 ps, and R51's top from the same flow fails that check at 105.4 ps); worst data transition 139.8 ps at SS; IR drop 0.310% (VDD) and
-  0.325% (VSS); drc, lvs, routing, crossings, levels, gatesim (24 of 24)
-  and goals pass. The repair stage split 8 of 540 clock leaves with 11
-  driver copies (`flow/deflate_scanner/eco_leaves.tcl`).
+- Top (R54): **SIGNOFF PASS**, 29 items. Setup +15.6 ps at SS, hold
+  +7.5 ps at FF; shift mode setup +4.34 ns at SS; the project's clock
+  transition check passes, worst clock pin 52.1 ps at SS, 45.0 ps at TT
+  and 43.6 ps at FF, none of 11,208 over 70 ps; worst data transition
+  144.1 ps at SS; IR drop 0.301% (VDD) and 0.311% (VSS); drc, lvs,
+  routing, crossings, levels, gatesim (24 of 24) and goals pass. Flat
+  timing passes at SS and FF in both modes, core skew 95.6 ps at SS.
+- Top (R50, on R48's lane views): SIGNOFF PASS, 29 items, setup +24.9 ps,
+  hold +5.4 ps; R51's top from the same flow failed the clock transition
+  check at 105.4 ps at SS, and R50's flat core skew read 106.5 ps.
 - Top (R49): SIGNOFF FAIL on clocks (eleven clock pins of one leaf net at
   up to 100.4 ps against 60 ps at TT) and crossings (the reset inputs in
   shift mode, listed since commit 64bde8a); its other 27 items passed.
@@ -87,8 +94,9 @@ and renewed `views/` from a release of the lane alone.
   repair stage fix of commit 352eacb, ended SIGNOFF PASS. Their flat core
   skew read 105.4 and 107.1 ps against 100 ps.
 
-Each figure in the table below names its run: R53 (commit 96c3e7d, the
-lane with its clock nets split at global route), R51 (commit cf932f7, a
+Each figure in the table below names its run: R54 (commit 305ed55, the
+top on R53's lane views with its register tree repeated), R53 (commit
+96c3e7d, the lane with its clock nets split at global route), R51 (commit cf932f7, a
 fresh clone: the lane, and the top's clock transition, read on R51's top
 as its flow at ee304e5 left it), R50 (commit 17b51bf, the
 repaired RTL, top; its lane is R48's), R49 (commit ef55f2f, the top's
@@ -100,7 +108,7 @@ RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 | Target | Limit | Measured (run) |
 |---|---|---|
 | Lane, whole `signoff run` | SIGNOFF PASS | R53: PASS, 29 items, rebuilt included (the committed views are R53's); record not applicable with `--record`, which wrote R53's rows. R48 and R51 (fresh clone): PASS, 29 items, on the layout before the clock split |
-| Top, whole `signoff run` | SIGNOFF PASS | R50: PASS, 29 items (rebuilt not applicable at the top; record not applicable with `--record`, which wrote R50's rows). R49: FAIL on clocks and crossings. R47 (RTL before the repairs): PASS, 30 items |
+| Top, whole `signoff run` | SIGNOFF PASS | R54: PASS, 29 items (rebuilt not applicable at the top; record not applicable with `--record`, which wrote R54's rows). R50 (on R48's lane views): PASS, 29 items. R49: FAIL on clocks and crossings. R47 (RTL before the repairs): PASS, 30 items |
 | Core clock at SS with long-life derates, lane placed with scan | 1,176 ps | R48: WNS -36.9 ps, TNS -234.1 ps at placement, ideal clocks |
 | Core and fabric clock at SS, top placed with scan | 1,176 ps and 1,000 ps | R49 (placement kept from R48, and by R50): worst slack +0.03 ps, TNS 0 at placement, ideal clocks, with the setup margin of the lanes' clock pins |
 | Lane routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R53: setup +18.4 ps at SS, hold +1.5 ps at FF; shift mode setup +2.30 ns at SS on `scan_en` to an SE pin (R48: +11.7 ps, +0.6 ps, +2.29 ns) |
@@ -112,26 +120,26 @@ RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 | Lane cells | size check: 1.5 x 52,000 = 78,000, buffers and ties aside | R53: 75,318 (14,930 flip-flops) |
 | Lane outline and utilization | square, 52%; die area goal 33,130 um2 | R53: 182.016 um square, 33,130 um2 (`signoff` goals passes); 54.7% after routing (R48: 55.0%) |
 | Lane power at SS, workload | - | R53: 51.15 mW (`signoff` power, lane bench's activity; R48: 51.10 mW) |
-| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R50: setup +24.9 ps at SS, hold +5.4 ps at FF; shift mode setup +4.33 ns at SS; `scan_en` at the fabric-clock scan flops: hold +67.0 ps at FF, setup +5.41 ns at SS (read apart with OpenROAD on sign-off's database; R49: +66.6 ps and +5.41 ns) |
-| Top data transition | 150 ps | R50: worst 139.8 ps at SS (`place40185/A`) |
-| Top clock transition | 70 ps on every clock pin at SS, TT and FF (`checks-clock-slew`; the command holds register clock pins to 60 ps at TT) | R51, on R48's lane views (the command's extraction by `signoff run --only parasitics`): worst 105.4 ps at SS (31 pins over 70 ps), 94.5 ps at TT (18), 92.3 ps at FF (16), on the root net of the register tree and its four children (fails); R50 (command): register clock pins worst 33.5 ps at TT (`chunk_seq[114]`), none of 8,734 over 60 ps (R49: 100.4 ps, 11 pins of one leaf) |
-| Top port skew | 50 ps | R50: fabric port registers 13.1 ps from the mean at SS |
-| Top static IR drop, each rail | 1.5% | R50: 0.310% (VDD), 0.325% (VSS), fed at the plan's bumps |
-| Top layout, `signoff` drc, lvs, routing and levels | no violation; the lane's own run passes on the same GDS | R50: pass |
-| Top bench on the final netlist (`signoff` gatesim) | every run passes | R50: 24 of 24 |
-| Top power at SS, workload | - | R50: 420.8 mW, each lane counted with the 51.10 mW of its own run |
-| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | R50: setup +16.4 ps at SS; hold +15.7 ps at SS and +1.5 ps at FF in func mode, +34.2 ps at SS and +1.9 ps at FF in shift mode |
-| Core skew across the hierarchy (`checks-flat`) | 100 ps | R50: func 106.5 ps at SS (fails) and 66.2 ps at FF, shift 40.9 and 32.2 ps (R49: 105.7 ps at SS) |
+| Top routed, sign-off timing (SS, TT and FF, func and shift) | setup and hold at least 0 | R54: setup +15.6 ps at SS, hold +7.5 ps at FF; shift mode setup +4.34 ns at SS. R50: `scan_en` at the fabric-clock scan flops hold +67.0 ps at FF, setup +5.41 ns at SS (read apart with OpenROAD on sign-off's database; not read on R54) |
+| Top data transition | 150 ps | R54: worst 144.1 ps at SS (`place34761/A`) |
+| Top clock transition | 70 ps on every clock pin at SS, TT and FF (`checks-clock-slew`; the command holds register clock pins to 60 ps at TT) | R54: worst 52.1 ps at SS, 45.0 ps at TT, 43.6 ps at FF, none of 11,208 clock pins over 70 ps (passes); register clock pins 43.3 ps at TT (command). R51, on R48's lane views: 105.4 ps at SS, 31 pins over (failed) |
+| Top port skew | 50 ps | R54: fabric port registers 27.4 ps from the mean at SS |
+| Top static IR drop, each rail | 1.5% | R54: 0.301% (VDD), 0.311% (VSS), fed at the plan's bumps |
+| Top layout, `signoff` drc, lvs, routing and levels | no violation; the lane's own run passes on the same GDS | R54: pass |
+| Top bench on the final netlist (`signoff` gatesim) | every run passes | R54: 24 of 24 |
+| Top power at SS, workload | - | R54: 421.4 mW, each lane counted with the 51.15 mW of its own run (R53) |
+| Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | R54 with R53's lane: setup +17.2 ps at SS; hold +10.2 ps at SS and +1.3 ps at FF in func mode, +25.4 ps at SS and +7.0 ps at FF in shift mode |
+| Core skew across the hierarchy (`checks-flat`) | 100 ps | R54: func 95.6 ps at SS (passes) and 58.4 ps at FF, shift 76.6 and 39.7 ps. R50: 106.5 ps at SS (failed) |
 | Idle-to-load standard-cell power (`checks-power`) | 15% | R50: 8.39% (13.99 mW idle, 166.88 mW workload, standard cells of the whole scanner at SS, 100% of pins annotated; run again alone after its object folder fix, commit 5259374) |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.000 at the ports, 196,608 bytes in 12,288 core cycles (`signoff` bench, commit c2afb81); 16.00 bytes per core cycle at the eight DFA engines on seeds 1 to 3 (`checks-rate`, RTL) |
-| Top outline and channels | 2:1, channels at most 12 um | R50: 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) |
-| SLVT share | 32% of cells | lane 0.76% (R53), top 0.43% (R50) (`checks-slvt`) |
-| Scan chains | one clock domain, at most 2,500 flops | lane (R53): 8 of 1,866 to 1,867 flops, 14,930 in all; top (R50): 72 chains of 577 to 1,867 flops, 128,174 in all; shifted through the final netlists (`checks-scan`) |
-| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R53); top final netlist 2 of 2 (R50) (`checks-xprop`) |
-| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane (R53) 32 of 142 trunk nets leave those layers, up to 4.7 um on M3; top (R50) 9 of 208, up to 10.6 um on M4 (`checks-trunk`, fails) |
+| Top outline and channels | 2:1, channels at most 12 um | R54: 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) |
+| SLVT share | 32% of cells | lane 0.76% (R53), top 0.52% (R54) (`checks-slvt`) |
+| Scan chains | one clock domain, at most 2,500 flops | lane (R53): 8 of 1,866 to 1,867 flops, 14,930 in all; top (R54): 72 chains of 577 to 1,867 flops, 128,174 in all; shifted through the final netlists (`checks-scan`) |
+| Control outputs after reset, four-state | none unknown | lane final netlist 9 of 9 known (R53); top final netlist 2 of 2 (R54) (`checks-xprop`) |
+| Clock trunk layers | M5-M6 lane, M6-M7 top, off them only pin access (1.0 um of a pin) | lane (R53) 32 of 142 trunk nets leave those layers, up to 4.7 um on M3; top (R54) 20 of 237, up to 10.4 um on M4 (R50: 9 of 208, 10.6 um) (`checks-trunk`, fails) |
 | Lane bench, mutants | pass; 26 of 30 and 14 of 20 | R53: pass; 28 of 30, 19 of 20 |
-| System bench, mutants | as above | R50 (commit 17b51bf): pass; 27 of 30, 19 of 20 |
-| Coverage of lines and branches | 90% | lane 98.9% and 97.3% (R53), top 97.0% and 94.7% (R50) |
+| System bench, mutants | as above | R54 (commit 305ed55): pass; 27 of 30, 19 of 20 |
+| Coverage of lines and branches | 90% | lane 98.9% and 97.3% (R53), top 97.0% and 94.7% (R54) |
 | Lane clock gating | same outputs as with the group gates forced on, and each group gate closed when idle | R48: 12 of 12 lane bench runs equal on every cycle; every gate closed within its bound (`checks-gating`) |
 
 ## What is closed and what is open
@@ -152,7 +160,9 @@ shift mode at both levels, met at the lane (R48) and at the top (R49 and
 R50), where it also takes its budget on the fabric clock (hold at the
 fabric-clock scan flops +67.0 ps at FF in R50); the top's whole
 `signoff` runs, which passed on R34's lane (R39, R42), on R46's (R47) and,
-on the repaired RTL, on R48's (R50); the
+on the repaired RTL, on R48's (R50) and on R53's (R54), R54 also against
+the 70 ps clock transition limit and with flat timing and the core skew
+across the hierarchy met; the
 idle-to-load power ratio with its split between the top and each lane;
 the project's own checks with their bad inputs; the release and picture
 scripts; CI.
@@ -249,30 +259,37 @@ on that route and splits tree nets over 60 ps and leaves over 50 ps
 before its own route and repairs (`flow/scanner_lane/route_global.tcl`,
 commit 96c3e7d); a tree net's driver stays in place and its copies stand
 beside it. The split procedures are shared with the top's leaf split
-(`flow/clock_split.tcl`).
+(`flow/clock_split.tcl`). Record R54: the top's detailed-route stage
+repeats, on the global route, each clock tree net whose pins read over
+55 ps on the router's estimate: a repeater of the driver's size midway to
+each load group of at most 40 um, so that every load gains one stage, or,
+where all groups lie within 30 um of the driver, copies beside it; the
+shift of the top registers' mean arrival against the lane pins comes off
+the top branch's shared delay chain, and each clock port whose loads read
+over 55 ps gets a buffer next to its pin
+(`flow/deflate_scanner/route_detail.tcl`, commits 5d25839 and 305ed55).
 
 Open:
 
-- Top on R53's lane: the lane's views changed with R53 (the abstract is
-  equal, the Liberty views' timing differs), and the top has not been
-  built, checked or signed off on them. Its figures in this file are
-  R50's and R51's, on R48's lane views.
-- Clock transition of the top (`checks-clock-slew`; see Known issues):
-  R51's top fails it on five nets of its register tree, the root net (a
-  BUFx12 with four loads over 296 um) and its four children (BUFx12s that
-  drive the register groups' delay chains over 132 to 214 um). The top's
-  repair stage splits only leaves, and its global-route stage splits
-  nothing; those nets need repeaters, a split like the lane's, or a tree
-  built to shorter spans.
 - Release of the repaired RTL: no `make signoff SIGNOFF_FLAG=--release`
   from a fresh clone has been run on it, and no whole `make signoff` from
   one has reached the top's sign-off: R51's (commit cf932f7) signed off
-  the lane, and its top was taken on to its GDS without a command run. R50's top kept R49's placement,
-  tree and routes, which the place stage's new input hash rebuilt equal,
-  and its lane is R48's, built from a fresh clone. `views/` holds R53's
-  lane views, so a `--release` run's rebuilt check compares with them.
-  R50's `make signoff` wrote a release (`RELEASE PASS`, 29 files, run R50)
-  into its build folder, which is not committed.
+  the lane, and its top was taken on to its GDS without a command run.
+  R54's top was built in R53's build folder from its global route on
+  (its earlier stages there ran on R53's views by the flow of ad9a8fd,
+  which for those stages equals 305ed55's); no release was written of it.
+- Idle-to-load power ratio of R54: `make checks-power-final-deflate_scanner`
+  ran in R54's checks beside the top's sign-off run and a clock check, and
+  the kernel stopped its Verilator build for memory (exit 137, listed as a
+  failure); it is run again alone. The row in the table is R50's.
+- The top's clock repeats read slews on the router's estimate at 55 ps,
+  with groups of 40 um and copies within 30 um of the driver; these bounds
+  are set from R53's top (router's estimate 71.5 to 110.5 ps on the
+  repeated nets, 47.3 ps after), not from a sweep. The stage reads no
+  clock slew after its own edits on routed wires; the repair stage's leaf
+  split and the clock transition check do. The hook repeats, unmerged, the
+  split's nearest-group loop for dummy loads (`flow/clock_split.tcl`, whose
+  edit would change both levels' global-route stage stamps).
 - The leaf split of the repair stage acts before the stage routes every
   net again, so a leaf that the new route makes slow is not seen by the
   flow; R50's worst clock pin read 39.0 ps at SS on the stage's own
@@ -285,26 +302,18 @@ Open:
   final stage's SLVT driver); R47, the lane of R48 and the tops of R49 and R50 show no data transition
   over 150 ps, but the repair stage has no second round after its route,
   and the final stage changes no footprint.
-- Core skew across the hierarchy (`checks-flat`, `flat_timing` in
-  `signoff/pending`): 106.5 ps at SS in func mode against 100 ps on R50,
-  from the top register `chunk_seq[70]` (1,028.1 ps) to lane 5's window
-  bank SRAM (1,134.6 ps); R49 read 105.7 ps between the same registers
-  and R46 105.4 ps, from lane 4's feed input register to lane 0's window
-  bank SRAM. The eight lane pins lie within 1.7 ps (R50); the lane of R41
-  and R46 spans at least 103.7 ps by
-  itself, where R34's lane spanned 96.4 ps and the pair R34 and R39 met
-  the target (98.7 ps). The port registers' branch runs 25 ps before the
-  lane's register mean for port input hold, and the window bank SRAMs
-  come after its latest registers. Flat setup and hold pass at SS and FF
-  in both modes on R50 (hold +1.5 ps at FF in func mode and +1.9 ps in
-  shift mode, where R46 read -5.0 ps).
+- Core skew across the hierarchy: R54 meets it (95.6 ps at SS in func
+  mode, from the top register `stream_buffer.read_binary[3]` at 1,019.2
+  ps to lane 3's window bank SRAM at 1,114.8 ps), with 4.4 ps to spare;
+  R50 read 106.5 ps, R49 105.7 ps and R46 105.4 ps. The eight lane pins lie
+  within 0.6 ps (R54), and the lane of R53 spans 73.0 ps by its views
+  (360.6 to 433.6 ps at SS), where R41's spanned 90.8 ps.
 - Clock trunk layers (`checks-trunk`, `clock_trunk_layers` in
   `signoff/pending`): 32 of 142 lane trunk nets leave M5 and M6 outside
   pin access, up to 4.7 um on M3 (R53; R48: 39 of 141, 4.4 um), and 9 of 208 top trunk nets
-  leave M6 and M7, up to 10.6 um on M4 on a net of the top's register
-  tree whose trunk rule global routing took off (R50; R49: 10 of 208;
-  R46: 12 of 265,
-  15.4 um). Three attempts: the router's clock layer range with the trunk rule (since R24), the
+  leave M6 and M7, up to 10.4 um on M4 on a repeater net of the top's
+  register tree between two buffers 10.4 um apart on one row (R54, 20 of
+  237; R50: 9 of 208, 10.6 um; R46: 12 of 265, 15.4 um). Three attempts: the router's clock layer range with the trunk rule (since R24), the
   top's lane taps rebuilt as buffered runs on M6 and M7 (R35 to R39), and
   5% instead of 25% of the trunk layers' tracks kept from global routing
   (R40 to R42), which took the longest misses from 35.5 and 47.6 um to
@@ -390,19 +399,14 @@ Open:
 
 ### Known issues
 
-The items below break the specification's limits although the sign-off
-command here passes them; each is listed under the name that the sign-off
-command's checks give it, with the project's check that finds it.
-
-| Item | Figure (run) | Check |
-|---|---|---|
-| `deflate_scanner:electrical:slew/func/SS`, `slew/shift/SS` | 31 clock pins over 70 ps, worst 105.4 ps at `clkbuf_2_0__f_core_clk_top_net/A` (R51, on R48's lane views) | `checks-clock-slew-deflate_scanner` |
-| `deflate_scanner:electrical:slew/func/TT`, `slew/shift/TT` | 18 clock pins over 70 ps, worst 94.5 ps (R51) | `checks-clock-slew-deflate_scanner` |
-| `deflate_scanner:electrical:slew/func/FF`, `slew/shift/FF` | 16 clock pins over 70 ps, worst 92.3 ps (R51) | `checks-clock-slew-deflate_scanner` |
-
-The lane's items of the same names (14, 7 and 6 clock pins over 70 ps on
-R48's layout, up to 93.9 ps at SS) are met by R53: 48.0 ps at SS, 41.7 ps
-at TT and 40.2 ps at FF.
+The sign-off command here holds clock pins to the 150 ps data limit
+(`electrical`) and register clock pins to 60 ps at TT (`clocks`), not to
+the specification's 70 ps at SS and FF; the project's clock transition
+check stands in. Both levels meet it (R53 lane: 48.0 ps at SS; R54 top:
+52.1 ps at SS), so no item passes the command while breaking a limit of
+the specification. `runs/R52_clock_split.patch`, a clock split tried on
+R51's lane and not taken into the flow, applies to the flow of commit
+ee304e5; it is kept outside the build and CI.
 
 ## Tools
 
