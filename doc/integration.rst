@@ -1007,7 +1007,9 @@ Sign-off puts the lane at 51.10 mW at SS on the lane bench's workload
 its own run (R50). The idle standard-cell power of the whole scanner, with
 a pattern loaded and no stream, is 8.39% of the workload's at SS (13.99 mW
 against 166.88 mW, every pin annotated, R50), against a limit of 15%.
-Release 1.0 (R46) read 8.43%. The table below gives it by group.
+Release 1.0 (R46) read 8.43%. The current top, R54 on R53's lane (51.15
+mW), reads 421.4 mW and a ratio of 8.48% (14.20 mW against 167.42 mW).
+The tables below give R50's split by group and by part.
 
 .. table:: Power of the whole scanner at SS (R50)
 
@@ -1215,8 +1217,6 @@ The table below gives the further open items that bear on integration.
    Release of the repaired RTL                 ``make signoff`` with ``--release`` from a fresh clone;
                                                R54's top was built in R53's build folder from its
                                                global route on, and not released
-   Top power ratio on R54                      The check's Verilator build was stopped by the kernel
-                                               for memory beside R54's sign-off run; rerun alone
    Top abstract                                Written by R38's build, not released (section 1.2)
    Core skew margin                            R54 reads 95.6 ps at SS against 100 ps (section 3.2);
                                                a lane whose own window widens, as R41's did, can

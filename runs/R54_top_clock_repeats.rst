@@ -184,8 +184,10 @@ once the command had extracted:
    ``checks-scan``           pass    72 chains of 577 to 1,867 flops, 128,174 in all
    ``checks-xprop-final``    pass    2 of 2 control outputs known after reset
    ``checks-rate``           pass    16.00 bytes per core cycle, seeds 1 to 3 (RTL)
-   ``checks-power-final``    failed  the kernel stopped the gate-level bench's Verilator build
-                                     (signal 9, exit 137) beside the command's drc; run again alone
+   ``checks-power-final``    pass    8.48% (14.20 mW idle, 167.42 mW workload, standard cells at
+                                     SS); the first run's Verilator build was stopped by the
+                                     kernel (signal 9, exit 137) beside the command's drc, and
+                                     ``make checks-power-final-deflate_scanner`` alone passed
    ========================  ======  ==============================================================
 
 The flat core skew runs at SS in func mode from the top register
@@ -198,3 +200,10 @@ The layout picture ``runs/images/top_final.png`` and the congestion picture
 ``runs/images/top_congestion.png`` are of this run (``make
 picture-final-deflate_scanner``); global routing had no gcell over
 capacity.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 305ed55 with an empty ``HOME``, on six
+cores at a lower priority beside the top's sign-off run and checks: exit 0
+in about 30 minutes.

@@ -23,11 +23,10 @@ commit 96c3e7d): setup +18.4 ps at SS, hold +1.5 ps at FF, worst clock pin
 +15.6 ps at SS, hold +7.5 ps at FF, worst clock pin 52.1 ps, since its
 detailed-route stage repeats the long nets of its register tree and
 buffers its clock ports. Flat timing across the hierarchy passes on R54,
-core skew included (95.6 ps against 100 ps). Open: the clock trunk layers
-at both levels (sign-off pending list); the top's idle-to-load power ratio,
-whose check was stopped by the kernel for memory during R54 and is
-rerun alone; and a whole `make signoff` of the repaired RTL from a fresh
-clone through the top's sign-off and release. Release 1.0 (R46) holds the
+core skew included (95.6 ps against 100 ps). The top's idle-to-load power ratio is 8.48%
+(R54). Open: the clock trunk layers at both levels (sign-off pending
+list), and a whole `make signoff` of the repaired RTL from a fresh clone
+through the top's sign-off and release. Release 1.0 (R46) holds the
 RTL before the repairs.**
 
 R48 built the lane from a fresh clone into an empty build folder (`make
@@ -67,7 +66,8 @@ stages up to global routing, built there on R53's views by the flow of
 ad9a8fd, kept their stamps, so detailed routing was the first stage to
 run), then ran `signoff run signoff/deflate_scanner.toml --record -j 10`
 and `make signoff-checks-deflate_scanner` and
-`make checks-clock-slew-deflate_scanner` on it.
+`make checks-clock-slew-deflate_scanner` on it, then the power check
+alone (`make checks-power-final-deflate_scanner`).
 
 - Lane (R53): **SIGNOFF PASS**, 29 items. Setup +18.4 ps at SS, hold
   +1.5 ps at FF; the project's clock transition check passes, worst clock
@@ -130,7 +130,7 @@ RTL, lane) or R46 (commit b7e3d8b, the RTL before the repairs).
 | Top power at SS, workload | - | R54: 421.4 mW, each lane counted with the 51.15 mW of its own run (R53) |
 | Flat timing across the hierarchy (`checks-flat`) | setup and hold at least 0 | R54 with R53's lane: setup +17.2 ps at SS; hold +10.2 ps at SS and +1.3 ps at FF in func mode, +25.4 ps at SS and +7.0 ps at FF in shift mode |
 | Core skew across the hierarchy (`checks-flat`) | 100 ps | R54: func 95.6 ps at SS (passes) and 58.4 ps at FF, shift 76.6 and 39.7 ps. R50: 106.5 ps at SS (failed) |
-| Idle-to-load standard-cell power (`checks-power`) | 15% | R50: 8.39% (13.99 mW idle, 166.88 mW workload, standard cells of the whole scanner at SS, 100% of pins annotated; run again alone after its object folder fix, commit 5259374) |
+| Idle-to-load standard-cell power (`checks-power`) | 15% | R54: 8.48% (14.20 mW idle, 167.42 mW workload, standard cells of the whole scanner at SS, 100% of pins annotated; run alone after the kernel stopped its first run for memory). R50: 8.39% |
 | Sustained scan rate, `bench_bytes_per_cycle` | at least 16.0 | 16.000 at the ports, 196,608 bytes in 12,288 core cycles (`signoff` bench, commit c2afb81); 16.00 bytes per core cycle at the eight DFA engines on seeds 1 to 3 (`checks-rate`, RTL) |
 | Top outline and channels | 2:1, channels at most 12 um | R54: 836.352 x 418.176 um, 11.904 um channels, spine 54.144 um, west column 60.672 um (`checks-figures`) |
 | SLVT share | 32% of cells | lane 0.76% (R53), top 0.52% (R54) (`checks-slvt`) |
@@ -278,10 +278,11 @@ Open:
   R54's top was built in R53's build folder from its global route on
   (its earlier stages there ran on R53's views by the flow of ad9a8fd,
   which for those stages equals 305ed55's); no release was written of it.
-- Idle-to-load power ratio of R54: `make checks-power-final-deflate_scanner`
-  ran in R54's checks beside the top's sign-off run and a clock check, and
-  the kernel stopped its Verilator build for memory (exit 137, listed as a
-  failure); it is run again alone. The row in the table is R50's.
+- Memory: in R54's checks, `make checks-power-final-deflate_scanner` ran
+  beside the top's sign-off run (its drc) and a clock check, and the kernel
+  stopped its Verilator build (exit 137), as `make signoff` asks it to
+  stop a check first; run again alone, it passed (8.48%). `make signoff`
+  runs them side by side in the same way, so it can meet the same stop.
 - The top's clock repeats read slews on the router's estimate at 55 ps,
   with groups of 40 um and copies within 30 um of the driver; these bounds
   are set from R53's top (router's estimate 71.5 to 110.5 ps on the
